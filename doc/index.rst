@@ -1,0 +1,14 @@
+==========
+Texoma-RUF
+==========
+
+Texoma-RUF is the read-until filter of one 512-channel half of the nanopore
+readout chip, a subsequence dynamic time warping engine with four hardened
+PE clusters, built in sky130hd at 82.5 MHz.
+
+* `Design plan <plan.rst>`_ covers the units, the arithmetic, the chunk
+  schedule, the floorplan, the power grid and the clocking.
+* `Interface specification <interface.rst>`_ gives the ports, the register
+  map, the result word and what happens when requests meet.
+* `Design review <design_review.rst>`_ lists the faults found in the plan,
+  their fixes and the runs that cover them.

@@ -1,0 +1,1190 @@
+===========
+Design plan
+===========
+
+Texoma-RUF is the read-until filter of one 512-channel half of the nanopore
+readout chip. It takes the event words of this half's readout macro, collects
+the first 256 events of every new read, normalizes them to 8-bit levels and
+aligns them against a reference of up to 8,192 levels by subsequence dynamic
+time warping. When the best alignment of a read falls on the wrong side of a
+threshold, the filter sends an eject command back to the macro, and every
+chunk gives a 48-bit result to the host link.
+
+The block runs at 82.5 MHz (12.12 ns) in sky130hd. It is a top level,
+``read_until_filter``, holding four copies of one hardened partition, the PE
+cluster ``pe_cluster`` (instances ``u_cluster0`` to ``u_cluster3``), seven
+SRAMs and the readout macro. The clusters form one chain of N = 4 x
+``PE_COUNT`` processing elements (PEs). ``PE_COUNT`` (written P below) is 32
+by default and may be set from 24 to 36 in steps of 4 after the first
+synthesis, so that a cluster comes nearest 16,500 cells.
+
+What the ports and registers show, bit by bit, is specified in the interface
+specification. This document explains how the design
+produces it, and how it is laid out, clocked and powered.
+
+
+Data flow
+=========
+
+::
+
+   macro events -> event capture -> event stores <-> normalizer
+   event stores -> tile control -> u_cluster0 -> u_cluster1 -> u_cluster2 -> u_cluster3
+   u_cluster3   -> spill -> tile control, for the next tile
+   u_cluster3   -> decision -> result queue -> host link
+   decision     -> eject command -> macro
+   raw_in       -> stage A (west edge) -> stage B (east edge) -> raw_out
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 10 26 46
+
+   * - Unit
+     - Level
+     - RTL
+     - Job
+   * - Event capture
+     - top
+     - ``event_capture``, ``slot_table``, ``event_store``
+     - Registers the macro's event words, gives one of eight slots to each
+       new read and stores its first 256 events.
+   * - Normalizer
+     - top
+     - ``normalizer``
+     - Computes mean and MAD of a full slot and writes 8-bit levels back
+       into it.
+   * - Tile control and spill
+     - top
+     - ``tile_control``, spill SRAM
+     - Replays a normalized chunk once per tile, sends the load tokens, and
+       returns the chain's last column to the first PE on the next tile.
+   * - PE cluster (x4)
+     - partition
+     - ``pe_cluster``, ``pe``, ``cluster_loader``
+     - P PEs, the cluster's reference bank and the loader that fills the
+       PEs' shadow levels for the next tile.
+   * - Decision
+     - top
+     - ``decision``, ``result_queue``
+     - Keeps the lowest cost and its position over all tiles, compares it
+       with the threshold, sends the eject command and queues the result.
+   * - Control
+     - top
+     - ``config_port``, ``control``
+     - Register port on ``cfg_clk``, its crossing into ``clk``, the
+       configuration and status registers and the reference write path.
+   * - Raw pass-through
+     - top
+     - ``raw_pass``
+     - Two flop stages of the other half's 72-bit raw-sample bus.
+
+A chunk is the 256 events of one read. Each chunk is aligned against the
+reference in T tiles of N reference positions. During a tile every PE holds
+one reference level, the chunk's events enter PE 0 one per cycle and move one
+PE per cycle, and the costs leaving the last PE are kept in the spill memory
+as the left boundary of the next tile.
+
+
+Event capture and slots
+=======================
+
+A word from the macro carries a 9-bit channel, a 12-bit level and a
+read-start flag. The macro can't be stalled, so every word is either stored
+or ignored by the rules below, and at most one word arrives per cycle. The
+capture registers sit beside the macro's pins.
+
+There are eight slots. Each slot is in one of the states below, and
+``STATUS.slot_busy`` shows a 1 for every slot that is not FREE.
+
+.. list-table:: Slot states
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - State
+     - Meaning
+     - Left by
+   * - FREE
+     - no read
+     - a read start that picks this slot
+   * - CAPTURE
+     - collecting events of one channel
+     - the 256th event (to FULL), a silent timeout (to FREE)
+   * - FULL
+     - 256 events stored, waiting for the normalizer
+     - the normalizer taking it
+   * - NORMALIZING
+     - being normalized
+     - the end of write-back (to READY)
+   * - READY
+     - normalized, waiting for the engine
+     - ``chunk_take`` from tile control (to RUNNING)
+   * - RUNNING
+     - being replayed into the chain
+     - the last replay read of its last tile (to FREE)
+
+Allocation works like this.
+
+* A word with the read-start flag on channel c restarts the CAPTURE slot of
+  channel c at event 0 if there is one. Otherwise the lowest-numbered FREE
+  slot takes channel c. If no slot is FREE the read start is dropped and
+  ``DROPPED`` counts it. A channel never has more than one CAPTURE slot.
+* The word that carries the read start is event 0 of the read and is stored.
+* A word without the flag is stored at the next position of its channel's
+  CAPTURE slot, and ignored if the channel has none. The 256th event makes
+  the slot FULL and puts it in the normalizer's queue, in order of filling.
+  Further words of that read are ignored.
+* Every read start on channel c, whatever slot it gets or even none, marks
+  stale every FULL, NORMALIZING, READY or RUNNING chunk of channel c, the
+  chunk of channel c that has left its slot but not yet reached the result
+  queue, and every result of channel c in the queue that has not yet been
+  presented on ``result_valid``. A stale chunk still runs and gives its
+  result, but it never ejects, because the eject would hit the channel's new
+  read.
+* A CAPTURE slot whose channel has been silent for ``TIMEOUT`` x 1024 cycles
+  is freed (a ``TIMEOUT`` of 0 disables this). A channel whose pore stops
+  sending events would otherwise hold its slot for ever, and eight such
+  channels would stop the filter. Later words of that read are ignored until
+  the channel's next read start.
+
+The timeout uses one free-running 10-bit counter whose wrap is a tick. Each
+slot has a 16-bit idle count that is cleared by every word stored into the
+slot (the read start included), counts ticks while the slot is CAPTURE and
+saturates at 0xFFFF. The slot is freed as soon as its count is equal to or
+greater than ``TIMEOUT``, so a smaller ``TIMEOUT`` written later frees such
+slots at once. Only CAPTURE slots time out. The resulting window and the
+outcome of a word that meets the timeout are given in the interface
+specification.
+
+The slots' events live in two event stores of 512 x 32 bits. Slot s uses
+store s[2], words {s[1:0], w[6:0]} (128 words a slot). Event e goes into
+word e/2, bits 15:0 for an even e and 31:16 for an odd one, as its 12-bit
+level zero-extended to 16 bits, written with a two-bit byte mask. After
+normalization, words 0 to 63 of the slot hold four 8-bit levels each, with
+event 4w + b in byte b of word w.
+
+
+Normalizer
+==========
+
+The normalizer takes FULL slots in order of filling. It reads the slot's 256
+events three times (sum, absolute deviation, rescale) and writes the levels
+back in place. For events x[0] to x[255] (unsigned 12-bit):
+
+::
+
+   mean   = floor((sum(x) + 128) / 256)                    12 bits
+   mad    = floor((sum(|x - mean|) + 128) / 256)            12 bits
+   recip  = 0 if mad = 0, else floor((2^20 - 1) / mad)      20 bits
+   d      = x - mean                                        13 bits, signed
+   scaled = (d * recip + 2^14) >>> 15                       arithmetic shift
+   level  = min(max(128 + scaled, 0), 255)                  8 bits
+
+Both averages round half up. ``scaled`` is about 32 d/mad, rounded half up
+(towards plus infinity on a tie), so one MAD is 32 levels and the 8-bit range
+covers about 4 MAD on each side of the mean. The product d x recip needs 33
+signed bits (at most 4,095 x 1,048,575). Anything beyond the range is clamped
+to 0 or 255.
+
+A MAD of zero gives ``recip`` = 0 and so every level 128. It happens for a
+flat chunk, and also when only a few events differ from the rest (one event
+100 above 255 equal ones gives a deviation sum of 100 and a MAD of 0). With
+``MIN_MAD`` at its reset value of 1 such a chunk is flat and never ejected.
+With ``MIN_MAD`` = 0 it is not flat and is judged on its cost like any
+other.
+
+As an example, take a chunk with 200 events at level 2,000, 50 at 2,040 and
+6 at 3,000.
+
+.. list-table:: Normalizer example
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Quantity
+     - Value
+   * - sum(x)
+     - 520,000
+   * - mean
+     - floor(520,128 / 256) = 2,031
+   * - sum(\|x - mean\|)
+     - 200 x 31 + 50 x 9 + 6 x 969 = 12,464
+   * - mad
+     - floor(12,592 / 256) = 49
+   * - recip
+     - floor(1,048,575 / 49) = 21,399
+   * - x = 2,000
+     - d = -31, (-663,369 + 16,384) >>> 15 = -20, level 108
+   * - x = 2,040
+     - d = 9, (192,591 + 16,384) >>> 15 = 6, level 134
+   * - x = 3,000
+     - d = 969, (20,735,631 + 16,384) >>> 15 = 633, clamped to level 255
+
+The rescale pass reads event words 2w and 2w + 1 before it writes level word
+w, and word w is only read for a level word at or below w. The in-place
+write-back therefore never overwrites an event that is still to be read.
+The slot becomes READY, with its MAD, when its last level word is written,
+and READY slots go to the engine in order of normalization. The rescale
+multiplies by shift and add, 13 cycles an event, so a slot takes a few
+thousand cycles, far less than a chunk against the full reference. At
+realistic event rates (far below one word a cycle on average) the normalizer
+therefore keeps ahead of the chain. A long run of back-to-back words into one
+event store delays the write-back, but no event is lost.
+
+On an event store, port 0 serves capture writes first and normalizer writes
+in the other cycles. Port 1 serves replay reads first (at most one in four
+cycles) and normalizer reads in the other cycles. Capture, normalizer and
+replay always work on different slots, so they meet on a port but never on
+an address.
+
+
+PE chain
+========
+
+Cost recurrence
+---------------
+
+PE j holds reference level r[j] of the current tile. For event i (an 8-bit
+level q[i]) it computes
+
+::
+
+   D[i][j] = sat16( |q[i] - r[j]| + min(D[i-1][j], D[i][j-1], D[i-1][j-1]) )
+
+where sat16 gives 0xFFFF for any sum of 0xFFFF or more. The boundary values
+are:
+
+* D[-1][j] = 0 for every j. A match may start anywhere in the reference, so
+  on the event that carries the first flag the own operand D[i-1][j] and the
+  diagonal operand D[i-1][j-1] are both 0.
+* D[i][-1] is ``chain_in_cost`` of ``u_cluster0``, which is 0xFFFF in tile 0
+  and the spill entry i (the chain end's D[i] of the previous tile) in later
+  tiles. The diagonal operand of PE 0 is the same input for event i - 1.
+* The tile's result is the lowest D[255][j] over its real PEs, with its
+  position.
+
+The largest real cost is 256 x 255 = 65,280, so a real PE never saturates.
+The own operand is the PE's own cost register, the up operand D[i][j-1] is
+the upstream PE's cost register, and the diagonal operand is a copy of the
+upstream cost taken on the previous valid event. All three are register
+outputs, so the PE's critical path is one three-way minimum, a 16-bit add and
+the saturation. The absolute difference is formed one cycle early from the
+upstream PE's event register. For that reason a PE switches from its current
+to its shadow level when the upstream event register holds the first flag,
+in the same cycle. A PE updates only on a valid event, so bubbles pass
+through without effect.
+
+Pass PEs and the best
+---------------------
+
+Each shadow level has a pass flag, set by the loader for positions beyond the
+reference's end. A pass PE uses an absolute difference of 0 and forces its
+own and diagonal operands to 0xFFFF, also on the first event. Its cost is
+therefore exactly the upstream cost, so the real PEs on either side of it
+behave as neighbours.
+
+On the last event (i = 255) a running best (cost and distance) travels with
+the chain. Tile control feeds {0xFFFF, 0} into ``u_cluster0``, and each PE
+passes on
+
+::
+
+   if (D < best_in.cost and not pass)  best_out = {D, 0}
+   else                                best_out = {best_in.cost, best_in.distance + (pass ? 0 : 1)}
+
+An equal cost keeps the upstream best, so the lowest position wins a tie. A
+pass PE never takes the best and does not count in the distance. At the chain
+end the distance is the number of real PEs downstream of the best, which the
+decision subtracts from the tile's last real position.
+
+Cluster boundary and latency
+----------------------------
+
+A cluster registers every chain input once and then runs its P PEs. Its
+outputs come straight from the registers of PE P - 1 (and from the token and
+reference output registers). Every chain signal takes P + 1 cycles through a
+cluster, so the chain from tile control's output register to ``chain_out``
+of ``u_cluster3`` takes 4(P + 1) cycles, 132 at P = 32. The chain is one-way,
+so the extra register on every hop changes no result, and each cluster
+boundary is a register-to-register path.
+
+At the chain ports the cost belongs to the event that was on the event and
+valid signals one cycle earlier, and the best cost and distance to the event
+that was there two cycles earlier. The best is meaningful only for the last
+event.
+
+
+Reference layout
+================
+
+For a reference of L levels (a multiple of 4, from 4 to 8,192) and N = 4P:
+
+::
+
+   T  = ceil(L / N)                 tiles
+   R  = L - (T - 1) * N             real levels in the last tile (4 to N)
+   Rc = R / 4                       real levels per cluster in the last tile
+
+Tiles before the last fill every PE. In the last tile, cluster c has Rc real
+levels in its PEs 0 to Rc - 1 and the rest are pass PEs. Spreading the last
+tile evenly over the four clusters keeps every bank at exactly L/16 words,
+so a full reference fills each 512-word bank for any P from 24 to 36. Chain
+order is ``u_cluster0`` first. PE k of cluster c holds
+
+::
+
+   pos = t*N + c*P + k              for t < T - 1
+   pos = (T-1)*N + c*Rc + k         for t = T - 1 and k < Rc
+
+and that level is stored in bank c, word t*P/4 + k/4, byte k mod 4. The host
+writes the banks through the ``REFERENCE`` window of the register map.
+
+.. list-table:: Layout examples for L = 8,192
+   :header-rows: 1
+   :widths: 22 13 13 13 39
+
+   * - PE_COUNT
+     - T
+     - R
+     - Rc
+     - Example positions
+   * - 32 (N = 128)
+     - 64
+     - 128
+     - 32
+     - Position 1,000 is tile 7, cluster 3, PE 8, so bank 3, word 58,
+       byte 0. Position 8,191 is bank 3, word 511, byte 3. No PE is a pass
+       PE.
+   * - 24 (N = 96)
+     - 86
+     - 32
+     - 8
+     - Position 1,000 is tile 10, cluster 1, PE 16, so bank 1, word 64,
+       byte 0. The last tile starts at 8,160, and cluster c holds 8,160 + 8c
+       to 8,167 + 8c in PEs 0 to 7 (words 510 and 511). PEs 8 to 23 of every
+       cluster are pass PEs. Position 8,181 is cluster 2, PE 5, so bank 2,
+       word 511, byte 1.
+
+In the P = 24 case, a best at cluster 2, PE 5 of the last tile reaches the
+chain end with a distance of 10 (PEs 6 and 7 of cluster 2 and PEs 0 to 7 of
+cluster 3, the pass PEs not counting). The decision gives 8,191 - 10 =
+8,181, the position above. A shorter reference works the same way. With L =
+1,000 at P = 32 there are 8 tiles, R = 104 and Rc = 26, so the last tile
+holds positions 896 + 26c to 921 + 26c in cluster c.
+
+
+Tile loading
+============
+
+Tile control starts every tile load with a token that travels down the chain
+with the events. ``chain_in_load`` is high for one cycle, with
+``chain_in_restart`` set to start again at tile 0 and ``chain_in_load_levels``
+giving the number of real levels per cluster in the tile being loaded (P, or
+Rc for the last tile). The token leaves each cluster unchanged, with the
+latency of an event.
+
+A cluster's loader starts when the token leaves the cluster's input
+register. On a restart it sets its word pointer to 0. It then reads P/4
+words from port 1 of its bank at the pointer, advances the pointer by P/4,
+captures each word in the cycle after its read and shifts the P levels into
+the shadow registers. Levels with an index of ``load_levels`` or more get the
+pass flag. The shadow chain has its own clock gate, enabled only while
+shifting, and a load takes at most P/4 + P + 4 cycles (49 at P = 36).
+
+In the last tile at P = 24 the loader reads words 510 to 515. The 9-bit
+address wraps, so words 512 to 515 are read from words 0 to 3, and their
+levels (index 8 to 23) are all pass levels, so their contents don't matter.
+
+The token for tile t + 1 leaves tile control 64 cycles after event 0 of tile
+t. By then event 0 has passed every PE of a cluster (P + 1 is at most 37),
+so every PE has already moved its shadow level into its current level, and
+the load ends at least 192 - 49 = 143 cycles before event 0 of tile t + 1
+arrives.
+
+
+Tile control and the chunk schedule
+===================================
+
+A chunk runs as T tiles back to back. Event i of tile t is driven into the
+chain at cycle S + 256t + i, where S is the chunk's start. Each event carries
+the first flag on i = 0 and the last flag on i = 255. Tile control reads the
+chunk's level word i/4 from the event store one word per four cycles (64
+reads a tile) and sends the events on consecutive cycles.
+
+.. list-table:: One chunk, relative to its start S
+   :header-rows: 1
+   :widths: 45 55
+
+   * - What
+     - Cycle
+   * - Event i of tile t on ``chain_in`` of ``u_cluster0``
+     - S + 256t + i
+   * - Load token for tile t + 1 (t + 1 < T)
+     - S + 256t + 64
+   * - Restart token for the next chunk
+     - S + 256(T - 1) + 64
+   * - Take of the next chunk, when it starts back to back
+     - S + 256T - 5
+   * - Event i of tile t on ``chain_out`` of ``u_cluster3``
+     - S + 256t + i + 4(P + 1)
+   * - Spill write of entry i from tile t
+     - about S + 256t + i + 4P + 6
+   * - Spill read of entry i for tile t + 1
+     - about S + 256(t + 1) + i - 2
+   * - Tile t's best on ``chain_out`` of ``u_cluster3``
+     - S + 256t + 4P + 261
+   * - Result written into the result queue (last tile)
+     - S + 256T + 4P + 8
+
+The spill is written and read in the same cycle at different addresses. An
+entry is read at least 256 - 4P - 8 cycles (104 at P = 36) after it was
+written and before it is written again, and in a cycle with both the read
+address runs about 4P + 8 entries ahead of the write address. The two never
+meet for any P from 24 to 36. The spill holds D in bits 15:0 at address i.
+Tile 0 feeds 0xFFFF instead of a spill entry.
+
+Every last tile sends the restart token 64 cycles after its event 0, whether
+or not the next chunk is known yet. The shadow levels then hold tile 0 until
+the next first flag, however long the engine waits, and the reference can't
+change before the engine has gone idle and started again. A chunk starts in
+one of two ways.
+
+* Back to back. If, at event 252 of the current chunk's last tile, ``run`` is
+  set, a chunk is READY and a result queue entry is free for it, tile control
+  takes that chunk (``chunk_take``) and drives its event 0 at S + 256T, right
+  after the current chunk.
+* From waiting. Otherwise tile control waits, and takes the next chunk as
+  soon as ``run`` is set, a chunk is READY and an entry is free. Event 0
+  follows five cycles after the take.
+
+An engine start is ``run`` set while the engine is idle, which includes the
+first start after a reset. It sends a restart token at once and takes no
+chunk for ``START_WAIT`` = 6P + 32 cycles (224 at P = 32), so tile 0 is
+always loaded from the current bank contents. ``START_WAIT`` covers the loads
+of all four clusters, the last of which ends at most 3(P + 1) + 1 + P/4 + P +
+4 = 4.25P + 8 cycles after the token. The restart token of a last tile comes
+at least 192 cycles before the next event 0, which is more than a load
+needs.
+
+The result queue holds two entries, and a chunk counts against it from its
+take until its result leaves the queue. Tile control takes a chunk only when
+fewer than two entries are used or promised, so the queue can never overflow.
+Clearing ``run`` stops the engine after the current chunk, whose result still
+arrives. A chunk taken in the cycle in which ``run`` is cleared runs to
+completion. Setting ``run`` again before the engine has stopped simply
+continues.
+
+``THRESHOLD``, ``MIN_MAD``, ``REF_LENGTH`` and the two eject bits of
+``CONTROL`` are sampled when the chunk is taken, five cycles before its event
+0 is driven, and hold for the whole chunk. ``REF_LENGTH`` can change only
+while the engine is idle, so the restart token and the chunk always see the
+same length.
+
+Chunk time
+----------
+
+``CHUNK_CYCLES`` counts from the cycle in which event 0 of tile 0 is driven
+(cycle 0) to the cycle in which the result is written into the result queue.
+With the latencies above it is
+
+::
+
+   CHUNK_CYCLES = 256*T + 4*P + 8
+
+which gives 16,520 cycles (200 us) for the full reference at P = 32, 22,120
+at P = 24 and 14,744 at P = 36, against the specification's limit of 26,000.
+When READY chunks keep coming, a chunk starts every 256T cycles (16,384 at
+P = 32), which is about 5,000 decisions per second against the required
+3,100. The testbench's sustained workload reports the figure
+``chunk_cycles``, the most cycles from a chunk's first event entering the
+chain to its result on the result bus, which is ``CHUNK_CYCLES`` + 1 when the
+queue is empty.
+
+
+Decision and result
+===================
+
+The decision registers each tile's best from ``u_cluster3`` and turns the
+distance into a position:
+
+::
+
+   tile position = last real position - best_distance
+   last real position = t*N + N - 1           for t < T - 1
+                      = (T-1)*N + R - 1       for the last tile
+
+The chunk's best starts as {0xFFFF, position 0}, and a tile replaces it only
+with a strictly lower cost, so the earliest tile wins a tie. Because real
+costs are below 0xFFFF, the first tile always replaces the start value. After
+the last tile the decision forms
+
+::
+
+   match = best_cost <= THRESHOLD
+   flat  = mad < MIN_MAD
+   eject = eject_enable and not stale and not flat and (match == eject_on_match)
+
+with the values sampled at the chunk's take, and writes the 48-bit result
+into the queue three cycles after the last tile's best leaves ``u_cluster3``.
+If ``eject`` is set, a one-cycle ``eject_valid`` with the chunk's channel
+goes to the macro in the same cycle, from registers beside its pins, so the
+eject never waits for the host. The eject is decided one cycle before the
+write, and the word's stale bit one cycle later, so a read start that arrives
+in between gives a word with both eject and stale set. The result word and
+the rules of ``result_valid`` and ``result_ready`` are in the interface
+specification.
+The word's stale bit is frozen when it is first presented, the sequence
+number counts results modulo 8 from 0 after a core reset, and the eject bit
+says whether the command was sent.
+
+The stale state of a chunk is kept in two places. While its slot holds it,
+the slot table keeps the bit and shows it on ``chunk_stale``. Tile control
+copies it at ``chunk_take`` and from that cycle on also sets it on every
+``read_start_seen`` of the chunk's channel, until the result is written. The
+copy matters because the slot is released after its last replay read, about
+4P + 12 cycles before the result is written, and may already hold a new read
+by then. The result queue then marks its entries that have not yet been
+presented, and the value written into the queue includes a read start seen in
+the same cycle.
+
+
+Control
+=======
+
+The register port is a four-phase handshake on ``cfg_clk`` (20 MHz,
+asynchronous to ``clk``). The front end (``config_port``) registers
+``cfg_req`` and, on its rising edge, ``cfg_write``, ``cfg_addr`` and
+``cfg_wdata``, which the protocol then holds still. The request crosses into
+``clk`` through a two-flop synchronizer, the core performs the access once
+and raises its acknowledge level, and that level crosses back through a
+two-flop synchronizer into ``cfg_ack``. Address and write data cross as
+qualified data, and read data is captured into ``cfg_rdata`` when the
+synchronized acknowledge rises.
+
+The configuration and status registers sit in the core domain. A reference
+write goes from ``control`` to ``u_cluster0`` as ``ref_in_*`` with a one-hot
+``ref_in_select`` (1 << bank). Each cluster writes its bank through port 0
+when bit 0 of the select is set and passes the write on with the select
+shifted right by one, one cycle per cluster. The core raises its acknowledge
+for a ``REFERENCE`` write only after the word is in its bank, so a write that
+was acknowledged is never lost to a core reset. Reference and length writes
+are refused unless the engine is idle (``run`` clear and the last chunk
+finished). Since tile loads happen only while the engine is not idle, bank port
+0 writes and port 1 reads never overlap.
+
+
+Raw pass-through
+================
+
+The other half's 72-bit raw-sample bus enters on the west edge and leaves on
+the east edge through exactly two flop stages, so ``raw_out`` is ``raw_in``
+delayed by two ``clk`` cycles and the outside path from the west launch flop
+to the east capture flop is three cycles. Stage A sits beside the west pins
+and stage B beside the east pins, and the 2.9 mm between them runs on met5
+over the lower cluster row. The flops have no reset, so the bus keeps flowing
+through either reset. They are scan flops like all others, so in scan shift
+``raw_out`` carries scan data.
+
+A met5 wire of 1.6 um x 2,900 um has about 52 ohm and 0.26 pF (plate and
+edge capacitance from the technology LEF), so one strong buffer drives it in
+well under a nanosecond and no repeater is needed over a cluster. The stage A
+to stage B path has the full 11.76 ns.
+
+
+Resets
+======
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop ``reset_sync`` in their own domain. ``test_mode`` bypasses both
+synchronizers. The clusters take the synchronized core reset.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Core reset (``rst_n``) alone
+     - Configuration reset (``cfg_rst_n``) alone
+   * - Engine, slots, normalizer, chain control, result queue
+     - cleared, engine idle, every slot FREE, queue empty
+     - keep running
+   * - Registers
+     - every register back to its reset value, ``STATUS.core_reset`` set,
+       ``DROPPED``, ``CHUNK_CYCLES`` and the sequence number 0
+     - keep their values
+   * - SRAM contents
+     - kept, so the reference survives, but ``REF_LENGTH`` returns to 8,192
+     - kept
+   * - Macro port
+     - ``eject_valid`` low, event words ignored
+     - unaffected
+   * - Result port
+     - ``result_valid`` low, results in the queue are lost
+     - unaffected
+   * - Register port
+     - no acknowledge while in reset, a request held across it is performed
+       once after it
+     - front end cleared (``cfg_ack`` and ``cfg_rdata`` 0), a request held
+       across it is performed again after it
+   * - Raw pass-through
+     - unaffected (no reset)
+     - unaffected
+
+Flops that drive SRAM address, data and mask pins have no reset. An
+asynchronous reset assertion can then only drop the SRAM enables, and never
+changes an address or data bit under a write in progress, so a kept
+reference word can't be corrupted. Chain valid, first, last and token flags
+are reset. Cost, level and shadow registers need no reset, since each tile
+starts from the first flag and a restart token reloads tile 0 before any
+chunk.
+
+
+Memories
+========
+
+.. list-table:: SRAMs
+   :header-rows: 1
+   :widths: 22 26 22 15 15
+
+   * - Instance
+     - Macro
+     - Contents
+     - Port 0 (read/write)
+     - Port 1 (read)
+   * - ``u_cluster0..3/u_reference_bank``
+     - sky130_sram_2kbyte_1rw1r_32x512_8 (683.1 x 416.54 um)
+     - the cluster's levels, four a word
+     - host writes
+     - tile loads
+   * - ``u_event_store0``, ``u_event_store1``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - slots 0 to 3 and 4 to 7
+     - capture writes, normalizer write-back
+     - normalizer reads, replay
+   * - ``u_spill``
+     - sky130_sram_1kbyte_1rw1r_32x256_8 (479.78 x 397.5 um)
+     - one column of 256 costs
+     - chain-end writes
+     - reads for PE 0
+
+Every SRAM sits behind a wrapper (``sram_512x32``, ``sram_256x32``) that
+handles the active-low selects and drives both clock pins from the same
+clock. The macros give read data after the falling clock edge, and their
+model drives it unknown between reads. Each read port therefore has a capture
+register beside the output pins that loads only in the cycle after a read,
+and read data is valid from that register one cycle after the read request.
+The read data reaches the capture register about 6.6 ns after the clock edge
+at ss, leaving about half a period. The kit has typical Liberty only for these
+macros, so SRAM timing and power figures are estimates. Their address and
+mask pins carry a 0.04 ns slew limit that no standard cell meets, and these
+pins are listed with that reason in the sign-off configuration.
+
+
+Clocks and modes
+================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 12.12 ns (82.5 MHz)
+     - everything except the register port's front end
+   * - ``cfg_clk``
+     - 50 ns (20 MHz), asynchronous to ``clk``
+     - register port front end and its synchronizers
+
+The two modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift``
+(both 1), with both clocks at 40 ns (25 MHz) in ``shift``. Setup uncertainty
+is 0.36 ns and hold uncertainty 0.05 ns in both modes. Timing is signed off at
+ss_100C_1v60 with 5% OCV, and at ff_n40C_1v95 for hold.
+
+The only paths between the clocks are the request and acknowledge levels,
+which enter two-flop synchronizers, and the qualified address, write data and
+read data. Every one of them is bounded with ``set_max_delay
+-ignore_clock_latency`` 12.0 ns and has no hold check. The bound is one
+``clk`` period, shorter than the two ``clk`` edges that the request needs to
+pass its synchronizer, so the qualified data has settled before the core uses
+it. On the way back the read data waits for two ``cfg_clk`` edges.
+
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate``
+wrapper. They switch the shadow chain in each cluster, the slot registers,
+the normalizer's accumulators and the configuration registers, and their
+test enable is ``scan_en``.
+
+
+Scan
+====
+
+All flops are mux-D scan flops, swapped in after the floorplan and stitched
+by location after a first global placement. There are eight chains.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Chain
+     - Clock
+     - Path
+   * - 0 to 3
+     - ``clk``
+     - ``scan_in[i]``, chain i of ``u_cluster0``, then of ``u_cluster1``,
+       ``u_cluster2`` and ``u_cluster3`` in chain order, then top flops near
+       the chain's turn, to ``scan_out[i]``
+   * - 4 to 6
+     - ``clk``
+     - top ``clk`` flops, balanced between the three chains
+   * - 7
+     - ``cfg_clk``
+     - the register port's front end
+
+At P = 32 a cluster has about 3,400 flops, about 850 in each of its chains,
+so chains 0 to 3 are the longest at about 3,400 flops. Shifting one pattern
+takes about 136 us at 25 MHz. The scan ports of a cluster sit beside its
+chain ports, so scan wiring follows the chain hops. No chain mixes ``clk``
+and ``cfg_clk``, and the clusters and the top share one balanced ``clk``, so
+no lockup latches are needed. Each cluster declares its scan ports in RTL,
+with the outputs tied low until stitching.
+
+
+Floorplan
+=========
+
+Die and regions
+---------------
+
+The die is 3,000 x 1,890 um (1.59:1, long east-west). The clusters sit in a
+2 x 2 serpentine with 40 um channels, the west column holds the engine's top
+units, and the north strip holds the readout macro and the capture side.
+
+::
+
+   y=1890 +---------------------------------------------------+-------------+------+
+          | u_event_store0     u_event_store1      capture    |  u_readout  |      |
+          |              normalizer                           |  and halo   |      |
+   y=1380 +------------+----------------------+--+------------+-------------+      |
+          |  u_spill   | u_cluster0 (R0)      |  | u_cluster1 (R0)          |      |
+          |            |                      |  |                          |      |
+          |  tile  ----|-> in ------> out ----|->|-> in ------> out --------|--+   |
+    y=730 |  control   +----------------------+  +--------------------------+  |   |
+          |     ^------|-- out <------ in <---|<-|-- out <------ in <-------|--+   |
+          |  decision  | u_cluster3 (R180)    |  | u_cluster2 (R180)        |      |
+          |  control   |                      |  |                          |      |
+          |  stage A ==|===== raw band on met5 ==============================|=> B  |
+     y=40 +------------+----------------------+--+--------------------------+------+
+          |  south margin: result, register port, clocks, resets, scan             |
+      y=0 +------------------------------------------------------------------------+
+          x=0         x=600                x=1750 x=1790                x=2940  x=3000
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Region
+     - Extent (um)
+     - Contents
+   * - South margin
+     - y 0 to 40
+     - south pins, the root of the ``clk`` trunk
+   * - Lower cluster row
+     - y 40 to 690
+     - ``u_cluster3`` (x 600 to 1,750) and ``u_cluster2`` (x 1,790 to
+       2,940), both R180
+   * - Row channel
+     - y 690 to 730
+     - clock branches to the four cluster clock pins
+   * - Upper cluster row
+     - y 730 to 1,380
+     - ``u_cluster0`` (x 600 to 1,750) and ``u_cluster1`` (x 1,790 to
+       2,940), both R0
+   * - Column channel
+     - x 1,750 to 1,790
+     - ``clk`` trunk, hops 0 to 1 and 2 to 3 cross it
+   * - West column
+     - x 0 to 600, y 40 to 1,380
+     - ``u_spill`` in the upper part, tile control and the spill's
+       registers at the mouth of the row channel, decision, result queue,
+       control, register port front end and raw stage A in the lower part
+   * - East margin
+     - x 2,940 to 3,000
+     - raw stage B, hop 1 to 2, strap ends
+   * - North strip
+     - y 1,380 to 1,890
+     - ``u_readout`` with its halo, the event stores, event capture, slot
+       table and normalizer
+
+The widths add up as 600 + 1,150 + 40 + 1,150 + 60 = 3,000 um and the
+heights as 40 + 650 + 40 + 650 + 510 = 1,890 um. The west column is the spill
+(479.78 um) with about 60 um of routing on each side. The north strip is the
+macro (450 um) and its 20 um halo, plus 40 um between the halo and the upper
+row for the registers beside the macro's pins. The east margin takes the 72
+stage B flops, the strap ends and the 109 wires of hop 1 to 2, for which it
+has about 190 vertical tracks on met2 and met4.
+
+.. list-table:: Macro placement (lower-left corner of the placed outline)
+   :header-rows: 1
+   :widths: 24 20 18 38
+
+   * - Instance
+     - Orientation
+     - Origin (um)
+     - Reason
+   * - ``u_cluster0``
+     - R0
+     - (600, 730)
+     - chain inputs face the west column
+   * - ``u_cluster1``
+     - R0
+     - (1,790, 730)
+     - inputs face ``u_cluster0``'s outputs across the column channel
+   * - ``u_cluster2``
+     - R180
+     - (1,790, 40)
+     - inputs face east, into the east margin below ``u_cluster1``'s
+       outputs
+   * - ``u_cluster3``
+     - R180
+     - (600, 40)
+     - inputs face ``u_cluster2``'s outputs, outputs face the west column
+   * - ``u_readout``
+     - R0
+     - (1,940, 1,440)
+     - abuts the north edge, its east edge in line with ``u_cluster1``'s
+   * - ``u_spill``
+     - MX (FS)
+     - (60.1, 922.5)
+     - read data pins face tile control at the channel mouth
+   * - ``u_event_store0``
+     - MX (FS)
+     - (60, 1,420)
+     - read data pins face south, towards the engine
+   * - ``u_event_store1``
+     - MX (FS)
+     - (900, 1,420)
+     - read data pins face south, towards the engine
+
+Every macro of the top has a 20 um halo without cells. The SRAMs have pins
+on all four edges (``clk0`` of the 512-word macro on the west, some ``addr1``
+bits on the south), so the scripts read pin sides from the LEF and every
+SRAM keeps routing room on all sides. The spill sits 60 um below the north
+strip, and the event stores leave 40 um of the north strip below them and
+53 um above. The SRAMs of the top are turned MX so that their port 1 read
+data, which feeds the replay and the spill return, faces the engine in the
+south-west.
+
+No top signal crosses the readout macro or its halo on any layer. Its digital
+pins are on its south edge, and the registers beside them sit in the 40 um
+strip below the halo. The macro's analog pins are on its north edge at the
+die edge, and ``analog_vref``, ``analog_ibias`` and ``analog_monitor`` are
+top pins placed on them.
+
+Cluster outline
+---------------
+
+Cluster utilization is the standard-cell area after scan over the cluster's
+core less its bank and the bank's halo. The sign-off command's own
+utilisation figure also counts the bank and the tap cells and reads about
+70%, so the floorplan script measures ours.
+
+.. list-table:: Cluster outline
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Quantity
+     - Value
+   * - Cells after scan
+     - about 16,500 of about 13 um², 214,500 um²
+   * - Placement area for 50%
+     - 429,000 um²
+   * - Bank with a 10 um halo
+     - 703.1 x 436.54 um, 306,900 um²
+   * - Outline
+     - 1,150 x 650 um
+   * - Core
+     - 11 sites (5.06 um) and 2 rows (5.44 um) in from the outline, 234
+       rows, 1,139.88 x 636.48 um (725,500 um²)
+   * - Placement area
+     - 725,500 - 306,900 = 418,600 um²
+   * - Utilization
+     - 51.2% at 16,500 cells, 50% at about 16,100 cells
+
+The outline is fixed at RTL freeze, and P is chosen after the first
+synthesis to bring the cluster nearest 16,500 cells. The floorplan check
+holds the measured utilization between 47% and 56%, since placement repair
+adds buffers. The bank's halo is 10 um rather than the 20 um of the top's
+macros. A 20 um halo takes 330,100 um², and 16,500 cells at 50% would then
+need an outline about 1,210 um wide, which leaves a west column of 480 um,
+too narrow for the spill and the nets that pass it.
+
+In the cluster's R0 frame the bank is placed MX, centered east-west, with its
+halo reaching the core's north edge. Its port 1 read pins then face south,
+towards the loader and the PEs, and its write pins face north, where the halo
+and the core margin leave about 15 um for routing them round the bank. The
+PEs fill the band south of the bank and the two regions beside it in chain
+order, from the west edge to the east edge, and the loader sits between the
+bank and the PE band.
+
+.. list-table:: Cluster pins (R0 frame)
+   :header-rows: 1
+   :widths: 40 12 14 34
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position
+   * - ``chain_in_*``, ``ref_in_*``, ``scan_in[3:0]`` (109 pins)
+     - west
+     - met3
+     - from 20 um above the south edge at a 2.04 um pitch, up to 242 um
+   * - ``chain_out_*``, ``ref_out_*``, ``scan_out[3:0]`` (109 pins)
+     - east
+     - met3
+     - each at the height of its input partner
+   * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
+     - south
+     - met2
+     - from the middle (x = 575 um) eastwards, 10.12 um apart
+   * - ``VDD``, ``VSS``
+     - over the core
+     - met4
+     - the cluster's straps
+
+A hop carries 59 chain wires, 46 reference write wires and 4 scan wires.
+Because every output sits at the height of its input, hops 0 to 1 and 2 to 3
+are straight horizontal wires of about 40 um across the column channel.
+With the lower row turned R180, the pins of ``u_cluster2`` and ``u_cluster3``
+end up near the row channel too, so hop 1 to 2 runs from ``u_cluster1``'s
+east edge down the east margin to ``u_cluster2``'s east edge (at most about
+600 um), and both ends of the chain meet tile control at the west mouth of
+the row channel. No hop needs tracks along the 40 um column channel, which
+carries only the ``clk`` trunk and a few top nets.
+
+Pins at the top
+---------------
+
+The raw bus pins are on met3 at a 3.4 um pitch, ``raw_in`` on the west edge
+and ``raw_out`` on the east edge, from y = 240 um up to 481.4 um. The raw
+band over the lower cluster row, from y = 220 to 490 um, holds no top strap,
+so the 72 wires run on met5 at its 3.4 um pitch (244.8 um) with clearance on
+both sides. The result and register port pins are on met2 along the south
+edge below the west column from x = 20 um, followed by ``cfg_clk``,
+``cfg_rst_n`` and the scan pins. The ``clk`` pin is on the south edge under
+the column channel (x = 1,770 um), with ``rst_n``, ``test_mode`` and
+``scan_en`` beside it. The analog pins sit on the north edge straight above
+the macro's own, the ``VDDA`` pins on the north edge beside the macro, and
+``VDD`` and ``VSS`` are the met5 strap ends on the west and east edges.
+
+
+Power grid
+==========
+
+Power estimate
+--------------
+
+The static drop budget is 3% per digital rail, split as 1.0% inside a
+cluster and 2.0% in the top grid because the drops of the two levels add.
+The sign-off command computes IR at the typical corner, so the budget is
+18 mV for a cluster and 36 mV for the top at 1.8 V. The currents are an
+estimate, derived as follows for the typical corner at 82.5 MHz.
+
+* A clocked flop spends about 73 fJ a cycle. That is 40 fJ inside the
+  flop's clock pin (``dfxtp_1``, rise plus fall, tt Liberty), 16 fJ for about
+  5 fF of pin and wire on the clock net at 1.8 V, and 30% more for the clock
+  tree. At 82.5 MHz that is 6.0 uW a flop.
+* A logic cell output toggles about 0.25 times a cycle at about 17 fJ a
+  toggle (internal energy plus 4 fF of load), 0.35 uW a cell.
+* A cluster has about 3,100 flops clocked every cycle (the shadow chain is
+  gated) and 13,100 logic cells. That gives 18.6 mW of clock, 2 mW of flop
+  outputs and 4.6 mW of logic, about 25 mW, or 1.5 uW a cell (18 nW per
+  cell per MHz).
+
+We use 1.5 uW a cell for both levels, each SRAM at 6 mW and the readout
+macro at 4 mW. The sign-off power run on the sustained workload replaces the
+estimate, and the grid below stays within its shares even with twice the
+estimated logic power.
+
+.. list-table:: Power budget (estimate, typical corner)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Consumer
+     - Logic (mW)
+     - Macros (mW)
+     - Current at 1.8 V (mA)
+   * - One cluster
+     - 25
+     - 6
+     - 17
+   * - Top's own cells and macros
+     - 20
+     - 22 (three SRAMs and the readout macro)
+     - 23
+   * - Whole die
+     - 120
+     - 46
+     - 92
+
+Straps
+------
+
+Sheet resistances are from the sky130 technology LEF: met1 0.125 ohm/sq,
+met4 0.047 ohm/sq and met5 0.0285 ohm/sq, with via4 at 0.38 ohm a cut. VDD
+and VSS straps run in pairs.
+
+.. list-table:: Digital grid
+   :header-rows: 1
+   :widths: 10 8 11 10 21 40
+
+   * - Level
+     - Layer
+     - Direction
+     - Width (um)
+     - Pair pitch (um)
+     - Notes
+   * - cluster
+     - met1
+     - horizontal
+     - 0.48
+     - one rail a row
+     - standard-cell rails
+   * - cluster
+     - met4
+     - vertical
+     - 1.74
+     - 84.83, VDD and VSS 3.4 apart
+     - the cluster's supply pins. The pitch is an eighth of the distance
+       between the bank's two ground columns, so one pair lies on the bank's
+       west supply columns and is carried across the bank on them.
+   * - top
+     - met4
+     - vertical
+     - 5.0
+     - 100, 10 apart
+     - over the top's rows, stopping at macro halos. The pairs under the
+       readout macro's supply stubs (200 um apart on its south edge) are
+       carried across the halo to them.
+   * - top
+     - met5
+     - horizontal
+     - 5.0
+     - 60, 10 apart
+     - fed at both ends. None in the raw band (y 220 to 490 um) or within
+       40 um of the north edge, and cut back at the readout macro's halo.
+
+The met5 straps join the clusters' met4 pins and the SRAMs' met4 supply
+stripes at every crossing. West of the readout macro the straps above the
+halo's bottom end at the halo and are fed from the west edge only. The raw
+band leaves a gap of about 300 um between straps of one net, so the strap on
+either side serves about 180 um instead of 60 um. The band lies over the
+reference banks of the lower clusters, where the load is about half that of
+the PE band, and this keeps those straps within the share.
+
+.. list-table:: Static drop (estimate)
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Path
+     - Model
+     - Drop
+   * - Top met5 strap across the die (3,000 um, fed at both ends, 60 um of
+       the PE band's load, 3.2e-8 A/um²)
+     - J x 60 x r5 x L² / 8
+     - 12 mV
+   * - Top met5 strap beside the raw band (180 um of load, 1.7e-8 A/um²
+       along its length)
+     - J x 180 x r5 x L² / 8
+     - 20 mV
+   * - Top met5 strap in the north strip (1,920 um, fed from the west, logic
+       and two event stores)
+     - cantilever
+     - 13 mV
+   * - Cluster met4 over the raw band (320 um between met5 feeds, 1.5 times
+       the average density)
+     - J x 84.8 x r4 x s² / 8
+     - 1.4 mV
+   * - Cluster met1 rail between met4 straps (84.8 um)
+     - J x 2.72 x r1 x p² / 8
+     - 0.03 mV
+
+The worst total is about 21 mV (1.2%) against 54 mV (3%). With twice the
+estimated logic power the top straps reach about 25 mV across the die and
+34 mV beside the raw band, still within 36 mV. The heaviest met5 strap
+carries about 4.6 mA at its end, 0.9 mA/um against the technology LEF's
+10.17 mA/um. The cluster's drop is far below its share, so its strap pitch is
+set by the bank's supply columns and uses 4.1% of the met4 tracks.
+
+VDDA
+----
+
+The macro's analog supply ``VDDA`` never touches the digital grid. It enters
+on two met5 pins on the north edge, 40 um outside the macro on each side,
+and runs on met5 from there to the macro's ``VDDA`` pins on its west and east
+edges. The digital met5 straps end 40 um below the north edge, so ``VDDA``
+crosses none of them. The macro's ``VDDA`` pins must therefore lie within
+40 um of its north edge (they are 4 to 14 um below it).
+
+
+Clock tree
+==========
+
+The ``clk`` pin sits on the south edge under the column channel. Its trunk
+runs north up the column channel to the middle of the row channel, where it
+branches. Two branches run 595 um west and east along the row channel to
+x = 1,175 and x = 2,365, where each serves the clock pins of the cluster
+above and the cluster below, since every cluster's clock pin faces the row
+channel. Further branches serve the west column (tile control at the mouth,
+then decision, control and stage A), the north strip and the macro's clock
+pin up the column channel, and stage B in the east margin.
+
+Each cluster builds its own tree. The top's tree reaches each cluster clock
+pin earlier by that cluster's own insertion delay, so the cluster's registers
+and the top's are clocked together. The readout macro's figures already
+include its 1.2 ns internal insertion, so the top's tree reaches its clock
+pin at the same time as the top's registers. Flat timing with extracted
+parasitics over both levels checks the skew between the trees. ``cfg_clk``
+has a small tree in the south-west, next to the register port.
+
+
+Timing budgets
+==============
+
+Port budgets count from the mean clock arrival at the registers. A cluster
+boundary path is split as 3.5 ns inside the sending cluster, 4.76 ns for the
+hop at the top and 3.5 ns inside the receiving cluster, which with the
+0.36 ns setup uncertainty makes 12.12 ns.
+
+.. list-table:: Cluster port budgets
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Ports
+     - Mode
+     - Inside the cluster
+     - At the top
+   * - ``chain_in_*``, ``ref_in_*``, ``rst_n`` (input delay 8.26 ns)
+     - func
+     - 3.5 ns to the register
+     - 4.76 ns from another cluster, 8.26 ns from a top register
+   * - ``chain_out_*``, ``ref_out_*`` (output delay 8.26 ns)
+     - func
+     - 3.5 ns from the register
+     - 4.76 ns to another cluster, 8.26 ns to a top register
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - 10 ns
+     - 19.64 ns
+   * - ``test_mode``, ``scan_en``
+     - both
+     - constant in each mode
+     - constant in each mode
+
+The minimum input and output delays are 0, so each level meets hold on its
+own. The top's ports and their budgets are listed in the interface
+specification.
+
+The risks that these budgets leave are the one-cycle PE update (three-way
+minimum, add and saturation at ss with scan flops, about 9 ns), the SRAM read
+data after the falling edge, the macro's 4.8 ns setup and 0.4 ns hold (about
+0.3 ns of hold repair at its inputs at ff), and the skew between the top's
+tree and the clusters' trees, which only flat timing shows.
