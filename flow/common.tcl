@@ -1,0 +1,249 @@
+# Views and settings shared by every stage of both levels
+
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set kit $::env(PDK_ROOT)/sky130A/libs.ref
+set kit_copies $::env(KIT_COPIES)
+
+set_thread_count $::env(THREADS)
+
+# Views
+read_lef $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+read_lef $kit_copies/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+# Corner: the slow one unless a stage names another (timing views)
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss_100C_1v60"}]
+read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+read_liberty $kit_copies/sky130_sram_2kbyte_1rw1r_32x512_8.lib
+if {$level eq "read_until_filter"} {
+    read_lef $kit_copies/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+    read_lef $::env(MACRO_LEF)
+    read_lef $::env(CLUSTER_LEF)
+    read_liberty $kit_copies/sky130_sram_1kbyte_1rw1r_32x256_8.lib
+    read_liberty $::env(MACRO_LIB)
+    read_liberty $::env(CLUSTER_LIB)
+}
+
+# Cells kept out of repair
+set_dont_use {*probe* *lpflow* *__sdf* *__sedf* *__edf* *__dlx* *__dlr* *__dlclkp* *__einv* *__ebuf* *__buf_16}
+
+proc load_stage {stage} {
+    global build level
+    read_db $build/$stage.odb
+    utl::teeStringBegin
+    read_sdc constraints/$level.sdc
+    set ::sdc_messages [utl::teeStringEnd]
+    source $::platform/setRC.tcl
+    # The top's long nets (reset, scan enable, the hops to the clusters and the
+    # macro) are routed on met3 and met4, so its estimates take those layers in
+    # place of the platform's met1, which would chain a buffer every 150 um.
+    if {$level eq "read_until_filter"} {
+        set_wire_rc -signal -layers {met3 met4}
+    }
+}
+
+proc save_stage {stage} {
+    global build
+    write_db $build/$stage.odb
+}
+
+# Routing layers
+proc set_level_layers {} {
+    if {$::level eq "pe_cluster"} {
+        set_routing_layers -signal met1-met4 -clock met3-met4
+    } else {
+        set_routing_layers -signal met1-met5 -clock met3-met5
+    }
+}
+
+# Sum of standard-cell area, each flop counted as its scan twin
+proc scan_cell_area {} {
+    set db [ord::get_db]
+    set area 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+        set twin [scan_twin [$master getName]]
+        if {$twin ne ""} { set master [$db findMaster $twin] }
+        set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+    set dbu [[$db getTech] getDbUnitsPerMicron]
+    return [expr {double($area) / $dbu / $dbu}]
+}
+
+proc scan_twin {name} {
+    if {[regexp {^sky130_fd_sc_hd__(df[a-z]+_[0-9])$} $name -> base]} {
+        return sky130_fd_sc_hd__s$base
+    }
+    return ""
+}
+
+# Core area less each macro and its halo
+proc free_core_area {halo} {
+    set block [ord::get_db_block]
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set area [expr {double([$core dx]) * [$core dy]}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set area [expr {$area - ([$box getDX] + 2 * $halo * $dbu) * ([$box getDY] + 2 * $halo * $dbu)}]
+    }
+    return [expr {$area / $dbu / $dbu}]
+}
+
+# Setup and hold summary of a stage, and its worst paths
+proc report_timing_summary {prefix} {
+    set report [open $prefix.timing.rpt w]
+    puts $report [format "setup WNS %.3f ns, TNS %.3f ns" [worst_slack -max] [total_negative_slack -max]]
+    puts $report [format "hold WNS %.3f ns, TNS %.3f ns" [worst_slack -min] [total_negative_slack -min]]
+    close $report
+    puts [exec cat $prefix.timing.rpt]
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} \
+        -digits 3 > $prefix.paths.rpt
+    report_design_area
+}
+
+# Scan enable tree: depth and largest fanout of its nets
+proc report_scan_enable {prefix} {
+    set report [open $prefix.scan_en.rpt w]
+    set nets [list [list [[[ord::get_db_block] findBTerm scan_en] getNet] 0]]
+    set depth 0
+    set largest 0
+    set sinks 0
+    while {[llength $nets]} {
+        lassign [lindex $nets 0] net level
+        set nets [lrange $nets 1 end]
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            set inst [$iterm getInst]
+            set output [$inst findITerm X]
+            if {$output eq "NULL"} { set output [$inst findITerm Y] }
+            if {[regexp {__(clk)?(buf|inv|bufinv|bufbuf)_} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend nets [list [$output getNet] [expr {$level + 1}]]
+            } else {
+                incr sinks
+            }
+        }
+        puts $report "level $level [$net getName] $loads"
+        set depth [expr {max($depth, $level)}]
+        set largest [expr {max($largest, $loads)}]
+    }
+    close $report
+    puts "scan_en tree: $sinks pins, [expr {$depth + 1}] level(s), largest fanout $largest"
+}
+
+# Stage input checks
+# The stage stops with exit 1 on a name in the constraints that matches
+# nothing, a gap that check_setup finds, a macro that is off the grid, outside
+# the core (or the die, for those in edge_macros) or over another one, and a
+# supply pin or grid left unconnected. Ports that reach only analog pins carry
+# no timing, so check_setup's findings on them are dropped. Only fixed cells
+# (taps) are held clear of the macros, since global placement may still
+# overlap them.
+proc check_stage_inputs {edge_macros} {
+    set failures {}
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set dbu [$tech getDbUnitsPerMicron]
+
+    # Constraints
+    foreach line [split $::sdc_messages "\n"] {
+        if {[regexp {not found|does nothing} $line]} { lappend failures "constraints: $line" }
+    }
+    set analog {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+        set only_analog 1
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "ANALOG"} { set only_analog 0 }
+        }
+        if {$only_analog} { lappend analog [$bterm getName] }
+    }
+    utl::teeStringBegin
+    check_setup -verbose
+    set findings [utl::teeStringEnd]
+    set heading ""
+    foreach line [split $findings "\n"] {
+        if {[regexp {^\s+(\S+)$} $line -> name]} {
+            if {$name ni $analog} { lappend failures "check_setup: $heading $name" }
+        } elseif {[string trim $line] ne ""} {
+            set heading [string trim $line]
+        }
+    }
+
+    # Macros
+    set grid [$tech getManufacturingGrid]
+    set die [$block getDieArea]
+    set core [$block getCoreArea]
+    set blocks {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend blocks $inst }
+    }
+    foreach inst $blocks {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        set area [expr {$name in $edge_macros ? $die : $core}]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend failures "macro $name: not fixed ([$inst getPlacementStatus])"
+        }
+        if {[$box xMin] % $grid || [$box yMin] % $grid} {
+            lappend failures "macro $name: off the manufacturing grid"
+        }
+        if {[$box xMin] < [$area xMin] || [$box yMin] < [$area yMin] || [$box xMax] > [$area xMax] || [$box yMax] > [$area yMax]} {
+            lappend failures [format "macro %s: (%.2f %.2f) (%.2f %.2f) outside the %s" $name \
+                [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+                [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}] \
+                [expr {$name in $edge_macros ? "die" : "core"}]]
+        }
+        foreach other $blocks {
+            if {[$other getName] <= $name} continue
+            set other_box [$other getBBox]
+            if {[$box xMax] > [$other_box xMin] && [$box xMin] < [$other_box xMax] && [$box yMax] > [$other_box yMin] && [$box yMin] < [$other_box yMax]} {
+                lappend failures "macro $name: overlaps [$other getName]"
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isFixed]} continue
+        set box [$inst getBBox]
+        foreach macro $blocks {
+            set macro_box [$macro getBBox]
+            if {[$box xMax] > [$macro_box xMin] && [$box xMin] < [$macro_box xMax] && [$box yMax] > [$macro_box yMin] && [$box yMin] < [$macro_box yMax]} {
+                lappend failures "macro [$macro getName]: cell [$inst getName] placed over it"
+            }
+        }
+    }
+
+    # Supplies
+    set supplies {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+                lappend failures "supply: [$inst getName]/[[$iterm getMTerm] getName] unconnected"
+            } elseif {[$net getName] ni $supplies} {
+                lappend supplies [$net getName]
+            }
+        }
+    }
+    foreach net_name $supplies {
+        if {[catch {check_power_grid -net $net_name -floorplanning} message]} {
+            lappend failures "supply: grid of $net_name ($message)"
+        }
+    }
+
+    foreach failure [lrange $failures 0 49] {
+        puts "FAIL  $failure"
+    }
+    if {[llength $failures]} {
+        puts "[llength $failures] stage input fault(s)"
+        exit 1
+    }
+    puts "stage inputs: constraints, macros and supplies clean"
+}

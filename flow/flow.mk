@@ -1,0 +1,146 @@
+# Layout flow of both levels, one script and one database per stage.
+# A stage is redone when the content of its inputs changes: each stage has a
+# hash file that is rewritten only when the digest of its inputs differs.
+
+include tools/tools.mk
+
+FLOW_BUILD := build/flow
+KIT_COPIES := $(FLOW_BUILD)/kit
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+THREADS := 4
+
+export THREADS KIT_COPIES
+
+CLUSTER_RTL := rtl/pe_cluster.v rtl/pe.v rtl/cluster_loader.v rtl/clock_gate.v rtl/sram_512x32.v
+TOP_RTL := $(filter-out $(CLUSTER_RTL),$(wildcard rtl/*.v)) rtl/clock_gate.v rtl/sram_512x32.v macro/readout_macro.v
+
+CLUSTER := $(FLOW_BUILD)/pe_cluster
+TOP := $(FLOW_BUILD)/read_until_filter
+STAGES := floorplan pdn scan_swap place_global place_detail
+
+.PHONY: FORCE flow-cluster flow-top cluster-views check-floorplan check-floorplan-pe_cluster check-floorplan-read_until_filter placed-views
+FORCE:
+
+# Kit copies
+# The SRAM views lose the 0.04 ns slew limit on address and mask pins, which
+# no cell meets, and gain a gate area on inputs so that antenna repair sees them.
+$(KIT_COPIES)/%.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+$(KIT_COPIES)/%.lef: $(SRAM_KIT)/lef/%.lef
+	@mkdir -p $(@D)
+	awk '{print} /DIRECTION INPUT ;/ {print "      ANTENNAGATEAREA 0.06 ;"}' $< > $@
+
+KIT_VIEWS := $(addprefix $(KIT_COPIES)/,sky130_sram_2kbyte_1rw1r_32x512_8.lib sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+	sky130_sram_1kbyte_1rw1r_32x256_8.lib sky130_sram_1kbyte_1rw1r_32x256_8.lef)
+
+# $(call content_hash,FILE,INPUTS)
+define content_hash
+$(1): FORCE $(2)
+	@mkdir -p $$(@D)
+	@cat $(2) | md5sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Synthesis
+$(CLUSTER)/rtl.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(CLUSTER_RTL) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eval $(call content_hash,$(CLUSTER)/synth.hash,$(CLUSTER_RTL) $(CLUSTER)/rtl.f tools/synth.tcl constraints/pe_cluster.sdc $(KIT_VIEWS)))
+
+$(CLUSTER)/synth.v: $(CLUSTER)/synth.hash
+	SIGNOFF_MODE=func $(call synthesize,pe_cluster,$@,constraints/pe_cluster.sdc,$(CLUSTER)/rtl.f,$(KIT_COPIES)/sky130_sram_2kbyte_1rw1r_32x512_8.lib,,$(CLUSTER)/synth.log)
+	grep -i -A40 "cell usage\|^ *cells" $(CLUSTER)/synth.log | head -5 || true
+
+# Layout stages
+# $(call layout_stage,LEVEL,STAGE,PREVIOUS,EXTRA_INPUTS)
+define layout_stage
+$(eval $(call content_hash,$(FLOW_BUILD)/$(1)/$(2).hash,flow/common.tcl flow/$(1)/$(2).tcl constraints/$(1).sdc $(3) $(4)))
+$(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).hash
+	LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) $$(call place_and_route,flow/$(1)/$(2).tcl,$(FLOW_BUILD)/$(1)/$(2).log)
+endef
+
+$(eval $(call layout_stage,pe_cluster,floorplan,$(CLUSTER)/synth.v,$(KIT_VIEWS)))
+$(eval $(call layout_stage,pe_cluster,pdn,$(CLUSTER)/floorplan.odb))
+$(eval $(call layout_stage,pe_cluster,scan_swap,$(CLUSTER)/pdn.odb,flow/scan.tcl))
+$(eval $(call layout_stage,pe_cluster,place_global,$(CLUSTER)/scan_swap.odb,flow/scan.tcl))
+$(eval $(call layout_stage,pe_cluster,place_detail,$(CLUSTER)/place_global.odb))
+
+flow-cluster: $(CLUSTER)/place_detail.odb
+
+
+# Cluster views for the top
+# Each corner's timing model is written in a session of its own: with several
+# corners loaded, the fast model takes the slow clock-to-output and hides hold.
+CLUSTER_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+$(eval $(call content_hash,$(CLUSTER)/views.hash,flow/common.tcl flow/pe_cluster/views.tcl constraints/pe_cluster.sdc $(CLUSTER)/place_detail.odb))
+
+$(CLUSTER)/pe_cluster.lef $(CLUSTER)/pe_cluster_ss_100C_1v60.lib &: $(CLUSTER)/views.hash
+	CORNER=ss_100C_1v60 LEVEL=pe_cluster BUILD_DIR=$(CLUSTER) $(call place_and_route,flow/pe_cluster/views.tcl,$(CLUSTER)/views_ss_100C_1v60.log)
+
+$(CLUSTER)/pe_cluster_tt_025C_1v80.lib $(CLUSTER)/pe_cluster_ff_n40C_1v95.lib: $(CLUSTER)/pe_cluster_%.lib: $(CLUSTER)/views.hash
+	CORNER=$* LEVEL=pe_cluster BUILD_DIR=$(CLUSTER) $(call place_and_route,flow/pe_cluster/views.tcl,$(CLUSTER)/views_$*.log)
+
+cluster-views: $(CLUSTER)/pe_cluster.lef $(addprefix $(CLUSTER)/pe_cluster_,$(addsuffix .lib,$(CLUSTER_CORNERS)))
+
+# Top synthesis
+# The clusters are hardened, so the top sees them through their timing model.
+CLUSTER_VIEWS := $(CLUSTER)/pe_cluster.lef $(CLUSTER)/pe_cluster_ss_100C_1v60.lib
+MACRO_LEF := macro/readout_macro.lef
+MACRO_LIB := macro/readout_macro_ss_100C_1v60.lib
+CLUSTER_LEF := $(CLUSTER)/pe_cluster.lef
+CLUSTER_LIB := $(CLUSTER)/pe_cluster_ss_100C_1v60.lib
+export MACRO_LEF MACRO_LIB CLUSTER_LEF CLUSTER_LIB
+TOP_MACRO_LIBS := $(KIT_COPIES)/sky130_sram_2kbyte_1rw1r_32x512_8.lib $(KIT_COPIES)/sky130_sram_1kbyte_1rw1r_32x256_8.lib \
+	$(MACRO_LIB) $(CLUSTER_LIB)
+
+$(TOP)/rtl.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(TOP_RTL) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eval $(call content_hash,$(TOP)/synth.hash,$(TOP_RTL) $(TOP)/rtl.f tools/synth.tcl constraints/read_until_filter.sdc $(KIT_VIEWS) $(CLUSTER_VIEWS) $(MACRO_LIB)))
+
+$(TOP)/synth.v: $(TOP)/synth.hash
+	SIGNOFF_MODE=func $(call synthesize,read_until_filter,$@,constraints/read_until_filter.sdc,$(TOP)/rtl.f,$(TOP_MACRO_LIBS),pe_cluster readout_macro,$(TOP)/synth.log)
+
+# Top layout stages
+TOP_VIEWS := $(KIT_VIEWS) $(CLUSTER_VIEWS) $(MACRO_LEF) $(MACRO_LIB)
+$(eval $(call layout_stage,read_until_filter,floorplan,$(TOP)/synth.v,$(TOP_VIEWS)))
+$(eval $(call layout_stage,read_until_filter,pdn,$(TOP)/floorplan.odb))
+$(eval $(call layout_stage,read_until_filter,scan_swap,$(TOP)/pdn.odb,flow/scan.tcl))
+$(eval $(call layout_stage,read_until_filter,place_global,$(TOP)/scan_swap.odb,flow/scan.tcl))
+$(eval $(call layout_stage,read_until_filter,place_detail,$(TOP)/place_global.odb))
+
+flow-top: $(TOP)/place_detail.odb
+
+# Placed DEFs for the early sign-off run and the pictures
+$(FLOW_BUILD)/%_placed.def: $(FLOW_BUILD)/%/place_detail.odb
+	cp $(FLOW_BUILD)/$*/place_detail.def $@
+
+PICTURE_RESOLUTION_pe_cluster := 1.0
+PICTURE_RESOLUTION_read_until_filter := 2.0
+PICTURE_LEFS_pe_cluster := $(KIT_COPIES)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+PICTURE_LEFS_read_until_filter := $(KIT_COPIES)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+	$(KIT_COPIES)/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(MACRO_LEF) $(CLUSTER_LEF)
+
+$(FLOW_BUILD)/%_placed.png: $(FLOW_BUILD)/%_placed.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(PICTURE_LEFS_$*)" PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$*) \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/$*/picture.log 2>&1
+
+placed-views: $(addprefix $(FLOW_BUILD)/,pe_cluster_placed.def read_until_filter_placed.def \
+	pe_cluster_placed.png read_until_filter_placed.png)
+
+# Floorplan and scan checks of the placed levels
+define check_floorplan
+check-floorplan-$(1): $(FLOW_BUILD)/$(1)/place_detail.odb
+	LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) $$(call place_and_route,flow/check_floorplan.tcl,$(FLOW_BUILD)/$(1)/check_floorplan.log) \
+		|| { grep -E '^(pass|FAIL)' $(FLOW_BUILD)/$(1)/check_floorplan.log; exit 1; }
+	grep -E '^(pass|FAIL)' $(FLOW_BUILD)/$(1)/check_floorplan.log
+endef
+$(foreach level,pe_cluster read_until_filter,$(eval $(call check_floorplan,$(level))))
+
+check-floorplan: check-floorplan-pe_cluster check-floorplan-read_until_filter

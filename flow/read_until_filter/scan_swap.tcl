@@ -1,0 +1,11 @@
+# Top scan flop swap
+source flow/common.tcl
+source flow/scan.tcl
+load_stage pdn
+
+set block [ord::get_db_block]
+set enable_net [[$block findBTerm scan_en] getNet]
+set swapped [swap_scan_flops $enable_net]
+puts "scan flops: $swapped"
+
+save_stage scan_swap

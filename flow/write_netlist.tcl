@@ -1,0 +1,3 @@
+# Netlist of a stage's database, for the equivalence check
+read_db $::env(DATABASE)
+write_verilog $::env(NETLIST)
