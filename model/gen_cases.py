@@ -541,7 +541,7 @@ def write_cluster_case(out, pe_count, name, generator, bank, tiles, start_wait):
 def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--pe-count", type=int, default=32)
+    parser.add_argument("--pe-count", type=int, default=36)
     parser.add_argument("--out", default=os.path.join(root, "tests", "cases"))
     arguments = parser.parse_args()
     pe_count = arguments.pe_count

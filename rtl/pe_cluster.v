@@ -7,7 +7,7 @@
 // last PE, so a hop between clusters is a plain register-to-register path and
 // every chain signal takes PE_COUNT + 1 cycles to cross.
 module pe_cluster #(
-  parameter PE_COUNT = 32
+  parameter PE_COUNT = 36
 ) (
   input  wire        clk,
   input  wire        rst_n,

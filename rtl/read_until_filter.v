@@ -36,7 +36,7 @@ module read_until_filter (
 );
 
     // Must equal the default of pe_cluster, whose instances take no override.
-    localparam PE_COUNT = 32;
+    localparam PE_COUNT = 36;
 
     // resets
     wire core_rst_n;
