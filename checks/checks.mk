@@ -1,0 +1,207 @@
+# Project checks beside the sign-off command, included after flow/flow.mk
+
+include tools/simulate.mk
+
+CHECKS := build/checks
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SRAM_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
+CHECK_TIMEOUT := 1800
+
+.PHONY: checks check-bad-inputs check-scan check-scan-pe_cluster check-scan-read_until_filter check-scan-bad \
+	check-reset-x check-reset-x-cluster check-reset-x-top check-reset-x-bad \
+	check-flat-timing check-flat-timing-bad check-macro-interface check-macro-interface-bad \
+	check-clock-tree check-clock-tree-bad
+
+checks: check-scan check-reset-x check-flat-timing check-macro-interface check-clock-tree
+
+# Views under check
+# CHECK_VIEWS=placed takes the placed netlists and databases, with parasitics
+# estimated from placement and ideal clocks, until the routed views exist.
+CHECK_VIEWS ?= final
+ifeq ($(CHECK_VIEWS),placed)
+CLUSTER_NETLIST ?= $(CLUSTER)/place_detail.v
+TOP_NETLIST ?= $(TOP)/place_detail.v
+CLUSTER_DATABASE ?= $(CLUSTER)/place_detail.odb
+TOP_DATABASE ?= $(TOP)/place_detail.odb
+spef = $(or $(SPEF_$(1)_$(2)),$(CHECKS)/estimated/$(1).spef)
+CHECK_CLOCKS := ideal
+ESTIMATED_SPEFS := $(CHECKS)/estimated/pe_cluster.spef $(CHECKS)/estimated/read_until_filter.spef
+else
+CLUSTER_NETLIST ?= $(CLUSTER)/final.v
+TOP_NETLIST ?= $(TOP)/final.v
+CLUSTER_DATABASE ?= $(CLUSTER)/final.odb
+TOP_DATABASE ?= $(TOP)/final.odb
+PARASITICS_pe_cluster ?= $(FLOW_BUILD)/signoff_pe_cluster/parasitics
+PARASITICS_read_until_filter ?= $(FLOW_BUILD)/signoff_read_until_filter/parasitics
+spef = $(or $(SPEF_$(1)_$(2)),$(PARASITICS_$(1))/$(2).spef)
+CHECK_CLOCKS := propagated
+ESTIMATED_SPEFS :=
+endif
+
+# The estimates are redone on every run and never ask the flow to rebuild a
+# database, since the flow may be running beside the checks.
+$(CHECKS)/estimated/%.spef: FORCE
+	@mkdir -p $(@D)
+	LEVEL=$* BUILD_DIR=$(FLOW_BUILD)/$* SPEF=$@ $(call place_and_route,checks/estimate_parasitics.tcl,$(@D)/$*.log)
+
+# Scan shift through every chain
+SCAN_MODELS := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	$(SRAM_MODELS)/sky130_sram_2kbyte_1rw1r_32x512_8.v $(SRAM_MODELS)/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+	macro/readout_macro.v
+SCAN_NETLISTS_pe_cluster = $(CLUSTER_NETLIST)
+SCAN_NETLISTS_read_until_filter = $(TOP_NETLIST) $(CLUSTER_NETLIST)
+SCAN_HARNESS_pe_cluster := checks/scan_harness_cluster.sv
+SCAN_HARNESS_read_until_filter := checks/scan_harness_top.sv
+
+# $(call scan_shift,LEVEL,FOLDER,SIMULATED_NETLISTS)
+define scan_shift
+	printf '%s\n' $(SCAN_MODELS) $(3) $(SCAN_HARNESS_$(1)) checks/scan_shift_tb.sv > $(2)/files.f
+	$(call simulate_gates,$(2)/files.f,scan_shift_tb,1,$(2)/shift.log,+chains=$(2)/chains.txt) \
+		|| { grep '^mismatch' $(2)/shift.log | head -10; grep -E '^(chain|SCAN)' $(2)/shift.log; exit 1; }
+	grep -E '^(shifting|chain)' $(2)/shift.log
+	grep '^SCAN PASS' $(2)/shift.log
+endef
+
+define scan_level
+check-scan-$(1):
+	@mkdir -p $(CHECKS)/scan/$(1)
+	python3 checks/scan_chains.py --top $(1) --out $(CHECKS)/scan/$(1)/chains.txt $$(SCAN_NETLISTS_$(1))
+	$$(call scan_shift,$(1),$(CHECKS)/scan/$(1),$$(SCAN_NETLISTS_$(1)))
+endef
+$(foreach level,pe_cluster read_until_filter,$(eval $(call scan_level,$(level))))
+
+check-scan: check-scan-pe_cluster check-scan-read_until_filter
+
+# The cluster's chains are traced on the good netlist and shifted through a
+# copy in which one flop has lost its scan enable.
+check-scan-bad:
+	@mkdir -p $(CHECKS)/scan_bad
+	python3 checks/scan_chains.py --top pe_cluster --out $(CHECKS)/scan_bad/chains.txt \
+		--bad $(CHECKS)/scan_bad/pe_cluster.v $(CLUSTER_NETLIST)
+	$(call scan_shift,pe_cluster,$(CHECKS)/scan_bad,$(CHECKS)/scan_bad/pe_cluster.v)
+
+# Unknowns after reset, RTL in four states
+RESET_X_MODELS := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	$(SRAM_MODELS)/sky130_sram_2kbyte_1rw1r_32x512_8.v $(SRAM_MODELS)/sky130_sram_1kbyte_1rw1r_32x256_8.v
+RESET_X_BENCH := tb/readout_stimulus_pkg.sv tb/readout_macro_model.sv checks/reset_x_tb.sv
+
+# $(call reset_x,BENCH_TOP,FOLDER,FILES)
+define reset_x
+	@mkdir -p $(2)
+	printf '%s\n' $(RESET_X_MODELS) $(3) > $(2)/files.f
+	$(call simulate_rtl,$(2)/files.f,$(1),1,$(2)/reset_x.log) \
+		|| { grep '^unknown' $(2)/reset_x.log | head -10; grep '^RESET X' $(2)/reset_x.log; exit 1; }
+	grep '^RESET X PASS' $(2)/reset_x.log
+endef
+
+check-reset-x-cluster:
+	$(call reset_x,reset_x_cluster_tb,$(CHECKS)/reset_x/pe_cluster,$(CLUSTER_RTL) checks/reset_x_cluster_tb.sv)
+
+check-reset-x-top:
+	$(call reset_x,reset_x_tb,$(CHECKS)/reset_x/read_until_filter,\
+		$(sort $(filter-out macro/readout_macro.v,$(TOP_RTL)) $(CLUSTER_RTL)) $(RESET_X_BENCH))
+
+check-reset-x: check-reset-x-cluster check-reset-x-top
+
+# A copy of the register port whose read data register has lost its reset
+check-reset-x-bad:
+	@mkdir -p $(CHECKS)/reset_x_bad
+	sed '/cfg_rdata <= 32.d0;/d' rtl/config_port.v > $(CHECKS)/reset_x_bad/config_port.v
+	$(call reset_x,reset_x_tb,$(CHECKS)/reset_x_bad,\
+		$(patsubst rtl/config_port.v,$(CHECKS)/reset_x_bad/config_port.v,\
+		$(sort $(filter-out macro/readout_macro.v,$(TOP_RTL)) $(CLUSTER_RTL))) $(RESET_X_BENCH))
+
+# Flat timing of both levels, and the readout macro's pins
+FLAT_ENVIRONMENT = TOP_NETLIST=$(TOP_NETLIST) CLUSTER_NETLIST=$(CLUSTER_NETLIST) CLOCKS=$(CHECK_CLOCKS)
+
+# $(call flat_session,SCRIPT,FOLDER,MODE,CORNER,SIDE,[ENVIRONMENT])
+define flat_session
+	MODE=$(3) CORNER=$(4) SIDE=$(5) OUT=$(2) $(FLAT_ENVIRONMENT) \
+		TOP_SPEF=$(call spef,read_until_filter,$(4)) CLUSTER_SPEF=$(call spef,pe_cluster,$(4)) $(6) \
+		timeout $(CHECK_TIMEOUT) $(call place_and_route,$(1),$(2)/$(3)_$(4).log) \
+		&& grep -Eq '^(flat timing|macro interface) .*: pass' $(2)/$(3)_$(4).log \
+		|| echo "$(3) $(4): see $(2)/$(3)_$(4).log" >> $(2)/failures
+	grep -E '^(FAIL|flat timing|macro interface|readout macro|worst paths|  )' $(2)/$(3)_$(4).log || true
+endef
+
+check-flat-timing: $(ESTIMATED_SPEFS)
+	@mkdir -p $(CHECKS)/flat_timing
+	rm -f $(CHECKS)/flat_timing/failures $(CHECKS)/flat_timing/*.summary
+	$(call flat_session,checks/flat_timing.tcl,$(CHECKS)/flat_timing,func,ss_100C_1v60,setup)
+	$(call flat_session,checks/flat_timing.tcl,$(CHECKS)/flat_timing,func,ff_n40C_1v95,hold)
+	$(call flat_session,checks/flat_timing.tcl,$(CHECKS)/flat_timing,shift,ss_100C_1v60,setup)
+	$(call flat_session,checks/flat_timing.tcl,$(CHECKS)/flat_timing,shift,ff_n40C_1v95,hold)
+	@printf '%-6s %-13s %-5s %9s %9s %9s %6s\n' mode corner check WNS TNS boundary unannotated
+	@cat $(CHECKS)/flat_timing/*.summary 2>/dev/null || true
+	@if [ -e $(CHECKS)/flat_timing/failures ]; then cat $(CHECKS)/flat_timing/failures; exit 1; fi
+
+# The cluster's parasitics lose the net of chain_out_valid.
+check-flat-timing-bad: $(ESTIMATED_SPEFS)
+	@mkdir -p $(CHECKS)/flat_timing_bad
+	rm -f $(CHECKS)/flat_timing_bad/failures
+	python3 checks/drop_spef_net.py chain_out_valid $(call spef,pe_cluster,ss_100C_1v60) $(CHECKS)/flat_timing_bad/pe_cluster.spef
+	$(call flat_session,checks/flat_timing.tcl,$(CHECKS)/flat_timing_bad,func,ss_100C_1v60,setup,\
+		CLUSTER_SPEF=$(CHECKS)/flat_timing_bad/pe_cluster.spef)
+	@if [ -e $(CHECKS)/flat_timing_bad/failures ]; then cat $(CHECKS)/flat_timing_bad/failures; exit 1; fi
+
+check-macro-interface: $(ESTIMATED_SPEFS)
+	@mkdir -p $(CHECKS)/macro_interface
+	rm -f $(CHECKS)/macro_interface/failures
+	$(call flat_session,checks/macro_interface.tcl,$(CHECKS)/macro_interface,func,ss_100C_1v60,)
+	$(call flat_session,checks/macro_interface.tcl,$(CHECKS)/macro_interface,func,ff_n40C_1v95,)
+	@if [ -e $(CHECKS)/macro_interface/failures ]; then cat $(CHECKS)/macro_interface/failures; exit 1; fi
+
+# A top netlist whose eject_valid pin of the macro is left open
+check-macro-interface-bad: $(ESTIMATED_SPEFS)
+	@mkdir -p $(CHECKS)/macro_interface_bad
+	rm -f $(CHECKS)/macro_interface_bad/failures
+	sed 's/\.eject_valid([^)]*)/.eject_valid()/' $(TOP_NETLIST) > $(CHECKS)/macro_interface_bad/top.v
+	$(call flat_session,checks/macro_interface.tcl,$(CHECKS)/macro_interface_bad,func,ss_100C_1v60,,\
+		TOP_NETLIST=$(CHECKS)/macro_interface_bad/top.v)
+	@if [ -e $(CHECKS)/macro_interface_bad/failures ]; then cat $(CHECKS)/macro_interface_bad/failures; exit 1; fi
+
+# Utilization and clock trees of each level
+# $(call clock_tree,LEVEL,DATABASE,FOLDER)
+define clock_tree
+	LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) DATABASE=$(2) SPEF=$(call spef,$(1),ss_100C_1v60) OUT=$(3) \
+		CLUSTER_SUMMARY=$(3)/pe_cluster.summary timeout $(CHECK_TIMEOUT) $(call place_and_route,checks/clock_tree.tcl,$(3)/$(1).log) \
+		|| { grep '^FAIL' $(3)/$(1).log; exit 1; }
+endef
+
+check-clock-tree: $(ESTIMATED_SPEFS)
+	@mkdir -p $(CHECKS)/clock_tree
+	rm -f $(CHECKS)/clock_tree/*.summary
+	$(call clock_tree,pe_cluster,$(CLUSTER_DATABASE),$(CHECKS)/clock_tree)
+	$(call clock_tree,read_until_filter,$(TOP_DATABASE),$(CHECKS)/clock_tree)
+	@printf '%-24s %-8s %7s %8s %8s %8s %11s %10s\n' level clock util earliest latest spread "setup skew" "hold skew"
+	@cat $(CHECKS)/clock_tree/pe_cluster.summary $(CHECKS)/clock_tree/read_until_filter.summary
+
+check-clock-tree-bad: $(ESTIMATED_SPEFS)
+	@mkdir -p $(CHECKS)/clock_tree_bad
+	$(call clock_tree,pe_cluster,$(CHECKS)/clock_tree_bad/missing.odb,$(CHECKS)/clock_tree_bad)
+
+# Each check once on a bad input, which it must refuse with its own message
+REFUSAL_check-scan-bad := SCAN FAIL
+REFUSAL_check-reset-x-bad := RESET X FAIL
+REFUSAL_check-flat-timing-bad := loaded nets without parasitics
+REFUSAL_check-macro-interface-bad := u_readout/eject_valid: no setup path
+REFUSAL_check-clock-tree-bad := cannot read
+
+# $(call refused,TARGET)
+define refused
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1) > $(CHECKS)/$(1).log 2>&1; then \
+		echo "$(1): passed a bad input"; exit 1; \
+	elif grep -q '$(REFUSAL_$(1))' $(CHECKS)/$(1).log; then \
+		echo "$(1): refused ($(REFUSAL_$(1)))"; \
+	else \
+		echo "$(1): failed for another reason, see $(CHECKS)/$(1).log"; exit 1; \
+	fi
+endef
+
+check-bad-inputs:
+	@mkdir -p $(CHECKS)
+	$(call refused,check-scan-bad)
+	$(call refused,check-reset-x-bad)
+	$(call refused,check-flat-timing-bad)
+	$(call refused,check-macro-interface-bad)
+	$(call refused,check-clock-tree-bad)
