@@ -1,0 +1,800 @@
+// Testbench of one PE cluster on its own
+module pe_cluster_tb;
+
+  localparam int EVENTS = 256;
+  localparam int MAX_PE = 36;
+  localparam int MAX_LINES = 8192;
+  localparam int SATURATED = 65535;
+
+  // clock
+  real clk_period = 12.12;
+  logic clk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period)) begin
+      clk_period = 12.12;
+    end
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // design under test
+  logic        rst_n = 1'b1;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [3:0]  scan_in = 4'd0;
+  wire  [3:0]  scan_out;
+
+  logic        chain_in_valid = 1'b0;
+  logic        chain_in_first = 1'b0;
+  logic        chain_in_last = 1'b0;
+  logic [7:0]  chain_in_event = 8'd0;
+  logic        chain_in_load = 1'b0;
+  logic        chain_in_restart = 1'b0;
+  logic [5:0]  chain_in_load_levels = 6'd0;
+  logic [15:0] chain_in_cost = 16'hFFFF;
+  logic [15:0] chain_in_best_cost = 16'hFFFF;
+  logic [7:0]  chain_in_best_distance = 8'd0;
+
+  wire         chain_out_valid;
+  wire         chain_out_first;
+  wire         chain_out_last;
+  wire  [7:0]  chain_out_event;
+  wire         chain_out_load;
+  wire         chain_out_restart;
+  wire  [5:0]  chain_out_load_levels;
+  wire  [15:0] chain_out_cost;
+  wire  [15:0] chain_out_best_cost;
+  wire  [7:0]  chain_out_best_distance;
+
+  logic        ref_in_valid = 1'b0;
+  logic [3:0]  ref_in_select = 4'd0;
+  logic [8:0]  ref_in_address = 9'd0;
+  logic [31:0] ref_in_data = 32'd0;
+  wire         ref_out_valid;
+  wire  [3:0]  ref_out_select;
+  wire  [8:0]  ref_out_address;
+  wire  [31:0] ref_out_data;
+
+  pe_cluster dut (
+    .clk                     (clk),
+    .rst_n                   (rst_n),
+    .test_mode               (test_mode),
+    .scan_en                 (scan_en),
+    .scan_in                 (scan_in),
+    .scan_out                (scan_out),
+    .chain_in_valid          (chain_in_valid),
+    .chain_in_first          (chain_in_first),
+    .chain_in_last           (chain_in_last),
+    .chain_in_event          (chain_in_event),
+    .chain_in_load           (chain_in_load),
+    .chain_in_restart        (chain_in_restart),
+    .chain_in_load_levels    (chain_in_load_levels),
+    .chain_in_cost           (chain_in_cost),
+    .chain_in_best_cost      (chain_in_best_cost),
+    .chain_in_best_distance  (chain_in_best_distance),
+    .chain_out_valid         (chain_out_valid),
+    .chain_out_first         (chain_out_first),
+    .chain_out_last          (chain_out_last),
+    .chain_out_event         (chain_out_event),
+    .chain_out_load          (chain_out_load),
+    .chain_out_restart       (chain_out_restart),
+    .chain_out_load_levels   (chain_out_load_levels),
+    .chain_out_cost          (chain_out_cost),
+    .chain_out_best_cost     (chain_out_best_cost),
+    .chain_out_best_distance (chain_out_best_distance),
+    .ref_in_valid            (ref_in_valid),
+    .ref_in_select           (ref_in_select),
+    .ref_in_address          (ref_in_address),
+    .ref_in_data             (ref_in_data),
+    .ref_out_valid           (ref_out_valid),
+    .ref_out_select          (ref_out_select),
+    .ref_out_address         (ref_out_address),
+    .ref_out_data            (ref_out_data)
+  );
+
+  // run state
+  string test_name = "";
+  string case_name = "";
+  int error_count = 0;
+  int events_checked = 0;
+  int tokens_checked = 0;
+  int writes_checked = 0;
+  int pe_count = 32;
+  int latency = 0;
+  longint cycle = 0;
+
+  function automatic void error(string message);
+    error_count = error_count + 1;
+    $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic void finish_test();
+    $display("%s: %0d events, %0d load tokens and %0d reference writes checked", test_name,
+             events_checked, tokens_checked, writes_checked);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  endfunction
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    if (cycle > 60000) begin
+      error("watchdog");
+      finish_test();
+    end
+    if (error_count > 40) begin
+      $display("too many errors, stopping");
+      finish_test();
+    end
+  end
+
+  // Stimulus, one line a cycle: [15:0] cost, [31:16] best_cost, [39:32] best_distance,
+  // [47:40] event, [53:48] load_levels, [56] valid, [57] first, [58] last, [59] load,
+  // [60] restart. Reference writes run beside it: {valid, select, address, data}.
+  logic [63:0] line [0:MAX_LINES-1];
+  logic [45:0] write_line [0:MAX_LINES-1];
+  int line_count = 0;
+
+  // expected chain output, one entry per valid event: cost, best, line of the event
+  int expected_cost [0:MAX_LINES-1];
+  int expected_best_cost [0:MAX_LINES-1];
+  int expected_best_distance [0:MAX_LINES-1];
+  int expected_line [0:MAX_LINES-1];
+  int expected_count = 0;
+
+  // cluster model, from the specification
+  logic [31:0] bank [0:511];
+  int word_pointer = 0;
+  int shadow_level [0:MAX_PE-1];
+  bit shadow_pass [0:MAX_PE-1];
+  int level [0:MAX_PE-1];
+  bit pass [0:MAX_PE-1];
+  int column [0:MAX_PE-1];
+  int previous_upstream = SATURATED;
+  int real_minimum = SATURATED;
+
+  function automatic int saturate(int value);
+    return (value > SATURATED) ? SATURATED : value;
+  endfunction
+
+  function automatic void model_token(bit restart, int load_levels);
+    logic [31:0] word;
+    if (restart) begin
+      word_pointer = 0;
+    end
+    for (int index = 0; index < pe_count / 4; index++) begin
+      word = bank[(word_pointer + index) % 512];
+      for (int b = 0; b < 4; b++) begin
+        shadow_level[4 * index + b] = int'(word[8*b +: 8]);
+        shadow_pass[4 * index + b] = (4 * index + b) >= load_levels;
+      end
+    end
+    word_pointer = (word_pointer + pe_count / 4) % 512;
+  endfunction
+
+  function automatic void model_event(int query, bit first, bit last, int upstream, int best_cost,
+                                      int best_distance, int line_index);
+    int up;
+    int diagonal;
+    int own;
+    int low;
+    int difference;
+    int cost;
+    if (first) begin
+      for (int j = 0; j < pe_count; j++) begin
+        level[j] = shadow_level[j];
+        pass[j] = shadow_pass[j];
+      end
+    end
+    up = upstream;
+    diagonal = first ? 0 : previous_upstream;
+    for (int j = 0; j < pe_count; j++) begin
+      own = first ? 0 : column[j];
+      if (pass[j]) begin
+        cost = up;
+      end else begin
+        low = (own < up) ? own : up;
+        low = (diagonal < low) ? diagonal : low;
+        difference = query - level[j];
+        difference = (difference < 0) ? -difference : difference;
+        cost = saturate(difference + low);
+      end
+      diagonal = first ? 0 : column[j];
+      column[j] = cost;
+      up = cost;
+    end
+    previous_upstream = upstream;
+
+    expected_cost[expected_count] = column[pe_count - 1];
+    expected_line[expected_count] = line_index;
+    expected_best_cost[expected_count] = 0;
+    expected_best_distance[expected_count] = 0;
+    if (last) begin
+      real_minimum = SATURATED;
+      for (int j = 0; j < pe_count; j++) begin
+        if (pass[j]) begin
+          continue;
+        end
+        if (column[j] < real_minimum) begin
+          real_minimum = column[j];
+        end
+        if (column[j] < best_cost) begin
+          best_cost = column[j];
+          best_distance = 0;
+        end else begin
+          best_distance = (best_distance + 1) % 256;
+        end
+      end
+      expected_best_cost[expected_count] = best_cost;
+      expected_best_distance[expected_count] = best_distance;
+    end
+    expected_count = expected_count + 1;
+  endfunction
+
+  // Runs the model over all lines. The bank is the one before the lines, and the cost and
+  // best of an event come one and two lines after it.
+  function automatic void model_lines();
+    logic [63:0] upstream_line;
+    logic [63:0] best_line;
+    expected_count = 0;
+    for (int index = 0; index < line_count; index++) begin
+      if (write_line[index][45] && write_line[index][41]) begin
+        bank[write_line[index][40:32]] = write_line[index][31:0];
+      end
+      if (line[index][56]) begin
+        upstream_line = (index + 1 < line_count) ? line[index + 1] : line[index];
+        best_line = (index + 2 < line_count) ? line[index + 2] : line[index];
+        model_event(int'(line[index][47:40]), line[index][57], line[index][58], int'(upstream_line[15:0]),
+                    int'(best_line[31:16]), int'(best_line[39:32]), index);
+      end
+      if (line[index][59]) begin
+        model_token(line[index][60], int'(line[index][53:48]));
+      end
+    end
+  endfunction
+
+  // driving and checking
+  // Inputs change on the falling edge and outputs are read there, so that no order of
+  // processes at the rising edge matters.
+  task automatic drive_line(logic [63:0] value, logic [45:0] write);
+    chain_in_cost = value[15:0];
+    chain_in_best_cost = value[31:16];
+    chain_in_best_distance = value[39:32];
+    chain_in_event = value[47:40];
+    chain_in_load_levels = value[53:48];
+    chain_in_valid = value[56];
+    chain_in_first = value[57];
+    chain_in_last = value[58];
+    chain_in_load = value[59];
+    chain_in_restart = value[60];
+    ref_in_valid = write[45];
+    ref_in_select = write[44:41];
+    ref_in_address = write[40:32];
+    ref_in_data = write[31:0];
+  endtask
+
+  function automatic logic [63:0] idle_line(logic [63:0] previous);
+    logic [63:0] value;
+    value = 64'd0;
+    value[15:0] = previous[15:0];
+    value[31:16] = 16'hFFFF;
+    return value;
+  endfunction
+
+  logic [63:0] driven [0:MAX_LINES-1];
+  logic [45:0] written [0:MAX_LINES-1];
+  logic [63:0] case_expected [0:MAX_LINES-1];
+
+  // Drives lines 0..line_count-1 and checks every output cycle against them and the
+  // model. With stop_line >= 0 the run ends after driving that line, with events still
+  // in the chain, as for a reset in mid-traffic.
+  task automatic run_lines(int stop_line);
+    int end_line;
+    int next_expected;
+    int m;
+    int pending_cost;
+    int pending_best;
+    int pending_best_delay;
+    logic [63:0] expected;
+    logic [45:0] write;
+    end_line = (stop_line >= 0) ? stop_line : line_count;
+    next_expected = 0;
+    pending_cost = -1;
+    pending_best = -1;
+    pending_best_delay = 0;
+    for (int n = 0; n < ((stop_line >= 0) ? stop_line : line_count + latency + 4); n++) begin
+      @(negedge clk);
+
+      // chain output of line n - latency
+      m = n - latency;
+      expected = (m >= 0 && m < end_line) ? driven[m] : 64'd0;
+      if (pending_cost >= 0) begin
+        if (int'(chain_out_cost) != expected_cost[pending_cost]) begin
+          error($sformatf("event %0d (line %0d): chain_out_cost %0d, expected %0d", pending_cost,
+                          expected_line[pending_cost], chain_out_cost, expected_cost[pending_cost]));
+        end
+        pending_cost = -1;
+      end
+      if (pending_best >= 0) begin
+        pending_best_delay = pending_best_delay - 1;
+        if (pending_best_delay == 0) begin
+          if (int'(chain_out_best_cost) != expected_best_cost[pending_best]
+              || int'(chain_out_best_distance) != expected_best_distance[pending_best]) begin
+            error($sformatf("last event %0d (line %0d): best %0d distance %0d, expected %0d distance %0d",
+                            pending_best, expected_line[pending_best], chain_out_best_cost,
+                            chain_out_best_distance, expected_best_cost[pending_best],
+                            expected_best_distance[pending_best]));
+          end
+          pending_best = -1;
+        end
+      end
+      if (chain_out_valid !== expected[56]) begin
+        error($sformatf("chain_out_valid %b, expected %b for line %0d", chain_out_valid, expected[56], m));
+      end else if (expected[56]) begin
+        if (chain_out_event !== expected[47:40] || chain_out_first !== expected[57]
+            || chain_out_last !== expected[58]) begin
+          error($sformatf("line %0d: event %0d first %b last %b, expected %0d first %b last %b", m,
+                          chain_out_event, chain_out_first, chain_out_last, expected[47:40], expected[57],
+                          expected[58]));
+        end
+        if (next_expected >= expected_count || expected_line[next_expected] != m) begin
+          error($sformatf("line %0d: valid event that the model does not expect", m));
+        end else begin
+          pending_cost = next_expected;
+          if (expected[58]) begin
+            pending_best = next_expected;
+            pending_best_delay = 2;
+          end
+          next_expected = next_expected + 1;
+          events_checked = events_checked + 1;
+        end
+      end
+      if (chain_out_load !== expected[59]) begin
+        error($sformatf("chain_out_load %b, expected %b for line %0d", chain_out_load, expected[59], m));
+      end else if (expected[59]) begin
+        if (chain_out_restart !== expected[60] || chain_out_load_levels !== expected[53:48]) begin
+          error($sformatf("line %0d: token restart %b levels %0d, expected restart %b levels %0d", m,
+                          chain_out_restart, chain_out_load_levels, expected[60], expected[53:48]));
+        end
+        tokens_checked = tokens_checked + 1;
+      end
+
+      // reference write output of line n - 1
+      write = (n >= 1 && n - 1 < end_line) ? written[n - 1] : 46'd0;
+      if (write[45]) begin
+        if (write[44:41] > 4'd1 && ref_out_valid !== 1'b1) begin
+          error($sformatf("write of line %0d for select %b is not forwarded", n - 1, write[44:41]));
+        end
+        if (ref_out_valid === 1'b1 && (ref_out_select !== {write[41], write[44:42]}
+            || ref_out_address !== write[40:32] || ref_out_data !== write[31:0])) begin
+          error($sformatf("line %0d: ref_out select %b address %0d data %h, expected %b %0d %h", n - 1,
+                          ref_out_select, ref_out_address, ref_out_data, {write[41], write[44:42]}, write[40:32],
+                          write[31:0]));
+        end
+        writes_checked = writes_checked + 1;
+      end else if (ref_out_valid !== 1'b0) begin
+        error($sformatf("ref_out_valid without a write, line %0d", n - 1));
+      end
+
+      // inputs of line n
+      if (n < end_line) begin
+        driven[n] = line[n];
+        written[n] = write_line[n];
+      end else begin
+        driven[n] = idle_line((n > 0) ? driven[n - 1] : 64'd0);
+        written[n] = 46'd0;
+      end
+      drive_line(driven[n], written[n]);
+    end
+    if (stop_line < 0 && next_expected != expected_count) begin
+      error($sformatf("%0d of %0d events came out", next_expected, expected_count));
+    end
+  endtask
+
+  // Sends one event and measures the cycles to chain_out, PE_COUNT + 1.
+  task automatic measure_latency();
+    int waited;
+    @(negedge clk);
+    drive_line(64'h0300_0000_0000_FFFF, 46'd0);
+    @(negedge clk);
+    drive_line(64'h0000_0000_FFFF_FFFF, 46'd0);
+    waited = 1;
+    while (chain_out_valid !== 1'b1 && waited < 60) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    latency = waited;
+    pe_count = latency - 1;
+    if (pe_count < 24 || pe_count > 36 || pe_count % 4 != 0) begin
+      error($sformatf("chain latency %0d cycles gives no valid PE_COUNT", latency));
+      finish_test();
+    end
+    repeat (4) @(negedge clk);
+  endtask
+
+  task automatic reset_cluster();
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    drive_line(64'h0000_0000_FFFF_FFFF, 46'd0);
+    repeat (6) begin
+      @(negedge clk);
+      if (chain_out_valid !== 1'b0 || chain_out_load !== 1'b0 || ref_out_valid !== 1'b0) begin
+        error("chain or reference output valid during reset");
+      end
+    end
+    rst_n = 1'b1;
+  endtask
+
+  // stimulus building
+  int line_cursor = 0;
+
+  function automatic void clear_lines();
+    for (int index = 0; index < MAX_LINES; index++) begin
+      line[index] = 64'h0000_0000_FFFF_FFFF;
+      write_line[index] = 46'd0;
+    end
+    line_cursor = 0;
+    line_count = 0;
+  endfunction
+
+  function automatic void set_token(int index, bit restart, int load_levels);
+    line[index][59] = 1'b1;
+    line[index][60] = restart;
+    line[index][53:48] = 6'(load_levels);
+  endfunction
+
+  function automatic void set_write(int index, int select, int address, logic [31:0] data);
+    write_line[index] = {1'b1, 4'(select), 9'(address), data};
+  endfunction
+
+  // One tile of events from line first_line on, with an upstream column and a best,
+  // and with a bubble before an event at the given odds (in 1/16). Returns the line
+  // after the tile.
+  function automatic int add_tile(int first_line, int query_seed, int upstream_kind, int best_cost,
+                                  int best_distance, int bubble_odds, int count = EVENTS);
+    int index;
+    int upstream;
+    int query;
+    index = first_line;
+    upstream = 1000;
+    query = 128;
+    for (int e = 0; e < count; e++) begin
+      while (e > 0 && int'($urandom_range(15)) < bubble_odds) begin
+        line[index][47:40] = 8'($urandom);
+        index = index + 1;
+      end
+      case (query_seed)
+        0: query = int'($urandom_range(255));
+        1: query = (e % 2 == 0) ? 0 : 255;
+        3: query = 0;
+        default: query = (query + int'($urandom_range(40)) - 20) & 255;
+      endcase
+      case (upstream_kind)
+        0: upstream = SATURATED;
+        1: upstream = upstream + int'($urandom_range(600));
+        2: upstream = (e % 3 == 0) ? SATURATED : SATURATED - int'($urandom_range(3));
+        default: upstream = int'($urandom_range(200));
+      endcase
+      upstream = saturate(upstream);
+      line[index][56] = 1'b1;
+      line[index][57] = (e == 0);
+      line[index][58] = (e == count - 1);
+      line[index][47:40] = 8'(query);
+      line[index + 1][15:0] = 16'(upstream);
+      if (e == count - 1) begin
+        line[index + 2][31:16] = 16'(best_cost);
+        line[index + 2][39:32] = 8'(best_distance);
+      end
+      index = index + 1;
+    end
+    return index;
+  endfunction
+
+  // Costs are held between events, as the upstream register would hold them.
+  function automatic void hold_costs();
+    for (int index = 1; index < line_count; index++) begin
+      if (!line[index - 1][56]) begin
+        line[index][15:0] = line[index - 1][15:0];
+      end
+    end
+  endfunction
+
+  function automatic void write_bank_lines(int first_line, int first_word, int words, int level_low,
+                                           int level_high);
+    logic [31:0] data;
+    for (int word = 0; word < words; word++) begin
+      for (int b = 0; b < 4; b++) begin
+        data[8*b +: 8] = 8'(level_low + int'($urandom_range(level_high - level_low)));
+      end
+      set_write(first_line + word, 1, first_word + word, data);
+    end
+  endfunction
+
+  // Lowest real cost of the last event on a line, from the model.
+  function automatic int minimum_at(int last_line);
+    int saved_count;
+    saved_count = line_count;
+    line_count = last_line + 1;
+    model_lines();
+    line_count = saved_count;
+    return real_minimum;
+  endfunction
+
+  function automatic int last_line_after(int first_line);
+    int at;
+    at = first_line;
+    while (!(line[at][56] && line[at][58])) begin
+      at = at + 1;
+    end
+    return at;
+  endfunction
+
+  // tests
+  task automatic test_case();
+    logic [31:0] config_values [0:2];
+    logic [31:0] bank_words [0:511];
+    int mismatches;
+    $readmemh({"tests/cases/", case_name, "/config.hex"}, config_values);
+    $readmemh({"tests/cases/", case_name, "/bank.hex"}, bank_words);
+    $readmemh({"tests/cases/", case_name, "/expected.hex"}, case_expected);
+    if (int'(config_values[0]) != pe_count) begin
+      error($sformatf("case %s was made for PE_COUNT %0d, the cluster has %0d", case_name, config_values[0],
+                      pe_count));
+      finish_test();
+    end
+
+    // bank first, through the reference input
+    clear_lines();
+    for (int word = 0; word < 512; word++) begin
+      set_write(word, 1, word, bank_words[word]);
+    end
+    line_count = 520;
+    model_lines();
+    run_lines(-1);
+
+    clear_lines();
+    $readmemh({"tests/cases/", case_name, "/stimulus.hex"}, line);
+    line_count = int'(config_values[1]);
+    model_lines();
+
+    // the bench model against the case file, which the design is checked with
+    mismatches = 0;
+    if (expected_count != int'(config_values[2])) begin
+      error($sformatf("case expects %0d events, the stimulus has %0d", config_values[2], expected_count));
+    end
+    for (int k = 0; k < expected_count && k < int'(config_values[2]); k++) begin
+      if (case_expected[k][15:0] != 16'(expected_cost[k]) || case_expected[k][31:16] != 16'(expected_best_cost[k])
+          || case_expected[k][39:32] != 8'(expected_best_distance[k])
+          || int'(case_expected[k][63:52]) != expected_line[k]) begin
+        mismatches = mismatches + 1;
+      end
+      expected_cost[k] = int'(case_expected[k][15:0]);
+      expected_best_cost[k] = int'(case_expected[k][31:16]);
+      expected_best_distance[k] = int'(case_expected[k][39:32]);
+    end
+    if (mismatches > 0) begin
+      $display("note: the bench model differs from expected.hex on %0d events", mismatches);
+    end
+    run_lines(-1);
+  endtask
+
+  task automatic test_tiles();
+    int index;
+    clear_lines();
+    for (int tile = 0; tile < 4; tile++) begin
+      write_bank_lines(tile * (pe_count / 4), tile * (pe_count / 4), pe_count / 4, (tile % 2 == 0) ? 0 : 200,
+                       (tile % 2 == 0) ? 60 : 255);
+    end
+
+    // The tokens for tiles 1 to 3 follow event 0 of the tile before by 64 cycles.
+    set_token(48, 1'b1, pe_count);
+    index = 48 + 2 * pe_count + 24;
+    for (int tile = 0; tile < 4; tile++) begin
+      if (tile < 3) begin
+        set_token(index + 64, 1'b0, pe_count);
+      end
+      index = add_tile(index, 2, (tile == 0) ? 0 : 1, SATURATED - tile * 5000, 37 * tile + 5, 0);
+    end
+    line_count = index + 4;
+    hold_costs();
+    model_lines();
+    run_lines(-1);
+  endtask
+
+  task automatic test_pass();
+    int index;
+    int at;
+    int levels [0:5];
+    int tile_start [0:5];
+    clear_lines();
+    write_bank_lines(0, 0, 6 * (pe_count / 4), 0, 255);
+    levels[0] = pe_count - 1;
+    levels[1] = 1;
+    levels[2] = 0;
+    levels[3] = pe_count / 2;
+    levels[4] = pe_count;
+    levels[5] = 5;
+    set_token(6 * (pe_count / 4) + 8, 1'b1, levels[0]);
+    index = 6 * (pe_count / 4) + 8 + 2 * pe_count + 24;
+    for (int tile = 0; tile < 6; tile++) begin
+      tile_start[tile] = index;
+      if (tile < 5) begin
+        set_token(index + 64, 1'b0, levels[tile + 1]);
+      end
+      index = add_tile(index, 0, (tile == 0) ? 0 : 1, SATURATED, 3 * tile, (tile % 2 == 1) ? 3 : 0);
+    end
+    line_count = index + 4;
+    hold_costs();
+
+    // upstream bests equal to the lowest real cost (ties keep the upstream one), and one below it
+    for (int tile = 0; tile < 6; tile++) begin
+      if (tile == 0 || tile == 3 || tile == 4) begin
+        at = last_line_after(tile_start[tile]);
+        void'(minimum_at(at));
+        line[at + 2][31:16] = 16'((tile == 4) ? real_minimum - 1 : real_minimum);
+      end
+    end
+    model_lines();
+    run_lines(-1);
+  endtask
+
+  task automatic test_extremes();
+    int index;
+    int tile_a;
+    int tile_b;
+    clear_lines();
+    for (int word = 0; word < pe_count / 4; word++) begin
+      set_write(word, 1, word, (word % 2 == 0) ? 32'hFFFF_FFFF : 32'h00FF_00FF);
+    end
+    for (int word = pe_count / 4; word < pe_count / 2; word++) begin
+      set_write(word, 1, word, 32'h0000_0000);
+    end
+
+    // a well matched tile with rising costs at the last PEs, so that the first row of
+    // the next tile has a diagonal below both other operands, which must not be taken
+    for (int word = pe_count / 2; word < 3 * pe_count / 4; word++) begin
+      set_write(word, 1, word, (word == 3 * pe_count / 4 - 1) ? 32'h6E64_6464 : 32'h6464_6464);
+    end
+    for (int word = 3 * pe_count / 4; word < pe_count; word++) begin
+      set_write(word, 1, word, $urandom);
+    end
+    for (int word = pe_count; word < 5 * pe_count / 4; word++) begin
+      set_write(word, 1, word, 32'hFFFF_FFFF);
+    end
+    set_token(5 * pe_count / 4 + 8, 1'b1, pe_count);
+    index = 5 * pe_count / 4 + 8 + 2 * pe_count + 24;
+    set_token(index + 64, 1'b0, pe_count);
+    index = add_tile(index, 1, 2, SATURATED, 0, 0);
+    set_token(index + 64, 1'b0, pe_count);
+    index = add_tile(index, 1, 1, 0, 200, 0);
+    tile_a = index;
+    set_token(index + 64, 1'b0, pe_count);
+    index = add_tile(index, 0, 3, SATURATED, 0, 0);
+    for (int at = tile_a; at < index; at++) begin
+      if (line[at][56]) begin
+        line[at][47:40] = line[at][58] ? 8'd103 : 8'd100;
+      end
+    end
+    tile_b = index;
+    set_token(index + 64, 1'b0, pe_count);
+    index = add_tile(index, 0, 3, SATURATED, 0, 0);
+    line[tile_b][47:40] = 8'd255;
+
+    // More than 256 events after a first flag is the only way to carry a sum past 0xFFFF.
+    index = add_tile(index, 3, 0, SATURATED, 0, 0, 300);
+    line_count = index + 4;
+    hold_costs();
+    model_lines();
+    run_lines(-1);
+  endtask
+
+  task automatic test_ref_forward();
+    int index;
+    int select;
+    clear_lines();
+
+    // writes for every select, each word written for this cluster first and then
+    // overwritten for the others
+    for (int word = 0; word < 2 * (pe_count / 4); word++) begin
+      set_write(3 * word, 1, word, $urandom);
+      set_write(3 * word + 1, 2 << (word % 3), word, $urandom);
+      if (word % 2 == 0) begin
+        set_write(3 * word + 2, 0, word, $urandom);
+      end
+    end
+    for (int index2 = 6 * (pe_count / 4); index2 < 6 * (pe_count / 4) + 64; index2++) begin
+      select = 1 << int'($urandom_range(3));
+      set_write(index2, (select == 1) ? 8 : select, int'($urandom_range(511)), $urandom);
+    end
+    set_token(6 * (pe_count / 4) + 80, 1'b1, pe_count);
+    index = 6 * (pe_count / 4) + 80 + 2 * pe_count + 24;
+    set_token(index + 64, 1'b0, pe_count);
+
+    // writes to other clusters while the tiles run
+    for (int at = index; at < index + 2 * EVENTS; at += 5) begin
+      set_write(at, 2 << int'($urandom_range(2)), int'($urandom_range(511)), $urandom);
+    end
+    index = add_tile(index, 0, 0, SATURATED, 0, 0);
+    index = add_tile(index, 2, 3, 5000, 9, 0);
+    line_count = index + 4;
+    hold_costs();
+    model_lines();
+    run_lines(-1);
+  endtask
+
+  task automatic test_reset();
+    int index;
+    int stop;
+    clear_lines();
+    write_bank_lines(0, 0, 3 * (pe_count / 4), 30, 220);
+    set_token(24, 1'b1, pe_count);
+    index = 24 + 2 * pe_count + 24;
+    set_token(index + 64, 1'b0, pe_count);
+    index = add_tile(index, 0, 0, SATURATED, 0, 0);
+
+    // stopped by the reset with events in every PE and a tile load under way
+    set_token(index + 64, 1'b0, pe_count);
+    stop = index + 70;
+    index = add_tile(index, 0, 1, SATURATED, 0, 0);
+    line_count = index + 4;
+    hold_costs();
+    model_lines();
+    run_lines(stop);
+
+    // The bank keeps its words through the reset, and a restart token loads tile 0 again.
+    reset_cluster();
+    repeat (2 * pe_count) begin
+      @(negedge clk);
+      if (chain_out_valid !== 1'b0 || chain_out_load !== 1'b0) begin
+        error("chain output valid after reset without input");
+      end
+    end
+    clear_lines();
+    set_token(4, 1'b1, pe_count - 3);
+    index = 4 + 2 * pe_count + 24;
+    set_token(index + 64, 1'b0, pe_count);
+    index = add_tile(index, 2, 0, SATURATED, 0, 0);
+    index = add_tile(index, 0, 1, 30000, 4, 0);
+    line_count = index + 4;
+    hold_costs();
+    model_lines();
+    run_lines(-1);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "tiles";
+    end
+    void'($value$plusargs("case=%s", case_name));
+    for (int word = 0; word < 512; word++) begin
+      bank[word] = 32'd0;
+    end
+    for (int j = 0; j < MAX_PE; j++) begin
+      shadow_level[j] = 0;
+      shadow_pass[j] = 1'b0;
+      level[j] = 0;
+      pass[j] = 1'b0;
+      column[j] = 0;
+    end
+
+    repeat (3) @(posedge clk);
+    reset_cluster();
+    repeat (4) @(posedge clk);
+    measure_latency();
+    case (test_name)
+      "case":        test_case();
+      "tiles":       test_tiles();
+      "pass":        test_pass();
+      "extremes":    test_extremes();
+      "ref_forward": test_ref_forward();
+      "reset":       test_reset();
+      default:       error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_test();
+  end
+
+endmodule

@@ -1,0 +1,1621 @@
+// Top-level testbench of read_until_filter
+module read_until_filter_tb;
+
+  import readout_stimulus_pkg::*;
+
+  // register map
+  localparam logic [15:0] ADDRESS_ID           = 16'h0000;
+  localparam logic [15:0] ADDRESS_CONTROL      = 16'h0001;
+  localparam logic [15:0] ADDRESS_STATUS       = 16'h0002;
+  localparam logic [15:0] ADDRESS_REF_LENGTH   = 16'h0003;
+  localparam logic [15:0] ADDRESS_THRESHOLD    = 16'h0004;
+  localparam logic [15:0] ADDRESS_MIN_MAD      = 16'h0005;
+  localparam logic [15:0] ADDRESS_TIMEOUT      = 16'h0006;
+  localparam logic [15:0] ADDRESS_CHUNK_CYCLES = 16'h0007;
+  localparam logic [15:0] ADDRESS_DROPPED      = 16'h0008;
+  localparam logic [15:0] ADDRESS_REFERENCE    = 16'h0800;
+
+  localparam logic [31:0] CONTROL_RUN            = 32'h1;
+  localparam logic [31:0] CONTROL_EJECT_ENABLE   = 32'h2;
+  localparam logic [31:0] CONTROL_EJECT_ON_MATCH = 32'h4;
+
+  localparam logic [31:0] STATUS_IDLE       = 32'h1;
+  localparam logic [31:0] STATUS_CORE_RESET = 32'h2;
+  localparam logic [31:0] STATUS_REF_ERROR  = 32'h4;
+
+  localparam int EVENTS = 256;
+  localparam int MAX_LENGTH = 8192;
+  localparam int CHUNK_IDS = 64;
+  localparam int SATURATED = 65535;
+
+  // Cycles around a result's first presentation inside which a read start may or may not
+  // reach the result queue in time, so the stale flag is not judged there.
+  localparam int STALE_WINDOW = 16;
+
+  // clocks
+  real clk_period = 12.12;
+  real cfg_period = 50.0;
+  logic clk = 1'b0;
+  logic cfg_clk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period)) begin
+      clk_period = 12.12;
+    end
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // The configuration clock starts at an odd phase, so its edges drift against clk.
+  initial begin
+    #(7.3);
+    forever #(cfg_period / 2.0) cfg_clk = ~cfg_clk;
+  end
+
+  // design under test
+  logic        rst_n = 1'b1;
+  logic        cfg_rst_n = 1'b1;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = 8'd0;
+  wire  [7:0]  scan_out;
+  logic [71:0] raw_in = 72'd0;
+  wire  [71:0] raw_out;
+  wire         result_valid;
+  wire  [47:0] result_data;
+  logic        result_ready = 1'b1;
+  logic        cfg_req = 1'b0;
+  logic        cfg_write = 1'b0;
+  logic [15:0] cfg_addr = 16'd0;
+  logic [31:0] cfg_wdata = 32'd0;
+  wire         cfg_ack;
+  wire  [31:0] cfg_rdata;
+  logic        analog_vref = 1'b0;
+  logic        analog_ibias = 1'b0;
+  wire         analog_monitor;
+
+  read_until_filter dut (
+    .clk            (clk),
+    .cfg_clk        (cfg_clk),
+    .rst_n          (rst_n),
+    .cfg_rst_n      (cfg_rst_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .raw_in         (raw_in),
+    .raw_out        (raw_out),
+    .result_valid   (result_valid),
+    .result_data    (result_data),
+    .result_ready   (result_ready),
+    .cfg_req        (cfg_req),
+    .cfg_write      (cfg_write),
+    .cfg_addr       (cfg_addr),
+    .cfg_wdata      (cfg_wdata),
+    .cfg_ack        (cfg_ack),
+    .cfg_rdata      (cfg_rdata),
+    .analog_vref    (analog_vref),
+    .analog_ibias   (analog_ibias),
+    .analog_monitor (analog_monitor)
+  );
+
+  // run state
+  string test_name = "";
+  string case_name = "";
+  int error_count = 0;
+  longint watchdog_cycles = 400000;
+  int pe_count = 32;
+  int chain_length = 128;
+  bit exact_slot = 1'b0;
+  bit verbose = 1'b0;
+
+  function automatic void error(string message);
+    error_count = error_count + 1;
+    $display("ERROR cycle %0d: %s", macro_cycle, message);
+  endfunction
+
+  function automatic void finish_test();
+    $display("%s: %0d results checked, %0d ejects, %0d raw cycles checked", test_name,
+             received_count, ejects_matched, raw_checked);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  endfunction
+
+  always @(posedge clk) begin
+    if (macro_cycle > watchdog_cycles) begin
+      error($sformatf("watchdog: %s did not finish within %0d cycles", test_name, watchdog_cycles));
+      finish_test();
+    end
+    if (error_count > 40) begin
+      $display("too many errors, stopping");
+      finish_test();
+    end
+  end
+
+  function automatic string describe(logic [47:0] word);
+    return $sformatf("seq %0d flat %0d stale %0d eject %0d match %0d slot %0d channel %0d position %0d cost %0d",
+                     word[47:45], word[44], word[43], word[42], word[41], word[40:38], word[37:29],
+                     word[28:16], word[15:0]);
+  endfunction
+
+  // raw bus: raw_out must be raw_in of two rising edges earlier, through every reset
+  logic [71:0] raw_sampled1 = 72'd0;
+  logic [71:0] raw_sampled2 = 72'd0;
+  int raw_edges = 0;
+  int raw_checked = 0;
+
+  always @(posedge clk) begin
+    if (raw_edges >= 3) begin
+      raw_checked = raw_checked + 1;
+      if (raw_out !== raw_sampled2) begin
+        error($sformatf("raw_out %h, expected %h", raw_out, raw_sampled2));
+      end
+    end
+    raw_sampled2 = raw_sampled1;
+    raw_sampled1 = raw_in;
+    raw_edges = raw_edges + 1;
+    raw_in <= {$urandom(), $urandom(), $urandom()};
+  end
+
+  // register port
+  // The host drives on the falling edge of cfg_clk and samples on the rising edge.
+  int access_limit = 200;
+
+  task automatic register_access(input bit write, input logic [15:0] address,
+                                 input logic [31:0] data, output logic [31:0] value);
+    int waited;
+    @(negedge cfg_clk);
+    cfg_write = write;
+    cfg_addr = address;
+    cfg_wdata = data;
+    cfg_req = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited = waited + 1;
+    end while (cfg_ack !== 1'b1 && waited < access_limit);
+    value = cfg_rdata;
+    if (cfg_ack !== 1'b1) begin
+      error($sformatf("no cfg_ack for %s of address %h", write ? "write" : "read", address));
+    end
+    @(negedge cfg_clk);
+    cfg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited = waited + 1;
+    end while (cfg_ack !== 1'b0 && waited < access_limit);
+    if (cfg_ack !== 1'b0) begin
+      error($sformatf("cfg_ack stays high after the request for address %h", address));
+    end
+  endtask
+
+  task automatic register_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    register_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic register_read(input logic [15:0] address, output logic [31:0] value);
+    register_access(1'b0, address, 32'd0, value);
+  endtask
+
+  task automatic expect_register(input logic [15:0] address, input logic [31:0] expected,
+                                 input string what);
+    logic [31:0] value;
+    register_read(address, value);
+    if (value !== expected) begin
+      error($sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
+    end
+  endtask
+
+  task automatic expect_status(input logic [31:0] expected, input logic [31:0] mask, input string what);
+    logic [31:0] value;
+    register_read(ADDRESS_STATUS, value);
+    if ((value & mask) !== (expected & mask)) begin
+      error($sformatf("%s: STATUS reads %h, expected %h under mask %h", what, value, expected, mask));
+    end
+  endtask
+
+  task automatic expect_reset_values(input string what);
+    expect_register(ADDRESS_CONTROL, 32'h0, {what, ", CONTROL"});
+    expect_status(STATUS_IDLE | STATUS_CORE_RESET, 32'hFFFF_FFFF, {what, ", STATUS"});
+    expect_register(ADDRESS_REF_LENGTH, 32'd8192, {what, ", REF_LENGTH"});
+    expect_register(ADDRESS_THRESHOLD, 32'h0, {what, ", THRESHOLD"});
+    expect_register(ADDRESS_MIN_MAD, 32'h1, {what, ", MIN_MAD"});
+    expect_register(ADDRESS_TIMEOUT, 32'h200, {what, ", TIMEOUT"});
+    expect_register(ADDRESS_CHUNK_CYCLES, 32'h0, {what, ", CHUNK_CYCLES"});
+    expect_register(ADDRESS_DROPPED, 32'h0, {what, ", DROPPED"});
+  endtask
+
+  // reference held by the engine, by position
+  logic [7:0] reference_level [0:MAX_LENGTH-1];
+  int reference_length = MAX_LENGTH;
+
+  function automatic int tile_count(int length);
+    return (length + chain_length - 1) / chain_length;
+  endfunction
+
+  // Position of PE k of a cluster in a tile, or -1 for a pass PE.
+  function automatic int reference_position(int length, int tile, int cluster, int pe);
+    int tiles;
+    int last_cluster_levels;
+    tiles = tile_count(length);
+    last_cluster_levels = (length - (tiles - 1) * chain_length) / 4;
+    if (tile < tiles - 1) begin
+      return tile * chain_length + cluster * pe_count + pe;
+    end
+    if (pe < last_cluster_levels) begin
+      return (tiles - 1) * chain_length + cluster * last_cluster_levels + pe;
+    end
+    return -1;
+  endfunction
+
+  function automatic logic [31:0] bank_word(int length, int bank, int word);
+    logic [31:0] data;
+    int tile;
+    int pe;
+    int position;
+    data = 32'd0;
+    tile = word / (pe_count / 4);
+    for (int b = 0; b < 4; b++) begin
+      pe = 4 * (word % (pe_count / 4)) + b;
+      position = reference_position(length, tile, bank, pe);
+      // pass PEs get a pattern, so that one that ignores its pass flag shows up
+      data[8*b +: 8] = (position < 0) ? 8'(8'h5A + 37 * pe + 11 * bank) : reference_level[position];
+    end
+    return data;
+  endfunction
+
+  task automatic write_reference_words(int length, int first_tile, int last_tile);
+    int words_per_tile;
+    words_per_tile = pe_count / 4;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int word = first_tile * words_per_tile; word < (last_tile + 1) * words_per_tile; word++) begin
+        register_write(ADDRESS_REFERENCE + 16'(bank * 512 + word), bank_word(length, bank, word));
+      end
+    end
+  endtask
+
+  task automatic load_reference(int length);
+    reference_length = length;
+    register_write(ADDRESS_REF_LENGTH, 32'(length));
+    write_reference_words(length, 0, tile_count(length) - 1);
+  endtask
+
+  // Smooth random levels around 128, about 32 levels of mean deviation.
+  task automatic make_reference(int length);
+    int knot;
+    int next_knot;
+    int span;
+    int position;
+    knot = 72 + int'($urandom_range(112));
+    position = 0;
+    while (position < length) begin
+      span = 3 + int'($urandom_range(5));
+      next_knot = 72 + int'($urandom_range(112));
+      for (int step = 0; step < span && position < length; step++) begin
+        reference_level[position] = 8'(knot + (next_knot - knot) * step / span);
+        position = position + 1;
+      end
+      knot = next_knot;
+    end
+  endtask
+
+  // configuration that the engine samples at a chunk's start
+  int config_threshold = 0;
+  int config_min_mad = 1;
+  logic [31:0] config_control = 32'h0;
+
+  task automatic configure(int threshold, int min_mad, logic [31:0] control);
+    config_threshold = threshold;
+    config_min_mad = min_mad;
+    register_write(ADDRESS_THRESHOLD, 32'(threshold));
+    register_write(ADDRESS_MIN_MAD, 32'(min_mad));
+    set_control(control);
+  endtask
+
+  task automatic set_control(logic [31:0] control);
+    config_control = control;
+    register_write(ADDRESS_CONTROL, control);
+  endtask
+
+  // capture model: the chunks that the design must deliver, in order of filling
+  logic [11:0] chunk_event [0:CHUNK_IDS-1][0:EVENTS-1];
+  int chunk_channel [0:CHUNK_IDS-1];
+  longint chunk_fill_cycle [0:CHUNK_IDS-1];
+  longint chunk_restart_cycle [0:CHUNK_IDS-1];
+  int chunk_threshold [0:CHUNK_IDS-1];
+  int chunk_min_mad [0:CHUNK_IDS-1];
+  logic [31:0] chunk_control [0:CHUNK_IDS-1];
+  int chunks_in_flight[$];
+  int next_chunk_id = 0;
+
+  bit capturing [0:511];
+  int capture_count [0:511];
+  int capture_chunk [0:511];
+  int capturing_total = 0;
+  int slot_ambiguities = 0;
+
+  longint core_reset_from = -1;
+  longint core_reset_until = -1;
+  bit core_reset_cleared = 1'b1;
+
+  initial begin
+    for (int channel = 0; channel < 512; channel++) begin
+      capturing[channel] = 1'b0;
+      capture_count[channel] = 0;
+      capture_chunk[channel] = 0;
+    end
+  end
+
+  function automatic void clear_capture_model();
+    for (int channel = 0; channel < 512; channel++) begin
+      capturing[channel] = 1'b0;
+      capture_count[channel] = 0;
+    end
+    capturing_total = 0;
+    chunks_in_flight.delete();
+    expected_sequence = 0;
+    core_reset_cleared = 1'b1;
+  endfunction
+
+  function automatic void capture_word(logic [31:0] word, longint cycle);
+    int channel;
+    int id;
+    channel = int'(word[20:12]);
+
+    if (word[21]) begin
+      // stale marking
+      foreach (chunks_in_flight[index]) begin
+        id = chunks_in_flight[index];
+        if (chunk_channel[id] == channel && chunk_restart_cycle[id] < 0) begin
+          chunk_restart_cycle[id] = cycle;
+        end
+      end
+
+      if (capturing[channel]) begin
+        capture_count[channel] = 0;
+      end else if (capturing_total + chunks_in_flight.size() >= 8) begin
+        // A filled slot is released before its result, at a time the bench does not see.
+        if (chunks_in_flight.size() > 0) begin
+          slot_ambiguities = slot_ambiguities + 1;
+        end
+        return;
+      end else begin
+        capturing[channel] = 1'b1;
+        capture_count[channel] = 0;
+        capture_chunk[channel] = next_chunk_id;
+        next_chunk_id = (next_chunk_id + 1) % CHUNK_IDS;
+        capturing_total = capturing_total + 1;
+      end
+    end
+
+    if (!capturing[channel]) begin
+      return;
+    end
+    id = capture_chunk[channel];
+    chunk_event[id][capture_count[channel]] = word[11:0];
+    capture_count[channel] = capture_count[channel] + 1;
+    if (capture_count[channel] == EVENTS) begin
+      chunk_channel[id] = channel;
+      chunk_fill_cycle[id] = cycle;
+      chunk_restart_cycle[id] = -1;
+      chunk_threshold[id] = config_threshold;
+      chunk_min_mad[id] = config_min_mad;
+      chunk_control[id] = config_control;
+      chunks_in_flight.push_back(id);
+      if (verbose) begin
+        $display("chunk of channel %0d filled at %0d", channel, cycle);
+      end
+      capturing[channel] = 1'b0;
+      capturing_total = capturing_total - 1;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    logic [31:0] word;
+    longint cycle;
+    while (sent_words.size() > 0) begin
+      word = sent_words.pop_front();
+      cycle = sent_cycles.pop_front();
+      if (!core_reset_cleared && cycle >= core_reset_from) begin
+        clear_capture_model();
+      end
+      if (core_reset_from >= 0 && cycle >= core_reset_from
+          && (core_reset_until < 0 || cycle <= core_reset_until)) begin
+        continue;
+      end
+      capture_word(word, cycle);
+    end
+    if (!core_reset_cleared && macro_cycle >= core_reset_from) begin
+      clear_capture_model();
+    end
+  end
+
+  // Channels whose capture slots the design has freed after a silent timeout.
+  function automatic void timeout_channels(int first, int last);
+    for (int channel = first; channel <= last; channel++) begin
+      if (capturing[channel]) begin
+        capturing[channel] = 1'b0;
+        capturing_total = capturing_total - 1;
+      end
+    end
+  endfunction
+
+  // normalizer and subsequence DTW, from the specification
+  int normalized [0:EVENTS-1];
+  int dtw_column [0:MAX_LENGTH-1];
+
+  function automatic int normalize_chunk(int id);
+    longint sum;
+    longint deviation;
+    longint reciprocal;
+    longint scaled;
+    int mean;
+    int mad;
+    int difference;
+    sum = 0;
+    for (int e = 0; e < EVENTS; e++) begin
+      sum = sum + longint'(chunk_event[id][e]);
+    end
+    mean = int'((sum + 128) / 256);
+    deviation = 0;
+    for (int e = 0; e < EVENTS; e++) begin
+      difference = int'(chunk_event[id][e]) - mean;
+      deviation = deviation + ((difference < 0) ? -difference : difference);
+    end
+    mad = int'((deviation + 128) / 256);
+    reciprocal = (mad == 0) ? 0 : (longint'(1048575) / mad);
+    for (int e = 0; e < EVENTS; e++) begin
+      scaled = ((longint'(chunk_event[id][e]) - mean) * reciprocal + 16384) >>> 15;
+      scaled = scaled + 128;
+      normalized[e] = (scaled < 0) ? 0 : ((scaled > 255) ? 255 : int'(scaled));
+    end
+    return mad;
+  endfunction
+
+  function automatic void align_chunk(int length, output int best_cost, output int best_position);
+    int up;
+    int diagonal;
+    int own;
+    int low;
+    int difference;
+    int cost;
+    for (int i = 0; i < EVENTS; i++) begin
+      up = SATURATED;
+      diagonal = (i == 0) ? 0 : SATURATED;
+      for (int j = 0; j < length; j++) begin
+        own = (i == 0) ? 0 : dtw_column[j];
+        low = (own < up) ? own : up;
+        low = (diagonal < low) ? diagonal : low;
+        difference = normalized[i] - int'(reference_level[j]);
+        difference = (difference < 0) ? -difference : difference;
+        cost = difference + low;
+        cost = (cost > SATURATED) ? SATURATED : cost;
+        diagonal = own;
+        dtw_column[j] = cost;
+        up = cost;
+      end
+    end
+    best_cost = SATURATED;
+    best_position = 0;
+    for (int j = 0; j < length; j++) begin
+      if (dtw_column[j] < best_cost) begin
+        best_cost = dtw_column[j];
+        best_position = j;
+      end
+    end
+  endfunction
+
+  // Result word of a chunk, with match, flat and eject as if it were not stale.
+  function automatic logic [47:0] model_word(int id, int sequence_number);
+    logic [47:0] word;
+    int mad;
+    int cost;
+    int position;
+    bit match;
+    bit flat;
+    bit eject;
+    mad = normalize_chunk(id);
+    align_chunk(reference_length, cost, position);
+    match = cost <= chunk_threshold[id];
+    flat = mad < chunk_min_mad[id];
+    eject = chunk_control[id][1] && !flat && (match == chunk_control[id][2]);
+    word = 48'd0;
+    word[15:0] = 16'(cost);
+    word[28:16] = 13'(position);
+    word[37:29] = 9'(chunk_channel[id]);
+    word[41] = match;
+    word[42] = eject;
+    word[44] = flat;
+    word[47:45] = 3'(sequence_number);
+    return word;
+  endfunction
+
+  // results at the port
+  logic [47:0] received_words[$];
+  longint received_cycles[$];
+  longint received_fills[$];
+  int received_count = 0;
+  int expected_sequence = 0;
+  int ready_mode = 0;
+  bit result_waiting = 1'b0;
+  logic [47:0] waiting_data = 48'd0;
+  longint present_cycle = -1;
+
+  // expected eject commands, from results with the eject flag
+  logic [8:0] eject_expected_channel[$];
+  longint eject_expected_presented[$];
+  longint eject_expected_restart[$];
+  int ejects_matched = 0;
+
+  // case file contents
+  logic [31:0] case_config [0:7];
+  logic [31:0] case_reference [0:2047];
+  logic [31:0] case_events [0:16383];
+  logic [47:0] case_expected [0:255];
+  bit case_mode = 1'b0;
+  bit compare_model = 1'b1;
+
+  function automatic void check_case_result(logic [47:0] word, int index);
+    logic [47:0] mask;
+    mask = exact_slot ? 48'hFFFF_FFFF_FFFF : 48'hFE3F_FFFF_FFFF;
+    if (index >= int'(case_config[6])) begin
+      error($sformatf("result %0d beyond the %0d that the case expects: %s", index, case_config[6],
+                      describe(word)));
+      return;
+    end
+    if (((word ^ case_expected[index]) & mask) != 48'd0) begin
+      error($sformatf("result %0d: got      %s", index, describe(word)));
+      $display("    expected %s", describe(case_expected[index]));
+    end
+  endfunction
+
+  function automatic void check_model_result(logic [47:0] word, longint presented, int id);
+    logic [47:0] expected;
+    logic [47:0] mask;
+    longint restart;
+    bit stale_known;
+    bit stale;
+    bit eject_possible;
+    bit eject_required;
+    expected = model_word(id, expected_sequence);
+    restart = chunk_restart_cycle[id];
+
+    // stale: set by a read start before the first presentation, frozen after it
+    stale_known = 1'b1;
+    stale = 1'b0;
+    if (restart >= 0 && restart + STALE_WINDOW < presented) begin
+      stale = 1'b1;
+    end else if (restart >= 0 && restart <= presented) begin
+      stale_known = 1'b0;
+    end
+    expected[43] = stale;
+
+    // eject: decided when the result enters the queue, which a late read start may follow
+    eject_possible = expected[42];
+    eject_required = expected[42] && (restart < 0 || restart > presented);
+    mask = 48'hF03F_FFFF_FFFF;
+    if (!stale_known) begin
+      mask[43] = 1'b0;
+    end
+    if (case_mode) begin
+      if (((expected ^ case_expected[received_count - 1]) & mask) != 48'd0) begin
+        $display("note: bench model differs from expected.hex at result %0d: %s", received_count - 1,
+                 describe(expected));
+      end
+      return;
+    end
+    if (exact_slot) begin
+      mask[40:38] = 3'b111;
+    end
+    if (((word ^ expected) & mask) != 48'd0 || (word[42] && !eject_possible)
+        || (!word[42] && eject_required)) begin
+      error($sformatf("result %0d: got      %s", received_count - 1, describe(word)));
+      $display("    expected %s (read start at %0d, presented at %0d, eject %s)", describe(expected),
+               restart, presented, eject_required ? "required" : (eject_possible ? "allowed" : "never"));
+    end
+  endfunction
+
+  function automatic void take_result(logic [47:0] word, longint presented);
+    int id;
+    received_words.push_back(word);
+    received_cycles.push_back(macro_cycle);
+    received_count = received_count + 1;
+
+    if (verbose) begin
+      $display("result at %0d, presented at %0d: %s", macro_cycle, presented, describe(word));
+    end
+
+    if (word[42]) begin
+      eject_expected_channel.push_back(word[37:29]);
+      eject_expected_presented.push_back(presented);
+      eject_expected_restart.push_back(-1);
+    end
+
+    if (case_mode) begin
+      check_case_result(word, received_count - 1);
+    end
+
+    received_fills.push_back((chunks_in_flight.size() > 0) ? chunk_fill_cycle[chunks_in_flight[0]] : -1);
+    if (chunks_in_flight.size() == 0) begin
+      if (!case_mode) begin
+        error($sformatf("result that no captured read explains: %s", describe(word)));
+      end
+    end else begin
+      id = chunks_in_flight.pop_front();
+      if (word[42]) begin
+        eject_expected_restart[eject_expected_restart.size() - 1] = chunk_restart_cycle[id];
+      end
+      if (compare_model) begin
+        check_model_result(word, presented, id);
+      end
+    end
+    expected_sequence = (expected_sequence + 1) % 8;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      if (result_valid !== 1'b0) begin
+        error("result_valid is not low during the core reset");
+      end
+      result_waiting = 1'b0;
+      present_cycle = -1;
+    end else begin
+      if (result_waiting) begin
+        if (result_valid !== 1'b1) begin
+          error("result_valid fell before the transfer");
+        end else if (result_data !== waiting_data) begin
+          error($sformatf("result_data changed while waiting for ready: %s", describe(result_data)));
+        end
+      end
+      if (result_valid === 1'b1) begin
+        if (present_cycle < 0) begin
+          present_cycle = macro_cycle;
+        end
+        if (result_ready) begin
+          take_result(result_data, present_cycle);
+          present_cycle = -1;
+          result_waiting = 1'b0;
+        end else begin
+          result_waiting = 1'b1;
+          waiting_data = result_data;
+        end
+      end else begin
+        result_waiting = 1'b0;
+      end
+    end
+
+    case (ready_mode)
+      0: result_ready <= 1'b1;
+      1: result_ready <= ($urandom_range(3) != 0);
+      default: result_ready <= 1'b0;
+    endcase
+  end
+
+  // ejects against the results that announce them, in order
+  always @(posedge clk) begin
+    logic [8:0] channel;
+    longint cycle;
+    while (eject_expected_channel.size() > 0 && eject_channels.size() > 0) begin
+      channel = eject_channels.pop_front();
+      cycle = eject_cycles.pop_front();
+      if (channel !== eject_expected_channel[0]) begin
+        error($sformatf("eject for channel %0d, the next result with eject is channel %0d", channel,
+                        eject_expected_channel[0]));
+      end else if (cycle > eject_expected_presented[0] + 4) begin
+        error($sformatf("eject for channel %0d at cycle %0d, after its result at %0d", channel, cycle,
+                        eject_expected_presented[0]));
+      end else if (eject_expected_restart[0] >= 0 && cycle > eject_expected_restart[0] + STALE_WINDOW) begin
+        error($sformatf("eject for channel %0d at cycle %0d, though a read start at %0d made it stale",
+                        channel, cycle, eject_expected_restart[0]));
+      end
+      ejects_matched = ejects_matched + 1;
+      void'(eject_expected_channel.pop_front());
+      void'(eject_expected_presented.pop_front());
+      void'(eject_expected_restart.pop_front());
+    end
+    if (eject_expected_channel.size() > 0 && macro_cycle > eject_expected_presented[0] + 12) begin
+      error($sformatf("no eject for channel %0d, whose result at cycle %0d has the eject flag",
+                      eject_expected_channel[0], eject_expected_presented[0]));
+      void'(eject_expected_channel.pop_front());
+      void'(eject_expected_presented.pop_front());
+      void'(eject_expected_restart.pop_front());
+    end
+  end
+
+  task automatic check_ejects_drained();
+    repeat (16) @(posedge clk);
+    if (eject_channels.size() > 0) begin
+      error($sformatf("%0d ejects without a result that announces them, first for channel %0d at %0d",
+                      eject_channels.size(), eject_channels[0], eject_cycles[0]));
+    end
+  endtask
+
+  // stimulus
+  logic [11:0] read_level [0:15][0:EVENTS-1];
+  int read_channel [0:15];
+  int noise_channel = 509;
+
+  function automatic logic [31:0] event_word(int idle, bit read_start, int channel, int level);
+    return {10'(idle), read_start, 9'(channel), 12'(level)};
+  endfunction
+
+  function automatic void push_word(int idle, bit read_start, int channel, int level);
+    pending_words.push_back(event_word(idle, read_start, channel, level));
+  endfunction
+
+  function automatic int clamp_sample(int value);
+    return (value < 0) ? 0 : ((value > 4095) ? 4095 : value);
+  endfunction
+
+  // A read that follows the reference backwards from its last position, each level held
+  // for one to three events, scaled and offset like a pore current.
+  function automatic void make_match_read(int index, int channel, int last_position, int offset,
+                                          int scale);
+    int position;
+    int dwell;
+    int e;
+    read_channel[index] = channel;
+    position = last_position;
+    e = EVENTS - 1;
+    while (e >= 0) begin
+      dwell = 1 + int'($urandom_range(2));
+      for (int d = 0; d < dwell && e >= 0; d++) begin
+        read_level[index][e] = 12'(clamp_sample(offset + scale * (int'(reference_level[position]) - 128)
+                                                + int'($urandom_range(8)) - 4));
+        e = e - 1;
+      end
+      position = (position > 0) ? position - 1 : 0;
+    end
+  endfunction
+
+  function automatic void make_random_read(int index, int channel);
+    int level;
+    read_channel[index] = channel;
+    level = 2000;
+    for (int e = 0; e < EVENTS; e++) begin
+      if (e % 2 == 0 || $urandom_range(1) == 0) begin
+        level = 1200 + int'($urandom_range(1600));
+      end
+      read_level[index][e] = 12'(level);
+    end
+  endfunction
+
+  // Mostly one level with a few high spikes, so that it normalizes to about 112.
+  function automatic void make_skewed_read(int index, int channel);
+    read_channel[index] = channel;
+    for (int e = 0; e < EVENTS; e++) begin
+      read_level[index][e] = (e % 43 == 20) ? 12'd3000 : 12'(1000 + int'($urandom_range(6)));
+    end
+  endfunction
+
+  function automatic void make_flat_read(int index, int channel, int level);
+    read_channel[index] = channel;
+    for (int e = 0; e < EVENTS; e++) begin
+      read_level[index][e] = 12'(level);
+    end
+  endfunction
+
+  // Events first..last of reads first_read..last_read, interleaved, with idle gaps of up to
+  // max_gap cycles and stray words on a channel that never starts a read.
+  function automatic void push_reads(int first_read, int last_read, int first, int last, int max_gap);
+    for (int e = first; e <= last; e++) begin
+      for (int r = first_read; r <= last_read; r++) begin
+        push_word(int'($urandom_range(max_gap)), e == 0, read_channel[r], int'(read_level[r][e]));
+        if ($urandom_range(9) == 0) begin
+          push_word(0, 1'b0, noise_channel, int'($urandom_range(4095)));
+        end
+      end
+    end
+  endfunction
+
+  task automatic wait_sent();
+    while (pending_words.size() > 0) begin
+      @(posedge clk);
+    end
+    repeat (2) @(posedge clk);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_results(int count, int limit, input string what);
+    longint start;
+    start = macro_cycle;
+    while (received_count < count && macro_cycle < start + limit) begin
+      @(posedge clk);
+    end
+    if (received_count < count) begin
+      error($sformatf("%s: %0d results after %0d cycles, expected %0d", what, received_count, limit, count));
+    end
+  endtask
+
+  task automatic wait_chunks_filled(int count, int limit, input string what);
+    longint start;
+    start = macro_cycle;
+    while (chunks_in_flight.size() < count && macro_cycle < start + limit) begin
+      @(posedge clk);
+    end
+    if (chunks_in_flight.size() < count) begin
+      error($sformatf("%s: only %0d chunks filled", what, chunks_in_flight.size()));
+    end
+  endtask
+
+  task automatic expect_no_result(int cycles, input string what);
+    int earlier;
+    earlier = received_count;
+    repeat (cycles) @(posedge clk);
+    if (received_count != earlier || result_valid === 1'b1) begin
+      error($sformatf("%s: a result arrived", what));
+    end
+  endtask
+
+  // Cycles that one chunk needs in the chain, for waits.
+  function automatic int chunk_span();
+    return tile_count(reference_length) * 256 + 8 * pe_count + 6000;
+  endfunction
+
+  // A cycle inside the running window of the chunk whose result comes next, by its
+  // CHUNK_CYCLES, which is read as soon as that result has arrived.
+  task automatic check_inside_next_chunk(longint cycle, input string what);
+    logic [31:0] chunk_cycles;
+    longint result_cycle;
+    wait_results(received_count + 1, 3 * chunk_span(), what);
+    result_cycle = received_cycles[received_cycles.size() - 1];
+    register_read(ADDRESS_CHUNK_CYCLES, chunk_cycles);
+    if (cycle < result_cycle - longint'(chunk_cycles) + 8 || cycle > result_cycle - 8) begin
+      error($sformatf("%s: cycle %0d lies outside the chunk from %0d to %0d", what, cycle,
+                      result_cycle - longint'(chunk_cycles), result_cycle));
+    end
+  endtask
+
+  // resets
+  // Both resets start high for a few cycles and then fall. A two-state simulator applies an
+  // asynchronous reset only on its edge, and a register on a gated clock sees no other, so
+  // the synchronized resets must first have risen.
+  task automatic power_on();
+    repeat (4) @(posedge cfg_clk);
+    #(cfg_period * 0.3);
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat (8) @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b1;
+    repeat (3) @(posedge cfg_clk);
+    #(cfg_period * 0.4);
+    cfg_rst_n = 1'b1;
+    repeat (2) @(posedge cfg_clk);
+    read_identity();
+  endtask
+
+  task automatic read_identity();
+    logic [31:0] value;
+    register_read(ADDRESS_ID, value);
+    if (value[31:16] !== 16'h5255 || value[15:8] !== 8'h01) begin
+      error($sformatf("ID reads %h", value));
+    end
+    pe_count = int'(value[7:0]);
+    if (pe_count < 24 || pe_count > 36 || pe_count % 4 != 0) begin
+      error($sformatf("ID gives PE_COUNT %0d", pe_count));
+      finish_test();
+    end
+    chain_length = 4 * pe_count;
+  endtask
+
+  // Asserted and released between clock edges, as an outside reset would be.
+  task automatic core_reset_pulse(int cycles);
+    @(posedge clk);
+    #(clk_period * 0.27);
+    rst_n = 1'b0;
+    core_reset_from = macro_cycle;
+    core_reset_until = -1;
+    core_reset_cleared = 1'b0;
+    repeat (cycles) @(posedge clk);
+    #(clk_period * 0.61);
+    rst_n = 1'b1;
+    core_reset_until = macro_cycle + 3;
+  endtask
+
+  // Ejects of results that the reset threw away, and none while it was asserted.
+  function automatic void forget_ejects_before_reset();
+    while (eject_channels.size() > 0 && eject_cycles[0] <= core_reset_until) begin
+      if (eject_cycles[0] > core_reset_from + 1) begin
+        error($sformatf("eject for channel %0d at cycle %0d, during the core reset", eject_channels[0],
+                        eject_cycles[0]));
+      end
+      void'(eject_channels.pop_front());
+      void'(eject_cycles.pop_front());
+    end
+    eject_expected_channel.delete();
+    eject_expected_presented.delete();
+    eject_expected_restart.delete();
+  endfunction
+
+  // CHUNK_CYCLES, read after a result
+  longint chunk_cycles_max = 0;
+
+  task automatic measure_chunk_cycles();
+    logic [31:0] value;
+    register_read(ADDRESS_CHUNK_CYCLES, value);
+    if (int'(value) < tile_count(reference_length) * 256) begin
+      error($sformatf("CHUNK_CYCLES %0d is shorter than %0d tiles of 256 events", value,
+                      tile_count(reference_length)));
+    end
+    if (longint'(value) > chunk_cycles_max) begin
+      chunk_cycles_max = longint'(value);
+    end
+  endtask
+
+  // case files
+  task automatic run_case(input string name, bit measure);
+    string directory;
+    int length;
+    int words;
+    int results;
+    int tiles;
+    int position;
+    logic [31:0] value;
+    longint first_result;
+    directory = {"tests/cases/", name, "/"};
+    $readmemh({directory, "config.hex"}, case_config);
+    $readmemh({directory, "reference.hex"}, case_reference);
+    $readmemh({directory, "events.hex"}, case_events);
+    $readmemh({directory, "expected.hex"}, case_expected);
+    case_mode = 1'b1;
+    length = int'(case_config[0]);
+    words = int'(case_config[5]);
+    results = int'(case_config[6]);
+    if (int'(case_config[7]) != pe_count) begin
+      error($sformatf("case %s was made for PE_COUNT %0d, the design has %0d", name, case_config[7], pe_count));
+      finish_test();
+    end
+    $display("case %s: REF_LENGTH %0d, %0d event words, %0d results", name, length, words, results);
+
+    // reference by position, from the bank image
+    reference_length = length;
+    tiles = tile_count(length);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int word = 0; word < tiles * pe_count / 4; word++) begin
+        for (int b = 0; b < 4; b++) begin
+          position = reference_position(length, word / (pe_count / 4), bank, 4 * (word % (pe_count / 4)) + b);
+          if (position >= 0) begin
+            reference_level[position] = case_reference[bank * 512 + word][8*b +: 8];
+          end
+        end
+      end
+    end
+
+    register_write(ADDRESS_REF_LENGTH, case_config[0]);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int word = 0; word < tiles * pe_count / 4; word++) begin
+        register_write(ADDRESS_REFERENCE + 16'(bank * 512 + word), case_reference[bank * 512 + word]);
+      end
+    end
+    register_write(ADDRESS_TIMEOUT, case_config[4]);
+    configure(int'(case_config[1]), int'(case_config[2]), case_config[3]);
+
+    for (int index = 0; index < words; index++) begin
+      pending_words.push_back(case_events[index]);
+    end
+
+    // results, and the chunk time after each
+    first_result = -1;
+    while (received_count < results) begin
+      wait_results(received_count + 1, 3 * chunk_span(), {"case ", name});
+      if (received_count == 0) begin
+        finish_test();
+      end
+      if (first_result < 0) begin
+        first_result = received_cycles[0];
+      end
+      if (measure) begin
+        measure_chunk_cycles();
+      end
+    end
+    expect_no_result(2000, {"case ", name, ", after the last result"});
+    check_ejects_drained();
+
+    if (measure) begin
+      if (results > 1) begin
+        $display("throughput: %0d results in %0d cycles after the first, %.0f cycles a result, about %.0f decisions a second",
+                 results - 1, received_cycles[results - 1] - first_result,
+                 real'(received_cycles[results - 1] - first_result) / (results - 1),
+                 (results - 1) * 1.0e9 / (real'(received_cycles[results - 1] - first_result) * clk_period));
+      end
+    end
+  endtask
+
+  // tests
+  localparam int DIRECTED_LENGTH = 600;
+
+  // Cycles from a chunk's fill to its first event in the chain while the engine waits for
+  // work, and its CHUNK_CYCLES, learned from the first result of a run.
+  longint start_delay = 0;
+  longint chunk_cycles_seen = 0;
+
+  task automatic learn_chunk_timing();
+    logic [31:0] value;
+    register_read(ADDRESS_CHUNK_CYCLES, value);
+    chunk_cycles_seen = longint'(value);
+    start_delay = received_cycles[received_cycles.size() - 1] - chunk_cycles_seen
+                  - received_fills[received_fills.size() - 1];
+    if (verbose) begin
+      $display("chunk timing: %0d cycles from fill to start, %0d cycles a chunk", start_delay,
+               chunk_cycles_seen);
+    end
+  endtask
+
+  task automatic wait_running(longint fill);
+    while (macro_cycle < fill + start_delay + chunk_cycles_seen / 2) begin
+      @(posedge clk);
+    end
+  endtask
+
+  function automatic longint newest_fill();
+    return chunk_fill_cycle[chunks_in_flight[chunks_in_flight.size() - 1]];
+  endfunction
+
+  task automatic test_workload();
+    int tiles;
+    watchdog_cycles = 300000;
+    power_on();
+    expect_reset_values("after power-on");
+    run_case("workload", 1'b1);
+
+    // matches in the last tile of the full reference, checked by the bench model
+    case_mode = 1'b0;
+    tiles = tile_count(reference_length);
+    make_match_read(0, 300, reference_length - 1, 2000, 6);
+    make_match_read(1, 301, (tiles - 1) * chain_length + 3, 1900, 7);
+    push_reads(0, 1, 0, EVENTS - 1, 2);
+    for (int r = 0; r < 2; r++) begin
+      wait_results(received_count + 1, 3 * chunk_span(), "matches in the last tile");
+      measure_chunk_cycles();
+    end
+    check_ejects_drained();
+    $display("FIGURE chunk_cycles %0d", chunk_cycles_max);
+    set_control(32'h0);
+    expect_status(STATUS_IDLE, STATUS_IDLE, "after the run bit is cleared");
+  endtask
+
+  task automatic test_case();
+    watchdog_cycles = 220000;
+    ready_mode = 1;
+    power_on();
+    run_case(case_name, 1'b0);
+  endtask
+
+  task automatic raise_request(bit write, logic [15:0] address, logic [31:0] data);
+    @(negedge cfg_clk);
+    cfg_write = write;
+    cfg_addr = address;
+    cfg_wdata = data;
+    cfg_req = 1'b1;
+  endtask
+
+  task automatic complete_request(input string what);
+    int waited;
+    waited = 0;
+    while (cfg_ack !== 1'b1 && waited < access_limit) begin
+      @(posedge cfg_clk);
+      waited = waited + 1;
+    end
+    if (cfg_ack !== 1'b1) begin
+      error({what, ": the request is never acknowledged"});
+    end
+    @(negedge cfg_clk);
+    cfg_req = 1'b0;
+    waited = 0;
+    while (cfg_ack !== 1'b0 && waited < access_limit) begin
+      @(posedge cfg_clk);
+      waited = waited + 1;
+    end
+  endtask
+
+  task automatic test_core_reset();
+    int first;
+    watchdog_cycles = 120000;
+    power_on();
+    register_write(ADDRESS_STATUS, STATUS_CORE_RESET);
+    expect_status(STATUS_IDLE, 32'hFFFF_FFFF, "after clearing core_reset");
+    make_reference(DIRECTED_LENGTH);
+    load_reference(DIRECTED_LENGTH);
+    configure(5000, 1, CONTROL_RUN | CONTROL_EJECT_ENABLE);
+    make_match_read(0, 4, 300, 1800, 6);
+    push_reads(0, 0, 0, EVENTS - 1, 2);
+    wait_results(1, 3 * chunk_span(), "first chunk");
+    learn_chunk_timing();
+
+    // one chunk in the chain, one behind it, one read capturing
+    make_match_read(1, 5, 590, 1900, 6);
+    make_match_read(2, 7, 200, 2100, 7);
+    make_random_read(3, 6);
+    push_reads(1, 2, 0, EVENTS - 1, 1);
+    push_reads(3, 3, 0, 99, 1);
+    wait_chunks_filled(2, 4000, "before the first core reset");
+    wait_running(chunk_fill_cycle[chunks_in_flight[0]]);
+    push_reads(3, 3, 100, EVENTS - 1, 12);
+    wait_cycles(100);
+    core_reset_pulse(40);
+
+    // first cycle after the reset
+    expect_status(STATUS_IDLE | STATUS_CORE_RESET, 32'hFFFF_FFFF, "first access after the core reset");
+    expect_reset_values("after the core reset");
+    forget_ejects_before_reset();
+    wait_sent();
+    expect_status(32'h0, 32'h0000_FF00, "words of a read cut by the core reset");
+    expect_no_result(int'(chunk_cycles_seen) + 300, "chunks of before the core reset");
+
+    // The banks keep the reference. The length is a register, so it is written again.
+    register_write(ADDRESS_REF_LENGTH, 32'(DIRECTED_LENGTH));
+    configure(5000, 1, CONTROL_RUN | CONTROL_EJECT_ENABLE);
+    make_match_read(4, 8, 450, 1900, 6);
+    make_random_read(5, 9);
+    push_reads(4, 5, 0, EVENTS - 1, 2);
+    first = received_count;
+    wait_results(first + 2, 4 * chunk_span(), "chunks after the core reset");
+    if (received_words[first][47:45] !== 3'd0) begin
+      error("the first result after the core reset does not have sequence number 0");
+    end
+
+    // a request held across a second reset, with a result waiting for ready and a chunk behind it
+    ready_mode = 2;
+    make_match_read(6, 10, 520, 2000, 6);
+    make_random_read(8, 12);
+    push_reads(6, 6, 0, EVENTS - 1, 2);
+    while (result_valid !== 1'b1) begin
+      @(posedge clk);
+    end
+    push_reads(8, 8, 0, EVENTS - 1, 1);
+    wait_chunks_filled(2, 4000, "before the second core reset");
+    wait_cycles(200);
+    raise_request(1'b1, ADDRESS_STATUS, STATUS_CORE_RESET);
+    #(cfg_period * 0.2);
+    fork
+      core_reset_pulse(60);
+      begin
+        wait (rst_n === 1'b0);
+        while (rst_n !== 1'b1) begin
+          @(posedge cfg_clk);
+          if (cfg_ack !== 1'b0) begin
+            error("cfg_ack during the core reset");
+          end
+        end
+      end
+    join
+    complete_request("request held across the core reset");
+    forget_ejects_before_reset();
+    ready_mode = 0;
+
+    // the held write has cleared the flag that the reset set
+    expect_status(STATUS_IDLE, 32'hFFFF_FFFF, "after the request held across the core reset");
+    expect_no_result(int'(chunk_cycles_seen) + 300, "chunk of before the second core reset");
+    register_write(ADDRESS_REF_LENGTH, 32'(DIRECTED_LENGTH));
+    configure(5000, 1, CONTROL_RUN | CONTROL_EJECT_ENABLE);
+    make_match_read(7, 11, 120, 1700, 8);
+    push_reads(7, 7, 0, EVENTS - 1, 2);
+    first = received_count;
+    wait_results(first + 1, 3 * chunk_span(), "chunk after the second core reset");
+    if (received_words[first][47:45] !== 3'd0) begin
+      error("the first result after the second core reset does not have sequence number 0");
+    end
+    check_ejects_drained();
+  endtask
+
+  task automatic test_cfg_reset();
+    int earlier;
+    watchdog_cycles = 100000;
+    power_on();
+    register_write(ADDRESS_STATUS, STATUS_CORE_RESET);
+    make_reference(DIRECTED_LENGTH);
+    load_reference(DIRECTED_LENGTH);
+    configure(3000, 1, CONTROL_RUN | CONTROL_EJECT_ENABLE | CONTROL_EJECT_ON_MATCH);
+    for (int r = 0; r < 4; r++) begin
+      if (r % 2 == 0) begin
+        make_match_read(r, 100 + r, 200 + 250 * r, 1900 + 50 * r, 6);
+      end else begin
+        make_random_read(r, 100 + r);
+      end
+    end
+    push_reads(0, 3, 0, EVENTS - 1, 2);
+    wait_results(1, 3 * chunk_span(), "first result");
+
+    // a write held across a long configuration reset, with results arriving meanwhile
+    raise_request(1'b1, ADDRESS_TIMEOUT, 32'h0123);
+    @(posedge cfg_clk);
+    #(cfg_period * 0.35);
+    cfg_rst_n = 1'b0;
+    earlier = received_count;
+    for (int cycle = 0; cycle < 1500; cycle++) begin
+      @(posedge cfg_clk);
+      if (cfg_ack !== 1'b0 || cfg_rdata !== 32'h0) begin
+        error($sformatf("cfg_ack %b, cfg_rdata %h during the configuration reset", cfg_ack, cfg_rdata));
+      end
+    end
+    if (received_count == earlier) begin
+      error("no result during the configuration reset");
+    end
+    #(cfg_period * 0.45);
+    cfg_rst_n = 1'b1;
+    complete_request("write held across the configuration reset");
+    expect_register(ADDRESS_TIMEOUT, 32'h0123, "write held across the configuration reset");
+
+    // short reset, then an access in the first cfg_clk cycle after it
+    @(posedge cfg_clk);
+    #(cfg_period * 0.3);
+    cfg_rst_n = 1'b0;
+    repeat (4) @(posedge cfg_clk);
+    #(cfg_period * 0.5);
+    cfg_rst_n = 1'b1;
+    if (cfg_rdata !== 32'h0 || cfg_ack !== 1'b0) begin
+      error("cfg_rdata or cfg_ack not cleared by the configuration reset");
+    end
+    expect_register(ADDRESS_THRESHOLD, 32'd3000, "first access after the configuration reset");
+    expect_register(ADDRESS_CONTROL, CONTROL_RUN | CONTROL_EJECT_ENABLE | CONTROL_EJECT_ON_MATCH,
+                    "CONTROL after the configuration reset");
+    expect_status(32'h0, STATUS_IDLE | STATUS_CORE_RESET | STATUS_REF_ERROR, "after the configuration reset");
+
+    // unlisted addresses and the write-only reference
+    register_write(16'h0009, 32'hFFFF_FFFF);
+    expect_register(16'h0009, 32'h0, "unlisted address 0x0009");
+    register_write(16'h07FF, 32'hFFFF_FFFF);
+    expect_register(16'h07FF, 32'h0, "unlisted address 0x07FF");
+    register_write(16'h1000, 32'hFFFF_FFFF);
+    expect_register(16'h1000, 32'h0, "unlisted address 0x1000");
+    expect_register(ADDRESS_REFERENCE + 16'd5, 32'h0, "reference read");
+    expect_register(ADDRESS_THRESHOLD, 32'd3000, "THRESHOLD after writes to unlisted addresses");
+    register_write(ADDRESS_MIN_MAD, 32'd1);
+    if (cfg_rdata !== 32'd3000) begin
+      error($sformatf("cfg_rdata %h after a write, expected the last read data", cfg_rdata));
+    end
+
+    // traffic goes on
+    make_match_read(4, 104, 590, 2000, 7);
+    make_random_read(5, 105);
+    push_reads(4, 5, 0, EVENTS - 1, 2);
+    wait_results(6, 6 * chunk_span(), "results after the configuration resets");
+    check_ejects_drained();
+  endtask
+
+  task automatic test_ref_write_busy();
+    logic [31:0] value;
+    longint write_cycle;
+    longint start_window;
+    longint chunk_start;
+    int cost;
+    int position;
+    int threshold;
+    int first;
+    watchdog_cycles = 120000;
+    power_on();
+    make_reference(DIRECTED_LENGTH);
+    load_reference(DIRECTED_LENGTH);
+    configure(20000, 1, CONTROL_RUN | CONTROL_EJECT_ENABLE | CONTROL_EJECT_ON_MATCH);
+    make_match_read(0, 29, 250, 2000, 6);
+    push_reads(0, 0, 0, EVENTS - 1, 2);
+    wait_results(1, 3 * chunk_span(), "first chunk");
+    learn_chunk_timing();
+
+    // reference and length writes while a chunk runs
+    make_match_read(1, 30, 400, 2000, 6);
+    push_reads(1, 1, 0, EVENTS - 1, 2);
+    wait_chunks_filled(1, 2000, "chunk for the reference write");
+    wait_running(newest_fill());
+    write_cycle = macro_cycle;
+    register_write(ADDRESS_REFERENCE, ~bank_word(DIRECTED_LENGTH, 0, 0));
+    expect_status(STATUS_REF_ERROR, STATUS_REF_ERROR | STATUS_IDLE, "reference write while running");
+    register_write(ADDRESS_STATUS, STATUS_REF_ERROR);
+    expect_status(32'h0, STATUS_REF_ERROR, "after clearing ref_error");
+    register_write(ADDRESS_REF_LENGTH, 32'd300);
+    expect_status(STATUS_REF_ERROR, STATUS_REF_ERROR, "REF_LENGTH write while running");
+    expect_register(ADDRESS_REF_LENGTH, 32'(DIRECTED_LENGTH), "REF_LENGTH after a write while running");
+    register_write(ADDRESS_STATUS, STATUS_REF_ERROR);
+    check_inside_next_chunk(write_cycle, "reference write");
+
+    // THRESHOLD written while a chunk runs applies from the next chunk
+    make_match_read(2, 31, 500, 1900, 7);
+    push_reads(2, 2, 0, EVENTS - 1, 2);
+    wait_chunks_filled(1, 2000, "chunk for the THRESHOLD write");
+    void'(normalize_chunk(chunks_in_flight[0]));
+    align_chunk(reference_length, cost, position);
+    threshold = (cost <= 20000) ? cost - 1 : cost;
+    wait_running(newest_fill());
+    write_cycle = macro_cycle;
+    register_write(ADDRESS_THRESHOLD, 32'(threshold));
+    config_threshold = threshold;
+    check_inside_next_chunk(write_cycle, "THRESHOLD write");
+    make_random_read(3, 32);
+    for (int e = 0; e < EVENTS; e++) begin
+      read_level[3][e] = read_level[2][e];
+    end
+    push_reads(3, 3, 0, EVENTS - 1, 2);
+    wait_results(4, 3 * chunk_span(), "chunk after the THRESHOLD write");
+    if (received_words[2][41] == received_words[3][41]) begin
+      error("equal reads give the same match flag on both sides of a THRESHOLD change");
+    end
+
+    // stop at the end of a chunk, with the next one queued behind it
+    make_match_read(4, 33, 599, 2100, 6);
+    make_skewed_read(5, 34);
+    push_reads(4, 4, 0, EVENTS - 1, 1);
+    push_reads(5, 5, 0, EVENTS - 1, 1);
+    wait_chunks_filled(2, 4000, "chunks around the stop");
+    wait_running(chunk_fill_cycle[chunks_in_flight[0]]);
+    write_cycle = macro_cycle;
+    set_control(CONTROL_EJECT_ENABLE | CONTROL_EJECT_ON_MATCH);
+    expect_status(32'h0, STATUS_IDLE, "just after the run bit is cleared");
+    check_inside_next_chunk(write_cycle, "stop");
+    value = 32'h0;
+    repeat (20) begin
+      register_read(ADDRESS_STATUS, value);
+      if (value[0]) begin
+        break;
+      end
+    end
+    if (!value[0]) begin
+      error("STATUS.idle does not rise after the last chunk");
+    end
+    expect_no_result(int'(start_delay + chunk_cycles_seen) + 300, "while stopped");
+    register_read(ADDRESS_STATUS, value);
+    if (value[15:8] == 8'h0) begin
+      error("the queued chunk holds no slot while stopped");
+    end
+
+    // lengths that are refused while idle
+    register_write(ADDRESS_REF_LENGTH, 32'd0);
+    expect_status(STATUS_REF_ERROR, STATUS_REF_ERROR, "REF_LENGTH 0");
+    register_write(ADDRESS_STATUS, STATUS_REF_ERROR);
+    register_write(ADDRESS_REF_LENGTH, 32'd8196);
+    expect_status(STATUS_REF_ERROR, STATUS_REF_ERROR, "REF_LENGTH 8196");
+    register_write(ADDRESS_STATUS, STATUS_REF_ERROR);
+    register_write(ADDRESS_REF_LENGTH, 32'd602);
+    expect_status(STATUS_REF_ERROR, STATUS_REF_ERROR, "REF_LENGTH 602");
+    register_write(ADDRESS_STATUS, STATUS_REF_ERROR);
+    expect_register(ADDRESS_REF_LENGTH, 32'(DIRECTED_LENGTH), "REF_LENGTH after refused lengths");
+
+    // New levels near 255, which drive the costs of a read that normalizes low past 0x8000.
+    for (int p = 0; p < DIRECTED_LENGTH; p++) begin
+      reference_level[p] = (p % 5 == 0) ? 8'd250 : 8'd255;
+    end
+    write_reference_words(DIRECTED_LENGTH, 0, tile_count(DIRECTED_LENGTH) - 1);
+    expect_status(32'h0, STATUS_REF_ERROR, "reference write while idle");
+
+    // The queued chunk starts START_WAIT cycles after the run bit, which bounds its CHUNK_CYCLES.
+    start_window = macro_cycle;
+    set_control(CONTROL_RUN | CONTROL_EJECT_ENABLE | CONTROL_EJECT_ON_MATCH);
+    wait_results(6, 3 * chunk_span(), "queued chunk after the new start");
+    register_read(ADDRESS_CHUNK_CYCLES, value);
+    chunk_start = received_cycles[5] - longint'(value) - (6 * pe_count + 32);
+    if (verbose) begin
+      $display("chunk start %0d cycles after the CONTROL write began", chunk_start - start_window);
+    end
+    if (chunk_start < start_window || chunk_start > start_window + 64) begin
+      error($sformatf("CHUNK_CYCLES %0d puts the first event %0d cycles after the run bit, expected START_WAIT %0d",
+                      value, received_cycles[5] - longint'(value) - start_window, 6 * pe_count + 32));
+    end
+    make_match_read(6, 35, 200, 2000, 6);
+    push_reads(6, 6, 0, EVENTS - 1, 2);
+    wait_results(7, 3 * chunk_span(), "chunk after the reference change");
+    check_ejects_drained();
+  endtask
+
+  task automatic test_read_restart();
+    longint restart_cycle;
+    int first;
+    watchdog_cycles = 120000;
+    power_on();
+    make_reference(DIRECTED_LENGTH);
+    load_reference(DIRECTED_LENGTH);
+    // every chunk that is neither flat nor stale is ejected
+    configure(0, 1, CONTROL_RUN | CONTROL_EJECT_ENABLE);
+
+    // restart while capturing: the chunk is the second read
+    make_random_read(0, 20);
+    make_match_read(1, 20, 300, 2000, 6);
+    push_reads(0, 0, 0, 99, 2);
+    push_reads(1, 1, 0, EVENTS - 1, 2);
+    wait_results(1, 3 * chunk_span(), "restart while capturing");
+    learn_chunk_timing();
+
+    // restart on the word after the fill
+    make_random_read(2, 25);
+    make_random_read(3, 25);
+    push_reads(2, 2, 0, EVENTS - 1, 1);
+    push_reads(3, 3, 0, EVENTS - 1, 1);
+    wait_results(3, 6 * chunk_span(), "restart just after the fill");
+
+    // restart while the chunk runs
+    make_match_read(4, 21, 450, 2000, 6);
+    make_random_read(5, 21);
+    push_reads(4, 4, 0, EVENTS - 1, 2);
+    wait_chunks_filled(1, 2000, "chunk to run");
+    wait_running(newest_fill());
+    restart_cycle = macro_cycle;
+    push_reads(5, 5, 0, EVENTS - 1, 2);
+    check_inside_next_chunk(restart_cycle, "restart while running");
+    wait_results(5, 3 * chunk_span(), "read after the restart while running");
+
+    // restart while queued, with the engine stopped
+    set_control(CONTROL_EJECT_ENABLE);
+    make_match_read(6, 22, 590, 2000, 6);
+    make_random_read(7, 22);
+    push_reads(6, 6, 0, EVENTS - 1, 2);
+    wait_chunks_filled(1, 2000, "queued chunk");
+    wait_cycles(200);
+    push_reads(7, 7, 0, 20, 2);
+    wait_sent();
+    expect_no_result(500, "while stopped");
+    set_control(CONTROL_RUN | CONTROL_EJECT_ENABLE);
+    wait_results(6, 3 * chunk_span(), "queued chunk after the new start");
+
+    // restarts while results wait for ready
+    ready_mode = 2;
+    make_match_read(8, 23, 150, 2000, 6);
+    make_match_read(9, 24, 350, 2000, 6);
+    make_random_read(10, 23);
+    make_random_read(11, 24);
+    push_reads(8, 9, 0, EVENTS - 1, 2);
+    first = received_count;
+    wait_chunks_filled(2, 2000, "chunks to hold");
+    while (eject_channels.size() < 2) begin
+      @(posedge clk);
+    end
+    wait_cycles(50);
+    if (result_valid !== 1'b1 || result_data[37:29] !== 9'd23) begin
+      error("the result of channel 23 is not waiting at the port");
+    end
+    push_reads(10, 11, 0, 0, 0);
+    wait_cycles(600);
+    push_reads(10, 11, 1, 20, 2);
+    ready_mode = 0;
+    wait_results(first + 2, 3 * chunk_span(), "held results");
+    expect_status(32'h0000_0700, 32'h0000_FF00, "slots of the reads started by the restarts");
+    if (received_words[first][37:29] != 9'd23 || received_words[first][43] || !received_words[first][42]) begin
+      error($sformatf("presented result, then a read start: %s", describe(received_words[first])));
+    end
+    if (received_words[first + 1][37:29] != 9'd24 || !received_words[first + 1][43]
+        || !received_words[first + 1][42]) begin
+      error($sformatf("queued result, then a read start: %s", describe(received_words[first + 1])));
+    end
+    expect_register(ADDRESS_DROPPED, 32'h0, "DROPPED");
+    check_ejects_drained();
+  endtask
+
+  task automatic test_timeout();
+    longint silent_from;
+    watchdog_cycles = 100000;
+    power_on();
+    make_reference(DIRECTED_LENGTH);
+    load_reference(DIRECTED_LENGTH);
+    register_write(ADDRESS_TIMEOUT, 32'd2);
+    configure(6000, 1, CONTROL_RUN | CONTROL_EJECT_ENABLE);
+
+    // eight reads go silent
+    for (int r = 0; r < 8; r++) begin
+      make_random_read(r, 40 + r);
+    end
+    push_reads(0, 7, 0, 59, 2);
+    wait_sent();
+    silent_from = macro_cycle;
+    expect_status(32'h0000_FF00, 32'h0000_FF00, "eight reads capturing");
+    push_word(0, 1'b1, 48, 2000);
+    for (int e = 0; e < 5; e++) begin
+      push_word(1, 1'b0, 48, 2000);
+    end
+    wait_sent();
+    expect_register(ADDRESS_DROPPED, 32'd1, "read start with every slot taken");
+
+    // not before one tick short of TIMEOUT, and no later than TIMEOUT ticks
+    while (macro_cycle < silent_from + 1024 - 64) begin
+      @(posedge clk);
+    end
+    expect_status(32'h0000_FF00, 32'h0000_FF00, "slots before the timeout");
+    while (macro_cycle < silent_from + 2 * 1024 + 64) begin
+      @(posedge clk);
+    end
+    expect_status(32'h0, 32'h0000_FF00, "slots after the timeout");
+    timeout_channels(40, 47);
+
+    // later words of the silent reads are ignored
+    push_reads(0, 7, 60, 99, 1);
+    wait_sent();
+    expect_status(32'h0, 32'h0000_FF00, "late words of timed-out reads");
+    expect_no_result(300, "late words of timed-out reads");
+
+    // new reads, two of them on channels that timed out
+    make_match_read(0, 40, 280, 1800, 7);
+    make_random_read(1, 41);
+    make_match_read(2, 50, 560, 1800, 7);
+    make_random_read(3, 51);
+    push_reads(0, 3, 0, EVENTS - 1, 1);
+    wait_results(4, 8 * chunk_span(), "reads after the timeout");
+
+    // TIMEOUT 0 keeps a silent slot
+    register_write(ADDRESS_TIMEOUT, 32'd0);
+    make_match_read(4, 60, 500, 2000, 6);
+    push_reads(4, 4, 0, 9, 1);
+    wait_sent();
+    wait_cycles(3 * 1024);
+    expect_status(32'h0000_0100, 32'h0000_FF00, "silent slot with TIMEOUT 0");
+    push_reads(4, 4, 10, EVENTS - 1, 1);
+    wait_results(5, 3 * chunk_span(), "read kept with TIMEOUT 0");
+    expect_register(ADDRESS_DROPPED, 32'd1, "DROPPED at the end");
+    check_ejects_drained();
+  endtask
+
+  task automatic test_raw();
+    watchdog_cycles = 40000;
+    power_on();
+    wait_cycles(300);
+
+    // core reset, with a configuration reset inside it
+    @(posedge clk);
+    #(clk_period * 0.45);
+    rst_n = 1'b0;
+    wait_cycles(20);
+    #(clk_period * 0.2);
+    cfg_rst_n = 1'b0;
+    wait_cycles(60);
+    #(clk_period * 0.7);
+    rst_n = 1'b1;
+    wait_cycles(40);
+    cfg_rst_n = 1'b1;
+    wait_cycles(300);
+
+    // configuration reset alone, then a core reset alone
+    cfg_rst_n = 1'b0;
+    wait_cycles(50);
+    cfg_rst_n = 1'b1;
+    wait_cycles(200);
+    core_reset_pulse(30);
+    wait_cycles(300);
+    expect_status(STATUS_CORE_RESET, STATUS_CORE_RESET, "after the resets");
+
+    // analog pins pass straight through
+    for (int step = 0; step < 4; step++) begin
+      analog_vref = step[0];
+      analog_ibias = step[1];
+      monitor_level = step[0] ^ step[1];
+      #(1.0);
+      if (vref_seen !== analog_vref || ibias_seen !== analog_ibias || analog_monitor !== monitor_level) begin
+        error($sformatf("analog pins: vref %b at the macro %b, ibias %b at the macro %b, monitor %b from the macro %b",
+                        analog_vref, vref_seen, analog_ibias, ibias_seen, analog_monitor, monitor_level));
+      end
+    end
+    wait_cycles(100);
+    if (raw_checked < 1000) begin
+      error("raw bus checked on too few cycles");
+    end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    void'($value$plusargs("case=%s", case_name));
+    exact_slot = $test$plusargs("exact_slot");
+    verbose = $test$plusargs("verbose");
+    case (test_name)
+      "workload":       test_workload();
+      "case":           test_case();
+      "core_reset":     test_core_reset();
+      "cfg_reset":      test_cfg_reset();
+      "ref_write_busy": test_ref_write_busy();
+      "read_restart":   test_read_restart();
+      "timeout":        test_timeout();
+      "raw":            test_raw();
+      default:          error($sformatf("unknown test %s", test_name));
+    endcase
+    if (slot_ambiguities > 0 && !case_mode) begin
+      error($sformatf("%0d read starts met a slot whose release time the bench does not know",
+                      slot_ambiguities));
+    end
+    finish_test();
+  end
+
+endmodule
