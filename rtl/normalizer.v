@@ -275,7 +275,12 @@ module normalizer (
                 product_low <= {product_sum[0], product_low[12:1]};
             end
             ROUND: begin
-                level_word[8*level_byte +: 8] <= level;
+                case (level_byte)
+                    2'd0: level_word[7:0] <= level;
+                    2'd1: level_word[15:8] <= level;
+                    2'd2: level_word[23:16] <= level;
+                    default: level_word[31:24] <= level;
+                endcase
                 if (half & ~word[0]) begin
                     word <= word + 7'd1;
                 end
