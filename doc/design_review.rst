@@ -5,13 +5,15 @@ Design review
 The plan was reviewed before design work by working concrete cases through
 it, recomputing its budgets and looking for faults that could be shown with a
 failing case. Rows R1 to R11 come from the plan as first written and rows S1
-to S6 from the revised plan. Every fix is in the design plan and the
-interface specification.
+to S6 from the revised plan. Row S7 is a fault of the engine's RTL against
+the plan's stale rule, found and fixed in the design. Every fix is in the
+design plan and the interface specification.
 
-The last column names the testbench run (``+test=NAME`` of
-``tb/read_until_filter_tb.sv`` or ``tb/pe_cluster_tb.sv``, with
-``+case=NAME`` for a generated case in ``tests/cases``) or the flow run that
-shows the fix. Runs marked planned have not been run yet.
+The last column names what shows the fix: a testbench run (``+test=NAME``,
+with ``+case=NAME`` for a generated case in ``tests/cases``) of the top
+testbench or, where marked cluster, of the cluster testbench, a project
+check (``make check-NAME``), a flow stage, or a check of the sign-off
+command. Where nothing covers a fix yet, the cell says so and why.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +35,11 @@ shows the fix. Runs marked planned have not been run yet.
        ``chain_in_restart``). Every engine start and every chunk's last tile
        send a restart token, and after an engine start event 0 waits until
        all four tile 0 loads are done.
-     - ``+test=core_reset`` and ``+test=ref_write_busy``, gate-level run
-       from a random start state (planned)
+     - ``+test=core_reset`` (chunks after each core reset against the
+       bench model), ``+test=ref_write_busy`` (a chunk against a reference
+       rewritten while idle), cluster ``+test=reset`` and ``+test=case
+       +case=cluster_restart``, sign-off gate-level simulation from random
+       start states (not yet run at the top)
    * - R2
      - The absolute difference is formed one cycle early from the upstream
        event register, but the level switched on the PE's own first flag a
@@ -43,8 +48,9 @@ shows the fix. Runs marked planned have not been run yet.
      - medium
      - The PE switches on the first flag in the upstream event register, in
        the cycle the difference is formed.
-     - ``+test=case +case=tile_levels``, and case ``cluster_tile_levels`` in
-       ``tb/pe_cluster_tb.sv``, checked row by row (planned)
+     - ``+test=case +case=tile_levels`` (reads across each tile boundary),
+       cluster ``+test=case +case=cluster_tile_levels`` and ``+test=tiles``,
+       which check the cost of every event at the cluster's output
    * - R3
      - At any ``PE_COUNT`` other than 32 a bank can't hold a quarter of the
        reference in whole tiles (at 24, bank 0 would need 86 x 24 = 2,064
@@ -52,8 +58,9 @@ shows the fix. Runs marked planned have not been run yet.
      - high
      - Every shadow level has a pass flag, and the last tile is spread
        evenly over the four clusters. Shorter references use the same flag.
-     - ``+test=case`` with ``+case=last_tile_full`` and
-       ``+case=short_reference`` (planned)
+     - ``+test=workload`` (full reference at 36 PEs, with matches in the
+       last tile), ``+test=case +case=short_reference``, cluster
+       ``+test=pass``
    * - R4
      - No reset clears the configuration, so after power-up or scan the run
        bit and thresholds are random, and a live read can be ejected before
@@ -61,17 +68,17 @@ shows the fix. Runs marked planned have not been run yet.
      - medium
      - ``rst_n`` resets the configuration to a stopped engine with ejects off
        and sets ``STATUS.core_reset``.
-     - ``+test=core_reset``, four-state simulation with no control output
-       unknown after reset (planned)
+     - ``+test=core_reset`` (reset values in the first access after the
+       reset), ``make check-reset-x`` (four-state simulation of both levels)
    * - R5
      - The host clears ``run`` and writes the reference while the current
-       chunk still runs for up to 16,520 cycles. A refused write would block
+       chunk still runs for up to 14,744 cycles. A refused write would block
        the port, and a silently dropped one corrupts every later chunk.
      - medium
      - Clearing ``run`` stops the engine after the chunk and
        ``STATUS.idle`` shows it. A reference write while not idle is
        acknowledged without effect and sets ``ref_error``.
-     - ``+test=ref_write_busy`` (planned)
+     - ``+test=ref_write_busy``
    * - R6
      - A read restarts on a channel whose chunk is queued, running or not
        yet delivered, and the old read's eject removes the new read. A
@@ -79,7 +86,7 @@ shows the fix. Runs marked planned have not been run yet.
      - medium
      - A read start restarts a capturing slot at event 0 and marks the
        channel's other chunks stale, so they send no eject (widened by S2).
-     - ``+test=read_restart``, ``+test=case +case=restart`` (planned)
+     - ``+test=read_restart``, ``+test=case +case=restart``
    * - R7
      - The SRAM model drives read data unknown after every edge and new data
        only after a read, so capture registers that load every cycle feed
@@ -90,8 +97,9 @@ shows the fix. Runs marked planned have not been run yet.
      - Capture registers load only in the cycle after a read. Scripts read
        pin sides from the LEFs, and every SRAM keeps routing room on all four
        sides.
-     - gate-level simulation with the SRAM models, cluster and top detailed
-       routing without pin-access errors (planned)
+     - every testbench run and ``make check-reset-x`` (with the kit's SRAM
+       models), the detailed routing stage of both levels (no pin-access
+       errors)
    * - R8
      - The readout macro's LEF obstructed met1 to met5 over the whole macro,
        covering its signal pins, its ring and its ``VDDA`` pins, so the
@@ -100,39 +108,44 @@ shows the fix. Runs marked planned have not been run yet.
      - The obstruction is cut back around the signal pins, the ring's outer
        edge and the ``VDDA`` pins. ``VDDA`` enters on north-edge pins and
        reaches the macro along the north edge.
-     - top detailed route without pin-access errors, sign-off routing and
-       LVS with ``VDDA`` on its own net (planned)
+     - the top's detailed routing stage (pins reached), sign-off LVS with
+       ``VDDA`` on its own net (not yet run at the top)
    * - R9
      - The sign-off command's utilisation figure counts the SRAM, so a
        cluster sized at 50% by cell area reads about 70% there.
      - medium
      - Utilization is defined as cell area over the core less the bank and
-       its halo and is measured by the floorplan script. No locked limit uses
+       its halo and is measured by the floorplan check. No locked limit uses
        the command's figure.
-     - CI floorplan check (planned)
+     - ``make check-floorplan`` (47% to 56% of the core less the bank and
+       its halo)
    * - R10
      - A 480 um spill in a 520 um west column leaves 40 um for the 100 to
        150 nets that pass it near the chain's turn, so global routing
        overflows there.
      - medium
-     - The west column is 600 um wide, the spill sits in its upper part with
-       60 um on each side, its registers sit at the channel mouth, and the
-       raw band runs over the lower cluster row.
-     - top global route without overflow, with its congestion map (planned)
+     - The west column takes the die width that the clusters leave, 660 um
+       with clusters 1,120 um wide. The spill is centred in its upper part
+       with about 90 um on each side, its registers sit at the channel
+       mouth, and the raw band runs over the lower cluster row.
+     - the top's global routing stage, not yet without overflow: the first
+       top run still overflows along ``u_cluster0``'s west edge and in the
+       east margin, though detailed routing completes without violations
    * - R11
      - The bench figure was claimed to need the name ``cycles``.
      - rejected
      - Every ``FIGURE NAME N`` line becomes the figure ``bench_NAME``, so
        ``FIGURE chunk_cycles N`` gives ``bench_chunk_cycles``, which the
        locked goal bounds.
-     - ``+test=workload`` in the first top-level sign-off run (planned)
+     - ``+test=workload`` (prints ``FIGURE chunk_cycles 14744``)
    * - S1
      - A capture slot whose channel goes silent is never freed, and eight
        such slots stop the filter for good.
      - high
      - A programmable silent timeout (``TIMEOUT``) frees a capturing slot
        whose channel has sent nothing for ``TIMEOUT`` x 1,024 cycles.
-     - ``+test=timeout``, eight silent channels (planned)
+     - ``+test=timeout`` (eight silent channels, a ninth read start
+       dropped, ``TIMEOUT`` = 0 keeping a slot)
    * - S2
      - When the old read's slot is full, normalizing, ready or running
        rather than capturing, a read start on its channel takes a new slot,
@@ -140,7 +153,9 @@ shows the fix. Runs marked planned have not been run yet.
      - medium
      - Every read start marks stale all earlier full, queued, running or
        undelivered chunks of its channel, whether or not it gets a slot.
-     - ``+test=read_restart``, a restart in each slot state (planned)
+     - ``+test=read_restart`` (restarts while capturing, just after the
+       fill, while running, while queued with the engine stopped, and while
+       results wait)
    * - S3
      - An asynchronous core reset can change SRAM address and enable flops at
        slightly different times, so a write in progress lands at a wrong
@@ -148,16 +163,16 @@ shows the fix. Runs marked planned have not been run yet.
      - high
      - Flops that drive SRAM address, data and mask pins have no reset, so a
        reset can only drop the enable.
-     - structural check of the synthesized netlists that no flop driving an
-       SRAM address, data or mask pin has an asynchronous reset (planned)
+     - the structure of the RTL only. No simulation or netlist check looks
+       for a reset on those flops yet, so this stays open.
    * - S4
      - In a partly filled last tile the pass PEs counted in the distance, so
        the reported reference position was wrong.
      - medium
      - Pass PEs forward the distance unchanged, and the decision subtracts
        it from the tile's last real position.
-     - ``+test=case +case=short_reference``, matches in each of the four
-       clusters of the last tile (planned)
+     - ``+test=case +case=short_reference`` (a match in the last tile of
+       each of the four clusters), cluster ``+test=pass``
    * - S5
      - With every cluster pin on the edge that faces the central channel,
        two hops need more tracks than the 40 um channel has.
@@ -166,14 +181,28 @@ shows the fix. Runs marked planned have not been run yet.
        outputs on its east edge (R0 frame), with clock and test pins in the
        middle of the south edge. Hops 0 to 1 and 2 to 3 cross the column
        channel straight, and hop 1 to 2 runs down the east margin.
-     - top global route without overflow (planned)
+     - ``make check-floorplan`` (pin edges and orientations), the top's
+       global routing stage (see R10)
    * - S6
      - A read start while a result waits for ``result_ready`` sets its stale
        bit, so ``result_data`` changes while ``result_valid`` is held.
      - medium
      - The stale bit is frozen when the word is first presented.
-     - ``+test=read_restart``, data stability with ``result_ready`` held low
-       across read starts (planned)
+     - ``+test=read_restart`` (read starts while ``result_ready`` is held
+       low, any change of ``result_data`` while it waits fails)
+   * - S7
+     - The decision read the stale bit of the chunk's slot when it wrote the
+       result. The slot is released about 4P + 12 cycles before that, and a
+       new read that takes it in between clears the bit, so a stale chunk
+       ejects the new read.
+     - medium
+     - Tile control copies the stale bit at ``chunk_take``, keeps it with
+       the chunk's context until the result is written, and sets it on
+       every read start of the chunk's channel in between.
+     - ``+test=read_restart`` (read start while the chunk is in the chain,
+       checked through the eject). No run yet takes the released slot for a
+       new read inside those cycles, so the failing case itself is not
+       covered.
 
 The review also checked these and found them sound: the spill's write before
 read for every ``PE_COUNT`` from 24 to 36, the chunk time, the 16-bit cost

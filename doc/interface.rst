@@ -251,15 +251,17 @@ addresses and refused writes. ``cfg_rdata`` holds the data of the last
 completed read until the next read completes, also through writes, and is 0
 after a configuration reset. No register has a read side effect. An access
 takes about five to seven ``cfg_clk`` cycles from ``cfg_req`` to ``cfg_ack``,
-and longer while the core is in reset. The host must not count on a fixed
-number.
+an accepted ``REFERENCE`` write about three more, and longer while the core
+is in reset. The host must not count on a fixed number.
 
 Inside the block, ``cfg_req`` is registered on ``cfg_clk`` together with the
 address and data, crosses into ``clk`` through a two-flop synchronizer, and
 the core performs the access on the rising request while its acknowledge
 level is 0. That level crosses back through a two-flop synchronizer and is
-registered as ``cfg_ack``. A ``REFERENCE`` write raises the acknowledge level
-only after the word has been written into its bank.
+registered as ``cfg_ack``. An accepted ``REFERENCE`` write raises the
+acknowledge level 12 ``clk`` cycles after the access, when the word is in its
+bank, and the core performs no other access in those cycles. A refused
+``REFERENCE`` write is acknowledged at once.
 
 Register map
 ------------
@@ -279,9 +281,8 @@ list read 0 and ignore writes.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x5255_01PP
-     - [31:16] 0x5255, [15:8] version 0x01, [7:0] ``PE_COUNT``
-       (0x52550120 at 32)
+     - 0x5255_0124
+     - [31:16] 0x5255, [15:8] version 0x01, [7:0] ``PE_COUNT`` (36)
    * - 0x0001
      - ``CONTROL``
      - RW

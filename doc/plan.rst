@@ -14,9 +14,10 @@ The block runs at 82.5 MHz (12.12 ns) in sky130hd. It is a top level,
 ``read_until_filter``, holding four copies of one hardened partition, the PE
 cluster ``pe_cluster`` (instances ``u_cluster0`` to ``u_cluster3``), seven
 SRAMs and the readout macro. The clusters form one chain of N = 4 x
-``PE_COUNT`` processing elements (PEs). ``PE_COUNT`` (written P below) is 32
-by default and may be set from 24 to 36 in steps of 4 after the first
-synthesis, so that a cluster comes nearest 16,500 cells.
+``PE_COUNT`` processing elements (PEs). ``PE_COUNT`` (written P below) is 36,
+so N = 144. The specification allows 24 to 36 in steps of 4 and asks for the
+count that brings a cluster nearest 16,500 cells at its first synthesis,
+which gave 16,236 cells at 36 against 14,507 at 32.
 
 What the ports and registers show, bit by bit, is specified in the interface
 specification. This document explains how the design
@@ -302,7 +303,7 @@ A cluster registers every chain input once and then runs its P PEs. Its
 outputs come straight from the registers of PE P - 1 (and from the token and
 reference output registers). Every chain signal takes P + 1 cycles through a
 cluster, so the chain from tile control's output register to ``chain_out``
-of ``u_cluster3`` takes 4(P + 1) cycles, 132 at P = 32. The chain is one-way,
+of ``u_cluster3`` takes 4(P + 1) cycles, 148 at P = 36. The chain is one-way,
 so the extra register on every hop changes no result, and each cluster
 boundary is a register-to-register path.
 
@@ -326,8 +327,10 @@ For a reference of L levels (a multiple of 4, from 4 to 8,192) and N = 4P:
 Tiles before the last fill every PE. In the last tile, cluster c has Rc real
 levels in its PEs 0 to Rc - 1 and the rest are pass PEs. Spreading the last
 tile evenly over the four clusters keeps every bank at exactly L/16 words,
-so a full reference fills each 512-word bank for any P from 24 to 36. Chain
-order is ``u_cluster0`` first. PE k of cluster c holds
+so a full reference fills each 512-word bank for any P from 24 to 36. At
+P = 36 the full reference takes T = 57 tiles, and the last tile holds 128
+levels, 32 in each cluster. Chain order is ``u_cluster0`` first. PE k of
+cluster c holds
 
 ::
 
@@ -346,6 +349,15 @@ writes the banks through the ``REFERENCE`` window of the register map.
      - R
      - Rc
      - Example positions
+   * - 36 (N = 144), the design
+     - 57
+     - 128
+     - 32
+     - Position 1,000 is tile 6, cluster 3, PE 28, so bank 3, word 61,
+       byte 0. The last tile starts at 8,064, and cluster c holds 8,064 +
+       32c to 8,095 + 32c in PEs 0 to 31 (words 504 to 511). PEs 32 to 35 of
+       every cluster are pass PEs. Position 8,133 is cluster 2, PE 5, so
+       bank 2, word 505, byte 1.
    * - 32 (N = 128)
      - 64
      - 128
@@ -353,22 +365,13 @@ writes the banks through the ``REFERENCE`` window of the register map.
      - Position 1,000 is tile 7, cluster 3, PE 8, so bank 3, word 58,
        byte 0. Position 8,191 is bank 3, word 511, byte 3. No PE is a pass
        PE.
-   * - 24 (N = 96)
-     - 86
-     - 32
-     - 8
-     - Position 1,000 is tile 10, cluster 1, PE 16, so bank 1, word 64,
-       byte 0. The last tile starts at 8,160, and cluster c holds 8,160 + 8c
-       to 8,167 + 8c in PEs 0 to 7 (words 510 and 511). PEs 8 to 23 of every
-       cluster are pass PEs. Position 8,181 is cluster 2, PE 5, so bank 2,
-       word 511, byte 1.
 
-In the P = 24 case, a best at cluster 2, PE 5 of the last tile reaches the
-chain end with a distance of 10 (PEs 6 and 7 of cluster 2 and PEs 0 to 7 of
-cluster 3, the pass PEs not counting). The decision gives 8,191 - 10 =
-8,181, the position above. A shorter reference works the same way. With L =
-1,000 at P = 32 there are 8 tiles, R = 104 and Rc = 26, so the last tile
-holds positions 896 + 26c to 921 + 26c in cluster c.
+At P = 36, a best at cluster 2, PE 5 of the last tile reaches the chain end
+with a distance of 58 (PEs 6 to 31 of cluster 2 and PEs 0 to 31 of cluster
+3, the pass PEs not counting). The decision gives 8,191 - 58 = 8,133, the
+position above. A shorter reference works the same way. With L = 1,000 at
+P = 36 there are 7 tiles, R = 136 and Rc = 34, so the last tile holds
+positions 864 + 34c to 897 + 34c in cluster c.
 
 
 Tile loading
@@ -389,12 +392,12 @@ the shadow registers. Levels with an index of ``load_levels`` or more get the
 pass flag. The shadow chain has its own clock gate, enabled only while
 shifting, and a load takes at most P/4 + P + 4 cycles (49 at P = 36).
 
-In the last tile at P = 24 the loader reads words 510 to 515. The 9-bit
-address wraps, so words 512 to 515 are read from words 0 to 3, and their
-levels (index 8 to 23) are all pass levels, so their contents don't matter.
+In the last tile of a full reference the loader reads words 504 to 512. The
+9-bit address wraps, so word 512 is read from word 0, and its levels (index
+32 to 35) are all pass levels, so its contents don't matter.
 
 The token for tile t + 1 leaves tile control 64 cycles after event 0 of tile
-t. By then event 0 has passed every PE of a cluster (P + 1 is at most 37),
+t. By then event 0 has passed every PE of a cluster (P + 1 = 37),
 so every PE has already moved its shadow level into its current level, and
 the load ends at least 192 - 49 = 143 cycles before event 0 of tile t + 1
 arrives.
@@ -456,13 +459,12 @@ one of two ways.
   follows five cycles after the take.
 
 An engine start is ``run`` set while the engine is idle, which includes the
-first start after a reset. It sends a restart token at once and takes no
-chunk for ``START_WAIT`` = 6P + 32 cycles (224 at P = 32), so tile 0 is
-always loaded from the current bank contents. ``START_WAIT`` covers the loads
-of all four clusters, the last of which ends at most 3(P + 1) + 1 + P/4 + P +
-4 = 4.25P + 8 cycles after the token. The restart token of a last tile comes
-at least 192 cycles before the next event 0, which is more than a load
-needs.
+first start after a reset. It sends a restart token at once and takes no chunk
+for ``START_WAIT`` = 6P + 32 cycles (248 at P = 36), so tile 0 is always
+loaded from the current bank contents. ``START_WAIT`` covers the loads of all
+four clusters, the last of which ends at most 3(P + 1) + 1 + P/4 + P + 4 =
+4.25P + 8 cycles (161) after the token. The restart token of a last tile comes
+at least 192 cycles before the next event 0, which is more than a load needs.
 
 The result queue holds two entries, and a chunk counts against it from its
 take until its result leaves the queue. Tile control takes a chunk only when
@@ -489,14 +491,13 @@ With the latencies above it is
 
    CHUNK_CYCLES = 256*T + 4*P + 8
 
-which gives 16,520 cycles (200 us) for the full reference at P = 32, 22,120
-at P = 24 and 14,744 at P = 36, against the specification's limit of 26,000.
-When READY chunks keep coming, a chunk starts every 256T cycles (16,384 at
-P = 32), which is about 5,000 decisions per second against the required
-3,100. The testbench's sustained workload reports the figure
-``chunk_cycles``, the most cycles from a chunk's first event entering the
-chain to its result on the result bus, which is ``CHUNK_CYCLES`` + 1 when the
-queue is empty.
+which gives 14,744 cycles (179 us) for the full reference at P = 36 (T =
+57), against the specification's limit of 26,000. When READY chunks keep
+coming, a chunk starts every 256T cycles (14,592), which is about 5,650
+decisions per second against the required 3,100. The testbench's sustained
+workload (``+test=workload``) reads ``CHUNK_CYCLES`` after every result and
+reports the largest as ``FIGURE chunk_cycles``. It measured 14,744, the
+value of the formula.
 
 
 Decision and result
@@ -562,13 +563,21 @@ synchronized acknowledge rises.
 The configuration and status registers sit in the core domain. A reference
 write goes from ``control`` to ``u_cluster0`` as ``ref_in_*`` with a one-hot
 ``ref_in_select`` (1 << bank). Each cluster writes its bank through port 0
-when bit 0 of the select is set and passes the write on with the select
-shifted right by one, one cycle per cluster. The core raises its acknowledge
-for a ``REFERENCE`` write only after the word is in its bank, so a write that
-was acknowledged is never lost to a core reset. Reference and length writes
-are refused unless the engine is idle (``run`` clear and the last chunk
-finished). Since tile loads happen only while the engine is not idle, bank port
-0 writes and port 1 reads never overlap.
+when bit 0 of the select is set and passes the write on one cycle later with
+the select rotated right by one (bit 0 moves to bit 3). The copies take no
+parameter, so every cluster sees its own bank as bit 0. A plain shift would
+make ``ref_out_select[3]`` a constant output of the hardened cluster, with no
+timed path across its hop. The rotation keeps every output live and changes
+no write, because a select bit reaches bit 0 only in its own cluster.
+
+The core raises its acknowledge level for a ``REFERENCE`` write 12 ``clk``
+cycles after the access (``REFERENCE_SETTLE_CYCLES`` in ``control``), when the
+word is in its bank even in ``u_cluster3``, so a write that was acknowledged
+is never lost to a core reset. The write reaches the last bank six cycles
+after the access, so the count leaves margin. Reference and length writes are
+refused unless the engine is idle (``run`` clear and the last chunk finished).
+Since tile loads happen only while the engine is not idle, bank port 0 writes
+and port 1 reads never overlap.
 
 
 Raw pass-through
@@ -649,33 +658,37 @@ Memories
      - Contents
      - Port 0 (read/write)
      - Port 1 (read)
-   * - ``u_cluster0..3/u_reference_bank``
+   * - ``u_cluster0`` to ``u_cluster3``, ``u_reference_bank.u_sram``
      - sky130_sram_2kbyte_1rw1r_32x512_8 (683.1 x 416.54 um)
      - the cluster's levels, four a word
      - host writes
      - tile loads
-   * - ``u_event_store0``, ``u_event_store1``
+   * - ``u_capture.u_event_store.u_event_store0.u_sram`` and
+       ``u_event_store1.u_sram``
      - sky130_sram_2kbyte_1rw1r_32x512_8
      - slots 0 to 3 and 4 to 7
      - capture writes, normalizer write-back
      - normalizer reads, replay
-   * - ``u_spill``
+   * - ``u_tile_control.u_spill.u_sram``
      - sky130_sram_1kbyte_1rw1r_32x256_8 (479.78 x 397.5 um)
      - one column of 256 costs
      - chain-end writes
      - reads for PE 0
 
 Every SRAM sits behind a wrapper (``sram_512x32``, ``sram_256x32``) that
-handles the active-low selects and drives both clock pins from the same
-clock. The macros give read data after the falling clock edge, and their
-model drives it unknown between reads. Each read port therefore has a capture
-register beside the output pins that loads only in the cycle after a read,
-and read data is valid from that register one cycle after the read request.
-The read data reaches the capture register about 6.6 ns after the clock edge
-at ss, leaving about half a period. The kit has typical Liberty only for these
-macros, so SRAM timing and power figures are estimates. Their address and
-mask pins carry a 0.04 ns slew limit that no standard cell meets, and these
-pins are listed with that reason in the sign-off configuration.
+handles the active-low selects and drives both clock pins from the same clock.
+The macros give read data after the falling clock edge, and their model drives
+it unknown between reads. Each read port therefore has a capture register
+beside the output pins that loads only in the cycle after a read, and read
+data is valid from that register one cycle after the read request. The read
+data reaches the capture register about 6.6 ns after the clock edge at ss,
+leaving about half a period. The kit has typical Liberty only for these
+macros, so SRAM timing and power figures are estimates. The constraints time
+them at every corner with a derate of 10% either way, in place of the 5% of
+the standard cells. Their address and mask pins carry a 0.04 ns slew limit
+that no standard cell meets, and these pins are listed with that reason in the
+sign-off configuration. Below, the SRAMs go by their short names
+(``u_event_store0``, ``u_spill``).
 
 
 Clocks and modes
@@ -703,7 +716,7 @@ ss_100C_1v60 with 5% OCV, and at ff_n40C_1v95 for hold.
 The only paths between the clocks are the request and acknowledge levels,
 which enter two-flop synchronizers, and the qualified address, write data and
 read data. Every one of them is bounded with ``set_max_delay
--ignore_clock_latency`` 12.0 ns and has no hold check. The bound is one
+-ignore_clock_latency`` 12.12 ns and has no hold check. The bound is one
 ``clk`` period, shorter than the two ``clk`` edges that the request needs to
 pass its synchronizer, so the qualified data has settled before the core uses
 it. On the way back the read data waits for two ``cfg_clk`` edges.
@@ -739,13 +752,13 @@ by location after a first global placement. There are eight chains.
      - ``cfg_clk``
      - the register port's front end
 
-At P = 32 a cluster has about 3,400 flops, about 850 in each of its chains,
-so chains 0 to 3 are the longest at about 3,400 flops. Shifting one pattern
-takes about 136 us at 25 MHz. The scan ports of a cluster sit beside its
-chain ports, so scan wiring follows the chain hops. No chain mixes ``clk``
-and ``cfg_clk``, and the clusters and the top share one balanced ``clk``, so
-no lockup latches are needed. Each cluster declares its scan ports in RTL,
-with the outputs tied low until stitching.
+At P = 36 a cluster has 3,603 flops, about 900 in each of its chains, so
+chains 0 to 3 are the longest at about 3,800 flops with their top flops.
+Shifting one pattern takes about 150 us at 25 MHz. The scan ports of a cluster
+sit beside its chain ports, so scan wiring follows the chain hops. No chain
+mixes ``clk`` and ``cfg_clk``, and the clusters and the top share one balanced
+``clk``, so no lockup latches are needed. Each cluster declares its scan ports
+in RTL, with the outputs tied low until stitching.
 
 
 Floorplan
@@ -756,13 +769,16 @@ Die and regions
 
 The die is 3,000 x 1,890 um (1.59:1, long east-west). The clusters sit in a
 2 x 2 serpentine with 40 um channels, the west column holds the engine's top
-units, and the north strip holds the readout macro and the capture side.
+units, and the north strip holds the readout macro and the capture side. The
+floorplan script reads the cluster's size from its abstract and places
+everything from there, so the west column takes the width that the two
+clusters, the column channel and the east margin leave.
 
 ::
 
    y=1890 +---------------------------------------------------+-------------+------+
-          | u_event_store0     u_event_store1      capture    |  u_readout  |      |
-          |              normalizer                           |  and halo   |      |
+          | u_event_store0     u_event_store1                 |  u_readout  |      |
+          |        capture, normalizer                        |  and halo   |      |
    y=1380 +------------+----------------------+--+------------+-------------+      |
           |  u_spill   | u_cluster0 (R0)      |  | u_cluster1 (R0)          |      |
           |            |                      |  |                          |      |
@@ -775,7 +791,7 @@ units, and the north strip holds the readout macro and the capture side.
      y=40 +------------+----------------------+--+--------------------------+------+
           |  south margin: result, register port, clocks, resets, scan             |
       y=0 +------------------------------------------------------------------------+
-          x=0         x=600                x=1750 x=1790                x=2940  x=3000
+          x=0         x=660                x=1780 x=1820                x=2940  x=3000
 
 .. list-table:: Regions
    :header-rows: 1
@@ -786,23 +802,23 @@ units, and the north strip holds the readout macro and the capture side.
      - Contents
    * - South margin
      - y 0 to 40
-     - south pins, the root of the ``clk`` trunk
+     - south pins, the root of the ``clk`` tree
    * - Lower cluster row
      - y 40 to 690
-     - ``u_cluster3`` (x 600 to 1,750) and ``u_cluster2`` (x 1,790 to
+     - ``u_cluster3`` (x 660 to 1,780) and ``u_cluster2`` (x 1,820 to
        2,940), both R180
    * - Row channel
      - y 690 to 730
      - clock branches to the four cluster clock pins
    * - Upper cluster row
      - y 730 to 1,380
-     - ``u_cluster0`` (x 600 to 1,750) and ``u_cluster1`` (x 1,790 to
+     - ``u_cluster0`` (x 660 to 1,780) and ``u_cluster1`` (x 1,820 to
        2,940), both R0
    * - Column channel
-     - x 1,750 to 1,790
+     - x 1,780 to 1,820
      - ``clk`` trunk, hops 0 to 1 and 2 to 3 cross it
    * - West column
-     - x 0 to 600, y 40 to 1,380
+     - x 0 to 660, y 40 to 1,380
      - ``u_spill`` in the upper part, tile control and the spill's
        registers at the mouth of the row channel, decision, result queue,
        control, register port front end and raw stage A in the lower part
@@ -814,13 +830,13 @@ units, and the north strip holds the readout macro and the capture side.
      - ``u_readout`` with its halo, the event stores, event capture, slot
        table and normalizer
 
-The widths add up as 600 + 1,150 + 40 + 1,150 + 60 = 3,000 um and the
-heights as 40 + 650 + 40 + 650 + 510 = 1,890 um. The west column is the spill
-(479.78 um) with about 60 um of routing on each side. The north strip is the
-macro (450 um) and its 20 um halo, plus 40 um between the halo and the upper
-row for the registers beside the macro's pins. The east margin takes the 72
-stage B flops, the strap ends and the 109 wires of hop 1 to 2, for which it
-has about 190 vertical tracks on met2 and met4.
+The widths add up as 660 + 1,120 + 40 + 1,120 + 60 = 3,000 um and the
+heights as 40 + 650 + 40 + 650 + 510 = 1,890 um. The spill (479.78 um) is
+centred in the west column with about 90 um of routing on each side. The
+north strip is the macro (450 um) and its 20 um halo, plus 40 um between the
+halo and the upper row for the registers beside the macro's pins. The east
+margin takes the 72 stage B flops, a pair of met4 straps and the 109 wires of
+hop 1 to 2, which leaves it about 160 vertical tracks on met2 and met4.
 
 .. list-table:: Macro placement (lower-left corner of the placed outline)
    :header-rows: 1
@@ -832,98 +848,112 @@ has about 190 vertical tracks on met2 and met4.
      - Reason
    * - ``u_cluster0``
      - R0
-     - (600, 730)
+     - (660, 730)
      - chain inputs face the west column
    * - ``u_cluster1``
      - R0
-     - (1,790, 730)
+     - (1,820, 730)
      - inputs face ``u_cluster0``'s outputs across the column channel
    * - ``u_cluster2``
      - R180
-     - (1,790, 40)
+     - (1,820, 40)
      - inputs face east, into the east margin below ``u_cluster1``'s
        outputs
    * - ``u_cluster3``
      - R180
-     - (600, 40)
+     - (660, 40)
      - inputs face ``u_cluster2``'s outputs, outputs face the west column
    * - ``u_readout``
      - R0
      - (1,940, 1,440)
      - abuts the north edge, its east edge in line with ``u_cluster1``'s
    * - ``u_spill``
-     - MX (FS)
-     - (60.1, 922.5)
-     - read data pins face tile control at the channel mouth
+     - MX
+     - (90.19, 922.91)
+     - read data pins face south, towards tile control at the channel
+       mouth
    * - ``u_event_store0``
-     - MX (FS)
-     - (60, 1,420)
+     - MX
+     - (314.71, 1,453.99)
      - read data pins face south, towards the engine
    * - ``u_event_store1``
-     - MX (FS)
-     - (900, 1,420)
+     - MX
+     - (1,116.95, 1,453.99)
      - read data pins face south, towards the engine
 
-Every macro of the top has a 20 um halo without cells. The SRAMs have pins
+Every macro of the top has a 20 um halo without cells, kept by the tap cells
+and by a placement blockage over the macro and its halo. The SRAMs have pins
 on all four edges (``clk0`` of the 512-word macro on the west, some ``addr1``
-bits on the south), so the scripts read pin sides from the LEF and every
-SRAM keeps routing room on all sides. The spill sits 60 um below the north
-strip, and the event stores leave 40 um of the north strip below them and
-53 um above. The SRAMs of the top are turned MX so that their port 1 read
-data, which feeds the replay and the spill return, faces the engine in the
-south-west.
+bits on the south), so the scripts read pin sides from the LEF and every SRAM
+keeps routing room on all sides. The spill ends 60 um below the north strip.
+The event stores sit 20 um below the north edge, 120 um apart, with the east
+one 120 um west of the readout macro's halo and 74 um of the north strip below
+them. Their origins in the table are these positions snapped to the placement
+grid. The three SRAMs of the top are turned MX, chosen by the script from the
+``dout1`` pins of the LEF, so that their port 1 read data, which feeds the
+replay, the normalizer and the spill return, faces south towards its capture
+registers.
 
 No top signal crosses the readout macro or its halo on any layer. Its digital
 pins are on its south edge, and the registers beside them sit in the 40 um
 strip below the halo. The macro's analog pins are on its north edge at the
 die edge, and ``analog_vref``, ``analog_ibias`` and ``analog_monitor`` are
-top pins placed on them.
+top pins on met4 placed 1.25 um east of them, in the gap that the macro's
+obstruction leaves around each pin.
 
 Cluster outline
 ---------------
 
 Cluster utilization is the standard-cell area after scan over the cluster's
-core less its bank and the bank's halo. The sign-off command's own
-utilisation figure also counts the bank and the tap cells and reads about
-70%, so the floorplan script measures ours.
+core less its bank and the bank's 20 um halo. The floorplan script computes
+it from the synthesized netlist, counting every flop as its scan flop, and
+sizes the core width so that the cells fill 50% of that area. The height is
+fixed at 650 um by the top's rows. The sign-off command's own utilisation
+figure also counts the bank and the tap cells and reads about 70%, so the
+floorplan check measures ours.
 
-.. list-table:: Cluster outline
+.. list-table:: Cluster outline at P = 36
    :header-rows: 1
    :widths: 46 54
 
    * - Quantity
      - Value
-   * - Cells after scan
-     - about 16,500 of about 13 um², 214,500 um²
+   * - Cells at synthesis
+     - 16,236
+   * - Cell area with scan flops
+     - 187,681 um² (about 11.6 um² a cell)
    * - Placement area for 50%
-     - 429,000 um²
-   * - Bank with a 10 um halo
-     - 703.1 x 436.54 um, 306,900 um²
+     - 375,362 um²
+   * - Bank with its 20 um halo
+     - 723.1 x 456.54 um, 330,124 um²
+   * - Core height
+     - 650 um less 2 rows (5.44 um) on each side, 234 rows, 636.48 um
+   * - Core width
+     - (375,362 + 330,124) / 636.48 = 1,108.4 um, rounded up to a site,
+       with 11 sites (5.06 um) on each side and the outline rounded up to
+       10 um
    * - Outline
-     - 1,150 x 650 um
+     - 1,120 x 650 um
    * - Core
-     - 11 sites (5.06 um) and 2 rows (5.44 um) in from the outline, 234
-       rows, 1,139.88 x 636.48 um (725,500 um²)
+     - 1,109.52 x 636.48 um, 706,187 um²
    * - Placement area
-     - 725,500 - 306,900 = 418,600 um²
+     - 706,187 - 330,124 = 376,063 um²
    * - Utilization
-     - 51.2% at 16,500 cells, 50% at about 16,100 cells
+     - 49.9%
 
-The outline is fixed at RTL freeze, and P is chosen after the first
-synthesis to bring the cluster nearest 16,500 cells. The floorplan check
-holds the measured utilization between 47% and 56%, since placement repair
-adds buffers. The bank's halo is 10 um rather than the 20 um of the top's
-macros. A 20 um halo takes 330,100 um², and 16,500 cells at 50% would then
-need an outline about 1,210 um wide, which leaves a west column of 480 um,
-too narrow for the spill and the nets that pass it.
+The outline is fixed at RTL freeze. The floorplan check holds the measured
+utilization between 47% and 56%, since placement repair adds buffers. A
+cluster of 1,120 um leaves the west column 660 um wide, which is enough for
+the spill and the nets that pass it.
 
-In the cluster's R0 frame the bank is placed MX, centered east-west, with its
-halo reaching the core's north edge. Its port 1 read pins then face south,
-towards the loader and the PEs, and its write pins face north, where the halo
-and the core margin leave about 15 um for routing them round the bank. The
-PEs fill the band south of the bank and the two regions beside it in chain
-order, from the west edge to the east edge, and the loader sits between the
-bank and the PE band.
+In the cluster's R0 frame the bank is placed MX at (218.11, 204.15), centred
+east-west, with its halo reaching the core's north edge. The script turns
+it by its ``dout1`` pins, so its port 1 read pins face south, towards the
+loader and the PEs, and its write pins face north, where about 29 um up to
+the outline is left for routing them round the bank. The PEs fill the band
+south of the bank and the two regions beside it, and their scan chains run
+in four bands from south to north, each from ``scan_in`` on the west edge to
+``scan_out`` on the east edge.
 
 .. list-table:: Cluster pins (R0 frame)
    :header-rows: 1
@@ -936,7 +966,7 @@ bank and the PE band.
    * - ``chain_in_*``, ``ref_in_*``, ``scan_in[3:0]`` (109 pins)
      - west
      - met3
-     - from 20 um above the south edge at a 2.04 um pitch, up to 242 um
+     - from 20 um above the south edge at a 2.04 um pitch, up to 240.3 um
    * - ``chain_out_*``, ``ref_out_*``, ``scan_out[3:0]`` (109 pins)
      - east
      - met3
@@ -944,7 +974,7 @@ bank and the PE band.
    * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
      - south
      - met2
-     - from the middle (x = 575 um) eastwards, 10.12 um apart
+     - from the middle (x = 560 um) eastwards, 10.12 um apart
    * - ``VDD``, ``VSS``
      - over the core
      - met4
@@ -955,25 +985,27 @@ Because every output sits at the height of its input, hops 0 to 1 and 2 to 3
 are straight horizontal wires of about 40 um across the column channel.
 With the lower row turned R180, the pins of ``u_cluster2`` and ``u_cluster3``
 end up near the row channel too, so hop 1 to 2 runs from ``u_cluster1``'s
-east edge down the east margin to ``u_cluster2``'s east edge (at most about
-600 um), and both ends of the chain meet tile control at the west mouth of
-the row channel. No hop needs tracks along the 40 um column channel, which
-carries only the ``clk`` trunk and a few top nets.
+east edge (y 750 to 970 um) down the east margin to ``u_cluster2``'s east
+edge (y 450 to 670 um), between 80 and 520 um for each wire, and both ends of
+the chain meet tile control at the west mouth of the row channel. No hop
+needs tracks along the 40 um column channel, which carries only the ``clk``
+trunk and a few top nets.
 
 Pins at the top
 ---------------
 
 The raw bus pins are on met3 at a 3.4 um pitch, ``raw_in`` on the west edge
 and ``raw_out`` on the east edge, from y = 240 um up to 481.4 um. The raw
-band over the lower cluster row, from y = 220 to 490 um, holds no top strap,
-so the 72 wires run on met5 at its 3.4 um pitch (244.8 um) with clearance on
-both sides. The result and register port pins are on met2 along the south
-edge below the west column from x = 20 um, followed by ``cfg_clk``,
-``cfg_rst_n`` and the scan pins. The ``clk`` pin is on the south edge under
-the column channel (x = 1,770 um), with ``rst_n``, ``test_mode`` and
-``scan_en`` beside it. The analog pins sit on the north edge straight above
-the macro's own, the ``VDDA`` pins on the north edge beside the macro, and
-``VDD`` and ``VSS`` are the met5 strap ends on the west and east edges.
+band over the lower cluster row holds no top met5 strap between y = 160 and
+478 um, so the 72 wires can run on met5 at the 3.4 um pitch (244.8 um) with
+clearance on both sides. The result pins are on met2 along the south edge
+below the west column from x = 20 um, followed by the register port from x =
+230 um, ``cfg_clk`` and ``cfg_rst_n`` from x = 550 um and the scan pins from
+x = 580 um. The ``clk`` pin is on the south edge under the column channel (x
+= 1,800 um), with ``rst_n``, ``test_mode`` and ``scan_en`` beside it. The
+analog pins sit on the north edge beside the macro's own, the ``VDDA`` pins
+on the north edge beside the macro, and ``VDD`` and ``VSS`` are the met5
+strap ends on the west and east edges.
 
 
 Power grid
@@ -994,15 +1026,13 @@ estimate, derived as follows for the typical corner at 82.5 MHz.
   tree. At 82.5 MHz that is 6.0 uW a flop.
 * A logic cell output toggles about 0.25 times a cycle at about 17 fJ a
   toggle (internal energy plus 4 fF of load), 0.35 uW a cell.
-* A cluster has about 3,100 flops clocked every cycle (the shadow chain is
-  gated) and 13,100 logic cells. That gives 18.6 mW of clock, 2 mW of flop
-  outputs and 4.6 mW of logic, about 25 mW, or 1.5 uW a cell (18 nW per
-  cell per MHz).
+* A cluster at P = 36 has 3,603 flops, of which the 324 shadow flops are
+  gated, so about 3,300 are clocked every cycle, and 12,600 logic cells.
+  That gives 19.7 mW of clock, 2 mW of flop outputs and 4.4 mW of logic,
+  about 26 mW, or 1.6 uW a cell.
 
-We use 1.5 uW a cell for both levels, each SRAM at 6 mW and the readout
-macro at 4 mW. The sign-off power run on the sustained workload replaces the
-estimate, and the grid below stays within its shares even with twice the
-estimated logic power.
+We use 1.6 uW a cell for both levels (the top has about 6,700 cells at
+synthesis), each SRAM at 6 mW and the readout macro at 4 mW.
 
 .. list-table:: Power budget (estimate, typical corner)
    :header-rows: 1
@@ -1013,24 +1043,25 @@ estimated logic power.
      - Macros (mW)
      - Current at 1.8 V (mA)
    * - One cluster
-     - 25
+     - 26
      - 6
-     - 17
+     - 18
    * - Top's own cells and macros
-     - 20
+     - 11
      - 22 (three SRAMs and the readout macro)
-     - 23
+     - 18
    * - Whole die
-     - 120
+     - 115
      - 46
-     - 92
+     - 89
 
 Straps
 ------
 
 Sheet resistances are from the sky130 technology LEF: met1 0.125 ohm/sq,
 met4 0.047 ohm/sq and met5 0.0285 ohm/sq, with via4 at 0.38 ohm a cut. VDD
-and VSS straps run in pairs.
+and VSS straps run in pairs. The widths, pitches and positions below are
+those of the power grid scripts of the two levels.
 
 .. list-table:: Digital grid
    :header-rows: 1
@@ -1054,31 +1085,40 @@ and VSS straps run in pairs.
      - 1.74
      - 84.83, VDD and VSS 3.4 apart
      - the cluster's supply pins. The pitch is an eighth of the distance
-       between the bank's two ground columns, so one pair lies on the bank's
-       west supply columns and is carried across the bank on them.
+       between the bank's two ground columns and the width is that of a
+       column, so pairs lie on the bank's west supply columns and a ground
+       strap on its east ground column. One more VDD strap lies on the east
+       power column. The straps on the columns (two of each net) are carried
+       across the bank on them.
    * - top
      - met4
      - vertical
      - 5.0
      - 100, 10 apart
-     - over the top's rows, stopping at macro halos. The pairs under the
-       readout macro's supply stubs (200 um apart on its south edge) are
-       carried across the halo to them.
+     - VDD at x = 40 + 100k um, over the top's rows. They stop at the macro
+       halos and 5 um short of the SRAM edges, where met4 signal pins lie.
+       The straps under the readout macro's supply stubs (200 um apart on
+       its south edge) are carried across the halo to them.
    * - top
      - met5
      - horizontal
      - 5.0
      - 60, 10 apart
-     - fed at both ends. None in the raw band (y 220 to 490 um) or within
-       40 um of the north edge, and cut back at the readout macro's halo.
+     - fed at both ends. Three pairs from y = 25 um, then pairs from y =
+       480 um to 1,750 um, so none lies between y = 160 and 478 um (the raw
+       band) or within 40 um of the north edge. Cut back at the readout
+       macro's halo.
 
 The met5 straps join the clusters' met4 pins and the SRAMs' met4 supply
 stripes at every crossing. West of the readout macro the straps above the
 halo's bottom end at the halo and are fed from the west edge only. The raw
-band leaves a gap of about 300 um between straps of one net, so the strap on
-either side serves about 180 um instead of 60 um. The band lies over the
+band leaves a gap of about 335 um between straps of one net, so the strap on
+either side serves about 197 um instead of 60 um. The band lies over the
 reference banks of the lower clusters, where the load is about half that of
-the PE band, and this keeps those straps within the share.
+the PE band.
+
+The estimate below takes the PE band at 3.8e-8 A/um² (a cluster's 14.4 mA
+of logic current over its 376,063 um² of placement area).
 
 .. list-table:: Static drop (estimate)
    :header-rows: 1
@@ -1088,61 +1128,93 @@ the PE band, and this keeps those straps within the share.
      - Model
      - Drop
    * - Top met5 strap across the die (3,000 um, fed at both ends, 60 um of
-       the PE band's load, 3.2e-8 A/um²)
+       the PE band's load)
      - J x 60 x r5 x L² / 8
-     - 12 mV
-   * - Top met5 strap beside the raw band (180 um of load, 1.7e-8 A/um²
+     - 15 mV
+   * - Top met5 strap beside the raw band (197 um of load, 1.9e-8 A/um²
        along its length)
-     - J x 180 x r5 x L² / 8
-     - 20 mV
+     - J x 197 x r5 x L² / 8
+     - 24 mV
    * - Top met5 strap in the north strip (1,920 um, fed from the west, logic
        and two event stores)
      - cantilever
      - 13 mV
-   * - Cluster met4 over the raw band (320 um between met5 feeds, 1.5 times
-       the average density)
+   * - Cluster met4 over the raw band (335 um between met5 feeds)
      - J x 84.8 x r4 x s² / 8
-     - 1.4 mV
+     - 1.2 mV
    * - Cluster met1 rail between met4 straps (84.8 um)
      - J x 2.72 x r1 x p² / 8
-     - 0.03 mV
+     - 0.02 mV
 
-The worst total is about 21 mV (1.2%) against 54 mV (3%). With twice the
-estimated logic power the top straps reach about 25 mV across the die and
-34 mV beside the raw band, still within 36 mV. The heaviest met5 strap
-carries about 4.6 mA at its end, 0.9 mA/um against the technology LEF's
-10.17 mA/um. The cluster's drop is far below its share, so its strap pitch is
-set by the bank's supply columns and uses 4.1% of the met4 tracks.
+The worst total is about 25 mV (1.4%) against 54 mV (3%), and the top's part
+of it, 24 mV, is within its 36 mV share. The strap beside the raw band keeps
+within that share up to about 1.6 times the estimated logic power. It carries
+about 5.6 mA at its end, 1.1 mA/um against the technology LEF's 10.17 mA/um.
+The cluster's drop is far below its share, so its strap pitch is set by the
+bank's supply columns and uses about 4% of the met4 tracks.
+
+Measured drop
+-------------
+
+The sign-off command measured the static drop at the typical corner in the
+first layout run of each level. Both figures are estimates, because the
+SRAM currents come from the kit's typical-only models.
+
+.. list-table:: Static IR drop from sign-off (typical corner, estimate)
+   :header-rows: 1
+   :widths: 26 18 18 38
+
+   * - Level
+     - Worst drop
+     - Limit
+     - Note
+   * - ``pe_cluster``
+     - 16.8 mV (0.93%)
+     - 1.0%
+     - at the bank's own supply pin on both rails, fed only at the
+       cluster's met4 pins. The standard cells see less than 0.5 mV.
+   * - ``read_until_filter``
+     - 1.6 mV (0.09%) on VSS, 1.2 mV on VDD
+     - 2.0%
+     - fed at the met5 strap ends. The cluster abstract carries no power,
+       so this run counts none of the clusters' current.
+
+The command loads the bank at one point with its whole current, so the
+cluster figure measures the SRAM model more than the grid. The top figure
+leaves out the four clusters, the largest load on the top straps, so the
+estimate above is still the only figure for the straps beside the raw band.
 
 VDDA
 ----
 
 The macro's analog supply ``VDDA`` never touches the digital grid. It enters
-on two met5 pins on the north edge, 40 um outside the macro on each side,
-and runs on met5 from there to the macro's ``VDDA`` pins on its west and east
-edges. The digital met5 straps end 40 um below the north edge, so ``VDDA``
-crosses none of them. The macro's ``VDDA`` pins must therefore lie within
-40 um of its north edge (they are 4 to 14 um below it).
+on two met5 pins (10 x 10 um) on the north edge, 40 um outside the macro on
+each side, and runs on met5 from there to the macro's ``VDDA`` pins on its
+west and east edges. The digital met5 straps stop at least 40 um below the
+north edge (the last pair is at y = 1,750 um), so ``VDDA`` crosses none of
+them. The macro's ``VDDA`` pins must therefore lie within 40 um of its north
+edge (they are 4 to 14 um below it).
 
 
 Clock tree
 ==========
 
-The ``clk`` pin sits on the south edge under the column channel. Its trunk
-runs north up the column channel to the middle of the row channel, where it
-branches. Two branches run 595 um west and east along the row channel to
-x = 1,175 and x = 2,365, where each serves the clock pins of the cluster
-above and the cluster below, since every cluster's clock pin faces the row
-channel. Further branches serve the west column (tile control at the mouth,
-then decision, control and stage A), the north strip and the macro's clock
-pin up the column channel, and stage B in the east margin.
+The ``clk`` pin sits on the south edge under the column channel (x = 1,800
+um). Its trunk runs north up the column channel to the middle of the row
+channel, where it branches. Two branches run about 580 um west and east along
+the row channel to x = 1,220 and x = 2,380, where each serves the clock pins
+of the cluster above and the cluster below, since every cluster's clock pin
+faces the row channel. Further branches serve the west column (tile control
+at the mouth, then decision, control and stage A), the north strip and the
+macro's clock pin up the column channel, and stage B in the east margin.
 
 Each cluster builds its own tree. The top's tree reaches each cluster clock
 pin earlier by that cluster's own insertion delay, so the cluster's registers
 and the top's are clocked together. The readout macro's figures already
 include its 1.2 ns internal insertion, so the top's tree reaches its clock
 pin at the same time as the top's registers. Flat timing with extracted
-parasitics over both levels checks the skew between the trees. ``cfg_clk``
+parasitics over both levels (``make check-flat-timing``) checks the skew
+between the trees. ``cfg_clk``
 has a small tree in the south-west, next to the register port.
 
 
