@@ -7,22 +7,45 @@ set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set kit_copies $::env(KIT_COPIES)
 
 set_thread_count $::env(THREADS)
+source tools/hooks.tcl
 
 # Views
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 read_lef $kit_copies/sky130_sram_2kbyte_1rw1r_32x512_8.lef
-# Corner: the slow one unless a stage names another (timing views)
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss_100C_1v60"}]
-read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-read_liberty $kit_copies/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 if {$level eq "read_until_filter"} {
     read_lef $kit_copies/sky130_sram_1kbyte_1rw1r_32x256_8.lef
     read_lef $::env(MACRO_LEF)
     read_lef $::env(CLUSTER_LEF)
-    read_liberty $kit_copies/sky130_sram_1kbyte_1rw1r_32x256_8.lib
-    read_liberty $::env(MACRO_LIB)
-    read_liberty $::env(CLUSTER_LIB)
+}
+
+# Corners
+# The slow one unless a stage names another (timing views). From the clock
+# tree on, stages load the slow and the fast corner together, so that repair
+# sees setup at ss and hold at ff in one session. The SRAMs have a typical
+# view only, which serves every corner.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss_100C_1v60"}]
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+proc corner_view {file corner_name} {
+    string map [list ss_100C_1v60 $corner_name] $file
+}
+foreach corner_name $corners {
+    set views [list $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner_name.lib \
+        $kit_copies/sky130_sram_2kbyte_1rw1r_32x512_8.lib]
+    if {$level eq "read_until_filter"} {
+        lappend views $kit_copies/sky130_sram_1kbyte_1rw1r_32x256_8.lib \
+            [corner_view $::env(MACRO_LIB) $corner_name] [corner_view $::env(CLUSTER_LIB) $corner_name]
+    }
+    foreach view $views {
+        if {[llength $corners] > 1} {
+            read_liberty -corner $corner_name $view
+        } else {
+            read_liberty $view
+        }
+    }
 }
 
 # Cells kept out of repair
@@ -246,4 +269,35 @@ proc check_stage_inputs {edge_macros} {
         exit 1
     }
     puts "stage inputs: constraints, macros and supplies clean"
+}
+
+# Clock arrival at every block's clock pins against the mean at the registers
+proc report_clock_arrivals {file} {
+    set report [open $file w]
+    foreach clock [all_clocks] {
+        set sum 0.0
+        set count 0
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set inst [[sta::sta_to_db_pin $pin] getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival eq "" || $arrival eq "INF"} continue
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+        if {$count} {
+            puts $report [format "%-8s registers %5d  mean arrival %.3f ns" [get_name $clock] $count [expr {$sum / $count}]]
+        }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![regexp {^clk[0-9]?$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+            set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            puts $report [format "%-48s arrival %.3f .. %.3f ns" [get_full_name $pin] \
+                [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+        }
+    }
+    close $report
+    puts [exec cat $file]
 }

@@ -18,19 +18,20 @@ CLUSTER := $(FLOW_BUILD)/pe_cluster
 TOP := $(FLOW_BUILD)/read_until_filter
 STAGES := floorplan pdn scan_swap place_global place_detail
 
-.PHONY: FORCE flow-cluster flow-top cluster-views check-floorplan check-floorplan-pe_cluster check-floorplan-read_until_filter placed-views
+.PHONY: FORCE flow-cluster route-cluster flow-top route-top cluster-views check-floorplan check-floorplan-pe_cluster check-floorplan-read_until_filter placed-views routed-views
 FORCE:
 
 # Kit copies
 # The SRAM views lose the 0.04 ns slew limit on address and mask pins, which
-# no cell meets, and gain a gate area on inputs so that antenna repair sees them.
+# no cell meets. Their LEFs gain a gate area on inputs so that antenna repair
+# sees them, and open the ends of the supply ring's met4 columns.
 $(KIT_COPIES)/%.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0.04 *;/d' $< > $@
 
-$(KIT_COPIES)/%.lef: $(SRAM_KIT)/lef/%.lef
+$(KIT_COPIES)/%.lef: $(SRAM_KIT)/lef/%.lef flow/sram_lef.py
 	@mkdir -p $(@D)
-	awk '{print} /DIRECTION INPUT ;/ {print "      ANTENNAGATEAREA 0.06 ;"}' $< > $@
+	python3 flow/sram_lef.py $< $@
 
 KIT_VIEWS := $(addprefix $(KIT_COPIES)/,sky130_sram_2kbyte_1rw1r_32x512_8.lib sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 	sky130_sram_1kbyte_1rw1r_32x256_8.lib sky130_sram_1kbyte_1rw1r_32x256_8.lef)
@@ -58,7 +59,7 @@ $(CLUSTER)/synth.v: $(CLUSTER)/synth.hash
 # Layout stages
 # $(call layout_stage,LEVEL,STAGE,PREVIOUS,EXTRA_INPUTS)
 define layout_stage
-$(eval $(call content_hash,$(FLOW_BUILD)/$(1)/$(2).hash,flow/common.tcl flow/$(1)/$(2).tcl constraints/$(1).sdc $(3) $(4)))
+$(eval $(call content_hash,$(FLOW_BUILD)/$(1)/$(2).hash,flow/common.tcl tools/hooks.tcl flow/$(1)/$(2).tcl constraints/$(1).sdc $(3) $(4)))
 $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).hash
 	LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) $$(call place_and_route,flow/$(1)/$(2).tcl,$(FLOW_BUILD)/$(1)/$(2).log)
 endef
@@ -71,12 +72,40 @@ $(eval $(call layout_stage,pe_cluster,place_detail,$(CLUSTER)/place_global.odb))
 
 flow-cluster: $(CLUSTER)/place_detail.odb
 
+# Stages from the clock tree on load both repair corners
+REPAIR_CORNERS := ss_100C_1v60 ff_n40C_1v95
 
-# Cluster views for the top
+# $(call repair_stage,LEVEL,STAGE,PREVIOUS,EXTRA_INPUTS)
+define repair_stage
+$(eval $(call content_hash,$(FLOW_BUILD)/$(1)/$(2).hash,flow/common.tcl tools/hooks.tcl flow/$(1)/$(2).tcl constraints/$(1).sdc $(3) $(4)))
+$(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).hash
+	CORNERS="$(REPAIR_CORNERS)" LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) $$(call place_and_route,flow/$(1)/$(2).tcl,$(FLOW_BUILD)/$(1)/$(2).log)
+endef
+
+$(eval $(call repair_stage,pe_cluster,cts,$(CLUSTER)/place_detail.odb))
+$(eval $(call repair_stage,pe_cluster,route_global,$(CLUSTER)/cts.odb))
+$(eval $(call repair_stage,pe_cluster,route_detail,$(CLUSTER)/route_global.odb))
+$(eval $(call repair_stage,pe_cluster,final,$(CLUSTER)/route_detail.odb))
+
+# GDS of a routed level
+PLATFORM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(SRAM_KIT)/gds
+
+$(CLUSTER)/final.gds: $(CLUSTER)/final.odb flow/gds_merge.py
+	$(PYTHON_EXE) flow/gds_merge.py --def $(CLUSTER)/final.def --top pe_cluster \
+		$(addprefix --lef ,$(PLATFORM_LEFS) $(KIT_COPIES)/sky130_sram_2kbyte_1rw1r_32x512_8.lef) \
+		$(addprefix --gds ,$(CELL_GDS) $(SRAM_GDS)/sky130_sram_2kbyte_1rw1r_32x512_8.gds) \
+		--output $@ > $(CLUSTER)/gds.log 2>&1
+
+route-cluster: $(CLUSTER)/final.gds
+
+
+# Cluster views for the top, from the routed database
 # Each corner's timing model is written in a session of its own: with several
 # corners loaded, the fast model takes the slow clock-to-output and hides hold.
 CLUSTER_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-$(eval $(call content_hash,$(CLUSTER)/views.hash,flow/common.tcl flow/pe_cluster/views.tcl constraints/pe_cluster.sdc $(CLUSTER)/place_detail.odb))
+$(eval $(call content_hash,$(CLUSTER)/views.hash,flow/common.tcl flow/pe_cluster/views.tcl constraints/pe_cluster.sdc $(CLUSTER)/final.odb))
 
 $(CLUSTER)/pe_cluster.lef $(CLUSTER)/pe_cluster_ss_100C_1v60.lib &: $(CLUSTER)/views.hash
 	CORNER=ss_100C_1v60 LEVEL=pe_cluster BUILD_DIR=$(CLUSTER) $(call place_and_route,flow/pe_cluster/views.tcl,$(CLUSTER)/views_ss_100C_1v60.log)
@@ -117,6 +146,23 @@ $(eval $(call layout_stage,read_until_filter,place_detail,$(TOP)/place_global.od
 
 flow-top: $(TOP)/place_detail.odb
 
+$(eval $(call repair_stage,read_until_filter,cts,$(TOP)/place_detail.odb))
+$(eval $(call repair_stage,read_until_filter,route_global,$(TOP)/cts.odb))
+$(eval $(call repair_stage,read_until_filter,route_detail,$(TOP)/route_global.odb))
+$(eval $(call repair_stage,read_until_filter,final,$(TOP)/route_detail.odb))
+
+# The readout macro has no layout. The GDS holds it as a black box: its cell
+# carries the pins and labels of its LEF, so the decks see where its pins are.
+$(TOP)/final.gds: $(TOP)/final.odb $(CLUSTER)/final.gds flow/gds_merge.py
+	$(PYTHON_EXE) flow/gds_merge.py --def $(TOP)/final.def --top read_until_filter \
+		$(addprefix --lef ,$(PLATFORM_LEFS) $(KIT_COPIES)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+			$(KIT_COPIES)/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(CLUSTER_LEF) $(MACRO_LEF)) \
+		$(addprefix --gds ,$(CELL_GDS) $(SRAM_GDS)/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+			$(SRAM_GDS)/sky130_sram_1kbyte_1rw1r_32x256_8.gds $(CLUSTER)/final.gds) \
+		--black-box readout_macro --output $@ > $(TOP)/gds.log 2>&1
+
+route-top: $(TOP)/final.gds
+
 # Placed DEFs for the early sign-off run and the pictures
 $(FLOW_BUILD)/%_placed.def: $(FLOW_BUILD)/%/place_detail.odb
 	cp $(FLOW_BUILD)/$*/place_detail.def $@
@@ -133,6 +179,13 @@ $(FLOW_BUILD)/%_placed.png: $(FLOW_BUILD)/%_placed.def flow/picture.tcl
 
 placed-views: $(addprefix $(FLOW_BUILD)/,pe_cluster_placed.def read_until_filter_placed.def \
 	pe_cluster_placed.png read_until_filter_placed.png)
+
+# Pictures of the routed levels
+$(FLOW_BUILD)/%_routed.png: $(FLOW_BUILD)/%/final.gds flow/picture.tcl
+	PICTURE_DEF=$(FLOW_BUILD)/$*/final.def PICTURE_PNG=$@ PICTURE_LEFS="$(PICTURE_LEFS_$*)" PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$*) \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/$*/picture_routed.log 2>&1
+
+routed-views: $(addprefix $(FLOW_BUILD)/,pe_cluster_routed.png read_until_filter_routed.png)
 
 # Floorplan and scan checks of the placed levels
 define check_floorplan

@@ -48,14 +48,32 @@ define_pdn_grid -name core -starts_with GROUND -pins met4
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core -layer met4 -width $column_width -spacing [expr {3.4 - $column_width}] \
     -pitch $strap_pitch -offset $strap_offset -starts_with GROUND -extend_to_boundary
+
+# East supply column of the bank
+# The pair pitch puts a ground strap on the east ground column but no power
+# strap on the east power column, which lies 3.4 um further in. One more
+# power strap lands there, so that the ring is fed from both sides and the
+# bank's current does not cross the whole ring.
+set power_columns {}
+foreach mterm [[$bank getMaster] getMTerms] {
+    if {[$mterm getName] ne "vccd1"} continue
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] eq "met4"} { lappend power_columns [$box xMin] }
+        }
+    }
+}
+set east_power_x [expr {double([[$bank getBBox] xMin] + [tcl::mathfunc::max {*}$power_columns]) / $dbu}]
+add_pdn_stripe -grid core -layer met4 -width $column_width -pitch $strap_pitch -nets VDD -number_of_straps 1 \
+    -offset [expr {$east_power_x + $column_width / 2 - $core_x}] -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}
 
 pdngen
 
 # Straps over the bank
-# pdngen stops every strap at the bank's outline. The pair that lies on the
-# west ring columns is carried across the outline on the ring itself, which
-# joins the ring to the grid and the strap pieces south and north of it.
+# pdngen stops every strap at the bank's outline. The straps that lie on the
+# ring's columns are carried across the outline on the columns themselves,
+# which joins the ring to the grid and the strap pieces south and north of it.
 set bank_box [$bank getBBox]
 set met4 [[[ord::get_db] getTech] findLayer met4]
 foreach net_name {VSS VDD} {

@@ -150,10 +150,13 @@ place_row south {scan_in scan_out} 580.0 3.68 met2
 place_row south {rst_n test_mode scan_en} [expr {$west_x + $cluster_width + 5.0}] 10.12 met2
 place_pin -pin_name clk -layer met2 -location [list [expr {$west_x + $cluster_width + $channel / 2}] 0.0] -force_to_die_boundary
 
-# Analog pins straight above the macro's own
+# Analog pins beside the macro's own
+# Each port sits 1.25 um east of the macro's pin, inside the gap that the
+# macro's met4 obstruction leaves around it. A port drawn on the pin itself
+# gets no wire, and extraction then takes the net for unrouted.
 foreach name {analog_vref analog_ibias analog_monitor} {
     set box [[$readout findITerm $name] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu + 1.25}]
     place_pin -pin_name $name -layer met4 -location [list $x $die_height] -force_to_die_boundary
 }
 

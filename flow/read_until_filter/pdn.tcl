@@ -87,6 +87,66 @@ foreach net_name {VDD VSS} {
     }
 }
 
+# Straps off the SRAMs' pins
+# The SRAMs take their supply from met5 alone, and a met4 strap that ends at
+# an SRAM's edge sits over the met4 signal pins there (wmask0[1] of the spill)
+# and hems them in. Those ends are cut back 5 um.
+set clearance [expr {round(5.0 * $dbu)}]
+set srams {}
+foreach inst [$block getInsts] {
+    if {[string match sky130_sram_* [[$inst getMaster] getName]]} { lappend srams [$inst getBBox] }
+}
+foreach net_name {VDD VSS} {
+    foreach wire [[$block findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {[strap_layer $box] ne "met4"} continue
+            set y0 [$box yMin]
+            set y1 [$box yMax]
+            foreach sram $srams {
+                if {[$box xMax] <= [$sram xMin] || [$box xMin] >= [$sram xMax]} continue
+                if {$y1 > [$sram yMin] - $clearance && $y1 <= [$sram yMin]} { set y1 [expr {[$sram yMin] - $clearance}] }
+                if {$y0 < [$sram yMax] + $clearance && $y0 >= [$sram yMax]} { set y0 [expr {[$sram yMax] + $clearance}] }
+            }
+            if {$y0 == [$box yMin] && $y1 == [$box yMax]} continue
+            if {![$box isVia] && $y1 > $y0} {
+                odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] $y0 [$box xMax] $y1 STRIPE
+            }
+            odb::dbSBox_destroy $box
+        }
+    }
+}
+
+# Supply pins cut back with their straps
+# The strap ends that are pins run up to the macro's outline, past the
+# keep-out, and a pin without metal under it is a routing fault.
+foreach net_name {VDD VSS} {
+    foreach bterm [[$block findNet $net_name] getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set pieces {}
+            set cut 0
+            foreach box [$bpin getBoxes] {
+                set layer [$box getTechLayer]
+                set x0 [$box xMin]
+                set x1 [$box xMax]
+                if {![[$box getBox] overlaps $keep_out]} {
+                    lappend pieces [list $x0 [$box yMin] $x1 [$box yMax]]
+                    continue
+                }
+                set cut 1
+                if {$x0 < [$keep_out xMin]} { lappend pieces [list $x0 [$box yMin] [$keep_out xMin] [$box yMax]] }
+                if {$x1 > [$keep_out xMax]} { lappend pieces [list [$keep_out xMax] [$box yMin] $x1 [$box yMax]] }
+            }
+            if {!$cut} continue
+            odb::dbBPin_destroy $bpin
+            foreach piece $pieces {
+                set new_pin [odb::dbBPin_create $bterm]
+                odb::dbBox_create $new_pin $layer {*}$piece
+                $new_pin setPlacementStatus FIRM
+            }
+        }
+    }
+}
+
 # Readout macro supply
 # The met4 straps that end at or just below the halo under a VPWR stub or the
 # ground rail beside it are carried on across the halo to the macro's south edge.

@@ -102,13 +102,55 @@ region decision [list [expr {$core_x0 + 80.0}] $core_y0 $column_edge [expr {$til
     {u_decision.* u_result_queue.* u_control.* u_config_port.* u_config_reset_sync.*}
 
 # Capture side in the north strip west of the readout macro, around the
-# event stores, and the normalizer in the block of rows west of them
+# event stores, and the normalizer in the block of rows west of them. The
+# capture side also takes that block and the rows above the spill: held to
+# the thin rows under and between the event stores, its logic overflowed the
+# global routes above the spill, by 986 nets against 862 tracks.
 foreach inst [$block getInsts] {
     if {[string match *u_event_store0.u_sram [$inst getName]]} { lassign [edges [$inst getName]] store_x0 - - - }
 }
+lassign [edges $spill] - - - spill_y1
 set north_y0 [expr {$upper_y1 + $halo}]
 region normalizer [list $core_x0 $north_y0 [expr {$store_x0 - $halo}] $core_y1] {u_capture.u_normalizer.*}
-region capture [list [expr {$store_x0 - $halo}] $north_y0 [expr {$readout_x0 - $halo}] $core_y1] {u_capture.*}
+region capture [list $core_x0 [expr {$spill_y1 + $halo}] [expr {$readout_x0 - $halo}] $core_y1] {u_capture.*}
+
+# Capture logic with its registers
+# Combinational cells carry no module name, and the capture side's logic,
+# left free, spread south of its registers along the spill, where 1,410 nets
+# then crossed the edge of the north strip against 868 tracks. Every cell in
+# the input cone of a capture register or event store joins its region.
+proc add_input_cones {group_name} {
+    set group [[ord::get_db_block] findGroup $group_name]
+    set pending {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match u_capture.* [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {SCD SCE CLK RESET_B SET_B clk0 clk1}} {
+                lappend pending $iterm
+            }
+        }
+    }
+    set added 0
+    while {[llength $pending]} {
+        set iterm [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set inst [$driver getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$inst isFixed] || [$inst getGroup] ne "NULL" || [$inst findITerm CLK] ne "NULL"} continue
+            $group addInst $inst
+            incr added
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal]} { lappend pending $input }
+            }
+        }
+    }
+    puts "region $group_name: $added cells of its input cones"
+}
+add_input_cones capture
 
 # Raw bus between the stages
 # The 72 nets from stage A to stage B cross the lower cluster row, where no

@@ -1,0 +1,65 @@
+# Top detailed route
+source flow/common.tcl
+set ::clock_tree_built 1
+load_stage route_global
+set_level_layers
+
+detailed_route -output_drc $build/route_detail.drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
+
+# Antennas on the detailed routes
+# The top's long met3 and met5 nets break the side-area ratio that the global
+# routes did not foretell, so diodes are added where the wires now lie and
+# the touched nets are routed again, for a few rounds at most.
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas]
+    puts "antenna round $round: $violations net(s)"
+    if {$violations == 0} break
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    detailed_placement
+    detailed_route -output_drc $build/route_detail.drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
+}
+
+# Repeaters at SRAM inputs
+# An SRAM input counts only the gate area of its run-time LEF (0.06 um2), so
+# a single via4 on its net breaks the cut ratio, whatever diodes it has. A
+# net that still breaks a rule at such a pin gets a buffer beside the pin,
+# which leaves only a short wire on the SRAM's side.
+check_antennas -report_file $build/route_detail.antenna_rounds.rpt
+set sram_pins {}
+foreach line [split [exec cat $build/route_detail.antenna_rounds.rpt] "\n"] {
+    if {[regexp {^\s*Pin:\s+(\S+)\s+\(sky130_sram_} $line -> pin]} { lappend sram_pins $pin }
+}
+if {[llength $sram_pins]} {
+    global_route -start_incremental
+    foreach pin [lsort -unique $sram_pins] {
+        set iterm [[ord::get_db_block] findITerm $pin]
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+        set box [$iterm getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins [get_pins $pin] -location $location \
+            -buffer_name antenna_repeater -net_name antenna_net
+        puts "repeater at $pin"
+    }
+    detailed_placement
+    global_route -end_incremental
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    detailed_placement
+    detailed_route -output_drc $build/route_detail.drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
+}
+# Repair on extracted wires
+# Antenna repeaters and diodes come after the last repair on estimates and
+# can leave a slew over the limit, so timing and limits are repaired once
+# more on the slow rules' extraction, and the touched nets routed again.
+# The case analysis on scan_en and test_mode is lifted for it, since the
+# antenna cells land on the scan enable tree too (SCE pins at 1.57 ns), and
+# it aims 20 % under the slew limit (a clkbuf_1 it left on that tree read
+# 0.88 ns at sign-off).
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_on_extraction $rules met1 met5 20 10 0.05
+
+check_antennas -report_file $build/route_detail.antenna.rpt
+puts "wiring faults: [wiring_faults]"
+
+save_stage route_detail
