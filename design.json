@@ -71,7 +71,8 @@
       "+test=ref_write_busy",
       "+test=read_restart",
       "+test=timeout",
-      "+test=raw"
+      "+test=raw",
+      "+test=queue"
     ]
   },
   "spec": "doc/interface.rst",

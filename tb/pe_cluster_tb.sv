@@ -465,6 +465,8 @@ module pe_cluster_tb;
     for (int e = 0; e < count; e++) begin
       while (e > 0 && int'($urandom_range(15)) < bubble_odds) begin
         line[index][47:40] = 8'($urandom);
+        line[index][57] = 1'($urandom);
+        line[index][58] = 1'($urandom);
         index = index + 1;
       end
       case (query_seed)
@@ -765,6 +767,96 @@ module pe_cluster_tb;
     run_lines(-1);
   endtask
 
+  // Probe tiles
+  // Every real PE but one holds level 0 and every query is high, so the only cheap
+  // column is the probe PE and the chain end carries any error made in it. The tile
+  // before a probe leaves small costs in the probe PE and its upstream neighbour, which
+  // a first event must not use as own or diagonal operands.
+  function automatic logic [31:0] tile_word(int kind, int probe, int probe_level, int word);
+    logic [31:0] data;
+    int pe;
+    for (int b = 0; b < 4; b++) begin
+      pe = 4 * word + b;
+      case (kind)
+        0: data[8*b +: 8] = 8'd100;
+        1: data[8*b +: 8] = (pe < probe) ? 8'd100 : 8'd110;
+        default: data[8*b +: 8] = (pe == probe) ? 8'(probe_level) : 8'd0;
+      endcase
+    end
+    return data;
+  endfunction
+
+  task automatic test_probes();
+    int kinds [0:31];
+    int probes [0:31];
+    int probe_levels [0:31];
+    int queries [0:31];
+    int tiles;
+    int index;
+    int first_line;
+    int best_cost;
+    int best_distance;
+    int probe_pe [0:4];
+    probe_pe[0] = 3;
+    probe_pe[1] = 9;
+    probe_pe[2] = pe_count / 2 - 1;
+    probe_pe[3] = pe_count - 7;
+    probe_pe[4] = pe_count - 3;
+
+    // Each probe PE is met after a flat tile (own and diagonal equal), after a raised tile
+    // (diagonal below own) and with costs that cross 0x8000 one column upstream of it.
+    tiles = 0;
+    for (int p = 0; p < 5; p++) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        kinds[tiles] = variant;
+        probes[tiles] = probe_pe[p];
+        queries[tiles] = 100;
+        kinds[tiles + 1] = 2;
+        probes[tiles + 1] = probe_pe[p];
+        probe_levels[tiles + 1] = 8'hFB;
+        queries[tiles + 1] = 8'hFB;
+        tiles = tiles + 2;
+      end
+      kinds[tiles] = 2;
+      probes[tiles] = probe_pe[p];
+      probe_levels[tiles] = 254;
+      queries[tiles] = 255;
+      tiles = tiles + 1;
+    end
+
+    clear_lines();
+    for (int tile = 0; tile < tiles; tile++) begin
+      for (int word = 0; word < pe_count / 4; word++) begin
+        set_write(tile * (pe_count / 4) + word, 1, tile * (pe_count / 4) + word,
+                  tile_word(kinds[tile], probes[tile], probe_levels[tile], word));
+      end
+    end
+    first_line = tiles * (pe_count / 4) + 8;
+    set_token(first_line, 1'b1, pe_count);
+    index = first_line + 2 * pe_count + 24;
+
+    // Upstream bests of cost 0 always win, so their distances run through 32 to 63 and on.
+    for (int tile = 0; tile < tiles; tile++) begin
+      if (tile < tiles - 1) begin
+        set_token(index + 64, 1'b0, pe_count);
+      end
+      best_cost = (tile % 3 == 1) ? 0 : SATURATED;
+      best_distance = (tile % 3 == 1) ? 24 + 3 * tile : tile;
+      first_line = index;
+      index = add_tile(index, 3, 0, best_cost, best_distance, 0);
+      for (int at = first_line; at < index; at++) begin
+        line[at][47:40] = 8'(queries[tile]);
+      end
+      if (kinds[tile] < 2) begin
+        line[index - 1][47:40] = 8'd103;
+      end
+    end
+    line_count = index + 4;
+    hold_costs();
+    model_lines();
+    run_lines(-1);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "tiles";
@@ -792,6 +884,7 @@ module pe_cluster_tb;
       "extremes":    test_extremes();
       "ref_forward": test_ref_forward();
       "reset":       test_reset();
+      "probes":      test_probes();
       default:       error($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

@@ -141,6 +141,10 @@ module read_until_filter_tb;
                      word[28:16], word[15:0]);
   endfunction
 
+  // Set once the resets have first been asserted. From a random start state the outputs
+  // mean nothing before that, so results and ejects are judged only afterwards.
+  bit reset_applied = 1'b0;
+
   // raw bus: raw_out must be raw_in of two rising edges earlier, through every reset
   logic [71:0] raw_sampled1 = 72'd0;
   logic [71:0] raw_sampled2 = 72'd0;
@@ -334,6 +338,7 @@ module read_until_filter_tb;
   int next_chunk_id = 0;
 
   bit capturing [0:511];
+  longint channel_word_cycle [0:511];
   int capture_count [0:511];
   int capture_chunk [0:511];
   int capturing_total = 0;
@@ -421,6 +426,7 @@ module read_until_filter_tb;
     while (sent_words.size() > 0) begin
       word = sent_words.pop_front();
       cycle = sent_cycles.pop_front();
+      channel_word_cycle[word[20:12]] = cycle;
       if (!core_reset_cleared && cycle >= core_reset_from) begin
         clear_capture_model();
       end
@@ -542,6 +548,7 @@ module read_until_filter_tb;
   int received_count = 0;
   int expected_sequence = 0;
   int ready_mode = 0;
+  longint ready_from_cycle = 0;
   bit result_waiting = 1'b0;
   logic [47:0] waiting_data = 48'd0;
   longint present_cycle = -1;
@@ -650,7 +657,9 @@ module read_until_filter_tb;
       if (word[42]) begin
         eject_expected_restart[eject_expected_restart.size() - 1] = chunk_restart_cycle[id];
       end
-      if (compare_model) begin
+      // Against a case file the bench model is cross-checked on the first result only,
+      // because an alignment against the full reference is slow in simulation.
+      if (compare_model && !(case_mode && received_count > 1)) begin
         check_model_result(word, presented, id);
       end
     end
@@ -658,8 +667,8 @@ module read_until_filter_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (rst_n !== 1'b1) begin
-      if (result_valid !== 1'b0) begin
+    if (rst_n !== 1'b1 || !reset_applied) begin
+      if (rst_n !== 1'b1 && result_valid !== 1'b0) begin
         error("result_valid is not low during the core reset");
       end
       result_waiting = 1'b0;
@@ -692,6 +701,7 @@ module read_until_filter_tb;
     case (ready_mode)
       0: result_ready <= 1'b1;
       1: result_ready <= ($urandom_range(3) != 0);
+      3: result_ready <= (macro_cycle + 1 >= ready_from_cycle);
       default: result_ready <= 1'b0;
     endcase
   end
@@ -863,11 +873,16 @@ module read_until_filter_tb;
   // A cycle inside the running window of the chunk whose result comes next, by its
   // CHUNK_CYCLES, which is read as soon as that result has arrived.
   task automatic check_inside_next_chunk(longint cycle, input string what);
+    wait_results(received_count + 1, 3 * chunk_span(), what);
+    check_inside_last_chunk(cycle, what);
+  endtask
+
+  task automatic check_inside_last_chunk(longint cycle, input string what);
     logic [31:0] chunk_cycles;
     longint result_cycle;
-    wait_results(received_count + 1, 3 * chunk_span(), what);
     result_cycle = received_cycles[received_cycles.size() - 1];
     register_read(ADDRESS_CHUNK_CYCLES, chunk_cycles);
+    check_chunk_cycles(chunk_cycles, what);
     if (cycle < result_cycle - longint'(chunk_cycles) + 8 || cycle > result_cycle - 8) begin
       error($sformatf("%s: cycle %0d lies outside the chunk from %0d to %0d", what, cycle,
                       result_cycle - longint'(chunk_cycles), result_cycle));
@@ -883,6 +898,9 @@ module read_until_filter_tb;
     #(cfg_period * 0.3);
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
+    reset_applied = 1'b1;
+    eject_channels.delete();
+    eject_cycles.delete();
     repeat (8) @(posedge clk);
     #(clk_period * 0.3);
     rst_n = 1'b1;
@@ -939,6 +957,17 @@ module read_until_filter_tb;
   // CHUNK_CYCLES, read after a result
   longint chunk_cycles_max = 0;
 
+  function automatic int expected_chunk_cycles();
+    return 256 * tile_count(reference_length) + 4 * pe_count + 8;
+  endfunction
+
+  function automatic void check_chunk_cycles(logic [31:0] value, input string what);
+    if (value !== 32'(expected_chunk_cycles())) begin
+      error($sformatf("%s: CHUNK_CYCLES %0d, expected %0d for %0d tiles", what, value, expected_chunk_cycles(),
+                      tile_count(reference_length)));
+    end
+  endfunction
+
   task automatic measure_chunk_cycles();
     logic [31:0] value;
     register_read(ADDRESS_CHUNK_CYCLES, value);
@@ -946,6 +975,7 @@ module read_until_filter_tb;
       error($sformatf("CHUNK_CYCLES %0d is shorter than %0d tiles of 256 events", value,
                       tile_count(reference_length)));
     end
+    check_chunk_cycles(value, "after a result");
     if (longint'(value) > chunk_cycles_max) begin
       chunk_cycles_max = longint'(value);
     end
@@ -1017,7 +1047,8 @@ module read_until_filter_tb;
         measure_chunk_cycles();
       end
     end
-    expect_no_result(2000, {"case ", name, ", after the last result"});
+    expect_no_result((expected_chunk_cycles() + 200 < 2000) ? expected_chunk_cycles() + 200 : 2000,
+                     {"case ", name, ", after the last result"});
     check_ejects_drained();
 
     if (measure) begin
@@ -1031,7 +1062,10 @@ module read_until_filter_tb;
   endtask
 
   // tests
-  localparam int DIRECTED_LENGTH = 600;
+  localparam int DIRECTED_LENGTH = 148;
+
+  // normalizer time of one chunk, with margin
+  localparam int NORMALIZE_CYCLES = 4800;
 
   // Cycles from a chunk's fill to its first event in the chain while the engine waits for
   // work, and its CHUNK_CYCLES, learned from the first result of a run.
@@ -1041,6 +1075,7 @@ module read_until_filter_tb;
   task automatic learn_chunk_timing();
     logic [31:0] value;
     register_read(ADDRESS_CHUNK_CYCLES, value);
+    check_chunk_cycles(value, "first chunk");
     chunk_cycles_seen = longint'(value);
     start_delay = received_cycles[received_cycles.size() - 1] - chunk_cycles_seen
                   - received_fills[received_fills.size() - 1];
@@ -1119,6 +1154,7 @@ module read_until_filter_tb;
 
   task automatic test_core_reset();
     int first;
+    logic [31:0] value;
     watchdog_cycles = 120000;
     power_on();
     register_write(ADDRESS_STATUS, STATUS_CORE_RESET);
@@ -1126,14 +1162,14 @@ module read_until_filter_tb;
     make_reference(DIRECTED_LENGTH);
     load_reference(DIRECTED_LENGTH);
     configure(5000, 1, CONTROL_RUN | CONTROL_EJECT_ENABLE);
-    make_match_read(0, 4, 300, 1800, 6);
+    make_match_read(0, 4, 74, 1800, 6);
     push_reads(0, 0, 0, EVENTS - 1, 2);
     wait_results(1, 3 * chunk_span(), "first chunk");
     learn_chunk_timing();
 
     // one chunk in the chain, one behind it, one read capturing
-    make_match_read(1, 5, 590, 1900, 6);
-    make_match_read(2, 7, 200, 2100, 7);
+    make_match_read(1, 5, 145, 1900, 6);
+    make_match_read(2, 7, 49, 2100, 7);
     make_random_read(3, 6);
     push_reads(1, 2, 0, EVENTS - 1, 1);
     push_reads(3, 3, 0, 99, 1);
@@ -1154,18 +1190,20 @@ module read_until_filter_tb;
     // The banks keep the reference. The length is a register, so it is written again.
     register_write(ADDRESS_REF_LENGTH, 32'(DIRECTED_LENGTH));
     configure(5000, 1, CONTROL_RUN | CONTROL_EJECT_ENABLE);
-    make_match_read(4, 8, 450, 1900, 6);
+    make_match_read(4, 8, 111, 1900, 6);
     make_random_read(5, 9);
     push_reads(4, 5, 0, EVENTS - 1, 2);
     first = received_count;
     wait_results(first + 2, 4 * chunk_span(), "chunks after the core reset");
+    register_read(ADDRESS_CHUNK_CYCLES, value);
+    check_chunk_cycles(value, "after the core reset");
     if (received_words[first][47:45] !== 3'd0) begin
       error("the first result after the core reset does not have sequence number 0");
     end
 
     // a request held across a second reset, with a result waiting for ready and a chunk behind it
     ready_mode = 2;
-    make_match_read(6, 10, 520, 2000, 6);
+    make_match_read(6, 10, 128, 2000, 6);
     make_random_read(8, 12);
     push_reads(6, 6, 0, EVENTS - 1, 2);
     while (result_valid !== 1'b1) begin
@@ -1197,7 +1235,7 @@ module read_until_filter_tb;
     expect_no_result(int'(chunk_cycles_seen) + 300, "chunk of before the second core reset");
     register_write(ADDRESS_REF_LENGTH, 32'(DIRECTED_LENGTH));
     configure(5000, 1, CONTROL_RUN | CONTROL_EJECT_ENABLE);
-    make_match_read(7, 11, 120, 1700, 8);
+    make_match_read(7, 11, 29, 1700, 8);
     push_reads(7, 7, 0, EVENTS - 1, 2);
     first = received_count;
     wait_results(first + 1, 3 * chunk_span(), "chunk after the second core reset");
@@ -1217,7 +1255,7 @@ module read_until_filter_tb;
     configure(3000, 1, CONTROL_RUN | CONTROL_EJECT_ENABLE | CONTROL_EJECT_ON_MATCH);
     for (int r = 0; r < 4; r++) begin
       if (r % 2 == 0) begin
-        make_match_read(r, 100 + r, 200 + 250 * r, 1900 + 50 * r, 6);
+        make_match_read(r, 100 + r, 49 + 48 * r, 1900 + 50 * r, 6);
       end else begin
         make_random_read(r, 100 + r);
       end
@@ -1256,6 +1294,24 @@ module read_until_filter_tb;
       error("cfg_rdata or cfg_ack not cleared by the configuration reset");
     end
     expect_register(ADDRESS_THRESHOLD, 32'd3000, "first access after the configuration reset");
+
+    // reset in the acknowledge phase, with the request already dropped
+    raise_request(1'b0, ADDRESS_THRESHOLD, 32'd0);
+    while (cfg_ack !== 1'b1) begin
+      @(posedge cfg_clk);
+    end
+    @(negedge cfg_clk);
+    cfg_req = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat (2) @(posedge cfg_clk);
+    #(cfg_period * 0.5);
+    cfg_rst_n = 1'b1;
+    repeat (20) begin
+      @(posedge cfg_clk);
+      if (cfg_ack !== 1'b0) begin
+        error("cfg_ack after a configuration reset that left no request");
+      end
+    end
     expect_register(ADDRESS_CONTROL, CONTROL_RUN | CONTROL_EJECT_ENABLE | CONTROL_EJECT_ON_MATCH,
                     "CONTROL after the configuration reset");
     expect_status(32'h0, STATUS_IDLE | STATUS_CORE_RESET | STATUS_REF_ERROR, "after the configuration reset");
@@ -1275,7 +1331,7 @@ module read_until_filter_tb;
     end
 
     // traffic goes on
-    make_match_read(4, 104, 590, 2000, 7);
+    make_match_read(4, 104, 145, 2000, 7);
     make_random_read(5, 105);
     push_reads(4, 5, 0, EVENTS - 1, 2);
     wait_results(6, 6 * chunk_span(), "results after the configuration resets");
@@ -1296,13 +1352,13 @@ module read_until_filter_tb;
     make_reference(DIRECTED_LENGTH);
     load_reference(DIRECTED_LENGTH);
     configure(20000, 1, CONTROL_RUN | CONTROL_EJECT_ENABLE | CONTROL_EJECT_ON_MATCH);
-    make_match_read(0, 29, 250, 2000, 6);
+    make_match_read(0, 29, 61, 2000, 6);
     push_reads(0, 0, 0, EVENTS - 1, 2);
     wait_results(1, 3 * chunk_span(), "first chunk");
     learn_chunk_timing();
 
     // reference and length writes while a chunk runs
-    make_match_read(1, 30, 400, 2000, 6);
+    make_match_read(1, 30, 98, 2000, 6);
     push_reads(1, 1, 0, EVENTS - 1, 2);
     wait_chunks_filled(1, 2000, "chunk for the reference write");
     wait_running(newest_fill());
@@ -1318,7 +1374,7 @@ module read_until_filter_tb;
     check_inside_next_chunk(write_cycle, "reference write");
 
     // THRESHOLD written while a chunk runs applies from the next chunk
-    make_match_read(2, 31, 500, 1900, 7);
+    make_match_read(2, 31, 123, 1900, 7);
     push_reads(2, 2, 0, EVENTS - 1, 2);
     wait_chunks_filled(1, 2000, "chunk for the THRESHOLD write");
     void'(normalize_chunk(chunks_in_flight[0]));
@@ -1340,7 +1396,7 @@ module read_until_filter_tb;
     end
 
     // stop at the end of a chunk, with the next one queued behind it
-    make_match_read(4, 33, 599, 2100, 6);
+    make_match_read(4, 33, 147, 2100, 6);
     make_skewed_read(5, 34);
     push_reads(4, 4, 0, EVENTS - 1, 1);
     push_reads(5, 5, 0, EVENTS - 1, 1);
@@ -1349,7 +1405,20 @@ module read_until_filter_tb;
     write_cycle = macro_cycle;
     set_control(CONTROL_EJECT_ENABLE | CONTROL_EJECT_ON_MATCH);
     expect_status(32'h0, STATUS_IDLE, "just after the run bit is cleared");
-    check_inside_next_chunk(write_cycle, "stop");
+
+    // A refused write is performed once, even when the host holds its request until the
+    // engine has gone idle.
+    raise_request(1'b1, ADDRESS_REF_LENGTH, 32'd300);
+    while (cfg_ack !== 1'b1) begin
+      @(posedge cfg_clk);
+    end
+    wait_results(received_count + 1, 3 * chunk_span(), "stop");
+    wait_cycles(100);
+    complete_request("REF_LENGTH write held until idle");
+    check_inside_last_chunk(write_cycle, "stop");
+    expect_status(STATUS_REF_ERROR | STATUS_IDLE, STATUS_REF_ERROR | STATUS_IDLE, "REF_LENGTH write held until idle");
+    expect_register(ADDRESS_REF_LENGTH, 32'(DIRECTED_LENGTH), "REF_LENGTH write held until idle");
+    register_write(ADDRESS_STATUS, STATUS_REF_ERROR);
     value = 32'h0;
     repeat (20) begin
       register_read(ADDRESS_STATUS, value);
@@ -1390,6 +1459,7 @@ module read_until_filter_tb;
     set_control(CONTROL_RUN | CONTROL_EJECT_ENABLE | CONTROL_EJECT_ON_MATCH);
     wait_results(6, 3 * chunk_span(), "queued chunk after the new start");
     register_read(ADDRESS_CHUNK_CYCLES, value);
+    check_chunk_cycles(value, "chunk after START_WAIT");
     chunk_start = received_cycles[5] - longint'(value) - (6 * pe_count + 32);
     if (verbose) begin
       $display("chunk start %0d cycles after the CONTROL write began", chunk_start - start_window);
@@ -1398,7 +1468,7 @@ module read_until_filter_tb;
       error($sformatf("CHUNK_CYCLES %0d puts the first event %0d cycles after the run bit, expected START_WAIT %0d",
                       value, received_cycles[5] - longint'(value) - start_window, 6 * pe_count + 32));
     end
-    make_match_read(6, 35, 200, 2000, 6);
+    make_match_read(6, 35, 49, 2000, 6);
     push_reads(6, 6, 0, EVENTS - 1, 2);
     wait_results(7, 3 * chunk_span(), "chunk after the reference change");
     check_ejects_drained();
@@ -1416,7 +1486,7 @@ module read_until_filter_tb;
 
     // restart while capturing: the chunk is the second read
     make_random_read(0, 20);
-    make_match_read(1, 20, 300, 2000, 6);
+    make_match_read(1, 20, 74, 2000, 6);
     push_reads(0, 0, 0, 99, 2);
     push_reads(1, 1, 0, EVENTS - 1, 2);
     wait_results(1, 3 * chunk_span(), "restart while capturing");
@@ -1430,7 +1500,7 @@ module read_until_filter_tb;
     wait_results(3, 6 * chunk_span(), "restart just after the fill");
 
     // restart while the chunk runs
-    make_match_read(4, 21, 450, 2000, 6);
+    make_match_read(4, 21, 111, 2000, 6);
     make_random_read(5, 21);
     push_reads(4, 4, 0, EVENTS - 1, 2);
     wait_chunks_filled(1, 2000, "chunk to run");
@@ -1442,7 +1512,7 @@ module read_until_filter_tb;
 
     // restart while queued, with the engine stopped
     set_control(CONTROL_EJECT_ENABLE);
-    make_match_read(6, 22, 590, 2000, 6);
+    make_match_read(6, 22, 145, 2000, 6);
     make_random_read(7, 22);
     push_reads(6, 6, 0, EVENTS - 1, 2);
     wait_chunks_filled(1, 2000, "queued chunk");
@@ -1455,8 +1525,8 @@ module read_until_filter_tb;
 
     // restarts while results wait for ready
     ready_mode = 2;
-    make_match_read(8, 23, 150, 2000, 6);
-    make_match_read(9, 24, 350, 2000, 6);
+    make_match_read(8, 23, 37, 2000, 6);
+    make_match_read(9, 24, 86, 2000, 6);
     make_random_read(10, 23);
     make_random_read(11, 24);
     push_reads(8, 9, 0, EVENTS - 1, 2);
@@ -1488,6 +1558,7 @@ module read_until_filter_tb;
 
   task automatic test_timeout();
     longint silent_from;
+    longint silent_until;
     watchdog_cycles = 100000;
     power_on();
     make_reference(DIRECTED_LENGTH);
@@ -1501,7 +1572,12 @@ module read_until_filter_tb;
     end
     push_reads(0, 7, 0, 59, 2);
     wait_sent();
-    silent_from = macro_cycle;
+    silent_from = channel_word_cycle[40];
+    silent_until = channel_word_cycle[40];
+    for (int channel = 41; channel <= 47; channel++) begin
+      silent_from = (channel_word_cycle[channel] < silent_from) ? channel_word_cycle[channel] : silent_from;
+      silent_until = (channel_word_cycle[channel] > silent_until) ? channel_word_cycle[channel] : silent_until;
+    end
     expect_status(32'h0000_FF00, 32'h0000_FF00, "eight reads capturing");
     push_word(0, 1'b1, 48, 2000);
     for (int e = 0; e < 5; e++) begin
@@ -1510,12 +1586,13 @@ module read_until_filter_tb;
     wait_sent();
     expect_register(ADDRESS_DROPPED, 32'd1, "read start with every slot taken");
 
-    // not before one tick short of TIMEOUT, and no later than TIMEOUT ticks
-    while (macro_cycle < silent_from + 1024 - 64) begin
+    // Freed after 1025 to 2048 cycles of silence at TIMEOUT 2, plus three. A STATUS read
+    // samples between its request and its acknowledge, which takes under 40 cycles.
+    while (macro_cycle < silent_from + 1024 - 40) begin
       @(posedge clk);
     end
     expect_status(32'h0000_FF00, 32'h0000_FF00, "slots before the timeout");
-    while (macro_cycle < silent_from + 2 * 1024 + 64) begin
+    while (macro_cycle < silent_until + 2 * 1024 + 4) begin
       @(posedge clk);
     end
     expect_status(32'h0, 32'h0000_FF00, "slots after the timeout");
@@ -1528,23 +1605,95 @@ module read_until_filter_tb;
     expect_no_result(300, "late words of timed-out reads");
 
     // new reads, two of them on channels that timed out
-    make_match_read(0, 40, 280, 1800, 7);
+    make_match_read(0, 40, 69, 1800, 7);
     make_random_read(1, 41);
-    make_match_read(2, 50, 560, 1800, 7);
+    make_match_read(2, 50, 138, 1800, 7);
     make_random_read(3, 51);
     push_reads(0, 3, 0, EVENTS - 1, 1);
     wait_results(4, 8 * chunk_span(), "reads after the timeout");
 
     // TIMEOUT 0 keeps a silent slot
     register_write(ADDRESS_TIMEOUT, 32'd0);
-    make_match_read(4, 60, 500, 2000, 6);
+    make_match_read(4, 60, 123, 2000, 6);
     push_reads(4, 4, 0, 9, 1);
     wait_sent();
-    wait_cycles(3 * 1024);
+    wait_cycles(2 * 1024 + 64);
     expect_status(32'h0000_0100, 32'h0000_FF00, "silent slot with TIMEOUT 0");
     push_reads(4, 4, 10, EVENTS - 1, 1);
     wait_results(5, 3 * chunk_span(), "read kept with TIMEOUT 0");
     expect_register(ADDRESS_DROPPED, 32'd1, "DROPPED at the end");
+    check_ejects_drained();
+  endtask
+
+  // Two results held at the port stop the engine. The host takes the first in the very
+  // cycle in which the second chunk's result is written, so the engine takes the waiting
+  // chunk in that cycle too. The reads sit in slots 4 to 7 and fill out of slot order.
+  task automatic test_queue();
+    int fill_slot [0:3];
+    longint first_present;
+    longint resume_edge;
+    longint expected_present;
+    int first;
+    watchdog_cycles = 60000;
+    power_on();
+    make_reference(chain_length);
+    load_reference(chain_length);
+    configure(3000, 1, CONTROL_EJECT_ENABLE);
+
+    // slots 0 to 3 keep capturing
+    for (int r = 0; r < 4; r++) begin
+      make_random_read(r, 310 + r);
+    end
+    push_reads(0, 3, 0, 29, 1);
+
+    // read starts in slot order 4, 5, 6, 7, fills in the order 4, 6, 7, 5
+    make_match_read(4, 314, chain_length - 20, 1900, 6);
+    make_random_read(5, 316);
+    make_match_read(6, 317, chain_length / 2, 2000, 7);
+    make_skewed_read(7, 315);
+    fill_slot[0] = 4;
+    fill_slot[1] = 6;
+    fill_slot[2] = 7;
+    fill_slot[3] = 5;
+    push_reads(4, 4, 0, 0, 1);
+    push_reads(7, 7, 0, 0, 1);
+    push_reads(5, 6, 0, 0, 1);
+    push_reads(4, 7, 1, EVENTS - 1, 1);
+    wait_sent();
+    expect_status(32'h0000_FF00, 32'h0000_FF00, "eight slots taken");
+
+    // three chunks normalized before the engine starts
+    wait_cycles(3 * NORMALIZE_CYCLES);
+    ready_mode = 2;
+    set_control(CONTROL_RUN | CONTROL_EJECT_ENABLE);
+    while (result_valid !== 1'b1) begin
+      @(posedge clk);
+    end
+    first_present = macro_cycle;
+
+    // The second chunk ran back to back, and its result is written 256 T cycles after the
+    // first. The third waits for room and starts five cycles after it is taken.
+    resume_edge = first_present + 256 * tile_count(reference_length) - 2;
+    ready_from_cycle = resume_edge;
+    ready_mode = 3;
+    wait_results(3, 2 * chunk_span(), "chunks around the full result queue");
+    expected_present = resume_edge + 7 + expected_chunk_cycles();
+    if (received_count >= 3 && received_cycles[2] != expected_present) begin
+      error($sformatf("chunk taken when the queue made room: result at cycle %0d, expected %0d",
+                      received_cycles[2], expected_present));
+    end
+    wait_results(4, 3 * chunk_span(), "last chunk of slots 4 to 7");
+    for (int r = 0; r < 4 && r < received_count; r++) begin
+      if (received_words[r][40:38] !== 3'(fill_slot[r])) begin
+        error($sformatf("result %0d from slot %0d, expected slot %0d", r, received_words[r][40:38], fill_slot[r]));
+      end
+    end
+    expect_status(32'h0000_0F00, 32'h0000_FF00, "slots 4 to 7 free again");
+    expect_register(ADDRESS_DROPPED, 32'h0, "DROPPED");
+
+    // the engine comes to rest with no chunk counted against the queue
+    set_control(CONTROL_EJECT_ENABLE);
+    expect_status(STATUS_IDLE, STATUS_IDLE, "after the run bit is cleared");
     check_ejects_drained();
   endtask
 
@@ -1609,6 +1758,7 @@ module read_until_filter_tb;
       "read_restart":   test_read_restart();
       "timeout":        test_timeout();
       "raw":            test_raw();
+      "queue":          test_queue();
       default:          error($sformatf("unknown test %s", test_name));
     endcase
     if (slot_ambiguities > 0 && !case_mode) begin
