@@ -10,9 +10,9 @@ CHECK_TIMEOUT := 1800
 .PHONY: checks check-bad-inputs check-scan check-scan-pe_cluster check-scan-read_until_filter check-scan-bad \
 	check-reset-x check-reset-x-cluster check-reset-x-top check-reset-x-bad \
 	check-flat-timing check-flat-timing-bad check-macro-interface check-macro-interface-bad \
-	check-clock-tree check-clock-tree-bad
+	check-clock-tree check-clock-tree-bad check-sram-pins check-sram-pins-bad
 
-checks: check-scan check-reset-x check-flat-timing check-macro-interface check-clock-tree
+checks: check-scan check-reset-x check-flat-timing check-macro-interface check-clock-tree check-sram-pins
 
 # Views under check
 # CHECK_VIEWS=placed takes the placed netlists and databases, with parasitics
@@ -180,12 +180,23 @@ check-clock-tree-bad: $(ESTIMATED_SPEFS)
 	@mkdir -p $(CHECKS)/clock_tree_bad
 	$(call clock_tree,pe_cluster,$(CHECKS)/clock_tree_bad/missing.odb,$(CHECKS)/clock_tree_bad)
 
+# No reset on flops at SRAM address, data and mask pins
+# The reference bank must trace every such pin to a flop; the top's SRAMs
+# hold nothing that outlives a core reset and are reported only.
+check-sram-pins:
+	python3 checks/sram_pin_resets.py --require-flops $(CLUSTER_NETLIST)
+	python3 checks/sram_pin_resets.py $(TOP_NETLIST)
+
+check-sram-pins-bad:
+	python3 checks/sram_pin_resets.py --require-flops --bad $(CLUSTER_NETLIST)
+
 # Each check once on a bad input, which it must refuse with its own message
 REFUSAL_check-scan-bad := SCAN FAIL
 REFUSAL_check-reset-x-bad := RESET X FAIL
 REFUSAL_check-flat-timing-bad := loaded nets without parasitics
 REFUSAL_check-macro-interface-bad := u_readout/eject_valid: no setup path
 REFUSAL_check-clock-tree-bad := cannot read
+REFUSAL_check-sram-pins-bad := bit 0 from
 
 # $(call refused,TARGET)
 define refused
@@ -205,3 +216,4 @@ check-bad-inputs:
 	$(call refused,check-flat-timing-bad)
 	$(call refused,check-macro-interface-bad)
 	$(call refused,check-clock-tree-bad)
+	$(call refused,check-sram-pins-bad)
