@@ -196,7 +196,7 @@ REFUSAL_check-reset-x-bad := RESET X FAIL
 REFUSAL_check-flat-timing-bad := loaded nets without parasitics
 REFUSAL_check-macro-interface-bad := u_readout/eject_valid: no setup path
 REFUSAL_check-clock-tree-bad := cannot read
-REFUSAL_check-sram-pins-bad := bit 0 from
+REFUSAL_check-sram-pins-bad := addr0 bit 8 from
 
 # $(call refused,TARGET)
 define refused

@@ -68,7 +68,9 @@ def main():
             nets = pins.get(pin)
             if nets is None:
                 sys.exit("sram_pin_resets: %s has no pin %s" % (name, pin))
-            for bit, net in enumerate(nets):
+            # a concatenation lists the most significant bit first
+            for position, net in enumerate(nets):
+                bit = len(nets) - 1 - position
                 source = drivers.get(net)
                 while source is not None and PASS_THROUGH.match(source[0]):
                     source = drivers.get(source[2]["A"][0])
