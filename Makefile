@@ -29,13 +29,12 @@ cases:
 macro-check:
 	python3 macro/check_readout_views.py
 
-# Sign-off command: lock, design and bench (mutants from the first landing
-# whose benches pass)
+# Sign-off command: lock, design, bench, coverage and mutants
 bench-cluster:
-	signoff run signoff/pe_cluster.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/pe_cluster
+	signoff run signoff/pe_cluster.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/pe_cluster
 
 bench-top:
-	signoff run signoff/read_until_filter.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/read_until_filter
+	signoff run signoff/read_until_filter.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/read_until_filter
 
 # Constraints and taps before routing
 early-cluster: $(CLUSTER)/place_detail.def
