@@ -17,15 +17,9 @@ set_global_routing_layer_adjustment met5 0.0
 global_route -congestion_iterations 100 -congestion_report_file $build/route_global.congestion.rpt -verbose
 
 # Repair on the routed estimates
-# Flat timing counts the port delays from the mean clock arrival over the
-# registers of both levels, which at ff lies up to 0.1 ns later than the
-# top's own mean (the raw bus missed hold there by 0.026 ns). Repair
-# therefore aims the raw bus inputs at 0.12 ns more hold, by a tighter
-# minimum input delay in this session only.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-set_input_delay {*}$::core_outside -min -0.12 [get_ports {raw_in[*]}]
 repair_timing -setup_margin 0.05 -hold_margin 0.05
 detailed_placement
 global_route -end_incremental
