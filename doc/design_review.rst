@@ -163,8 +163,11 @@ command. Where nothing covers a fix yet, the cell says so and why.
      - high
      - Flops that drive SRAM address, data and mask pins have no reset, so a
        reset can only drop the enable.
-     - the structure of the RTL only. No simulation or netlist check looks
-       for a reset on those flops yet, so this stays open.
+     - ``make check-sram-pins``: every address, data and mask pin of the
+       reference bank traces to a flop without reset in the final netlist
+       (``check-sram-pins-bad`` plants one and fails). The event stores and
+       the spill are reported only, since a core reset discards their
+       contents.
    * - S4
      - In a partly filled last tile the pass PEs counted in the distance, so
        the reported reference position was wrong.

@@ -1,0 +1,27 @@
+name,figure,value
+pe_cluster,cell_area_um2,211206
+pe_cluster,core_area_um2,706187
+pe_cluster,die_area_um2,728000
+pe_cluster,excepted_endpoints,0
+pe_cluster,exceptions,4
+pe_cluster,hold_slack_ns,0.084798
+pe_cluster,period_ns,12.12
+pe_cluster,power_mw,34.8959
+pe_cluster,setup_slack_ns,0.413122
+pe_cluster,synth_cells,16235
+pe_cluster,timed_endpoints,18202
+pe_cluster,wire_length_um,728345
+read_until_filter,bench_chunk_cycles,14744
+read_until_filter,cell_area_um2,135040
+read_until_filter,core_area_um2,5.61077e+06
+read_until_filter,die_area_um2,5.67e+06
+read_until_filter,excepted_endpoints,716
+read_until_filter,exceptions,8
+read_until_filter,hold_slack_ns,0.067574
+read_until_filter,max_delays_ns,12.12
+read_until_filter,period_ns,12.12
+read_until_filter,power_mw,187.284
+read_until_filter,setup_slack_ns,1.06479
+read_until_filter,synth_cells,6718
+read_until_filter,timed_endpoints,12030
+read_until_filter,wire_length_um,1.40746e+06
