@@ -11,12 +11,29 @@ include checks/checks.mk
 CI := build/ci
 SIGNOFF_JOBS := 8
 
-.PHONY: all ci final pictures model-check cases macro-check bench-cluster bench-top early-cluster early-top signoff signoff-cluster signoff-top
+.PHONY: all ci final handoff pictures model-check cases macro-check bench-cluster bench-top early-cluster early-top signoff signoff-cluster signoff-top
 
 all: final
 
 # Both levels through routing, fill and GDS, with pictures
 final: route-cluster cluster-views route-top routed-views
+
+# Hand-off views of each level: GDS, LEF, Liberty per corner, netlist,
+# SPEF per corner and SDC
+HANDOFF := build/handoff
+handoff: final top-views
+	@for level in pe_cluster read_until_filter; do \
+		mkdir -p $(HANDOFF)/$$level; \
+		cp $(FLOW_BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
+		cp $(FLOW_BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
+		cp $(FLOW_BUILD)/$$level/$$level.lef $(HANDOFF)/$$level/; \
+		cp $(FLOW_BUILD)/$$level/$${level}_*.lib $(HANDOFF)/$$level/; \
+		for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+			cp $(FLOW_BUILD)/$$level/views_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
+		done; \
+		cp constraints/$$level.sdc $(HANDOFF)/$$level/; \
+	done
+	@ls $(HANDOFF)/*
 
 # Reference model and cases
 model-check:
@@ -40,7 +57,7 @@ bench-top:
 early-cluster: $(CLUSTER)/place_detail.def
 	signoff run signoff/pe_cluster.toml --early $< --out $(CI)/early_pe_cluster
 
-early-top: $(TOP)/synth.v
+early-top: $(TOP)/synth.v cluster-views
 	signoff run signoff/read_until_filter.toml --early $< --out $(CI)/early_read_until_filter
 
 ci: model-check macro-check bench-cluster bench-top check-floorplan equivalence-cluster early-cluster early-top

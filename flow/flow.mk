@@ -18,7 +18,7 @@ CLUSTER := $(FLOW_BUILD)/pe_cluster
 TOP := $(FLOW_BUILD)/read_until_filter
 STAGES := floorplan pdn scan_swap place_global place_detail
 
-.PHONY: FORCE flow-cluster route-cluster flow-top route-top cluster-views check-floorplan check-floorplan-pe_cluster check-floorplan-read_until_filter placed-views routed-views
+.PHONY: FORCE flow-cluster route-cluster flow-top route-top cluster-views top-views check-floorplan check-floorplan-pe_cluster check-floorplan-read_until_filter placed-views routed-views
 FORCE:
 
 # Kit copies
@@ -197,3 +197,14 @@ endef
 $(foreach level,pe_cluster read_until_filter,$(eval $(call check_floorplan,$(level))))
 
 check-floorplan: check-floorplan-pe_cluster check-floorplan-read_until_filter
+
+# Top views for chip integration, from the routed database, one corner a session
+$(eval $(call content_hash,$(TOP)/views.hash,flow/common.tcl flow/read_until_filter/views.tcl constraints/read_until_filter.sdc $(TOP)/final.odb))
+
+$(TOP)/read_until_filter.lef $(TOP)/read_until_filter_ss_100C_1v60.lib &: $(TOP)/views.hash
+	CORNER=ss_100C_1v60 LEVEL=read_until_filter BUILD_DIR=$(TOP) $(call place_and_route,flow/read_until_filter/views.tcl,$(TOP)/views_ss_100C_1v60.log)
+
+$(TOP)/read_until_filter_tt_025C_1v80.lib $(TOP)/read_until_filter_ff_n40C_1v95.lib: $(TOP)/read_until_filter_%.lib: $(TOP)/views.hash
+	CORNER=$* LEVEL=read_until_filter BUILD_DIR=$(TOP) $(call place_and_route,flow/read_until_filter/views.tcl,$(TOP)/views_$*.log)
+
+top-views: $(TOP)/read_until_filter.lef $(addprefix $(TOP)/read_until_filter_,$(addsuffix .lib,$(CLUSTER_CORNERS)))

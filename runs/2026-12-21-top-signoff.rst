@@ -65,3 +65,28 @@ from the bench: from a random start state the outputs are judged before
 reset has acted. ``levels`` follows the cluster's verdict. The top's IR drop
 leaves out the clusters' current, because the command gives the hardened
 blocks no power at the top; the clusters' own grid is checked in their run.
+
+Flat timing over both levels
+----------------------------
+
+With both levels signed off, the project's flat timing (each level's final
+netlist and the command's extracted parasitics, ``make check-flat-timing``)
+passed setup at ss (+0.58 ns func) but missed hold at ff by 0.026 ns
+(TNS -0.111 ns) on seven raw bus inputs, ``raw_in[48]`` to stage A the
+worst, where the top alone reads +0.068 ns. Flat timing counts the port
+delays from the mean clock arrival over the registers of both levels, and
+at ff that mean lies later than the top's own.
+
+A repair that tightened the minimum input delay of ``raw_in`` by 0.12 ns in
+its own session brought flat hold to +0.070 ns, but the top's next sign-off
+run failed the slew limit on one raw bus wire (``load_slew6841`` driving
+``load_slew6842``, 1.31 ns at ss against 0.75 ns). The change was reverted,
+the top rebuilt to the signed-off figures (setup +0.963 ns, hold +0.070 ns
+in the flow's report), and the miss stays open in ``signoff/pending``.
+
+=====================  ==============  ==============
+flat hold, func ff     before repair   with repair
+=====================  ==============  ==============
+WNS (ns)               -0.026          +0.070
+top electrical         pass            fail (2 pins)
+=====================  ==============  ==============
