@@ -20,6 +20,13 @@ date   level         PE_COUNT    stage reached       WNS ns   TNS ns   hold ns  
 12-21  pe_cluster    36          sign-off, full 5    +0.413   0        +0.085    0      0    211,206
 12-21  top           36          global route 1      n/a      n/a      n/a       11,573 n/a  n/a
 12-21  top           36          sign-off, full 1    +1.062   0        +0.068    0      0    135,142
+12-21  pe_cluster    36          sign-off, PASS      +0.413   0        +0.085    0      0    211,206
+12-21  top           36          sign-off, repair    n/a      n/a      n/a       0      n/a  n/a
+12-21  top           36          sign-off, PASS      +1.065   0        +0.068    0      0    135,040
 =====  ============  ==========  ==================  =======  =======  ========  =====  ===  =======
 
-Top area counts the top's own cells only; the clusters come as blocks.
+Top area counts the top's own cells only; the clusters come as blocks. The
+two PASS rows are the runs of ``make signoff RECORD=--record`` (pe_cluster at
+commit f661366, read_until_filter at b978300) whose figures stand in
+``runs/signoff.csv``. The top's "repair" run tried a raw bus hold repair for
+flat timing and failed the slew limit on one raw bus wire; it was reverted.
