@@ -10,20 +10,20 @@ fill, taps and macros. Records of the runs are the other files in this folder.
 The first top global route reported its overflow in tracks (11,573 over),
 not in gcell edges.
 
-=====  ============  ==========  ==================  =======  =======  ========  =====  ===  =======
-date   level         PE_COUNT    stage reached       WNS ns   TNS ns   hold ns   ovfl   DRC  area
-=====  ============  ==========  ==================  =======  =======  ========  =====  ===  =======
-12-21  pe_cluster    32          detailed placement  +1.022   0        -0.042    n/a    n/a  n/a
-12-21  top           32          detailed placement  +0.402   0        +0.326    n/a    n/a  n/a
-12-21  pe_cluster    36          synthesis (sizing)  n/a      n/a      n/a       n/a    n/a  164,309
-12-21  pe_cluster    36          sign-off, full 3    +0.478   0        +0.104    0      2    209,490
-12-21  pe_cluster    36          sign-off, full 5    +0.413   0        +0.085    0      0    211,206
-12-21  top           36          global route 1      n/a      n/a      n/a       11,573 n/a  n/a
-12-21  top           36          sign-off, full 1    +1.062   0        +0.068    0      0    135,142
-12-21  pe_cluster    36          sign-off, PASS      +0.413   0        +0.085    0      0    211,206
-12-21  top           36          sign-off, repair    n/a      n/a      n/a       0      n/a  n/a
-12-21  top           36          sign-off, PASS      +1.065   0        +0.068    0      0    135,040
-=====  ============  ==========  ==================  =======  =======  ========  =====  ===  =======
+=====  ==========  ========  ==================  ======  ======  =======  ======  ===  =======
+date   level       PE_COUNT  stage reached       WNS ns  TNS ns  hold ns  ovfl    DRC  area
+=====  ==========  ========  ==================  ======  ======  =======  ======  ===  =======
+12-21  pe_cluster  32        detailed placement  +1.022  0       -0.042   n/a     n/a  n/a
+12-21  top         32        detailed placement  +0.402  0       +0.326   n/a     n/a  n/a
+12-21  pe_cluster  36        synthesis (sizing)  n/a     n/a     n/a      n/a     n/a  164,309
+12-21  pe_cluster  36        sign-off, full 3    +0.478  0       +0.104   0       2    209,490
+12-21  pe_cluster  36        sign-off, full 5    +0.413  0       +0.085   0       0    211,206
+12-21  top         36        global route 1      n/a     n/a     n/a      11,573  n/a  n/a
+12-21  top         36        sign-off, full 1    +1.062  0       +0.068   0       0    135,142
+12-21  pe_cluster  36        sign-off, PASS      +0.413  0       +0.085   0       0    211,206
+12-21  top         36        sign-off, repair    n/a     n/a     n/a      0       n/a  n/a
+12-21  top         36        sign-off, PASS      +1.065  0       +0.068   0       0    135,040
+=====  ==========  ========  ==================  ======  ======  =======  ======  ===  =======
 
 Top area counts the top's own cells only; the clusters come as blocks. The
 two PASS rows are the runs of ``make signoff RECORD=--record`` (pe_cluster at
