@@ -37,3 +37,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.36]
+
+# Outline, fixed at RTL freeze: 1,120 x 650 um at 50% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 728000
+max = 728000

@@ -91,3 +91,10 @@ load_ff = 20
 [[goal]]
 figure = "bench_chunk_cycles"
 max = 26000
+
+# Outline, fixed at RTL freeze: 3,000 x 1,890 um, about 1.6:1, from the
+# clusters at 50% utilization in their 2x2 serpentine
+[[goal]]
+figure = "die_area_um2"
+min = 5670000
+max = 5670000
