@@ -301,3 +301,103 @@ proc report_clock_arrivals {file} {
     close $report
     puts [exec cat $file]
 }
+
+# ECO helpers
+proc eco_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+# Slow corner on the maximum rules, fast corner on the minimum ones
+proc eco_extract {rules} {
+    global build
+    foreach {corner_name extremity} {ss_100C_1v60 max ff_n40C_1v95 min} {
+        extract_parasitics -ext_model_file $rules.$extremity.calibre
+        write_spef $build/eco_$corner_name.spef
+    }
+    foreach corner_name {ss_100C_1v60 ff_n40C_1v95} {
+        read_spef -corner $corner_name $build/eco_$corner_name.spef
+    }
+}
+
+# Every placed cell is locked, so legalization moves only new ones
+proc eco_lock_placement {} {
+    set ::eco_locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend ::eco_locked $inst
+        }
+    }
+}
+
+proc eco_unlock_placement {} {
+    foreach inst $::eco_locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Delay cells beside the given input pins, each entry {pin hold_slack}.
+# Only the new cells may move in legalization, and only the nets whose pins
+# changed lose their wires before the incremental routes.
+proc eco_delay_cells {entries cell top_layer} {
+    global build
+    if {![llength $entries]} {
+        puts "eco: no delay cell needed"
+        return
+    }
+    set block [ord::get_db_block]
+    global_route -start_incremental
+    eco_lock_placement
+    set touched_nets {}
+    set count 0
+    foreach entry $entries {
+        lassign $entry name slack
+        set iterm [$block findITerm $name]
+        set box [$iterm getBBox]
+        set location [list [expr {[$box xMin] / 1000.0 - 3.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+        lappend touched_nets [[$iterm getNet] getName]
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -location $location \
+            -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+        puts [format "delay cell at %s (hold %.3f ns)" $name $slack]
+        incr count
+    }
+    detailed_placement
+    eco_unlock_placement
+    foreach name [lsort -unique $touched_nets] {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build/eco.drc.rpt -bottom_routing_layer met1 -top_routing_layer $top_layer -verbose 1
+}
+
+proc eco_report_changes {before path} {
+    set report [open $path w]
+    set added 0
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $before $name]} {
+            puts $report "added    $name $master"
+            incr added
+        } elseif {[dict get $before $name] ne $master} {
+            puts $report "resized  $name [dict get $before $name] -> $master"
+            incr changed
+        }
+    }
+    set removed 0
+    dict for {name master} $before {
+        if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+            puts $report "removed  $name $master"
+            incr removed
+        }
+    }
+    close $report
+    puts "eco: $added cell(s) added, $changed resized, $removed removed"
+    puts [exec cat $path]
+}

@@ -85,7 +85,8 @@ endef
 $(eval $(call repair_stage,pe_cluster,cts,$(CLUSTER)/place_detail.odb))
 $(eval $(call repair_stage,pe_cluster,route_global,$(CLUSTER)/cts.odb))
 $(eval $(call repair_stage,pe_cluster,route_detail,$(CLUSTER)/route_global.odb))
-$(eval $(call repair_stage,pe_cluster,final,$(CLUSTER)/route_detail.odb))
+$(eval $(call repair_stage,pe_cluster,eco,$(CLUSTER)/route_detail.odb))
+$(eval $(call repair_stage,pe_cluster,final,$(CLUSTER)/eco.odb))
 
 # GDS of a routed level
 PLATFORM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
@@ -149,7 +150,8 @@ flow-top: $(TOP)/place_detail.odb
 $(eval $(call repair_stage,read_until_filter,cts,$(TOP)/place_detail.odb))
 $(eval $(call repair_stage,read_until_filter,route_global,$(TOP)/cts.odb))
 $(eval $(call repair_stage,read_until_filter,route_detail,$(TOP)/route_global.odb))
-$(eval $(call repair_stage,read_until_filter,final,$(TOP)/route_detail.odb))
+$(eval $(call repair_stage,read_until_filter,eco,$(TOP)/route_detail.odb))
+$(eval $(call repair_stage,read_until_filter,final,$(TOP)/eco.odb))
 
 # The readout macro has no layout. The GDS holds it as a black box: its cell
 # carries the pins and labels of its LEF, so the decks see where its pins are.
@@ -208,3 +210,10 @@ $(TOP)/read_until_filter_tt_025C_1v80.lib $(TOP)/read_until_filter_ff_n40C_1v95.
 	CORNER=$* LEVEL=read_until_filter BUILD_DIR=$(TOP) $(call place_and_route,flow/read_until_filter/views.tcl,$(TOP)/views_$*.log)
 
 top-views: $(TOP)/read_until_filter.lef $(addprefix $(TOP)/read_until_filter_,$(addsuffix .lib,$(CLUSTER_CORNERS)))
+
+# Placed cells of each level, with taps, fill, decap and diodes apart
+$(FLOW_BUILD)/%/final.cells.rpt: $(FLOW_BUILD)/%/final.odb flow/cell_count.tcl
+	LEVEL=$* BUILD_DIR=$(FLOW_BUILD)/$* $(call place_and_route,flow/cell_count.tcl,$(FLOW_BUILD)/$*/cell_count.log)
+
+cell-counts: $(CLUSTER)/final.cells.rpt $(TOP)/final.cells.rpt
+	@grep -H . $^

@@ -1,7 +1,7 @@
 # Top fill, final database and its extracted timing
 source flow/common.tcl
 set ::clock_tree_built 1
-load_stage route_detail
+load_stage eco
 set_level_layers
 
 # Filler cells
