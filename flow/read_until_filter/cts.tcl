@@ -11,7 +11,10 @@ set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 # Port buffers
 # Every port that switches meets a buffer first. Inputs that reached gates
 # straight (cfg_addr[15:11] and two more) get one beside their pin, and so
-# do outputs driven by other cells. Analog ports stay as they are.
+# do outputs driven by other cells. Analog ports stay as they are, and so do
+# the clock ports. A buffer on clk split its tree in two, a tree on the port
+# net whose sinks were the buffer's clones and a second one below each of
+# them, which put the clusters' clock pins 5.0 ns in at ss.
 proc is_buffer {inst} {
     regexp {__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]
 }
@@ -20,6 +23,7 @@ set port_buffers 0
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    if {[$bterm getName] in {clk cfg_clk}} continue
     set needed 0
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
