@@ -43,6 +43,27 @@ foreach row [lrange [lsort -real -index 0 $rows] 0 9] {
 }
 set boundary_wns [lindex [lsort -real -index 0 $rows] 0 0]
 
+# Each hop, by cluster and port group
+# A group with no timed path in this mode (chain data into plain D pins
+# during shift, say) reads as a dash.
+set hops [open $out/${name}_hops.txt w]
+puts $hops [format "%-11s %-10s %5s %9s  %s" cluster group pins slack endpoint]
+foreach cluster {u_cluster0 u_cluster1 u_cluster2 u_cluster3} {
+    foreach group {chain_in chain_out ref_in ref_out scan_in scan_out rst_n} {
+        set pins [get_pins -quiet $cluster/${group}*]
+        if {![llength $pins]} { fail "$name: $cluster has no pins $group*" }
+        set worst [find_timing_paths -through $pins -path_delay $delay -group_path_count 1]
+        if {[llength $worst]} {
+            set path [lindex $worst 0]
+            puts $hops [format "%-11s %-10s %5d %9.3f  %s" $cluster $group [llength $pins] \
+                [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+        } else {
+            puts $hops [format "%-11s %-10s %5d %9s" $cluster $group [llength $pins] -]
+        }
+    }
+}
+close $hops
+
 # Summary row
 set summary [open $out/$name.summary w]
 puts $summary [format "%-6s %-13s %-5s %9.3f %9.3f %9.3f %6d" $mode $corner $side $wns $tns $boundary_wns [llength $unannotated]]
