@@ -62,6 +62,7 @@ module control #(
     reg  core_reset_flag;
     reg  ref_error;
     reg  [3:0] reference_settle;
+    reg        request_dropped;
 
     sync_2ff u_request_sync (
         .clk   (clk),
@@ -102,6 +103,19 @@ module control #(
         end
     end
 
+    // A configuration reset during the settle takes the request away. The
+    // write still lands, but its acknowledge is dropped, so that it can't
+    // answer for no request or for the next access, which is then performed.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_dropped <= 1'b0;
+        end else if (reference_accepted) begin
+            request_dropped <= 1'b0;
+        end else if (reference_settle != 4'd0 && !request_sync) begin
+            request_dropped <= 1'b1;
+        end
+    end
+
     // handshake
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -109,7 +123,7 @@ module control #(
         end else if (perform && !reference_accepted) begin
             ack_level <= 1'b1;
         end else if (reference_settle == 4'd1) begin
-            ack_level <= 1'b1;
+            ack_level <= request_sync && !request_dropped;
         end else if (!request_sync) begin
             ack_level <= 1'b0;
         end
