@@ -6,8 +6,10 @@ The plan was reviewed before design work by working concrete cases through
 it, recomputing its budgets and looking for faults that could be shown with a
 failing case. Rows R1 to R11 come from the plan as first written and rows S1
 to S6 from the revised plan. Row S7 is a fault of the engine's RTL against
-the plan's stale rule, found and fixed in the design. Every fix is in the
-design plan and the interface specification.
+the plan's stale rule, found and fixed in the design. Row S8 is a fault of
+the register port that a directed run showed after RTL freeze, which is the
+reason for the RTL change that fixed it. Every fix is in the design plan and
+the interface specification.
 
 The last column names what shows the fix: a testbench run (``+test=NAME``,
 with ``+case=NAME`` for a generated case in ``tests/cases``) of the top
@@ -206,6 +208,23 @@ command. Where nothing covers a fix yet, the cell says so and why.
        checked through the eject). No run yet takes the released slot for a
        new read inside those cycles, so the failing case itself is not
        covered.
+   * - S8
+     - A configuration reset during a reference write's 12-cycle settle could
+       let one ``cfg_ack`` through with no request pending. The end of the
+       settle raises the acknowledge level even when the request has
+       dropped. After a 20 ns reset in settle cycle 1, an access raised in
+       the first cycle after it is acknowledged without being performed (a
+       read returns the previous read's data, a write is lost). With
+       ``cfg_clk`` at 60 ns (``+cfg_period_ns=60``) ``cfg_ack`` also rises
+       with no request.
+     - medium
+     - The control unit notes a request that drops during the settle and
+       then raises no acknowledge at its end. The word is still written, and
+       the next access is performed and acknowledged like any other.
+     - ``+test=cfg_reset`` (settle cycles 1 to 12, short and long pulses,
+       the first access a read or a write in the first cycle after the
+       reset, every interrupted write judged against the bench model), also
+       alone as ``+test=cfg_reset_settle``
 
 The review also checked these and found them sound: the spill's write before
 read for every ``PE_COUNT`` from 24 to 36, the chunk time, the 16-bit cost

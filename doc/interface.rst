@@ -728,6 +728,12 @@ Register port
        reset is performed again, so an access can happen twice. A repeated
        read or write is harmless, but a repeated W1C write also clears a flag
        set between the two.
+   * - Configuration reset in the 12 ``clk`` cycles in which an accepted
+       ``REFERENCE`` write settles, with the request dropped
+     - The word is written into its bank exactly once or not at all. The
+       acknowledge of the dropped write is lost with the reset, so
+       ``cfg_ack`` never rises without a request, and an access raised after
+       the reset is performed and acknowledged like any other.
    * - Access raised in the first cycle after either reset
      - Taken like any other access.
 

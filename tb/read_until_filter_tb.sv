@@ -47,6 +47,9 @@ module read_until_filter_tb;
 
   // The configuration clock starts at an odd phase, so its edges drift against clk.
   initial begin
+    if (!$value$plusargs("cfg_period_ns=%f", cfg_period)) begin
+      cfg_period = 50.0;
+    end
     #(7.3);
     forever #(cfg_period / 2.0) cfg_clk = ~cfg_clk;
   end
@@ -167,6 +170,37 @@ module read_until_filter_tb;
   // register port
   // The host drives on the falling edge of cfg_clk and samples on the rising edge.
   int access_limit = 200;
+
+  // acknowledge only for a pending request
+  realtime ack_rise_time = 0.0;
+  bit request_acknowledged = 1'b0;
+  bit one_acknowledge = 1'b0;
+
+  always @(posedge cfg_ack) begin
+    ack_rise_time = $realtime;
+    if (reset_applied && cfg_ack === 1'b1) begin
+      if (cfg_req !== 1'b1) begin
+        $error("cfg_ack rises at %0.3f ns with no request pending", $realtime);
+        error("cfg_ack without a request");
+      end else begin
+        if (one_acknowledge && request_acknowledged) begin
+          $error("cfg_ack rises a second time at %0.3f ns for one request", $realtime);
+          error("second cfg_ack for one request");
+        end
+        request_acknowledged = 1'b1;
+      end
+    end
+  end
+
+  always @(negedge cfg_req) begin
+    request_acknowledged = 1'b0;
+  end
+
+  realtime clk_rise_time = 0.0;
+
+  always @(posedge clk) begin
+    clk_rise_time = $realtime;
+  end
 
   task automatic register_access(input bit write, input logic [15:0] address,
                                  input logic [31:0] data, output logic [31:0] value);
@@ -456,6 +490,10 @@ module read_until_filter_tb;
   int dtw_column [0:MAX_LENGTH-1];
 
   function automatic int normalize_chunk(int id);
+    return normalize_levels(chunk_event[id]);
+  endfunction
+
+  function automatic int normalize_levels(logic [11:0] levels [0:EVENTS-1]);
     longint sum;
     longint deviation;
     longint reciprocal;
@@ -465,18 +503,18 @@ module read_until_filter_tb;
     int difference;
     sum = 0;
     for (int e = 0; e < EVENTS; e++) begin
-      sum = sum + longint'(chunk_event[id][e]);
+      sum = sum + longint'(levels[e]);
     end
     mean = int'((sum + 128) / 256);
     deviation = 0;
     for (int e = 0; e < EVENTS; e++) begin
-      difference = int'(chunk_event[id][e]) - mean;
+      difference = int'(levels[e]) - mean;
       deviation = deviation + ((difference < 0) ? -difference : difference);
     end
     mad = int'((deviation + 128) / 256);
     reciprocal = (mad == 0) ? 0 : (longint'(1048575) / mad);
     for (int e = 0; e < EVENTS; e++) begin
-      scaled = ((longint'(chunk_event[id][e]) - mean) * reciprocal + 16384) >>> 15;
+      scaled = ((longint'(levels[e]) - mean) * reciprocal + 16384) >>> 15;
       scaled = scaled + 128;
       normalized[e] = (scaled < 0) ? 0 : ((scaled > 255) ? 255 : int'(scaled));
     end
@@ -1338,6 +1376,344 @@ module read_until_filter_tb;
     check_ejects_drained();
   endtask
 
+  // Configuration reset during the settle of a reference write
+  // The core takes a request at the third rising clk edge after the cfg_clk edge that
+  // samples it (two synchronizer flops, then its own register). Its acknowledge level
+  // comes back through two flops and the cfg_ack register.
+  task automatic wait_access_edge(realtime sampled);
+    int edges;
+    edges = 0;
+    while (edges < 3) begin
+      @(posedge clk);
+      if ($realtime > sampled) begin
+        edges = edges + 1;
+      end
+    end
+  endtask
+
+  task automatic wait_acknowledge_edge(realtime raised);
+    do begin
+      @(posedge cfg_clk);
+    end while ($realtime <= raised);
+    repeat (2) @(posedge cfg_clk);
+  endtask
+
+  task automatic check_acknowledge_edge(bit write, logic [15:0] address, logic [31:0] data, int settle,
+                                        input string what);
+    realtime sampled;
+    realtime expected;
+    raise_request(write, address, data);
+    @(posedge cfg_clk);
+    sampled = $realtime;
+    wait_access_edge(sampled);
+    repeat (settle) @(posedge clk);
+    wait_acknowledge_edge($realtime);
+    expected = $realtime;
+    complete_request(what);
+    if (ack_rise_time != expected) begin
+      error($sformatf("%s: cfg_ack rises at %0.3f ns, expected at %0.3f ns for a settle of %0d cycles", what,
+                      ack_rise_time, expected, settle));
+    end
+  endtask
+
+  // Words that interrupted writes rewrite, in the span of the read that judges them,
+  // with their levels before and after
+  localparam int TRIAL_WORDS = 4;
+  localparam int OUTCOMES = 1 << TRIAL_WORDS;
+  int trial_position [0:TRIAL_WORDS-1];
+  logic [7:0] trial_old [0:TRIAL_WORDS-1][0:3];
+  logic [7:0] trial_new [0:TRIAL_WORDS-1][0:3];
+  logic [15:0] trial_address [0:TRIAL_WORDS-1];
+  logic [31:0] trial_data [0:TRIAL_WORDS-1];
+
+  function automatic logic [15:0] position_address(int position);
+    return ADDRESS_REFERENCE + 16'((position / pe_count) * 512 + (position % pe_count) / 4);
+  endfunction
+
+  // Bit t of performed set means that the write of word t reached its bank.
+  function automatic void set_trial_levels(int performed);
+    for (int t = 0; t < TRIAL_WORDS; t++) begin
+      for (int b = 0; b < 4; b++) begin
+        reference_level[trial_position[t] + b] = performed[t] ? trial_new[t][b] : trial_old[t][b];
+      end
+    end
+  endfunction
+
+  // Picks the words and their new levels, and makes read 0 follow the new reference back
+  // from last. Retried until every outcome aligns read 0 differently, so that its result
+  // tells which writes were performed.
+  function automatic bit plan_trial_words(int last, int channel);
+    int cost [0:OUTCOMES-1];
+    int position [0:OUTCOMES-1];
+    int lowest;
+    int delta;
+    bit taken;
+    bit distinct;
+    // above bank 0, whose words the port trials rewrite
+    lowest = (last - 100 > pe_count) ? last - 100 : pe_count;
+    for (int attempt = 0; attempt < 24; attempt++) begin
+      for (int t = 0; t < TRIAL_WORDS; t++) begin
+        do begin
+          trial_position[t] = 4 * ((lowest + int'($urandom_range(last - 4 - lowest))) / 4);
+          taken = 1'b0;
+          for (int u = 0; u < t; u++) begin
+            taken = taken || (trial_position[u] == trial_position[t]);
+          end
+        end while (taken);
+        for (int b = 0; b < 4; b++) begin
+          trial_old[t][b] = reference_level[trial_position[t] + b];
+          delta = 48 + int'($urandom_range(48));
+          trial_new[t][b] = (trial_old[t][b] >= 8'd128) ? trial_old[t][b] - 8'(delta) : trial_old[t][b] + 8'(delta);
+        end
+      end
+
+      set_trial_levels(OUTCOMES - 1);
+      for (int t = 0; t < TRIAL_WORDS; t++) begin
+        trial_address[t] = position_address(trial_position[t]);
+        trial_data[t] = bank_word(reference_length, trial_position[t] / pe_count, (trial_position[t] % pe_count) / 4);
+      end
+      make_match_read(0, channel, last, 2000, 6);
+      void'(normalize_levels(read_level[0]));
+      for (int performed = 0; performed < OUTCOMES; performed++) begin
+        set_trial_levels(performed);
+        align_chunk(reference_length, cost[performed], position[performed]);
+      end
+      set_trial_levels(0);
+
+      distinct = 1'b1;
+      for (int h = 0; h < OUTCOMES; h++) begin
+        for (int g = 0; g < h; g++) begin
+          distinct = distinct && (cost[g] != cost[h] || position[g] != position[h]);
+        end
+      end
+      if (distinct) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Noise words on a channel that never starts a read, so that event words keep arriving
+  // through every reset.
+  task automatic keep_traffic();
+    if (pending_words.size() < 64) begin
+      for (int w = 0; w < 64; w++) begin
+        push_word(int'($urandom_range(3)), 1'b0, noise_channel, int'($urandom_range(4095)));
+      end
+    end
+  endtask
+
+  // registers for the first read after a reset
+  localparam logic [15:0] first_read_address [0:3] = '{ADDRESS_ID, ADDRESS_REF_LENGTH, ADDRESS_THRESHOLD,
+                                                        ADDRESS_MIN_MAD};
+
+  function automatic logic [31:0] register_model(logic [15:0] address);
+    case (address)
+      ADDRESS_ID:         return {16'h5255, 8'h01, 8'(pe_count)};
+      ADDRESS_REF_LENGTH: return 32'(reference_length);
+      ADDRESS_THRESHOLD:  return 32'(config_threshold);
+      default:            return 32'(config_min_mad);
+    endcase
+  endfunction
+
+  int trial_count = 0;
+
+  // A reference write that a configuration reset interrupts in clk cycle k of its settle.
+  // The host gives the write up. Its next access is raised in the first cfg_clk cycle after
+  // the reset, as a read (variant 0) or a write (1 and 3), or after a quiet spell (2).
+  // The write is raised so that the cfg_clk edge that samples it falls in quarter bin of a
+  // clk cycle, which sets how soon the request reaches the core.
+  task automatic settle_reset_trial(int k, int variant, int bin, logic [15:0] address, logic [31:0] data);
+    logic [15:0] read_address;
+    logic [31:0] read_expected;
+    realtime offset;
+    realtime sampled;
+    realtime asserted;
+    logic [31:0] value;
+    logic [31:0] timeout_value;
+    int tries;
+    string what;
+    what = $sformatf("settle cycle %0d, variant %0d, phase %0d", k, variant, bin);
+    trial_count = trial_count + 1;
+    keep_traffic();
+
+    // A read that the core does not perform would return the data of the read before, so
+    // the first read after the reset goes to a register that holds other data.
+    for (int r = 0; r < 4; r++) begin
+      read_address = first_read_address[(bin + r) % 4];
+      read_expected = register_model(read_address);
+      if (read_expected !== cfg_rdata) begin
+        break;
+      end
+    end
+
+    tries = 0;
+    do begin
+      @(negedge cfg_clk);
+      offset = $realtime + cfg_period / 2.0 - clk_rise_time;
+      offset = offset - clk_period * $floor(offset / clk_period);
+      tries = tries + 1;
+    end while (int'($floor(4.0 * offset / clk_period)) != bin && tries < 64);
+    cfg_write = 1'b1;
+    cfg_addr = address;
+    cfg_wdata = data;
+    cfg_req = 1'b1;
+    @(posedge cfg_clk);
+    sampled = $realtime;
+    wait_access_edge(sampled);
+    repeat (k - 1) @(posedge clk);
+    #(clk_period * ((variant == 1) ? 0.5 : ((variant == 2) ? 0.9 : 0.1)));
+    cfg_rst_n = 1'b0;
+    cfg_req = 1'b0;
+    asserted = $realtime;
+
+    // A reset from the host ends on a falling cfg_clk edge two cycles on (variant 1). One
+    // from a reset source on another clock may last only 20 ns and end at any time.
+    if (variant == 1) begin
+      do begin
+        @(negedge cfg_clk);
+      end while ($realtime < asserted + 20.0);
+      repeat (2) @(negedge cfg_clk);
+    end else begin
+      #(20.0);
+    end
+    cfg_rst_n = 1'b1;
+    if (cfg_ack !== 1'b0 || cfg_rdata !== 32'h0) begin
+      error($sformatf("%s: cfg_ack %b, cfg_rdata %h as the reset ends", what, cfg_ack, cfg_rdata));
+    end
+
+    // the first cycle after the reset ends at the third rising edge
+    repeat (2) @(posedge cfg_clk);
+    case (variant)
+      0: begin
+        register_read(read_address, value);
+        if (value !== read_expected) begin
+          error($sformatf("%s: first access, a read of %h, gives %h, expected %h", what, read_address, value,
+                          read_expected));
+        end
+      end
+      2: begin
+        repeat (16) @(posedge cfg_clk);
+        expect_register(ADDRESS_THRESHOLD, 32'(config_threshold), {what, ", access after a quiet spell"});
+      end
+      default: begin
+        timeout_value = 32'h0180 + 32'(trial_count);
+        register_write(ADDRESS_TIMEOUT, timeout_value);
+        expect_register(ADDRESS_TIMEOUT, timeout_value, {what, ", first access a TIMEOUT write"});
+      end
+    endcase
+  endtask
+
+  // A trial whose write gives a word of bank 0 its own levels, so that only the port is judged.
+  task automatic settle_reset_port_trial(int k, int variant, int bin);
+    int word;
+    word = (k + 4 * variant + bin) % (pe_count / 4);
+    settle_reset_trial(k, variant, bin, position_address(4 * word), bank_word(chain_length, 0, word));
+  endtask
+
+  task automatic wait_idle(input string what);
+    logic [31:0] value;
+    value = 32'h0;
+    repeat (20) begin
+      register_read(ADDRESS_STATUS, value);
+      if (value[0]) begin
+        break;
+      end
+    end
+    if (!value[0]) begin
+      error({what, ": STATUS.idle does not rise"});
+    end
+  endtask
+
+  // The result must agree with one outcome of the judged writes, each performed or not.
+  function automatic void judge_settle_result(int k, int index, int sequence_number, int id);
+    logic [47:0] word;
+    logic [47:0] expected;
+    word = received_words[index];
+    for (int performed = OUTCOMES - 1; performed >= 0; performed--) begin
+      set_trial_levels(performed);
+      expected = model_word(id, sequence_number);
+      if (((word ^ expected) & 48'hFE3F_FFFF_FFFF) == 48'd0) begin
+        for (int t = 0; t < TRIAL_WORDS; t++) begin
+          if (performed[t]) begin
+            $display("settle cycle %0d, variant %0d: interrupted write performed", k + t / 2, t % 2);
+          end else begin
+            $display("settle cycle %0d, variant %0d: interrupted write not performed", k + t / 2, t % 2);
+          end
+        end
+        return;
+      end
+    end
+
+    set_trial_levels(OUTCOMES - 1);
+    error($sformatf("settle cycles %0d and %0d: the result fits no outcome of the interrupted writes: %s", k, k + 1,
+                    describe(word)));
+    $display("    if all were performed %s", describe(model_word(id, sequence_number)));
+  endfunction
+
+  // Settle cycles k and k + 1 each take the short-pulse trials at all four phases and one
+  // long-pulse and one quiet trial. The first read-first and the long-pulse trial write the
+  // judged words.
+  task automatic test_cfg_reset_settle();
+    int last;
+    int first;
+    int id;
+    int base;
+    watchdog_cycles = macro_cycle + 60000;
+    compare_model = 1'b0;
+    power_on();
+    base = received_count;
+    register_write(ADDRESS_STATUS, STATUS_CORE_RESET);
+    make_reference(chain_length);
+    load_reference(chain_length);
+    configure(3000, 7, CONTROL_EJECT_ENABLE | CONTROL_EJECT_ON_MATCH);
+
+    // acknowledge edges of plain and reference accesses at several phases
+    for (int j = 0; j < 4; j++) begin
+      repeat (j) @(posedge cfg_clk);
+      check_acknowledge_edge(1'b0, ADDRESS_ID, 32'd0, 0, "ID read");
+      repeat (j) @(posedge cfg_clk);
+      check_acknowledge_edge(1'b1, ADDRESS_REFERENCE + 16'(j), bank_word(chain_length, 0, j), 12, "reference write");
+    end
+
+    one_acknowledge = 1'b1;
+    for (int k = 1; k <= 12; k = k + 2) begin
+      last = chain_length - 1 - int'($urandom_range(7));
+      if (!plan_trial_words(last, 200 + k)) begin
+        error($sformatf("settle cycles %0d and %0d: no words whose outcomes the result can tell apart", k, k + 1));
+        continue;
+      end
+      push_reads(0, 0, 0, EVENTS - 1, 5);
+      first = received_count;
+      for (int cycle = k; cycle <= k + 1; cycle++) begin
+        settle_reset_trial(cycle, 0, 0, trial_address[2 * (cycle - k)], trial_data[2 * (cycle - k)]);
+        for (int bin = 1; bin < 4; bin++) begin
+          settle_reset_port_trial(cycle, 0, bin);
+        end
+        settle_reset_trial(cycle, 1, cycle % 4, trial_address[2 * (cycle - k) + 1], trial_data[2 * (cycle - k) + 1]);
+        settle_reset_port_trial(cycle, 2, (cycle + 1) % 4);
+        for (int bin = 0; bin < 4; bin++) begin
+          settle_reset_port_trial(cycle, 3, bin);
+        end
+      end
+      expect_status(STATUS_IDLE, STATUS_IDLE | STATUS_CORE_RESET | STATUS_REF_ERROR, "after the interrupted writes");
+
+      // align the read against the reference that the writes left
+      wait_chunks_filled(1, 4000, "read around the resets");
+      id = chunks_in_flight[0];
+      set_control(CONTROL_RUN | CONTROL_EJECT_ENABLE | CONTROL_EJECT_ON_MATCH);
+      wait_results(first + 1, 3 * chunk_span(), "read around the resets");
+      set_control(CONTROL_EJECT_ENABLE | CONTROL_EJECT_ON_MATCH);
+      wait_idle("after the read around the resets");
+      if (received_count > first) begin
+        judge_settle_result(k, first, (first - base) % 8, id);
+      end
+    end
+    one_acknowledge = 1'b0;
+    compare_model = 1'b1;
+    check_ejects_drained();
+  endtask
+
   task automatic test_ref_write_busy();
     logic [31:0] value;
     longint write_cycle;
@@ -1750,16 +2126,20 @@ module read_until_filter_tb;
     exact_slot = $test$plusargs("exact_slot");
     verbose = $test$plusargs("verbose");
     case (test_name)
-      "workload":       test_workload();
-      "case":           test_case();
-      "core_reset":     test_core_reset();
-      "cfg_reset":      test_cfg_reset();
-      "ref_write_busy": test_ref_write_busy();
-      "read_restart":   test_read_restart();
-      "timeout":        test_timeout();
-      "raw":            test_raw();
-      "queue":          test_queue();
-      default:          error($sformatf("unknown test %s", test_name));
+      "workload":         test_workload();
+      "case":             test_case();
+      "core_reset":       test_core_reset();
+      "cfg_reset": begin
+        test_cfg_reset();
+        test_cfg_reset_settle();
+      end
+      "cfg_reset_settle": test_cfg_reset_settle();
+      "ref_write_busy":   test_ref_write_busy();
+      "read_restart":     test_read_restart();
+      "timeout":          test_timeout();
+      "raw":              test_raw();
+      "queue":            test_queue();
+      default:            error($sformatf("unknown test %s", test_name));
     endcase
     if (slot_ambiguities > 0 && !case_mode) begin
       error($sformatf("%0d read starts met a slot whose release time the bench does not know",
