@@ -1,7 +1,7 @@
 # Floorplan and scan check of a placed level
 # CHECK_BAD=1 spoils the layout in memory first (a cluster pin moved to the
-# wrong edge, or at the top a cluster turned and a raw_in pin moved), so the
-# check is seen to fail on a bad layout.
+# wrong edge, or at the top a cluster turned and a raw_in pin moved) and adds
+# a long legalization move, so the check is seen to fail on a bad layout.
 source flow/common.tcl
 source flow/scan.tcl
 read_db $build/place_detail.odb
@@ -95,6 +95,70 @@ if {$level eq "pe_cluster"} {
     verdict [expr {[[$readout getBBox] yMax] == [$die yMax] && [$readout getOrient] eq "R0"}] \
         "u_readout abuts the north edge, [$readout getOrient] (R0, analog pins north)"
     verdict [expr {[cells_in_halo $readout] == 0}] "[cells_in_halo $readout] cells inside the readout macro's 20 um halo"
+}
+
+# Legalization moves
+# Every legal row lies outside the macros' 20 um halos and the 40 um channels
+# are all halo, so a cell that global placement leaves in the rows needs a
+# short move. A cell left over a macro or in its halo must go at least to the
+# halo's nearest edge, and may go 20 um beyond. Any other move over 100 um
+# means a cell thrown far, and fails. Tie cells are the exception, since the
+# legalizer carries them to the block pins that they tie.
+set displacement $build/place_detail.displacement.rpt
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set halo_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set outline [$inst getBBox]
+    lappend halo_boxes [list [expr {[$outline xMin] / double($dbu) - 20.0}] [expr {[$outline yMin] / double($dbu) - 20.0}] \
+        [expr {[$outline xMax] / double($dbu) + 20.0}] [expr {[$outline yMax] / double($dbu) + 20.0}]]
+}
+proc way_out {x y boxes} {
+    set way 0.0
+    foreach halo_box $boxes {
+        lassign $halo_box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set way [tcl::mathfunc::max $way [tcl::mathfunc::min [expr {$x - $x0}] [expr {$x1 - $x}] [expr {$y - $y0}] [expr {$y1 - $y}]]]
+        }
+    }
+    return $way
+}
+if {![file readable $displacement]} {
+    verdict 0 "no legalization report ($displacement)"
+} else {
+    set text [read [open $displacement]]
+    if {![regexp -line {^cells moved\s+(\d+)$} $text -> moved] || ![regexp -line {^over 20 um\s+(\d+)$} $text -> over_20]
+        || ![regexp -line {^over 100 um\s+(\d+)$} $text -> over_100] || ![regexp -line {^largest move\s+([0-9.]+) um$} $text -> largest]} {
+        verdict 0 "legalization report not understood ($displacement)"
+    } else {
+        set long_moves {}
+        foreach {- distance name master x y} [regexp -all -inline -line {^\s*([0-9.]+)\s+(\S+)\s+(\S+)\s+([0-9.]+)\s+([0-9.]+)\s} $text] {
+            if {$distance > 100.0} { lappend long_moves [list $distance $name $master $x $y] }
+        }
+        if {[info exists ::env(CHECK_BAD)] && $::env(CHECK_BAD)} {
+            lappend long_moves {150.0 spoiled_buffer buf_4 1.0 1.0}
+            incr over_100
+        }
+        if {[llength $long_moves] != $over_100} {
+            verdict 0 "legalization report lists [llength $long_moves] moves over 100 um, its count says $over_100"
+        } else {
+            set thrown {}
+            set out_of_macros 0
+            foreach move $long_moves {
+                lassign $move distance name master x y
+                if {$master eq "conb_1"} continue
+                if {$distance <= [way_out $x $y $halo_boxes] + 20.0} {
+                    incr out_of_macros
+                    continue
+                }
+                lappend thrown $move
+            }
+            set names [lmap move [lrange $thrown 0 2] { format "%s %s %.1f um" [lindex $move 1] [lindex $move 2] [lindex $move 0] }]
+            verdict [expr {[llength $thrown] == 0}] [format "legalization: %d of %d cells moved over 20 um, %d over 100 um (%d out of a macro's halo, %d tie cells), largest %.1f um%s" \
+                $over_20 $moved $over_100 $out_of_macros [expr {$over_100 - $out_of_macros - [llength $thrown]}] $largest \
+                [expr {[llength $thrown] ? " ([join $names {, }])" : ""}]]
+        }
+    }
 }
 
 # Pin sides

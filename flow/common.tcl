@@ -401,3 +401,205 @@ proc eco_report_changes {before path} {
     puts "eco: $added cell(s) added, $changed resized, $removed removed"
     puts [exec cat $path]
 }
+
+# Repeaters over macros
+# Timing-driven global placement leaves the repeaters of its own repair on
+# each net's straight line, over a macro or in its halo, and legalization then
+# throws them up to 700 um. Every repeater tree with a member there is taken
+# out before legalization, with one inverter kept where loads need the
+# inverted value, and repair_design buffers those nets again from legal
+# places.
+proc is_repeater {inst} {
+    expr {[regexp {__(clk)?(buf|inv|bufbuf|bufinv)_[0-9]+$} [[$inst getMaster] getName]] && ![$inst isDoNotTouch] && [$inst getPlacementStatus] eq "PLACED"}
+}
+proc repeater_output {inst} {
+    foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+    return NULL
+}
+proc repeater_input {inst} {
+    foreach iterm [$inst getITerms] { if {[$iterm isInputSignal]} { return $iterm } }
+    return NULL
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+    return NULL
+}
+proc remove_stranded_repeaters {} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - 20000}] [expr {[$box yMin] - 20000}] [expr {[$box xMax] + 20000}] [expr {[$box yMax] + 20000}]]
+    }
+    set roots {}
+    foreach inst [$block getInsts] {
+        if {![is_repeater $inst]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set inside 0
+        foreach b $boxes { lassign $b x0 y0 x1 y1; if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set inside 1; break } }
+        if {!$inside} continue
+        set net [[repeater_input $inst] getNet]
+        while 1 {
+            set driver [net_driver $net]
+            if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} break
+            set net [[repeater_input [$driver getInst]] getNet]
+        }
+        if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+        dict set roots [$net getName] 1
+    }
+    set removed 0
+    set inverters 0
+    foreach root_name [dict keys $roots] {
+        set root [$block findNet $root_name]
+        set even {}
+        set odd {}
+        set doomed {}
+        set queue [list [list $root 0]]
+        while {[llength $queue]} {
+            lassign [lindex $queue 0] net parity
+            set queue [lrange $queue 1 end]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[is_repeater $inst]} {
+                    lappend doomed $inst
+                    set flip [string match *inv* [[$inst getMaster] getName]]
+                    lappend queue [list [[repeater_output $inst] getNet] [expr {$parity ^ $flip}]]
+                } elseif {$net ne $root} {
+                    if {$parity} { lappend odd $iterm } else { lappend even $iterm }
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                if {$net eq $root} continue
+                if {$parity} { lappend odd $bterm } else { lappend even $bterm }
+            }
+        }
+        set dead_nets {}
+        foreach inst $doomed {
+            set out [[repeater_output $inst] getNet]
+            if {$out ne "NULL"} { lappend dead_nets $out }
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+        foreach pin $even { $pin disconnect; $pin connect $root }
+        if {[llength $odd]} {
+            set driver [net_driver $root]
+            set place [expr {$driver ne "NULL" ? [[$driver getInst] getLocation] : {0 0}}]
+            set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__inv_2] "kept_inverter_$inverters"]
+            set net [odb::dbNet_create $block "kept_net_$inverters"]
+            [$inverter findITerm A] connect $root
+            [$inverter findITerm Y] connect $net
+            $inverter setLocation {*}$place
+            $inverter setPlacementStatus PLACED
+            foreach pin $odd { $pin disconnect; $pin connect $net }
+            incr inverters
+        }
+        foreach net $dead_nets {
+            if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+        }
+    }
+    puts "repeater trees over macros: [dict size $roots] nets, $removed repeaters removed, $inverters inverters kept"
+}
+
+# Legalization moves
+# Each cell's move is measured from its place after the repair, and the cells
+# moved over 20 um are listed with the area around them: over a macro, in its
+# 20 um halo, in a channel (two halos), in a placement blockage, or in plain
+# rows.
+proc record_places {} {
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} { dict set places [$inst getName] [$inst getLocation] }
+    }
+    return $places
+}
+
+proc add_moves {moves places} {
+    set block [ord::get_db_block]
+    dict for {name place} $places {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        lassign $place x0 y0
+        lassign [$inst getLocation] x1 y1
+        set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$distance == 0} continue
+        if {[dict exists $moves $name]} {
+            lassign [dict get $moves $name] total start
+            dict set moves $name [list [expr {$total + $distance}] $start]
+        } else {
+            dict set moves $name [list $distance $place]
+        }
+    }
+    return $moves
+}
+
+proc area_of {x y macros blockages} {
+    set halos {}
+    foreach {name x0 y0 x1 y1} $macros {
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return "over $name" }
+        if {$x >= $x0 - 20.0 && $x <= $x1 + 20.0 && $y >= $y0 - 20.0 && $y <= $y1 + 20.0} { lappend halos $name }
+    }
+    if {[llength $halos] > 1} { return "channel [join $halos /]" }
+    if {[llength $halos]} { return "halo [lindex $halos 0]" }
+    foreach {x0 y0 x1 y1} $blockages {
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return blockage }
+    }
+    return rows
+}
+
+proc write_displacement {path moves} {
+    set block [ord::get_db_block]
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend macros [$inst getName] {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }]
+    }
+    set blockages {}
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend blockages {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }]
+    }
+
+    set rows {}
+    dict for {name move} $moves {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        lassign $move distance start
+        set master [$inst getMaster]
+        set half_x [expr {[$master getWidth] / 2.0}]
+        set half_y [expr {[$master getHeight] / 2.0}]
+        lassign $start x0 y0
+        lassign [$inst getLocation] x1 y1
+        lappend rows [list [expr {double($distance) / $dbu}] $name [string map {sky130_fd_sc_hd__ {}} [$master getName]] \
+            [expr {($x0 + $half_x) / $dbu}] [expr {($y0 + $half_y) / $dbu}] [expr {($x1 + $half_x) / $dbu}] [expr {($y1 + $half_y) / $dbu}]]
+    }
+    set rows [lsort -real -decreasing -index 0 $rows]
+    set over_20 0
+    set over_100 0
+    foreach row $rows {
+        if {[lindex $row 0] > 20.0} { incr over_20 }
+        if {[lindex $row 0] > 100.0} { incr over_100 }
+    }
+    set largest [expr {[llength $rows] ? [lindex $rows 0 0] : 0.0}]
+
+    set report [open $path w]
+    puts $report "cells moved      [llength $rows]"
+    puts $report "over 20 um       $over_20"
+    puts $report "over 100 um      $over_100"
+    puts $report [format "largest move     %.1f um" $largest]
+    puts $report ""
+    puts $report [format "%8s  %-52s %-12s %-15s  %-15s  %s" "move um" cell master "from x y" "to x y" "area before, after"]
+    foreach row $rows {
+        lassign $row distance name master x0 y0 x1 y1
+        if {$distance <= 20.0} break
+        puts $report [format "%8.1f  %-52s %-12s %7.1f %7.1f  %7.1f %7.1f  %s, %s" $distance $name $master \
+            $x0 $y0 $x1 $y1 [area_of $x0 $y0 $macros $blockages] [area_of $x1 $y1 $macros $blockages]]
+    }
+    close $report
+    puts [format "legalization: %d cells moved over 20 um, %d over 100 um, largest %.1f um" $over_20 $over_100 $largest]
+}

@@ -15,14 +15,21 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# Repeaters over macros
+remove_stranded_repeaters
+
 # Legal placement, electrical repair
 # Cells are made legal before the repair, so that the buffers it adds start
 # from legal places, and made legal again after it.
+set places [record_places]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+set moves [add_moves {} $places]
 estimate_parasitics -placement
 repair_design
+set places [record_places]
 detailed_placement
+write_displacement $build/place_detail.displacement.rpt [add_moves $moves $places]
 improve_placement
 check_placement -verbose
 check_power_grid -net VDD

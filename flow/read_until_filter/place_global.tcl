@@ -244,6 +244,8 @@ hold_raw_bus 1
 check_stage_inputs {u_readout}
 
 # Placement with the chains
-global_placement -timing_driven -density 0.60 -incremental
+# It runs on to 5% overflow in place of the default 10%, because logic that
+# it left over the spill at 10% was thrown 150 um by legalization.
+global_placement -timing_driven -density 0.60 -overflow 0.05 -incremental
 
 save_stage place_global
