@@ -52,8 +52,11 @@ detailed_placement
 # The cluster has its own tree from its clk pin, the shadow chain's clock
 # gate included. Skew is bounded, because every chain port ends on a
 # register and the top balances against one insertion delay per cluster.
+# Each stage costs 0.26 to 0.44 ns at ss and its wire almost nothing, so the
+# tree is built of the larger buffers alone: with clkbuf_4 and clkbuf_8 it
+# took nine stages and 3.2 ns.
 bounded_clock_tree 0.15 0.5 -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+    -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 detailed_placement
 
 # Constraints again, with the tree built

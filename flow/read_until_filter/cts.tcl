@@ -79,6 +79,9 @@ detailed_placement
 # are clocked with the top's. The readout macro's model already counts its
 # internal insertion into its pin timing, so its clk pin is a plain sink,
 # balanced with the top's registers, and so are the SRAMs' clock pins.
+# Unlike the cluster's, the top's tree keeps clkbuf_4 among its cells. With
+# the larger two alone it came out two to five stages deeper on the same
+# placement (the registers' mean arrival at ss 7.8 ns against 5.3 ns).
 bounded_clock_tree 0.2 0.5 -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 detailed_placement
