@@ -217,3 +217,17 @@ $(FLOW_BUILD)/%/final.cells.rpt: $(FLOW_BUILD)/%/final.odb flow/cell_count.tcl
 
 cell-counts: $(CLUSTER)/final.cells.rpt $(TOP)/final.cells.rpt
 	@grep -H . $^
+
+# Feed points of the static IR check, from the top's routed grid
+# The committed [power] blocks of both configurations must hold every line
+# that the script writes, so a grid change that moves a feed point fails here.
+POWER_SOURCES := $(FLOW_BUILD)/power_sources
+power-sources: $(TOP)/final.odb
+	@mkdir -p $(POWER_SOURCES)
+	OUT=$(POWER_SOURCES) DATABASE=$< $(call place_and_route,flow/power_sources.tcl,$(POWER_SOURCES)/power_sources.log)
+	@for level in pe_cluster read_until_filter; do \
+		if grep -v '^#' $(POWER_SOURCES)/$$level.toml | grep -Fxv -f signoff/$$level.toml; then \
+			echo "signoff/$$level.toml: power sources differ from the layout"; exit 1; \
+		fi; \
+	done
+	@echo "power sources match the layout"

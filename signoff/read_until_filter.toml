@@ -72,3 +72,117 @@ scheme = "qualified"
 from = ["u_control.read_data"]
 to = ["u_config_port.cfg_rdata"]
 reason = "held by the core while its acknowledge level is high; cfg_rdata loads only when the synchronized acknowledge rises"
+
+# Static IR drop
+# The chip grid joins this block only at its met5 strap ends on the west and
+# east edges, so the drop is taken from those ends rather than over the whole
+# length of each strap pin. Each cluster is given the power of its own
+# sign-off run by name, since the command gives a hardened block none when no
+# run of its own has judged its GDS.
+# Written by flow/power_sources.tcl: met5 strap ends on the west and east edges
+[power]
+sources.VDD = [
+    ["met5", 2.500, 25.440],
+    ["met5", 2997.500, 25.440],
+    ["met5", 2.500, 85.440],
+    ["met5", 2997.500, 85.440],
+    ["met5", 2.500, 145.440],
+    ["met5", 2997.500, 145.440],
+    ["met5", 2.500, 480.000],
+    ["met5", 2997.500, 480.000],
+    ["met5", 2.500, 540.000],
+    ["met5", 2997.500, 540.000],
+    ["met5", 2.500, 600.000],
+    ["met5", 2997.500, 600.000],
+    ["met5", 2.500, 660.000],
+    ["met5", 2997.500, 660.000],
+    ["met5", 2.500, 720.000],
+    ["met5", 2997.500, 720.000],
+    ["met5", 2.500, 780.000],
+    ["met5", 2997.500, 780.000],
+    ["met5", 2.500, 840.000],
+    ["met5", 2997.500, 840.000],
+    ["met5", 2.500, 900.000],
+    ["met5", 2997.500, 900.000],
+    ["met5", 2.500, 960.000],
+    ["met5", 2997.500, 960.000],
+    ["met5", 2.500, 1020.000],
+    ["met5", 2997.500, 1020.000],
+    ["met5", 2.500, 1080.000],
+    ["met5", 2997.500, 1080.000],
+    ["met5", 2.500, 1140.000],
+    ["met5", 2997.500, 1140.000],
+    ["met5", 2.500, 1200.000],
+    ["met5", 2997.500, 1200.000],
+    ["met5", 2.500, 1260.000],
+    ["met5", 2997.500, 1260.000],
+    ["met5", 2.500, 1320.000],
+    ["met5", 2997.500, 1320.000],
+    ["met5", 2.500, 1380.000],
+    ["met5", 2997.500, 1380.000],
+    ["met5", 2.500, 1440.000],
+    ["met5", 2997.500, 1440.000],
+    ["met5", 2.500, 1500.000],
+    ["met5", 2997.500, 1500.000],
+    ["met5", 2.500, 1560.000],
+    ["met5", 2997.500, 1560.000],
+    ["met5", 2.500, 1620.000],
+    ["met5", 2997.500, 1620.000],
+    ["met5", 2.500, 1680.000],
+    ["met5", 2997.500, 1680.000],
+    ["met5", 2.500, 1740.000],
+    ["met5", 2997.500, 1740.000],
+]
+sources.VSS = [
+    ["met5", 2.500, 35.440],
+    ["met5", 2997.500, 35.440],
+    ["met5", 2.500, 95.440],
+    ["met5", 2997.500, 95.440],
+    ["met5", 2.500, 155.440],
+    ["met5", 2997.500, 155.440],
+    ["met5", 2.500, 490.000],
+    ["met5", 2997.500, 490.000],
+    ["met5", 2.500, 550.000],
+    ["met5", 2997.500, 550.000],
+    ["met5", 2.500, 610.000],
+    ["met5", 2997.500, 610.000],
+    ["met5", 2.500, 670.000],
+    ["met5", 2997.500, 670.000],
+    ["met5", 2.500, 730.000],
+    ["met5", 2997.500, 730.000],
+    ["met5", 2.500, 790.000],
+    ["met5", 2997.500, 790.000],
+    ["met5", 2.500, 850.000],
+    ["met5", 2997.500, 850.000],
+    ["met5", 2.500, 910.000],
+    ["met5", 2997.500, 910.000],
+    ["met5", 2.500, 970.000],
+    ["met5", 2997.500, 970.000],
+    ["met5", 2.500, 1030.000],
+    ["met5", 2997.500, 1030.000],
+    ["met5", 2.500, 1090.000],
+    ["met5", 2997.500, 1090.000],
+    ["met5", 2.500, 1150.000],
+    ["met5", 2997.500, 1150.000],
+    ["met5", 2.500, 1210.000],
+    ["met5", 2997.500, 1210.000],
+    ["met5", 2.500, 1270.000],
+    ["met5", 2997.500, 1270.000],
+    ["met5", 2.500, 1330.000],
+    ["met5", 2997.500, 1330.000],
+    ["met5", 2.500, 1390.000],
+    ["met5", 2997.500, 1390.000],
+    ["met5", 2.500, 1450.000],
+    ["met5", 2997.500, 1450.000],
+    ["met5", 2.500, 1510.000],
+    ["met5", 2997.500, 1510.000],
+    ["met5", 2.500, 1570.000],
+    ["met5", 2997.500, 1570.000],
+    ["met5", 2.500, 1630.000],
+    ["met5", 2997.500, 1630.000],
+    ["met5", 2.500, 1690.000],
+    ["met5", 2997.500, 1690.000],
+    ["met5", 2.500, 1750.000],
+    ["met5", 2997.500, 1750.000],
+]
+macro_mw.pe_cluster = 34.9

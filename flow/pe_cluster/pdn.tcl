@@ -74,6 +74,9 @@ pdngen
 # pdngen stops every strap at the bank's outline. The straps that lie on the
 # ring's columns are carried across the outline on the columns themselves,
 # which joins the ring to the grid and the strap pieces south and north of it.
+# Each piece over the bank is also a supply pin, so that the top's met5 straps
+# land on the ring wherever they cross it. In the lower row the bank lies under
+# the raw bus band, where a ring fed from its south ends alone drops too far.
 set bank_box [$bank getBBox]
 set met4 [[[ord::get_db] getTech] findLayer met4]
 foreach net_name {VSS VDD} {
@@ -98,8 +101,12 @@ foreach net_name {VSS VDD} {
         }
     }
     set wire [odb::dbSWire_create $net ROUTED]
+    set bterm [lindex [$net getBTerms] 0]
     foreach {left right} $crossings {
         odb::dbSBox_create $wire $met4 $left [$bank_box yMin] $right [$bank_box yMax] STRIPE
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $met4 $left [$bank_box yMin] $right [$bank_box yMax]
+        $bpin setPlacementStatus FIRM
     }
     puts "$net_name: [expr {[llength $crossings] / 2}] strap(s) carried over the bank"
 }
