@@ -18,22 +18,102 @@ all: final
 # Both levels through routing, fill and GDS, with pictures
 final: route-cluster cluster-views route-top routed-views
 
-# Hand-off views of each level: GDS, LEF, Liberty per corner, netlist,
-# SPEF per corner and SDC
+# Hand-off views of each level
+# The views are taken as the flow left them in build/flow, since the hand-off
+# never asks the flow to rebuild a database. A view that is missing, or older
+# than the database it was written from, stops the hand-off until
+# `make final top-views` has renewed it.
 HANDOFF := build/handoff
-handoff: final top-views
-	@for level in pe_cluster read_until_filter; do \
-		mkdir -p $(HANDOFF)/$$level; \
-		cp $(FLOW_BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
-		cp $(FLOW_BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
-		cp $(FLOW_BUILD)/$$level/$$level.lef $(HANDOFF)/$$level/; \
-		cp $(FLOW_BUILD)/$$level/$${level}_*.lib $(HANDOFF)/$$level/; \
-		for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
-			cp $(FLOW_BUILD)/$$level/views_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
-		done; \
-		cp constraints/$$level.sdc $(HANDOFF)/$$level/; \
+HANDOFF_LEVELS := pe_cluster read_until_filter
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+FLAT_TIMING_REPORTS ?= $(wildcard $(CHECKS)/flat_timing/*.rpt $(CHECKS)/flat_timing/*.summary)
+
+# $(call take,SOURCE,DATABASES): copy SOURCE to the target when its content differs
+define take
+	@test -e $(1) || { echo "handoff: $(1) is missing"; exit 1; }
+	@for database in $(2); do \
+		test ! $$database -nt $(1) || { echo "handoff: $(1) is older than $$database"; exit 1; }; \
 	done
-	@ls $(HANDOFF)/*
+	@mkdir -p $(@D)
+	@cmp -s $(1) $@ || cp $(1) $@
+endef
+
+# Views of a level, each against the level's final database
+define handoff_views
+$(HANDOFF)/$(1)/$(1).gds: FORCE
+	$$(call take,$(FLOW_BUILD)/$(1)/final.gds,$(FLOW_BUILD)/$(1)/final.odb)
+
+$(HANDOFF)/$(1)/$(1).v: FORCE
+	$$(call take,$(FLOW_BUILD)/$(1)/final.v,$(FLOW_BUILD)/$(1)/final.odb $(2))
+
+$(HANDOFF)/$(1)/$(1).lef: FORCE
+	$$(call take,$(FLOW_BUILD)/$(1)/$(1).lef,$(FLOW_BUILD)/$(1)/final.odb)
+
+$(HANDOFF)/$(1)/$(1)_%.lib: FORCE
+	$$(call take,$(FLOW_BUILD)/$(1)/$(1)_$$*.lib,$(FLOW_BUILD)/$(1)/final.odb)
+
+$(HANDOFF)/$(1)/$(1)_%.spef: FORCE
+	$$(call take,$(FLOW_BUILD)/$(1)/views_$$*.spef,$(FLOW_BUILD)/$(1)/final.odb)
+endef
+
+# The top's netlist must also be newer than the cluster views it was built on.
+$(eval $(call handoff_views,pe_cluster))
+$(eval $(call handoff_views,read_until_filter,$(CLUSTER)/pe_cluster.lef $(CLUSTER)/pe_cluster_ss_100C_1v60.lib))
+
+$(HANDOFF)/read_until_filter/readout_macro%: FORCE
+	$(call take,macro/readout_macro$*)
+
+$(HANDOFF)/flat_timing/%: FORCE
+	$(call take,$(CHECKS)/flat_timing/$*,$(TOP)/final.v $(CLUSTER)/final.v)
+
+# Plain SDC for each mode and corner
+# The port budgets count from the clock's arrival at one register, which the
+# sign-off helper picks afresh at each corner, so each corner has a file of its
+# own. These sessions run in OpenROAD, where the sign-off also times the
+# design. The router's own timer lacks OpenSTA's inner commands, and the
+# helper picks another register there.
+TIMER = openroad -no_splash -no_init -threads $(THREADS) -exit
+
+# $(call handoff_lefs,LEVEL), $(call handoff_libs,LEVEL,CORNER)
+handoff_lefs = $(PLATFORM_LEFS) $(KIT_COPIES)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+	$(if $(filter read_until_filter,$(1)),$(KIT_COPIES)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+		$(HANDOFF)/read_until_filter/readout_macro.lef $(HANDOFF)/pe_cluster/pe_cluster.lef)
+handoff_libs = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(2).lib \
+	$(KIT_COPIES)/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
+	$(if $(filter read_until_filter,$(1)),$(KIT_COPIES)/sky130_sram_1kbyte_1rw1r_32x256_8.lib \
+		$(HANDOFF)/read_until_filter/readout_macro_$(2).lib $(HANDOFF)/pe_cluster/pe_cluster_$(2).lib)
+
+# $(call handoff_session,LEVEL,CORNER): environment of a timing session on the hand-off views
+handoff_session = LEVEL=$(1) CORNER=$(2) LEFS="$(call handoff_lefs,$(1))" LIBS="$(call handoff_libs,$(1),$(2))" \
+	NETLIST=$(HANDOFF)/$(1)/$(1).v SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef
+
+define handoff_sdc
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_$(3).spef \
+		$(filter $(HANDOFF)/%,$(call handoff_lefs,$(1)) $(call handoff_libs,$(1),$(3))) constraints/$(1).sdc flow/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF)/logs
+	@$$(call handoff_session,$(1),$(3)) MODE=$(2) OUT=$$@ timeout $$(CHECK_TIMEOUT) $$(TIMER) flow/handoff_sdc.tcl \
+		> $(HANDOFF)/logs/$(1)_$(2)_$(3).log 2>&1 || { grep '^FAIL' $(HANDOFF)/logs/$(1)_$(2)_$(3).log; exit 1; }
+	@tail -1 $(HANDOFF)/logs/$(1)_$(2)_$(3).log
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+
+HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/$(level),.gds .v .lef \
+		$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+		$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).sdc)))) \
+	$(addprefix $(HANDOFF)/read_until_filter/,$(notdir $(wildcard macro/readout_macro*.lef macro/readout_macro*.lib macro/readout_macro*.v))) \
+	$(addprefix $(HANDOFF)/flat_timing/,$(notdir $(FLAT_TIMING_REPORTS)))
+HANDOFF_LOGS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(HANDOFF)/logs/$(level)_$(mode)_$(corner).log)))
+
+# Files that an earlier hand-off left and this one no longer makes are removed
+# ahead of the manifest.
+handoff: $(HANDOFF_FILES)
+	@stray="$(filter-out $(HANDOFF_FILES) $(HANDOFF_LOGS),$(shell find $(HANDOFF) -type f ! -name MANIFEST 2>/dev/null))"; \
+		test -z "$$stray" || { echo "handoff: removing $$stray"; rm -f $$stray; }
+	@test -n "$(FLAT_TIMING_REPORTS)" || echo "handoff: no flat timing reports in $(CHECKS)/flat_timing"
+	python3 flow/handoff_manifest.py $(HANDOFF)
 
 # Reference model and cases
 model-check:

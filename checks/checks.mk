@@ -160,25 +160,39 @@ check-macro-interface-bad: $(ESTIMATED_SPEFS)
 		TOP_NETLIST=$(CHECKS)/macro_interface_bad/top.v)
 	@if [ -e $(CHECKS)/macro_interface_bad/failures ]; then cat $(CHECKS)/macro_interface_bad/failures; exit 1; fi
 
-# Utilization and clock trees of each level
-# $(call clock_tree,LEVEL,DATABASE,FOLDER)
+# Clock arrival at the flops of each level and of both levels flat
+CLOCK_TREE_VIEWS := pe_cluster read_until_filter flat
+CLOCK_TREE_CORNERS := ss_100C_1v60 ff_n40C_1v95
+
+# $(call clock_tree,VIEW,CORNER,FOLDER,[ENVIRONMENT])
 define clock_tree
-	LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) DATABASE=$(2) SPEF=$(call spef,$(1),ss_100C_1v60) OUT=$(3) \
-		CLUSTER_SUMMARY=$(3)/pe_cluster.summary timeout $(CHECK_TIMEOUT) $(call place_and_route,checks/clock_tree.tcl,$(3)/$(1).log) \
-		|| { grep '^FAIL' $(3)/$(1).log; exit 1; }
+	VIEW=$(1) CORNER=$(2) OUT=$(3) BUILD_DIR=$(FLOW_BUILD)/$(1) \
+		DATABASE=$(if $(filter pe_cluster,$(1)),$(CLUSTER_DATABASE),$(TOP_DATABASE)) SPEF=$(call spef,$(1),$(2)) \
+		TOP_NETLIST=$(TOP_NETLIST) CLUSTER_NETLIST=$(CLUSTER_NETLIST) \
+		TOP_SPEF=$(call spef,read_until_filter,$(2)) CLUSTER_SPEF=$(call spef,pe_cluster,$(2)) $(4) \
+		timeout $(CHECK_TIMEOUT) $(call place_and_route,checks/clock_tree.tcl,$(3)/$(1)_$(2).log) \
+		&& grep -q '^clock tree .*: pass' $(3)/$(1)_$(2).log \
+		|| echo "$(1) $(2): see $(3)/$(1)_$(2).log" >> $(3)/failures
+	grep '^FAIL' $(3)/$(1)_$(2).log || true
+
 endef
 
-check-clock-tree: $(ESTIMATED_SPEFS)
-	@mkdir -p $(CHECKS)/clock_tree
-	rm -f $(CHECKS)/clock_tree/*.summary
-	$(call clock_tree,pe_cluster,$(CLUSTER_DATABASE),$(CHECKS)/clock_tree)
-	$(call clock_tree,read_until_filter,$(TOP_DATABASE),$(CHECKS)/clock_tree)
-	@printf '%-24s %-8s %7s %8s %8s %8s %11s %10s\n' level clock util earliest latest spread "setup skew" "hold skew"
-	@cat $(CHECKS)/clock_tree/pe_cluster.summary $(CHECKS)/clock_tree/read_until_filter.summary
+CLOCK_TREE_HEADER := printf '%-17s %-12s %-8s %-18s %5s %8s %8s %8s %8s\n' view corner clock pins count earliest latest spread mean
 
-check-clock-tree-bad: $(ESTIMATED_SPEFS)
+check-clock-tree:
+	@mkdir -p $(CHECKS)/clock_tree
+	rm -f $(CHECKS)/clock_tree/failures $(CHECKS)/clock_tree/*.summary
+	$(foreach view,$(CLOCK_TREE_VIEWS),$(foreach corner,$(CLOCK_TREE_CORNERS),$(call clock_tree,$(view),$(corner),$(CHECKS)/clock_tree)))
+	@$(CLOCK_TREE_HEADER)
+	@cat $(CHECKS)/clock_tree/*.summary 2>/dev/null || true
+	@if [ -e $(CHECKS)/clock_tree/failures ]; then cat $(CHECKS)/clock_tree/failures; exit 1; fi
+
+# One cluster flop clocked from the clk port, ahead of the whole tree
+check-clock-tree-bad:
 	@mkdir -p $(CHECKS)/clock_tree_bad
-	$(call clock_tree,pe_cluster,$(CHECKS)/clock_tree_bad/missing.odb,$(CHECKS)/clock_tree_bad)
+	rm -f $(CHECKS)/clock_tree_bad/failures
+	$(call clock_tree,pe_cluster,ff_n40C_1v95,$(CHECKS)/clock_tree_bad,CHECK_BAD=1)
+	@if [ -e $(CHECKS)/clock_tree_bad/failures ]; then cat $(CHECKS)/clock_tree_bad/failures; exit 1; fi
 
 # No reset on flops at SRAM address, data and mask pins
 # The reference bank must trace every such pin to a flop; the top's SRAMs
@@ -190,13 +204,55 @@ check-sram-pins:
 check-sram-pins-bad:
 	python3 checks/sram_pin_resets.py --require-flops --bad $(CLUSTER_NETLIST)
 
+# Hand-off SDC against the project's constraints
+# Each level, mode and corner is timed twice on the hand-off views, with the
+# project's SDC and with the hand-off SDC, and the second session compares.
+.PHONY: check-handoff-sdc check-handoff-sdc-bad
+
+# $(call handoff_compare,LEVEL,MODE,CORNER,HANDOFF_SDC,FOLDER)
+define handoff_compare
+	@$(call handoff_session,$(1),$(3)) MODE=$(2) SDC=constraints/$(1).sdc FIGURES=$(5)/$(1)_$(2)_$(3)_project.figures \
+		timeout $(CHECK_TIMEOUT) $(TIMER) checks/handoff_sdc.tcl > $(5)/$(1)_$(2)_$(3)_project.log 2>&1 \
+		&& $(call handoff_session,$(1),$(3)) MODE=$(2) SDC=$(4) FIGURES=$(5)/$(1)_$(2)_$(3).figures \
+		AGAINST=$(5)/$(1)_$(2)_$(3)_project.figures \
+		timeout $(CHECK_TIMEOUT) $(TIMER) checks/handoff_sdc.tcl > $(5)/$(1)_$(2)_$(3).log 2>&1 \
+		|| echo "$(1) $(2) $(3): see $(5)/$(1)_$(2)_$(3)_project.log and $(5)/$(1)_$(2)_$(3).log" >> $(5)/failures
+	@grep -h '^FAIL' $(5)/$(1)_$(2)_$(3)_project.log || true
+	@grep -h -E '^(FAIL|handoff sdc)' $(5)/$(1)_$(2)_$(3).log || true
+
+endef
+
+HANDOFF_SDC_HEADER := printf '%-18s %-6s %-13s %-20s %9s %9s\n' level mode corner figure project handoff
+
+check-handoff-sdc:
+	@mkdir -p $(CHECKS)/handoff_sdc
+	rm -f $(CHECKS)/handoff_sdc/failures $(CHECKS)/handoff_sdc/*.summary $(CHECKS)/handoff_sdc/*.figures
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+		$(call handoff_compare,$(level),$(mode),$(corner),$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc,$(CHECKS)/handoff_sdc))))
+	@$(HANDOFF_SDC_HEADER)
+	@cat $(CHECKS)/handoff_sdc/*.summary 2>/dev/null || true
+	@if [ -e $(CHECKS)/handoff_sdc/failures ]; then cat $(CHECKS)/handoff_sdc/failures; exit 1; fi
+
+# The cluster's func SDC at ss with chain_in_valid's setup budget 0.1 ns longer
+HANDOFF_SDC_BAD := $(CHECKS)/handoff_sdc_bad/pe_cluster_func_ss_100C_1v60.sdc
+
+check-handoff-sdc-bad:
+	@mkdir -p $(CHECKS)/handoff_sdc_bad
+	rm -f $(CHECKS)/handoff_sdc_bad/failures
+	awk '{ print } /^set_input_delay -clock clk -max / && !done { print $$1, $$2, $$3, $$4, $$5 + 0.1, "[get_ports {chain_in_valid}]"; done = 1 }' \
+		$(HANDOFF)/pe_cluster/pe_cluster_func_ss_100C_1v60.sdc > $(HANDOFF_SDC_BAD)
+	grep 'chain_in_valid' $(HANDOFF_SDC_BAD)
+	$(call handoff_compare,pe_cluster,func,ss_100C_1v60,$(HANDOFF_SDC_BAD),$(CHECKS)/handoff_sdc_bad)
+	@if [ -e $(CHECKS)/handoff_sdc_bad/failures ]; then cat $(CHECKS)/handoff_sdc_bad/failures; exit 1; fi
+
 # Each check once on a bad input, which it must refuse with its own message
 REFUSAL_check-scan-bad := SCAN FAIL
 REFUSAL_check-reset-x-bad := RESET X FAIL
 REFUSAL_check-flat-timing-bad := loaded nets without parasitics
 REFUSAL_check-macro-interface-bad := u_readout/eject_valid: no setup path
-REFUSAL_check-clock-tree-bad := cannot read
+REFUSAL_check-clock-tree-bad := flip-flop spread
 REFUSAL_check-sram-pins-bad := addr0 bit 8 from
+REFUSAL_check-handoff-sdc-bad := figures differ
 
 # $(call refused,TARGET)
 define refused
@@ -217,3 +273,4 @@ check-bad-inputs:
 	$(call refused,check-macro-interface-bad)
 	$(call refused,check-clock-tree-bad)
 	$(call refused,check-sram-pins-bad)
+	$(call refused,check-handoff-sdc-bad)

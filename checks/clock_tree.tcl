@@ -1,96 +1,194 @@
-# Utilization, clock latency and skew of one level's database
-source flow/common.tcl
+# Clock arrival at the flops and clock pins of one view at one corner
+# VIEW is a level (its database and extracted parasitics) or flat (both
+# levels' netlists as checks/load_flat.tcl links them).
 
 proc fail {message} {
     puts "FAIL  $message"
     exit 1
 }
 
-foreach name {DATABASE SPEF OUT} {
+foreach name {VIEW CORNER OUT} {
     if {![info exists ::env($name)]} { fail "$name is not set" }
 }
-foreach path [list $::env(DATABASE) $::env(SPEF)] {
-    if {![file readable $path]} { fail "cannot read $path" }
-}
+set design_view $::env(VIEW)
+set corner $::env(CORNER)
 set out $::env(OUT)
+if {$design_view ni {pe_cluster read_until_filter flat}} { fail "unknown view $design_view" }
 file mkdir $out
 
-read_db $::env(DATABASE)
-read_spef $::env(SPEF)
-set ::clock_tree_built 1
-read_sdc constraints/$level.sdc
+# Flip-flop spread bound at ff (ns)
+# Skew within it needs no hold cell between any two flops: the fastest clock
+# to Q of the scan flops in use (sdfrtp_1, 0.193 ns at 0.05 ns of clock slew
+# and 4 fF, early derate 0.95) plus the least negative hold time (D, -0.030
+# ns) less the 0.05 ns hold uncertainty. Hold is signed off at ff alone, so
+# the ss rows carry no bound.
+set spread_bound 0.16
+set bound_corner ff_n40C_1v95
 
-# Utilization: standard cells over the core less each macro and its 20 um halo
-# The kit's decap_12 is a LEF block, so blocks are told apart by name.
-set block [ord::get_db_block]
-set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set free [expr {double([$core dx]) * [$core dy]}]
-set cells 0.0
-set halo [expr {20.0 * $dbu}]
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[string match *decap* [$master getName]] || [string match *fill* [$master getName]]} continue
-    if {[$master isBlock]} {
-        set box [$inst getBBox]
-        set free [expr {$free - ([$box getDX] + 2 * $halo) * ([$box getDY] + 2 * $halo)}]
-    } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
-        set cells [expr {$cells + double([$master getWidth]) * [$master getHeight]}]
+# Views, parasitics and constraints
+if {$design_view eq "flat"} {
+    set ::env(MODE) func
+    set ::env(CLOCKS) propagated
+    source checks/load_flat.tcl
+    if {[llength $unannotated]} {
+        fail "[llength $unannotated] loaded nets without parasitics: [join [lrange $unannotated 0 4] {, }]"
+    }
+} else {
+    foreach name {DATABASE SPEF} {
+        if {![info exists ::env($name)]} { fail "$name is not set" }
+    }
+    foreach path [list $::env(DATABASE) $::env(SPEF)] {
+        if {![file readable $path]} { fail "cannot read $path" }
+    }
+    set ::env(LEVEL) $design_view
+    set ::env(CORNER) $corner
+    source flow/common.tcl
+    read_db $::env(DATABASE)
+    read_spef $::env(SPEF)
+    set ::clock_tree_built 1
+    read_sdc constraints/$design_view.sdc
+
+    # Clock nets annotated
+    set annotation_report $out/${design_view}_${corner}_annotation.rpt
+    report_parasitic_annotation -report_unannotated > $annotation_report
+    set annotation [read [open $annotation_report]]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+        fail "annotation report not understood ($annotation_report)"
+    }
+    set unannotated {}
+    foreach line [lrange [split $annotation "\n"] 1 end] {
+        set name [string trim $line]
+        if {$name eq ""} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} { set pin [get_ports -quiet $name] }
+        if {$pin ne "" && [llength [get_property $pin clocks]]} { lappend unannotated $name }
+    }
+    if {[llength $unannotated]} {
+        fail "[llength $unannotated] clock drivers without parasitics: [join [lrange $unannotated 0 4] {, }]"
     }
 }
-if {$free <= 0 || $cells == 0} { fail "no core area or no cells in $::env(DATABASE)" }
-set utilization [expr {100.0 * $cells / $free}]
 
-# Latency and skew of each clock
-report_clock_latency -digits 3 > $out/${level}_latency.rpt
-report_clock_skew -setup -digits 3 > $out/${level}_skew_setup.rpt
-report_clock_skew -hold -digits 3 > $out/${level}_skew_hold.rpt
-proc clock_figures {path pattern} {
-    set figures {}
-    set clock ""
-    foreach line [split [read [open $path]] "\n"] {
-        if {[regexp {^Clock (\S+)} $line -> clock]} continue
-        if {$clock ne "" && ![dict exists $figures $clock] && [regexp $pattern $line -> first second]} {
-            dict set figures $clock [list $first $second]
+# Bad input
+# CHECK_BAD=1 moves one flop's clock pin onto the clk port's net, ahead of
+# the whole tree, so that the spread bound is seen to fail.
+if {[info exists ::env(CHECK_BAD)] && $::env(CHECK_BAD)} {
+    set flop [lindex [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdf*"] 0]
+    set clock_pin [get_pins [get_full_name $flop]/CLK]
+    set port_net [get_nets -of_objects [get_ports clk]]
+    disconnect_pin [get_nets -of_objects $clock_pin] $clock_pin
+    connect_pin $port_net $clock_pin
+    puts "bad input: [get_full_name $clock_pin] moved onto [get_full_name $port_net]"
+}
+
+# Arrival of the rising edge, counted from the clock port, midway between the
+# early and the late arrival. The derates are 0.95 and 1.05 on every cell and
+# wire of a tree, so this is the arrival without OCV.
+proc arrival {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq "" || abs($early) > 1e20 || abs($late) > 1e20} { return "" }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc add_pin {clock group time pin} {
+    dict update ::groups $clock clock_groups {
+        dict lappend clock_groups $group [list $time $pin]
+    }
+}
+
+# Clock pins by group
+# Flip-flops are the standard-cell flops alone. SRAM clock pins (clk0, clk1),
+# the readout macro's clk and, at the top, the clusters' clk pins each have a
+# group of their own, and the flat view also splits the flip-flops by level.
+set groups [dict create]
+set missing {}
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        set port [get_property $pin lib_pin_name]
+        if {[string match sky130_fd_sc_hd__*df* $master] && $port eq "CLK"} {
+            set group flip-flops
+        } elseif {[string match sky130_sram_* $master]} {
+            set group "SRAM clock pins"
+        } elseif {$master eq "readout_macro"} {
+            set group "readout clk"
+        } elseif {$master eq "pe_cluster"} {
+            set group "cluster clk pins"
+        } else {
+            fail "[get_full_name $pin]: register of no known kind ($master/$port)"
+        }
+        set time [arrival $pin]
+        if {$time eq ""} {
+            lappend missing [get_full_name $pin]
+            continue
+        }
+        add_pin $name $group $time [get_full_name $pin]
+        if {$design_view eq "flat" && $group eq "flip-flops"} {
+            set level [expr {[regexp {^u_cluster[0-3]/} [get_full_name $pin]] ? "cluster flip-flops" : "top flip-flops"}]
+            add_pin $name $level $time [get_full_name $pin]
         }
     }
-    return $figures
 }
-set latency [clock_figures $out/${level}_latency.rpt {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$}]
-set setup_skew [clock_figures $out/${level}_skew_setup.rpt {^\s*(-?[0-9.]+)()\s+setup skew$}]
-set hold_skew [clock_figures $out/${level}_skew_hold.rpt {^\s*(-?[0-9.]+)()\s+hold skew$}]
-set clocks [dict keys $latency]
-if {[llength $clocks] == 0} { fail "no clock latency in $out/${level}_latency.rpt" }
+if {[llength $missing]} { fail "[llength $missing] register clock pins without an arrival: [join [lrange $missing 0 4] {, }]" }
 
-set summary [open $out/$level.summary w]
-foreach clock $clocks {
-    foreach figures [list $setup_skew $hold_skew] {
-        if {![dict exists $figures $clock]} { fail "no skew for $clock in the skew reports" }
-    }
-    lassign [dict get $latency $clock] earliest latest
-    puts $summary [format "%-24s %-8s %6.1f%% %8.3f %8.3f %8.3f %11.3f %10.3f" $level $clock $utilization $earliest $latest \
-        [expr {$latest - $earliest}] [lindex [dict get $setup_skew $clock] 0] [lindex [dict get $hold_skew $clock] 0]]
+# Clock gates (sdlclkp), at their CLK pin
+foreach gate [get_cells -hierarchical -filter "ref_name =~ *dlclkp*"] {
+    set pin [get_pins [get_full_name $gate]/CLK]
+    set time [arrival $pin]
+    if {$time eq ""} { fail "[get_full_name $pin]: clock gate without an arrival" }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} { fail "[get_full_name $pin]: clock gate reached by [llength $clocks] clocks" }
+    add_pin [get_name [lindex $clocks 0]] "clock gates" $time [get_full_name $pin]
 }
+if {![dict size $groups]} { fail "no clock reaches a register" }
 
-# Cluster registers seen from the top: the top's arrival at each cluster
-# clock pin plus the cluster's own insertion delay
-if {$level eq "read_until_filter"} {
-    set cluster_summary $::env(CLUSTER_SUMMARY)
-    if {![file readable $cluster_summary]} { fail "cannot read $cluster_summary" }
-    if {![regexp -line {^pe_cluster\s+clk\s+\S+\s+(\S+)\s+(\S+)} [read [open $cluster_summary]] -> inner_min inner_max]} {
-        fail "cluster latency not found in $cluster_summary"
-    }
-    foreach cluster {u_cluster0 u_cluster1 u_cluster2 u_cluster3} {
-        report_arrival -digits 3 $cluster/clk > $out/${cluster}_arrival.rpt
-        set arrival [read [open $out/${cluster}_arrival.rpt]]
-        if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $arrival -> pin_min pin_max]} {
-            fail "no clock arrival at $cluster/clk"
+# Summary, one row a group of one clock
+#   count     pins in the group
+#   earliest  first arrival over the group (ns)
+#   latest    last arrival over the group (ns)
+#   spread    latest less earliest (ns)
+#   mean      average arrival (ns), from which the port budgets count
+# The .pins file lists the five pins at either end of each group.
+set summary [open $out/${design_view}_$corner.summary w]
+set detail [open $out/${design_view}_$corner.pins w]
+set failures {}
+set order {flip-flops "top flip-flops" "cluster flip-flops" "clock gates" "SRAM clock pins" "readout clk" "cluster clk pins"}
+foreach name [lsort [dict keys $groups]] {
+    set clock_groups [dict get $groups $name]
+    if {![dict exists $clock_groups flip-flops]} { fail "$name reaches no flip-flop" }
+    foreach group $order {
+        if {![dict exists $clock_groups $group]} continue
+        set pins [lsort -real -index 0 [dict get $clock_groups $group]]
+        set earliest [lindex $pins 0 0]
+        set latest [lindex $pins end 0]
+        set spread [expr {$latest - $earliest}]
+        set sum 0.0
+        foreach pin $pins {
+            set sum [expr {$sum + [lindex $pin 0]}]
         }
-        set earliest [expr {$pin_min + $inner_min}]
-        set latest [expr {$pin_max + $inner_max}]
-        puts $summary [format "%-24s %-8s %7s %8.3f %8.3f %8.3f %11s %10s" "$cluster registers" clk - \
-            $earliest $latest [expr {$latest - $earliest}] - -]
+        set mean [expr {$sum / [llength $pins]}]
+        puts $summary [format "%-17s %-12s %-8s %-18s %5d %8.3f %8.3f %8.3f %8.3f" \
+            $design_view $corner $name $group [llength $pins] $earliest $latest $spread $mean]
+
+        puts $detail "$name $group"
+        set ends [expr {[llength $pins] > 10 ? [concat [lrange $pins 0 4] [lrange $pins end-4 end]] : $pins}]
+        foreach pin $ends {
+            puts $detail [format "  %8.3f  %s" {*}$pin]
+        }
+
+        if {$group eq "flip-flops" && $corner eq $bound_corner && $spread > $spread_bound} {
+            lappend failures [format "%s %s %s: flip-flop spread %.3f ns over the bound of %.2f ns (%s at %.3f, %s at %.3f)" \
+                $design_view $corner $name $spread $spread_bound [lindex $pins 0 1] $earliest [lindex $pins end 1] $latest]
+        }
     }
 }
 close $summary
-puts [read [open $out/$level.summary]]
+close $detail
+puts [exec cat $out/${design_view}_$corner.summary]
+
+foreach failure $failures {
+    puts "FAIL  $failure"
+}
+if {[llength $failures]} { exit 1 }
+puts "clock tree $design_view $corner: pass"
