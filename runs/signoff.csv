@@ -1,16 +1,16 @@
 name,figure,value
-pe_cluster,cell_area_um2,211206
+pe_cluster,cell_area_um2,208992
 pe_cluster,core_area_um2,706187
 pe_cluster,die_area_um2,728000
 pe_cluster,excepted_endpoints,0
 pe_cluster,exceptions,4
-pe_cluster,hold_slack_ns,0.084798
+pe_cluster,hold_slack_ns,0.052486
 pe_cluster,period_ns,12.12
-pe_cluster,power_mw,34.8959
-pe_cluster,setup_slack_ns,0.413122
+pe_cluster,power_mw,34.3834
+pe_cluster,setup_slack_ns,0.812443
 pe_cluster,synth_cells,16235
 pe_cluster,timed_endpoints,18202
-pe_cluster,wire_length_um,728345
+pe_cluster,wire_length_um,718875
 read_until_filter,bench_chunk_cycles,14744
 read_until_filter,cell_area_um2,135040
 read_until_filter,core_area_um2,5.61077e+06

@@ -185,4 +185,4 @@ sources.VSS = [
     ["met5", 2.500, 1750.000],
     ["met5", 2997.500, 1750.000],
 ]
-macro_mw.pe_cluster = 34.9
+macro_mw.pe_cluster = 34.4
