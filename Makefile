@@ -11,7 +11,7 @@ include checks/checks.mk
 CI := build/ci
 SIGNOFF_JOBS := 8
 
-.PHONY: all ci final handoff pictures model-check cases macro-check bench-cluster bench-top early-cluster early-top signoff signoff-cluster signoff-top
+.PHONY: all ci final handoff handoff-files pictures model-check cases macro-check bench-cluster bench-top early-cluster early-top signoff signoff-cluster signoff-top worst-paths flat-excerpt
 
 all: final
 
@@ -27,7 +27,10 @@ HANDOFF := build/handoff
 HANDOFF_LEVELS := pe_cluster read_until_filter
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-FLAT_TIMING_REPORTS ?= $(wildcard $(CHECKS)/flat_timing/*.rpt $(CHECKS)/flat_timing/*.summary)
+HANDOFF_CHECKS := build/handoff_checks
+FLAT_TIMING_REPORTS ?= $(wildcard $(HANDOFF_CHECKS)/flat_timing/*.rpt $(HANDOFF_CHECKS)/flat_timing/*.summary)
+HANDOFF_SPEFS := $(foreach level,pe_cluster read_until_filter,$(foreach corner,ss_100C_1v60 ff_n40C_1v95,\
+	SPEF_$(level)_$(corner)=$(FLOW_BUILD)/$(level)/views_$(corner).spef))
 
 # $(call take,SOURCE,DATABASES): copy SOURCE to the target when its content differs
 define take
@@ -65,7 +68,7 @@ $(HANDOFF)/read_until_filter/readout_macro%: FORCE
 	$(call take,macro/readout_macro$*)
 
 $(HANDOFF)/flat_timing/%: FORCE
-	$(call take,$(CHECKS)/flat_timing/$*,$(TOP)/final.v $(CLUSTER)/final.v)
+	$(call take,$(HANDOFF_CHECKS)/flat_timing/$*,$(TOP)/final.v $(CLUSTER)/final.v)
 
 # Plain SDC for each mode and corner
 # The port budgets count from the clock's arrival at one register, which the
@@ -107,12 +110,18 @@ HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(leve
 HANDOFF_LOGS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(HANDOFF)/logs/$(level)_$(mode)_$(corner).log)))
 
-# Files that an earlier hand-off left and this one no longer makes are removed
-# ahead of the manifest.
-handoff: $(HANDOFF_FILES)
+# The hand-off builds both levels and their views, times both flat on the
+# hand-off parasitics, then gathers the files. Files that an earlier hand-off
+# left and this one no longer makes are removed ahead of the manifest.
+handoff:
+	$(MAKE) final top-views
+	$(MAKE) check-flat-timing CHECKS=$(HANDOFF_CHECKS) $(HANDOFF_SPEFS)
+	$(MAKE) handoff-files
+
+handoff-files: $(HANDOFF_FILES)
 	@stray="$(filter-out $(HANDOFF_FILES) $(HANDOFF_LOGS),$(shell find $(HANDOFF) -type f ! -name MANIFEST 2>/dev/null))"; \
 		test -z "$$stray" || { echo "handoff: removing $$stray"; rm -f $$stray; }
-	@test -n "$(FLAT_TIMING_REPORTS)" || echo "handoff: no flat timing reports in $(CHECKS)/flat_timing"
+	@test -n "$(FLAT_TIMING_REPORTS)" || { echo "handoff: no flat timing reports in $(HANDOFF_CHECKS)/flat_timing"; exit 1; }
 	python3 flow/handoff_manifest.py $(HANDOFF)
 
 # Reference model and cases
@@ -165,3 +174,43 @@ runs/pictures/%.png: $(FLOW_BUILD)/%_routed.png
 	convert $< -resize 800x -colors 64 $@
 
 pictures: runs/pictures/pe_cluster.png runs/pictures/read_until_filter.png
+
+# Five worst paths of each level and of flat timing, per mode, setup at ss
+# and hold at ff, from the last sign-off runs and flat timing check
+WORST_PATHS := runs/excerpts/worst-paths.txt
+worst-paths:
+	@mkdir -p $(dir $(WORST_PATHS))
+	@echo "# Written by flow/path_excerpts.py (make worst-paths) from the reports named in each title" > $(WORST_PATHS).new
+	@set -e; for level in pe_cluster read_until_filter; do for mode in func shift; do \
+		python3 flow/path_excerpts.py --title "$$level $$mode setup ss_100C_1v60 (sign-off)" \
+			build/signoff/$$level/timing/$$mode/ss_100C_1v60/setup.rpt >> $(WORST_PATHS).new; \
+		python3 flow/path_excerpts.py --title "$$level $$mode hold ff_n40C_1v95 (sign-off)" \
+			build/signoff/$$level/timing/$$mode/ff_n40C_1v95/hold.rpt >> $(WORST_PATHS).new; \
+	done; done
+	@set -e; for mode in func shift; do \
+		python3 flow/path_excerpts.py --title "flat $$mode setup ss_100C_1v60 (make check-flat-timing)" \
+			$(CHECKS)/flat_timing/$${mode}_ss_100C_1v60_setup.rpt >> $(WORST_PATHS).new; \
+		python3 flow/path_excerpts.py --title "flat $$mode hold ff_n40C_1v95 (make check-flat-timing)" \
+			$(CHECKS)/flat_timing/$${mode}_ff_n40C_1v95_hold.rpt >> $(WORST_PATHS).new; \
+	done
+	@mv $(WORST_PATHS).new $(WORST_PATHS)
+	@cat $(WORST_PATHS)
+
+# Flat timing summary, and the ten worst paths across a level boundary in
+# each mode and corner, from the last flat timing check
+FLAT_EXCERPT := runs/excerpts/flat-timing.txt
+flat-excerpt:
+	@mkdir -p $(dir $(FLAT_EXCERPT))
+	@set -e; { \
+		echo "# Written by make flat-excerpt from build/checks/flat_timing (make check-flat-timing)"; \
+		printf '%-6s %-13s %-5s %9s %9s %9s %9s %9s %6s\n' mode corner check WNS TNS endpoints failing boundary unannotated; \
+		for name in func_ss_100C_1v60_setup func_ff_n40C_1v95_hold shift_ss_100C_1v60_setup shift_ff_n40C_1v95_hold; do \
+			cat $(CHECKS)/flat_timing/$$name.summary; \
+		done; \
+		for log in func_ss_100C_1v60 func_ff_n40C_1v95 shift_ss_100C_1v60 shift_ff_n40C_1v95; do \
+			echo; grep -A10 '^worst paths across a cluster boundary' $(CHECKS)/flat_timing/$$log.log; \
+		done; \
+	} > $(FLAT_EXCERPT).new
+	@test $$(grep -c '^  ' $(FLAT_EXCERPT).new) -eq 40 || { echo "flat-excerpt: boundary paths missing"; exit 1; }
+	@mv $(FLAT_EXCERPT).new $(FLAT_EXCERPT)
+	@cat $(FLAT_EXCERPT)

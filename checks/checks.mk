@@ -131,7 +131,7 @@ check-flat-timing: $(ESTIMATED_SPEFS)
 	$(call flat_session,checks/flat_timing.tcl,$(CHECKS)/flat_timing,func,ff_n40C_1v95,hold)
 	$(call flat_session,checks/flat_timing.tcl,$(CHECKS)/flat_timing,shift,ss_100C_1v60,setup)
 	$(call flat_session,checks/flat_timing.tcl,$(CHECKS)/flat_timing,shift,ff_n40C_1v95,hold)
-	@printf '%-6s %-13s %-5s %9s %9s %9s %6s\n' mode corner check WNS TNS boundary unannotated
+	@printf '%-6s %-13s %-5s %9s %9s %9s %9s %9s %6s\n' mode corner check WNS TNS endpoints failing boundary unannotated
 	@cat $(CHECKS)/flat_timing/*.summary 2>/dev/null || true
 	@if [ -e $(CHECKS)/flat_timing/failures ]; then cat $(CHECKS)/flat_timing/failures; exit 1; fi
 

@@ -66,7 +66,8 @@ close $hops
 
 # Summary row
 set summary [open $out/$name.summary w]
-puts $summary [format "%-6s %-13s %-5s %9.3f %9.3f %9.3f %6d" $mode $corner $side $wns $tns $boundary_wns [llength $unannotated]]
+puts $summary [format "%-6s %-13s %-5s %9.3f %9.3f %9d %9d %9.3f %6d" $mode $corner $side $wns $tns \
+    [sta::endpoint_count] [sta::endpoint_violation_count $delay] $boundary_wns [llength $unannotated]]
 close $summary
 
 foreach failure $failures {
