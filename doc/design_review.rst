@@ -8,8 +8,9 @@ failing case. Rows R1 to R11 come from the plan as first written and rows S1
 to S6 from the revised plan. Row S7 is a fault of the engine's RTL against
 the plan's stale rule, found and fixed in the design. Row S8 is a fault of
 the register port that a directed run showed after RTL freeze, which is the
-reason for the RTL change that fixed it. Every fix is in the design plan and
-the interface specification.
+reason for the RTL change that fixed it. Rows S9 to S12 are faults of the
+sign-off set-up and the hand-off found at closure. Every fix is in the
+design plan and the interface specification.
 
 The last column names what shows the fix: a testbench run (``+test=NAME``,
 with ``+case=NAME`` for a generated case in ``tests/cases``) of the top
@@ -225,6 +226,53 @@ command. Where nothing covers a fix yet, the cell says so and why.
        the first access a read or a write in the first cycle after the
        reset, every interrupted write judged against the bench model), also
        alone as ``+test=cfg_reset_settle``
+   * - S9
+     - The static IR check fed VDD and VSS over the whole length of every
+       met5 strap pin, and the top's run read 0.09%, while the chip can
+       reach the block only at the strap ends on the west and east edges,
+       and a cluster only where the top's met5 straps cross it. Fed that
+       way, a lower-row cluster's VDD dropped 1.12% against its 1.0% share,
+       at its bank under the raw bus band.
+     - medium
+     - Both configurations take their feed points from the top's routed
+       grid (``flow/power_sources.tcl``), the clusters draw their own run's
+       power at the top, and the cluster straps carried over the bank are
+       supply pins, so the top's straps land on the bank's ring.
+     - Sign-off ``ir`` at both levels, ``make power-sources`` (the committed
+       points against the layout), ``runs/2026-12-21-static-ir.rst``
+   * - S10
+     - Flat timing missed hold at ff by 0.026 ns on ``raw_in`` where the
+       top alone passed. The port delays count from the register clock pin
+       nearest the mean arrival, and flat the clusters' registers, clocked
+       earlier at ff, pull that reference 0.075 ns earlier.
+     - medium
+     - The ECO stage puts a delay cell beside every raw stage A input under
+       0.2 ns of hold at ff, leaving the bus wiring as it is.
+     - ``make check-flat-timing`` (setup at ss, hold at ff, both modes),
+       ``runs/2026-12-21-flat-hold-eco.rst``
+   * - S11
+     - The clock tree check gave the top's clk a spread of 4.0 ns and the
+       cluster a setup skew of 2.9 ns, while a record said the registers of
+       both levels were clocked within 0.1 ns. The timer's skew counted the
+       clusters' clock pins and the clock gates' enable checks, and neither
+       figure was the spread of the flops.
+     - low
+     - The check reports arrival at the flip-flops alone per level, corner
+       and clock, and flat, with gates, SRAM, macro and cluster clock pins
+       apart, and bounds the flop spread at ff by the shortest path's hold
+       allowance (0.16 ns).
+     - ``make check-clock-tree`` (``-bad``: one flop clocked from the port),
+       ``runs/2026-12-21-clock-and-placement.rst``
+   * - S12
+     - The hand-off SDC was the project's own, which chooses its mode by a
+       variable and finds the port delays' reference through the sign-off
+       command's installed helper, so chip integration could not read it.
+     - medium
+     - ``make handoff`` writes plain SDC for every level, mode and corner,
+       each port delay a number against the clock port, with its reference
+       register and arrival in a comment.
+     - ``make check-handoff-sdc`` (every port's slack equal within 1 ps to
+       the project's constraints; ``-bad``: one budget 0.1 ns longer)
 
 The review also checked these and found them sound: the spill's write before
 read for every ``PE_COUNT`` from 24 to 36, the chunk time, the 16-bit cost
