@@ -34,6 +34,95 @@ eco_delay_cells $stage_a_pins sky130_fd_sc_hd__dlygate4sd3_1 met5
 # The case analysis on the test controls stays, unlike at detailed routing,
 # so that only functional paths and limits are repaired.
 repair_on_extraction $rules.max.calibre met1 met5 20 10 0.05
+
+# Limits with the test controls free
+# With the case analysis on, repair sees no slew on the scan enable and test
+# mode trees, and with it off the timing repair takes back its own rounds
+# (the shift paths then read 7 ns short at the functional period). A net of
+# that tree still crossed 1.7 mm from the south pins to the east margin on a
+# buf_4 (1.31 ns of slew at ss), so repair_design, which weighs limits alone,
+# runs here with the test controls free, and the new cells' nets are routed
+# again.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set masters_before_limits [eco_masters]
+global_route -start_incremental
+eco_lock_placement
+repair_design -slew_margin 20 -cap_margin 10
+detailed_placement
+eco_unlock_placement
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[dict exists $masters_before_limits [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc $build/eco.drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
+read_sdc constraints/$level.sdc
+
+# Antennas on the rerouted nets
+# As at detailed routing: diodes for a few rounds, then a buffer beside any
+# SRAM input that still breaks a rule.
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas]
+    puts "antenna round $round: $violations net(s)"
+    if {$violations == 0} break
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    detailed_placement
+    detailed_route -output_drc $build/eco.drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
+}
+
+# SRAM inputs
+# An SRAM input counts only the gate area of its run-time LEF (0.06 um2), so
+# a short met3 piece at its pin breaks the side-area rule. The router's check
+# takes a diode anywhere on the net for protection and misses these, so the
+# layout is checked in OpenROAD, and each SRAM input that breaks a rule gets
+# a buffer beside it, which leaves only a short wire on the SRAM's side.
+proc sram_antenna_pins {round} {
+    global build
+    write_def $build/eco_antenna_$round.def
+    set lefs [list $::platform/lef/sky130_fd_sc_hd.tlef $::platform/lef/sky130_fd_sc_hd_merged.lef \
+        $::kit_copies/sky130_sram_2kbyte_1rw1r_32x512_8.lef $::kit_copies/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+        $::env(MACRO_LEF) $::env(CLUSTER_LEF)]
+    set report $build/eco_antenna_$round.rpt
+    exec env LEFS=$lefs DEF=$build/eco_antenna_$round.def REPORT=$report \
+        openroad -no_splash -no_init -threads 1 -exit flow/antenna_pins.tcl > $build/eco_antenna_$round.log 2>@1
+    if {![regexp -line {^antenna violations: (\d+)$} [exec cat $build/eco_antenna_$round.log] -> count]} {
+        error "antenna check of round $round not understood ($build/eco_antenna_$round.log)"
+    }
+    set pins {}
+    set others {}
+    set pin ""
+    foreach line [split [exec cat $report] "\n"] {
+        if {[regexp {^\s*Pin:\s+(\S+)\s+\((\S+)\)} $line -> pin master]} continue
+        if {[string match *VIOLATED* $line] && $pin ne ""} {
+            if {[string match sky130_sram_* $master]} { lappend pins $pin } else { lappend others $pin }
+        }
+    }
+    puts "antenna check $round: $count net(s), SRAM inputs: [lsort -unique $pins], others: [lsort -unique $others]"
+    return [lsort -unique $pins]
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+    set sram_pins [sram_antenna_pins $round]
+    if {![llength $sram_pins]} break
+    global_route -start_incremental
+    foreach pin $sram_pins {
+        set iterm [$block findITerm [string map {\\ {}} $pin]]
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+        set box [$iterm getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins [get_pins [string map {\\ {}} $pin]] \
+            -location $location -buffer_name antenna_repeater -net_name antenna_net
+        puts "repeater at $pin"
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $build/eco.drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
+}
 check_antennas -report_file $build/eco.antenna.rpt
 puts "wiring faults: [wiring_faults]"
 
