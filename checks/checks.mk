@@ -187,11 +187,13 @@ check-clock-tree:
 	@cat $(CHECKS)/clock_tree/*.summary 2>/dev/null || true
 	@if [ -e $(CHECKS)/clock_tree/failures ]; then cat $(CHECKS)/clock_tree/failures; exit 1; fi
 
-# One cluster flop clocked from the clk port, ahead of the whole tree
+# One cluster flop clocked from the clk port, ahead of the whole tree, and
+# flat, every cluster's tree hung on the port
 check-clock-tree-bad:
 	@mkdir -p $(CHECKS)/clock_tree_bad
 	rm -f $(CHECKS)/clock_tree_bad/failures
 	$(call clock_tree,pe_cluster,ff_n40C_1v95,$(CHECKS)/clock_tree_bad,CHECK_BAD=1)
+	$(call clock_tree,flat,ss_100C_1v60,$(CHECKS)/clock_tree_bad,CHECK_BAD=2)
 	@if [ -e $(CHECKS)/clock_tree_bad/failures ]; then cat $(CHECKS)/clock_tree_bad/failures; exit 1; fi
 
 # No reset on flops at SRAM address, data and mask pins

@@ -16,14 +16,21 @@ set out $::env(OUT)
 if {$design_view ni {pe_cluster read_until_filter flat}} { fail "unknown view $design_view" }
 file mkdir $out
 
-# Flip-flop spread bound at ff (ns)
-# Skew within it needs no hold cell between any two flops: the fastest clock
-# to Q of the scan flops in use (sdfrtp_1, 0.193 ns at 0.05 ns of clock slew
-# and 4 fF, early derate 0.95) plus the least negative hold time (D, -0.030
-# ns) less the 0.05 ns hold uncertainty. Hold is signed off at ff alone, so
-# the ss rows carry no bound.
+# Bounds
+# Within a cluster the flip-flop spread at ff must stay under 0.16 ns, so that
+# no two flops need a hold cell between them: the fastest clock to Q of the
+# scan flops in use (sdfrtp_1, 0.193 ns at 0.05 ns of clock slew and 4 fF,
+# early derate 0.95) plus the least negative hold time (D, -0.030 ns) less
+# the 0.05 ns hold uncertainty. The chain joins neighbouring PEs across the
+# whole cluster, so the bound suits it. The top's flops lie up to 3 mm apart
+# in units that meet only through the registers at their ports, and the few
+# short paths between them are held by the sign-off hold check, so the top's
+# spread is reported without a bound. Flat, the means of the two levels'
+# flops must lie within the top tree's skew bound of 0.2 ns at every corner,
+# since the hop budgets count on both levels being clocked together.
 set spread_bound 0.16
 set bound_corner ff_n40C_1v95
+set level_bound 0.2
 
 # Views, parasitics and constraints
 if {$design_view eq "flat"} {
@@ -68,12 +75,21 @@ if {$design_view eq "flat"} {
     }
 }
 
-# Bad input
+# Bad inputs
 # CHECK_BAD=1 moves one flop's clock pin onto the clk port's net, ahead of
-# the whole tree, so that the spread bound is seen to fail.
-if {[info exists ::env(CHECK_BAD)] && $::env(CHECK_BAD)} {
+# the whole tree, so that the spread bound is seen to fail. CHECK_BAD=2 (flat
+# view) does so with every cluster's root clock buffer, so that the clusters
+# run ahead of the top and the bound on the levels' means is seen to fail.
+if {[info exists ::env(CHECK_BAD)] && $::env(CHECK_BAD) == 1} {
     set flop [lindex [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdf*"] 0]
-    set clock_pin [get_pins [get_full_name $flop]/CLK]
+    set clock_pins [get_pins [get_full_name $flop]/CLK]
+} elseif {[info exists ::env(CHECK_BAD)] && $::env(CHECK_BAD) == 2} {
+    set clock_pins [get_pins u_cluster*/clkbuf_0_clk/A]
+    if {[llength $clock_pins] != 4} { fail "bad input: found [llength $clock_pins] cluster root buffers, not 4" }
+} else {
+    set clock_pins {}
+}
+foreach clock_pin $clock_pins {
     set port_net [get_nets -of_objects [get_ports clk]]
     disconnect_pin [get_nets -of_objects $clock_pin] $clock_pin
     connect_pin $port_net $clock_pin
@@ -153,6 +169,7 @@ if {![dict size $groups]} { fail "no clock reaches a register" }
 set summary [open $out/${design_view}_$corner.summary w]
 set detail [open $out/${design_view}_$corner.pins w]
 set failures {}
+set means [dict create]
 set order {flip-flops "top flip-flops" "cluster flip-flops" "clock gates" "SRAM clock pins" "readout clk" "cluster clk pins"}
 foreach name [lsort [dict keys $groups]] {
     set clock_groups [dict get $groups $name]
@@ -177,10 +194,21 @@ foreach name [lsort [dict keys $groups]] {
             puts $detail [format "  %8.3f  %s" {*}$pin]
         }
 
-        if {$group eq "flip-flops" && $corner eq $bound_corner && $spread > $spread_bound} {
+        if {$design_view eq "pe_cluster" && $group eq "flip-flops" && $corner eq $bound_corner && $spread > $spread_bound} {
             lappend failures [format "%s %s %s: flip-flop spread %.3f ns over the bound of %.2f ns (%s at %.3f, %s at %.3f)" \
                 $design_view $corner $name $spread $spread_bound [lindex $pins 0 1] $earliest [lindex $pins end 1] $latest]
         }
+        dict set means $name $group $mean
+    }
+}
+if {$design_view eq "flat"} {
+    set top_mean [dict get $means clk "top flip-flops"]
+    set cluster_mean [dict get $means clk "cluster flip-flops"]
+    set offset [expr {$top_mean - $cluster_mean}]
+    puts [format "flat %s: top flops %.3f ns, cluster flops %.3f ns on average, %+.3f ns apart" $corner $top_mean $cluster_mean $offset]
+    if {abs($offset) > $level_bound} {
+        lappend failures [format "flat %s clk: the levels' flops lie %.3f ns apart on average, over the bound of %.2f ns" \
+            $corner $offset $level_bound]
     }
 }
 close $summary
