@@ -12,16 +12,16 @@ pe_cluster,synth_cells,16235
 pe_cluster,timed_endpoints,18202
 pe_cluster,wire_length_um,718875
 read_until_filter,bench_chunk_cycles,14744
-read_until_filter,cell_area_um2,135040
+read_until_filter,cell_area_um2,134861
 read_until_filter,core_area_um2,5.61077e+06
 read_until_filter,die_area_um2,5.67e+06
-read_until_filter,excepted_endpoints,716
+read_until_filter,excepted_endpoints,720
 read_until_filter,exceptions,8
-read_until_filter,hold_slack_ns,0.067574
+read_until_filter,hold_slack_ns,0.07574
 read_until_filter,max_delays_ns,12.12
 read_until_filter,period_ns,12.12
-read_until_filter,power_mw,187.284
-read_until_filter,setup_slack_ns,1.06479
-read_until_filter,synth_cells,6718
-read_until_filter,timed_endpoints,12030
-read_until_filter,wire_length_um,1.40746e+06
+read_until_filter,power_mw,185.615
+read_until_filter,setup_slack_ns,0.583251
+read_until_filter,synth_cells,6782
+read_until_filter,timed_endpoints,12036
+read_until_filter,wire_length_um,1.36477e+06
