@@ -162,7 +162,7 @@ check-macro-interface-bad: $(ESTIMATED_SPEFS)
 
 # Clock arrival at the flops of each level and of both levels flat
 CLOCK_TREE_VIEWS := pe_cluster read_until_filter flat
-CLOCK_TREE_CORNERS := ss_100C_1v60 ff_n40C_1v95
+CLOCK_TREE_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 # $(call clock_tree,VIEW,CORNER,FOLDER,[ENVIRONMENT])
 define clock_tree
