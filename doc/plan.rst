@@ -499,6 +499,59 @@ workload (``+test=workload``) reads ``CHUNK_CYCLES`` after every result and
 reports the largest as ``FIGURE chunk_cycles``. It measured 14,744, the
 value of the formula.
 
+Size
+----
+
+The specification estimates a cluster at about 16,500 cells and the top's
+own logic at about 13,000, about 79,000 placed cells in all. The locked
+``cells`` limits (33,000 for a cluster, 26,000 for the top) are ceilings at
+twice those estimates. They guard against runaway growth, since synthesis
+settings alone can move a count by about half, and are not a size target.
+
+The top's own logic synthesizes to 6,782 cells, about half its estimate, and
+we plan the top at about 6,800 cells from here on. The estimate was made
+before the top's units were designed. In this design the events, the
+normalized chunk and the spill column live in SRAM, the normalizer works
+serially with one accumulator and a 13-cycle shift-add multiply, and the
+decision keeps one running best, so the top is mostly control and narrow
+datapaths. Nothing was added to reach the old figure, and no function was
+cut.
+
+.. list-table:: Cell counts (synthesized with scan flops not yet swapped
+   in; placed counts without taps, fill, decap and antenna diodes)
+   :header-rows: 1
+   :widths: 28 18 14 20 20
+
+   * - Level
+     - Estimate
+     - Ceiling
+     - Synthesized
+     - Placed
+   * - ``pe_cluster``
+     - 16,500
+     - 33,000
+     - 16,235
+     - 19,410
+   * - ``read_until_filter``, own logic
+     - 6,800 (was 13,000)
+     - 26,000
+     - 6,782
+     - 12,329
+   * - Whole block, four clusters and the top
+     - 72,800 (was 79,000)
+     -
+     - 71,722
+     - 89,969
+
+The synthesized counts are the sign-off command's ``synth_cells`` of the runs
+recorded in ``runs/signoff.csv``, and the placed counts come from
+``make cell-counts`` on the same routed databases. Placement adds the clock
+trees, port buffers, the repair's buffers and the hold cells. That is about
+a fifth more cells in a cluster, and nearly twice the top's own count,
+because the top's nets cross the die and every port and hold path gets its
+buffer. The placed total of 89,969 stands against the specification's
+"about 79,000 placed cells", which counted the estimates as placed cells.
+
 
 Decision and result
 ===================
@@ -1031,7 +1084,7 @@ estimate, derived as follows for the typical corner at 82.5 MHz.
   That gives 19.7 mW of clock, 2 mW of flop outputs and 4.4 mW of logic,
   about 26 mW, or 1.6 uW a cell.
 
-We use 1.6 uW a cell for both levels (the top has about 6,700 cells at
+We use 1.6 uW a cell for both levels (the top has about 6,800 cells at
 synthesis), each SRAM at 6 mW and the readout macro at 4 mW.
 
 .. list-table:: Power budget (estimate, typical corner)
@@ -1216,6 +1269,49 @@ pin at the same time as the top's registers. Flat timing with extracted
 parasitics over both levels (``make check-flat-timing``) checks the skew
 between the trees. ``cfg_clk``
 has a small tree in the south-west, next to the register port.
+
+Insertion delay
+---------------
+
+The cluster's tree is built of ``clkbuf_8`` and ``clkbuf_16`` from a
+``clkbuf_16`` at its clock pin. A stage costs 0.26 to 0.44 ns at ss, and the
+wire between stages almost nothing, so insertion is set by the number of
+stages, and the deepest branch hangs below the shadow chain's single clock
+gate. The top's tree keeps ``clkbuf_4`` too, because without it the tree
+builder made the same placement two to five stages deeper. The top's
+registers are spread over 3 x 1.9 mm and 26 of its branches sit behind
+clock gates, and the ungated branches are padded to match them. The clock
+ports have no port buffer, which had split the top's tree in two.
+
+.. list-table:: Clock arrival at the flip-flops of ``clk`` (mean, and
+   spread in parentheses), from ``make check-clock-tree`` on the signed-off
+   views of ``runs/signoff.csv``
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Flops
+     - ss_100C_1v60
+     - ff_n40C_1v95
+   * - Cluster alone, from its clock pin
+     - 2.464 ns (0.079)
+     - 0.942 ns (0.065)
+   * - Clusters' clock pins at the top
+     - 2.401 to 2.549 ns
+     - 0.927 to 0.986 ns
+   * - Clusters' flops, flat
+     - 4.902 ns
+     - 1.881 ns
+   * - Top's own flops
+     - 5.013 ns (0.443)
+     - 1.863 ns (0.218)
+
+So the two levels' flops are clocked within 0.11 ns of each other on
+average, and every clock path outside the common trunk carries about 5 ns
+at ss under the 5% OCV derate. What bounds the insertion is the cluster's
+stage count (about 2.5 ns) plus the top's trunk to the clusters' pins
+(about 2.5 ns), which the top's own branches then match. One clock gate per
+group of PEs, in place of the cluster's single shadow gate, would take a
+stage or two off both levels and is the next thing to try.
 
 
 Timing budgets
