@@ -10,5 +10,8 @@ PE clusters, built in sky130hd at 82.5 MHz.
   schedule, the floorplan, the power grid and the clocking.
 * `Interface specification <interface.rst>`_ gives the ports, the register
   map, the result word and what happens when requests meet.
+* `Integration notes <integration.rst>`_ give what the chip needs to place
+  the block: pins, supplies, the readout macro's place, clock arrivals, and
+  the port and partition budgets with their measured slack.
 * `Design review <design_review.rst>`_ lists the faults found in the plan,
   their fixes and the runs that cover them.

@@ -1,0 +1,413 @@
+=================
+Integration notes
+=================
+
+``read_until_filter`` is a hard block of 3,000 x 1,890 um for one 512-channel
+half of the readout chip. It holds four copies of the hardened cluster
+``pe_cluster``, seven SRAMs, this half's readout macro ``u_readout`` and the
+two flop stages of the other half's raw-sample bus. These notes give what the
+chip team needs to place it, feed it, clock it and time it. What the block
+does at its ports and registers is specified in the interface specification,
+and how it is built in the design plan.
+
+Figures come from the signed-off views (the cluster at commit 0cdefd7, the
+top at c5e056a, recorded in ``runs/signoff.csv``) unless the text names
+another run. Timing that touches an SRAM rests on the kit's typical-only SRAM
+model, and power and IR drop on the SRAMs' and the readout macro's stated
+power, so those figures are estimates.
+
+
+Outline and orientation
+=======================
+
+The block is a rectangle of 3,000 x 1,890 um (1.59:1), with its core from
+(5.06, 5.44) to (2,994.94, 1,884.56) um. It is meant to be placed R0, with the
+readout macro and its analog supply on the north edge, the raw bus coming in
+from the west and leaving to the east, and the host link, the register port,
+the clocks and the test controls on the south edge.
+
+Inside, the four clusters form a 2 x 2 array (x 660 to 2,940 um, y 40 to
+1,380 um) with 40 um channels, the west column holds the engine's top units
+and raw stage A, the north strip holds the event stores and the readout
+macro, and the east margin holds raw stage B. The design plan, section
+Floorplan, has the details.
+
+The abstract (``read_until_filter.lef``) obstructs every layer from li1 to
+met5 over the whole outline, so no chip wire may cross the block. The chip's
+wires end at the pins below.
+
+
+Pins
+====
+
+Signal pins are drawn at the die edge. Within a bus, bit 0 is at the lowest
+coordinate and the bits follow in order. Every switching port meets a
+``sky130_fd_sc_hd__buf_2`` beside its pin, except ``clk``, ``cfg_clk`` and the
+analog pins.
+
+==========  ==================================================  =====  =====================  =========
+edge        pins                                                layer  position (um)          pitch (um)
+==========  ==================================================  =====  =====================  =========
+west        ``raw_in[71:0]``                                    met3   y 239.7 to 481.1       3.4
+east        ``raw_out[71:0]``, each beside its ``raw_in`` bit   met3   y 239.7 to 481.1       3.4
+south       ``result_valid``, ``result_ready``,                 met2   x 20.01 to 200.33      3.68
+            ``result_data[47:0]``
+south       ``cfg_req``, ``cfg_write``, ``cfg_ack``,            met2   x 230.23 to 531.99     3.68
+            ``cfg_addr[15:0]``, ``cfg_wdata[31:0]``,
+            ``cfg_rdata[31:0]``
+south       ``cfg_clk``, ``cfg_rst_n``                          met2   x 549.93, 560.05       10.12
+south       ``scan_in[7:0]``, ``scan_out[7:0]``                 met2   x 579.83 to 635.03     3.68
+south       ``rst_n``, ``test_mode``, ``clk``, ``scan_en``      met2   x 1,785.03, 1,795.15,
+                                                                       1,800.21, 1,805.27
+north       ``analog_vref``, ``analog_ibias``,                  met4   x 2,410.86, 2,441.22,
+            ``analog_monitor``                                         2,471.58
+north       ``VDDA_west``, ``VDDA_east`` (10 x 10 um)           met5   x 1,900 and 2,970
+west, east  ``VDD``, ``VSS`` strap ends (see Supplies)          met5   y 22.94 to 1,752.5     60 a pair
+==========  ==================================================  =====  =====================  =========
+
+The met2 pins are 0.14 x 0.49 um, the met3 pins 0.8 x 0.3 um and the analog
+met4 pins 0.3 x 0.8 um. ``clk`` sits under the channel between the cluster
+columns, where the tree's trunk starts. Each analog port is 1.25 um east of
+the macro's own pin, inside the gap that the macro's obstruction leaves
+around it.
+
+
+Supplies
+========
+
+Digital supply
+--------------
+
+The chip feeds ``VDD`` and ``VSS`` only at the ends of the block's met5
+straps on the west and east edges. The straps are 5.0 um wide and run east
+to west in pairs, with ``VSS`` 10 um above ``VDD`` (centre to centre) and a
+pair every 60 um. There are 25 ends of each net on each edge, 100 in all.
+
+=====  =========================  ==========================================
+pairs  ``VDD`` centre, y (um)     notes
+=====  =========================  ==========================================
+3      25.44, 85.44, 145.44       below the raw band
+16     480 to 1,380               across the clusters and the west column
+6      1,440 to 1,740             north strip, fed from the west. The straps
+                                  stop at the macro's halo (x = 1,920 um), so
+                                  their east ends are 40 um stubs that feed
+                                  only the east margin.
+=====  =========================  ==========================================
+
+No strap lies between y = 158 and 477.5 um, which leaves met5 free for the
+raw bus, and none above y = 1,752.5 um, which leaves the north edge to
+``VDDA``. Inside the block the met5 straps join the top's met4 straps, the
+clusters' met4 supply pins and the SRAMs' met4 supply stripes at every
+crossing, and top met4 straps reach the readout macro's ring from the south.
+
+The static drop limit of 3% per digital rail is shared out as 2.0% (36 mV)
+in the top's grid and 1.0% (18 mV) inside each cluster, because the drops of
+the two levels add. The analysis takes each SRAM at 6 mW and the readout macro
+at 4 mW, and feeds the grid at the strap ends alone, so any drop in the
+chip's grid up to those ends comes on top of these figures.
+
+===============  ============  ===============================================
+rail             limit         worst drop (typical corner, estimate)
+===============  ============  ===============================================
+top ``VDD``      2.0%, 36 mV   9.23 mV (0.51%), read_until_filter sign-off at
+                               c5e056a
+top ``VSS``      2.0%, 36 mV   9.01 mV (0.50%), same run
+cluster ``VDD``  1.0%, 18 mV   6.43 mV (0.36%), pe_cluster sign-off at 0cdefd7
+cluster ``VSS``  1.0%, 18 mV   6.24 mV (0.35%), same run
+===============  ============  ===============================================
+
+The top's run feeds the grid at its 50 strap ends a rail and counts each
+cluster at its own run's 34.4 mW. The cluster's run feeds it only where the
+top's met5 straps cross a lower-row copy, whose middle lies under the raw
+bus band. A lower cluster's worst cell therefore sees about 0.85% in all
+(``runs/2026-12-21-static-ir.rst``). The sign-off power of the top's run is
+185.6 mW for the whole block (workload activity, typical corner, estimate),
+about 103 mA at 1.8 V.
+
+Analog supply
+-------------
+
+``VDDA`` is the readout macro's analog 1.8 V. It enters on the two met5 pins
+on the north edge, one on each side of the macro, and each pin runs on its
+own met5 strap along the north edge to the macro's ``VDDA`` pin on that side.
+The two pins meet only inside the macro, so the chip should feed both.
+``VDDA`` is never joined to ``VDD``, and LVS keeps it on its own net. The
+digital straps end 137 um short of the north edge, so ``VDDA`` crosses none
+of them.
+
+
+Readout macro
+=============
+
+``u_readout`` (``readout_macro``, 1,000 x 450 um) is placed R0 at
+(1,940, 1,440) um, so it spans x 1,940 to 2,940 um and abuts the north edge.
+Its 20 um halo (x 1,920 to 2,960 um, y 1,420 to 1,890 um) holds no cell. No
+top wire or strap crosses the macro or its halo on any layer. The only top
+metal inside the halo ends on the macro's pins: the signal wires to its south
+pins, the met4 straps to its supply stubs, the met5 ``VDDA`` straps and the
+analog stubs on the north edge. The registers beside its digital pins sit in
+the 40 um strip below the halo.
+
+==============================================  =====  =================================
+macro pins                                      layer  position in the macro (um)
+==============================================  =====  =================================
+``event_valid``, ``event_read_start``,          met2   south edge, x 29.99 to 97.15
+``event_channel[8:0]``, ``event_level[11:0]``,
+``eject_valid``, ``eject_channel[8:0]``
+``clk``                                         met2   south edge, x 499.65
+``analog_vref``, ``analog_ibias``,              met4   north edge, x 469.16, 499.52,
+``analog_monitor``                                     529.88
+``VPWR``, ``VGND``                              met4   ring, ``VPWR`` stubs to the south
+                                                       edge at x 197.5, 397.5, 597.5 and
+                                                       797.5 (5 um wide)
+``VDDA``                                        met5   west and east edges, y 436 to 446
+==============================================  =====  =================================
+
+The macro has no layout yet. In the block's merged GDS its cell
+``readout_macro`` holds only the pins and labels of its LEF, and the block's
+DRC and LVS treat it as a black box. When the analog team's layout replaces
+that cell, these must hold:
+
+* The layout's cell is named ``readout_macro``, with the 1,000 x 450 um
+  outline and its origin at the lower left corner.
+* Every pin is at the place and on the layer given in
+  ``macro/readout_macro.lef``.
+* The layout keeps its metal within the LEF's obstructions. The block's wires
+  reach into the openings that the obstructions leave around the signal pins,
+  the ``VPWR`` stubs, the ring's outer edge and the ``VDDA`` pins.
+* Its timing and power stay within the macro's Liberty views and 4 mW, or the
+  block's timing and IR checks are run again with new views.
+
+DRC then runs again on the merged GDS with the real cell, and the block's LVS
+runs again with the macro's netlist in place of the black box, which also
+shows that ``VDDA`` stays apart from ``VDD``. Neither has been run yet.
+
+
+Clocks
+======
+
+The block has two clocks, ``clk`` (12.12 ns, 82.5 MHz) and ``cfg_clk``
+(50 ns, 20 MHz), which are asynchronous to each other. In scan shift both run
+at 40 ns (25 MHz). Arrivals below are counted from the clock port, late at ss
+and tt (setup) and early at ff (hold).
+
+=============================================  ============  ============  ============
+pins                                           ss (ns)       tt (ns)       ff (ns)
+=============================================  ============  ============  ============
+``clk`` at the top's flops, mean of 1,903      5.013         2.789         1.863
+``cfg_clk`` at its flops, mean of 87           1.380         0.780         0.527
+cluster ``clk`` pins (four)                    2.40 to 2.55  1.37 to 1.46  0.93 to 0.99
+cluster flops, from its own ``clk`` pin        2.42 to 2.50  1.35 to 1.43  0.90 to 0.97
+SRAM clock pins of the top (six)               4.79 to 5.21  2.71 to 2.93  1.81 to 1.96
+readout macro ``clk``                          4.795         2.693         1.803
+=============================================  ============  ============  ============
+
+The figures are from ``make check-clock-tree`` on the signed-off views
+(cluster at 0cdefd7, top at c5e056a, the sign-off command's parasitics).
+Each is the rising edge's arrival midway between its early and late value,
+which with the 0.95 and 1.05 derates is the arrival without OCV.
+
+Port budgets count from the mean clock arrival at the block's registers, not
+from the clock port. At ss, for example, a ``raw_in`` bit may change up to
+6.0 ns after the clock reaches the registers, about 11.6 ns after the edge at
+the ``clk`` pin. The chip's tree should therefore reach ``clk`` earlier than
+the chip's registers on these paths by the mean arrival in the table, as the
+top does for its clusters. The readout macro's timing already counts its
+1.2 ns of internal insertion, so its pin is balanced with the registers.
+
+The constraints take as reference the register whose arrival lies nearest the
+mean. ``make handoff`` writes an SDC for each level, mode and corner
+(``LEVEL_MODE_CORNER.sdc``) in which every port delay is a plain number
+against the clock port, with the reference register and its early and late
+arrival in a comment. For the cluster at ss the reference is at 2.2934 ns
+early and 2.5348 ns late, so its 8.26 ns outside budget becomes
+``set_input_delay -max 10.7948`` and ``set_output_delay -max 5.7252``.
+
+The register port crosses between the clocks. The request level enters
+``clk`` through a two-flop synchronizer and the acknowledge level returns
+through another into ``cfg_clk``. Address, write data and read data are held
+by the handshake while they cross, so they cross as qualified data. Each of
+these paths is bounded to one ``clk`` period with ``set_max_delay
+-ignore_clock_latency`` and has no hold check. No phase relation between the
+two clocks is needed.
+
+
+Port budgets
+============
+
+An input budget is how long after the reference arrival the input may still
+change, and an output budget is how long before the next edge the receiver
+needs the output. Minimum delays are 0 on every port. Every input is driven
+by a ``sky130_fd_sc_hd__buf_2`` and every output drives 20 fF, with a
+0.75 ns transition limit.
+
+=========================================================  =========  ===================  =========
+ports                                                      clock      ``func``             ``shift``
+=========================================================  =========  ===================  =========
+``raw_in[71:0]``, ``raw_out[71:0]``                        clk        6.0 ns               10 ns
+``result_valid``, ``result_data[47:0]``, ``result_ready``  clk        4.8 ns               10 ns
+``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``,   cfg_clk    20 ns                10 ns
+``cfg_ack``, ``cfg_rdata``
+``rst_n``, ``scan_in[6:0]``, ``scan_out[6:0]``             clk        6.06 ns (half        10 ns
+                                                                      period)
+``cfg_rst_n``, ``scan_in[7]``, ``scan_out[7]``             cfg_clk    25 ns (half period)  10 ns
+``test_mode``, ``scan_en``                                            held at 0            held at 1
+``analog_vref``, ``analog_ibias``, ``analog_monitor``                 none                 none
+=========================================================  =========  ===================  =========
+
+The analog ports are wired straight to the macro's pins and carry no timing.
+
+
+Raw bus
+=======
+
+The other half's 72-bit raw-sample bus passes through exactly two flop
+stages, so ``raw_out`` is ``raw_in`` delayed by two ``clk`` cycles. From the
+launch flop in the other half, west of the block, to the capture flop east
+of it, the path takes three cycles.
+
+* Stage A (72 ``sdfxtp_4`` scan flops) sits in the west column beside the
+  ``raw_in`` pins, at x 48 to 219 um. The path from the pin has
+  12.12 - 6.0 - 0.36 = 5.76 ns.
+* From stage A the bus crosses the lower cluster row on met5, in the band
+  that the top's straps leave free (y 158 to 477.5 um). The clusters use met1
+  to met4 only, so no repeater can stand over them. Each wire is driven into
+  the crossing by a ``sky130_fd_sc_hd__clkbuf_16`` at its west end, at x = 607
+  to 631 um just west of ``u_cluster3`` (one was moved to x = 370 um by
+  legalization), and the crossing nets are kept from further buffering.
+  Stage A to stage B has the whole cycle less the uncertainty, 11.76 ns.
+* Stage B sits in the east margin beside the ``raw_out`` pins, at x 2,960 to
+  2,984 um, and has 5.76 ns to the pin.
+
+The stage flops have no reset, so the bus keeps flowing through either reset,
+and ``raw_out`` is unknown only for the first two cycles after power-up. They
+are scan flops like all others, so in scan shift ``raw_out`` carries scan
+data.
+
+
+Scan
+====
+
+Every flop is a mux-D scan flop. There are eight chains, from ``scan_in[i]``
+to ``scan_out[i]``. ``test_mode`` and ``scan_en`` are static in each mode:
+both 0 in ``func`` and both 1 in ``shift``. In ``shift`` both clock ports run
+at 40 ns (25 MHz) and ``scan_en`` holds every clock gate open. No chain mixes
+``clk`` and ``cfg_clk``, so there are no lockup latches. With ``test_mode`` = 1
+the reset synchronizers are bypassed and the reset pins act directly.
+
+=======  =========  ==========================  =========================================
+chain    clock      flops                       path
+=======  =========  ==========================  =========================================
+0 to 3   clk        3,749, 3,750, 3,750, 3,818  chain i of ``u_cluster0`` to
+                                                ``u_cluster3`` in chain order (901, 901,
+                                                901 and 900 flops in each), then top flops
+4 to 6   clk        392, 392, 464               top flops
+7        cfg_clk    87                          the register port's front end
+=======  =========  ==========================  =========================================
+
+The flop counts are from the scan shift check (``make check-scan``,
+``chains.txt``), which shifts a pattern through every chain of the routed
+netlists and passed at both levels. The longest chain takes 3,818 shift
+cycles, about 153 us at 25 MHz.
+
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``cfg_rst_n`` the register port's front
+end. Both are active low, asserted asynchronously and released through a
+two-flop synchronizer in their own clock domain, and the clusters take the
+synchronized core reset. Either reset may be asserted alone at any time, also
+in mid-traffic, and the two may be released in either order.
+
+A core reset alone stops the engine, empties the slots and the result queue,
+returns every register to its reset value and sets ``STATUS.core_reset``,
+while the SRAMs keep the reference. While it lasts, ``result_valid`` and
+``eject_valid`` are 0, macro events are ignored and the register port gives
+no acknowledge. A configuration reset alone clears only the register port's
+front end, and the core keeps running. Neither touches the raw bus. The
+timing of the release, the first cycle after it and the fate of an access
+held across a reset are given in the interface specification, section
+Clocks, resets and modes, and the registers in its section Register port.
+
+
+Partition budgets
+=================
+
+Each path between two clusters runs from a register in the sending cluster
+to a register in the receiving one. It is split as 3.5 ns inside the sender,
+4.76 ns at the top for the hop, 3.5 ns inside the receiver and the 0.36 ns
+setup uncertainty, which makes 12.12 ns. The cluster's constraints therefore
+put 12.12 - 3.5 - 0.36 = 8.26 ns outside every port in ``func``, and 10 ns in
+``shift``. Where a hop starts or ends at a top register, the top has the
+whole 8.26 ns.
+
+=================  ====  ==================  =============================================
+cluster ports      pins  inside the cluster  at the top, per hop (``func``)
+=================  ====  ==================  =============================================
+``chain_in_*``     59    3.5 ns              4.76 ns, 8.26 ns from tile control
+``chain_out_*``    59    3.5 ns              4.76 ns, 8.26 ns into decision and spill
+``ref_in_*``       46    3.5 ns              4.76 ns, 8.26 ns from control
+``ref_out_*``      46    3.5 ns              4.76 ns, unused at ``u_cluster3``
+``scan_in[3:0]``   4     3.5 ns              4.76 ns, 2.2 ns from the ``scan_in`` ports
+``scan_out[3:0]``  4     3.5 ns              4.76 ns, 8.26 ns into top flops
+``rst_n``          1     3.5 ns              8.26 ns from the core reset synchronizer
+=================  ====  ==================  =============================================
+
+The flat timing check (``make check-flat-timing``, on the signed-off views
+with the sign-off command's parasitics) links both levels with their extracted parasitics and reports
+the worst path through each port group of each cluster. The slack is that of
+the whole path from register to register, so it shows that the hop and both
+inside parts fit together but does not split them. ``chain_out`` of one
+cluster and ``chain_in`` of the next are the same hop seen from either end.
+
+=============  ==============  ==============  ==============  ==============
+ss / ff (ns)   ``u_cluster0``  ``u_cluster1``  ``u_cluster2``  ``u_cluster3``
+=============  ==============  ==============  ==============  ==============
+chain_in       7.599 / 0.336   8.127 / 0.209   7.947 / 0.416   7.936 / 0.287
+chain_out      8.127 / 0.209   7.947 / 0.416   7.936 / 0.287   1.411 / 0.455
+ref_in         6.859 / 0.353   7.716 / 0.403   7.151 / 0.687   7.523 / 0.478
+ref_out        7.716 / 0.403   7.151 / 0.687   7.523 / 0.478   no path
+scan_in        2.361 / 0.274   8.756 / 0.371   8.147 / 0.624   8.560 / 0.448
+scan_out       8.756 / 0.371   8.147 / 0.624   8.560 / 0.448   8.495 / 0.561
+rst_n          5.330 / 1.136   2.031 / 2.224   1.951 / 2.251   5.555 / 1.064
+=============  ==============  ==============  ==============  ==============
+
+Each cell gives the worst setup slack at ss_100C_1v60 and the worst hold
+slack at ff_n40C_1v95, both in ``func``. The hops between clusters keep more
+than 6.8 ns of setup slack, so their wires use far less than their 4.76 ns.
+The smaller figures belong to paths that lie mostly in the top:
+``u_cluster3`` into the decision's ``tile_position`` register, the
+``scan_in[0]`` port into ``u_cluster0`` and the recovery of the reset tree.
+Over the whole block the check gives setup +0.580 ns at ss and hold
++0.076 ns at ff (``scan_in[7]`` into the register port), with no failing
+endpoint of 42,480.
+
+The top's tree reaches each cluster's ``clk`` pin earlier by the cluster's
+own insertion delay, which the tree builder takes from the cluster's timing
+model, so the registers of both levels are clocked together. With the figures
+of the clock table, the clusters' flops see the clock at 4.902 ns on average
+at ss, against 5.013 ns at the top's flops, and at 1.881 against 1.863 ns at
+ff. The clock check holds the two means within 0.2 ns at every corner.
+
+
+Known limits
+============
+
+* The SRAMs have a typical timing view only. The constraints time them at
+  every corner with a derate of 10% either way (0.90 early, 1.10 late) in
+  place of the cells' 5%, and every figure on a path through an SRAM, like
+  the power and IR figures, is an estimate.
+* The readout macro has no layout, and DRC and LVS with its real cell have
+  not been run (see Readout macro).
+* The raw bus has one ``clkbuf_16`` repeater on each wire at the west end of
+  its met5 crossing, which the plan had hoped to avoid. The chip sees only
+  the pins and budgets above.
+* The static drop is computed at the typical corner with ideal sources at
+  the strap ends. The chip's own grid and package up to those ends come on
+  top.
+* The clock reaches the block's flops about 5 ns after its pin at ss, so
+  every clock path outside the common trunk carries that much under the 5%
+  OCV derate. The design plan, section Clock tree, says what bounds it.
+
+The open items of the block as a whole are listed in the README.
