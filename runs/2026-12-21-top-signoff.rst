@@ -90,3 +90,16 @@ flat hold, func ff     before repair   with repair
 WNS (ns)               -0.026          +0.070
 top electrical         pass            fail (2 pins)
 =====================  ==============  ==============
+
+Corrections
+-----------
+
+Three statements above were found wrong at closure. The flat mean clock
+arrival at ff lies earlier than the top's own, not later, which is why flat
+hold was worse (``runs/2026-12-21-flat-hold-eco.rst``). The registers of
+both levels were not clocked within about 0.1 ns: flat at ss the clusters'
+flops sat at 5.548 to 5.832 ns and the top's at 5.744 to 6.173 ns
+(``runs/2026-12-21-clock-and-placement.rst``). And the command does count
+the clusters' current at the top when their own run matches their GDS; the
+0.089% came from feeding every met5 strap over its whole length
+(``runs/2026-12-21-static-ir.rst``).
