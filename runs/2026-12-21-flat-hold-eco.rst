@@ -70,3 +70,37 @@ The worst flat hold paths are now the register port's inputs on ``cfg_clk``
 (``scan_in[7]``, ``cfg_req``), not the raw bus. The top's own sign-off hold
 stayed at +0.076 ns, and no slew or capacitance limit was broken. Row ``flat_timing`` has left
 ``signoff/pending``.
+
+Second use: the top's last limits and an SRAM antenna
+-----------------------------------------------------
+
+The top's first whole sign-off after the stage landed (commit 37590fe)
+failed two checks::
+
+    fail nets: 1 nets break an antenna rule: net934 on met3 at
+        u_capture.u_event_store.u_event_store1.u_sram/addr0[5] (ratio 518.00, at most 400.00)
+    fail slew/func/ss_100C_1v60: 2 pins over; worst antbuf8863/A 1.355 ns (at most 0.75),
+        load_slew8844/X 1.307 ns (at most 0.75)
+
+The slew is on the scan enable tree: a ``buf_4`` at the south pins drove
+1.7 mm of wire to the east margin. Repair with the case analysis lifted
+cannot keep its rounds there, because the shift paths then read 7 ns short at
+the functional period and every round is taken back, while with the case
+analysis on it sees no slew on that tree. The router's antenna check passes
+an SRAM input behind a diode anywhere on its net, so the repeater step of
+detailed routing never saw the pin. The stage now runs ``repair_design``
+with the test controls free (it weighs limits alone), repeats the antenna
+rounds after its reroutes, checks the written DEF in OpenROAD, and puts a
+buffer beside each SRAM input that still breaks a rule (one, ``addr0[5]``).
+The whole sign-off of the top at c5e056a then passed, with 94 cells added
+by the stage, all listed in ``eco.changes.rpt``.
+
+==========================  ===========  ===========
+top sign-off                37590fe      c5e056a
+==========================  ===========  ===========
+antenna                     1 net        pass
+slew at ss, worst           1.355 ns     pass
+setup at ss                 +0.583 ns    +0.583 ns
+hold at ff                  +0.076 ns    +0.076 ns
+verdict                     FAIL         PASS
+==========================  ===========  ===========

@@ -23,6 +23,9 @@ date   level       PE_COUNT  stage reached       WNS ns  TNS ns  hold ns  ovfl  
 12-21  pe_cluster  36        sign-off, PASS      +0.413  0       +0.085   0       0    211,206
 12-21  top         36        sign-off, repair    n/a     n/a     n/a      0       n/a  n/a
 12-21  top         36        sign-off, PASS      +1.065  0       +0.068   0       0    135,040
+12-21  pe_cluster  36        sign-off, PASS      +0.812  0       +0.052   0       0    208,992
+12-21  top         36        sign-off, full 2    +0.583  0       +0.076   0       0    134,160
+12-21  top         36        sign-off, PASS      +0.583  0       +0.076   0       0    134,861
 =====  ==========  ========  ==================  ======  ======  =======  ======  ===  =======
 
 Top area counts the top's own cells only; the clusters come as blocks. The
@@ -30,3 +33,10 @@ two PASS rows are the runs of ``make signoff RECORD=--record`` (pe_cluster at
 commit f661366, read_until_filter at b978300) whose figures stand in
 ``runs/signoff.csv``. The top's "repair" run tried a raw bus hold repair for
 flat timing and failed the slew limit on one raw bus wire; it was reverted.
+
+The last three rows are the closure runs, after the ECO stage, the new clock
+trees, the repeaters taken off macros and the IR feed points: the cluster at
+commit 0cdefd7, then the top at 37590fe, which failed an antenna at an SRAM
+input and one scan enable net's slew (``runs/2026-12-21-flat-hold-eco.rst``
+and the ECO's commit e098fbb give the fix), and the top again at c5e056a.
+These PASS rows now stand in ``runs/signoff.csv``.
