@@ -13,66 +13,73 @@ bank each), three more SRAMs and the readout macro.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of pe_cluster at commit f661366
-and of read_until_filter at commit b978300 (no design, flow or constraint
-file differs between the two) and from the project's own checks on the same
-views (`make checks`). Timing that touches an SRAM rests on the kit's typical-only
+Figures come from the whole sign-off runs of pe_cluster at commit 0cdefd7
+and of read_until_filter at commit c5e056a (recorded in `runs/signoff.csv`;
+no design, flow or constraint file differs between the two and the
+commits after them) and from the project's own checks on the same views
+(`make checks`). Timing that touches an SRAM rests on the kit's typical-only
 SRAM model (timed with a 10% derate), and power and IR drop on the SRAMs'
 and the readout macro's stated figures, so those figures are estimates.
 
 | target | specification | pe_cluster | read_until_filter |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS (28 checks) | PASS (30 checks) |
-| core clock, setup at ss_100C_1v60, 5% OCV, 0.36 ns | 12.12 ns | +0.413 ns | +1.065 ns |
-| hold at ff_n40C_1v95, 0.05 ns | >= 0 | +0.085 ns | +0.068 ns |
-| scan shift at 25 MHz, setup / hold | >= 0 | +17.34 / +0.085 ns | +2.98 / +0.068 ns |
-| flat timing over both levels, setup ss / hold ff | >= 0 | | +0.498 ns / **-0.026 ns (open)** |
+| sign-off | SIGNOFF PASS | PASS (29 checks) | PASS (30 checks) |
+| core clock, setup at ss_100C_1v60, 5% OCV, 0.36 ns | 12.12 ns | +0.812 ns | +0.583 ns |
+| hold at ff_n40C_1v95, 0.05 ns | >= 0 | +0.052 ns | +0.076 ns |
+| scan shift at 25 MHz, setup / hold | >= 0 | +17.54 / +0.052 ns | +4.474 / +0.076 ns |
+| flat timing over both levels, func setup ss / hold ff | >= 0 | | +0.580 / +0.076 ns |
+| flat timing over both levels, shift setup ss / hold ff | >= 0 | | +4.473 / +0.076 ns |
 | readout macro interface at ss and ff | meets its model | | pass at both corners |
-| static IR drop (typical corner) | 1.0% / 2.0% | 0.93% | 0.09% |
+| static IR drop, VDD / VSS (typical corner, fed at the chip's feed points) | 1.0% / 2.0% of 3% | 0.36% / 0.35% | 0.51% / 0.50% (clusters' current included) |
 | chunk time, full reference | at most 26,000 cycles | | 14,744 cycles |
-| cells after synthesis | about 16,500 / 13,000 | 16,235 (PE_COUNT 36) | 6,718 (clusters and macros not counted) |
-| cluster utilization (cells over core less bank and halo) | 50% | 49.9% at floorplan, 53.8% placed | |
-| outline | about 1.6:1 | 1,120 x 650 um | 3,000 x 1,890 um (1.59:1) |
+| cells after synthesis (estimate, ceiling) | 16,500, 33,000 / 6,800, 26,000 | 16,235 (PE_COUNT 36) | 6,782 (own logic) |
+| placed cells, without taps, fill, decap and diodes | about 79,000 in all | 19,410 | 12,329 own; 89,969 in all |
+| cluster utilization (cells over core less bank and halo) | 50% | 49.9% at floorplan, 53.7% placed | |
+| outline | about 1.6:1, fixed at RTL freeze | 1,120 x 650 um (728,000 um2) | 3,000 x 1,890 um (5,670,000 um2) |
 | channels between clusters | at most 40 um | | 40 um |
 | routing layers | met1-met4 / met5 | met4 | met5 |
+| legalization moves over 100 um | none but ties and cells out of a macro's halo | 1 (tie) | 2 (a tie, and a cell out of the spill's halo) |
+| clock arrival at the flops, mean at ss / ff | levels together | 2.46 / 0.94 ns from the cluster pin | 5.01 / 1.86 ns; clusters' flops 4.90 / 1.88 ns flat |
 | DRC, LVS (VDDA apart from VDD) | clean | clean | clean |
-| power, workload | | 34.9 mW | 187.3 mW (clusters, SRAMs and macro included) |
+| power, workload | | 34.4 mW | 185.6 mW (clusters, SRAMs and macro included) |
 
 ## Status
 
-Both levels are routed to GDS and give SIGNOFF PASS (see the table for the
-commits). The design is not signed off yet: of the project's own checks,
-flat timing over both levels misses hold at ff by 0.026 ns, while scan
-shift, reset X, macro interface, clock tree and the reference bank's pin
-check pass. RTL is frozen at commit 96d2e8c: from there on an RTL change
-needs a reason from a report, a review or a failing test.
+Both levels are routed to GDS and give SIGNOFF PASS with the locked outline
+goals, and every one of the project's own checks passes on the same views:
+scan shift through every chain, four-state reset, flat timing over both
+levels in both modes, the macro interface at ss and ff, clock arrival at the
+flops, no reset at the SRAM pins, the hand-off SDC against the constraints,
+and the floorplan check. `signoff/pending` is empty. RTL was frozen at
+commit 96d2e8c; the one change since (commit 43e2f15, the acknowledge of a
+reference write whose request drops during its settle) has a failing
+testbench run as its reason (`runs/2026-12-21-cfg-reset-settle.rst`).
 
-Closed: specification, reference model, RTL of both levels at full size
-(`PE_COUNT` 36, chosen at the first synthesis, `runs/2026-12-21-pe-count.rst`),
-both testbenches with coverage and mutants, constraints for `func` and
-`shift`, the flow from synthesis to GDS at both levels, and the project's
-own checks (scan shift through every chain, four-state reset, flat timing,
-macro interface, clock tree, no reset at the reference bank's pins), which
-all run and all pass but flat timing.
+Closed at this stage: flat hold on `raw_in` (an ECO stage at both levels,
+`runs/2026-12-21-flat-hold-eco.rst`); static IR fed at the chip's feed
+points with the clusters' current (`runs/2026-12-21-static-ir.rst`);
+legalization moves and clock figures at the flops
+(`runs/2026-12-21-clock-and-placement.rst`); the configuration reset during
+a reference write's settle; cell counts against the plan (design plan,
+section Size); the worst paths on record (`runs/2026-12-21-worst-paths.rst`);
+the hand-off views with plain SDC and a manifest (`make handoff`).
 
-Open:
+Open, with reasons:
 
-* The locked limits plan 33,000 and 26,000 cells, twice the requirements'
-  sizes; the row in `signoff/pending` says so.
-* The raw bus needs a `clkbuf_16` at the west end of its met5 crossing, one
-  repeater on each wire beside the lower cluster row.
-* In the first top placement, legalization moved about 700 cells more than
-  100 um, mostly repeaters in the channels; not measured since.
-* A configuration reset during the 12 cycles in which a reference write
-  settles can let one `cfg_ack` cycle through with no request pending; no
-  check covers it.
-* Flat timing over both levels misses hold at ff by 0.026 ns on seven
-  `raw_in` inputs, where the top alone passes; a repair was tried and
-  reverted (`runs/2026-12-21-top-signoff.rst`, row `flat_timing` in
-  `signoff/pending`).
-* Six top mutants survive (27 of 30 and 17 of 20 caught); the reasons are in
-  `runs/2026-12-21-bench.rst`.
-* The readout macro has no layout view; its GDS cell holds only its pins.
+* The raw bus has a `clkbuf_16` repeater on each wire at the west end of its
+  met5 crossing, which the plan had hoped to avoid; a flop alone could not
+  drive the 2.3 mm crossing within the slew limit.
+* The clock reaches the flops about 5 ns after its pin at ss, all of it
+  under OCV outside the common trunk. One clock gate per group of PEs in
+  place of the cluster's single shadow gate would shorten both levels' trees
+  and is the next thing to try; it needs an RTL change.
+* Five top mutants survive (27 of 30 and 18 of 20 caught); no legal test
+  reaches them, with the reasons in `runs/2026-12-21-bench.rst`.
+* The readout macro has no layout view; its GDS cell holds only its pins, and
+  DRC and LVS with the analog team's cell are still to be run
+  (`doc/integration.rst`, section Readout macro).
+* Static IR is computed at the typical corner with ideal sources at the
+  strap ends; the chip's grid and package come on top.
 
 Run records are in `runs/`, with the run table in `runs/runs.rst`.
 
@@ -82,8 +89,9 @@ The project needs the sign-off command `signoff` (version 1.6d), which is
 the project's sign-off: only SIGNOFF PASS is signed off. Synthesis, place
 and route, simulation and equivalence run on the tools that `tools/`
 names, with their versions, in `tools/README.rst`. Beside them the flow uses
-OpenROAD (pictures), OpenSTA, KLayout (GDS merge), Verilator, Yosys and
-Python 3 with the standard library.
+OpenROAD (pictures, the hand-off SDC and the ECO's SRAM antenna check),
+OpenSTA, KLayout (GDS merge), Verilator, Yosys and Python 3 with the
+standard library.
 
 ## Building and testing
 
@@ -91,8 +99,13 @@ Python 3 with the standard library.
 |---|---|
 | `make ci` | the test command: model self-check, macro view check, sign-off's lock, design, bench and mutant checks at both levels, the cluster through placement with its floorplan check and equivalence, and `signoff run --early` at both levels |
 | `make flow-cluster`, `make flow-top` | each level through detailed placement |
-| `make final` | both levels through routing, fill and GDS, with the cluster's views |
-| `make checks` | the project's own checks on the final views (scan shift, reset X, flat timing, macro interface, clock tree) |
+| `make final` | both levels through routing, the ECO stage, fill and GDS, with the cluster's views |
+| `make checks` | the project's own checks on the final views (scan shift, reset X, flat timing, macro interface, clock tree, SRAM pins) |
+| `make check-bad-inputs` | each own check on a bad input, which it must refuse |
+| `make handoff` | both levels, their views, flat timing on the hand-off parasitics, and `build/handoff` with GDS, LEF, Liberty and SPEF per corner, netlists, plain SDC per mode and corner, the readout macro's views and a manifest |
+| `make check-handoff-sdc` | times each level with the hand-off SDC and with the project's constraints, and fails unless every port agrees within 1 ps |
+| `make power-sources` | the IR feed points from the top's grid, against the committed ones |
+| `make cell-counts`, `make worst-paths`, `make flat-excerpt` | placed cell counts, and the path excerpts under `runs/excerpts` |
 | `make signoff` | every level rebuilt from a clean checkout and signed off, then the project's own checks |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
@@ -103,13 +116,13 @@ when the content of its inputs changes.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), port and register interface (`interface.rst`), design review (`design_review.rst`) |
+| `doc/` | specification (`plan.rst`), port and register interface (`interface.rst`), integration notes with partition budgets (`integration.rst`), design review (`design_review.rst`) |
 | `rtl/` | RTL, one module per file |
 | `macro/` | readout macro LEF, Liberty and stub, and their generator |
 | `model/` | reference model and test case generator |
 | `tb/`, `tests/cases/` | testbenches and generated cases |
 | `constraints/` | SDC of each level, modes func and shift |
-| `flow/` | layout scripts, one per stage, and the floorplan check |
+| `flow/` | layout scripts, one per stage (ECO included), the floorplan check and the hand-off scripts |
 | `checks/` | the project's own checks beside the sign-off command |
 | `signoff/` | sign-off configurations, the specification's limits and open items |
 | `runs/` | run table, run records, layout pictures and report excerpts |
