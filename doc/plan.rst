@@ -1338,10 +1338,10 @@ hop at the top and 3.5 ns inside the receiving cluster, which with the
      - func
      - 3.5 ns from the register
      - 4.76 ns to another cluster, 8.26 ns to a top register
-   * - ``scan_in``, ``scan_out``
+   * - Every data port (input and output delay 10 ns)
      - shift
+     - 29.64 ns
      - 10 ns
-     - 19.64 ns
    * - ``test_mode``, ``scan_en``
      - both
      - constant in each mode
