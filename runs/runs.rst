@@ -26,6 +26,8 @@ date   level       PE_COUNT  stage reached       WNS ns  TNS ns  hold ns  ovfl  
 12-21  pe_cluster  36        sign-off, PASS      +0.812  0       +0.052   0       0    208,992
 12-21  top         36        sign-off, full 2    +0.583  0       +0.076   0       0    134,160
 12-21  top         36        sign-off, PASS      +0.583  0       +0.076   0       0    134,861
+12-21  pe_cluster  36        release 1.0, PASS   +0.812  0       +0.052   0       0    208,992
+12-21  top         36        release 1.0, PASS   +0.583  0       +0.076   0       0    134,861
 =====  ==========  ========  ==================  ======  ======  =======  ======  ===  =======
 
 Top area counts the top's own cells only; the clusters come as blocks. The
@@ -39,4 +41,6 @@ trees, the repeaters taken off macros and the IR feed points: the cluster at
 commit 0cdefd7, then the top at 37590fe, which failed an antenna at an SRAM
 input and one scan enable net's slew (``runs/2026-12-21-flat-hold-eco.rst``
 and the ECO's commit e098fbb give the fix), and the top again at c5e056a.
-These PASS rows now stand in ``runs/signoff.csv``.
+These PASS rows now stand in ``runs/signoff.csv``. The release rows are
+``signoff run --release`` on views rebuilt from a clean clone of commit
+e27ea07 (``runs/2026-12-21-release-1.0.rst``).

@@ -11,19 +11,24 @@ bank each), three more SRAMs and the readout macro.
 
 ![Top level after detailed routing](runs/pictures/read_until_filter.png)
 
+Release 1.0 is commit e27ea07: both levels rebuilt from a clean clone of it
+give SIGNOFF PASS under `signoff run --release`, with nothing open
+(`runs/2026-12-21-release-1.0.rst`). `make handoff` builds the views that
+chip integration takes, described in `doc/integration.rst`.
+
 ## Targets and results
 
-Figures come from the whole sign-off runs of pe_cluster at commit 0cdefd7
-and of read_until_filter at commit c5e056a (recorded in `runs/signoff.csv`;
-no design, flow or constraint file differs between the two and the
-commits after them) and from the project's own checks on the same views
-(`make checks`). Timing that touches an SRAM rests on the kit's typical-only
+Figures come from the release runs of commit e27ea07 (`signoff run
+--release` on views rebuilt from a clean clone, which matched the runs
+recorded in `runs/signoff.csv` within 2%; no design, flow or constraint file
+differs between e27ea07 and the later commits) and from the project's own
+checks on the same views (`make checks`). Timing that touches an SRAM rests on the kit's typical-only
 SRAM model (timed with a 10% derate), and power and IR drop on the SRAMs'
 and the readout macro's stated figures, so those figures are estimates.
 
 | target | specification | pe_cluster | read_until_filter |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS (29 checks) | PASS (30 checks) |
+| sign-off, release bars | SIGNOFF PASS | PASS (30 checks) | PASS (31 checks) |
 | core clock, setup at ss_100C_1v60, 5% OCV, 0.36 ns | 12.12 ns | +0.812 ns | +0.583 ns |
 | hold at ff_n40C_1v95, 0.05 ns | >= 0 | +0.052 ns | +0.076 ns |
 | scan shift at 25 MHz, setup / hold | >= 0 | +17.54 / +0.052 ns | +4.474 / +0.076 ns |
