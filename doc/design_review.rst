@@ -42,7 +42,7 @@ command. Where nothing covers a fix yet, the cell says so and why.
        bench model), ``+test=ref_write_busy`` (a chunk against a reference
        rewritten while idle), cluster ``+test=reset`` and ``+test=case
        +case=cluster_restart``, sign-off gate-level simulation from random
-       start states (not yet run at the top)
+       start states (passes at both levels)
    * - R2
      - The absolute difference is formed one cycle early from the upstream
        event register, but the level switched on the PE's own first flag a
@@ -112,7 +112,7 @@ command. Where nothing covers a fix yet, the cell says so and why.
        edge and the ``VDDA`` pins. ``VDDA`` enters on north-edge pins and
        reaches the macro along the north edge.
      - the top's detailed routing stage (pins reached), sign-off LVS with
-       ``VDDA`` on its own net (not yet run at the top)
+       ``VDDA`` on its own net (passes at the top)
    * - R9
      - The sign-off command's utilisation figure counts the SRAM, so a
        cluster sized at 50% by cell area reads about 70% there.
@@ -131,9 +131,8 @@ command. Where nothing covers a fix yet, the cell says so and why.
        with clusters 1,120 um wide. The spill is centred in its upper part
        with about 90 um on each side, its registers sit at the channel
        mouth, and the raw band runs over the lower cluster row.
-     - the top's global routing stage, not yet without overflow: the first
-       top run still overflows along ``u_cluster0``'s west edge and in the
-       east margin, though detailed routing completes without violations
+     - the top's global routing stage, which ends with no gcell edge short
+       of tracks, and detailed routing with no violation
    * - R11
      - The bench figure was claimed to need the name ``cycles``.
      - rejected
