@@ -57,12 +57,14 @@ $(HANDOFF)/$(1)/$(1)_%.lib: FORCE
 	$$(call take,$(FLOW_BUILD)/$(1)/$(1)_$$*.lib,$(FLOW_BUILD)/$(1)/final.odb)
 
 $(HANDOFF)/$(1)/$(1)_%.spef: FORCE
-	$$(call take,$(FLOW_BUILD)/$(1)/views_$$*.spef,$(FLOW_BUILD)/$(1)/final.odb)
+	$$(call take,$(FLOW_BUILD)/$(1)/views_$$*.spef,$(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/final.def)
 endef
 
-# The top's netlist must also be newer than the cluster views it was built on.
+# The top's netlist must also be newer than its synthesis hash, which changes
+# with the content of the cluster views it was built on. The views' own dates
+# can't serve, because every run of the views stage renews them.
 $(eval $(call handoff_views,pe_cluster))
-$(eval $(call handoff_views,read_until_filter,$(CLUSTER)/pe_cluster.lef $(CLUSTER)/pe_cluster_ss_100C_1v60.lib))
+$(eval $(call handoff_views,read_until_filter,$(TOP)/synth.hash))
 
 $(HANDOFF)/read_until_filter/readout_macro%: FORCE
 	$(call take,macro/readout_macro$*)

@@ -10,7 +10,7 @@ CHECK_TIMEOUT := 1800
 .PHONY: checks check-bad-inputs check-scan check-scan-pe_cluster check-scan-read_until_filter check-scan-bad \
 	check-reset-x check-reset-x-cluster check-reset-x-top check-reset-x-bad \
 	check-flat-timing check-flat-timing-bad check-macro-interface check-macro-interface-bad \
-	check-clock-tree check-clock-tree-bad check-sram-pins check-sram-pins-bad
+	check-clock-tree check-clock-tree-bad check-clock-tree-missing-spef check-sram-pins check-sram-pins-bad
 
 checks: check-scan check-reset-x check-flat-timing check-macro-interface check-clock-tree check-sram-pins
 
@@ -164,12 +164,18 @@ check-macro-interface-bad: $(ESTIMATED_SPEFS)
 CLOCK_TREE_VIEWS := pe_cluster read_until_filter flat
 CLOCK_TREE_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
+# A level view reads its database and its own SPEF, and the flat view both
+# netlists and the SPEFs of both levels.
+# $(call clock_tree_inputs,VIEW,CORNER)
+clock_tree_inputs = $(if $(filter flat,$(1)),\
+	TOP_NETLIST=$(TOP_NETLIST) CLUSTER_NETLIST=$(CLUSTER_NETLIST) \
+	TOP_SPEF=$(call spef,read_until_filter,$(2)) CLUSTER_SPEF=$(call spef,pe_cluster,$(2)),\
+	BUILD_DIR=$(FLOW_BUILD)/$(1) DATABASE=$(if $(filter pe_cluster,$(1)),$(CLUSTER_DATABASE),$(TOP_DATABASE)) \
+	SPEF=$(call spef,$(1),$(2)))
+
 # $(call clock_tree,VIEW,CORNER,FOLDER,[ENVIRONMENT])
 define clock_tree
-	VIEW=$(1) CORNER=$(2) OUT=$(3) BUILD_DIR=$(FLOW_BUILD)/$(1) \
-		DATABASE=$(if $(filter pe_cluster,$(1)),$(CLUSTER_DATABASE),$(TOP_DATABASE)) SPEF=$(call spef,$(1),$(2)) \
-		TOP_NETLIST=$(TOP_NETLIST) CLUSTER_NETLIST=$(CLUSTER_NETLIST) \
-		TOP_SPEF=$(call spef,read_until_filter,$(2)) CLUSTER_SPEF=$(call spef,pe_cluster,$(2)) $(4) \
+	VIEW=$(1) CORNER=$(2) OUT=$(3) $(call clock_tree_inputs,$(1),$(2)) $(4) \
 		timeout $(CHECK_TIMEOUT) $(call place_and_route,checks/clock_tree.tcl,$(3)/$(1)_$(2).log) \
 		&& grep -q '^clock tree .*: pass' $(3)/$(1)_$(2).log \
 		|| echo "$(1) $(2): see $(3)/$(1)_$(2).log" >> $(3)/failures
@@ -195,6 +201,13 @@ check-clock-tree-bad:
 	$(call clock_tree,pe_cluster,ff_n40C_1v95,$(CHECKS)/clock_tree_bad,CHECK_BAD=1)
 	$(call clock_tree,flat,ss_100C_1v60,$(CHECKS)/clock_tree_bad,CHECK_BAD=2)
 	@if [ -e $(CHECKS)/clock_tree_bad/failures ]; then cat $(CHECKS)/clock_tree_bad/failures; exit 1; fi
+
+# The flat view with the cluster's parasitics missing
+check-clock-tree-missing-spef:
+	@mkdir -p $(CHECKS)/clock_tree_missing_spef
+	rm -f $(CHECKS)/clock_tree_missing_spef/failures $(CHECKS)/clock_tree_missing_spef/pe_cluster.spef
+	$(call clock_tree,flat,ss_100C_1v60,$(CHECKS)/clock_tree_missing_spef,CLUSTER_SPEF=$(CHECKS)/clock_tree_missing_spef/pe_cluster.spef)
+	@if [ -e $(CHECKS)/clock_tree_missing_spef/failures ]; then cat $(CHECKS)/clock_tree_missing_spef/failures; exit 1; fi
 
 # No reset on flops at SRAM address, data and mask pins
 # The reference bank must trace every such pin to a flop; the top's SRAMs
@@ -253,6 +266,7 @@ REFUSAL_check-reset-x-bad := RESET X FAIL
 REFUSAL_check-flat-timing-bad := loaded nets without parasitics
 REFUSAL_check-macro-interface-bad := u_readout/eject_valid: no setup path
 REFUSAL_check-clock-tree-bad := flip-flop spread
+REFUSAL_check-clock-tree-missing-spef := CLUSTER_SPEF: cannot read
 REFUSAL_check-sram-pins-bad := addr0 bit 8 from
 REFUSAL_check-handoff-sdc-bad := figures differ
 
@@ -274,5 +288,6 @@ check-bad-inputs:
 	$(call refused,check-flat-timing-bad)
 	$(call refused,check-macro-interface-bad)
 	$(call refused,check-clock-tree-bad)
+	$(call refused,check-clock-tree-missing-spef)
 	$(call refused,check-sram-pins-bad)
 	$(call refused,check-handoff-sdc-bad)

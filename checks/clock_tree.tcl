@@ -16,6 +16,15 @@ set out $::env(OUT)
 if {$design_view ni {pe_cluster read_until_filter flat}} { fail "unknown view $design_view" }
 file mkdir $out
 
+# Inputs of the view
+set inputs [dict get {pe_cluster {DATABASE SPEF} read_until_filter {DATABASE SPEF}
+    flat {TOP_NETLIST CLUSTER_NETLIST TOP_SPEF CLUSTER_SPEF}} $design_view]
+foreach name $inputs {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
+    if {![file readable $::env($name)]} { fail "$name: cannot read $::env($name)" }
+    if {[string match *SPEF $name]} { puts "parasitics $name: $::env($name)" }
+}
+
 # Bounds
 # Within a cluster the flip-flop spread at ff must stay under 0.16 ns, so that
 # no two flops need a hold cell between them: the fastest clock to Q of the
@@ -41,12 +50,6 @@ if {$design_view eq "flat"} {
         fail "[llength $unannotated] loaded nets without parasitics: [join [lrange $unannotated 0 4] {, }]"
     }
 } else {
-    foreach name {DATABASE SPEF} {
-        if {![info exists ::env($name)]} { fail "$name is not set" }
-    }
-    foreach path [list $::env(DATABASE) $::env(SPEF)] {
-        if {![file readable $path]} { fail "cannot read $path" }
-    }
     set ::env(LEVEL) $design_view
     set ::env(CORNER) $corner
     source flow/common.tcl

@@ -219,9 +219,11 @@ The constraints take as reference the register whose arrival lies nearest the
 mean. ``make handoff`` writes an SDC for each level, mode and corner
 (``LEVEL_MODE_CORNER.sdc``) in which every port delay is a plain number
 against the clock port, with the reference register and its early and late
-arrival in a comment. For the cluster at ss the reference is at 2.2934 ns
-early and 2.5348 ns late, so its 8.26 ns outside budget becomes
-``set_input_delay -max 10.7948`` and ``set_output_delay -max 5.7252``.
+arrival in a comment. These files are timed on the hand-off parasitics, so
+they pick the same reference register as the sign-off command. For the
+cluster at ss that is ``pe_stage[24].u_pe.out_best_distance[3]``, at
+2.3399 ns early and 2.5863 ns late, so its 8.26 ns outside budget becomes
+``set_input_delay -max 10.8463`` and ``set_output_delay -max 5.6737``.
 
 The register port crosses between the clocks. The request level enters
 ``clk`` through a two-flop synchronizer and the acknowledge level returns
@@ -389,6 +391,50 @@ model, so the registers of both levels are clocked together. With the figures
 of the clock table, the clusters' flops see the clock at 4.902 ns on average
 at ss, against 5.013 ns at the top's flops, and at 1.881 against 1.863 ns at
 ff. The clock check holds the two means within 0.2 ns at every corner.
+
+
+Parasitics
+==========
+
+The hand-off SPEF of each level and corner (``LEVEL_CORNER.spef``) is the
+extraction that the sign-off command times with. It comes from OpenRCX in
+OpenROAD, run on the routed DEF with sky130A's OpenRCX rules
+(``rules.openrcx.sky130A.*.calibre``, the ``max`` set at ss, ``nom`` at tt
+and ``min`` at ff). The platform's technology LEF gives the cuts no
+resistance, so the extraction sets those of sky130A's nominal technology
+LEF, as the sign-off command does.
+
+=====  =====  =====  =====  =====
+mcon   via    via2   via3   via4
+=====  =====  =====  =====  =====
+9.3    4.5    3.41   3.41   0.38
+=====  =====  =====  =====  =====
+
+The values are ohms per cut. At all three corners of both levels the files
+match the sign-off runs' parasitics line for line, apart from the date in
+the header.
+
+Release 1.0 handed off the router's own extraction instead. At ss it reads
+more capacitance than OpenRCX (10.6% more in all in the cluster and 2.5% at
+the top, and about 20% more on the median net) and about 4% less
+resistance, which made the worst flat setup look 0.17 ns worse. Flat timing
+(``make check-flat-timing``) on the three sets of parasitics gives:
+
+======  =========  ===============  ===============  =====================
+mode    check      hand-off SPEF    sign-off SPEF    router's extraction
+======  =========  ===============  ===============  =====================
+func    setup, ss  +0.580 ns        +0.580 ns        +0.413 ns
+func    hold, ff   +0.076 ns        +0.076 ns        +0.078 ns
+shift   setup, ss  +4.473 ns        +4.473 ns        +4.283 ns
+shift   hold, ff   +0.076 ns        +0.076 ns        +0.078 ns
+======  =========  ===============  ===============  =====================
+
+The top's Liberty models are written on the hand-off parasitics. The
+cluster's models keep the router's extraction, because the top was
+synthesized and routed on them and new models would rebuild it. A cluster
+model written on the sign-off extraction differs from them by up to 0.20 ns
+in an arc at ss (0.06 ns at ff), and by 0.02 ns in the median arc. To time a
+cluster on its own, use its netlist and SPEF.
 
 
 Known limits

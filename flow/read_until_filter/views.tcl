@@ -1,4 +1,4 @@
-# Top views for chip integration: abstract, and the timing model of one corner
+# Top views for chip integration: abstract, timing model and parasitics of one corner
 source flow/common.tcl
 set ::clock_tree_built 1
 load_stage final
@@ -8,9 +8,34 @@ load_stage final
 set_input_transition 0.0 [all_inputs]
 
 # Extracted parasitics of this corner
+# The hand-off and the model take the sign-off extraction (OpenRCX in
+# OpenROAD), which the router's extractor does not match. OpenROAD can't read
+# the router's database, so it reads the routed DEF, and it is given
+# sky130A's nominal cut resistances, which the platform's LEF lacks.
 set extremity [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$extremity.calibre
-write_spef $build/views_$corner.spef
+file delete $build/views_$corner.spef
+set ::env(EXTRACTION_LEFS) [list $platform/lef/sky130_fd_sc_hd.tlef $platform/lef/sky130_fd_sc_hd_merged.lef \
+    $kit_copies/sky130_sram_2kbyte_1rw1r_32x512_8.lef $kit_copies/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+    $::env(MACRO_LEF) $::env(CLUSTER_LEF)]
+set ::env(EXTRACTION_DEF) $build/final.def
+set ::env(EXTRACTION_RULES) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$extremity.calibre
+set ::env(EXTRACTION_SPEF) $build/views_$corner.spef
+set session [open $build/views_${corner}_extraction.tcl w]
+puts $session {
+foreach lef $::env(EXTRACTION_LEFS) {
+    read_lef $lef
+}
+read_def $::env(EXTRACTION_DEF)
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+write_spef $::env(EXTRACTION_SPEF)
+}
+close $session
+exec openroad -no_splash -no_init -threads $::env(THREADS) -exit $build/views_${corner}_extraction.tcl \
+    >& $build/views_${corner}_extraction.log
 read_spef $build/views_$corner.spef
 
 if {$corner eq "ss_100C_1v60"} {
