@@ -37,6 +37,7 @@
       "+test=extremes",
       "+test=ref_forward",
       "+test=reset",
+      "+test=reset_sweep",
       "+test=probes",
       "+test=case +case=cluster_two_tiles",
       "+test=case +case=cluster_bubbles_pass",

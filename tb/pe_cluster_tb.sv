@@ -331,15 +331,17 @@ module pe_cluster_tb;
           pending_best = -1;
         end
       end
+      // Flags and events repeat their inputs in bubbles too. Before line 0 the flags are
+      // those of idle lines or of a reset, and the events are unknown.
+      if (chain_out_first !== expected[57] || chain_out_last !== expected[58]
+          || chain_out_restart !== expected[60] || (m >= 0 && chain_out_event !== expected[47:40])) begin
+        error($sformatf("line %0d: event %0d first %b last %b restart %b, expected %0d first %b last %b restart %b",
+                        m, chain_out_event, chain_out_first, chain_out_last, chain_out_restart, expected[47:40],
+                        expected[57], expected[58], expected[60]));
+      end
       if (chain_out_valid !== expected[56]) begin
         error($sformatf("chain_out_valid %b, expected %b for line %0d", chain_out_valid, expected[56], m));
       end else if (expected[56]) begin
-        if (chain_out_event !== expected[47:40] || chain_out_first !== expected[57]
-            || chain_out_last !== expected[58]) begin
-          error($sformatf("line %0d: event %0d first %b last %b, expected %0d first %b last %b", m,
-                          chain_out_event, chain_out_first, chain_out_last, expected[47:40], expected[57],
-                          expected[58]));
-        end
         if (next_expected >= expected_count || expected_line[next_expected] != m) begin
           error($sformatf("line %0d: valid event that the model does not expect", m));
         end else begin
@@ -355,9 +357,8 @@ module pe_cluster_tb;
       if (chain_out_load !== expected[59]) begin
         error($sformatf("chain_out_load %b, expected %b for line %0d", chain_out_load, expected[59], m));
       end else if (expected[59]) begin
-        if (chain_out_restart !== expected[60] || chain_out_load_levels !== expected[53:48]) begin
-          error($sformatf("line %0d: token restart %b levels %0d, expected restart %b levels %0d", m,
-                          chain_out_restart, chain_out_load_levels, expected[60], expected[53:48]));
+        if (chain_out_load_levels !== expected[53:48]) begin
+          error($sformatf("line %0d: token levels %0d, expected %0d", m, chain_out_load_levels, expected[53:48]));
         end
         tokens_checked = tokens_checked + 1;
       end
@@ -415,17 +416,22 @@ module pe_cluster_tb;
     repeat (4) @(negedge clk);
   endtask
 
-  task automatic reset_cluster();
+  // The top's reset synchronizer holds a cluster in reset for at least two rising edges
+  // and releases it just after the last one. A shorter reset never reaches a cluster.
+  task automatic reset_cluster(int edges = 5);
     @(posedge clk);
     #(clk_period * 0.3);
     rst_n = 1'b0;
     drive_line(64'h0000_0000_FFFF_FFFF, 46'd0);
-    repeat (6) begin
+    repeat (edges) begin
       @(negedge clk);
-      if (chain_out_valid !== 1'b0 || chain_out_load !== 1'b0 || ref_out_valid !== 1'b0) begin
-        error("chain or reference output valid during reset");
+      if (chain_out_valid !== 1'b0 || chain_out_first !== 1'b0 || chain_out_last !== 1'b0
+          || chain_out_load !== 1'b0 || chain_out_restart !== 1'b0 || ref_out_valid !== 1'b0) begin
+        error("chain or reference output flag set during reset");
       end
+      @(posedge clk);
     end
+    #(clk_period * 0.1);
     rst_n = 1'b1;
   endtask
 
@@ -767,6 +773,56 @@ module pe_cluster_tb;
     run_lines(-1);
   endtask
 
+  // Short resets
+  // Every reset lasts the synchronizer's two edges and falls in the first cycles of a
+  // tile load, at one depth of event 0 in the chain, or around the last event and its
+  // best at the chain end. Even runs send their restart token in the first cycle after
+  // the reset and odd runs after P + 4 idle cycles. The last run is a full chunk.
+  task automatic test_reset_sweep();
+    int wait_cycles;
+    int token_line;
+    int index;
+    int stops [$];
+    clear_lines();
+    write_bank_lines(0, 0, 2 * (pe_count / 4), 20, 235);
+    line_count = 2 * (pe_count / 4) + 4;
+    model_lines();
+    run_lines(-1);
+    reset_cluster(2);
+
+    // stops counted from the restart token
+    wait_cycles = 6 * pe_count + 32;
+    for (int d = 1; d <= 6; d++) begin
+      stops.push_back(d);
+    end
+    for (int d = 1; d <= pe_count + 3; d++) begin
+      stops.push_back(wait_cycles + d);
+    end
+    for (int d = pe_count - 2; d <= pe_count + 5; d++) begin
+      stops.push_back(wait_cycles + EVENTS - 1 + d);
+    end
+    stops.push_back(-1);
+
+    foreach (stops[s]) begin
+      token_line = (s % 2 == 1) ? pe_count + 4 : 0;
+      clear_lines();
+      set_token(token_line, 1'b1, pe_count - s % 4);
+      index = token_line + wait_cycles;
+      set_token(index + 64, 1'b0, pe_count);
+      index = add_tile(index, 0, 0, SATURATED, 0, 0);
+      index = add_tile(index, 2, 1, SATURATED, 0, 0);
+      line_count = index + 4;
+      hold_costs();
+      model_lines();
+      if (stops[s] < 0) begin
+        run_lines(-1);
+      end else begin
+        run_lines(token_line + stops[s]);
+        reset_cluster(2);
+      end
+    end
+  endtask
+
   // Probe tiles
   // Every real PE but one holds level 0 and every query is high, so the only cheap
   // column is the probe PE and the chain end carries any error made in it. The tile
@@ -884,6 +940,7 @@ module pe_cluster_tb;
       "extremes":    test_extremes();
       "ref_forward": test_ref_forward();
       "reset":       test_reset();
+      "reset_sweep": test_reset_sweep();
       "probes":      test_probes();
       default:       error($sformatf("unknown test %s", test_name));
     endcase
