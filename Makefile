@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 include flow/flow.mk
+include flow/eco.mk
 include tools/equivalence.mk
 include checks/checks.mk
 
