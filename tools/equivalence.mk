@@ -34,3 +34,37 @@ equivalence-cluster: $(EQUIVALENCE)/pe_cluster/job.yaml $(EQUIVALENCE)/pe_cluste
 	cd $(EQUIVALENCE)/pe_cluster && eqcheck --config job.yaml > eqcheck.log 2>&1 \
 		|| { tail -5 eqcheck.log; exit 1; }
 	grep -h "Verdict" $(EQUIVALENCE)/pe_cluster/eqcheck.log
+
+# Release 1.1: the ECO'd top against the patched RTL. The clusters, SRAMs
+# and the readout macro are compared at their pins. Two clocks, so the
+# control rule is off; scan and test mode are held in their functional state.
+.PHONY: equivalence-eco
+ECO_EQUIVALENCE := $(EQUIVALENCE)/read_until_filter_eco
+ECO_BOX_LIBS := $(realpath $(KIT_COPIES))/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
+	$(realpath $(KIT_COPIES))/sky130_sram_1kbyte_1rw1r_32x256_8.lib \
+	$(realpath macro)/readout_macro_ss_100C_1v60.lib $(realpath $(CLUSTER))/pe_cluster_ss_100C_1v60.lib
+
+$(ECO_EQUIVALENCE)/inputs/netlist.v: $(ECO)/final.odb flow/remove_output_port.py
+	@mkdir -p $(@D)
+	python3 flow/remove_output_port.py $(ECO)/final.v $@ scan_out
+
+$(ECO_EQUIVALENCE)/inputs/reference.v: $(ECO_SOURCE)/patched $(CLUSTER_VIEWS)
+	@mkdir -p $(@D)
+	gatesyn ref --top read_until_filter --lib $(SLOW_LIB) $(addprefix --lib ,$(ECO_BOX_LIBS)) \
+		--remove-port scan_out -o $@ --findings $(@D)/findings.txt \
+		$(filter-out %/readout_macro.v,$(ECO_TOP_RTL)) > $(@D)/reference.log 2>&1
+
+$(ECO_EQUIVALENCE)/job.yaml: tools/equivalence.mk
+	@mkdir -p $(@D)
+	printf '%s\n' "input_paths:" \
+		"  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
+		"  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" \
+		"verilog_design1_top: 'read_until_filter'" "verilog_design2_top: 'read_until_filter'" \
+		"liberty_files: ['$(SLOW_LIB)'$(foreach lib,$(ECO_BOX_LIBS),, '$(lib)')]" \
+		"mode: replace" "golden_x: free" "coarse_cells: true" "clock: ['clk', 'cfg_clk']" "control_rule: off" \
+		"constants: {scan_en: 0, test_mode: 0}" "budget_wall_s: 1500" "threads: 4" > $@
+
+equivalence-eco: $(ECO_EQUIVALENCE)/job.yaml $(ECO_EQUIVALENCE)/inputs/netlist.v $(ECO_EQUIVALENCE)/inputs/reference.v
+	cd $(ECO_EQUIVALENCE) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
+		|| { tail -5 eqcheck.log; exit 1; }
+	grep -h "Verdict" $(ECO_EQUIVALENCE)/eqcheck.log
