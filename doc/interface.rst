@@ -595,7 +595,10 @@ the cluster testbench and by the top at each hop.
 Every ``chain_out_*`` signal repeats its ``chain_in_*`` partner after
 ``PE_COUNT`` + 1 cycles, except that the cost and best are those computed by
 the cluster's PEs. The load token (``load``, ``restart`` and
-``load_levels``) is passed on unchanged. ``ref_out_*`` repeats ``ref_in_*``
+``load_levels``) is passed on unchanged, with one exception:
+``chain_out_load_levels`` is meaningful only in the cycle of a token
+(``chain_out_load`` = 1) and holds the last token's value in between, so it
+does not repeat ``chain_in_load_levels`` in the other cycles. ``ref_out_*`` repeats ``ref_in_*``
 one cycle later with the select rotated right by one (bit 0 moves to bit 3),
 and the cluster writes
 ``ref_in_data`` into word ``ref_in_address`` of its bank when ``ref_in_valid``

@@ -53,3 +53,42 @@ The gate-level runs first failed from random start states, because the top
 bench judged results before the resets had first been asserted. The bench
 now judges results and ejects only after that, and all 24 gate-level runs
 pass on the synthesized and final netlists.
+
+Cluster survivors after the release
+-----------------------------------
+
+The cluster's release run names three survivors that the list above left
+out: ``u_loader.read_wait`` with its reset lost (the draw over all
+modules), and ``out_first`` of PE 25 and ``best_update`` of PE 35 with their
+resets lost (the draw in control logic). The cluster bench now checks every
+output in every cycle, bubbles included, and its run ``+test=reset_sweep``
+resets the cluster for two edges, the shortest reset that the core's reset
+synchronizer gives it, at each depth of event 0 in the chain, one to six
+cycles after a restart token, and around the last event and the best at the
+chain end. All three still survive, and no legal test can reach them:
+
+* ``read_wait`` shifts the loader's token input, which the cluster's input
+  register holds at 0 during reset, so two edges inside any reset clear it.
+  Only a reset of one edge or less reaches it (a scratch bench with such a
+  reset shows a false ``chain_out_load``). The reset is not needed in
+  function mode, and it matters only where ``test_mode`` lets the reset pin
+  act directly.
+* ``out_first`` of PE 25 takes PE 24's first flag, which is reset, so the
+  first edge inside a reset clears it. Only a reset with no clock edge
+  reaches it. Each PE's own reset is therefore not needed; dropping all of
+  them at once would need a reset of about ``PE_COUNT`` edges.
+* ``best_update`` of PE 35 takes that PE's own valid and last flags, both
+  reset, so the first edge clears it. Even a reset with no edge changes only
+  ``chain_out_best_cost`` in cycles without a last event, where the best has
+  no meaning, so no test written from the specification can see it. The
+  reset is not needed for function.
+
+==========  =========  ============  ===========
+level       draw       before        after
+==========  =========  ============  ===========
+pe_cluster  all        29 of 30      29 of 30
+pe_cluster  control    18 of 20      18 of 20
+==========  =========  ============  ===========
+
+The bench now takes 0.69 s of simulation for its 11 runs (0.32 s before),
+and coverage stands at 98.7% of lines and 98.2% of branches.
