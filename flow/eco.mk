@@ -51,18 +51,20 @@ $(ECO)/patch.tcl: $(ECO)/patch.hash
 		$(addprefix --lib ,$(ECO_LIBS)) --prefix eco11 --tcl $@ --report $(ECO)/patch.rpt > $(ECO)/patch.log
 
 # ECO steps on the routed database
-# $(call eco_step,STEP,INPUTS,CORNERS)
+# $(call eco_step,STEP,SCRIPT,INPUTS,CORNERS,ENVIRONMENT)
 define eco_step
-$(eval $(call content_hash,$(ECO)/$(1).hash,flow/common.tcl tools/hooks.tcl flow/read_until_filter_eco/$(1).tcl constraints/read_until_filter.sdc $(2)))
+$(eval $(call content_hash,$(ECO)/$(1).hash,flow/common.tcl tools/hooks.tcl flow/read_until_filter_eco/$(2).tcl constraints/read_until_filter.sdc $(3)))
 $(ECO)/$(1).odb: $(ECO)/$(1).hash
-	CORNERS="$(3)" LEVEL=read_until_filter BUILD_DIR=$(ECO) START_DATABASE=$(TOP)/final.odb \
-		$$(call place_and_route,flow/read_until_filter_eco/$(1).tcl,$(ECO)/$(1).log)
+	$(5) CORNERS="$(4)" LEVEL=read_until_filter BUILD_DIR=$(ECO) START_DATABASE=$(TOP)/final.odb \
+		$$(call place_and_route,flow/read_until_filter_eco/$(2).tcl,$(ECO)/$(1).log)
 endef
 
-$(eval $(call eco_step,edit,$(TOP)/final.odb $(ECO)/patch.tcl,ss_100C_1v60))
-$(eval $(call eco_step,place,$(ECO)/edit.odb,ss_100C_1v60))
-$(eval $(call eco_step,route,$(ECO)/place.odb,$(REPAIR_CORNERS)))
-$(eval $(call eco_step,final,$(ECO)/route.odb,$(REPAIR_CORNERS)))
+$(eval $(call eco_step,edit,edit,$(TOP)/final.odb $(ECO)/patch.tcl,ss_100C_1v60))
+$(eval $(call eco_step,place,place,$(ECO)/edit.odb,ss_100C_1v60))
+$(eval $(call eco_step,route,route,$(ECO)/place.odb,$(REPAIR_CORNERS),ECO_FROM=place ECO_TO=route))
+$(eval $(call eco_step,repair,repair,$(ECO)/route.odb,ss_100C_1v60))
+$(eval $(call eco_step,reroute,route,$(ECO)/repair.odb,$(REPAIR_CORNERS),ECO_FROM=repair ECO_TO=reroute))
+$(eval $(call eco_step,final,final,$(ECO)/reroute.odb,$(REPAIR_CORNERS)))
 
 $(ECO)/final.gds: $(ECO)/final.odb $(CLUSTER)/final.gds flow/gds_merge.py
 	$(PYTHON_EXE) flow/gds_merge.py --def $(ECO)/final.def --top read_until_filter \
@@ -89,6 +91,10 @@ $(FLOW_BUILD)/read_until_filter_eco_routed.png: $(ECO)/final.gds flow/picture.tc
 	PICTURE_DEF=$(ECO)/final.def PICTURE_PNG=$@ PICTURE_LEFS="$(PICTURE_LEFS_read_until_filter)" PICTURE_RESOLUTION=2.0 \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(ECO)/picture_routed.log 2>&1
 
+# The ECO'd top's views for the project's checks, in place of release 1.0's
+ECO_VIEWS = TOP_NETLIST=$(ECO)/final.v TOP_DATABASE=$(ECO)/final.odb \
+	PARASITICS_read_until_filter=build/signoff/read_until_filter_eco/parasitics TOP_RTL="$(ECO_TOP_RTL)"
+
 # Release 1.0 rebuilt
 # The routed DEFs that release 1.0 was signed off on, by digest. The ECO
 # starts from the top's database, so the flow must still build it exactly.
@@ -102,3 +108,12 @@ check-release-1.0-bad: $(TOP)/final.odb
 	sed '0,/^DESIGN /s//DESIGN  /' $(TOP)/final.def > build/checks/release_bad/final.def
 	sed 's#$(TOP)/final.def#build/checks/release_bad/final.def#' $(RELEASE_1_0_DIGESTS) > build/checks/release_bad/digests.md5
 	! md5sum -c build/checks/release_bad/digests.md5
+
+# Picture of the changes: the new cells circled over the west column
+ECO_PICTURE_AREA := 0 0 1000 1450
+$(FLOW_BUILD)/read_until_filter_eco_changes.png: $(ECO)/final.gds flow/eco_picture.tcl
+	PICTURE_DEF=$(ECO)/final.def PICTURE_PNG=$(ECO)/changes_plain.png PICTURE_LEFS="$(PICTURE_LEFS_read_until_filter)" \
+	PICTURE_CELLS=$(ECO)/repair.cells PICTURE_MARKS=$(ECO)/changes.marks PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_RESOLUTION=1.0 \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/eco_picture.tcl > $(ECO)/picture_changes.log 2>&1
+	convert $(ECO)/changes_plain.png -fill none -stroke '#00ff00' -strokewidth 2 \
+		$$(awk -v top=$(word 4,$(ECO_PICTURE_AREA)) '{ printf "-draw \"circle %d,%d %d,%d\" ", $$1, top - $$2, $$1 + 6, top - $$2 }' $(ECO)/changes.marks) $@

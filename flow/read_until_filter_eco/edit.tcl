@@ -210,5 +210,9 @@ puts $out [join [lsort -unique $names] "\n"]
 close $out
 puts "eco: [llength [lsort -unique $names]] net(s) with changed pins"
 
+set out [open $build/edit.cells w]
+foreach cell $::new_cells { puts $out [$cell getName] }
+close $out
+
 eco_report_changes $masters_before $build/edit.changes.rpt
 save_stage edit

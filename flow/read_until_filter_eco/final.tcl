@@ -1,7 +1,7 @@
 # Functional ECO, step 4: fill, final database and its extracted timing
 source flow/common.tcl
 set ::clock_tree_built 1
-load_stage route
+load_stage reroute
 set_level_layers
 
 # Fill, named by row and site, so the gaps that no new cell took come back

@@ -117,6 +117,9 @@ foreach inst [$block getInsts] {
         lappend held_cells $inst
     }
 }
+# The new nets are routed on met1 to met3 around the held wiring, so they
+# are estimated on met2 and met3 rather than on the top's usual met3 and met4.
+set_wire_rc -signal -layers {met2 met3}
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0.5 -skip_gate_cloning -skip_pin_swap
@@ -144,6 +147,7 @@ foreach inst [$block getInsts] {
     }
 }
 set out [open $build/place.cells w]
+puts $out [string trim [exec cat $build/edit.cells]]
 foreach inst [$block getInsts] {
     if {![dict exists $release_cells [$inst getName]]} { puts $out [$inst getName] }
 }

@@ -1,12 +1,16 @@
-# Functional ECO, step 3: route again the nets whose pins changed
+# Functional ECO, steps 3 and 5: route again the nets whose pins changed,
+# after placement and again after repair on the extracted wires
 source flow/common.tcl
 set ::clock_tree_built 1
-load_stage place
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+load_stage $from
 set block [ord::get_db_block]
 
-# New wires are guided on met1 to met3, clear of the met4 and met5 wires of
-# the release. The detailed router keeps met5 as its top layer, since with a
-# lower one it would route anew every freed net that has wire on met5.
+# New wires are guided on met1 to met3 and routed on met1 to met4, so that
+# met5 and its vias (the raw bus crossing, the straps and the long hops)
+# stay as in the release. Every net with wire on met5 is held (see below),
+# since with met4 as its top layer the router would route it anew.
 set_routing_layers -signal met1-met3 -clock met2-met3
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
@@ -20,9 +24,9 @@ set_global_routing_layer_adjustment met5 0.0
 # held for the route as a special net, with its wires copied into special
 # wiring, which the router takes as fixed, unless its met1 or met2 wire
 # crosses a cell with a pin on a net to be routed, whose access it would
-# shut in. The copies go again
+# shut in, and it has no wire on met5. The copies go again
 # afterwards, and the held nets keep their own wiring unchanged.
-set names [split [string trim [exec cat $build/place.nets]] "\n"]
+set names [split [string trim [exec cat $build/$from.nets]] "\n"]
 set rerouted [dict create]
 foreach name $names { dict set rerouted $name 1 }
 set new_boxes {}
@@ -49,6 +53,7 @@ foreach net [$block getNets] {
     set shape [odb::dbShape]
     set boxes {}
     set blocking 0
+    set on_met5 0
     $shapes begin [$net getWire]
     while {[$shapes next $shape]} {
         set box [$shape getBox]
@@ -62,9 +67,11 @@ foreach net [$block getNets] {
             lappend boxes [list layer [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             set bottom [[$shape getTechLayer] getName]
         }
-        if {$bottom in {li1 met1 met2} && [crosses_new_cell $box]} { set blocking 1; break }
+        if {$bottom in {li1 met1 met2} && [crosses_new_cell $box]} { set blocking 1 }
+        if {[$shape isVia] && [[$via getTopLayer] getName] eq "met5"} { set on_met5 1 }
+        if {![$shape isVia] && [[$shape getTechLayer] getName] eq "met5"} { set on_met5 1 }
     }
-    if {$blocking} {
+    if {$blocking && !$on_met5} {
         lappend freed [$net getName]
         continue
     }
@@ -97,11 +104,11 @@ foreach name $names {
     }
     incr count
 }
-global_route -end_incremental -congestion_report_file $build/route.congestion.rpt
+global_route -end_incremental -congestion_report_file $build/$to.congestion.rpt
 puts "eco: $count net(s) routed again"
 
 # Detailed route, then antennas on the new wires
-detailed_route -output_drc $build/route.drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
+detailed_route -output_drc $build/$to.drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 for {set round 1} {$round <= 3} {incr round} {
     set violations [check_antennas]
@@ -109,7 +116,7 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$violations == 0} break
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
     detailed_placement
-    detailed_route -output_drc $build/route.drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
+    detailed_route -output_drc $build/$to.drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 }
 
 # Held wiring released
@@ -119,7 +126,7 @@ foreach net $held {
 }
 # The router's last check counted the copies' cuts against the nets' own
 # vias, so the rules are checked again on the released wiring.
-detailed_route -check_only -output_drc $build/route.drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
-check_antennas -report_file $build/route.antenna.rpt
+detailed_route -check_only -output_drc $build/$to.drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
+check_antennas -report_file $build/$to.antenna.rpt
 puts "wiring faults: [wiring_faults]"
-save_stage route
+save_stage $to
