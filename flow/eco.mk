@@ -13,7 +13,7 @@ ECO_COPIED_FILES := $(sort $(shell find $(filter-out design.json,$(ECO_COPIED)) 
 ECO_TOP_RTL := $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
 export ECO_SOURCE
 
-.PHONY: eco-source eco-route eco-views check-release-1.0 check-release-1.0-bad
+.PHONY: eco-source eco-route eco-views eco-report check-release-1.0 check-release-1.0-bad
 
 # Patched copy of the sources
 $(eval $(call content_hash,$(ECO)/source.hash,$(ECO_PATCH) $(ECO_COPIED_FILES)))
@@ -115,5 +115,14 @@ $(FLOW_BUILD)/read_until_filter_eco_changes.png: $(ECO)/final.gds flow/eco_pictu
 	PICTURE_DEF=$(ECO)/final.def PICTURE_PNG=$(ECO)/changes_plain.png PICTURE_LEFS="$(PICTURE_LEFS_read_until_filter)" \
 	PICTURE_CELLS=$(ECO)/repair.cells PICTURE_MARKS=$(ECO)/changes.marks PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_RESOLUTION=1.0 \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/eco_picture.tcl > $(ECO)/picture_changes.log 2>&1
-	convert $(ECO)/changes_plain.png -fill none -stroke '#00ff00' -strokewidth 2 \
-		$$(awk -v top=$(word 4,$(ECO_PICTURE_AREA)) '{ printf "-draw \"circle %d,%d %d,%d\" ", $$1, top - $$2, $$1 + 6, top - $$2 }' $(ECO)/changes.marks) $@
+	awk -v top=$(word 4,$(ECO_PICTURE_AREA)) '{ printf "-draw\ncircle %d,%d %d,%d\n", $$1, top - $$2, $$1 + 6, top - $$2 }' \
+		$(ECO)/changes.marks > $(ECO)/changes.draw
+	readarray -t marks < $(ECO)/changes.draw; \
+		convert $(ECO)/changes_plain.png -fill none -stroke '#00ff00' -strokewidth 2 "$${marks[@]}" $@
+
+# Nets added, routed again and removed by the ECO, with their wire per layer
+$(ECO)/wires.rpt: $(ECO)/final.odb flow/eco_wire_report.py
+	python3 flow/eco_wire_report.py --before $(TOP)/final.def --after $(ECO)/final.def > $@
+	cat $@
+
+eco-report: $(ECO)/wires.rpt $(FLOW_BUILD)/read_until_filter_eco_changes.png
