@@ -643,7 +643,7 @@ module read_until_filter_tb;
     // eject: decided when the result enters the queue, which a late read start may follow
     eject_possible = expected[42];
     eject_required = expected[42] && (restart < 0 || restart > presented);
-    mask = 48'hF03F_FFFF_FFFF;
+    mask = 48'hFA3F_FFFF_FFFF;
     if (!stale_known) begin
       mask[43] = 1'b0;
     end
@@ -1651,6 +1651,16 @@ module read_until_filter_tb;
     $display("    if all were performed %s", describe(model_word(id, sequence_number)));
   endfunction
 
+  // acknowledge edges of plain and reference accesses at several phases
+  task automatic check_acknowledge_edges();
+    for (int j = 0; j < 4; j++) begin
+      repeat (j) @(posedge cfg_clk);
+      check_acknowledge_edge(1'b0, ADDRESS_ID, 32'd0, 0, "ID read");
+      repeat (j) @(posedge cfg_clk);
+      check_acknowledge_edge(1'b1, ADDRESS_REFERENCE + 16'(j), bank_word(chain_length, 0, j), 12, "reference write");
+    end
+  endtask
+
   // Settle cycles k and k + 1 each take the short-pulse trials at all four phases and one
   // long-pulse and one quiet trial. The first read-first and the long-pulse trial write the
   // judged words.
@@ -1668,13 +1678,7 @@ module read_until_filter_tb;
     load_reference(chain_length);
     configure(3000, 7, CONTROL_EJECT_ENABLE | CONTROL_EJECT_ON_MATCH);
 
-    // acknowledge edges of plain and reference accesses at several phases
-    for (int j = 0; j < 4; j++) begin
-      repeat (j) @(posedge cfg_clk);
-      check_acknowledge_edge(1'b0, ADDRESS_ID, 32'd0, 0, "ID read");
-      repeat (j) @(posedge cfg_clk);
-      check_acknowledge_edge(1'b1, ADDRESS_REFERENCE + 16'(j), bank_word(chain_length, 0, j), 12, "reference write");
-    end
+    check_acknowledge_edges();
 
     one_acknowledge = 1'b1;
     for (int k = 1; k <= 12; k = k + 2) begin
@@ -1712,6 +1716,46 @@ module read_until_filter_tb;
     one_acknowledge = 1'b0;
     compare_model = 1'b1;
     check_ejects_drained();
+  endtask
+
+  // Second clock ratio
+  // With cfg_clk at 60 ns the access after the reset meets the settle at other phases than
+  // at 50 ns, and an acknowledge raised for the dropped write then shows with no request at
+  // all. Only the port is judged here, since the interrupted write lands on the core side,
+  // where the ratio changes nothing.
+  localparam real SECOND_CFG_PERIOD = 60.0;
+
+  // The new period starts at a falling edge, so no phase is shorter than either half period.
+  task automatic set_cfg_period(real period);
+    @(negedge cfg_clk);
+    cfg_period = period;
+    repeat (2) @(posedge cfg_clk);
+  endtask
+
+  task automatic test_cfg_reset_settle_port();
+    watchdog_cycles = macro_cycle + 40000;
+    power_on();
+    $display("settle sweep at cfg_clk %0.1f ns, clk %0.2f ns", cfg_period, clk_period);
+    register_write(ADDRESS_STATUS, STATUS_CORE_RESET);
+    make_reference(chain_length);
+    reference_length = chain_length;
+    register_write(ADDRESS_REF_LENGTH, 32'(chain_length));
+    configure(3000, 7, CONTROL_EJECT_ENABLE | CONTROL_EJECT_ON_MATCH);
+    check_acknowledge_edges();
+
+    one_acknowledge = 1'b1;
+    for (int cycle = 1; cycle <= 12; cycle++) begin
+      for (int bin = 0; bin < 4; bin++) begin
+        settle_reset_port_trial(cycle, 0, bin);
+      end
+      settle_reset_port_trial(cycle, 1, cycle % 4);
+      settle_reset_port_trial(cycle, 2, (cycle + 1) % 4);
+      for (int bin = 0; bin < 4; bin++) begin
+        settle_reset_port_trial(cycle, 3, bin);
+      end
+    end
+    one_acknowledge = 1'b0;
+    expect_status(STATUS_IDLE, STATUS_IDLE | STATUS_REF_ERROR, "after the interrupted writes at the second ratio");
   endtask
 
   task automatic test_ref_write_busy();
@@ -2132,8 +2176,11 @@ module read_until_filter_tb;
       "cfg_reset": begin
         test_cfg_reset();
         test_cfg_reset_settle();
+        set_cfg_period(SECOND_CFG_PERIOD);
+        test_cfg_reset_settle_port();
       end
       "cfg_reset_settle": test_cfg_reset_settle();
+      "cfg_reset_port":   test_cfg_reset_settle_port();
       "ref_write_busy":   test_ref_write_busy();
       "read_restart":     test_read_restart();
       "timeout":          test_timeout();
