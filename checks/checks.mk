@@ -99,7 +99,7 @@ check-reset-x-cluster:
 
 check-reset-x-top:
 	$(call reset_x,reset_x_tb,$(CHECKS)/reset_x/read_until_filter,\
-		$(sort $(filter-out macro/readout_macro.v,$(TOP_RTL)) $(CLUSTER_RTL)) $(RESET_X_BENCH))
+		$(sort $(filter-out %readout_macro.v,$(TOP_RTL)) $(CLUSTER_RTL)) $(RESET_X_BENCH))
 
 check-reset-x: check-reset-x-cluster check-reset-x-top
 
@@ -109,7 +109,7 @@ check-reset-x-bad:
 	sed '/cfg_rdata <= 32.d0;/d' rtl/config_port.v > $(CHECKS)/reset_x_bad/config_port.v
 	$(call reset_x,reset_x_tb,$(CHECKS)/reset_x_bad,\
 		$(patsubst rtl/config_port.v,$(CHECKS)/reset_x_bad/config_port.v,\
-		$(sort $(filter-out macro/readout_macro.v,$(TOP_RTL)) $(CLUSTER_RTL))) $(RESET_X_BENCH))
+		$(sort $(filter-out %readout_macro.v,$(TOP_RTL)) $(CLUSTER_RTL))) $(RESET_X_BENCH))
 
 # Flat timing of both levels, and the readout macro's pins
 FLAT_ENVIRONMENT = TOP_NETLIST=$(TOP_NETLIST) CLUSTER_NETLIST=$(CLUSTER_NETLIST) CLOCKS=$(CHECK_CLOCKS)
