@@ -38,10 +38,15 @@ foreach line [split $annotation "\n"] {
     set pin_name [string trim $line]
     if {$pin_name eq "" || [string match Found* $pin_name]} continue
     set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} { set pin [get_ports -quiet $pin_name] }
-    if {$pin eq ""} { fail "$name: annotation report names $pin_name, which is not in the design" }
-    if {![catch {get_property $pin lib_pin_name} lib_pin] && $lib_pin in {HI LO}} continue
-    set net [get_nets -quiet -of_objects $pin]
+    if {$pin ne ""} {
+        if {![catch {get_property $pin lib_pin_name} lib_pin] && $lib_pin in {HI LO}} continue
+        set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $pin_name] ne ""} {
+        # A port's net goes by the port's name
+        set net [get_nets -quiet $pin_name]
+    } else {
+        fail "$name: annotation report names $pin_name, which is not in the design"
+    }
     if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
         lappend unannotated $pin_name
     }

@@ -9,7 +9,8 @@ to S6 from the revised plan. Row S7 is a fault of the engine's RTL against
 the plan's stale rule, found and fixed in the design. Row S8 is a fault of
 the register port that a directed run showed after RTL freeze, which is the
 reason for the RTL change that fixed it. Rows S9 to S12 are faults of the
-sign-off set-up and the hand-off found at closure. Every fix is in the
+sign-off set-up and the hand-off found at closure, and rows S13 to S16 are
+findings of the review of release 1.0 and of its ECO. Every fix is in the
 design plan and the interface specification.
 
 The last column names what shows the fix: a testbench run (``+test=NAME``,
@@ -272,6 +273,46 @@ command. Where nothing covers a fix yet, the cell says so and why.
        register and arrival in a comment.
      - ``make check-handoff-sdc`` (every port's slack equal within 1 ps to
        the project's constraints; ``-bad``: one budget 0.1 ns longer)
+   * - S13
+     - The cluster's release run named three mutant survivors (the loader's
+       ``read_wait``, PE 25's ``out_first`` and PE 35's ``best_update``, each
+       with its reset lost) that the records did not list.
+     - low
+     - The cluster bench checks every output in every cycle and resets the
+       cluster at each depth of the chain. The three stay, since a reset of
+       the two edges that the core synchronizer always gives clears them;
+       their resets are not needed in function mode.
+     - cluster ``+test=reset_sweep``, ``runs/2026-12-21-bench.rst``
+   * - S14
+     - ``make checks`` gave the flat clock tree view ``SPEF=/CORNER.spef``,
+       a file that does not exist, and the view passed, since it reads the
+       levels' SPEFs under other names.
+     - low
+     - Each view gets the parasitics that it reads by name, and fails when
+       one is missing.
+     - ``make check-clock-tree-missing-spef``
+   * - S15
+     - The hand-off SPEF was the router's extraction, on which flat setup
+       read +0.413 ns against +0.580 ns on the sign-off extraction, so chip
+       integration would have timed with other parasitics than sign-off.
+     - medium
+     - The views stage writes the hand-off SPEF with the sign-off command's
+       extractor, rules and cut resistances from the routed DEF.
+     - ``make handoff``, flat timing on the hand-off parasitics equal to
+       that on the sign-off parasitics (``doc/integration.rst``, section
+       Parasitics)
+   * - S16
+     - The ECO's first cone transfer reused release nets whose random
+       signatures matched but whose functions did not (read data bit 3, the
+       ``eject_flat`` write enable), and its first route moved met5 wires of
+       neighbouring nets.
+     - high
+     - Cones are matched by signature and support, only nets seen at both
+       values are reused, and the route holds every other net as fixed
+       wiring.
+     - ``make equivalence-eco``, sign-off ``frozen`` and ``equiv`` of
+       ``signoff/read_until_filter_eco.toml``,
+       ``runs/2026-12-21-eco-release-1.1.rst``
 
 The review also checked these and found them sound: the spill's write before
 read for every ``PE_COUNT`` from 24 to 36, the chunk time, the 16-bit cost

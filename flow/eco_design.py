@@ -13,6 +13,7 @@ design['inc'] = [f'{source}/{path}' for path in design['inc']]
 design['spec'] = f'{source}/{design["spec"]}'
 design['model'] = f'{source}/{design["model"]}'
 design['flow']['config'] = 'flow/eco.mk'
+design['bench']['plusargs'] = [f'{run} +cases={source}/tests/cases' for run in design['bench']['plusargs']]
 with open(output, 'w') as out:
     json.dump(design, out, indent=2)
     out.write('\n')

@@ -104,6 +104,8 @@ module read_until_filter_tb;
   // run state
   string test_name = "";
   string case_name = "";
+  // Folder of the generated cases; a copy of the sources elsewhere names its own
+  string case_root = "tests/cases";
   int error_count = 0;
   longint watchdog_cycles = 400000;
   int pe_count = 32;
@@ -1029,7 +1031,7 @@ module read_until_filter_tb;
     int position;
     logic [31:0] value;
     longint first_result;
-    directory = {"tests/cases/", name, "/"};
+    directory = {case_root, "/", name, "/"};
     $readmemh({directory, "config.hex"}, case_config);
     $readmemh({directory, "reference.hex"}, case_reference);
     $readmemh({directory, "events.hex"}, case_events);
@@ -2167,6 +2169,7 @@ module read_until_filter_tb;
       test_name = "workload";
     end
     void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("cases=%s", case_root));
     exact_slot = $test$plusargs("exact_slot");
     verbose = $test$plusargs("verbose");
     case (test_name)
