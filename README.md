@@ -102,16 +102,20 @@ standard library.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-check, macro view check, sign-off's lock, design, bench and mutant checks at both levels, the cluster through placement with its floorplan check and equivalence, and `signoff run --early` at both levels |
+| `make ci` | the test command: model self-check, macro view check, sign-off's lock, design, bench and mutant checks at both levels (the top's on release 1.0 and on the patched copy of release 1.1), the cluster through placement with its floorplan check and equivalence, and `signoff run --early` at both levels |
 | `make flow-cluster`, `make flow-top` | each level through detailed placement |
 | `make final` | both levels through routing, the ECO stage, fill and GDS, with the cluster's views |
 | `make checks` | the project's own checks on the final views (scan shift, reset X, flat timing, macro interface, clock tree, SRAM pins) |
 | `make check-bad-inputs` | each own check on a bad input, which it must refuse |
-| `make handoff` | both levels, their views, flat timing on the hand-off parasitics, and `build/handoff` with GDS, LEF, Liberty and SPEF per corner, netlists, plain SDC per mode and corner, the readout macro's views and a manifest |
+| `make handoff` | both levels, the ECO and their views, flat timing on the hand-off parasitics, and `build/handoff` with the cluster's and release 1.1's top's GDS, LEF, Liberty and SPEF per corner, netlists, plain SDC per mode and corner, the readout macro's views and a manifest |
 | `make check-handoff-sdc` | times each level with the hand-off SDC and with the project's constraints, and fails unless every port agrees within 1 ps |
 | `make power-sources` | the IR feed points from the top's grid, against the committed ones |
 | `make cell-counts`, `make worst-paths`, `make flat-excerpt` | placed cell counts, and the path excerpts under `runs/excerpts` |
-| `make signoff` | every level rebuilt from a clean checkout and signed off, then the project's own checks |
+| `make eco-source`, `make eco-route`, `make eco-views`, `make eco-report` | release 1.1: the patched copy of the sources, the ECO on release 1.0's routed top, its views, and its wire report and picture |
+| `make check-release-1.0` | release 1.0's routed DEFs, rebuilt by `make final`, against their digests in `eco/release-1.0.md5` |
+| `make equivalence-eco` | the ECO'd top's netlist proven equal to the patched RTL |
+| `make signoff` | release 1.0 rebuilt from a clean checkout and held to its digests, the ECO, sign-off of the cluster and the ECO'd top, the ECO's equivalence, then the project's own checks on the ECO'd views |
+| `make signoff-release-1.0` | the cluster and release 1.0's top signed off with release 1.0's configuration |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 `build/` holds every result and is never committed; each stage is redone
@@ -127,8 +131,9 @@ when the content of its inputs changes.
 | `model/` | reference model and test case generator |
 | `tb/`, `tests/cases/` | testbenches and generated cases |
 | `constraints/` | SDC of each level, modes func and shift |
-| `flow/` | layout scripts, one per stage (ECO included), the floorplan check and the hand-off scripts |
+| `flow/` | layout scripts, one per stage (ECO included), the release 1.1 ECO steps (`read_until_filter_eco/`, `eco.mk`, `eco_cones.py`), the floorplan check and the hand-off scripts |
 | `checks/` | the project's own checks beside the sign-off command |
-| `signoff/` | sign-off configurations, the specification's limits and open items |
+| `signoff/` | sign-off configurations (release 1.1's top in `read_until_filter_eco.toml`), the specification's limits and open items |
+| `eco/` | release 1.1's patch of the RTL, model, bench, cases and interface specification, and release 1.0's DEF digests |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 | `tools/` | tool layer and versions |
