@@ -25,3 +25,17 @@ read_until_filter,setup_slack_ns,0.583251
 read_until_filter,synth_cells,6782
 read_until_filter,timed_endpoints,12036
 read_until_filter,wire_length_um,1.36477e+06
+read_until_filter_eco,bench_chunk_cycles,14744
+read_until_filter_eco,cell_area_um2,135434
+read_until_filter_eco,core_area_um2,5.61077e+06
+read_until_filter_eco,die_area_um2,5.67e+06
+read_until_filter_eco,excepted_endpoints,724
+read_until_filter_eco,exceptions,8
+read_until_filter_eco,hold_slack_ns,0.075609
+read_until_filter_eco,max_delays_ns,12.12
+read_until_filter_eco,period_ns,12.12
+read_until_filter_eco,power_mw,185.64
+read_until_filter_eco,setup_slack_ns,0.427026
+read_until_filter_eco,synth_cells,6784
+read_until_filter_eco,timed_endpoints,12054
+read_until_filter_eco,wire_length_um,1.37981e+06
