@@ -202,7 +202,7 @@ WORST_PATHS := runs/excerpts/worst-paths.txt
 worst-paths:
 	@mkdir -p $(dir $(WORST_PATHS))
 	@echo "# Written by flow/path_excerpts.py (make worst-paths) from the reports named in each title" > $(WORST_PATHS).new
-	@set -e; for level in pe_cluster read_until_filter; do for mode in func shift; do \
+	@set -e; for level in pe_cluster read_until_filter_eco; do for mode in func shift; do \
 		python3 flow/path_excerpts.py --title "$$level $$mode setup ss_100C_1v60 (sign-off)" \
 			build/signoff/$$level/timing/$$mode/ss_100C_1v60/setup.rpt >> $(WORST_PATHS).new; \
 		python3 flow/path_excerpts.py --title "$$level $$mode hold ff_n40C_1v95 (sign-off)" \

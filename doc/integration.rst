@@ -10,9 +10,15 @@ chip team needs to place it, feed it, clock it and time it. What the block
 does at its ports and registers is specified in the interface specification,
 and how it is built in the design plan.
 
-Figures come from the signed-off views (the cluster at commit 0cdefd7, the
-top at c5e056a, recorded in ``runs/signoff.csv``) unless the text names
-another run. Timing that touches an SRAM rests on the kit's typical-only SRAM
+The hand-off is release 1.1 (commit 45ed940): the cluster of release 1.0
+and the top after its functional ECO, which adds ``CONTROL.eject_flat``
+(the interface specification as ``eco/release-1.1.patch`` changes it). The
+ECO kept the pins, the outline, the abstract's obstructions, every release
+cell's place, the clock tree and met5 with its vias, so everything in these
+notes but the timing figures holds for both releases. Figures come from the
+signed-off views of release 1.1 (recorded in ``runs/signoff.csv`` as
+``pe_cluster`` and ``read_until_filter_eco``) unless the text names another
+run. Timing that touches an SRAM rests on the kit's typical-only SRAM
 model, and power and IR drop on the SRAMs' and the readout macro's stated
 power, so those figures are estimates.
 
@@ -383,7 +389,11 @@ The smaller figures belong to paths that lie mostly in the top:
 ``scan_in[0]`` port into ``u_cluster0`` and the recovery of the reset tree.
 Over the whole block the check gives setup +0.580 ns at ss and hold
 +0.076 ns at ff (``scan_in[7]`` into the register port), with no failing
-endpoint of 42,480.
+endpoint of 42,480. The table is release 1.0's. On release 1.1 the worst
+path across a cluster boundary reads 1.418 ns at ss and 0.212 ns at ff
+(1.411 and 0.209 ns before), and the whole block +0.426 ns and +0.076 ns,
+with no failing endpoint of 42,489; the ECO's eject logic, inside the top,
+gives the worst setup path.
 
 The top's tree reaches each cluster's ``clk`` pin earlier by the cluster's
 own insertion delay, which the tree builder takes from the cluster's timing
@@ -414,7 +424,8 @@ The values are ohms per cut. At all three corners of both levels the files
 match the sign-off runs' parasitics line for line, apart from the date in
 the header.
 
-Release 1.0 handed off the router's own extraction instead. At ss it reads
+Release 1.0 handed off the router's own extraction instead, and the table
+below gives its figures for release 1.0's top. At ss it reads
 more capacitance than OpenRCX (10.6% more in all in the cluster and 2.5% at
 the top, and about 20% more on the median net) and about 4% less
 resistance, which made the worst flat setup look 0.17 ns worse. Flat timing
@@ -428,6 +439,11 @@ func    hold, ff   +0.076 ns        +0.076 ns        +0.078 ns
 shift   setup, ss  +4.473 ns        +4.473 ns        +4.283 ns
 shift   hold, ff   +0.076 ns        +0.076 ns        +0.078 ns
 ======  =========  ===============  ===============  =====================
+
+On release 1.1's hand-off parasitics, which again equal the sign-off
+parasitics, flat timing gives +0.426 ns (func setup at ss), +0.076 ns (func
+hold at ff), +3.703 ns (shift setup at ss) and +0.076 ns (shift hold at ff).
+The ECO's eject logic is the new worst setup path at the top.
 
 The top's Liberty models are written on the hand-off parasitics. The
 cluster's models keep the router's extraction, because the top was

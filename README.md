@@ -9,65 +9,90 @@ reads that fail the threshold. The top level `read_until_filter` holds four
 copies of the hardened partition `pe_cluster` (36 PEs and a 512x32 reference
 bank each), three more SRAMs and the readout macro.
 
-![Top level after detailed routing](runs/pictures/read_until_filter.png)
+![Top level of release 1.1 after detailed routing](runs/pictures/read_until_filter.png)
 
-Release 1.0 is commit e27ea07: both levels rebuilt from a clean clone of it
-give SIGNOFF PASS under `signoff run --release`, with nothing open
-(`runs/2026-12-21-release-1.0.rst`). `make handoff` builds the views that
+Release 1.1 is commit 45ed940. It adds `CONTROL.eject_flat`, so that a
+flat chunk (a blocked or empty pore) can be ejected like any other read, and
+`ID` reads version 0x02. The change came after release 1.0 (commit e27ea07)
+was handed off, so it is an ECO on release 1.0's routed top: release 1.0's
+RTL, constraints and flow are unchanged and still build its routed DEFs byte
+for byte, the change is a patch (`eco/release-1.1.patch`) that make applies
+to a copy of the sources, and scripted steps carry the changed cones into
+the routed database (`runs/2026-12-21-eco-release-1.1.rst`). The cluster
+does not change. Both levels of release 1.1, rebuilt from a clean clone,
+give SIGNOFF PASS under `signoff run --release` with nothing open
+(`runs/2026-12-21-release-1.1.rst`). `make handoff` builds the views that
 chip integration takes, described in `doc/integration.rst`.
 
 ## Targets and results
 
-Figures come from the release runs of commit e27ea07 (`signoff run
+Figures come from the release runs of commit 45ed940 (`signoff run
 --release` on views rebuilt from a clean clone, which matched the runs
-recorded in `runs/signoff.csv` within 2%; no design, flow or constraint file
-differs between e27ea07 and the later commits) and from the project's own
-checks on the same views (`make checks`). Timing that touches an SRAM rests on the kit's typical-only
-SRAM model (timed with a 10% derate), and power and IR drop on the SRAMs'
-and the readout macro's stated figures, so those figures are estimates.
+recorded in `runs/signoff.csv` within 2%) and from the project's own checks
+on the same views (`make checks` on the ECO'd top). Timing that touches an
+SRAM rests on the kit's typical-only SRAM model (timed with a 10% derate),
+and power and IR drop on the SRAMs' and the readout macro's stated figures,
+so those figures are estimates. The top's column is release 1.1; release
+1.0's figure follows in parentheses where the ECO moved it.
 
 | target | specification | pe_cluster | read_until_filter |
 |---|---|---|---|
-| sign-off, release bars | SIGNOFF PASS | PASS (30 checks) | PASS (31 checks) |
-| core clock, setup at ss_100C_1v60, 5% OCV, 0.36 ns | 12.12 ns | +0.812 ns | +0.583 ns |
+| sign-off, release bars | SIGNOFF PASS | PASS (29 checks) | PASS (31 checks, `[frozen]` included) |
+| core clock, setup at ss_100C_1v60, 5% OCV, 0.36 ns | 12.12 ns | +0.812 ns | +0.427 ns (+0.583 ns) |
 | hold at ff_n40C_1v95, 0.05 ns | >= 0 | +0.052 ns | +0.076 ns |
-| scan shift at 25 MHz, setup / hold | >= 0 | +17.54 / +0.052 ns | +4.474 / +0.076 ns |
-| flat timing over both levels, func setup ss / hold ff | >= 0 | | +0.580 / +0.076 ns |
-| flat timing over both levels, shift setup ss / hold ff | >= 0 | | +4.473 / +0.076 ns |
+| scan shift at 25 MHz, setup / hold | >= 0 | +17.54 / +0.052 ns | +3.704 / +0.076 ns (+4.474) |
+| flat timing over both levels, func setup ss / hold ff | >= 0 | | +0.426 / +0.076 ns (+0.580) |
+| flat timing over both levels, shift setup ss / hold ff | >= 0 | | +3.703 / +0.076 ns (+4.473) |
 | readout macro interface at ss and ff | meets its model | | pass at both corners |
 | static IR drop, VDD / VSS (typical corner, fed at the chip's feed points) | 1.0% / 2.0% of 3% | 0.36% / 0.35% | 0.51% / 0.50% (clusters' current included) |
 | chunk time, full reference | at most 26,000 cycles | | 14,744 cycles |
-| cells after synthesis (estimate, ceiling) | 16,500, 33,000 / 6,800, 26,000 | 16,235 (PE_COUNT 36) | 6,782 (own logic) |
-| placed cells, without taps, fill, decap and diodes | about 79,000 in all | 19,410 | 12,329 own; 89,969 in all |
+| cells after synthesis (estimate, ceiling) | 16,500, 33,000 / 6,800, 26,000 | 16,235 (PE_COUNT 36) | 6,784 (6,782) own logic |
+| placed cells, without taps, fill, decap and diodes | about 79,000 in all | 19,410 | 12,482 (12,329) own |
+| ECO of release 1.1: cells added, removed, moved, resized | at most 138, 307, 0, 0 (derived from the patch) | | 133, 47, 0, 0 |
+| ECO of release 1.1: what stays as in release 1.0 | pins, outline, placement, clock tree, met5 and its vias | | all (`[frozen]` passes) |
 | cluster utilization (cells over core less bank and halo) | 50% | 49.9% at floorplan, 53.7% placed | |
 | outline | about 1.6:1, fixed at RTL freeze | 1,120 x 650 um (728,000 um2) | 3,000 x 1,890 um (5,670,000 um2) |
 | channels between clusters | at most 40 um | | 40 um |
 | routing layers | met1-met4 / met5 | met4 | met5 |
-| legalization moves over 100 um | none but ties and cells out of a macro's halo | 1 (tie) | 2 (a tie, and a cell out of the spill's halo) |
-| clock arrival at the flops, mean at ss / ff | levels together | 2.46 / 0.94 ns from the cluster pin | 5.01 / 1.86 ns; clusters' flops 4.90 / 1.88 ns flat |
+| clock arrival at the flops, mean at ss / ff | levels together | 2.46 / 0.94 ns from the cluster pin | 5.03 / 1.87 ns |
 | DRC, LVS (VDDA apart from VDD) | clean | clean | clean |
 | power, workload | | 34.4 mW | 185.6 mW (clusters, SRAMs and macro included) |
 
+## What changed since release 1.0
+
+* `CONTROL` bit 3 `eject_flat` (RW, reset 0), sampled with the other eject
+  bits when the engine takes a chunk; the eject command and result bit 42
+  are `eject_enable` and not stale and (flat ? `eject_flat` : match =
+  `eject_on_match`); `ID` version 0x02. The interface specification of
+  release 1.1 is `doc/interface.rst` as the patch changes it (`make
+  eco-source` writes it to `build/eco/source/doc/interface.rst`).
+* The ECO'd top: 3 scan registers and 130 gates and repeaters added, 47 dead
+  cells removed, no release cell moved or resized, only the nets whose pins
+  changed routed again (and those freed beside their pins), with met5 and
+  its vias, pins, outline and clock tree as in release 1.0
+  (`runs/2026-12-21-eco-release-1.1.rst`). The ECO'd netlist is proven equal
+  to the patched RTL (`make equivalence-eco`).
+* The hand-off SPEFs are now the sign-off extraction, so flat timing on
+  them equals flat timing at sign-off (`doc/integration.rst`, section
+  Parasitics).
+* The top bench runs the configuration reset sweep at a second clock ratio
+  (`cfg_clk` at 60 ns), and its compare now includes result bits 41 and 43,
+  which it had left out. CI runs the top's bench and mutants on release 1.0
+  and on the patched copy.
+* The cluster bench checks every output in every cycle and resets the
+  cluster at every depth of its chain.
+
 ## Status
 
-Both levels are routed to GDS and give SIGNOFF PASS with the locked outline
-goals, and every one of the project's own checks passes on the same views:
-scan shift through every chain, four-state reset, flat timing over both
-levels in both modes, the macro interface at ss and ff, clock arrival at the
-flops, no reset at the SRAM pins, the hand-off SDC against the constraints,
-and the floorplan check. `signoff/pending` is empty. RTL was frozen at
-commit 96d2e8c; the one change since (commit 43e2f15, the acknowledge of a
-reference write whose request drops during its settle) has a failing
-testbench run as its reason (`runs/2026-12-21-cfg-reset-settle.rst`).
-
-Closed at this stage: flat hold on `raw_in` (an ECO stage at both levels,
-`runs/2026-12-21-flat-hold-eco.rst`); static IR fed at the chip's feed
-points with the clusters' current (`runs/2026-12-21-static-ir.rst`);
-legalization moves and clock figures at the flops
-(`runs/2026-12-21-clock-and-placement.rst`); the configuration reset during
-a reference write's settle; cell counts against the plan (design plan,
-section Size); the worst paths on record (`runs/2026-12-21-worst-paths.rst`);
-the hand-off views with plain SDC and a manifest (`make handoff`).
+Both levels of release 1.1 give SIGNOFF PASS with the locked outline goals,
+the ECO's `[frozen]` table and its own bounds, and every one of the
+project's own checks passes on the ECO'd views: scan shift through every
+chain, four-state reset, flat timing over both levels in both modes, the
+macro interface at ss and ff, clock arrival at the flops, no reset at the
+SRAM pins, the hand-off SDC against the constraints, and the floorplan
+check. `make check-release-1.0` shows that the flow still builds release
+1.0's routed DEFs, and `signoff/read_until_filter.toml`, release 1.0's
+configuration, still runs. `signoff/pending` is empty.
 
 Open, with reasons:
 
@@ -78,8 +103,19 @@ Open, with reasons:
   under OCV outside the common trunk. One clock gate per group of PEs in
   place of the cluster's single shadow gate would shorten both levels' trees
   and is the next thing to try; it needs an RTL change.
-* Five top mutants survive (27 of 30 and 18 of 20 caught); no legal test
-  reaches them, with the reasons in `runs/2026-12-21-bench.rst`.
+* Mutants that no legal test reaches, with the reasons in
+  `runs/2026-12-21-bench.rst`: five of the top's on release 1.0 (27 of 30
+  and 18 of 20 caught), six on the patched copy (27 of 30 and 17 of 20), and
+  three of the cluster's (29 of 30 and 18 of 20), whose resets are not
+  needed in function mode.
+* The top's bench runs take 41 s together on release 1.0 and 44 s on the
+  patched copy, over the sign-off command's 40 s guide, which slows the
+  gate-level and mutant runs but fails nothing.
+* The ECO reroutes, beside the nets whose pins changed, the neighbours that
+  crossed a cell with a pin to be routed (296 existing nets in all); met4
+  and below are therefore not held.
+* The top's flop spread at ff is 0.218 ns; the no-hold-cell bound of the
+  clock check applies inside a cluster only.
 * The readout macro has no layout view; its GDS cell holds only its pins, and
   DRC and LVS with the analog team's cell are still to be run
   (`doc/integration.rst`, section Readout macro).
