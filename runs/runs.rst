@@ -28,6 +28,11 @@ date   level       PE_COUNT  stage reached       WNS ns  TNS ns  hold ns  ovfl  
 12-21  top         36        sign-off, PASS      +0.583  0       +0.076   0       0    134,861
 12-21  pe_cluster  36        release 1.0, PASS   +0.812  0       +0.052   0       0    208,992
 12-21  top         36        release 1.0, PASS   +0.583  0       +0.076   0       0    134,861
+12-21  top         36        ECO 1.1, route 1    +0.094  0       +0.082   0       0    n/a
+12-21  top         36        ECO 1.1, sign-off   +0.420  0       +0.076   0       0    135,410
+12-21  top         36        ECO 1.1, PASS       +0.427  0       +0.076   0       0    135,434
+12-21  pe_cluster  36        release 1.1, PASS   +0.812  0       +0.052   0       0    208,992
+12-21  top         36        release 1.1, PASS   @REL11@
 =====  ==========  ========  ==================  ======  ======  =======  ======  ===  =======
 
 Top area counts the top's own cells only; the clusters come as blocks. The
@@ -44,3 +49,15 @@ and the ECO's commit e098fbb give the fix), and the top again at c5e056a.
 These PASS rows now stand in ``runs/signoff.csv``. The release rows are
 ``signoff run --release`` on views rebuilt from a clean clone of commit
 e27ea07 (``runs/2026-12-21-release-1.0.rst``).
+
+The ECO rows are release 1.1's functional ECO on release 1.0's routed top
+(``runs/2026-12-21-eco-release-1.1.rst``). Route 1 gives the flow's own
+figures: its route moved neighbouring nets' met5 wires, which ``[frozen]``
+failed, and its cone transfer was not yet equal to the patched RTL. The
+first sign-off failed the electrical check on the new nets' slew (the bench,
+coverage and mutant checks also failed, because the patched copy did not
+yet carry the new bench), and the repair on extracted wires followed. The
+PASS row is the recorded run (``--record``), and the release rows are
+``signoff run --release`` from a clean clone
+(``runs/2026-12-21-release-1.1.rst``).
+
