@@ -32,7 +32,7 @@ date   level       PE_COUNT  stage reached       WNS ns  TNS ns  hold ns  ovfl  
 12-21  top         36        ECO 1.1, sign-off   +0.420  0       +0.076   0       0    135,410
 12-21  top         36        ECO 1.1, PASS       +0.427  0       +0.076   0       0    135,434
 12-21  pe_cluster  36        release 1.1, PASS   +0.812  0       +0.052   0       0    208,992
-12-21  top         36        release 1.1, PASS   @REL11@
+12-21  top         36        release 1.1, PASS   +0.427  0       +0.076   0       0    135,434
 =====  ==========  ========  ==================  ======  ======  =======  ======  ===  =======
 
 Top area counts the top's own cells only; the clusters come as blocks. The
