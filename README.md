@@ -15,8 +15,9 @@ Release 1.1 is commit 45ed940. It adds `CONTROL.eject_flat`, so that a
 flat chunk (a blocked or empty pore) can be ejected like any other read, and
 `ID` reads version 0x02. The change came after release 1.0 (commit e27ea07)
 was handed off, so it is an ECO on release 1.0's routed top: release 1.0's
-RTL, constraints and flow are unchanged and still build its routed DEFs byte
-for byte, the change is a patch (`eco/release-1.1.patch`) that make applies
+RTL and constraints are unchanged, and so is its flow up to the routed
+database, which it still builds byte for byte (only the views stage changed,
+to hand off the sign-off extraction); the change is a patch (`eco/release-1.1.patch`) that make applies
 to a copy of the sources, and scripted steps carry the changed cones into
 the routed database (`runs/2026-12-21-eco-release-1.1.rst`). The cluster
 does not change. Both levels of release 1.1, rebuilt from a clean clone,
