@@ -59,6 +59,12 @@ now the sign-off extraction, equals flat timing at sign-off.
 ``make check-handoff-sdc`` timed each level, mode and corner with the
 hand-off SDC and with the project's constraints, and all 12 agreed to 1 ps.
 
+CI (``.ci/run`` in a clean clone of commit 972c2fd with an empty HOME)
+passed in 17 min 9 s. It now runs the top's bench, coverage and mutants on
+release 1.0 and on the patched copy side by side (623 s and 684 s for the
+two mutant checks), with the configuration reset sweep at the second clock
+ratio in both.
+
 The release runs' excerpts are ``runs/excerpts/pe_cluster-signoff.txt`` and
 ``runs/excerpts/read_until_filter_eco-signoff.txt``. Not run for the
 release: DRC and LVS with the analog team's readout macro cell, which does
