@@ -59,6 +59,11 @@ now the sign-off extraction, equals flat timing at sign-off.
 ``make check-handoff-sdc`` timed each level, mode and corner with the
 hand-off SDC and with the project's constraints, and all 12 agreed to 1 ps.
 
+``make check-bad-inputs`` on the working build saw each of the project's
+checks refuse its bad input, the two new ones included: the flat clock view
+with the cluster's SPEF missing, and release 1.0's digests against a top
+DEF with one byte changed.
+
 CI (``.ci/run`` in a clean clone of commit 972c2fd with an empty HOME)
 passed in 17 min 9 s. It now runs the top's bench, coverage and mutants on
 release 1.0 and on the patched copy side by side (623 s and 684 s for the
