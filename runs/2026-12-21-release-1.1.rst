@@ -59,6 +59,13 @@ now the sign-off extraction, equals flat timing at sign-off.
 ``make check-handoff-sdc`` timed each level, mode and corner with the
 hand-off SDC and with the project's constraints, and all 12 agreed to 1 ps.
 
+``make signoff``, run afterwards in the same clone at commit 816f3b3 with
+the release runs' build kept, took 30 minutes and gave a 0 verdict for each
+of its steps: release 1.0's DEFs against their digests, the cluster's
+sign-off (SIGNOFF PASS, 29 checks), the ECO'd top's (SIGNOFF PASS, 31
+checks), the ECO's equivalence with the patched RTL, and the project's
+checks on the ECO'd views, with the figures above.
+
 ``make check-bad-inputs`` on the working build saw each of the project's
 checks refuse its bad input, the two new ones included: the flat clock view
 with the cluster's SPEF missing, and release 1.0's digests against a top
