@@ -56,3 +56,9 @@ The release runs' excerpts are ``runs/excerpts/pe_cluster-signoff.txt`` and
 ``runs/excerpts/read_until_filter-signoff.txt``. Not run for the release:
 DRC and LVS with the analog team's readout macro cell, which does not exist
 yet, and any corner beyond the three of the limits.
+
+Later: the hand-off of release 1.1 carries the sign-off command's own
+extraction in place of the router's, so flat timing on the handed-off
+parasitics equals flat timing at sign-off (``doc/integration.rst``, section
+Parasitics). The routed DEFs of this release are named by digest in
+``eco/release-1.0.md5``.
