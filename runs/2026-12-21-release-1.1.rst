@@ -66,6 +66,12 @@ sign-off (SIGNOFF PASS, 29 checks), the ECO'd top's (SIGNOFF PASS, 31
 checks), the ECO's equivalence with the patched RTL, and the project's
 checks on the ECO'd views, with the figures above.
 
+Release 1.0's own configuration still runs: ``signoff run
+signoff/read_until_filter.toml`` on the working build's release 1.0 top, with
+the bench of this release (the second clock ratio and the wider compare),
+gave SIGNOFF PASS with 31 checks, the lock check and the record against
+``runs/signoff.csv`` included.
+
 ``make check-bad-inputs`` on the working build saw each of the project's
 checks refuse its bad input, the two new ones included: the flat clock view
 with the cluster's SPEF missing, and release 1.0's digests against a top

@@ -93,7 +93,8 @@ macro interface at ss and ff, clock arrival at the flops, no reset at the
 SRAM pins, the hand-off SDC against the constraints, and the floorplan
 check. `make check-release-1.0` shows that the flow still builds release
 1.0's routed DEFs, and `signoff/read_until_filter.toml`, release 1.0's
-configuration, still runs. `signoff/pending` is empty.
+configuration, still gives SIGNOFF PASS on release 1.0's top with the new
+bench. `signoff/pending` is empty.
 
 Open, with reasons:
 
