@@ -61,4 +61,6 @@ Later: the hand-off of release 1.1 carries the sign-off command's own
 extraction in place of the router's, so flat timing on the handed-off
 parasitics equals flat timing at sign-off (``doc/integration.rst``, section
 Parasitics). The routed DEFs of this release are named by digest in
-``eco/release-1.0.md5``.
+``eco/release-1.0.md5``. The excerpts under ``runs/excerpts`` now hold
+release 1.1's runs and a later run of this release's top; this release's
+own excerpts are those of commit c23a248.
