@@ -78,6 +78,29 @@ equivalence, and ``signoff run --early`` at both levels. ``make handoff``
 wrote 63 files, flat timing on the hand-off parasitics equals that on the
 sign-off parasitics, and ``make check-handoff-sdc`` passes.
 
+Digests
+=======
+
+Release 2.0 stays the base of later metal-only ECOs, so its routed databases
+are held to digests. ``make final`` on a clean clone of commit 6be98ec
+(build folder empty, four threads) rebuilt both levels in 6 min 33 s, and the
+routed database, DEF and netlist of each level came out byte for byte equal
+to those signed off above. ``make check-release-2.0`` compares them with
+``eco/release-2.0.md5``:
+
+.. code-block:: text
+
+   39ed2314a636996d35578e8c6afff274  build/flow/pe_cluster/final.odb
+   7d5637d1a853da0e482dd68737786ef8  build/flow/pe_cluster/final.def
+   977fcb0f126fa4772354be945e9656f5  build/flow/pe_cluster/final.v
+   74d63c606236ad962e340d5c0ec77e2a  build/flow/read_until_filter/final.odb
+   d0a8afbe564ed853fd35a9bdb9dc4e9d  build/flow/read_until_filter/final.def
+   d008b7f67453f3e4ea01164700a1f0c2  build/flow/read_until_filter/final.v
+
+The GDS files are not in the list, since each carries the time of its
+writing in its library and structure headers. Their layers are compared
+instead (``flow/mask_diff.py``).
+
 Mutants
 =======
 
