@@ -12,7 +12,7 @@ include checks/checks.mk
 CI := build/ci
 SIGNOFF_JOBS := 7
 
-.PHONY: all ci ci-bench-cluster ci-bench-top ci-flow final handoff handoff-files pictures model-check cases macro-check bench-cluster bench-top early-cluster early-top signoff signoff-cluster signoff-top worst-paths flat-excerpt
+.PHONY: all ci ci-bench-cluster ci-bench-top ci-bench-eco ci-flow final handoff handoff-files pictures model-check cases macro-check bench-cluster bench-top bench-eco early-cluster early-top signoff signoff-cluster signoff-top signoff-eco worst-paths flat-excerpt
 
 all: final
 
@@ -31,7 +31,7 @@ HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_CHECKS := build/handoff_checks
 FLAT_TIMING_REPORTS ?= $(wildcard $(HANDOFF_CHECKS)/flat_timing/*.rpt $(HANDOFF_CHECKS)/flat_timing/*.summary)
 HANDOFF_SPEFS := $(foreach corner,ss_100C_1v60 ff_n40C_1v95,SPEF_pe_cluster_$(corner)=$(CLUSTER)/views_$(corner).spef \
-	SPEF_read_until_filter_$(corner)=$(TOP)/views_$(corner).spef)
+	SPEF_read_until_filter_$(corner)=$(ECO)/views_$(corner).spef)
 
 # $(call take,SOURCE,DATABASES): copy SOURCE to the target when its content differs
 define take
@@ -62,17 +62,18 @@ $(HANDOFF)/$(1)/$(1)_%.spef: FORCE
 	$$(call take,$(2)/views_$$*.spef,$(2)/final.odb $(2)/final.def)
 endef
 
-# The top's netlist must also be newer than its synthesis hash, which changes
-# with the content of the cluster views it was built on. The views' own dates
-# can't serve, because every run of the views stage renews them.
+# The top handed off is release 2.1, the ECO'd top. Its netlist must also be
+# newer than release 2.0's synthesis hash, which changes with the content of
+# the cluster views it was built on. The views' own dates can't serve,
+# because every run of the views stage renews them.
 $(eval $(call handoff_views,pe_cluster,$(CLUSTER)))
-$(eval $(call handoff_views,read_until_filter,$(TOP),$(TOP)/synth.hash))
+$(eval $(call handoff_views,read_until_filter,$(ECO),$(TOP)/synth.hash))
 
 $(HANDOFF)/read_until_filter/readout_macro%: FORCE
 	$(call take,macro/readout_macro$*)
 
 $(HANDOFF)/flat_timing/%: FORCE
-	$(call take,$(HANDOFF_CHECKS)/flat_timing/$*,$(TOP)/final.v $(CLUSTER)/final.v)
+	$(call take,$(HANDOFF_CHECKS)/flat_timing/$*,$(ECO)/final.v $(CLUSTER)/final.v)
 
 # Plain SDC for each mode and corner
 # The port budgets count from the clock's arrival at one register, which the
@@ -114,12 +115,13 @@ HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(leve
 HANDOFF_LOGS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(HANDOFF)/logs/$(level)_$(mode)_$(corner).log)))
 
-# The hand-off builds both levels and their views, times both flat on the
-# hand-off parasitics, then gathers the files. Files that an earlier hand-off
-# left and this one no longer makes are removed ahead of the manifest.
+# The hand-off builds both levels, the ECO and their views, times both flat
+# on the hand-off parasitics, then gathers the files. Files that an earlier
+# hand-off left and this one no longer makes are removed ahead of the
+# manifest.
 handoff:
-	$(MAKE) final top-views
-	$(MAKE) check-flat-timing CHECKS=$(HANDOFF_CHECKS) $(HANDOFF_SPEFS)
+	$(MAKE) final eco-route eco-views
+	$(MAKE) check-flat-timing CHECKS=$(HANDOFF_CHECKS) $(HANDOFF_SPEFS) $(ECO_VIEWS)
 	$(MAKE) handoff-files
 
 handoff-files: $(HANDOFF_FILES)
@@ -146,6 +148,10 @@ bench-cluster:
 bench-top:
 	signoff run signoff/read_until_filter.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/read_until_filter
 
+# Release 2.1's bench and mutants, on the patched copy
+bench-eco: eco-source
+	signoff run signoff/read_until_filter_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/read_until_filter_eco
+
 # Constraints and taps before routing
 # The placed DEF comes with the detailed placement's database.
 early-cluster: $(CLUSTER)/place_detail.odb
@@ -154,23 +160,30 @@ early-cluster: $(CLUSTER)/place_detail.odb
 early-top: $(TOP)/synth.v cluster-views
 	signoff run signoff/read_until_filter.toml --early $< --out $(CI)/early_read_until_filter
 
-# CI runs the two benches and the flow's checks side by side, the top's bench
-# on most of the cores since its mutants take longest.
+# CI runs the benches of release 2.0's two levels and of release 2.1's top
+# and the flow's checks side by side, the tops' benches on most of the cores
+# since their mutants take longest.
 ci: model-check macro-check
-	$(MAKE) -j3 ci-bench-cluster ci-bench-top ci-flow
+	$(MAKE) -j4 ci-bench-cluster ci-bench-top ci-bench-eco ci-flow
 
 ci-bench-cluster:
 	$(MAKE) bench-cluster SIGNOFF_JOBS=3
 
 ci-bench-top:
-	$(MAKE) bench-top SIGNOFF_JOBS=9
+	$(MAKE) bench-top SIGNOFF_JOBS=5
+
+ci-bench-eco:
+	$(MAKE) bench-eco SIGNOFF_JOBS=5
 
 ci-flow: check-floorplan equivalence-cluster early-cluster early-top
 
-# Whole sign-off: both levels rebuilt from the committed files to GDS, sign-off
-# of the cluster and the top (the cluster first, since the top's level check
-# reads its run), then the own checks. A failing step does not stop the
-# others; the target fails at the end. RECORD=--record renews runs/signoff.csv.
+# Whole sign-off: release 2.0's two levels rebuilt from the committed files to
+# GDS and held to their digests, the ECO of release 2.1 on the routed top,
+# sign-off of the cluster and the ECO'd top (the cluster first, since the
+# top's level check reads its run), equivalence of the ECO, then the own
+# checks on the ECO'd views. A failing step does not stop the others; the
+# target fails at the end. RECORD=--record renews runs/signoff.csv.
+# signoff-top signs off release 2.0's top.
 RECORD ?=
 VERDICTS := build/signoff/verdicts
 # Each level runs at its peak workload and, in a configuration of its own,
@@ -186,8 +199,15 @@ signoff-top: signoff-cluster route-top
 	{ signoff run signoff/read_until_filter_operating_point.toml -j $(SIGNOFF_JOBS) $(RECORD); echo $$? > $(VERDICTS)/read_until_filter_operating_point; }; \
 	wait
 
-signoff: signoff-top
-	$(MAKE) -k checks; echo $$? > $(VERDICTS)/checks
+signoff-eco: signoff-cluster route-top eco-source eco-route
+	$(MAKE) check-release-2.0; echo $$? > $(VERDICTS)/release-2.0
+	{ signoff run signoff/read_until_filter_eco.toml -j $(SIGNOFF_JOBS) $(RECORD); echo $$? > $(VERDICTS)/read_until_filter_eco; } & \
+	{ signoff run signoff/read_until_filter_eco_operating_point.toml -j $(SIGNOFF_JOBS) $(RECORD); echo $$? > $(VERDICTS)/read_until_filter_eco_operating_point; }; \
+	wait
+
+signoff: signoff-eco
+	$(MAKE) equivalence-eco; echo $$? > $(VERDICTS)/equivalence-eco
+	$(MAKE) -k checks $(ECO_VIEWS); echo $$? > $(VERDICTS)/checks
 	@grep -H . $(VERDICTS)/*
 	@! grep -qv '^0$$' $(VERDICTS)/*
 

@@ -119,7 +119,8 @@ class Tracer:
                 inverted ^= "Q" not in pins
 
     # Scan flops of the design that no chain passes, by module, and the number
-    # of spare flops, which stay out of the chains with their scan pins tied
+    # of spare flops that stay out of the chains with their scan pins tied
+    # (an ECO may stitch one in)
     def unstitched(self, top):
         missing = []
         spares = 0
@@ -130,9 +131,11 @@ class Tracer:
                     modules.append(self.modules[cell])
                 if "SCD" not in pins:
                     continue
+                if name in self.visited.get(module.name, set()):
+                    continue
                 if name.startswith("spare_"):
                     spares += 1
-                elif name not in self.visited.get(module.name, set()):
+                else:
                     missing.append(f"{module.name}/{name}")
         return missing, spares
 

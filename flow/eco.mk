@@ -1,12 +1,14 @@
-# Functional ECO on the routed top, included after flow/flow.mk
+# Metal-only ECO on the routed top, included after flow/flow.mk
 #
 # The released RTL, constraints and flow stay as they are, so `make final`
 # still builds the routed top. The change is a patch in eco/, applied to a
-# copy of the sources, and the ECO steps take the routed database to a new one
-# in a folder of its own: make eco-route ECO_PATCH=eco/NAME.patch.
+# copy of the sources, with its gates mapped onto spare cells in a second
+# file, and the ECO steps take the routed database to a new one in a folder of
+# its own: make eco-route ECO_PATCH=eco/NAME.patch ECO_SPARES=eco/NAME.spares.
+# Release 2.1 is the default.
 
-ECO_PATCH ?=
-ECO_PREFIX ?= eco
+ECO_PATCH ?= eco/release-2.1.patch
+ECO_SPARES ?= eco/release-2.1.spares
 ECO_SOURCE := build/eco/source
 ECO := $(FLOW_BUILD)/read_until_filter_eco
 ECO_COPIED := rtl tb model tests doc macro design.json
@@ -14,13 +16,26 @@ ECO_COPIED_FILES := $(sort $(shell find $(filter-out design.json,$(ECO_COPIED)) 
 ECO_TOP_RTL := $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
 export ECO_SOURCE
 
-.PHONY: eco-source eco-route eco-views eco-report
+.PHONY: eco-source eco-route eco-views eco-report check-release-2.0 check-release-2.0-bad
+
+# Release 2.0, rebuilt from the committed files, against the digests of its
+# routed databases, netlists and DEFs in its release record
+RELEASE_2_0_DIGESTS := eco/release-2.0.md5
+
+check-release-2.0: $(CLUSTER)/final.odb $(TOP)/final.odb
+	md5sum -c $(RELEASE_2_0_DIGESTS)
+
+# The same check on the top's DEF with one byte changed, which it must refuse
+check-release-2.0-bad: $(TOP)/final.odb
+	@mkdir -p build/checks/release_bad
+	sed '0,/^DESIGN /s//DESIGN  /' $(TOP)/final.def > build/checks/release_bad/final.def
+	sed 's#$(TOP)/final.def#build/checks/release_bad/final.def#' $(RELEASE_2_0_DIGESTS) > build/checks/release_bad/digests.md5
+	md5sum -c build/checks/release_bad/digests.md5
 
 # Patched copy of the sources
 $(eval $(call content_hash,$(ECO)/source.hash,$(ECO_PATCH) $(ECO_COPIED_FILES)))
 
 $(ECO_SOURCE)/patched: $(ECO)/source.hash
-	@test -n "$(ECO_PATCH)" || { echo "eco: give the change as ECO_PATCH=eco/NAME.patch"; exit 1; }
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
@@ -44,29 +59,21 @@ $(eval $(call content_hash,$(ECO)/synth.hash,$(ECO)/rtl.f $(ECO_SOURCE)/patched 
 $(ECO)/synth.v: $(ECO)/synth.hash
 	SIGNOFF_MODE=func $(call synthesize,read_until_filter,$@,constraints/read_until_filter.sdc,$(ECO)/rtl.f,$(TOP_MACRO_LIBS),pe_cluster readout_macro,$(ECO)/synth.log)
 
-# Cones of the changed registers, as edits of the routed database
-ECO_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(TOP_MACRO_LIBS)
-$(eval $(call content_hash,$(ECO)/patch.hash,flow/eco_cones.py $(TOP)/synth.v $(ECO)/synth.v $(TOP)/final.v $(ECO_LIBS)))
-
-$(ECO)/patch.tcl: $(ECO)/patch.hash
-	python3 flow/eco_cones.py --old $(TOP)/synth.v --new $(ECO)/synth.v --layout $(TOP)/final.v \
-		$(addprefix --lib ,$(ECO_LIBS)) --prefix $(ECO_PREFIX) --tcl $@ --report $(ECO)/patch.rpt > $(ECO)/patch.log
-
 # ECO steps on the routed database
-# $(call eco_step,STEP,SCRIPT,INPUTS,CORNERS,ENVIRONMENT)
+# The patch's gates take free spare cells of the routed top (ECO_SPARES), the
+# nets whose pins changed are routed again on met1 to met3 with every other
+# net held, and no cell is added, moved, resized or removed.
+# $(call eco_step,STEP,INPUTS,CORNERS)
 define eco_step
-$(eval $(call content_hash,$(ECO)/$(1).hash,flow/common.tcl tools/hooks.tcl flow/read_until_filter_eco/$(2).tcl constraints/read_until_filter.sdc $(3)))
+$(eval $(call content_hash,$(ECO)/$(1).hash,flow/common.tcl tools/hooks.tcl flow/read_until_filter_eco/$(1).tcl constraints/read_until_filter.sdc $(2)))
 $(ECO)/$(1).odb: $(ECO)/$(1).hash
-	$(5) CORNERS="$(4)" LEVEL=read_until_filter BUILD_DIR=$(ECO) START_DATABASE=$(TOP)/final.odb \
-		$$(call place_and_route,flow/read_until_filter_eco/$(2).tcl,$(ECO)/$(1).log)
+	ECO_SPARES=$(ECO_SPARES) CORNERS="$(3)" LEVEL=read_until_filter BUILD_DIR=$(ECO) START_DATABASE=$(TOP)/final.odb \
+		$$(call place_and_route,flow/read_until_filter_eco/$(1).tcl,$(ECO)/$(1).log)
 endef
 
-$(eval $(call eco_step,edit,edit,$(TOP)/final.odb $(ECO)/patch.tcl,ss_100C_1v60))
-$(eval $(call eco_step,place,place,$(ECO)/edit.odb,ss_100C_1v60))
-$(eval $(call eco_step,route,route,$(ECO)/place.odb,$(REPAIR_CORNERS),ECO_FROM=place ECO_TO=route))
-$(eval $(call eco_step,repair,repair,$(ECO)/route.odb,ss_100C_1v60))
-$(eval $(call eco_step,reroute,route,$(ECO)/repair.odb,$(REPAIR_CORNERS),ECO_FROM=repair ECO_TO=reroute))
-$(eval $(call eco_step,final,final,$(ECO)/reroute.odb,$(REPAIR_CORNERS)))
+$(eval $(call eco_step,spares,$(TOP)/final.odb $(ECO_SPARES),ss_100C_1v60))
+$(eval $(call eco_step,route,$(ECO)/spares.odb,ss_100C_1v60))
+$(eval $(call eco_step,final,$(ECO)/route.odb,$(REPAIR_CORNERS)))
 
 $(ECO)/final.gds: $(ECO)/final.odb $(CLUSTER)/final.gds flow/gds_merge.py
 	$(PYTHON_EXE) flow/gds_merge.py --def $(ECO)/final.def --top read_until_filter \
@@ -97,16 +104,19 @@ $(FLOW_BUILD)/read_until_filter_eco_routed.png: $(ECO)/final.gds flow/picture.tc
 ECO_VIEWS = TOP_NETLIST=$(ECO)/final.v TOP_DATABASE=$(ECO)/final.odb \
 	PARASITICS_read_until_filter=build/signoff/read_until_filter_eco/parasitics TOP_RTL="$(ECO_TOP_RTL)"
 
-# Picture of the changes: the new cells circled over the given area
-ECO_PICTURE_AREA ?= 0 0 1000 1450
+# Picture of the changes: the spares used circled over the given area, in um
+ECO_PICTURE_AREA ?= 200 380 420 580
+ECO_PICTURE_RESOLUTION ?= 0.25
 $(FLOW_BUILD)/read_until_filter_eco_changes.png: $(ECO)/final.gds flow/eco_picture.tcl
 	PICTURE_DEF=$(ECO)/final.def PICTURE_PNG=$(ECO)/changes_plain.png PICTURE_LEFS="$(PICTURE_LEFS_read_until_filter)" \
-	PICTURE_CELLS=$(ECO)/repair.cells PICTURE_MARKS=$(ECO)/changes.marks PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_RESOLUTION=1.0 \
-	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/eco_picture.tcl > $(ECO)/picture_changes.log 2>&1
-	awk -v top=$(word 4,$(ECO_PICTURE_AREA)) '{ printf "-draw\ncircle %d,%d %d,%d\n", $$1, top - $$2, $$1 + 6, top - $$2 }' \
+	PICTURE_CELLS=$(ECO)/spares.cells PICTURE_MARKS=$(ECO)/changes.marks PICTURE_AREA="$(ECO_PICTURE_AREA)" \
+	PICTURE_RESOLUTION=$(ECO_PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/eco_picture.tcl \
+		> $(ECO)/picture_changes.log 2>&1
+	awk -v left=$(word 1,$(ECO_PICTURE_AREA)) -v top=$(word 4,$(ECO_PICTURE_AREA)) -v scale=$(ECO_PICTURE_RESOLUTION) \
+		'{ x = ($$1 - left) / scale; y = (top - $$2) / scale; printf "-draw\ncircle %d,%d %d,%d\n", x, y, x + 16, y }' \
 		$(ECO)/changes.marks > $(ECO)/changes.draw
 	readarray -t marks < $(ECO)/changes.draw; \
-		convert $(ECO)/changes_plain.png -fill none -stroke '#00ff00' -strokewidth 2 "$${marks[@]}" $@
+		convert $(ECO)/changes_plain.png -fill none -stroke '#00ff00' -strokewidth 3 "$${marks[@]}" $@
 
 # Nets added, routed again and removed by the ECO, with their wire per layer
 $(ECO)/wires.rpt: $(ECO)/final.odb flow/eco_wire_report.py

@@ -17,7 +17,7 @@ foreach name [split [string trim [exec cat $::env(PICTURE_CELLS)]] "\n"] {
 }
 close $marks
 
-# The west column and the lower north strip, where every change lies
+# The area of the changes
 save_image -area $::env(PICTURE_AREA) -resolution $::env(PICTURE_RESOLUTION) \
     -display_option {{Instances/Physical/Welltap} false} \
     -display_option {{Instances/Physical/Fill cell} false} \

@@ -4,6 +4,10 @@
 # GDS.
 include = "signoff/read_until_filter_common.toml"
 
+[vars]
+design = "design.json"
+layout = "build/flow/read_until_filter"
+
 [power]
 macro_mw.pe_cluster = 28.179
 

@@ -1,12 +1,14 @@
-# Top level: set-up shared by the peak and operating-point configurations
+# Top level: set-up shared by the peak and operating-point configurations of
+# release 2.0 and of release 2.1, its metal-only ECO. Each names its design
+# description and layout folder in [vars].
 include = "signoff/read_until_filter.limits.toml"
-design = "design.json"
+design = "$design"
 patience = 3
 
 [files]
-synth = "build/flow/read_until_filter/synth.v"
-def = "build/flow/read_until_filter/final.def"
-gds = "build/flow/read_until_filter/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # Modes
 # One SDC serves both; it reads SIGNOFF_MODE.

@@ -3,6 +3,10 @@
 include = "signoff/read_until_filter_common.toml"
 name = "read_until_filter_operating_point"
 
+[vars]
+design = "design.json"
+layout = "build/flow/read_until_filter"
+
 # Power is taken over five whole chunk periods, from the first result to the
 # sixth, so neither the reference load before them nor the testbench's two
 # last-tile reads after them count.
