@@ -68,3 +68,15 @@ equivalence-eco: $(ECO_EQUIVALENCE)/job.yaml $(ECO_EQUIVALENCE)/inputs/netlist.v
 	cd $(ECO_EQUIVALENCE) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
 		|| { tail -5 eqcheck.log; exit 1; }
 	grep -h "Verdict" $(ECO_EQUIVALENCE)/eqcheck.log
+
+# Release 2.0's netlist against the patched RTL, which must fail
+.PHONY: equivalence-eco-bad
+ECO_EQUIVALENCE_BAD := $(EQUIVALENCE)/read_until_filter_eco_bad
+
+equivalence-eco-bad: $(ECO_EQUIVALENCE)/job.yaml $(ECO_EQUIVALENCE)/inputs/reference.v $(TOP)/final.odb
+	@mkdir -p $(ECO_EQUIVALENCE_BAD)/inputs
+	cp $(ECO_EQUIVALENCE)/job.yaml $(ECO_EQUIVALENCE_BAD)/
+	cp $(ECO_EQUIVALENCE)/inputs/reference.v $(ECO_EQUIVALENCE)/inputs/reference.v.boxes $(ECO_EQUIVALENCE_BAD)/inputs/
+	python3 flow/remove_output_port.py $(TOP)/final.v $(ECO_EQUIVALENCE_BAD)/inputs/netlist.v scan_out
+	cd $(ECO_EQUIVALENCE_BAD) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
+		|| { grep -h "Verdict" eqcheck.log; exit 1; }
