@@ -834,8 +834,9 @@ j + 1. Group g is enabled while the counter is below 6g + 8, two more than
 its last PE needs, and also by the clearing condition itself, so that a new
 value in stage 0 reaches stage 1 at the next edge, before the cleared
 counter shows it. A bound of 6g + 6 is the least that passes every testbench
-run with the assertion below, and 6g + 5 fails it at PE 5. The cost, best and token inputs are used only with a valid
-event or by the loader, so they do not enter the counter. For example, when
+run with the assertion below, and 6g + 5 fails it at PE 5. The cost, best and
+token inputs are used only with a valid event or by the loader, so they do not
+enter the counter. For example, when
 the last event of a chunk enters the input register of ``u_cluster0`` in
 cycle c, the counter is cleared in cycles c and c + 1, reads 1 in c + 3 and
 8 in c + 10, so group 0 stops at c + 10 and group 5 at c + 40. Only the
@@ -872,6 +873,15 @@ value would not reach a port. The check cannot see an enable that is wider
 than needed (any bound from 6g + 6 up gives the same values, and so does an
 enable held high), registers that are unknown after reset, or the netlist,
 where equivalence compares gated with gated logic.
+
+A second check sees the enable itself. The cluster testbench, built a second
+time with ``CHECK_GROUP_GATES``, keeps its own copy of stages 0 and 1 and of
+the quiet count from the chain inputs alone, and requires each group gate's
+enable to equal the plan's (input moving, or count below 6g + 8) in every
+cycle, so an enable that is wider or narrower than the plan's fails a run.
+It reaches inside the design, which the design's own testbench must not do,
+so it runs as a second bench of the sign-off configuration, for coverage and
+mutants, and not on netlists or at a release.
 
 
 Scan

@@ -37,9 +37,13 @@ before the RTL.
    last PE needs to settle. It stops 77 flops of each PE and the tree below
    them while the engine waits. No register holds another value in any
    cycle, and the assertion ``gated_hold`` checks that in every RTL run of
-   both testbenches: with the enable bound two cycles shorter than the one
-   used, every cluster run failed it at PE 5, one cycle shorter passed, so
-   the bound keeps two cycles of margin. The operating-point case starts
+   both testbenches. We reran the bench check of both levels with the bound
+   lowered by one, two and three cycles (``ENABLE_LIMIT`` at ``LAST_PE + 2``,
+   ``LAST_PE + 1`` and ``LAST_PE``). Two cycles shorter (6g + 6) still passed
+   all 11 cluster runs and all 12 top runs. Three cycles shorter failed the
+   assertion at PE 5 in every cluster run and in every top run but
+   ``test=raw``, which starts no chunk. The bound therefore keeps two cycles
+   of margin. The operating-point case starts
    every chunk after a wait of more than 11,000 cycles, and its results
    match the model.
 2. *Level gates.* Each PE's level and pass flag take a gate of their own,

@@ -7,6 +7,30 @@ synth = "build/flow/pe_cluster/synth.v"
 def = "build/flow/pe_cluster/final.def"
 gds = "build/flow/pe_cluster/final.gds"
 
+# Group clock gates
+# The check of the group gates' enables reaches into the design, which the
+# design's own bench must not do, so the same bench runs a second time with it.
+# It counts for coverage and mutants, but not at a release, and never runs on a
+# netlist.
+[[extra_bench]]
+top = "pe_cluster_tb"
+files = ["tb/pe_cluster_tb.sv"]
+defines = ["CHECK_GROUP_GATES"]
+timescale = "1ns/1ps"
+plusargs = [
+    "+test=tiles",
+    "+test=pass",
+    "+test=extremes",
+    "+test=ref_forward",
+    "+test=reset",
+    "+test=reset_sweep",
+    "+test=probes",
+    "+test=case +case=cluster_two_tiles",
+    "+test=case +case=cluster_bubbles_pass",
+    "+test=case +case=cluster_tile_levels",
+    "+test=case +case=cluster_restart",
+]
+
 # Modes
 # One SDC serves both; it reads SIGNOFF_MODE.
 [[mode]]

@@ -131,6 +131,84 @@ module pe_cluster_tb;
     end
   end
 
+`ifdef CHECK_GROUP_GATES
+  // Group gates
+  // The bench keeps its own quiet count from the chain inputs, and each group's clock gate
+  // enable must match it in every cycle: open while stage 0 or stage 1 moves and until the
+  // count reaches the group's last PE + 3, then closed until the next move. Tokens, costs
+  // and bests do not count as moves.
+  //
+  // The enables are reached through a bind to the gate cell (group_gate_check below), which
+  // the sign-off command does not allow in the design's own bench. This part is therefore
+  // built only with CHECK_GROUP_GATES, for the second bench in signoff/pe_cluster_common.toml,
+  // which runs on the RTL and its mutants but never on a netlist.
+  localparam int GROUP_SIZE = 6;
+
+  logic       stage0_valid;
+  logic       stage0_first;
+  logic       stage0_last;
+  logic [7:0] stage0_event;
+  logic       stage1_valid;
+  logic       stage1_first;
+  logic       stage1_last;
+  logic [7:0] stage1_event;
+  int         quiet_count;
+  bit         gate_check_on = 1'b0;
+  int         gate_cells = 0;
+  int         group_gates = 0;
+
+  wire input_moving = stage0_valid | stage1_valid | (stage0_first != stage1_first)
+                    | (stage0_last != stage1_last) | (stage0_event != stage1_event);
+
+  // A reset clears the flags and the count at once. Both event stages carry no reset
+  // and keep shifting, because every group is open while the count is 0.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage0_valid <= 1'b0;
+      stage0_first <= 1'b0;
+      stage0_last <= 1'b0;
+      stage1_valid <= 1'b0;
+      stage1_first <= 1'b0;
+      stage1_last <= 1'b0;
+      quiet_count <= 0;
+    end else begin
+      stage0_valid <= chain_in_valid;
+      stage0_first <= chain_in_first;
+      stage0_last <= chain_in_last;
+      stage1_valid <= stage0_valid;
+      stage1_first <= stage0_first;
+      stage1_last <= stage0_last;
+      quiet_count <= input_moving ? 0 : quiet_count + 1;
+    end
+  end
+
+  always @(posedge clk) begin
+    stage0_event <= chain_in_event;
+    stage1_event <= stage0_event;
+  end
+
+  // quiet count at which a group's gate closes, its last PE + 3
+  function automatic int closing_count(int group);
+    int last_pe;
+    last_pe = (group * GROUP_SIZE + GROUP_SIZE - 1 < pe_count) ? group * GROUP_SIZE + GROUP_SIZE - 1 : pe_count - 1;
+    return last_pe + 3;
+  endfunction
+
+  function automatic bit group_open(int group);
+    return input_moving || quiet_count < closing_count(group);
+  endfunction
+
+  // Starts once PE_COUNT is known. Every gate cell has made itself known by then.
+  function automatic void start_gate_check();
+    if (group_gates != (pe_count + GROUP_SIZE - 1) / GROUP_SIZE) begin
+      error($sformatf("%0d group clock gates found among %0d gate cells, expected %0d", group_gates, gate_cells,
+                      (pe_count + GROUP_SIZE - 1) / GROUP_SIZE));
+    end
+    $display("group gate check: %0d group clock gates among %0d gate cells", group_gates, gate_cells);
+    gate_check_on = 1'b1;
+  endfunction
+`endif
+
   // Stimulus, one line a cycle: [15:0] cost, [31:16] best_cost, [39:32] best_distance,
   // [47:40] event, [53:48] load_levels, [56] valid, [57] first, [58] last, [59] load,
   // [60] restart. Reference writes run beside it: {valid, select, address, data}.
@@ -933,6 +1011,9 @@ module pe_cluster_tb;
     reset_cluster();
     repeat (4) @(posedge clk);
     measure_latency();
+`ifdef CHECK_GROUP_GATES
+    start_gate_check();
+`endif
     case (test_name)
       "case":        test_case();
       "tiles":       test_tiles();
@@ -948,3 +1029,60 @@ module pe_cluster_tb;
   end
 
 endmodule
+
+`ifdef CHECK_GROUP_GATES
+// Enable of one group clock gate against the bench's quiet count
+module group_gate_check (
+  input wire clock,
+  input wire enable
+);
+
+  int group = -1;
+  bit wrong = 1'b0;
+
+  // group number from the instance path, -1 for the shadow and level gates
+  function automatic int group_of(string path);
+    string head;
+    string tail;
+    int    stop;
+    head = "pe_group[";
+    tail = "].u_group_clock_gate.";
+    for (int at = 0; at + head.len() <= path.len(); at++) begin
+      if (path.substr(at, at + head.len() - 1) == head) begin
+        stop = at + head.len();
+        while (stop < path.len() && path[stop] >= "0" && path[stop] <= "9") begin
+          stop++;
+        end
+        if (stop > at + head.len() && path.substr(stop, stop + tail.len() - 1) == tail) begin
+          return path.substr(at + head.len(), stop - 1).atoi();
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  initial begin
+    group = group_of($sformatf("%m"));
+    pe_cluster_tb.gate_cells++;
+    if (group >= 0) begin
+      pe_cluster_tb.group_gates++;
+    end
+  end
+
+  // Checked mid-cycle, when the enable and the model have both settled. Only the first
+  // cycle of each wrong stretch is reported.
+  always @(negedge clock) begin
+    if (group >= 0 && pe_cluster_tb.gate_check_on) begin
+      if (enable !== pe_cluster_tb.group_open(group) && !wrong) begin
+        pe_cluster_tb.error($sformatf("group %0d clock gate enable %b, expected %b (quiet count %0d, input moving %b, closes at %0d)",
+                                      group, enable, pe_cluster_tb.group_open(group), pe_cluster_tb.quiet_count,
+                                      pe_cluster_tb.input_moving, pe_cluster_tb.closing_count(group)));
+      end
+      wrong = (enable !== pe_cluster_tb.group_open(group));
+    end
+  end
+
+endmodule
+
+bind sky130_fd_sc_hd__sdlclkp_1 group_gate_check group_gate_check (.clock(CLK), .enable(GATE));
+`endif
