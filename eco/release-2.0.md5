@@ -4,3 +4,5 @@
 74d63c606236ad962e340d5c0ec77e2a  build/flow/read_until_filter/final.odb
 d0a8afbe564ed853fd35a9bdb9dc4e9d  build/flow/read_until_filter/final.def
 d008b7f67453f3e4ea01164700a1f0c2  build/flow/read_until_filter/final.v
+0902f60a869415f4d793777c6d0a843e  build/flow/pe_cluster/final.gds
+9b660a212806096f164d874cd7719e73  build/flow/read_until_filter/final.gds

@@ -75,7 +75,9 @@ $(eval $(call eco_step,spares,$(TOP)/final.odb $(ECO_SPARES),ss_100C_1v60))
 $(eval $(call eco_step,route,$(ECO)/spares.odb,ss_100C_1v60))
 $(eval $(call eco_step,final,$(ECO)/route.odb,$(REPAIR_CORNERS)))
 
-$(ECO)/final.gds: $(ECO)/final.odb $(CLUSTER)/final.gds flow/gds_merge.py
+$(eval $(call content_hash,$(ECO)/gds.hash,$(ECO)/final.odb $(CLUSTER)/final.gds flow/gds_merge.py))
+
+$(ECO)/final.gds: $(ECO)/gds.hash
 	$(PYTHON_EXE) flow/gds_merge.py --def $(ECO)/final.def --top read_until_filter \
 		$(addprefix --lef ,$(PLATFORM_LEFS) $(KIT_COPIES)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 			$(KIT_COPIES)/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(CLUSTER_LEF) $(MACRO_LEF)) \
@@ -83,7 +85,7 @@ $(ECO)/final.gds: $(ECO)/final.odb $(CLUSTER)/final.gds flow/gds_merge.py
 			$(SRAM_GDS)/sky130_sram_1kbyte_1rw1r_32x256_8.gds $(CLUSTER)/final.gds) \
 		--black-box readout_macro --output $@ > $(ECO)/gds.log 2>&1
 
-eco-route: $(ECO)/final.gds
+eco-route: $(ECO)/final.gds $(ECO)/synth.v
 
 # Views of the ECO'd top, one corner a session, as for the release
 $(eval $(call content_hash,$(ECO)/views.hash,flow/common.tcl flow/read_until_filter/views.tcl constraints/read_until_filter.sdc $(ECO)/final.odb))

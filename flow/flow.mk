@@ -93,7 +93,10 @@ PLATFORM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(SRAM_KIT)/gds
 
-$(CLUSTER)/final.gds: $(CLUSTER)/final.odb flow/gds_merge.py
+# The GDS follows the content of its inputs, not their dates
+$(eval $(call content_hash,$(CLUSTER)/gds.hash,$(CLUSTER)/final.odb flow/gds_merge.py))
+
+$(CLUSTER)/final.gds: $(CLUSTER)/gds.hash
 	$(PYTHON_EXE) flow/gds_merge.py --def $(CLUSTER)/final.def --top pe_cluster \
 		$(addprefix --lef ,$(PLATFORM_LEFS) $(KIT_COPIES)/sky130_sram_2kbyte_1rw1r_32x512_8.lef) \
 		$(addprefix --gds ,$(CELL_GDS) $(SRAM_GDS)/sky130_sram_2kbyte_1rw1r_32x512_8.gds) \
@@ -155,7 +158,9 @@ $(eval $(call repair_stage,read_until_filter,final,$(TOP)/eco.odb))
 
 # The readout macro has no layout. The GDS holds it as a black box: its cell
 # carries the pins and labels of its LEF, so the decks see where its pins are.
-$(TOP)/final.gds: $(TOP)/final.odb $(CLUSTER)/final.gds flow/gds_merge.py
+$(eval $(call content_hash,$(TOP)/gds.hash,$(TOP)/final.odb $(CLUSTER)/final.gds flow/gds_merge.py))
+
+$(TOP)/final.gds: $(TOP)/gds.hash
 	$(PYTHON_EXE) flow/gds_merge.py --def $(TOP)/final.def --top read_until_filter \
 		$(addprefix --lef ,$(PLATFORM_LEFS) $(KIT_COPIES)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 			$(KIT_COPIES)/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(CLUSTER_LEF) $(MACRO_LEF)) \

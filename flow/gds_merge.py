@@ -123,7 +123,11 @@ def main():
             copied += 1
     print("top pins copied to drawing: %d shapes" % copied)
 
-    layout.write(arguments.output)
+    # No time stamps in the library and structure headers, so that a rebuild
+    # gives the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(arguments.output, options)
     print("wrote %s" % arguments.output)
 
 

@@ -85,7 +85,12 @@ Release 2.0 stays the base of later metal-only ECOs, so its routed databases
 are held to digests. ``make final`` on a clean clone of commit 6be98ec
 (build folder empty, four threads) rebuilt both levels in 6 min 33 s, and the
 routed database, DEF and netlist of each level came out byte for byte equal
-to those signed off above. ``make check-release-2.0`` compares them with
+to those signed off above. The GDS files then carried the time of their
+writing in their library and structure headers, so the GDS writer
+(``flow/gds_merge.py``) now leaves the time out, and a rebuild gives the same
+GDS bytes too. The GDS written so holds the same shapes on every layer as
+the release's own (``flow/mask_diff.py``, no layer changed at either level).
+``make check-release-2.0`` compares the rebuilt files with
 ``eco/release-2.0.md5``:
 
 .. code-block:: text
@@ -96,10 +101,8 @@ to those signed off above. ``make check-release-2.0`` compares them with
    74d63c606236ad962e340d5c0ec77e2a  build/flow/read_until_filter/final.odb
    d0a8afbe564ed853fd35a9bdb9dc4e9d  build/flow/read_until_filter/final.def
    d008b7f67453f3e4ea01164700a1f0c2  build/flow/read_until_filter/final.v
-
-The GDS files are not in the list, since each carries the time of its
-writing in its library and structure headers. Their layers are compared
-instead (``flow/mask_diff.py``).
+   0902f60a869415f4d793777c6d0a843e  build/flow/pe_cluster/final.gds
+   9b660a212806096f164d874cd7719e73  build/flow/read_until_filter/final.gds
 
 Mutants
 =======
