@@ -10,9 +10,11 @@ CHECK_TIMEOUT := 1800
 .PHONY: checks check-bad-inputs check-scan check-scan-pe_cluster check-scan-read_until_filter check-scan-bad \
 	check-reset-x check-reset-x-cluster check-reset-x-top check-reset-x-bad \
 	check-flat-timing check-flat-timing-bad check-macro-interface check-macro-interface-bad \
-	check-clock-tree check-clock-tree-bad check-clock-tree-missing-spef check-sram-pins check-sram-pins-bad
+	check-clock-tree check-clock-tree-bad check-clock-tree-missing-spef check-sram-pins check-sram-pins-bad \
+	check-cluster-power check-cluster-power-bad
 
-checks: check-scan check-reset-x check-flat-timing check-macro-interface check-clock-tree check-sram-pins
+checks: check-scan check-reset-x check-flat-timing check-macro-interface check-clock-tree check-sram-pins \
+	check-cluster-power
 
 # Views under check
 # CHECK_VIEWS=placed takes the placed netlists and databases, with parasitics
@@ -228,6 +230,24 @@ check-sram-pins:
 check-sram-pins-bad:
 	python3 checks/sram_pin_resets.py --require-flops --bad $(CLUSTER_NETLIST)
 
+# Cluster power typed in the top's configurations, against the cluster's runs
+# Every top configuration is checked, with what it includes, but the shared
+# set-up and the limits, which are no runs of their own.
+TOP_CONFIGURATIONS = $(filter-out %_common.toml %.limits.toml,$(wildcard signoff/read_until_filter*.toml))
+cluster_power = python3 checks/cluster_power.py --top read_until_filter --block pe_cluster \
+	--runs $(1) $(TOP_CONFIGURATIONS)
+
+check-cluster-power:
+	$(call cluster_power,runs/signoff.csv)
+
+# A copy of the runs in which the cluster's peak run drew 1 mW more
+check-cluster-power-bad:
+	@mkdir -p $(CHECKS)/cluster_power_bad
+	awk -F, -v OFS=, '$$1 == "pe_cluster" && $$2 == "power_mw" { $$3 += 1 } { print }' runs/signoff.csv \
+		> $(CHECKS)/cluster_power_bad/signoff.csv
+	! cmp -s runs/signoff.csv $(CHECKS)/cluster_power_bad/signoff.csv
+	$(call cluster_power,$(CHECKS)/cluster_power_bad/signoff.csv)
+
 # Hand-off SDC against the project's constraints
 # Each level, mode and corner is timed twice on the hand-off views, with the
 # project's SDC and with the hand-off SDC, and the second session compares.
@@ -279,6 +299,9 @@ REFUSAL_check-clock-tree-bad := flip-flop spread
 REFUSAL_check-clock-tree-missing-spef := CLUSTER_SPEF: cannot read
 REFUSAL_check-sram-pins-bad := addr0 bit 8 from
 REFUSAL_check-handoff-sdc-bad := figures differ
+REFUSAL_check-cluster-power-bad := differs from run pe_cluster by
+REFUSAL_check-release-2.0-bad := computed checksum did NOT match
+REFUSAL_equivalence-eco-bad := NOT-EQUIVALENT
 
 # $(call refused,TARGET)
 define refused
@@ -302,3 +325,6 @@ check-bad-inputs:
 	$(call refused,check-clock-tree-missing-spef)
 	$(call refused,check-sram-pins-bad)
 	$(call refused,check-handoff-sdc-bad)
+	$(call refused,check-cluster-power-bad)
+	$(call refused,check-release-2.0-bad)
+	$(call refused,equivalence-eco-bad)
