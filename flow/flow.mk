@@ -18,7 +18,7 @@ CLUSTER := $(FLOW_BUILD)/pe_cluster
 TOP := $(FLOW_BUILD)/read_until_filter
 STAGES := floorplan pdn scan_swap place_global place_detail
 
-.PHONY: FORCE flow-cluster route-cluster flow-top route-top cluster-views top-views check-floorplan check-floorplan-pe_cluster check-floorplan-read_until_filter placed-views routed-views spare-maps
+.PHONY: FORCE flow-cluster route-cluster flow-top route-top cluster-views top-views check-floorplan check-floorplan-pe_cluster check-floorplan-read_until_filter placed-views routed-views spare-maps mask-diff
 FORCE:
 
 # Kit copies
@@ -242,3 +242,13 @@ power-sources: $(TOP)/final.odb
 		fi; \
 	done
 	@echo "power sources match the layout"
+
+# Mask layers that differ between two GDS files of the top, by default the
+# release and its ECO. The files are taken as they are, never rebuilt.
+BEFORE ?= $(TOP)/final.gds
+AFTER ?= $(FLOW_BUILD)/read_until_filter_eco/final.gds
+MASK_DIFF ?= build/mask_diff/read_until_filter.rst
+
+mask-diff:
+	@mkdir -p $(dir $(MASK_DIFF))
+	$(PYTHON_EXE) flow/mask_diff.py --before $(BEFORE) --after $(AFTER) --top read_until_filter --output $(MASK_DIFF)

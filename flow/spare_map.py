@@ -12,7 +12,7 @@ PHYSICAL = re.compile(r"__(tapvpwrvgnd|fill|decap|diode)_\d+$")
 SPARE = re.compile(r"^spare_(\d+)_(\w+)$")
 
 
-# Components as {name: (master, x, y)} in DEF units, and the units per micron
+# Components as {name: (master, x, y)} in DEF units, the units per micron, and the spares' nets
 def read_def(path):
     text = open(path).read()
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
@@ -27,11 +27,38 @@ def read_def(path):
         place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", statement)
         if place:
             components[fields[1].replace("\\", "")] = (fields[2], int(place.group(1)), int(place.group(2)))
-    return components, int(units.group(1))
+    return components, int(units.group(1)), spare_nets(path, text)
+
+
+# Nets on the pins of the spare cells, as {instance: {pin: net}}
+def spare_nets(path, text):
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        sys.exit(f"{path}: no nets")
+    pins = {}
+    for statement in section.group(1).split(";"):
+        fields = statement.split(None, 2)
+        if len(fields) < 3 or fields[0] != "-":
+            continue
+        connections = fields[2].split(" + ")[0]
+        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections):
+            instance = instance.replace("\\", "")
+            if SPARE.match(instance):
+                pins.setdefault(instance, {})[pin] = fields[1]
+    return pins
 
 
 def short(master):
     return master.replace("sky130_fd_sc_hd__", "")
+
+
+def table(headings, rows):
+    widths = [max(len(headings[column]), *(len(row[column]) for row in rows)) for column in range(len(headings))]
+    rule = "  ".join("=" * size for size in widths)
+    lines = [rule, "  ".join(f"{text:<{size}}" for text, size in zip(headings, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(f"{text:<{size}}" for text, size in zip(row, widths)).rstrip())
+    return lines + [rule, ""]
 
 
 def main():
@@ -43,15 +70,23 @@ def main():
     arguments = parser.parse_args()
 
     sizes = {}
+    directions = {}
     macro = None
+    pin = None
     for line in open(arguments.lef):
         fields = line.split()
         if fields[:1] == ["MACRO"]:
             macro = fields[1]
         elif fields[:1] == ["SIZE"] and macro:
             sizes[macro] = (float(fields[1]), float(fields[3]))
+        elif fields[:1] == ["PIN"] and macro:
+            pin = fields[1]
+        elif fields[:1] == ["DIRECTION"] and pin:
+            directions[(macro, pin)] = fields[1]
+        elif fields[:2] == ["END", pin]:
+            pin = None
 
-    components, units = read_def(arguments.def_path)
+    components, units, nets = read_def(arguments.def_path)
     groups = {}
     logic = 0
     for name, (master, x, y) in components.items():
@@ -69,6 +104,28 @@ def main():
     for suffix in suffixes:
         masters = [members[suffix][0] for members in groups.values() if suffix in members]
         mix[suffix] = statistics.mode(masters)
+
+    # Used and free spares of each group
+    used = []
+    free = {}
+    for group, members in sorted(groups.items()):
+        ties = [nets.get(f"spare_{group:02d}_{suffix}", {}).get("LO")
+                for suffix, (master, _, _) in members.items() if master.endswith("conb_1")]
+        if len(ties) != 1 or ties[0] is None:
+            sys.exit(f"{arguments.def_path}: group {group:02d} has no tie cell with its LO output on a net")
+        tie = ties[0]
+        free[group] = 0
+        for suffix, (master, _, _) in sorted(members.items()):
+            if master.endswith("conb_1"):
+                continue
+            name = f"spare_{group:02d}_{suffix}"
+            joined = [pin for pin, net in sorted(nets.get(name, {}).items())
+                      if directions.get((master, pin)) == "OUTPUT"
+                      or (directions.get((master, pin)) == "INPUT" and net != tie)]
+            if joined:
+                used.append((f"{group:02d}", name, short(master), ", ".join(joined)))
+            else:
+                free[group] += 1
 
     rows = []
     centres = []
@@ -92,7 +149,7 @@ def main():
                 "without " + ", ".join(missing) if missing else "",
                 ", ".join(f"{suffix} is {short(members[suffix][0])}" for suffix in changed)) if part)
         rows.append((f"{group:02d}", f"{(x0 + x1) / 2:.1f}", f"{(y0 + y1) / 2:.1f}", f"{x1 - x0:.1f} x {y1 - y0:.1f}",
-                     str(len(members)), note))
+                     str(len(members)), str(free[group]), note))
 
     spares = sum(len(members) for members in groups.values())
     gates = spares - sum(1 for members in groups.values() for master, _, _ in members.values() if master.endswith("conb_1"))
@@ -101,6 +158,10 @@ def main():
         distances = [math.hypot(x - u, y - v) for other, (u, v) in enumerate(centres) if other != index]
         if distances:
             neighbours.append(min(distances))
+
+    ties = "Every input of a group is tied to its tie cell's LO output, and every output is open."
+    if used:
+        ties = "Every input of a free spare is tied to its group's tie cell's LO output, and its output is open."
 
     title = f"Spare cells of ``{arguments.level}``"
     lines = [
@@ -112,8 +173,7 @@ def main():
         "",
         f"The layout holds {gates:,} spare cells in {len(groups)} groups, and a tie cell in each group, "
         f"beside {logic:,} placed logic cells ({100.0 * gates / logic:.1f}%). "
-        "Every input of a group is tied to its tie cell's LO output, and every output is open. "
-        "The flop's CLK is tied low like its other inputs, so it stands outside the clock tree "
+        f"{ties} The flop's CLK is tied low like its other inputs, so it stands outside the clock tree "
         "and the scan chains until an ECO joins it to a leaf net of the tree.",
         "",
     ]
@@ -145,19 +205,28 @@ def main():
         "include the tie cell.",
         "",
     ]
-    headings = ("group", "x", "y", "size (um)", "cells", "contents")
-    widths = [max(len(headings[column]), *(len(row[column]) for row in rows)) for column in range(len(headings))]
-    rule = "  ".join("=" * size for size in widths)
-    lines += [rule, "  ".join(f"{text:<{size}}" for text, size in zip(headings, widths)).rstrip(), rule]
-    for row in rows:
-        lines.append("  ".join(f"{text:<{size}}" for text, size in zip(row, widths)).rstrip())
-    lines += [rule, ""]
+    lines += table(("group", "x", "y", "size (um)", "cells", "free", "contents"), rows)
+
+    lines += [
+        "Use",
+        "===",
+        "",
+        "A spare cell is used when one of its inputs is on a net other than its group's tie net, "
+        "or when its output drives a net. Free cells are counted in the table above, without the tie cell.",
+        "",
+    ]
+    if used:
+        lines += [f"{len(used)} of the {gates:,} spare cells are used and {gates - len(used):,} are free. "
+                  "The pins below are those that left the tie net or drive a net.", ""]
+        lines += table(("group", "cell", "type", "pins"), used)
+    else:
+        lines += [f"All {gates:,} spare cells are free.", ""]
 
     with open(arguments.out, "w") as out:
         for line in lines:
             wrapped = textwrap.wrap(line, 78) if len(line) > 78 and not line.startswith(("..", "=")) else [line]
             out.write("\n".join(part.rstrip() for part in wrapped or [""]) + "\n")
-    print(f"{arguments.out}: {gates} spare cells in {len(groups)} groups")
+    print(f"{arguments.out}: {gates} spare cells in {len(groups)} groups, {len(used)} used")
 
 
 if __name__ == "__main__":
