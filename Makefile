@@ -207,7 +207,7 @@ signoff-eco: signoff-cluster route-top eco-source eco-route
 
 signoff: signoff-eco
 	$(MAKE) equivalence-eco; echo $$? > $(VERDICTS)/equivalence-eco
-	$(MAKE) -k checks $(ECO_VIEWS); echo $$? > $(VERDICTS)/checks
+	$(MAKE) eco-checks; echo $$? > $(VERDICTS)/checks
 	@grep -H . $(VERDICTS)/*
 	@! grep -qv '^0$$' $(VERDICTS)/*
 
@@ -215,7 +215,11 @@ signoff: signoff-eco
 runs/pictures/%.png: $(FLOW_BUILD)/%_routed.png
 	convert $< -resize 800x -colors 64 $@
 
-pictures: runs/pictures/pe_cluster.png runs/pictures/read_until_filter.png
+runs/pictures/read_until_filter_eco_changes.png: $(FLOW_BUILD)/read_until_filter_eco_changes.png
+	convert $< -resize 800x -colors 64 $@
+
+pictures: runs/pictures/pe_cluster.png runs/pictures/read_until_filter.png runs/pictures/read_until_filter_eco.png \
+	runs/pictures/read_until_filter_eco_changes.png
 
 # Five worst paths of each level and of flat timing, per mode, setup at ss
 # and hold at ff, from the last sign-off runs and flat timing check

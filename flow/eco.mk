@@ -16,7 +16,7 @@ ECO_COPIED_FILES := $(sort $(shell find $(filter-out design.json,$(ECO_COPIED)) 
 ECO_TOP_RTL := $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
 export ECO_SOURCE
 
-.PHONY: eco-source eco-route eco-views eco-report check-release-2.0 check-release-2.0-bad
+.PHONY: eco-source eco-route eco-views eco-report eco-spare-map check-release-2.0 check-release-2.0-bad
 
 # Release 2.0, rebuilt from the committed files, against the digests of its
 # routed databases, netlists and DEFs in its release record
@@ -103,8 +103,13 @@ $(FLOW_BUILD)/read_until_filter_eco_routed.png: $(ECO)/final.gds flow/picture.tc
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(ECO)/picture_routed.log 2>&1
 
 # The ECO'd top's views for the project's checks, in place of the routed top's
+ECO_PARASITICS ?= build/signoff/read_until_filter_eco/parasitics
 ECO_VIEWS = TOP_NETLIST=$(ECO)/final.v TOP_DATABASE=$(ECO)/final.odb \
-	PARASITICS_read_until_filter=build/signoff/read_until_filter_eco/parasitics TOP_RTL="$(ECO_TOP_RTL)"
+	PARASITICS_read_until_filter=$(ECO_PARASITICS) TOP_RTL="$(ECO_TOP_RTL)"
+
+.PHONY: eco-checks
+eco-checks: eco-source
+	$(MAKE) -k checks $(ECO_VIEWS)
 
 # Picture of the changes: the spares used circled over the given area, in um
 ECO_PICTURE_AREA ?= 200 380 420 580
@@ -126,3 +131,9 @@ $(ECO)/wires.rpt: $(ECO)/final.odb flow/eco_wire_report.py
 	cat $@
 
 eco-report: $(ECO)/wires.rpt $(FLOW_BUILD)/read_until_filter_eco_changes.png
+
+# Spare-cell map of the ECO'd top, with the spares used and those still free
+doc/spare_cells_read_until_filter_eco.rst: $(ECO)/final.odb flow/spare_map.py
+	python3 flow/spare_map.py --def $(ECO)/final.def --lef $(word 2,$(PLATFORM_LEFS)) --level read_until_filter --out $@
+
+eco-spare-map: doc/spare_cells_read_until_filter_eco.rst
