@@ -2097,6 +2097,91 @@ module read_until_filter_tb;
     check_ejects_drained();
   endtask
 
+  // Read starts on chunks that wait behind another chunk's result
+  // Four chunks are normalized while the engine is stopped and then run back to back, so
+  // each result comes 256 T cycles after the one before. The third and fourth chunks are
+  // taken while the result ahead of them is still in the chain, and each gets a read start
+  // on its channel in that span. The two read starts lie one cycle apart in phase against
+  // the result ahead, because a stale flag that toggled instead of holding would pass one.
+  localparam int BEHIND_LEAD = 80;
+
+  task automatic test_restart_behind();
+    int first;
+    int behind;
+    longint spacing;
+    longint ahead;
+    longint chunk_start;
+    longint restart [0:1];
+    longint lead [0:1];
+    logic [47:0] word;
+    logic [31:0] value;
+
+    // four chunks held while stopped
+    set_control(CONTROL_EJECT_ENABLE);
+    for (int r = 0; r < 4; r++) begin
+      make_random_read(12 + r, 26 + r);
+    end
+    push_reads(12, 15, 0, EVENTS - 1, 1);
+    wait_chunks_filled(4, 3000, "chunks to hold");
+
+    // The engine needs the fourth chunk only at the last tile of the third, about 1,800
+    // cycles after the run bit, so the run bit goes in before that chunk is normalized.
+    wait_cycles(4 * int'(start_delay) - 1000);
+
+    first = received_count;
+    spacing = 256 * tile_count(reference_length);
+    set_control(CONTROL_RUN | CONTROL_EJECT_ENABLE);
+    wait_results(first + 1, 3 * chunk_span(), "first of the held chunks");
+
+    // The word is pushed on a falling edge, so the macro sends it at the next rising edge.
+    for (int k = 0; k < 2; k++) begin
+      ahead = received_cycles[first + k] + spacing;
+      while (macro_cycle < ahead - BEHIND_LEAD - k - 1) begin
+        @(posedge clk);
+      end
+      @(negedge clk);
+      push_word(0, 1'b1, read_channel[14 + k], 2000);
+      wait_sent();
+      restart[k] = channel_word_cycle[read_channel[14 + k]];
+      wait_results(first + k + 2, 2 * chunk_span(), "result ahead of the restarted chunk");
+    end
+    wait_results(first + 4, 3 * chunk_span(), "restarted chunks");
+    if (received_count < first + 4) begin
+      return;
+    end
+
+    for (int k = 1; k < 4; k++) begin
+      if (received_cycles[first + k] - received_cycles[first + k - 1] != spacing) begin
+        error($sformatf("held chunk %0d: result %0d cycles after the one before, expected %0d back to back", k,
+                        received_cycles[first + k] - received_cycles[first + k - 1], spacing));
+      end
+    end
+
+    // each read start came while its chunk ran and the result ahead was not yet written
+    for (int k = 0; k < 2; k++) begin
+      behind = first + k + 2;
+      ahead = received_cycles[behind - 1];
+      chunk_start = received_cycles[behind] - longint'(expected_chunk_cycles());
+      lead[k] = ahead - restart[k];
+      $display("read start on channel %0d at cycle %0d, %0d cycles after its chunk started, %0d before the result ahead",
+               read_channel[14 + k], restart[k], restart[k] - chunk_start, lead[k]);
+      if (restart[k] < chunk_start + 8 || restart[k] > ahead - 8) begin
+        error($sformatf("read start on channel %0d at cycle %0d lies outside the span from %0d to %0d",
+                        read_channel[14 + k], restart[k], chunk_start, ahead));
+      end
+      word = received_words[behind];
+      if (word[37:29] != 9'(read_channel[14 + k]) || !word[43] || word[42]) begin
+        error($sformatf("chunk behind a result, then a read start: %s", describe(word)));
+      end
+    end
+    if ((lead[0] - lead[1]) % 2 == 0) begin
+      error($sformatf("read starts %0d and %0d cycles ahead of their results have the same phase", lead[0], lead[1]));
+    end
+    register_read(ADDRESS_CHUNK_CYCLES, value);
+    check_chunk_cycles(value, "after the restarted chunks");
+    check_ejects_drained();
+  endtask
+
   task automatic test_read_restart();
     longint restart_cycle;
     int first;
@@ -2177,6 +2262,7 @@ module read_until_filter_tb;
     end
     expect_register(ADDRESS_DROPPED, 32'h0, "DROPPED");
     check_ejects_drained();
+    test_restart_behind();
   endtask
 
   task automatic test_timeout();
