@@ -65,9 +65,18 @@ global_route -end_incremental -congestion_report_file $build/route.congestion.rp
 puts "eco: [llength $names] net(s) routed again"
 
 # Detailed route
-# No diode can be added, so an antenna is mended by the router alone, with
-# its layer changes on the new wires.
 detailed_route -output_drc $build/route.drc.rpt -bottom_routing_layer met1 -top_routing_layer met3 -verbose 1
+
+# Antennas
+# No diode can be added in metal, so a violation on a new wire is mended by
+# metal bridges alone, and routed again on met1 to met3.
+for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas]
+    puts "antenna round $round: $violations net(s)"
+    if {$violations == 0} break
+    repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -spare_given
+    detailed_route -output_drc $build/route.drc.rpt -bottom_routing_layer met1 -top_routing_layer met3 -verbose 1
+}
 
 # Held wiring released
 foreach net $held {
