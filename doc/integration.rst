@@ -10,12 +10,18 @@ chip team needs to place it, feed it, clock it and time it. What the block
 does at its ports and registers is specified in the interface specification,
 and how it is built in the design plan.
 
-The hand-off is release 2.0, a new full-layer base with release 1.1's
-function, clock gates that save power while the engine waits, and spare
-cells at both levels. Pins, outline, supplies, port budgets and the
-interface are those of release 1.1. Figures come from the signed-off views
-of release 2.0 (recorded in ``runs/signoff.csv`` as ``pe_cluster`` and
-``read_until_filter``, commit 591be20) unless the text names another run. Timing that touches an SRAM rests on the kit's typical-only SRAM
+The hand-off is release 2.1: release 2.0's layouts with a metal-only ECO at
+the top, which adds the sticky flag ``STATUS.flat_seen`` (bit 3, W1C, set by
+every flat result that enters the result queue) and raises the version in
+``ID`` to 0x03. With bit 3 neither read nor written the block behaves exactly
+as release 2.0. The cluster is release 2.0's GDS unchanged. At the top six
+masks change, mcon, met1, via, met2, via2 and met3, and every other layer,
+the base layers and via3 to met5 among them, is release 2.0's
+(``runs/excerpts/masks-release-2.1.rst``). Pins, outline, supplies, port
+budgets and the rest of the interface are those of release 2.0. Figures come
+from the signed-off views of release 2.1 (recorded in ``runs/signoff.csv``
+as ``pe_cluster`` and ``read_until_filter_eco``) unless the text names
+another run. Timing that touches an SRAM rests on the kit's typical-only SRAM
 model, and power and IR drop on the SRAMs' and the readout macro's stated
 power, so those figures are estimates.
 
@@ -305,17 +311,19 @@ the reset synchronizers are bypassed and the reset pins act directly.
 =======  =========  ==========================  =========================================
 chain    clock      flops                       path
 =======  =========  ==========================  =========================================
-0 to 3   clk        3,749, 3,750, 3,750, 3,818  chain i of ``u_cluster0`` to
-                                                ``u_cluster3`` in chain order (901, 901,
-                                                901 and 900 flops in each), then top flops
-4 to 6   clk        392, 392, 464               top flops
+0 to 3   clk        3,761, 3,763, 3,764, 3,827  chain i of ``u_cluster0`` to
+                                                ``u_cluster3`` in chain order (903, 903,
+                                                903 and 901 flops in each), then top flops
+4 to 6   clk        387, 387, 458               top flops
 7        cfg_clk    87                          the register port's front end
 =======  =========  ==========================  =========================================
 
 The flop counts are from the scan shift check (``make check-scan``,
 ``chains.txt``), which shifts a pattern through every chain of the routed
-netlists and passed at both levels. The longest chain takes 3,818 shift
-cycles, about 153 us at 25 MHz.
+netlists and passed at both levels. The longest chain takes 3,827 shift
+cycles, about 153 us at 25 MHz. Release 2.1's flag ``flat_seen`` is a spare
+flop stitched into chain 2 between ``u_control.core_reset_flag`` and
+``u_control.ref_error``, one flop longer than in release 2.0.
 
 
 Resets
@@ -438,10 +446,13 @@ shift   setup, ss  +4.473 ns        +4.473 ns        +4.283 ns
 shift   hold, ff   +0.076 ns        +0.076 ns        +0.078 ns
 ======  =========  ===============  ===============  =====================
 
-On release 2.0's sign-off parasitics flat timing gives +0.699 ns (func
-setup at ss), +0.071 ns (func hold at ff), +3.663 ns (shift setup at ss)
+On release 2.1's sign-off parasitics flat timing gives +0.695 ns (func
+setup at ss), +0.071 ns (func hold at ff), +3.332 ns (shift setup at ss)
 and +0.071 ns (shift hold at ff); ``make handoff`` repeats it on the
-hand-off parasitics.
+hand-off parasitics. Release 2.0 gave +0.699, +0.071, +3.663 and +0.071 ns.
+The shift figure is the register port's crossing to ``u_control.read_data``,
+held to 12.12 ns, whose address decode now also drives the new flag's write
+enable.
 
 The top's Liberty models are written on the hand-off parasitics. The
 cluster's models keep the router's extraction, because the top was

@@ -37,6 +37,11 @@ date   level       PE_COUNT  stage reached       WNS ns  TNS ns  hold ns  ovfl  
 12-22  pe_cluster  36        2.0, PASS           +0.519  0       +0.087   0       0    214,520
 12-22  top         36        2.0, sign-off 1     +0.958  0       +0.069   0       0    131,260
 12-22  top         36        2.0, PASS           +0.699  0       +0.071   0       0    131,500
+12-22  top         36        ECO 2.1, route 1    +0.500  0       +0.073   0       0    n/a
+12-22  top         36        ECO 2.1, sign-off   +0.695  0       +0.071   0       0    131,502
+12-22  top         36        ECO 2.1, PASS       +0.695  0       +0.071   0       0    131,502
+12-22  pe_cluster  36        release 2.1, PASS   +0.519  0       +0.087   0       0    214,520
+12-22  top         36        release 2.1, PASS   +0.695  0       +0.071   0       0    131,502
 =====  ==========  ========  ==================  ======  ======  =======  ======  ===  =======
 
 Top area counts the top's own cells only; the clusters come as blocks. The
@@ -77,3 +82,16 @@ the raw stages), which repair did not see under case analysis; it is now
 repaired on routed estimates with the case lifted. The baseline of release
 1.1 on the new workloads, power only, is in
 ``runs/2026-12-21-power-baseline.rst``.
+
+The 2.1 rows are release 2.1, the metal-only ECO on release 2.0's routed top
+(``runs/2026-12-22-eco-release-2.1.rst``, ``runs/2026-12-22-release-2.1.rst``).
+Route 1 gives the ECO's own extraction after the last of three mappings: the
+first two failed the electrical limits on two long new wires (0.05 pF on an
+a21oi_1, and 1.01 ns of slew behind a nor2_1) and were mapped again. The
+first sign-off passed every layout, timing and deck check, with ``[frozen]``
+keeping the base layers, placement and via3 to met5, and failed the bench,
+coverage, mutant and gate-level checks on the testbench's version, the
+equivalence with a stale patched synthesis, and LVS and the level check on a
+cluster GDS merged again with new time stamps. The PASS row is the recorded
+run (``--record``), and the release rows are ``signoff run --release``; the
+cluster's is the same layout as 2.0's.

@@ -38,19 +38,33 @@ read_until_filter,synth_cells,6811
 read_until_filter,timed_endpoints,12066
 read_until_filter,wire_length_um,1.3436e+06
 read_until_filter_eco,bench_chunk_cycles,14744
-read_until_filter_eco,cell_area_um2,135434
+read_until_filter_eco,cell_area_um2,131502
 read_until_filter_eco,core_area_um2,5.61077e+06
 read_until_filter_eco,die_area_um2,5.67e+06
-read_until_filter_eco,excepted_endpoints,724
+read_until_filter_eco,excepted_endpoints,728
 read_until_filter_eco,exceptions,8
-read_until_filter_eco,hold_slack_ns,0.075609
+read_until_filter_eco,hold_slack_ns,0.070664
 read_until_filter_eco,max_delays_ns,12.12
 read_until_filter_eco,period_ns,12.12
-read_until_filter_eco,power_mw,185.64
-read_until_filter_eco,setup_slack_ns,0.427026
-read_until_filter_eco,synth_cells,6784
-read_until_filter_eco,timed_endpoints,12054
-read_until_filter_eco,wire_length_um,1.37981e+06
+read_until_filter_eco,power_mw,150.037
+read_until_filter_eco,setup_slack_ns,0.695314
+read_until_filter_eco,synth_cells,6805
+read_until_filter_eco,timed_endpoints,12072
+read_until_filter_eco,wire_length_um,1.34501e+06
+read_until_filter_eco_operating_point,bench_chunk_cycles,14744
+read_until_filter_eco_operating_point,cell_area_um2,131502
+read_until_filter_eco_operating_point,core_area_um2,5.61077e+06
+read_until_filter_eco_operating_point,die_area_um2,5.67e+06
+read_until_filter_eco_operating_point,excepted_endpoints,728
+read_until_filter_eco_operating_point,exceptions,8
+read_until_filter_eco_operating_point,hold_slack_ns,0.070664
+read_until_filter_eco_operating_point,max_delays_ns,12.12
+read_until_filter_eco_operating_point,period_ns,12.12
+read_until_filter_eco_operating_point,power_mw,120.802
+read_until_filter_eco_operating_point,setup_slack_ns,0.695314
+read_until_filter_eco_operating_point,synth_cells,6805
+read_until_filter_eco_operating_point,timed_endpoints,12072
+read_until_filter_eco_operating_point,wire_length_um,1.34501e+06
 read_until_filter_operating_point,bench_chunk_cycles,14744
 read_until_filter_operating_point,cell_area_um2,131502
 read_until_filter_operating_point,core_area_um2,5.61077e+06
