@@ -1,0 +1,100 @@
+=====================
+Release 2.1 sign-off
+=====================
+
+Release 2.1 is release 2.0's layouts with a metal-only ECO at the top, which
+adds ``STATUS.flat_seen`` and ``ID`` version 0x03. The ECO and its figures
+are in ``runs/2026-12-22-eco-release-2.1.rst``. This record gives the runs
+that sign it off.
+
+Runs
+====
+
+The cluster is release 2.0's layout, signed off again in its two
+configurations (``signoff/pe_cluster.toml`` and
+``signoff/pe_cluster_operating_point.toml``), since its testbench gained the
+second bench for the group gates and the GDS is now written without time
+stamps. The ECO'd top has two configurations of its own
+(``signoff/read_until_filter_eco.toml`` and
+``signoff/read_until_filter_eco_operating_point.toml``) with the same locked
+limits, release 2.0's goals on power and a ``[frozen]`` table on release
+2.0's routed top. The top's were first run with ``--record``, and then every
+configuration with ``--release`` in the working tree beside the locked
+files, so the lock check ran and passed. Excerpts are in ``runs/excerpts``
+(``*-signoff.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Configuration
+     - Verdict
+     - Setup ss / hold ff (ns)
+     - Power (mW)
+     - IR VDD / VSS
+   * - pe_cluster
+     - PASS, 30 checks
+     - +0.519 / +0.087
+     - 28.18
+     - 0.21% / 0.20%
+   * - pe_cluster_operating_point
+     - PASS, 30 checks
+     - +0.519 / +0.087
+     - 20.78
+     - 0.21% / 0.20%
+   * - read_until_filter_eco
+     - PASS, 32 checks
+     - +0.695 / +0.071
+     - 150.04
+     - 0.39% / 0.40%
+   * - read_until_filter_eco_operating_point
+     - PASS, 32 checks
+     - +0.695 / +0.071
+     - 120.80
+     - 0.31% / 0.31%
+
+The cluster's drop at the operating point reads 0.21% / 0.20% here, where
+release 2.0's record gives 0.15% / 0.15% for the same layout and workload.
+The worst point lies at the reference bank's pins, whose power is the
+stated 6 mW in both configurations, so the figures here agree with the peak
+run's. That earlier run's report is gone, so the difference was not traced.
+
+Shift mode gives +3.333 ns of setup at ss and +0.071 ns of hold at ff at
+the top (release 2.0: +3.663 ns), and +17.52 / +0.087 ns in the cluster. The
+mutants of the top's bench are caught 27 of 30 and 16 of 20 in control
+logic (release 2.0's bench: 27 of 30, 15 of 20); the cluster's 29 of 30 and
+14 of 20 at a release, where its second bench does not count, and 17 of 20
+with it.
+
+Release 2.0 stays buildable: a clean clone of commit 6be98ec rebuilt both
+levels byte for byte, and ``make check-release-2.0`` holds the rebuilt
+databases, netlists, DEFs and GDS to the digests in
+``runs/2026-12-22-release-2.0.rst``. The ECO netlist is equivalent to the
+patched RTL (``make equivalence-eco``, 8 s), and release 2.0's netlist is
+not (``equivalence-eco-bad``, on ``cfg_rdata[8]``).
+
+The project's own checks on release 2.1's views (``make eco-checks``) all
+pass: scan shift through every chain (chain 2 now 3,764 flops), four-state
+reset at both levels on the patched RTL, flat timing over both levels in
+both modes (+0.695 / +0.071 ns func, +3.332 / +0.071 ns shift), the readout
+macro's interface at ss and ff, clock arrival at the flops, no reset at the
+SRAM pins, and the cluster power in every top configuration against the
+cluster's recorded runs. ``make check-bad-inputs`` refuses every bad input,
+the new three included (cluster power, release 2.0 digests, ECO
+equivalence).
+
+``make handoff`` wrote 63 files with release 2.1's top (the ECO'd top's
+GDS, netlist, LEF, Liberty and SPEF, and the SDC written on them), flat
+timing on the hand-off parasitics gives the same figures as on the sign-off
+parasitics (+0.695 / +0.071 ns func, +3.332 / +0.071 ns shift), and ``make
+check-handoff-sdc`` passes. CI is given in the README's record of this
+release.
+
+Not run
+=======
+
+* Release 2.0's top configurations were not run again: their layout, bench
+  and figures are those of release 2.0's record, and ``make signoff`` now
+  signs off release 2.1.
+* The ECO route's antenna repair by metal bridges found nothing to repair,
+  so it has not been exercised on a real violation.

@@ -9,49 +9,57 @@ reads that fail the threshold. The top level `read_until_filter` holds four
 copies of the hardened partition `pe_cluster` (36 PEs and a 512x32 reference
 bank each), three more SRAMs and the readout macro.
 
-![Top level of release 2.0 after detailed routing](runs/pictures/read_until_filter.png)
+![Top level of release 2.1 after its ECO](runs/pictures/read_until_filter_eco.png)
 
-Release 2.0 is a new full-layer base of the block. Its function is release
-1.1's, port for port and cycle for cycle (`ID` still reads version 0x02),
-and it spends far less power while the engine waits: clock gates on the PE
-groups, the PE levels and every SRAM port, a clock trunk placed by script at
-the top, and spare cells at both levels for a later metal-only change
-(`runs/2026-12-22-power-release-2.0.rst`). Both levels, at the peak workload
-and at the operating point, give SIGNOFF PASS under `signoff run --release`,
-with the lock check run beside the locked files. The figures below come from
-the recorded sign-off runs of commit 591be20 (`runs/signoff.csv`) and the
-project's own checks on the same views; the release runs are in
-`runs/2026-12-22-release-2.0.rst`. `make handoff` builds the views that chip
+Release 2.1 is release 2.0's layouts with a metal-only ECO at the top. It
+adds a sticky flag of flat chunks, `STATUS.flat_seen` (bit 3, W1C), which
+firmware can poll to learn that a pore has blocked, and `ID` reads version
+0x03. With bit 3 neither read nor written the block behaves exactly as
+release 2.0. The change sits on nine of the top's spare cells, and only
+mcon, met1, via, met2, via2 and met3 change; every cell stays as and where it
+is, and the cluster keeps release 2.0's GDS
+(`runs/2026-12-22-eco-release-2.1.rst`). The cluster and the ECO'd top, at
+the peak workload and at the operating point, give SIGNOFF PASS under
+`signoff run --release`, with the lock check run beside the locked files.
+The figures below come from the recorded sign-off runs of commit 09ca6a6
+(`runs/signoff.csv`, rows `pe_cluster*` and `read_until_filter_eco*`), the
+release runs of commit ea82647 on the same layouts, and the project's own
+checks on the same views; the release runs are in
+`runs/2026-12-22-release-2.1.rst`. `make handoff` builds the views that chip
 integration takes, described in `doc/integration.rst`.
 
 ## Targets and results
 
 Timing that touches an SRAM rests on the kit's typical-only SRAM model
 (timed with a 10% derate), and power and IR drop on the SRAMs' and the
-readout macro's stated figures, so those figures are estimates. Release
-1.1's figure follows in parentheses where it differs.
+readout macro's stated figures, so those figures are estimates. The top's
+column is release 2.1, the ECO'd top; release 2.0's figure follows in
+parentheses where it differs. The cluster is release 2.0's.
 
 | target | specification | pe_cluster | read_until_filter |
 |---|---|---|---|
-| sign-off under `--release`, peak and operating-point configurations | SIGNOFF PASS | PASS, PASS (30 checks each) | PASS, PASS (31 checks each) |
-| core clock, setup at ss_100C_1v60, 5% OCV, 0.36 ns | 12.12 ns | +0.519 ns (+0.812) | +0.699 ns (+0.427) |
-| hold at ff_n40C_1v95, 0.05 ns | >= 0 | +0.087 ns (+0.052) | +0.071 ns (+0.076) |
-| scan shift at 25 MHz, setup / hold | >= 0 | +17.52 / +0.087 ns | +3.663 / +0.071 ns (+3.704) |
-| flat timing over both levels, func setup ss / hold ff | >= 0 | | +0.699 / +0.071 ns (+0.426 / +0.076) |
-| flat timing over both levels, shift setup ss / hold ff | >= 0 | | +3.663 / +0.071 ns (+3.703) |
+| sign-off under `--release`, peak and operating-point configurations | SIGNOFF PASS | PASS, PASS (30 checks each) | PASS, PASS (32 checks each) |
+| core clock, setup at ss_100C_1v60, 5% OCV, 0.36 ns | 12.12 ns | +0.519 ns | +0.695 ns (+0.699) |
+| hold at ff_n40C_1v95, 0.05 ns | >= 0 | +0.087 ns | +0.071 ns |
+| scan shift at 25 MHz, setup / hold | >= 0 | +17.52 / +0.087 ns | +3.333 / +0.071 ns (+3.663) |
+| flat timing over both levels, func setup ss / hold ff | >= 0 | | +0.695 / +0.071 ns (+0.699) |
+| flat timing over both levels, shift setup ss / hold ff | >= 0 | | +3.332 / +0.071 ns (+3.663) |
 | readout macro interface at ss and ff | meets its model | | pass at both corners |
-| static IR drop, VDD / VSS (typical corner, at the peak, fed at the chip's feed points) | 1.0% / 2.0% of 3% | 0.21% / 0.20% (0.36% / 0.35%) | 0.39% / 0.40% (0.51% / 0.50%) |
-| power at the peak workload | not above release 1.1 | 28.18 mW (34.23) | 150.03 mW (184.96) |
-| power at the operating point | top at most 85% of release 1.1 | 20.78 mW (31.88) | 120.80 mW, 68.8% (175.64) |
+| static IR drop, VDD / VSS (typical corner, at the peak, fed at the chip's feed points) | 1.0% / 2.0% of 3% | 0.21% / 0.20% | 0.39% / 0.40% |
+| power at the peak workload | not above release 1.1 (184.96 mW at the top) | 28.18 mW | 150.04 mW (150.03) |
+| power at the operating point | top at most 85% of release 1.1 (149.29 mW) | 20.78 mW | 120.80 mW, 68.8% of 175.64 |
 | chunk time, full reference | at most 26,000 cycles | | 14,744 cycles |
-| cells after synthesis (estimate, ceiling) | 16,500, 33,000 / 6,800, 26,000 | 16,335 (16,235) | 6,811 (6,784) own logic |
-| placed cells, without spares, taps, fill, decap and diodes | about 79,000 in all | 19,498 (19,410) | 11,523 own |
-| spare cells | about 2% of the placed cells | 380 in 19 groups, with 19 tie cells | 240 in 12 groups, with 12 tie cells |
+| cells after synthesis (estimate, ceiling) | 16,500, 33,000 / 6,800, 26,000 | 16,335 | 6,805 (6,811) own logic |
+| placed cells, without spares, taps, fill, decap and diodes | about 79,000 in all | 19,498 | 11,523 own, and 9 spares in use |
+| spare cells | about 2% of the placed cells | 380 in 19 groups, all free | 240 in 12 groups, 231 free |
+| ECO: cells added, removed, moved, resized | 0 | | 0, 0, 0, 0 |
+| ECO: nets routed again | at most the 23 whose connections change | | 23 |
+| ECO: masks changed | met3 and below | none | mcon, met1, via, met2, via2, met3 |
 | cluster utilization (cells over core less bank and halo) | 50% | 50.3% at floorplan | |
 | outline | about 1.6:1, fixed at RTL freeze | 1,120 x 650 um | 3,000 x 1,890 um |
 | channels between clusters | at most 40 um | | 40 um |
 | routing layers | met1-met4 / met5 | met4 | met5 |
-| clock arrival at the flops, mean at ss / ff | levels together | 2.50 / 0.93 ns from the cluster pin | 3.67 / 1.38 ns (5.03 / 1.87) |
+| clock arrival at the flops, mean at ss / ff | levels together | 2.50 / 0.93 ns from the cluster pin | 3.67 / 1.38 ns |
 | DRC, LVS (VDDA apart from VDD) | clean | clean | clean |
 
 The baseline, release 1.1's layouts on the same workloads, is in
@@ -60,52 +68,62 @@ The baseline, release 1.1's layouts on the same workloads, is in
 over five whole chunk periods; the cluster's workloads are windows of
 `u_cluster0`'s ports with each top run's busy share.
 
-## What changed since release 1.1
+## What changed since release 2.0
 
-* Release 1.1's patch is folded into the sources, which equal the locked
-  testbenches and cases.
-* Six clock gates a cluster, one for every six PEs, enabled while anything
-  at the cluster's input has moved within the cycles that the group needs to
-  settle; a clock gate on each PE's level and pass flag, open once a tile; a
-  clock gate on each SRAM port, open only on an access. No register holds
-  another value in any cycle, which an assertion checks in every testbench
-  run (`doc/plan.rst`, section Clock gates of the PE array; review rows S17
-  to S24 in `doc/design_review.rst`).
-* The top's clock trunk is placed by script, so the top's tree no longer
-  goes round the cluster array, and every clock path carries 3.7 ns of
-  insertion at ss in place of 5.0 ns.
-* Spare cells at both levels, placed and fixed before the design's cells,
-  with their maps in `doc/spare_cells_pe_cluster.rst` and
-  `doc/spare_cells_read_until_filter.rst` (generated by
-  `flow/spare_map.py`).
-* New workloads from the model: the operating point
-  (`tests/cases/operating_point`) and two windows of a cluster's ports
-  (`tests/cases/cluster_workload`, `tests/cases/cluster_operating_point`).
-  Each level has a configuration of its own for the operating point, and the
-  power bounds are goals in the configurations.
-* The ECO steps of release 1.1 stay as the project's functional ECO
-  procedure on the routed top (`make eco-route ECO_PATCH=eco/NAME.patch`).
+* `STATUS.flat_seen` and `ID` version 0x03, as the patch
+  `eco/release-2.1.patch` (RTL, testbench, model and `doc/interface.rst`),
+  which make applies to a copy of the sources. The sources themselves stay
+  at release 2.0, so `make final` rebuilds release 2.0 byte for byte, which
+  `make check-release-2.0` holds to the digests in its release record.
+* A metal-only ECO procedure on the routed top: the patch's logic as a gate
+  list on release 2.0's nets (`eco/release-2.1.spares`), each gate on the
+  nearest free spare of its type, the flop on the nearest clock leaf, core
+  reset and scan enable and in a scan chain, and only the nets whose
+  connections change routed again, on met1 to met3, with every other net
+  held (`flow/read_until_filter_eco/`). The sign-off configurations of the
+  ECO'd top carry a `[frozen]` table on release 2.0's routed top. The
+  changed masks come from a layer comparison of the two GDS files
+  (`flow/mask_diff.py`, `runs/excerpts/masks-release-2.1.rst`), and the
+  spare map after the ECO is `doc/spare_cells_read_until_filter_eco.rst`.
+* The GDS is written without time stamps and rebuilt only when its inputs'
+  content changes, so a rebuild gives the same bytes.
+* Tests: the cluster testbench, built a second time, checks each PE group
+  gate's enable against the plan's closing time from the chain inputs; the
+  top testbench reaches the second context entry's stale logic; the patched
+  testbench checks the new flag, including a clear that meets a flat result
+  at one edge. The power record's sentence on the enable bound is corrected
+  from reruns (`runs/2026-12-22-power-release-2.0.rst`).
+* A check holds the cluster power typed in each top configuration to the
+  cluster's recorded run (`make check-cluster-power`).
+* CI runs release 2.1's bench and mutants beside release 2.0's.
 
 ## Earlier releases
 
+Release 2.0 is the layouts and figures of commit 591be20, declared at
+6be98ec; its sources are still those on this branch, and its record holds
+the digests that `make check-release-2.0` checks
+(`runs/2026-12-22-release-2.0.rst`). `make signoff-top` signs off its top.
 Release 1.0 is commit e27ea07 and release 1.1 commit 45ed940. Each rebuilds
 from a checkout of its commit with `make signoff` (release 1.1's runs the ECO
 on release 1.0's routed top and checks release 1.0's DEF digests first). The
 sign-off command's lock check fails at both commits, since the locked
-testbench and cases are now release 1.1's as folded here: at 45ed940 six
-locked files differ (the top testbench and the `eject_flat` case, which
-release 1.1 carries in its patch), at e27ea07 seven (the cluster testbench
-too).
+testbench and cases were release 1.1's as folded into release 2.0: at
+45ed940 six locked files differ, at e27ea07 seven. They were not rebuilt
+again this time.
 
 ## Status
 
-Both levels give SIGNOFF PASS in both configurations with the locked
-outline goals and the power goals, and every one of the project's own checks
-passes: scan shift through every chain, four-state reset, flat timing over
+The cluster and the ECO'd top give SIGNOFF PASS in both configurations
+under `--release`, with the locked outline goals, the power goals and the
+ECO's goals (no cell added, removed, moved or resized, at most 23 nets routed
+again), and every one of the project's own checks passes on release 2.1's
+views: scan shift through every chain, four-state reset, flat timing over
 both levels in both modes, the macro interface at ss and ff, clock arrival
-at the flops, no reset at the SRAM pins, the hand-off SDC against the
-constraints, and the floorplan check. `signoff/pending` is empty, and no
-testbench item is listed as open.
+at the flops, no reset at the SRAM pins, the cluster power in the top's
+configurations, the hand-off SDC against the constraints, and the floorplan
+check. The ECO netlist is proven equal to the patched RTL, and release 2.0
+rebuilds byte for byte. `signoff/pending` is empty, and no testbench item is
+listed as open.
 
 Open, with reasons:
 
@@ -115,9 +133,17 @@ Open, with reasons:
   six chunks and its two last-tile reads after a 110,000-cycle reference load
   in 300,000 cycles, and the cluster testbench carries the stimulus line in
   12 bits.
-* The clock gates' hold assertion cannot see an enable wider than needed, so
-  mutants that widen a group's enable survive (three of the cluster's 20
-  control mutants); they cost power, not function.
+* The check of the PE group gates' enables reaches inside the design, so it
+  runs as a second cluster bench, which the sign-off command counts for
+  coverage and mutants but not at a release. At a release the three mutants
+  that widen a group's enable survive again (the cluster's control mutants 14
+  of 20, the bar); they cost power, not function. The cluster's other
+  survivors are lost resets that no legal reset reaches, and the top's four
+  control survivors are listed with their reasons in
+  `runs/2026-12-21-bench.rst` and `runs/2026-12-22-release-2.0.rst`.
+* The patched testbench runs the new `flat_seen` test behind `raw` in one
+  run (`+test=raw,flat_seen`), since the sign-off command takes at most 12
+  runs.
 * The raw bus has a `clkbuf_16` repeater on each wire at the west end of its
   met5 crossing; a flop alone could not drive the 2.3 mm crossing within the
   slew limit.
@@ -125,14 +151,15 @@ Open, with reasons:
   cluster's own depth (2.5 ns) and the trunk to its pins bound it, and the
   west column's branch below its tap is the deepest at the top.
 * The top's testbench runs take over the sign-off command's 40 s guide
-  (60 to 73 s together), which slows the gate-level and mutant runs but
-  fails nothing.
+  (62 s together for release 2.0, 66 s for release 2.1), which slows the
+  gate-level and mutant runs but fails nothing.
 * The spare cells leave the north strip east of the event stores and the
   east margin without a group nearby, since those strips are too thin for a
   group clear of the halos.
-* The ECO procedure has run on release 2.0's routed top only with a patch
-  that changes a comment (no register input changes, and the steps run
-  through to a GDS); no functional change has been taken through it yet.
+* Release 2.1 used nine of group 04's 20 spares. The new read value of
+  `STATUS` bit 3 and the flag's write enable reach the read multiplexer and
+  the address decode about 100 um away, so the register port's crossing to
+  the read data now has 3.3 ns of its 12.12 ns to spare (3.7 ns before).
 * The readout macro has no layout view; its GDS cell holds only its pins, and
   DRC and LVS with the analog team's cell are still to be run
   (`doc/integration.rst`, section Readout macro).
@@ -155,19 +182,21 @@ standard library.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-check, macro view check, sign-off's lock, design, bench, coverage and mutant checks at both levels, the cluster through placement with its floorplan check and equivalence, and `signoff run --early` at both levels |
+| `make ci` | the test command: model self-check, macro view check, sign-off's lock, design, bench, coverage and mutant checks at both levels and on release 2.1's top, the cluster through placement with its floorplan check and equivalence, and `signoff run --early` at both levels |
 | `make flow-cluster`, `make flow-top` | each level through detailed placement |
 | `make final` | both levels through routing, the ECO stage, fill and GDS, with the cluster's views |
 | `make spare-maps` | the spare-cell maps in `doc/` from the final DEFs |
-| `make checks` | the project's own checks on the final views (scan shift, reset X, flat timing, macro interface, clock tree, SRAM pins) |
+| `make checks` | the project's own checks on release 2.0's final views (scan shift, reset X, flat timing, macro interface, clock tree, SRAM pins, cluster power in the top's configurations) |
 | `make check-bad-inputs` | each own check on a bad input, which it must refuse |
 | `make handoff` | both levels and their views, flat timing on the hand-off parasitics, and `build/handoff` with each level's GDS, LEF, Liberty and SPEF per corner, netlists, plain SDC per mode and corner, the readout macro's views and a manifest |
 | `make check-handoff-sdc` | times each level with the hand-off SDC and with the project's constraints, and fails unless every port agrees within 1 ps |
 | `make power-sources` | the IR feed points from the top's grid, against the committed ones |
 | `make cell-counts`, `make worst-paths`, `make flat-excerpt` | placed cell counts, and the path excerpts under `runs/excerpts` |
-| `make eco-source`, `make eco-route`, `make eco-views`, `make eco-report` with `ECO_PATCH=eco/NAME.patch` | a functional ECO: the patched copy of the sources, the ECO on the routed top, its views, and its wire report and picture |
+| `make eco-source`, `make eco-route`, `make eco-views`, `make eco-report`, `make eco-spare-map`, `make eco-checks` (release 2.1 unless `ECO_PATCH=eco/NAME.patch ECO_SPARES=eco/NAME.spares`) | a metal-only ECO: the patched copy of the sources, the ECO on release 2.0's routed top, its views, its wire report and picture, its spare map, and the project's checks on its views |
+| `make check-release-2.0` | release 2.0's rebuilt databases, netlists, DEFs and GDS against their digests |
+| `make mask-diff` | the mask layers that differ between release 2.0's and the ECO'd top's GDS |
 | `make equivalence-eco` | the ECO'd top's netlist proven equal to the patched RTL |
-| `make signoff` | both levels rebuilt from a clean checkout, sign-off of each level at the peak and at the operating point, then the project's own checks |
+| `make signoff` | release 2.0 rebuilt from a clean checkout and held to its digests, the ECO of release 2.1, sign-off of the cluster and the ECO'd top at the peak and at the operating point, equivalence of the ECO, then the project's own checks on the ECO'd views |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 `build/` holds every result and is never committed; each stage is redone
@@ -177,14 +206,15 @@ when the content of its inputs changes.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), port and register interface (`interface.rst`), integration notes with partition budgets (`integration.rst`), design review (`design_review.rst`), spare-cell maps |
+| `doc/` | specification (`plan.rst`), port and register interface (`interface.rst`, release 2.0's; release 2.1's is in the patch), integration notes with partition budgets (`integration.rst`), design review (`design_review.rst`), spare-cell maps |
 | `rtl/` | RTL, one module per file |
 | `macro/` | readout macro LEF, Liberty and stub, and their generator |
 | `model/` | reference model and test case generator |
 | `tb/`, `tests/cases/` | testbenches and generated cases |
 | `constraints/` | SDC of each level, modes func and shift |
-| `flow/` | layout scripts, one per stage (ECO included), the spare cells, the functional ECO steps (`read_until_filter_eco/`, `eco.mk`, `eco_cones.py`), the floorplan check, the power table and the hand-off scripts |
+| `flow/` | layout scripts, one per stage (ECO included), the spare cells and their map, the metal-only ECO steps (`read_until_filter_eco/`, `eco.mk`), the mask comparison, the floorplan check, the power table and the hand-off scripts |
+| `eco/` | release 2.1's patch and gate list, and release 2.0's digests |
 | `checks/` | the project's own checks beside the sign-off command |
-| `signoff/` | sign-off configurations (a common part and the peak and operating-point configurations of each level), the specification's limits and open items |
+| `signoff/` | sign-off configurations (a common part and the peak and operating-point configurations of each level, and of release 2.1's top), the specification's limits and open items |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 | `tools/` | tool layer and versions |
