@@ -129,6 +129,38 @@ to 12.12 ns. It passes the or3_1 that drives ``_01469_`` (address is not
 its delay grew from 0.99 to 1.22 ns (16 to 41 fF), with the slower slew
 after it. The path still has 3.3 ns to spare.
 
+Tests
+=====
+
+The patched testbench expects version 0x03 (in ``eject_flat``'s check of
+``ID`` too) and carries a new test, ``flat_seen``, written from the
+specification and run behind ``raw`` (``+test=raw,flat_seen``), since the
+sign-off command takes at most 12 runs. It reads ``ID`` and ``STATUS``
+after power-on, sets the flag with a flat chunk and leaves it clear with one
+that is not flat, writes 0, bits 1 and 2, and every bit but 3 without
+clearing it and bit 3 to clear it, clears it by a core reset with a read in
+the first cycle after the reset, and repeats the reads and writes at the
+register port's second clock ratio. A W1C write of bit 3 is timed against a
+flat result three times, and the outcome is judged on the edges measured in
+the run:
+
+==========  ==========  ===========  ======================================
+offset      write edge  result edge  ``flat_seen`` read after
+==========  ==========  ===========  ======================================
+-1, 50 ns   18,107      18,106       0 (set, then cleared)
+0, 50 ns    23,590      23,590       1 (same edge: the set wins)
++1, 60 ns   29,399      29,400       1 (cleared, then set)
+==========  ==========  ===========  ======================================
+
+The run fails if no trial lands on one edge. The sign-off command's mutant
+draw on the patched RTL is release 2.0's (27 of 30 caught, 16 of 20 in
+control logic) and holds no mutant in the new logic, so ten hand mutants of
+it were run on ``flat_seen``, and each failed it: a clear that wins over a
+set, no set, a set on any result, a set on the stale bit, no reset, a reset
+to 1, no clear, a clear by any write to ``STATUS``, a clear by bit 2, and the
+flag read back in bit 4. The release 2.0 testbench run on the patched RTL
+fails in every run on the version alone.
+
 Found on the way
 ================
 
@@ -155,4 +187,6 @@ Not run
 
 * No second or third routing attempt was needed: the first route held met4
   and above.
-* The ECO was judged at the routed database only; it has no placement stage.
+* The route step's antenna repair by metal bridges found nothing to repair,
+  so it has not been exercised on a real violation.
+* The ECO was judged on the routed database only; it has no placement stage.
