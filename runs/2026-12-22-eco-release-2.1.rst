@@ -50,6 +50,13 @@ the clock leaf net ``clknet_leaf_35_clock_west_tap6039``, the core reset net
 2 between ``u_control.core_reset_flag`` and ``u_control.ref_error`` (a detour
 of 48.6 um), so that chain grows from 3,763 to 3,764 flops. Every input of a
 used spare left the group's tie net ``spare_04_low``.
+The spare map after the ECO,
+``doc/spare_cells_read_until_filter_eco.rst``, lists the nine as used and
+the other 231 as free.
+
+.. image:: pictures/read_until_filter_eco_changes.png
+   :alt: The control unit's area of the ECO'd top with the nine spares used circled
+
 
 Nets
 ====
