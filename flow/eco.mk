@@ -133,7 +133,6 @@ $(ECO)/wires.rpt: $(ECO)/final.odb flow/eco_wire_report.py
 eco-report: $(ECO)/wires.rpt $(FLOW_BUILD)/read_until_filter_eco_changes.png
 
 # Spare-cell map of the ECO'd top, with the spares used and those still free
-doc/spare_cells_read_until_filter_eco.rst: $(ECO)/final.odb flow/spare_map.py
-	python3 flow/spare_map.py --def $(ECO)/final.def --lef $(word 2,$(PLATFORM_LEFS)) --level read_until_filter --out $@
-
-eco-spare-map: doc/spare_cells_read_until_filter_eco.rst
+eco-spare-map: $(ECO)/final.odb flow/spare_map.py
+	python3 flow/spare_map.py --def $(ECO)/final.def --lef $(word 2,$(PLATFORM_LEFS)) --level read_until_filter \
+		--out doc/spare_cells_read_until_filter_eco.rst

@@ -224,10 +224,13 @@ cell-counts: $(CLUSTER)/final.cells.rpt $(TOP)/final.cells.rpt
 	@grep -H . $^
 
 # Spare-cell map of each level, from its final DEF, committed in doc/
-doc/spare_cells_%.rst: $(FLOW_BUILD)/%/final.odb flow/spare_map.py
-	python3 flow/spare_map.py --def $(FLOW_BUILD)/$*/final.def --lef $(word 2,$(PLATFORM_LEFS)) --level $* --out $@
-
-spare-maps: doc/spare_cells_pe_cluster.rst doc/spare_cells_read_until_filter.rst
+# The maps are written on request only. As targets of their own they would
+# make every rule that reads doc/ build both levels first.
+spare-maps: $(CLUSTER)/final.odb $(TOP)/final.odb flow/spare_map.py
+	python3 flow/spare_map.py --def $(CLUSTER)/final.def --lef $(word 2,$(PLATFORM_LEFS)) --level pe_cluster \
+		--out doc/spare_cells_pe_cluster.rst
+	python3 flow/spare_map.py --def $(TOP)/final.def --lef $(word 2,$(PLATFORM_LEFS)) --level read_until_filter \
+		--out doc/spare_cells_read_until_filter.rst
 
 # Feed points of the static IR check, from the top's routed grid
 # The committed [power] blocks of both configurations must hold every line
