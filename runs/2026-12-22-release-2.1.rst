@@ -87,8 +87,19 @@ equivalence).
 GDS, netlist, LEF, Liberty and SPEF, and the SDC written on them), flat
 timing on the hand-off parasitics gives the same figures as on the sign-off
 parasitics (+0.695 / +0.071 ns func, +3.332 / +0.071 ns shift), and ``make
-check-handoff-sdc`` passes. CI is given in the README's record of this
-release.
+check-handoff-sdc`` passes.
+
+CI (``.ci/run`` on a clean clone of commit 318d410 with an empty home
+folder) passed in 14 min 29 s: model and macro checks, the design,
+bench, coverage and mutant checks of the cluster, of release 2.0's top and
+of release 2.1's top side by side (the tops' mutants took 790 and 830 s on
+five cores each), the cluster through placement with the floorplan check,
+its equivalence, and ``signoff run --early`` at both levels. The lock
+check had nothing to compare in the clone, which has no locked files beside
+it; the release runs above ran it. Its first try,
+on commit 95bc05a, built both levels from inside the ECO's bench, because
+the spare maps in ``doc/`` were make targets of the final databases, and
+collided with CI's own flow run; the maps are now written on request only.
 
 Not run
 =======
