@@ -27,19 +27,19 @@ result_word[44]) or (flat_seen and not (write to STATUS and wdata[3]))``.
 ``eco/release-2.1.spares`` writes this as eight gates and a flop on release
 2.0's nets, whose functions were read from their cones in the routed netlist:
 
-==============  ==========  ============  =====================================
-gate            spare       cell          function
-==============  ==========  ============  =====================================
-status_value3   spare_04_10 inv_1         read value of bit 3, from net6180
-status_bit3     spare_04_16 a21oi_1       not (value3 or (address 2 and flag))
-status_drive    spare_04_04 buf_4         drives it back to rebuffer2618
-id_bit8         spare_04_01 mux2_1        net4399 and (address not 0), as and2
-write_status    spare_04_14 nor2_1        write performed to ``STATUS``
-flat_clear      spare_04_11 nand2_1       not (write_status and wdata[3])
-flat_next       spare_04_18 a22oi_1       not (flag and clear_n, or flat result)
-flat_data       spare_04_08 inv_4         next state of the flag
-flat_seen       spare_04_00 sdfrtp_1      the flag
-==============  ==========  ============  =====================================
+==============  ===========  ============  =====================================
+gate            spare        cell          function
+==============  ===========  ============  =====================================
+status_value3   spare_04_10  inv_1         read value of bit 3, from net6180
+status_bit3     spare_04_16  a21oi_1       not (value3 or (address 2 and flag))
+status_drive    spare_04_04  buf_4         drives it back to rebuffer2618
+id_bit8         spare_04_01  mux2_1        net4399 and (address not 0), as and2
+write_status    spare_04_14  nor2_1        write performed to ``STATUS``
+flat_clear      spare_04_11  nand2_1       not (write_status and wdata[3])
+flat_next       spare_04_18  a22oi_1       not (flag and clear_n, or flat result)
+flat_data       spare_04_08  inv_4         next state of the flag
+flat_seen       spare_04_00  sdfrtp_1      the flag
+==============  ===========  ============  =====================================
 
 Each gate took the free spare of its type nearest its nets, and all nine came
 from group 04 (x 304, y 412 um), beside the control unit. No spare and gate
