@@ -105,11 +105,10 @@ the digests that `make check-release-2.0` checks
 (`runs/2026-12-22-release-2.0.rst`). `make signoff-top` signs off its top.
 Release 1.0 is commit e27ea07 and release 1.1 commit 45ed940. Each rebuilds
 from a checkout of its commit with `make signoff` (release 1.1's runs the ECO
-on release 1.0's routed top and checks release 1.0's DEF digests first). The
-sign-off command's lock check fails at both commits, since the locked
-testbench and cases were release 1.1's as folded into release 2.0: at
-45ed940 six locked files differ, at e27ea07 seven. They were not rebuilt
-again this time.
+on release 1.0's routed top and checks release 1.0's DEF digests first).
+The locked files are now the two limits files alone, and `signoff lock` in a
+checkout of either commit beside them gives LOCK PASS (run this time; the
+releases themselves were not rebuilt again).
 
 ## Status
 
