@@ -66,6 +66,14 @@ logic (release 2.0's bench: 27 of 30, 15 of 20); the cluster's 29 of 30 and
 14 of 20 at a release, where its second bench does not count, and 17 of 20
 with it.
 
+``make signoff`` on a clean clone of commit 318d410 (empty build folder,
+no locked files beside it) passed in 39 min: release 2.0's two levels built
+to GDS and held to their digests (all eight OK, GDS included), the ECO, both
+cluster configurations (29 checks each, the lock not applicable there), both
+ECO configurations (31 checks each), the ECO's equivalence, and every own
+check on release 2.1's views. The ECO's final database, DEF, netlist and GDS
+came out byte for byte equal to those signed off here.
+
 Release 2.0 stays buildable: a clean clone of commit 6be98ec rebuilt both
 levels byte for byte, and ``make check-release-2.0`` holds the rebuilt
 databases, netlists, DEFs and GDS to the digests in

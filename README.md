@@ -121,7 +121,9 @@ both levels in both modes, the macro interface at ss and ff, clock arrival
 at the flops, no reset at the SRAM pins, the cluster power in the top's
 configurations, the hand-off SDC against the constraints, and the floorplan
 check. The ECO netlist is proven equal to the patched RTL, and release 2.0
-rebuilds byte for byte. `signoff/pending` is empty, and no testbench item is
+rebuilds byte for byte. `make signoff` on a clean clone of commit 318d410
+passed in 39 minutes and rebuilt the ECO'd top byte for byte, and CI on a
+clean clone of the same commit passed in 14.5 minutes. `signoff/pending` is empty, and no testbench item is
 listed as open.
 
 Open, with reasons:
