@@ -12,8 +12,10 @@ reason for the RTL change that fixed it. Rows S9 to S12 are faults of the
 sign-off set-up and the hand-off found at closure, and rows S13 to S16 are
 findings of the review of release 1.0 and of its ECO. Rows S17 to S24 come
 from the review of release 2.0's clock gates (the PE array's group and
-level gates and the SRAM port gates), made on the plan before their RTL. Every fix is in the
-design plan and the interface specification.
+level gates and the SRAM port gates), made on the plan before their RTL, and
+rows S25 to S28 from the review of release 2.0 as released, which changed
+no design and only tests and records. Every fix is in the design plan and
+the interface specification.
 
 The last column names what shows the fix: a testbench run (``+test=NAME``,
 with ``+case=NAME`` for a generated case in ``tests/cases``) of the top
@@ -390,6 +392,40 @@ command. Where nothing covers a fix yet, the cell says so and why.
      - The saving is stated per port, and taken from the workloads'
        activity.
      - the power record of release 2.0
+   * - S25
+     - Three cluster mutants that widen a PE group's clock enable (the
+       activity compare, or the bound held true) survive, because the hold
+       assertion cannot see an enable wider than needed.
+     - medium
+     - The cluster testbench, built again with ``CHECK_GROUP_GATES``, keeps
+       the quiet count from the chain inputs and requires each group gate's
+       enable to equal the plan's in every cycle. It reaches inside the
+       design, so it runs as a second bench, which does not count at a
+       release.
+     - cluster, second bench, all runs; the three mutants fail it
+   * - S26
+     - The top's mutant ``stale_marked1`` inverted (the second context
+       entry's stale flag toggling instead of holding) survives with no
+       worked reason.
+     - medium
+     - A read start on the channel of a chunk in the second context entry,
+       sent twice one cycle apart, so either parity of the toggle shows.
+     - ``+test=read_restart``
+   * - S27
+     - The power record said that an enable bound one cycle shorter passed
+       and two shorter failed, where the plan says 6g + 6 (two shorter)
+       passes and 6g + 5 fails.
+     - low
+     - Rerun at 6g + 7, 6g + 6 and 6g + 5 on both levels' benches: the plan
+       is right and the record is corrected.
+     - the power record of release 2.0
+   * - S28
+     - The top's configurations type each cluster's power by hand, so a
+       changed cluster can leave a stale figure.
+     - low
+     - A check holds every top configuration's figure to the cluster's
+       recorded run.
+     - ``make check-cluster-power``, refused on a copy with 1 mW added
 
 The review also checked these and found them sound: the spill's write before
 read for every ``PE_COUNT`` from 24 to 36, the chunk time, the 16-bit cost
