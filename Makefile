@@ -179,9 +179,10 @@ ci-flow: check-floorplan equivalence-cluster early-cluster early-top
 
 # Whole sign-off: release 2.0's two levels rebuilt from the committed files to
 # GDS and held to their digests, the ECO of release 2.1 on the routed top,
-# sign-off of the cluster and the ECO'd top (the cluster first, since the
-# top's level check reads its run), equivalence of the ECO, then the own
-# checks on the ECO'd views. A failing step does not stop the others; the
+# the rebuilt ECO held to release 2.1's digests, sign-off of the cluster and
+# the ECO'd top (the cluster first, since the top's level check reads its
+# run), equivalence of the ECO, then the own checks on the ECO'd views and on
+# their bad inputs. A failing step does not stop the others; the
 # target fails at the end. RECORD=--record renews runs/signoff.csv.
 # signoff-top signs off release 2.0's top.
 RECORD ?=
@@ -201,6 +202,7 @@ signoff-top: signoff-cluster route-top
 
 signoff-eco: signoff-cluster route-top eco-source eco-route
 	$(MAKE) check-release-2.0; echo $$? > $(VERDICTS)/release-2.0
+	$(MAKE) check-release-2.1; echo $$? > $(VERDICTS)/release-2.1
 	{ signoff run signoff/read_until_filter_eco.toml -j $(SIGNOFF_JOBS) $(RECORD); echo $$? > $(VERDICTS)/read_until_filter_eco; } & \
 	{ signoff run signoff/read_until_filter_eco_operating_point.toml -j $(SIGNOFF_JOBS) $(RECORD); echo $$? > $(VERDICTS)/read_until_filter_eco_operating_point; }; \
 	wait
@@ -208,6 +210,7 @@ signoff-eco: signoff-cluster route-top eco-source eco-route
 signoff: signoff-eco
 	$(MAKE) equivalence-eco; echo $$? > $(VERDICTS)/equivalence-eco
 	$(MAKE) eco-checks; echo $$? > $(VERDICTS)/checks
+	$(MAKE) eco-check-bad-inputs; echo $$? > $(VERDICTS)/bad-inputs
 	@grep -H . $(VERDICTS)/*
 	@! grep -qv '^0$$' $(VERDICTS)/*
 

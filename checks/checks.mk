@@ -20,6 +20,10 @@ checks: check-scan check-reset-x check-flat-timing check-macro-interface check-c
 # CHECK_VIEWS=placed takes the placed netlists and databases, with parasitics
 # estimated from placement and ideal clocks, until the routed views exist.
 CHECK_VIEWS ?= final
+
+# RTL of the top under check, apart from the flow's TOP_RTL, so that a patched
+# copy under check never reaches the flow's synthesis of the top
+CHECK_TOP_RTL ?= $(TOP_RTL)
 ifeq ($(CHECK_VIEWS),placed)
 CLUSTER_NETLIST ?= $(CLUSTER)/place_detail.v
 TOP_NETLIST ?= $(TOP)/place_detail.v
@@ -110,17 +114,17 @@ check-reset-x-cluster:
 
 check-reset-x-top:
 	$(call reset_x,reset_x_tb,$(CHECKS)/reset_x/read_until_filter,\
-		$(sort $(filter-out %readout_macro.v,$(TOP_RTL)) $(CLUSTER_RTL)) $(RESET_X_BENCH))
+		$(sort $(filter-out %readout_macro.v,$(CHECK_TOP_RTL)) $(CLUSTER_RTL)) $(RESET_X_BENCH))
 
 check-reset-x: check-reset-x-cluster check-reset-x-top
 
 # A copy of the register port whose read data register has lost its reset
 check-reset-x-bad:
 	@mkdir -p $(CHECKS)/reset_x_bad
-	sed '/cfg_rdata <= 32.d0;/d' rtl/config_port.v > $(CHECKS)/reset_x_bad/config_port.v
+	sed '/cfg_rdata <= 32.d0;/d' $(filter %rtl/config_port.v,$(CHECK_TOP_RTL)) > $(CHECKS)/reset_x_bad/config_port.v
 	$(call reset_x,reset_x_tb,$(CHECKS)/reset_x_bad,\
-		$(patsubst rtl/config_port.v,$(CHECKS)/reset_x_bad/config_port.v,\
-		$(sort $(filter-out %readout_macro.v,$(TOP_RTL)) $(CLUSTER_RTL))) $(RESET_X_BENCH))
+		$(patsubst %rtl/config_port.v,$(CHECKS)/reset_x_bad/config_port.v,\
+		$(sort $(filter-out %readout_macro.v,$(CHECK_TOP_RTL)) $(CLUSTER_RTL))) $(RESET_X_BENCH))
 
 # Flat timing of both levels, and the readout macro's pins
 FLAT_ENVIRONMENT = TOP_NETLIST=$(TOP_NETLIST) CLUSTER_NETLIST=$(CLUSTER_NETLIST) CLOCKS=$(CHECK_CLOCKS)
@@ -301,6 +305,7 @@ REFUSAL_check-sram-pins-bad := addr0 bit 8 from
 REFUSAL_check-handoff-sdc-bad := figures differ
 REFUSAL_check-cluster-power-bad := differs from run pe_cluster by
 REFUSAL_check-release-2.0-bad := computed checksum did NOT match
+REFUSAL_check-release-2.1-bad := computed checksum did NOT match
 REFUSAL_equivalence-eco-bad := NOT-EQUIVALENT
 
 # $(call refused,TARGET)
@@ -327,4 +332,5 @@ check-bad-inputs:
 	$(call refused,check-handoff-sdc-bad)
 	$(call refused,check-cluster-power-bad)
 	$(call refused,check-release-2.0-bad)
+	$(call refused,check-release-2.1-bad)
 	$(call refused,equivalence-eco-bad)

@@ -16,7 +16,8 @@ ECO_COPIED_FILES := $(sort $(shell find $(filter-out design.json,$(ECO_COPIED)) 
 ECO_TOP_RTL := $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
 export ECO_SOURCE
 
-.PHONY: eco-source eco-route eco-views eco-report eco-spare-map check-release-2.0 check-release-2.0-bad
+.PHONY: eco-source eco-route eco-views eco-report eco-spare-map check-release-2.0 check-release-2.0-bad \
+	check-release-2.1 check-release-2.1-bad
 
 # Release 2.0, rebuilt from the committed files, against the digests of its
 # routed databases, netlists and DEFs in its release record
@@ -31,6 +32,19 @@ check-release-2.0-bad: $(TOP)/final.odb
 	sed '0,/^DESIGN /s//DESIGN  /' $(TOP)/final.def > build/checks/release_bad/final.def
 	sed 's#$(TOP)/final.def#build/checks/release_bad/final.def#' $(RELEASE_2_0_DIGESTS) > build/checks/release_bad/digests.md5
 	md5sum -c build/checks/release_bad/digests.md5
+
+# Release 2.1, the ECO rebuilt on release 2.0, against the digests of its
+# routed database, netlist, DEF and GDS in its release record
+RELEASE_2_1_DIGESTS := eco/release-2.1.md5
+
+check-release-2.1: $(ECO)/final.gds $(ECO)/synth.v
+	md5sum -c $(RELEASE_2_1_DIGESTS)
+
+check-release-2.1-bad: $(ECO)/final.gds
+	@mkdir -p build/checks/release_2.1_bad
+	sed '0,/^DESIGN /s//DESIGN  /' $(ECO)/final.def > build/checks/release_2.1_bad/final.def
+	sed 's#$(ECO)/final.def#build/checks/release_2.1_bad/final.def#' $(RELEASE_2_1_DIGESTS) > build/checks/release_2.1_bad/digests.md5
+	md5sum -c build/checks/release_2.1_bad/digests.md5
 
 # Patched copy of the sources
 $(eval $(call content_hash,$(ECO)/source.hash,$(ECO_PATCH) $(ECO_COPIED_FILES)))
@@ -105,11 +119,14 @@ $(FLOW_BUILD)/read_until_filter_eco_routed.png: $(ECO)/final.gds flow/picture.tc
 # The ECO'd top's views for the project's checks, in place of the routed top's
 ECO_PARASITICS ?= build/signoff/read_until_filter_eco/parasitics
 ECO_VIEWS = TOP_NETLIST=$(ECO)/final.v TOP_DATABASE=$(ECO)/final.odb \
-	PARASITICS_read_until_filter=$(ECO_PARASITICS) TOP_RTL="$(ECO_TOP_RTL)"
+	PARASITICS_read_until_filter=$(ECO_PARASITICS) CHECK_TOP_RTL="$(ECO_TOP_RTL)"
 
-.PHONY: eco-checks
+.PHONY: eco-checks eco-check-bad-inputs
 eco-checks: eco-source
 	$(MAKE) -k checks $(ECO_VIEWS)
+
+eco-check-bad-inputs: eco-source
+	$(MAKE) check-bad-inputs $(ECO_VIEWS)
 
 # Picture of the changes: the spares used circled over the given area, in um
 ECO_PICTURE_AREA ?= 200 380 420 580

@@ -188,16 +188,16 @@ standard library.
 | `make final` | both levels through routing, the ECO stage, fill and GDS, with the cluster's views |
 | `make spare-maps` | the spare-cell maps in `doc/` from the final DEFs |
 | `make checks` | the project's own checks on release 2.0's final views (scan shift, reset X, flat timing, macro interface, clock tree, SRAM pins, cluster power in the top's configurations) |
-| `make check-bad-inputs` | each own check on a bad input, which it must refuse |
+| `make check-bad-inputs`, `make eco-check-bad-inputs` | each own check on a bad input, which it must refuse, on release 2.0's views or on the ECO'd top's |
 | `make handoff` | both levels and their views, flat timing on the hand-off parasitics, and `build/handoff` with each level's GDS, LEF, Liberty and SPEF per corner, netlists, plain SDC per mode and corner, the readout macro's views and a manifest |
 | `make check-handoff-sdc` | times each level with the hand-off SDC and with the project's constraints, and fails unless every port agrees within 1 ps |
 | `make power-sources` | the IR feed points from the top's grid, against the committed ones |
 | `make cell-counts`, `make worst-paths`, `make flat-excerpt` | placed cell counts, and the path excerpts under `runs/excerpts` |
 | `make eco-source`, `make eco-route`, `make eco-views`, `make eco-report`, `make eco-spare-map`, `make eco-checks` (release 2.1 unless `ECO_PATCH=eco/NAME.patch ECO_SPARES=eco/NAME.spares`) | a metal-only ECO: the patched copy of the sources, the ECO on release 2.0's routed top, its views, its wire report and picture, its spare map, and the project's checks on its views |
-| `make check-release-2.0` | release 2.0's rebuilt databases, netlists, DEFs and GDS against their digests |
+| `make check-release-2.0`, `make check-release-2.1` | release 2.0's rebuilt databases, netlists, DEFs and GDS, and the rebuilt ECO's, against their digests |
 | `make mask-diff` | the mask layers that differ between release 2.0's and the ECO'd top's GDS |
 | `make equivalence-eco` | the ECO'd top's netlist proven equal to the patched RTL |
-| `make signoff` | release 2.0 rebuilt from a clean checkout and held to its digests, the ECO of release 2.1, sign-off of the cluster and the ECO'd top at the peak and at the operating point, equivalence of the ECO, then the project's own checks on the ECO'd views |
+| `make signoff` | release 2.0 rebuilt from a clean checkout and held to its digests, the ECO of release 2.1 held to its own, sign-off of the cluster and the ECO'd top at the peak and at the operating point, equivalence of the ECO, then the project's own checks and their bad inputs on the ECO'd views |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 `build/` holds every result and is never committed; each stage is redone
