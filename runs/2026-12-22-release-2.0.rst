@@ -38,7 +38,7 @@ check ran and passed. Short excerpts are in ``runs/excerpts``
      - PASS, 30 checks
      - +0.519 / +0.087
      - 20.78
-     - 0.15% / 0.15%
+     - 0.21% / 0.20%
    * - read_until_filter
      - PASS, 31 checks
      - +0.699 / +0.071
@@ -49,6 +49,12 @@ check ran and passed. Short excerpts are in ``runs/excerpts``
      - +0.699 / +0.071
      - 120.80
      - 0.31% / 0.31%
+
+The cluster's drop at the operating point was first given here as 0.15% /
+0.15%. That run's report was not kept, and every later run of the same
+layout (held to the digests below) at the same workload gives 0.21% / 0.20%,
+with the worst point at the reference bank's pins, so the figure is
+corrected.
 
 The first release runs of the cluster failed the record check only: the
 cluster's recorded rows had been lost from ``runs/signoff.csv`` before it
