@@ -181,9 +181,10 @@ ci-flow: check-floorplan equivalence-cluster early-cluster early-top
 # GDS and held to their digests, the ECO of release 2.1 on the routed top,
 # the rebuilt ECO held to release 2.1's digests, sign-off of the cluster and
 # the ECO'd top (the cluster first, since the top's level check reads its
-# run), equivalence of the ECO, then the own checks on the ECO'd views and on
-# their bad inputs. A failing step does not stop the others; the
-# target fails at the end. RECORD=--record renews runs/signoff.csv.
+# run), equivalence of the ECO, the own checks on the ECO'd views, the
+# hand-off and its SDC check, and every own check on its bad input. A failing
+# step does not stop the others; the target fails at the end. RECORD=--record
+# renews runs/signoff.csv.
 # signoff-top signs off release 2.0's top.
 RECORD ?=
 VERDICTS := build/signoff/verdicts
@@ -210,6 +211,7 @@ signoff-eco: signoff-cluster route-top eco-source eco-route
 signoff: signoff-eco
 	$(MAKE) equivalence-eco; echo $$? > $(VERDICTS)/equivalence-eco
 	$(MAKE) eco-checks; echo $$? > $(VERDICTS)/checks
+	$(MAKE) handoff check-handoff-sdc; echo $$? > $(VERDICTS)/handoff
 	$(MAKE) eco-check-bad-inputs; echo $$? > $(VERDICTS)/bad-inputs
 	@grep -H . $(VERDICTS)/*
 	@! grep -qv '^0$$' $(VERDICTS)/*

@@ -197,7 +197,7 @@ standard library.
 | `make check-release-2.0`, `make check-release-2.1` | release 2.0's rebuilt databases, netlists, DEFs and GDS, and the rebuilt ECO's, against their digests |
 | `make mask-diff` | the mask layers that differ between release 2.0's and the ECO'd top's GDS |
 | `make equivalence-eco` | the ECO'd top's netlist proven equal to the patched RTL |
-| `make signoff` | release 2.0 rebuilt from a clean checkout and held to its digests, the ECO of release 2.1 held to its own, sign-off of the cluster and the ECO'd top at the peak and at the operating point, equivalence of the ECO, then the project's own checks and their bad inputs on the ECO'd views |
+| `make signoff` | release 2.0 rebuilt from a clean checkout and held to its digests, the ECO of release 2.1 held to its own, sign-off of the cluster and the ECO'd top at the peak and at the operating point, equivalence of the ECO, the project's own checks on the ECO'd views, the hand-off with its SDC check, and every own check on its bad input |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 `build/` holds every result and is never committed; each stage is redone
