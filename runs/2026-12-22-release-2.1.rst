@@ -54,10 +54,11 @@ files, so the lock check ran and passed. Excerpts are in ``runs/excerpts``
      - 0.31% / 0.31%
 
 The cluster's drop at the operating point reads 0.21% / 0.20% here, where
-release 2.0's record gives 0.15% / 0.15% for the same layout and workload.
-The worst point lies at the reference bank's pins, whose power is the
-stated 6 mW in both configurations, so the figures here agree with the peak
-run's. That earlier run's report is gone, so the difference was not traced.
+release 2.0's record first gave 0.15% / 0.15% for the same layout and
+workload. The worst point lies at the reference bank's pins, whose power is
+the stated 6 mW in both configurations, so the figures here agree with the
+peak run's. That earlier run's report is gone, and the rebuild below gives
+0.21% / 0.20% again, so release 2.0's record is corrected.
 
 Shift mode gives +3.333 ns of setup at ss and +0.071 ns of hold at ff at
 the top (release 2.0: +3.663 ns), and +17.52 / +0.087 ns in the cluster. The
@@ -108,6 +109,60 @@ it; the release runs above ran it. Its first try,
 on commit 95bc05a, built both levels from inside the ECO's bench, because
 the spare maps in ``doc/`` were make targets of the final databases, and
 collided with CI's own flow run; the maps are now written on request only.
+
+Rebuild on a new machine
+========================
+
+The build machine was replaced (Debian 13.6, the same tool versions and
+sign-off command 1.6d) with an empty build folder. ``make signoff`` in a
+fresh checkout of commit a55c920 passed in 27 min. Release 2.0's eight
+digests all matched, so the flow gives the same bytes on the new machine,
+and every figure of the four sign-off runs equals the recorded one to the
+last digit (cluster +0.519082 / +0.086888 ns, 28.18 and 20.78 mW, drop
+0.206% / 0.200% at the peak and 0.205% / 0.199% at the operating point; ECO'd
+top +0.695314 / +0.070664 ns, shift +3.332891 ns, 150.04 and 120.80 mW, 23
+nets routed again). CI (``.ci/run`` on a clean clone of a55c920, empty home
+folder) passed in 11 min 45 s, and ``make handoff`` wrote its 63 files.
+CI on a clean clone of commit d7dd745, started with no environment but
+``PATH`` and an empty home folder, passed in 11 min 15 s.
+
+Two faults in the project's own checks came out of that rebuild and are
+fixed:
+
+* The bad inputs had been run on release 2.0's views only. On the ECO'd
+  views the reset check's bad input replaced no file, because it named the
+  released copy of ``rtl/config_port.v``, so it passed a bad input. It now
+  takes the file from the RTL under check.
+* The checks took the RTL under check from the flow's own ``TOP_RTL``. Given
+  the ECO's copy on the command line, a check that depends on the routed top
+  synthesised the top from the patched copy and rebuilt release 2.0's top
+  with it, which ``make check-release-2.0`` then refused. The checks now have
+  ``CHECK_TOP_RTL``, and ``make final`` restored the top to its digests.
+
+Release 2.1's routed database, DEF, netlist and GDS are now held to digests
+as release 2.0's are (``eco/release-2.1.md5``, ``make check-release-2.1``),
+taken from the rebuild above, whose figures equal the release runs':
+
+.. code-block:: text
+
+   7fc659805fbe850fce6446bf4375fe64  build/flow/read_until_filter_eco/final.odb
+   95873c4722cc7c45395d44307048bdf4  build/flow/read_until_filter_eco/final.def
+   c3b9c61dc3426b306d405b6294729ba8  build/flow/read_until_filter_eco/final.v
+   7cbd9d45dd74db5570bb979fd060ad76  build/flow/read_until_filter_eco/final.gds
+
+``make signoff`` now also runs those digests, the hand-off with its SDC check,
+and every own check on its bad input on the ECO'd views
+(``make eco-check-bad-inputs``). Its first run with them, on a clean clone
+of commit d7dd745, passed everything else (both release digests, four
+sign-off runs, equivalence, checks) in 21 min and failed the bad inputs,
+whose hand-off SDC case had no hand-off to read.
+
+With the hand-off built first, ``make signoff`` on a clean clone of commit
+cfc7c13 passed in 25 min: both release digests, the cluster and the ECO'd
+top at the peak and at the operating point (29 and 31 checks each, the lock
+not applicable in a clone), the ECO's equivalence, every own check, the
+hand-off (63 files) with its SDC check, and all 13 bad inputs refused. Its
+figures again equal the release runs' to the last digit.
 
 Not run
 =======

@@ -23,9 +23,9 @@ the peak workload and at the operating point, give SIGNOFF PASS under
 `signoff run --release`, with the lock check run beside the locked files.
 The figures below come from the recorded sign-off runs of commit 09ca6a6
 (`runs/signoff.csv`, rows `pe_cluster*` and `read_until_filter_eco*`), the
-release runs of commit ea82647 on the same layouts, and the project's own
-checks on the same views; the release runs are in
-`runs/2026-12-22-release-2.1.rst`. `make handoff` builds the views that chip
+release runs of commit ea82647 on the same layouts (a rebuild at cfc7c13
+gave the same figures), and the project's own checks on the same views;
+the release runs are in `runs/2026-12-22-release-2.1.rst`. `make handoff` builds the views that chip
 integration takes, described in `doc/integration.rst`.
 
 ## Targets and results
@@ -121,10 +121,13 @@ both levels in both modes, the macro interface at ss and ff, clock arrival
 at the flops, no reset at the SRAM pins, the cluster power in the top's
 configurations, the hand-off SDC against the constraints, and the floorplan
 check. The ECO netlist is proven equal to the patched RTL, and release 2.0
-rebuilds byte for byte. `make signoff` on a clean clone of commit 318d410
-passed in 39 minutes and rebuilt the ECO'd top byte for byte, and CI on a
-clean clone of the same commit passed in 14.5 minutes. `signoff/pending` is empty, and no testbench item is
-listed as open.
+rebuilds byte for byte, as does release 2.1 against its own digests.
+`make signoff` on a clean clone of commit cfc7c13, on a new build machine,
+passed in 25 minutes with the hand-off and every own check on its bad
+input, and gave the release runs' figures to the last digit; CI on a clean
+clone of commit d7dd745 passed in 11 minutes
+(`runs/2026-12-22-release-2.1.rst`, section Rebuild on a new machine).
+`signoff/pending` is empty, and no testbench item is listed as open.
 
 Open, with reasons:
 
