@@ -124,7 +124,8 @@ top +0.695314 / +0.070664 ns, shift +3.332891 ns, 150.04 and 120.80 mW, 23
 nets routed again). CI (``.ci/run`` on a clean clone of a55c920, empty home
 folder) passed in 11 min 45 s, and ``make handoff`` wrote its 63 files.
 CI on a clean clone of commit d7dd745, started with no environment but
-``PATH`` and an empty home folder, passed in 11 min 15 s.
+``PATH`` and an empty home folder, passed in 11 min 15 s, and on commit
+f86c6d7, which adds only records to cfc7c13, in 10 min 11 s.
 
 Two faults in the project's own checks came out of that rebuild and are
 fixed:

@@ -125,7 +125,7 @@ rebuilds byte for byte, as does release 2.1 against its own digests.
 `make signoff` on a clean clone of commit cfc7c13, on a new build machine,
 passed in 25 minutes with the hand-off and every own check on its bad
 input, and gave the release runs' figures to the last digit; CI on a clean
-clone of commit d7dd745 passed in 11 minutes
+clone of commit f86c6d7 passed in 10 minutes
 (`runs/2026-12-22-release-2.1.rst`, section Rebuild on a new machine).
 `signoff/pending` is empty, and no testbench item is listed as open.
 
