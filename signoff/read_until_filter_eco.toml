@@ -49,3 +49,46 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 23
+
+# Faults of the new flag
+# The sign-off command's mutant draw holds none in the flag's logic, so each
+# of these changes it in the patched copy, and the bench's flat_seen run must fail.
+[[fault]]
+patch = "tests/cases/faults/flat_seen_clear_wins.patch"
+fails = "bench:run/test=raw,flat_seen,cases=cases"
+
+[[fault]]
+patch = "tests/cases/faults/flat_seen_no_set.patch"
+fails = "bench:run/test=raw,flat_seen,cases=cases"
+
+[[fault]]
+patch = "tests/cases/faults/flat_seen_any_result.patch"
+fails = "bench:run/test=raw,flat_seen,cases=cases"
+
+[[fault]]
+patch = "tests/cases/faults/flat_seen_stale_bit.patch"
+fails = "bench:run/test=raw,flat_seen,cases=cases"
+
+[[fault]]
+patch = "tests/cases/faults/flat_seen_no_reset.patch"
+fails = "bench:run/test=raw,flat_seen,cases=cases"
+
+[[fault]]
+patch = "tests/cases/faults/flat_seen_reset_one.patch"
+fails = "bench:run/test=raw,flat_seen,cases=cases"
+
+[[fault]]
+patch = "tests/cases/faults/flat_seen_no_clear.patch"
+fails = "bench:run/test=raw,flat_seen,cases=cases"
+
+[[fault]]
+patch = "tests/cases/faults/flat_seen_clear_any_write.patch"
+fails = "bench:run/test=raw,flat_seen,cases=cases"
+
+[[fault]]
+patch = "tests/cases/faults/flat_seen_clear_bit2.patch"
+fails = "bench:run/test=raw,flat_seen,cases=cases"
+
+[[fault]]
+patch = "tests/cases/faults/flat_seen_read_bit4.patch"
+fails = "bench:run/test=raw,flat_seen,cases=cases"
