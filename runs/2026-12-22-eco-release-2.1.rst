@@ -161,12 +161,18 @@ offset      write edge  result edge  ``flat_seen`` read after
 
 The run fails if no trial lands on one edge. The sign-off command's mutant
 draw on the patched RTL is release 2.0's (27 of 30 caught, 16 of 20 in
-control logic) and holds no mutant in the new logic, so ten hand mutants of
-it were run on ``flat_seen``, and each failed it: a clear that wins over a
-set, no set, a set on any result, a set on the stale bit, no reset, a reset
-to 1, no clear, a clear by any write to ``STATUS``, a clear by bit 2, and the
-flag read back in bit 4. The release 2.0 testbench run on the patched RTL
-fails in every run on the version alone.
+control logic) and holds no mutant in the new logic, so ten mutants of it
+were first run by hand on ``flat_seen``, and each failed it: a clear that
+wins over a set, no set, a set on any result, a set on the stale bit, no
+reset, a reset to 1, no clear, a clear by any write to ``STATUS``, a clear by
+bit 2, and the flag read back in bit 4. The same ten are now faults of the
+peak configuration: each is a patch on the patched copy
+(``tests/cases/faults/flat_seen_*.patch``), which the sign-off command plants
+in a copy of the project, and the bench's ``flat_seen`` run must go from pass
+to fail. ``signoff run --only faults`` caught all ten in 336 s; its first try
+named the run without its ``+cases`` argument, so no item matched, though the
+run failed under each fault. The release 2.0 testbench run on the patched
+RTL fails in every run on the version alone.
 
 Found on the way
 ================

@@ -165,6 +165,33 @@ not applicable in a clone), the ECO's equivalence, every own check, the
 hand-off (63 files) with its SDC check, and all 13 bad inputs refused. Its
 figures again equal the release runs' to the last digit.
 
+Faults of the new flag, and a third machine
+===========================================
+
+The ten mutants of ``flat_seen``'s logic, run by hand before the release,
+are now faults of ``signoff/read_until_filter_eco.toml``: patches on the
+patched copy in ``tests/cases/faults/``, each of which must turn the bench's
+``flat_seen`` run from pass to fail. Both ECO configurations were run again
+with ``--release`` at commit cef38fc in the working tree beside the locked
+files, and both give SIGNOFF PASS, the peak with 33 checks (faults 10 of 10
+caught, 217 s) and the operating point with 32, with every figure equal to
+the recorded ones (the record check 16 of 16 in each). The excerpts in
+``runs/excerpts`` are those runs.
+
+.. code-block:: text
+
+   PASS  faults       10 of 10 items passed, 217 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS read_until_filter_eco: 33 passed; not applicable: rebuilt
+   SIGNOFF PASS read_until_filter_eco_operating_point: 32 passed; not applicable: rebuilt, faults
+
+The build machine was replaced again, with an empty build folder. ``make
+signoff`` in a fresh checkout of commit c7ce5f6 passed in 33 min 30 s: all
+twelve digests of releases 2.0 and 2.1 matched, the four sign-off runs
+passed with the recorded figures (cluster +0.519082 / +0.086888 ns, 28.18
+and 20.78 mW, drop 0.206% and 0.205%), as did the ECO's equivalence, every
+own check, the hand-off (63 files) with its SDC check, and all 13 bad inputs.
+
 Not run
 =======
 

@@ -44,6 +44,9 @@ date   level       PE_COUNT  stage reached       WNS ns  TNS ns  hold ns  ovfl  
 12-22  top         36        release 2.1, PASS   +0.695  0       +0.071   0       0    131,502
 12-22  pe_cluster  36        2.1 rebuild, PASS   +0.519  0       +0.087   0       0    214,520
 12-22  top         36        2.1 rebuild, PASS   +0.695  0       +0.071   0       0    131,502
+12-22  top         36        2.1 faults, PASS    +0.695  0       +0.071   0       0    131,502
+12-22  pe_cluster  36        2.1 rebuilt, PASS   +0.519  0       +0.087   0       0    214,520
+12-22  top         36        2.1 rebuilt, PASS   +0.695  0       +0.071   0       0    131,502
 =====  ==========  ========  ==================  ======  ======  =======  ======  ===  =======
 
 Top area counts the top's own cells only; the clusters come as blocks. The
@@ -99,4 +102,7 @@ run (``--record``), and the release rows are ``signoff run --release``; the
 cluster's is the same layout as 2.0's. The rebuild rows are ``make signoff``
 on a new machine from an empty build folder, whose layouts matched both
 releases' digests and whose figures equal the release runs'
-(``runs/2026-12-22-release-2.1.rst``, section Rebuild on a new machine).
+(``runs/2026-12-22-release-2.1.rst``, section Rebuild on a new machine). The faults row is
+``signoff run --release`` on the ECO'd top with the ten faults of the new
+flag, and the rebuilt rows are ``make signoff`` on a third machine
+(same record, section Faults of the new flag, and a third machine).

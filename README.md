@@ -21,11 +21,15 @@ is, and the cluster keeps release 2.0's GDS
 (`runs/2026-12-22-eco-release-2.1.rst`). The cluster and the ECO'd top, at
 the peak workload and at the operating point, give SIGNOFF PASS under
 `signoff run --release`, with the lock check run beside the locked files.
+Release 2.1 was declared at commit 95bc05a on the layouts of commit
+ea82647, whose routed top is held to the digests in `eco/release-2.1.md5`.
 The figures below come from the recorded sign-off runs of commit 09ca6a6
 (`runs/signoff.csv`, rows `pe_cluster*` and `read_until_filter_eco*`), the
-release runs of commit ea82647 on the same layouts (a rebuild at cfc7c13
-gave the same figures), and the project's own checks on the same views;
-the release runs are in `runs/2026-12-22-release-2.1.rst`. `make handoff` builds the views that chip
+release runs of commit ea82647 on the same layouts, and the project's own
+checks on the same views. The ECO'd top's release runs were repeated at
+commit cef38fc, with the faults of the new flag, and rebuilds at cfc7c13
+and c7ce5f6 gave the same figures to the last digit
+(`runs/2026-12-22-release-2.1.rst`). `make handoff` builds the views that chip
 integration takes, described in `doc/integration.rst`.
 
 ## Targets and results
@@ -38,7 +42,7 @@ parentheses where it differs. The cluster is release 2.0's.
 
 | target | specification | pe_cluster | read_until_filter |
 |---|---|---|---|
-| sign-off under `--release`, peak and operating-point configurations | SIGNOFF PASS | PASS, PASS (30 checks each) | PASS, PASS (32 checks each) |
+| sign-off under `--release`, peak and operating-point configurations | SIGNOFF PASS | PASS, PASS (30 checks each) | PASS, PASS (33 and 32 checks) |
 | core clock, setup at ss_100C_1v60, 5% OCV, 0.36 ns | 12.12 ns | +0.519 ns | +0.695 ns (+0.699) |
 | hold at ff_n40C_1v95, 0.05 ns | >= 0 | +0.087 ns | +0.071 ns |
 | scan shift at 25 MHz, setup / hold | >= 0 | +17.52 / +0.087 ns | +3.333 / +0.071 ns (+3.663) |
@@ -88,11 +92,13 @@ over five whole chunk periods; the cluster's workloads are windows of
 * The GDS is written without time stamps and rebuilt only when its inputs'
   content changes, so a rebuild gives the same bytes.
 * Tests: the cluster testbench, built a second time, checks each PE group
-  gate's enable against the plan's closing time from the chain inputs; the
-  top testbench reaches the second context entry's stale logic; the patched
+  gate's enable against the plan's closing time from the chain inputs. The
+  top testbench reaches the second context entry's stale logic. The patched
   testbench checks the new flag, including a clear that meets a flat result
-  at one edge. The power record's sentence on the enable bound is corrected
-  from reruns (`runs/2026-12-22-power-release-2.0.rst`).
+  at one edge, and ten mutants of the flag's logic are faults of the ECO'd
+  top's peak configuration (`tests/cases/faults/`), which its run must
+  catch. The power record's sentence on the enable bound is corrected from
+  reruns (`runs/2026-12-22-power-release-2.0.rst`).
 * A check holds the cluster power typed in each top configuration to the
   cluster's recorded run (`make check-cluster-power`).
 * CI runs release 2.1's bench and mutants beside release 2.0's.
@@ -124,9 +130,10 @@ check. The ECO netlist is proven equal to the patched RTL, and release 2.0
 rebuilds byte for byte, as does release 2.1 against its own digests.
 `make signoff` on a clean clone of commit cfc7c13, on a new build machine,
 passed in 25 minutes with the hand-off and every own check on its bad
-input, and gave the release runs' figures to the last digit; CI on a clean
-clone of commit f86c6d7 passed in 10 minutes
-(`runs/2026-12-22-release-2.1.rst`, section Rebuild on a new machine).
+input, and gave the release runs' figures to the last digit, as did a fresh
+checkout of commit c7ce5f6 on a third machine in 34 minutes. The ten
+mutants of the new flag's logic, as faults of the ECO'd top's peak
+configuration, are all caught (`runs/2026-12-22-release-2.1.rst`).
 `signoff/pending` is empty, and no testbench item is listed as open.
 
 Open, with reasons:
