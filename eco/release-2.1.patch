@@ -69,70 +69,6 @@
          .ref_in_valid      (ref_valid[0]),
          .ref_in_select     (ref_select[0]),
          .ref_in_address    (ref_address[0]),
---- a/doc/interface.rst
-+++ b/doc/interface.rst
-@@ -281,8 +281,8 @@
-    * - 0x0000
-      - ``ID``
-      - RO
--     - 0x5255_0224
--     - [31:16] 0x5255, [15:8] version 0x02, [7:0] ``PE_COUNT`` (36)
-+     - 0x5255_0324
-+     - [31:16] 0x5255, [15:8] version 0x03, [7:0] ``PE_COUNT`` (36)
-    * - 0x0001
-      - ``CONTROL``
-      - RW
-@@ -294,7 +294,7 @@
-      - RO, W1C
-      - 0x0000_0003
-      - [0] ``idle`` (RO), [1] ``core_reset`` (W1C), [2] ``ref_error``
--       (W1C), [15:8] ``slot_busy`` (RO)
-+       (W1C), [3] ``flat_seen`` (W1C), [15:8] ``slot_busy`` (RO)
-    * - 0x0003
-      - ``REF_LENGTH``
-      - RW
-@@ -342,15 +342,19 @@
- non-matching (0) reads are ejected. A flat chunk (MAD < ``MIN_MAD``) is taken
- as a blocked or empty pore and follows ``eject_flat`` instead: with
- ``eject_flat`` = 1 it is ejected, whatever its cost, and with 0 it never is.
--The version field of ``ID`` is 0x02 in this revision, which added
--``eject_flat``. With ``eject_flat`` = 0 the block behaves exactly as revision
--0x01.
-+The version field of ``ID`` is 0x03 in this revision. Revision 0x02 added
-+``eject_flat``, and with ``eject_flat`` = 0 the block behaves exactly as
-+revision 0x01. Revision 0x03 added ``STATUS.flat_seen``, and with bit 3 of
-+``STATUS`` neither read nor written it behaves exactly as revision 0x02.
- 
- ``STATUS.idle`` is 1 when ``run`` is 0 and the engine has stopped, that is
- when the result of its last chunk has been written and any start-up wait has
- ended.
- ``core_reset`` is set by every core reset and ``ref_error`` by every refused
--write. A 1 written to either clears it and a 0 leaves it. ``slot_busy[s]`` is
-+write. ``flat_seen`` is set in the cycle in which a result word with flat = 1
-+enters the result queue, so firmware can poll it to learn that a pore has
-+blocked without reading every result, and a core reset clears it. A 1
-+written to any of the three clears it and a 0 leaves it. ``slot_busy[s]`` is
- 1 while slot s is not FREE.
- 
- A write to ``REF_LENGTH`` is refused (acknowledged without effect, with
-@@ -710,9 +714,14 @@
-    * - Case
-      - Outcome
-    * - W1C write to ``STATUS`` and a new sticky event at the same edge
--     - Can't happen. ``ref_error`` is set only by a refused host write and
--       ``core_reset`` only by a reset, and the port performs one access at a
--       time, so a clear and a set of one bit never meet.
-+     - For ``ref_error`` and ``core_reset`` it can't happen. ``ref_error`` is
-+       set only by a refused host write and ``core_reset`` only by a reset,
-+       and the port performs one access at a time, so a clear and a set of
-+       one bit never meet.
-+   * - W1C of ``flat_seen`` at the edge at which a flat result enters the
-+       result queue
-+     - ``flat_seen`` stays set, so no flat chunk goes unseen. The host reads
-+       1 on its next read of ``STATUS``.
-    * - ``REFERENCE`` or ``REF_LENGTH`` write while the engine runs (not
-        idle)
-      - Acknowledged without effect, ``ref_error`` set. The running chunks
 --- a/tb/read_until_filter_tb.sv
 +++ b/tb/read_until_filter_tb.sv
 @@ -20,11 +20,12 @@

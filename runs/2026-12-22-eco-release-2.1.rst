@@ -14,8 +14,11 @@ The change
 
 ``eco/release-2.1.patch`` changes ``rtl/control.v`` (the flag, its set and
 clear, the read value of bit 3 and the version), ``rtl/read_until_filter.v``
-(the flat result into the control unit), the testbench, and
-``doc/interface.rst``. ``make eco-source`` applies it to a copy of the
+(the flat result into the control unit), the testbench and the model.
+``doc/interface.rst`` gives release 2.1's bit and version, and release
+2.0's difference, in the sources themselves (the patch carried it until
+the register description moved there, after the release runs). ``make
+eco-source`` applies the patch to a copy of the
 sources under ``build/eco/source``, and release 2.0's sources stay as they
 are, so ``make final`` still builds release 2.0 (held to its digests by
 ``make check-release-2.0``).

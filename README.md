@@ -74,10 +74,10 @@ over five whole chunk periods; the cluster's workloads are windows of
 
 ## What changed since release 2.0
 
-* `STATUS.flat_seen` and `ID` version 0x03, as the patch
-  `eco/release-2.1.patch` (RTL, testbench, model and `doc/interface.rst`),
-  which make applies to a copy of the sources. The sources themselves stay
-  at release 2.0, so `make final` rebuilds release 2.0 byte for byte, which
+* `STATUS.flat_seen` and `ID` version 0x03, in `doc/interface.rst`, and in
+  the patch `eco/release-2.1.patch` (RTL, testbench and model), which make
+  applies to a copy of the sources. The RTL, testbench and model themselves
+  stay at release 2.0, so `make final` rebuilds release 2.0 byte for byte, which
   `make check-release-2.0` holds to the digests in its release record.
 * A metal-only ECO procedure on the routed top: the patch's logic as a gate
   list on release 2.0's nets (`eco/release-2.1.spares`), each gate on the
@@ -217,7 +217,7 @@ when the content of its inputs changes.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), port and register interface (`interface.rst`, release 2.0's; release 2.1's is in the patch), integration notes with partition budgets (`integration.rst`), design review (`design_review.rst`), spare-cell maps |
+| `doc/` | specification (`plan.rst`), port and register interface of release 2.1, with what differs in release 2.0 (`interface.rst`), integration notes with partition budgets (`integration.rst`), design review (`design_review.rst`), spare-cell maps |
 | `rtl/` | RTL, one module per file |
 | `macro/` | readout macro LEF, Liberty and stub, and their generator |
 | `model/` | reference model and test case generator |
