@@ -192,6 +192,14 @@ passed with the recorded figures (cluster +0.519082 / +0.086888 ns, 28.18
 and 20.78 mW, drop 0.206% and 0.205%), as did the ECO's equivalence, every
 own check, the hand-off (63 files) with its SDC check, and all 13 bad inputs.
 
+Commit ed8390c then moved the register description of release 2.1 out of the
+ECO patch into ``doc/interface.rst``. The patched RTL, testbench and model
+are unchanged, and ``make signoff`` on that commit passed in 24 min, with the
+twelve digests matching, the peak configuration at 33 checks (faults 10 of
+10) and the operating point at 32. CI on a clean clone of commit b8006d0,
+with no environment but ``PATH`` and an empty home folder, passed in 10 min
+31 s.
+
 Not run
 =======
 
