@@ -198,7 +198,7 @@ are unchanged, and ``make signoff`` on that commit passed in 24 min, with the
 twelve digests matching, the peak configuration at 33 checks (faults 10 of
 10) and the operating point at 32. CI on a clean clone of commit b8006d0,
 with no environment but ``PATH`` and an empty home folder, passed in 10 min
-31 s.
+31 s, and on commit 9fde6eb, which adds only this record, in 9 min 22 s.
 
 Not run
 =======

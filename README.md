@@ -131,7 +131,9 @@ rebuilds byte for byte, as does release 2.1 against its own digests.
 `make signoff` on a clean clone of commit cfc7c13, on a new build machine,
 passed in 25 minutes with the hand-off and every own check on its bad
 input, and gave the release runs' figures to the last digit, as did a fresh
-checkout of commit c7ce5f6 on a third machine in 34 minutes. The ten
+checkout of commit c7ce5f6 on a third machine in 34 minutes and commit
+ed8390c in 24 minutes. CI on a clean clone of commit 9fde6eb passed in
+9 min 22 s. The ten
 mutants of the new flag's logic, as faults of the ECO'd top's peak
 configuration, are all caught (`runs/2026-12-22-release-2.1.rst`).
 `signoff/pending` is empty, and no testbench item is listed as open.
