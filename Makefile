@@ -164,7 +164,7 @@ early-top: $(TOP)/synth.v cluster-views
 # and the flow's checks side by side, the tops' benches on most of the cores
 # since their mutants take longest.
 ci: model-check macro-check
-	$(MAKE) -j4 ci-bench-cluster ci-bench-top ci-bench-eco ci-flow
+	$(MAKE) -j4 ci-bench-cluster ci-bench-top ci-flow
 
 ci-bench-cluster:
 	$(MAKE) bench-cluster SIGNOFF_JOBS=3

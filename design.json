@@ -71,7 +71,7 @@
       "+test=ref_write_busy",
       "+test=read_restart",
       "+test=timeout",
-      "+test=raw",
+      "+test=raw,flat_seen",
       "+test=queue"
     ]
   },

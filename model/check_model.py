@@ -301,8 +301,19 @@ def check_decision(bad):
     identity = model.identity(36)
     if bad:
         identity ^= 1 << 9
-    if identity != 0x52550224:
-        failures.append("ID for PE_COUNT 36 is %08x, expected 52550224" % identity)
+    if identity != 0x52550324:
+        failures.append("ID for PE_COUNT 36 is %08x, expected 52550324" % identity)
+
+    # flat_seen: set, kept, cleared only by bit 3, and a set wins over a clear
+    steps = [(False, None, False), (True, None, True), (False, 0x6, True), (False, None, True),
+             (True, 0x8, True), (False, 0x8, False), (False, None, False)]
+    seen = False
+    for flat_result, status_write, expected in steps:
+        seen = model.flat_seen(seen, flat_result, status_write)
+        if bad and status_write == 0x8 and flat_result:
+            seen = False
+        if seen != expected:
+            failures.append("flat_seen after %r is %r, expected %r" % ((flat_result, status_write), seen, expected))
     return failures
 
 

@@ -18,16 +18,27 @@ MIN_CHUNK_CYCLES = 256
 TIMEOUT_MARGIN = 8
 
 # register fields
-VERSION = 0x02
+VERSION = 0x03
 CONTROL_RUN = 0x1
 CONTROL_EJECT_ENABLE = 0x2
 CONTROL_EJECT_ON_MATCH = 0x4
 CONTROL_EJECT_FLAT = 0x8
+STATUS_FLAT_SEEN = 0x8
 
 
 def identity(pe_count):
     """Value of the ID register."""
     return 0x52550000 | VERSION << 8 | pe_count
+
+
+def flat_seen(seen, flat_result, status_write):
+    """STATUS.flat_seen after one cycle: a flat result entering the queue sets
+    it, a write of STATUS with bit 3 set clears it, and a set wins."""
+    if flat_result:
+        return True
+    if status_write is not None and status_write & STATUS_FLAT_SEEN:
+        return False
+    return seen
 
 
 def sat16(value):

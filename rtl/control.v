@@ -36,6 +36,7 @@ module control #(
     input  wire [16:0] chunk_cycles,
     input  wire [7:0]  slot_busy,
     input  wire [15:0] dropped_count,
+    input  wire        flat_result,
 
     // reference writes into the cluster chain
     output reg         ref_in_valid,
@@ -62,6 +63,7 @@ module control #(
 
     reg  core_reset_flag;
     reg  ref_error;
+    reg  flat_seen;
     reg  [3:0] reference_settle;
     reg        request_dropped;
 
@@ -175,6 +177,7 @@ module control #(
         if (!rst_n) begin
             core_reset_flag <= 1'b1;
             ref_error <= 1'b0;
+            flat_seen <= 1'b0;
         end else begin
             if (write_status && access_write_data[1]) begin
                 core_reset_flag <= 1'b0;
@@ -183,6 +186,12 @@ module control #(
                 ref_error <= 1'b0;
             end else if (refused) begin
                 ref_error <= 1'b1;
+            end
+            // a flat result wins over a clear in the same cycle
+            if (flat_result) begin
+                flat_seen <= 1'b1;
+            end else if (write_status && access_write_data[3]) begin
+                flat_seen <= 1'b0;
             end
         end
     end
@@ -209,9 +218,9 @@ module control #(
 
     always @(*) begin
         case (access_address)
-            ADDRESS_ID: register_value = {16'h5255, 8'h02, PE_COUNT_FIELD};
+            ADDRESS_ID: register_value = {16'h5255, 8'h03, PE_COUNT_FIELD};
             ADDRESS_CONTROL: register_value = {28'd0, eject_flat, eject_on_match, eject_enable, run};
-            ADDRESS_STATUS: register_value = {16'd0, slot_busy, 5'd0, ref_error, core_reset_flag, engine_idle};
+            ADDRESS_STATUS: register_value = {16'd0, slot_busy, 4'd0, flat_seen, ref_error, core_reset_flag, engine_idle};
             ADDRESS_REF_LENGTH: register_value = {18'd0, ref_length};
             ADDRESS_THRESHOLD: register_value = {16'd0, threshold};
             ADDRESS_MIN_MAD: register_value = {20'd0, min_mad};

@@ -459,6 +459,9 @@ module read_until_filter (
         .read_data         (read_data)
     );
 
+    // result word bit 44 is its flat flag
+    wire flat_result = result_write && result_word[44];
+
     control #(
         .PE_COUNT (PE_COUNT)
     ) u_control (
@@ -483,6 +486,7 @@ module read_until_filter (
         .chunk_cycles      (chunk_cycles),
         .slot_busy         (slot_busy),
         .dropped_count     (dropped_count),
+        .flat_result       (flat_result),
         .ref_in_valid      (ref_valid[0]),
         .ref_in_select     (ref_select[0]),
         .ref_in_address    (ref_address[0]),

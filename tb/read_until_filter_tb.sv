@@ -20,11 +20,12 @@ module read_until_filter_tb;
   localparam logic [31:0] CONTROL_EJECT_ON_MATCH = 32'h4;
   localparam logic [31:0] CONTROL_EJECT_FLAT     = 32'h8;
 
-  localparam logic [7:0] VERSION = 8'h02;
+  localparam logic [7:0] VERSION = 8'h03;
 
   localparam logic [31:0] STATUS_IDLE       = 32'h1;
   localparam logic [31:0] STATUS_CORE_RESET = 32'h2;
   localparam logic [31:0] STATUS_REF_ERROR  = 32'h4;
+  localparam logic [31:0] STATUS_FLAT_SEEN  = 32'h8;
 
   localparam int EVENTS = 256;
   localparam int MAX_LENGTH = 8192;
@@ -1869,7 +1870,7 @@ module read_until_filter_tb;
     watchdog_cycles = 160000;
     ready_mode = 1;
     power_on();
-    expect_register(ADDRESS_ID, 32'h5255_0224, "ID");
+    expect_register(ADDRESS_ID, {16'h5255, VERSION, 8'h24}, "ID");
     run_case("flat", 1'b0);
     case_mode = 1'b0;
     exact_slot = 1'b0;
@@ -2406,6 +2407,183 @@ module read_until_filter_tb;
     check_ejects_drained();
   endtask
 
+  // flat_seen
+  // Cycles from the fill of a flat chunk to the edge after its result enters the queue,
+  // while the normalizer and the engine wait for work, learned from the first flat chunk.
+  longint flat_delay = 0;
+  int coincidences = 0;
+
+  // Back to back and with no stray words, so that the fill cycle is known when pushed.
+  task automatic push_flat_read(int index, int channel);
+    make_flat_read(index, channel, 2000);
+    for (int e = 0; e < EVENTS; e++) begin
+      push_word(0, e == 0, channel, int'(read_level[index][e]));
+    end
+  endtask
+
+  // One flat chunk against a STATUS write of flat_seen's bit. The write is performed at
+  // the third clk edge after the cfg_clk edge that samples the request, and the read is
+  // timed so that its result enters the queue offset edges after that one. Both edges are
+  // then measured, so the outcome is judged on what happened, and a write that meets the
+  // result at one edge must leave flat_seen set.
+  task automatic flat_clear_trial(int offset, int index, int channel);
+    realtime cfg_edge;
+    realtime clk_edge;
+    realtime sample_time;
+    real phase;
+    real margin;
+    longint now_cycle;
+    longint access_cycle;
+    longint fill_cycle;
+    longint result_edge;
+    realtime expected_ack;
+    logic [31:0] value;
+    string what;
+    int first;
+    int step;
+    what = $sformatf("flat_seen clear at offset %0d, cfg_clk %0.1f ns", offset, cfg_period);
+
+    register_write(ADDRESS_STATUS, STATUS_FLAT_SEEN);
+    expect_status(32'h0, STATUS_FLAT_SEEN, {what, ", before the trial"});
+
+    // the cfg_clk edge that will sample the write, clear of every clk edge by 1 ns
+    @(posedge cfg_clk);
+    cfg_edge = $realtime;
+    @(posedge clk);
+    clk_edge = $realtime;
+    now_cycle = macro_cycle;
+    step = int'((flat_delay + EVENTS + 64) * clk_period / cfg_period) + 1;
+    do begin
+      sample_time = cfg_edge + step * cfg_period;
+      phase = (sample_time - clk_edge) / clk_period;
+      margin = (phase - $floor(phase)) * clk_period;
+      step = step + 1;
+    end while (margin < 1.0 || margin > clk_period - 1.0);
+    access_cycle = now_cycle + longint'($floor(phase)) + 3;
+    fill_cycle = access_cycle + offset + 1 - flat_delay;
+
+    // The words are pushed on a falling edge, so the last one goes out at the fill cycle.
+    while (macro_cycle < fill_cycle - EVENTS) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    first = received_count;
+    push_flat_read(index, channel);
+
+    // request raised on the falling cfg_clk edge before the sampling one
+    if ($realtime < sample_time - cfg_period * 0.75) begin
+      #(sample_time - cfg_period * 0.75 - $realtime);
+    end
+    raise_request(1'b1, ADDRESS_STATUS, STATUS_FLAT_SEEN);
+    @(posedge cfg_clk);
+    if ($realtime < sample_time - 0.01 || $realtime > sample_time + 0.01) begin
+      error($sformatf("%s: the request is sampled at %0.3f ns, expected %0.3f ns", what, $realtime, sample_time));
+    end
+    wait_access_edge($realtime);
+    if (macro_cycle != access_cycle) begin
+      error($sformatf("%s: access edge at cycle %0d, expected %0d", what, macro_cycle, access_cycle));
+    end
+    wait_acknowledge_edge($realtime);
+    expected_ack = $realtime;
+    complete_request(what);
+    if (ack_rise_time != expected_ack) begin
+      error($sformatf("%s: cfg_ack rises at %0.3f ns, expected %0.3f ns", what, ack_rise_time, expected_ack));
+    end
+
+    // outcome, by the edges that were seen
+    wait_results(first + 1, 3 * chunk_span(), what);
+    if (received_count <= first) begin
+      return;
+    end
+    result_edge = received_cycles[first] - 1;
+    register_read(ADDRESS_STATUS, value);
+    $display("%s: write performed at edge %0d, flat result entered the queue at edge %0d, flat_seen %0d", what,
+             access_cycle, result_edge, value[3]);
+    if (result_edge == access_cycle) begin
+      coincidences = coincidences + 1;
+    end
+    if (value[3] !== (result_edge >= access_cycle)) begin
+      error($sformatf("%s: flat_seen %0d after a clear at edge %0d and a flat result at edge %0d", what, value[3],
+                      access_cycle, result_edge));
+    end
+  endtask
+
+  task automatic test_flat_seen();
+    int first;
+    logic [31:0] value;
+    watchdog_cycles = macro_cycle + 60000;
+    power_on();
+    expect_register(ADDRESS_ID, {16'h5255, VERSION, 8'(pe_count)}, "ID");
+    expect_status(STATUS_IDLE | STATUS_CORE_RESET, 32'hFFFF_FFFF, "after power-on");
+    register_write(ADDRESS_STATUS, STATUS_CORE_RESET);
+
+    // Four levels, one in each bank's first word, keep the chunks short.
+    reference_length = 4;
+    make_reference(4);
+    register_write(ADDRESS_REF_LENGTH, 32'd4);
+    for (int bank = 0; bank < 4; bank++) begin
+      register_write(ADDRESS_REFERENCE + 16'(bank * 512), bank_word(4, bank, 0));
+    end
+    configure(0, 1, CONTROL_RUN | CONTROL_EJECT_ENABLE | CONTROL_EJECT_FLAT);
+
+    // a flat chunk sets it, and writes without bit 3 leave it
+    first = received_count;
+    push_flat_read(0, 70);
+    wait_results(first + 1, 3 * chunk_span(), "first flat chunk");
+    if (received_count <= first) begin
+      return;
+    end
+    flat_delay = received_cycles[first] - received_fills[first];
+    $display("flat chunk: %0d cycles from its fill to the edge after its result", flat_delay);
+    if (!received_words[first][44]) begin
+      error($sformatf("the first flat chunk is not flat: %s", describe(received_words[first])));
+    end
+    expect_status(STATUS_FLAT_SEEN, 32'hFFFF_FFFF, "after a flat result");
+    make_random_read(1, 71);
+    push_reads(1, 1, 0, EVENTS - 1, 0);
+    register_write(ADDRESS_STATUS, 32'h0);
+    expect_status(STATUS_FLAT_SEEN, STATUS_FLAT_SEEN, "after a write of 0");
+    register_write(ADDRESS_STATUS, STATUS_CORE_RESET | STATUS_REF_ERROR);
+    expect_status(STATUS_FLAT_SEEN, STATUS_FLAT_SEEN, "after a write of bits 1 and 2");
+    register_write(ADDRESS_STATUS, ~STATUS_FLAT_SEEN);
+    expect_status(STATUS_FLAT_SEEN, STATUS_FLAT_SEEN, "after a write of all bits but 3");
+    register_write(ADDRESS_STATUS, STATUS_FLAT_SEEN);
+    expect_status(32'h0, 32'h0000_00FF, "after a write of bit 3");
+
+    // a chunk that is not flat leaves it clear
+    wait_results(first + 2, 3 * chunk_span(), "chunk that is not flat");
+    if (received_count > first + 1 && received_words[first + 1][44]) begin
+      error($sformatf("the random read gives a flat chunk: %s", describe(received_words[first + 1])));
+    end
+    expect_status(32'h0, 32'h0000_00FF, "after a result that is not flat");
+
+    // clears one edge after, and at the edge of, a flat result
+    flat_clear_trial(-1, 2, 72);
+    flat_clear_trial(0, 3, 73);
+
+    // core reset, then an access in its first cycle
+    expect_status(STATUS_FLAT_SEEN, STATUS_FLAT_SEEN, "before the core reset");
+    core_reset_pulse(20);
+    expect_status(STATUS_IDLE | STATUS_CORE_RESET, 32'hFFFF_FFFF, "first access after the core reset");
+    forget_ejects_before_reset();
+
+    // second clock ratio, with a clear one edge before a flat result
+    set_cfg_period(SECOND_CFG_PERIOD);
+    register_write(ADDRESS_REF_LENGTH, 32'd4);
+    configure(0, 1, CONTROL_RUN | CONTROL_EJECT_ENABLE | CONTROL_EJECT_FLAT);
+    flat_clear_trial(1, 4, 74);
+    expect_status(STATUS_FLAT_SEEN, STATUS_FLAT_SEEN, "at the second clock ratio");
+    register_write(ADDRESS_STATUS, STATUS_CORE_RESET | STATUS_REF_ERROR);
+    expect_status(STATUS_FLAT_SEEN, STATUS_FLAT_SEEN, "after a write of bits 1 and 2 at the second clock ratio");
+    register_write(ADDRESS_STATUS, STATUS_FLAT_SEEN);
+    expect_status(32'h0, 32'h0000_00FF, "after a write of bit 3 at the second clock ratio");
+
+    if (coincidences == 0) begin
+      error("no STATUS write met a flat result at one edge");
+    end
+    check_ejects_drained();
+  endtask
+
   task automatic test_raw();
     watchdog_cycles = 40000;
     power_on();
@@ -2451,15 +2629,8 @@ module read_until_filter_tb;
     end
   endtask
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
-    void'($value$plusargs("case=%s", case_name));
-    void'($value$plusargs("cases=%s", case_root));
-    exact_slot = $test$plusargs("exact_slot");
-    verbose = $test$plusargs("verbose");
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload":         test_workload();
       "case":             test_case();
       "core_reset":       test_core_reset();
@@ -2477,8 +2648,29 @@ module read_until_filter_tb;
       "timeout":          test_timeout();
       "raw":              test_raw();
       "queue":            test_queue();
-      default:            error($sformatf("unknown test %s", test_name));
+      "flat_seen":        test_flat_seen();
+      default:            error($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // A run may chain tests, named with commas between them, to stay within the
+  // sign-off command's twelve runs.
+  initial begin
+    int start;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("cases=%s", case_root));
+    exact_slot = $test$plusargs("exact_slot");
+    verbose = $test$plusargs("verbose");
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        run_test(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
     if (slot_ambiguities > 0 && !case_mode) begin
       error($sformatf("%0d read starts met a slot whose release time the bench does not know",
                       slot_ambiguities));
