@@ -27,8 +27,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 12.12,
-      "target_ns": 12.12
+      "period_ns": 10.0,
+      "target_ns": 10.0
     },
     {
       "port": "cfg_clk",

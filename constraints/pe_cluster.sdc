@@ -11,7 +11,7 @@ if {[info exists ::SIGNOFF_MODE]} {
 if {$mode eq "shift"} {
     set period 40.0
 } else {
-    set period 12.12
+    set period 10.0
 }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.36 [get_clocks clk]

@@ -12,7 +12,7 @@ if {$mode eq "shift"} {
     set core_period 40.0
     set config_period 40.0
 } else {
-    set core_period 12.12
+    set core_period 10.0
     set config_period 50.0
 }
 create_clock -name clk -period $core_period [get_ports clk]
@@ -29,8 +29,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # are asynchronous, so hold is not checked and the setup check is replaced by
 # one clk period of wire and logic, which keeps the skew between the bits of a
 # qualified bus well under the two cycles of synchronizer latency.
-set_max_delay 12.12 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
-set_max_delay 12.12 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
@@ -85,12 +85,12 @@ if {$mode eq "shift"} {
 } else {
 
     # Raw-sample bus
-    set_input_delay {*}$core_outside -max 6.0 [get_ports {raw_in[*]}]
-    set_output_delay {*}$core_outside -max 6.0 [get_ports {raw_out[*]}]
+    set_input_delay {*}$core_outside -max 5.0 [get_ports {raw_in[*]}]
+    set_output_delay {*}$core_outside -max 5.0 [get_ports {raw_out[*]}]
 
     # Result to the host link
-    set_input_delay {*}$core_outside -max 4.8 [get_ports result_ready]
-    set_output_delay {*}$core_outside -max 4.8 [get_ports {result_valid result_data[*]}]
+    set_input_delay {*}$core_outside -max 4.0 [get_ports result_ready]
+    set_output_delay {*}$core_outside -max 4.0 [get_ports {result_valid result_data[*]}]
 
     # Register port
     set_input_delay {*}$config_outside -max 20.0 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]

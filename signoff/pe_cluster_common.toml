@@ -1,5 +1,5 @@
 # PE cluster: set-up shared by the peak and operating-point configurations
-include = "signoff/pe_cluster.limits.toml"
+include = "signoff/pe_cluster_100mhz.limits.toml"
 design = "designs/pe_cluster.json"
 
 [files]
@@ -67,12 +67,12 @@ reason = "the cluster takes its reset already synchronized at the top, so no clu
 
 # Port budgets
 # A chain hop gets 3.5 ns inside each cluster and 4.76 ns at the top, so every
-# cluster port sees 12.12 - 3.5 - 0.36 = 8.26 ns outside it in func.
+# cluster port sees 10.0 - 3.5 - 0.36 = 6.14 ns outside it in func.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 8.26]
-output_ns = [0.0, 8.26]
+input_ns = [0.0, 6.14]
+output_ns = [0.0, 6.14]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
 

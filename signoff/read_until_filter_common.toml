@@ -1,7 +1,6 @@
-# Top level: set-up shared by the peak and operating-point configurations of
-# release 2.0 and of release 2.1, its metal-only ECO. Each names its design
-# description and layout folder in [vars].
-include = "signoff/read_until_filter.limits.toml"
+# Top level: set-up shared by the peak and operating-point configurations.
+# Each names its design description and layout folder in [vars].
+include = "signoff/read_until_filter_100mhz.limits.toml"
 design = "$design"
 patience = 3
 

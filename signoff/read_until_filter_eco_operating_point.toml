@@ -1,56 +1,0 @@
-# Release 2.1 at the operating point: six chunks 26,000 cycles apart, with
-# each cluster at the power of its own operating-point run
-include = "signoff/read_until_filter_common.toml"
-name = "read_until_filter_eco_operating_point"
-
-[vars]
-design = "build/eco/source/read_until_filter.json"
-layout = "build/flow/read_until_filter_eco"
-
-# Power is taken over five whole chunk periods, as for release 2.0
-# (signoff/read_until_filter_operating_point.toml).
-[power]
-workload = "+test=workload +cases=tests/cases/operating_point"
-from_ns = 1582900
-to_ns = 3158200
-macro_mw.pe_cluster = 20.778
-
-# Within release 2.0's operating-point goal
-[[goal]]
-figure = "power_mw"
-max = 149.29
-
-# What the ECO keeps of release 2.0's routed top
-# Every cell stays as and where it is, fill and decap included, and via3 and
-# the layers above keep their shapes. The one spare flop that the ECO uses
-# joins the leaf net clknet_leaf_35_clock_west_tap6039 of the clock tree as a
-# new sink, so the tree's sinks differ by that flop alone.
-[frozen]
-start = "build/flow/read_until_filter/final.def"
-keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["via3", "met4", "via4", "met5"]
-except = ["spare_04_00"]
-reason = "the flop flat_seen is the spare flop spare_04_00, clocked from an existing leaf net of the tree"
-
-# Bounds of the ECO, derived in runs/2026-12-22-eco-release-2.1.rst: no
-# cell is added, removed, moved or resized, and only the 23 nets whose
-# connections the patch changes (14 of release 2.0 and 9 new) are routed again.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 23
