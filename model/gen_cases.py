@@ -243,6 +243,11 @@ OPERATING_FIRST_FILL = 600
 OPERATING_ORDER = (12, 263, 87, 140, 500, 391)
 STRAY_CHANNEL = 300
 
+# At 100 MHz the reference load over the 50 ns configuration clock takes
+# about 133,000 cycles, so five chunks at the same spacing and the two
+# last-tile reads are what fits in the test's 300,000 cycles.
+OPERATING_ORDER_100MHZ = OPERATING_ORDER[:5]
+
 
 def fill_index(channel):
     """Index of the word that fills the channel's last read, or None for stray words."""
@@ -283,17 +288,17 @@ def spread(generator, plan):
     return words
 
 
-def operating_point(generator, pe_count):
+def operating_point(generator, pe_count, order=OPERATING_ORDER, name="operating_point"):
     """The workload's reads, filling one every CHUNK_PERIOD cycles."""
-    case, channels = workload_reads(generator, "operating_point")
+    case, channels = workload_reads(generator, name)
     by_channel = {channel.channel: channel for channel in channels}
-    fills = [OPERATING_FIRST_FILL + number * CHUNK_PERIOD for number in range(len(OPERATING_ORDER))]
+    fills = [OPERATING_FIRST_FILL + number * CHUNK_PERIOD for number in range(len(order))]
 
     # Each read runs over the two periods before its fill, so two reads capture at a time.
     # It starts 1,024 cycles after the fill two reads back, clear of the slot release that
     # comes near that fill at PE_COUNT 24.
     plan = []
-    for number, channel in enumerate(OPERATING_ORDER):
+    for number, channel in enumerate(order):
         begin = 0 if number < 2 else fills[number - 2] + 1024
         plan.append((by_channel[channel], begin, fills[number]))
     plan.append((by_channel[STRAY_CHANNEL], 0, fills[-1]))
@@ -893,6 +898,20 @@ def main():
     print("operating_point: THRESHOLD %d, %d event words, %d results, a chunk every %d cycles"
           % (config.threshold, len(words), len(summaries), CHUNK_PERIOD))
     for sequence, (summary, (timing, _, _)) in enumerate(zip(summaries, chunks)):
+        print("  %d  channel %3d slot %d  cost %5d  position %4d  match %d eject %d  "
+              "fill %6d  start %6d  result %6d"
+              % (sequence, summary["channel"], summary["slot"], summary["cost"], summary["position"],
+                 summary["match"], summary["eject"], timing.fill, timing.start, timing.result))
+
+    # operating point at 100 MHz, five chunks
+    fast_case, fast_words = operating_point(random.Random(101), pe_count, OPERATING_ORDER_100MHZ,
+                                            "operating_point_100mhz")
+    fast_config, fast_summaries = write_top_case(arguments.out, fast_case, fast_words, pe_count, scheduled=True,
+                                                 folder=os.path.join("operating_point_100mhz", "workload"))
+    print("operating_point_100mhz: THRESHOLD %d, %d event words, %d results, a chunk every %d cycles"
+          % (fast_config.threshold, len(fast_words), len(fast_summaries), CHUNK_PERIOD))
+    for sequence, (summary, (timing, _, _)) in enumerate(zip(fast_summaries,
+                                                            chunk_stream(fast_case, fast_words, pe_count))):
         print("  %d  channel %3d slot %d  cost %5d  position %4d  match %d eject %d  "
               "fill %6d  start %6d  result %6d"
               % (sequence, summary["channel"], summary["slot"], summary["cost"], summary["position"],
