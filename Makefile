@@ -12,7 +12,7 @@ include checks/checks.mk
 CI := build/ci
 SIGNOFF_JOBS := 7
 
-.PHONY: all ci ci-bench-cluster ci-bench-top ci-bench-eco ci-flow final handoff handoff-files pictures model-check cases macro-check bench-cluster bench-top bench-eco early-cluster early-top signoff signoff-cluster signoff-top signoff-eco worst-paths flat-excerpt
+.PHONY: all ci ci-bench-cluster ci-bench-top ci-flow final handoff handoff-files pictures model-check cases macro-check bench-cluster bench-top early-cluster early-top signoff signoff-cluster signoff-top worst-paths flat-excerpt
 
 all: final
 
@@ -31,7 +31,7 @@ HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_CHECKS := build/handoff_checks
 FLAT_TIMING_REPORTS ?= $(wildcard $(HANDOFF_CHECKS)/flat_timing/*.rpt $(HANDOFF_CHECKS)/flat_timing/*.summary)
 HANDOFF_SPEFS := $(foreach corner,ss_100C_1v60 ff_n40C_1v95,SPEF_pe_cluster_$(corner)=$(CLUSTER)/views_$(corner).spef \
-	SPEF_read_until_filter_$(corner)=$(ECO)/views_$(corner).spef)
+	SPEF_read_until_filter_$(corner)=$(TOP)/views_$(corner).spef)
 
 # $(call take,SOURCE,DATABASES): copy SOURCE to the target when its content differs
 define take
@@ -62,18 +62,17 @@ $(HANDOFF)/$(1)/$(1)_%.spef: FORCE
 	$$(call take,$(2)/views_$$*.spef,$(2)/final.odb $(2)/final.def)
 endef
 
-# The top handed off is release 2.1, the ECO'd top. Its netlist must also be
-# newer than release 2.0's synthesis hash, which changes with the content of
-# the cluster views it was built on. The views' own dates can't serve,
-# because every run of the views stage renews them.
+# The top's netlist must also be newer than its synthesis hash, which changes
+# with the content of the cluster views it was built on. The views' own dates
+# can't serve, because every run of the views stage renews them.
 $(eval $(call handoff_views,pe_cluster,$(CLUSTER)))
-$(eval $(call handoff_views,read_until_filter,$(ECO),$(TOP)/synth.hash))
+$(eval $(call handoff_views,read_until_filter,$(TOP),$(TOP)/synth.hash))
 
 $(HANDOFF)/read_until_filter/readout_macro%: FORCE
 	$(call take,macro/readout_macro$*)
 
 $(HANDOFF)/flat_timing/%: FORCE
-	$(call take,$(HANDOFF_CHECKS)/flat_timing/$*,$(ECO)/final.v $(CLUSTER)/final.v)
+	$(call take,$(HANDOFF_CHECKS)/flat_timing/$*,$(TOP)/final.v $(CLUSTER)/final.v)
 
 # Plain SDC for each mode and corner
 # The port budgets count from the clock's arrival at one register, which the
@@ -115,13 +114,12 @@ HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(leve
 HANDOFF_LOGS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(HANDOFF)/logs/$(level)_$(mode)_$(corner).log)))
 
-# The hand-off builds both levels, the ECO and their views, times both flat
-# on the hand-off parasitics, then gathers the files. Files that an earlier
-# hand-off left and this one no longer makes are removed ahead of the
-# manifest.
+# The hand-off builds both levels and their views, times both flat on the
+# hand-off parasitics, then gathers the files. Files that an earlier hand-off
+# left and this one no longer makes are removed ahead of the manifest.
 handoff:
-	$(MAKE) final eco-route eco-views
-	$(MAKE) check-flat-timing CHECKS=$(HANDOFF_CHECKS) $(HANDOFF_SPEFS) $(ECO_VIEWS)
+	$(MAKE) final top-views
+	$(MAKE) check-flat-timing CHECKS=$(HANDOFF_CHECKS) $(HANDOFF_SPEFS)
 	$(MAKE) handoff-files
 
 handoff-files: $(HANDOFF_FILES)
@@ -143,76 +141,61 @@ macro-check:
 
 # Sign-off command: lock, design, bench, coverage and mutants
 bench-cluster:
-	signoff run signoff/pe_cluster.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/pe_cluster
+	signoff run signoff/pe_cluster_100mhz.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/pe_cluster
 
 bench-top:
-	signoff run signoff/read_until_filter.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/read_until_filter
-
-# Release 2.1's bench and mutants, on the patched copy
-bench-eco: eco-source
-	signoff run signoff/read_until_filter_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/read_until_filter_eco
+	signoff run signoff/read_until_filter_100mhz.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/read_until_filter
 
 # Constraints and taps before routing
 # The placed DEF comes with the detailed placement's database.
 early-cluster: $(CLUSTER)/place_detail.odb
-	signoff run signoff/pe_cluster.toml --early $(CLUSTER)/place_detail.def --out $(CI)/early_pe_cluster
+	signoff run signoff/pe_cluster_100mhz.toml --early $(CLUSTER)/place_detail.def --out $(CI)/early_pe_cluster
 
 early-top: $(TOP)/synth.v cluster-views
-	signoff run signoff/read_until_filter.toml --early $< --out $(CI)/early_read_until_filter
+	signoff run signoff/read_until_filter_100mhz.toml --early $< --out $(CI)/early_read_until_filter
 
-# CI runs the benches of release 2.0's two levels and of release 2.1's top
-# and the flow's checks side by side, the tops' benches on most of the cores
-# since their mutants take longest.
+# CI runs the benches of both levels and the flow's checks side by side, the
+# top's bench on most of the cores since its mutants take longest.
 ci: model-check macro-check
-	$(MAKE) -j4 ci-bench-cluster ci-bench-top ci-flow
+	$(MAKE) -j3 ci-bench-cluster ci-bench-top ci-flow
 
 ci-bench-cluster:
-	$(MAKE) bench-cluster SIGNOFF_JOBS=3
+	$(MAKE) bench-cluster SIGNOFF_JOBS=4
 
 ci-bench-top:
-	$(MAKE) bench-top SIGNOFF_JOBS=5
-
-ci-bench-eco:
-	$(MAKE) bench-eco SIGNOFF_JOBS=5
+	$(MAKE) bench-top SIGNOFF_JOBS=7
 
 ci-flow: check-floorplan equivalence-cluster early-cluster early-top
 
-# Whole sign-off: release 2.0's two levels rebuilt from the committed files to
-# GDS and held to their digests, the ECO of release 2.1 on the routed top,
-# the rebuilt ECO held to release 2.1's digests, sign-off of the cluster and
-# the ECO'd top (the cluster first, since the top's level check reads its
-# run), equivalence of the ECO, the own checks on the ECO'd views, the
-# hand-off and its SDC check, and every own check on its bad input. A failing
-# step does not stop the others; the target fails at the end. RECORD=--record
-# renews runs/signoff.csv.
-# signoff-top signs off release 2.0's top.
+# Whole sign-off: both levels rebuilt from the committed files to GDS, sign-off
+# of the cluster and then the top (whose level check reads the cluster's
+# run), each at its peak workload and, in a configuration of its own, at the
+# operating point, the two runs side by side; then the project's own checks
+# on the routed views, the comparison of the top's LEF with release 2.1's,
+# the metal-only ECO procedure on the routed top, the hand-off and its SDC
+# check, and every own check on its bad input. A failing step does not stop
+# the others; the target fails at the end. RECORD=--record renews
+# runs/signoff.csv.
 RECORD ?=
 VERDICTS := build/signoff/verdicts
-# Each level runs at its peak workload and, in a configuration of its own,
-# at the operating point; the two runs go side by side.
+
 signoff-cluster: route-cluster cluster-views
 	@rm -rf $(VERDICTS); mkdir -p $(VERDICTS)
-	{ signoff run signoff/pe_cluster.toml -j $(SIGNOFF_JOBS) $(RECORD); echo $$? > $(VERDICTS)/pe_cluster; } & \
-	{ signoff run signoff/pe_cluster_operating_point.toml -j $(SIGNOFF_JOBS) $(RECORD); echo $$? > $(VERDICTS)/pe_cluster_operating_point; }; \
+	{ signoff run signoff/pe_cluster_100mhz.toml -j $(SIGNOFF_JOBS) $(RECORD); echo $$? > $(VERDICTS)/pe_cluster_100mhz; } & \
+	{ signoff run signoff/pe_cluster_100mhz_operating_point.toml -j $(SIGNOFF_JOBS) $(RECORD); echo $$? > $(VERDICTS)/pe_cluster_100mhz_operating_point; }; \
 	wait
 
 signoff-top: signoff-cluster route-top
-	{ signoff run signoff/read_until_filter.toml -j $(SIGNOFF_JOBS) $(RECORD); echo $$? > $(VERDICTS)/read_until_filter; } & \
-	{ signoff run signoff/read_until_filter_operating_point.toml -j $(SIGNOFF_JOBS) $(RECORD); echo $$? > $(VERDICTS)/read_until_filter_operating_point; }; \
+	{ signoff run signoff/read_until_filter_100mhz.toml -j $(SIGNOFF_JOBS) $(RECORD); echo $$? > $(VERDICTS)/read_until_filter_100mhz; } & \
+	{ signoff run signoff/read_until_filter_100mhz_operating_point.toml -j $(SIGNOFF_JOBS) $(RECORD); echo $$? > $(VERDICTS)/read_until_filter_100mhz_operating_point; }; \
 	wait
 
-signoff-eco: signoff-cluster route-top eco-source eco-route
-	$(MAKE) check-release-2.0; echo $$? > $(VERDICTS)/release-2.0
-	$(MAKE) check-release-2.1; echo $$? > $(VERDICTS)/release-2.1
-	{ signoff run signoff/read_until_filter_eco.toml -j $(SIGNOFF_JOBS) $(RECORD); echo $$? > $(VERDICTS)/read_until_filter_eco; } & \
-	{ signoff run signoff/read_until_filter_eco_operating_point.toml -j $(SIGNOFF_JOBS) $(RECORD); echo $$? > $(VERDICTS)/read_until_filter_eco_operating_point; }; \
-	wait
-
-signoff: signoff-eco
-	$(MAKE) equivalence-eco; echo $$? > $(VERDICTS)/equivalence-eco
-	$(MAKE) eco-checks; echo $$? > $(VERDICTS)/checks
+signoff: signoff-top
+	$(MAKE) -k checks; echo $$? > $(VERDICTS)/checks
+	$(MAKE) check-top-lef; echo $$? > $(VERDICTS)/top-lef
+	$(MAKE) eco-route equivalence-eco; echo $$? > $(VERDICTS)/eco
 	$(MAKE) handoff check-handoff-sdc; echo $$? > $(VERDICTS)/handoff
-	$(MAKE) eco-check-bad-inputs; echo $$? > $(VERDICTS)/bad-inputs
+	$(MAKE) check-bad-inputs; echo $$? > $(VERDICTS)/bad-inputs
 	@grep -H . $(VERDICTS)/*
 	@! grep -qv '^0$$' $(VERDICTS)/*
 
@@ -220,28 +203,29 @@ signoff: signoff-eco
 runs/pictures/%.png: $(FLOW_BUILD)/%_routed.png
 	convert $< -resize 800x -colors 64 $@
 
-runs/pictures/read_until_filter_eco_changes.png: $(FLOW_BUILD)/read_until_filter_eco_changes.png
-	convert $< -resize 800x -colors 64 $@
-
-pictures: runs/pictures/pe_cluster.png runs/pictures/read_until_filter.png runs/pictures/read_until_filter_eco.png \
-	runs/pictures/read_until_filter_eco_changes.png
+pictures: runs/pictures/pe_cluster.png runs/pictures/read_until_filter.png
 
 # Five worst paths of each level and of flat timing, per mode, setup at ss
-# and hold at ff, from the last sign-off runs and flat timing check
+# and hold at ff, from the peak sign-off runs and the flat timing check. Each
+# title names the run, its verdict and the digest of the DEF that it read.
 WORST_PATHS := runs/excerpts/worst-paths.txt
+run_name = python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
+	d = [v for k, v in r["inputs"].items() if k.endswith("final.def")]; \
+	print("sign-off run %s, %s, DEF sha256 %s" % (r["name"], r["verdict"], d[0][:12] if d else "missing"))'
 worst-paths:
 	@mkdir -p $(dir $(WORST_PATHS))
-	@echo "# Written by flow/path_excerpts.py (make worst-paths) from the reports named in each title" > $(WORST_PATHS).new
-	@set -e; for level in pe_cluster read_until_filter; do for mode in func shift; do \
-		python3 flow/path_excerpts.py --title "$$level $$mode setup ss_100C_1v60 (sign-off)" \
-			build/signoff/$$level/timing/$$mode/ss_100C_1v60/setup.rpt >> $(WORST_PATHS).new; \
-		python3 flow/path_excerpts.py --title "$$level $$mode hold ff_n40C_1v95 (sign-off)" \
-			build/signoff/$$level/timing/$$mode/ff_n40C_1v95/hold.rpt >> $(WORST_PATHS).new; \
+	@echo "# Written by flow/path_excerpts.py (make worst-paths) at commit $$(git rev-parse --short HEAD) from the runs named in each title" > $(WORST_PATHS).new
+	@set -e; for run in pe_cluster_100mhz read_until_filter_100mhz; do for mode in func shift; do \
+		name="$$($(run_name) build/signoff/$$run/report.json)"; \
+		python3 flow/path_excerpts.py --title "$$run $$mode setup ss_100C_1v60 ($$name)" \
+			build/signoff/$$run/timing/$$mode/ss_100C_1v60/setup.rpt >> $(WORST_PATHS).new; \
+		python3 flow/path_excerpts.py --title "$$run $$mode hold ff_n40C_1v95 ($$name)" \
+			build/signoff/$$run/timing/$$mode/ff_n40C_1v95/hold.rpt >> $(WORST_PATHS).new; \
 	done; done
 	@set -e; for mode in func shift; do \
-		python3 flow/path_excerpts.py --title "flat $$mode setup ss_100C_1v60 (make check-flat-timing)" \
+		python3 flow/path_excerpts.py --title "flat $$mode setup ss_100C_1v60 (make check-flat-timing on the sign-off parasitics)" \
 			$(CHECKS)/flat_timing/$${mode}_ss_100C_1v60_setup.rpt >> $(WORST_PATHS).new; \
-		python3 flow/path_excerpts.py --title "flat $$mode hold ff_n40C_1v95 (make check-flat-timing)" \
+		python3 flow/path_excerpts.py --title "flat $$mode hold ff_n40C_1v95 (make check-flat-timing on the sign-off parasitics)" \
 			$(CHECKS)/flat_timing/$${mode}_ff_n40C_1v95_hold.rpt >> $(WORST_PATHS).new; \
 	done
 	@mv $(WORST_PATHS).new $(WORST_PATHS)

@@ -37,8 +37,8 @@ CLUSTER_NETLIST ?= $(CLUSTER)/final.v
 TOP_NETLIST ?= $(TOP)/final.v
 CLUSTER_DATABASE ?= $(CLUSTER)/final.odb
 TOP_DATABASE ?= $(TOP)/final.odb
-PARASITICS_pe_cluster ?= build/signoff/pe_cluster/parasitics
-PARASITICS_read_until_filter ?= build/signoff/read_until_filter/parasitics
+PARASITICS_pe_cluster ?= build/signoff/pe_cluster_100mhz/parasitics
+PARASITICS_read_until_filter ?= build/signoff/read_until_filter_100mhz/parasitics
 spef = $(or $(SPEF_$(1)_$(2)),$(PARASITICS_$(1))/$(2).spef)
 CHECK_CLOCKS := propagated
 ESTIMATED_SPEFS :=
@@ -247,10 +247,26 @@ check-cluster-power:
 # A copy of the runs in which the cluster's peak run drew 1 mW more
 check-cluster-power-bad:
 	@mkdir -p $(CHECKS)/cluster_power_bad
-	awk -F, -v OFS=, '$$1 == "pe_cluster" && $$2 == "power_mw" { $$3 += 1 } { print }' runs/signoff.csv \
+	awk -F, -v OFS=, '$$1 == "pe_cluster_100mhz" && $$2 == "power_mw" { $$3 += 1 } { print }' runs/signoff.csv \
 		> $(CHECKS)/cluster_power_bad/signoff.csv
 	! cmp -s runs/signoff.csv $(CHECKS)/cluster_power_bad/signoff.csv
 	$(call cluster_power,$(CHECKS)/cluster_power_bad/signoff.csv)
+
+# Top's outline and pins against release 2.1's, so that the block drops into
+# the same place on the chip
+RELEASE_PINS := tests/cases/release_2.1/read_until_filter_pins.txt
+.PHONY: check-top-lef check-top-lef-bad
+
+check-top-lef: $(TOP)/read_until_filter.lef
+	python3 flow/lef_pins.py --lef $< --macro read_until_filter --against $(RELEASE_PINS)
+
+# A copy of the top's LEF with result_valid moved 1 um east
+check-top-lef-bad: $(TOP)/read_until_filter.lef
+	@mkdir -p $(CHECKS)/top_lef_bad
+	awk '/^  PIN result_valid$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 += 1; $$4 += 1; pin = 0 } { print }' $< \
+		> $(CHECKS)/top_lef_bad/read_until_filter.lef
+	! cmp -s $< $(CHECKS)/top_lef_bad/read_until_filter.lef
+	python3 flow/lef_pins.py --lef $(CHECKS)/top_lef_bad/read_until_filter.lef --macro read_until_filter --against $(RELEASE_PINS)
 
 # Hand-off SDC against the project's constraints
 # Each level, mode and corner is timed twice on the hand-off views, with the
@@ -303,9 +319,8 @@ REFUSAL_check-clock-tree-bad := flip-flop spread
 REFUSAL_check-clock-tree-missing-spef := CLUSTER_SPEF: cannot read
 REFUSAL_check-sram-pins-bad := addr0 bit 8 from
 REFUSAL_check-handoff-sdc-bad := figures differ
-REFUSAL_check-cluster-power-bad := differs from run pe_cluster by
-REFUSAL_check-release-2.0-bad := computed checksum did NOT match
-REFUSAL_check-release-2.1-bad := computed checksum did NOT match
+REFUSAL_check-cluster-power-bad := differs from run pe_cluster_100mhz by
+REFUSAL_check-top-lef-bad := pin result_valid: moved
 REFUSAL_equivalence-eco-bad := NOT-EQUIVALENT
 
 # $(call refused,TARGET)
@@ -331,6 +346,5 @@ check-bad-inputs:
 	$(call refused,check-sram-pins-bad)
 	$(call refused,check-handoff-sdc-bad)
 	$(call refused,check-cluster-power-bad)
-	$(call refused,check-release-2.0-bad)
-	$(call refused,check-release-2.1-bad)
+	$(call refused,check-top-lef-bad)
 	$(call refused,equivalence-eco-bad)

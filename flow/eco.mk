@@ -1,14 +1,15 @@
 # Metal-only ECO on the routed top, included after flow/flow.mk
 #
 # The released RTL, constraints and flow stay as they are, so `make final`
-# still builds the routed top. The change is a patch in eco/, applied to a
-# copy of the sources, with its gates mapped onto spare cells in a second
-# file, and the ECO steps take the routed database to a new one in a folder of
-# its own: make eco-route ECO_PATCH=eco/NAME.patch ECO_SPARES=eco/NAME.spares.
-# Release 2.1 is the default.
+# still builds the routed top. The change is a patch, applied to a copy of
+# the sources, with its gates mapped onto spare cells in a second file, and
+# the ECO steps take the routed database to a new one in a folder of its own:
+# make eco-route ECO_PATCH=NAME.patch ECO_SPARES=NAME.spares. The default is
+# the procedure's test change in tests/cases/eco/, which keeps the steps and
+# their checks running on each new routed top.
 
-ECO_PATCH ?= eco/release-2.1.patch
-ECO_SPARES ?= eco/release-2.1.spares
+ECO_PATCH ?= tests/cases/eco/id_version.patch
+ECO_SPARES ?= tests/cases/eco/id_version.spares
 ECO_SOURCE := build/eco/source
 ECO := $(FLOW_BUILD)/read_until_filter_eco
 ECO_COPIED := rtl tb model tests doc macro design.json
@@ -16,35 +17,7 @@ ECO_COPIED_FILES := $(sort $(shell find $(filter-out design.json,$(ECO_COPIED)) 
 ECO_TOP_RTL := $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
 export ECO_SOURCE
 
-.PHONY: eco-source eco-route eco-views eco-report eco-spare-map check-release-2.0 check-release-2.0-bad \
-	check-release-2.1 check-release-2.1-bad
-
-# Release 2.0, rebuilt from the committed files, against the digests of its
-# routed databases, netlists and DEFs in its release record
-RELEASE_2_0_DIGESTS := eco/release-2.0.md5
-
-check-release-2.0: $(CLUSTER)/final.odb $(TOP)/final.odb
-	md5sum -c $(RELEASE_2_0_DIGESTS)
-
-# The same check on the top's DEF with one byte changed, which it must refuse
-check-release-2.0-bad: $(TOP)/final.odb
-	@mkdir -p build/checks/release_bad
-	sed '0,/^DESIGN /s//DESIGN  /' $(TOP)/final.def > build/checks/release_bad/final.def
-	sed 's#$(TOP)/final.def#build/checks/release_bad/final.def#' $(RELEASE_2_0_DIGESTS) > build/checks/release_bad/digests.md5
-	md5sum -c build/checks/release_bad/digests.md5
-
-# Release 2.1, the ECO rebuilt on release 2.0, against the digests of its
-# routed database, netlist, DEF and GDS in its release record
-RELEASE_2_1_DIGESTS := eco/release-2.1.md5
-
-check-release-2.1: $(ECO)/final.gds $(ECO)/synth.v
-	md5sum -c $(RELEASE_2_1_DIGESTS)
-
-check-release-2.1-bad: $(ECO)/final.gds
-	@mkdir -p build/checks/release_2.1_bad
-	sed '0,/^DESIGN /s//DESIGN  /' $(ECO)/final.def > build/checks/release_2.1_bad/final.def
-	sed 's#$(ECO)/final.def#build/checks/release_2.1_bad/final.def#' $(RELEASE_2_1_DIGESTS) > build/checks/release_2.1_bad/digests.md5
-	md5sum -c build/checks/release_2.1_bad/digests.md5
+.PHONY: eco-source eco-route eco-views eco-report eco-spare-map
 
 # Patched copy of the sources
 $(eval $(call content_hash,$(ECO)/source.hash,$(ECO_PATCH) $(ECO_COPIED_FILES)))

@@ -15,14 +15,6 @@ MODE = r"(func|shift)"
 # (pattern of the path in the folder, what made the file); LEVEL and SHORT
 # stand for the level's name and its make suffix.
 PRODUCERS = [
-    (r"read_until_filter/read_until_filter\.gds", "make eco-route: GDS merge (flow/gds_merge.py) of the ECO'd top's final DEF"),
-    (r"read_until_filter/read_until_filter\.v", "make eco-route: ECO final step (flow/read_until_filter_eco/final.tcl)"),
-    (r"read_until_filter/read_until_filter\.lef",
-     "make eco-views: views stage (flow/read_until_filter/views.tcl) on the ECO'd top, ss_100C_1v60 session"),
-    (rf"read_until_filter/read_until_filter_{CORNER}\.lib",
-     "make eco-views: views stage (flow/read_until_filter/views.tcl) on the ECO'd top, {0} session"),
-    (rf"read_until_filter/read_until_filter_{CORNER}\.spef",
-     "make eco-views: views stage (flow/read_until_filter/views.tcl) on the ECO'd top, {0} extraction"),
     (r"LEVEL/LEVEL\.gds", "make route-SHORT: GDS merge (flow/gds_merge.py) of the final DEF"),
     (r"LEVEL/LEVEL\.v", "make route-SHORT: final stage (flow/LEVEL/final.tcl)"),
     (r"LEVEL/LEVEL\.lef", "make SHORT-views: views stage (flow/LEVEL/views.tcl), ss_100C_1v60 session"),
