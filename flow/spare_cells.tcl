@@ -32,6 +32,13 @@ foreach inst [$block getInsts] {
 }
 set group_count [expr {max(1, round(0.02 * $design_cells * $growth / [llength $group_cells]))}]
 
+# Focus area
+# A level may name a box, in um, where functional changes are most likely to
+# land (spare_focus), and how many of its groups go there on top of the grid
+# (spare_focus_groups). The grid then holds that many groups fewer.
+set focus_groups [expr {[info exists spare_focus] ? $spare_focus_groups : 0}]
+set group_count [expr {max(1, $group_count - $focus_groups)}]
+
 # Rows and keep-outs
 # Rows by height, each a list of segments {x0 x1 orientation}. A group keeps
 # 10 um from every macro's 20 um halo, blockage, row end and core edge, so
@@ -200,6 +207,35 @@ for {set step 0} {$step <= 20} {incr step} {
 lassign $best - pitch phase points
 puts [format "spare cells: %d design cells, %d groups planned, %.0f um2 of rows, pitch %.1f um, phase %s, %d groups placed" \
     $design_cells $group_count $row_area [expr {$pitch / $dbu}] $phase [llength $points]]
+
+# Focus groups, each in the clear window of the focus box farthest from every
+# group already placed, searched on a 5 um lattice
+if {$focus_groups} {
+    set core [$block getCoreArea]
+    lassign [lmap value $spare_focus { expr {round($value * $dbu)} }] fx0 fy0 fx1 fy1
+    set step [expr {round(5.0 * $dbu)}]
+    for {set added 0} {$added < $focus_groups} {incr added} {
+        set chosen ""
+        for {set x $fx0} {$x + $window_width <= $fx1} {incr x $step} {
+            for {set y $fy0} {$y + $window_height <= $fy1} {incr y $step} {
+                set x0 [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+                set y0 [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+                set nearest 1e18
+                foreach point $points {
+                    lassign $point px py
+                    set nearest [expr {min($nearest, hypot($px - $x0, $py - $y0))}]
+                }
+                if {$nearest < 2 * $window_width} continue
+                if {$chosen ne "" && $nearest <= [lindex $chosen 0]} continue
+                if {![window_clear $x0 $y0 [expr {$x0 + $window_width}] [expr {$y0 + $window_height}]]} continue
+                set chosen [list $nearest $x0 $y0]
+            }
+        }
+        if {$chosen eq ""} { error "spare cells: no clear window for a focus group in $spare_focus" }
+        lappend points [lrange $chosen 1 2]
+    }
+    puts [format "spare cells: %d focus groups in %.1f %.1f %.1f %.1f" $focus_groups {*}$spare_focus]
+}
 
 # First free run of sites in a row of the window, or ""
 proc free_run {y x0 x1 sites} {

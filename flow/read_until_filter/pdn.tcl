@@ -220,6 +220,17 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # Spare cells
+# Two groups more go where the decision, result queue, control unit and
+# register port are placed, since the register map and the status logic are
+# where functional changes have landed. The box is that of their placement
+# region.
+set spare_core [$block getCoreArea]
+set spare_cluster [[$block findInst u_cluster3] getBBox]
+set spare_upper [[$block findInst u_cluster0] getBBox]
+set spare_channel_middle [expr {([$spare_cluster yMax] + [$spare_upper yMin]) / 2.0 / $dbu}]
+set spare_focus [list [expr {[$spare_core xMin] / double($dbu) + 80.0}] [expr {[$spare_core yMin] / double($dbu)}] \
+    [expr {[$spare_cluster xMin] / double($dbu) - 20.0}] [expr {$spare_channel_middle - 270.0}]]
+set spare_focus_groups 2
 source flow/spare_cells.tcl
 
 save_stage pdn
