@@ -51,16 +51,22 @@ set_max_transition 0.75 [current_design]
 
 # Port budgets
 # Each chain hop is register to register across the top: 3.5 ns inside each
-# cluster, 4.76 ns at the top and the setup uncertainty. In shift every port
-# has 10 ns outside.
+# cluster, 2.64 ns at the top and the setup uncertainty. Shift splits its
+# period the same way, with 10 ns inside each cluster.
+# rst_n comes from the top's reset synchronizer at the mouth of the central
+# channel, so it is given 4.5 ns outside and the rest inside, where the reset
+# tree reaches every flop of the cluster.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 if {$mode eq "shift"} {
-    set port_delay 10.0
+    set port_delay [expr {$period - 10.0 - 0.36}]
+    set reset_delay $port_delay
 } else {
     set port_delay [expr {$period - 3.5 - 0.36}]
+    set reset_delay 4.5
 }
-set_input_delay {*}$outside -max $port_delay $data_inputs
+set_input_delay {*}$outside -max $port_delay [get_ports {chain_in_* ref_in_* scan_in* test_mode scan_en}]
+set_input_delay {*}$outside -max $reset_delay [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 $data_inputs
 set_output_delay {*}$outside -max $port_delay [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]

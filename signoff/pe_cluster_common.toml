@@ -66,8 +66,19 @@ names = ["test_mode"]
 reason = "the cluster takes its reset already synchronized at the top, so no cluster logic needs the test-mode bypass; the pin stays so that every level has the same test controls"
 
 # Port budgets
-# A chain hop gets 3.5 ns inside each cluster and 4.76 ns at the top, so every
-# cluster port sees 10.0 - 3.5 - 0.36 = 6.14 ns outside it in func.
+# A chain hop gets 3.5 ns inside each cluster and 2.64 ns at the top, so every
+# cluster port sees 10.0 - 3.5 - 0.36 = 6.14 ns outside it in func. rst_n
+# comes from the top's reset synchronizer at the mouth of the central channel
+# and is given 4.5 ns outside, which leaves the cluster's reset tree 5.14 ns.
+# Shift splits its 40 ns the same way, 10 ns inside each cluster, so that a
+# scan hop between two clusters also fits.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -79,8 +90,8 @@ load_ff = 20
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+input_ns = [0.0, 29.64]
+output_ns = [0.0, 29.64]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
 

@@ -27,40 +27,40 @@ max = 190.96
 # of these changes it, and the bench's flat_seen run must fail.
 [[fault]]
 patch = "tests/cases/faults/flat_seen_clear_wins.patch"
-fails = "bench:run/test=raw,flat_seen,cases=cases"
+fails = "bench:run/test=raw,flat_seen"
 
 [[fault]]
 patch = "tests/cases/faults/flat_seen_no_set.patch"
-fails = "bench:run/test=raw,flat_seen,cases=cases"
+fails = "bench:run/test=raw,flat_seen"
 
 [[fault]]
 patch = "tests/cases/faults/flat_seen_any_result.patch"
-fails = "bench:run/test=raw,flat_seen,cases=cases"
+fails = "bench:run/test=raw,flat_seen"
 
 [[fault]]
 patch = "tests/cases/faults/flat_seen_stale_bit.patch"
-fails = "bench:run/test=raw,flat_seen,cases=cases"
+fails = "bench:run/test=raw,flat_seen"
 
 [[fault]]
 patch = "tests/cases/faults/flat_seen_no_reset.patch"
-fails = "bench:run/test=raw,flat_seen,cases=cases"
+fails = "bench:run/test=raw,flat_seen"
 
 [[fault]]
 patch = "tests/cases/faults/flat_seen_reset_one.patch"
-fails = "bench:run/test=raw,flat_seen,cases=cases"
+fails = "bench:run/test=raw,flat_seen"
 
 [[fault]]
 patch = "tests/cases/faults/flat_seen_no_clear.patch"
-fails = "bench:run/test=raw,flat_seen,cases=cases"
+fails = "bench:run/test=raw,flat_seen"
 
 [[fault]]
 patch = "tests/cases/faults/flat_seen_clear_any_write.patch"
-fails = "bench:run/test=raw,flat_seen,cases=cases"
+fails = "bench:run/test=raw,flat_seen"
 
 [[fault]]
 patch = "tests/cases/faults/flat_seen_clear_bit2.patch"
-fails = "bench:run/test=raw,flat_seen,cases=cases"
+fails = "bench:run/test=raw,flat_seen"
 
 [[fault]]
 patch = "tests/cases/faults/flat_seen_read_bit4.patch"
-fails = "bench:run/test=raw,flat_seen,cases=cases"
+fails = "bench:run/test=raw,flat_seen"
