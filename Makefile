@@ -12,7 +12,7 @@ include checks/checks.mk
 CI := build/ci
 SIGNOFF_JOBS := 7
 
-.PHONY: all ci ci-bench-cluster ci-bench-top ci-flow final handoff handoff-files pictures model-check cases macro-check bench-cluster bench-top early-cluster early-top signoff signoff-cluster signoff-top worst-paths flat-excerpt
+.PHONY: all ci ci-bench-cluster ci-bench-top ci-bench-top-passing ci-flow final handoff handoff-files pictures model-check cases macro-check bench-cluster bench-top bench-top-passing early-cluster early-top signoff signoff-cluster signoff-top worst-paths flat-excerpt
 
 all: final
 
@@ -145,6 +145,16 @@ bench-cluster:
 
 bench-top:
 	signoff run signoff/read_until_filter_100mhz.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/read_until_filter
+
+# Coverage and mutants of the top over the runs that pass at 10 ns
+FAILING_RUNS := "+test=cfg_reset" "+test=ref_write_busy"
+build/bench/read_until_filter_passing_runs.json: design.json flow/bench_design.py
+	@mkdir -p $(@D)
+	python3 flow/bench_design.py design.json $@ $(addprefix --drop ,$(FAILING_RUNS))
+
+bench-top-passing: build/bench/read_until_filter_passing_runs.json
+	signoff run signoff/read_until_filter_100mhz_passing_runs.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+		--out $(CI)/read_until_filter_passing_runs
 
 # Constraints and taps before routing
 # The placed DEF comes with the detailed placement's database.

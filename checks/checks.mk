@@ -236,8 +236,9 @@ check-sram-pins-bad:
 
 # Cluster power typed in the top's configurations, against the cluster's runs
 # Every top configuration is checked, with what it includes, but the shared
-# set-up and the limits, which are no runs of their own.
-TOP_CONFIGURATIONS = $(filter-out %_common.toml %.limits.toml,$(wildcard signoff/read_until_filter*.toml))
+# set-up and the limits, which are no runs of their own, and the bench-only
+# configuration of the passing runs.
+TOP_CONFIGURATIONS = $(filter-out %_common.toml %.limits.toml %_passing_runs.toml,$(wildcard signoff/read_until_filter*.toml))
 cluster_power = python3 checks/cluster_power.py --top read_until_filter --block pe_cluster \
 	--runs $(1) $(TOP_CONFIGURATIONS)
 
