@@ -14,8 +14,10 @@ findings of the review of release 1.0 and of its ECO. Rows S17 to S24 come
 from the review of release 2.0's clock gates (the PE array's group and
 level gates and the SRAM port gates), made on the plan before their RTL, and
 rows S25 to S28 from the review of release 2.0 as released, which changed
-no design and only tests and records. Every fix is in the design plan and
-the interface specification.
+no design and only tests and records. Rows V1 to V7 come from the review of
+the 100 MHz grade of release 3.0, made on the plan's section on that grade
+and the grade's limits after the first run at 10 ns. Every fix is in the
+design plan and the interface specification.
 
 The last column names what shows the fix: a testbench run (``+test=NAME``,
 with ``+case=NAME`` for a generated case in ``tests/cases``) of the top
@@ -426,6 +428,82 @@ command. Where nothing covers a fix yet, the cell says so and why.
      - A check holds every top configuration's figure to the cluster's
        recorded run.
      - ``make check-cluster-power``, refused on a copy with 1 mW added
+   * - V1
+     - The reserve change for the slot state took the timeout compare from
+       the idle count's next value alone. A write of ``TIMEOUT`` from 100 to
+       2 while a slot's count is 5 then frees the slot at edge w + 2 instead
+       of w + 1, and a read start of the same channel in cycle w + 1
+       restarts the old slot instead of taking slot 0, so ``STATUS`` shows
+       0x02 instead of 0x01.
+     - medium
+     - The plan takes the compare from the next values of both the count
+       and ``TIMEOUT`` (the register's input with the port's write). The
+       change is a reserve and is not built.
+     - none needed, since release 3.0 keeps release 2.1's RTL; a test of a
+       smaller ``TIMEOUT`` written one cycle ahead of a read start comes
+       with the change
+   * - V2
+     - The reserve change for the PE cost update adds two sums a PE, about
+       25,900 um2 a cluster even as ripple adders, which takes the cluster
+       to about 57% utilization against the floorplan check's 56% in the
+       locked outline.
+     - medium
+     - The plan gives the area and holds the change back until a trial
+       synthesis and placement of one cluster shows it within the outline.
+     - none needed, since the change is not built
+   * - V3
+     - The section's IR headroom quoted 0.21% and 0.40%, which the plan's
+       own measured figure (16.8 mV, 0.93%, from the cluster's first layout
+       run) contradicted; with 21% more current that figure would reach
+       20.3 mV against 18 mV.
+     - medium
+     - The plan's measured drop is brought to the current layouts: 0.21%
+       (cluster) and 0.48% (top) at 100 MHz, against 0.21% and 0.40% in
+       release 2.1, and the cluster's figure is mostly its bank's fixed
+       6 mW.
+     - sign-off ``ir`` of ``pe_cluster_100mhz`` and
+       ``read_until_filter_100mhz``
+   * - V4
+     - The cluster's reset recovery had +0.10 ns after the tree, and its
+       +0.37 ns after routing rested on no recorded run. The delay cells of
+       the removal check at ff lie on the recovery path at ss, and the plan
+       named no remedy.
+     - medium
+     - The routed baseline's sign-off timing is recorded
+       (``runs/2026-12-22-baseline-100mhz.rst``), and the cluster's
+       ``rst_n`` gets 4.5 ns outside in place of 6.14 ns, since it comes
+       from the top's synchronizer at the channel mouth. Flat timing checks
+       the top's part.
+     - sign-off ``slack`` of ``pe_cluster_100mhz``, ``make
+       check-flat-timing``
+   * - V5
+     - The SRAM read captures rest on the typical view with a 10% derate.
+       The bank's capture fails if the real ss read is over 1.58 times the
+       typical one, and a ratio taken from the cells' clock tree gives
+       about 1.64.
+     - medium
+     - No slow view exists for these macros, so the figures stay estimates
+       and the plan gives the reserve: each bank and spill read one cycle
+       earlier and captured one cycle later, which no port sees (loads end
+       at least 143 cycles before use, spill entries are read at least 104
+       cycles after their write).
+     - open; the SRAM timing figures are marked as estimates in the README
+   * - V6
+     - In shift each cluster port had 10 ns outside, so each cluster could
+       use 29.64 ns inside and a scan hop between clusters could need over
+       59 ns of a 40 ns period while both clusters pass alone.
+     - low
+     - Shift splits like the functional hop: 10 ns inside each cluster,
+       29.64 ns outside.
+     - sign-off ``sdc`` and ``slack`` of ``pe_cluster_100mhz`` in shift,
+       ``make check-flat-timing`` in shift
+   * - V7
+     - The raw pass-through section still gave the stage A to stage B path
+       11.76 ns, and the memories section left the SRAM read "about half a
+       period".
+     - low
+     - Both give the 10 ns figures: 9.64 ns and about 3.3 ns.
+     - the plan
 
 The review also checked these and found them sound: the spill's write before
 read for every ``PE_COUNT`` from 24 to 36, the chunk time, the 16-bit cost
@@ -438,4 +516,12 @@ setup (about 4 ns of slack at ss) and hold at ff, the hop budget, scan shift
 through every gate, the area (about 49% utilization), the closing and
 reopening of the groups around a chunk, a new chunk after a long wait, the
 spill's write and read in one cycle behind two gates, and the saving of
-about 6.5 to 9 mW a cluster from the PE gates.
+about 6.5 to 9 mW a cluster from the PE gates. For the 100 MHz grade it
+found sound the 10 ns budget arithmetic (9.64 ns in one level, 3.5 + 2.64 +
+3.5 + 0.36 ns for a hop, 6.14 ns from a top register, 4.84 ns each way at
+the macro), the hop within 2.64 ns with the derate's 0.36 ns, the crossing
+bound against the synchronizer's two edges, the chain latency and chunk
+time with the RTL unchanged, the PE reserve change's function, the reasons
+against a register stage on ``rst_n``, the energy per cycle, the top's drop
+and current density, hold at ff, scan shift at 40 ns, the spare count and
+the limits.

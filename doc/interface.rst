@@ -7,7 +7,8 @@ words and takes eject commands, the host link takes its 48-bit results over
 a valid/ready port, a configuration host reads and writes its registers over
 a four-phase request/acknowledge port, and the other half's raw-sample bus
 passes straight through it. All ports except the register port and the
-analog pins are synchronous to ``clk`` (12.12 ns). The register port is
+analog pins are synchronous to ``clk`` (10.0 ns in release 3.0, 12.12 ns in
+releases 1.0 to 2.1). The register port is
 synchronous to ``cfg_clk`` (50 ns), which is asynchronous to ``clk``.
 
 Cycles below are counted in rising edges of the port's own clock. "Edge n"
@@ -35,7 +36,7 @@ Top ports
      - 1
      -
      - south
-     - 12.12 ns period
+     - 10.0 ns period
      - core clock, under the column channel
    * - ``cfg_clk``
      - in
@@ -84,35 +85,35 @@ Top ports
      - 72
      - ``clk``
      - west
-     - 6.0 ns
+     - 5.0 ns
      - other half's raw samples
    * - ``raw_out``
      - out
      - 72
      - ``clk``
      - east
-     - 6.0 ns
+     - 5.0 ns
      - ``raw_in`` delayed by exactly two cycles
    * - ``result_valid``
      - out
      - 1
      - ``clk``
      - south
-     - 4.8 ns
+     - 4.0 ns
      - valid/ready source
    * - ``result_data``
      - out
      - 48
      - ``clk``
      - south
-     - 4.8 ns
+     - 4.0 ns
      - result word
    * - ``result_ready``
      - in
      - 1
      - ``clk``
      - south
-     - 4.8 ns
+     - 4.0 ns
      -
    * - ``cfg_req``, ``cfg_write``
      - in

@@ -10,7 +10,8 @@ time warping. When the best alignment of a read falls on the wrong side of a
 threshold, the filter sends an eject command back to the macro, and every
 chunk gives a 48-bit result to the host link.
 
-The block runs at 82.5 MHz (12.12 ns) in sky130hd. It is a top level,
+The block runs at 100 MHz (10.0 ns) in sky130hd, the speed grade of release
+3.0. Releases 1.0 to 2.1 ran the same design at 82.5 MHz (12.12 ns). It is a top level,
 ``read_until_filter``, holding four copies of one hardened partition, the PE
 cluster ``pe_cluster`` (instances ``u_cluster0`` to ``u_cluster3``), seven
 SRAMs and the readout macro. The clusters form one chain of N = 4 x
@@ -648,7 +649,7 @@ through either reset. They are scan flops like all others, so in scan shift
 A met5 wire of 1.6 um x 2,900 um has about 52 ohm and 0.26 pF (plate and
 edge capacitance from the technology LEF), so one strong buffer drives it in
 well under a nanosecond and no repeater is needed over a cluster. The stage A
-to stage B path has the full 11.76 ns.
+to stage B path has the whole period less the uncertainty, 9.64 ns.
 
 
 Resets
@@ -758,8 +759,9 @@ The macros give read data after the falling clock edge, and their model drives
 it unknown between reads. Each read port therefore has a capture register
 beside the output pins that loads only in the cycle after a read, and read
 data is valid from that register one cycle after the read request. The read
-data reaches the capture register about 6.6 ns after the clock edge at ss,
-leaving about half a period. The kit has typical Liberty only for these
+data reaches the capture register about 6.3 ns after the clock edge at ss,
+which at 10 ns leaves about 3.3 ns for the wire and the register's setup.
+The kit has typical Liberty only for these
 macros, so SRAM timing and power figures are estimates. The constraints time
 them at every corner with a derate of 10% either way, in place of the 5% of
 the standard cells. Their address and mask pins carry a 0.04 ns slew limit
@@ -779,7 +781,7 @@ Clocks and modes
      - Period
      - Domain
    * - ``clk``
-     - 12.12 ns (82.5 MHz)
+     - 10.0 ns (100 MHz)
      - everything except the register port's front end
    * - ``cfg_clk``
      - 50 ns (20 MHz), asynchronous to ``clk``
@@ -793,7 +795,7 @@ ss_100C_1v60 with 5% OCV, and at ff_n40C_1v95 for hold.
 The only paths between the clocks are the request and acknowledge levels,
 which enter two-flop synchronizers, and the qualified address, write data and
 read data. Every one of them is bounded with ``set_max_delay
--ignore_clock_latency`` 12.12 ns and has no hold check. The bound is one
+-ignore_clock_latency`` 10.0 ns and has no hold check. The bound is one
 ``clk`` period, shorter than the two ``clk`` edges that the request needs to
 pass its synchronizer, so the qualified data has settled before the core uses
 it. On the way back the read data waits for two ``cfg_clk`` edges.
@@ -1315,33 +1317,33 @@ bank's supply columns and uses about 4% of the met4 tracks.
 Measured drop
 -------------
 
-The sign-off command measured the static drop at the typical corner in the
-first layout run of each level. Both figures are estimates, because the
-SRAM currents come from the kit's typical-only models.
+The sign-off command measures the static drop at the typical corner, with
+each SRAM at 6 mW and the readout macro at 4 mW as the specification states,
+so both figures are estimates. The clusters' current reaches the top's
+figure through their power in the top's configurations.
 
-.. list-table:: Static IR drop from sign-off (typical corner, estimate)
+.. list-table:: Static IR drop at the peak workload (typical corner, estimate)
    :header-rows: 1
-   :widths: 26 18 18 38
+   :widths: 40 20 20 20
 
    * - Level
-     - Worst drop
+     - Release 2.1 (82.5 MHz)
+     - Release 3.0 (100 MHz)
      - Limit
-     - Note
-   * - ``pe_cluster``
-     - 16.8 mV (0.93%)
-     - 1.0%
-     - at the bank's own supply pin on both rails, fed only at the
-       cluster's met4 pins. The standard cells see less than 0.5 mV.
-   * - ``read_until_filter``
-     - 1.6 mV (0.09%) on VSS, 1.2 mV on VDD
-     - 2.0%
-     - fed at the met5 strap ends. The cluster abstract carries no power,
-       so this run counts none of the clusters' current.
+   * - ``pe_cluster``, fed where the top's met5 straps cross its met4
+     - 3.7 mV (0.21%)
+     - 3.7 mV (0.21%)
+     - 18 mV (1.0%)
+   * - ``read_until_filter``, fed at the met5 strap ends
+     - 7.2 mV (0.40%)
+     - 8.6 mV (0.48%)
+     - 36 mV (2.0%)
 
-The command loads the bank at one point with its whole current, so the
-cluster figure measures the SRAM model more than the grid. The top figure
-leaves out the four clusters, the largest load on the top straps, so the
-estimate above is still the only figure for the straps beside the raw band.
+The first layout run of the cluster read 16.8 mV, almost all of it at the
+bank's own supply pin, where the command loads the bank's whole current at
+one point. The cluster's figure now moves little with the clock, since the
+bank's 6 mW is fixed and the cells' share is small. The top's rises with its
+cells' and the clusters' power.
 
 VDDA
 ----
@@ -1434,9 +1436,10 @@ Timing budgets
 ==============
 
 Port budgets count from the mean clock arrival at the registers. A cluster
-boundary path is split as 3.5 ns inside the sending cluster, 4.76 ns for the
+boundary path is split as 3.5 ns inside the sending cluster, 2.64 ns for the
 hop at the top and 3.5 ns inside the receiving cluster, which with the
-0.36 ns setup uncertainty makes 12.12 ns.
+0.36 ns setup uncertainty makes 10.0 ns. The derivation is in the section
+on the 100 MHz grade below.
 
 .. list-table:: Cluster port budgets
    :header-rows: 1
@@ -1446,18 +1449,22 @@ hop at the top and 3.5 ns inside the receiving cluster, which with the
      - Mode
      - Inside the cluster
      - At the top
-   * - ``chain_in_*``, ``ref_in_*``, ``rst_n`` (input delay 8.26 ns)
+   * - ``chain_in_*``, ``ref_in_*`` (input delay 6.14 ns)
      - func
      - 3.5 ns to the register
-     - 4.76 ns from another cluster, 8.26 ns from a top register
-   * - ``chain_out_*``, ``ref_out_*`` (output delay 8.26 ns)
+     - 2.64 ns from another cluster, 6.14 ns from a top register
+   * - ``rst_n`` (input delay 4.5 ns)
+     - func
+     - 5.14 ns to the recovery check of every flop
+     - 4.5 ns from the top's reset synchronizer
+   * - ``chain_out_*``, ``ref_out_*`` (output delay 6.14 ns)
      - func
      - 3.5 ns from the register
-     - 4.76 ns to another cluster, 8.26 ns to a top register
-   * - Every data port (input and output delay 10 ns)
+     - 2.64 ns to another cluster, 6.14 ns to a top register
+   * - Every data port (input and output delay 29.64 ns)
      - shift
-     - 29.64 ns
      - 10 ns
+     - 19.64 ns to another cluster, 29.64 ns to a top register
    * - ``test_mode``, ``scan_en``
      - both
      - constant in each mode
@@ -1472,3 +1479,201 @@ minimum, add and saturation at ss with scan flops, about 9 ns), the SRAM read
 data after the falling edge, the macro's 4.8 ns setup and 0.4 ns hold (about
 0.3 ns of hold repair at its inputs at ff), and the skew between the top's
 tree and the clusters' trees, which only flat timing shows.
+
+The 100 MHz grade
+=================
+
+Release 3.0 runs the same function at 100 MHz (10.0 ns) in the same place on
+the chip. The outline (3,000 x 1,890 um at the top, 1,120 x 650 um for a
+cluster), the top's pins and the readout macro's position stay as in release
+2.1, and every port keeps its cycle behavior, the cluster's chain latency of
+``PE_COUNT`` + 1 included. All masks are new, so RTL, floorplan, clock tree
+and flow may change for timing within those rules. The specification's
+limits for this grade differ from those at 82.5 MHz only in the ``clk``
+period and in the raw bus (5.0 ns in and out) and result bus (4.0 ns), which
+keep their share of the period.
+
+Budgets at 10 ns
+----------------
+
+.. list-table:: Path budgets, with the 0.36 ns setup uncertainty taken off
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Path
+     - 12.12 ns
+     - 10.0 ns
+     - Binding part
+   * - register to register in one level (PE cost update, slot state)
+     - 11.76 ns
+     - 9.64 ns
+     - logic depth
+   * - cluster to cluster: inside, hop at the top, inside
+     - 3.5, 4.76, 3.5 ns
+     - 3.5, 2.64, 3.5 ns
+     - clock skew between trees
+   * - top register to a cluster pin, or back
+     - 8.26 ns
+     - 6.14 ns
+     - wire from the west column
+   * - readout macro output to its capture register (changes by 4.8 ns)
+     - 6.96 ns
+     - 4.84 ns
+     - wire
+   * - launch register to a macro input (4.8 ns setup)
+     - 6.96 ns
+     - 4.84 ns
+     - wire
+   * - SRAM read data (after the falling edge, about 6.3 ns at ss) to capture
+     - about 5.5 ns
+     - about 3.3 ns
+     - the macros' typical view
+   * - raw bus, stage A to stage B across the die
+     - 11.76 ns
+     - 9.64 ns
+     - the 2.3 mm met5 crossing
+   * - crossing between ``clk`` and ``cfg_clk`` (one ``clk`` period)
+     - 12.12 ns
+     - 10.0 ns
+     - register port read data
+
+The cluster's inside share stays at 3.5 ns, since each chain input is one
+port buffer and a register beside its pin and each output comes from the
+last PE's register, and the hop at the top takes what is left: 10.0 - 2 x
+3.5 - 0.36 = 2.64 ns. A hop crosses one 40 um channel between facing pin
+rows, about 100 um of wire and one buffer, so 2.64 ns leaves most of it for
+the skew between the two clusters' trees, which flat timing over both levels
+checks. Paths from a top register (tile control into ``u_cluster0``, the
+spill registers from ``u_cluster3``, the reset and the reference writes) see
+the whole outside share of 6.14 ns, since their registers sit at the mouth of
+the central channel.
+
+The cluster's ``rst_n`` is no chain hop. It comes from the top's reset
+synchronizer at the mouth of the central channel, about 1.7 mm of wire from
+the farthest cluster pins, which takes well under 3 ns at ss, so it is given
+4.5 ns outside. That leaves 5.14 ns inside, where the reset tree reaches
+every flop of the cluster, against 3.5 ns at 82.5 MHz. Scan shift splits its
+40 ns the same way as the functional hop, with 10 ns inside each cluster and
+29.64 ns outside, so that a scan hop between two clusters cannot take two
+clusters' whole inside shares.
+
+The crossing bound between the clocks stays one ``clk`` period, now 10.0 ns.
+The request passes a two-flop synchronizer, two ``clk`` edges or 20 ns,
+before the core reads the address and data, so the qualified bits have
+settled well before they are used, and the read data waits for two
+``cfg_clk`` edges (100 ns) on the way back.
+
+Path classes
+------------
+
+A first run took release 2.1's RTL and flow to 10.0 ns unchanged, through
+synthesis, placement and the clock tree at both levels
+(``runs/2026-12-22-baseline-100mhz.rst``). Taking 2.12 ns off release 2.1's
+slacks predicted about -1.6 ns for the cluster's reset recovery, -1.4 ns for
+the slot state behind the timeout and -1.2 ns for the PE cost update.
+Synthesis and repair at the new period did better than that estimate,
+because at 12.12 ns these paths had slack and synthesis had mapped them for
+area. The table gives the worst slack of each class after the clock tree,
+setup at ss and hold at ff, and what closes it.
+
+.. list-table:: Path classes at 10.0 ns after the clock tree (baseline run)
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Class
+     - Setup
+     - Fix
+   * - PE cost update
+     - +1.18 ns
+     - none in RTL; synthesis maps the compares, the add and the
+       saturation for the period
+   * - cluster reset recovery
+     - +0.10 ns
+     - the delay cells that the removal check puts on ``rst_n`` at ff lie on
+       the recovery path at ss (+0.37 ns at sign-off on the routed baseline);
+       ``rst_n`` gets 4.5 ns outside in place of 6.14 ns, 1.64 ns more inside
+   * - control and slot state
+     - +1.02 ns
+     - none
+   * - normalizer
+     - +0.97 ns
+     - none
+   * - tile control counters
+     - +1.01 ns
+     - none
+   * - spill capture after the falling edge
+     - +3.29 ns
+     - none; the capture registers stay beside the port 1 pins
+   * - reference bank capture
+     - +2.73 ns
+     - none
+   * - raw bus
+     - +2.33 ns
+     - none; stages A and B stay beside their pins
+   * - register port crossing (``cfg_clk`` to ``clk``)
+     - +3.13 ns
+     - none
+   * - readout macro interface
+     - +2.59 ns
+     - none; hold at ff +0.09 ns
+   * - hold at ff, worst of each level
+     - +0.05 ns, +0.04 ns
+     - hold repair with a 0.05 ns margin, as before
+
+The clock reaches the flops 3.57 ns after the ``clk`` port at ss (3.71 ns for
+the top's flops, 3.55 ns for the clusters', 2.53 ns of it inside a cluster)
+and 1.34 ns at ff. The 5% derate takes up to 0.36 ns of a path whose launch
+and capture clocks part at the port, less the common part that pessimism
+removal gives back, and much less inside one cluster, whose branches part
+below its pin.
+
+RTL changes
+-----------
+
+No RTL change is needed for 100 MHz, so release 3.0 keeps release 2.1's RTL,
+and every port keeps its cycle behavior by construction. If a later run loses
+the margin, these are the changes that keep it:
+
+* PE cost update. The minimum of three and the add can trade places: each of
+  the three operands gets the difference added and saturated in parallel with
+  the compares, and the one-hot select then picks a finished sum. The
+  operands are the same registers and the result lands in the same cycle, so
+  the chain's behavior is unchanged. The cost is two more adders a PE, about
+  720 um2 even as ripple adders, or 25,900 um2 a cluster, which takes the
+  cluster from 50% to about 57% utilization against the floorplan check's
+  56%. One saturation after the select in place of three saves about
+  200 um2 a PE. The change is therefore held back until a trial synthesis
+  and placement of one cluster shows it within the outline.
+* SRAM reads. The 3.3 ns left after a read rests on the macros' typical
+  view with a 10% derate. Should a slow view show the read later by more
+  than about 2.7 ns, each bank and spill read can be issued one cycle
+  earlier and captured one cycle later. No port sees that, since tile loads
+  end at least 143 cycles before they are needed and a spill entry is read
+  at least 104 cycles after its write.
+* Slot state. The compare of a slot's idle count with ``TIMEOUT`` can be
+  taken into a register from the next values of both the count and
+  ``TIMEOUT``, the latter being the register's input with the port's write
+  in it. Taken from the count alone, a write of a smaller ``TIMEOUT`` would
+  free the slot one cycle late, and a read start of the same channel in
+  that cycle would restart the old slot instead of taking a free one.
+* Anything that adds a register to a path between ports changes a port's
+  cycle behavior and is ruled out: a stage on the cluster's ``rst_n`` would
+  hold the cluster in reset one cycle after its port is released, and a
+  stage on a chain hop would change the chain latency.
+
+Other changes at 100 MHz
+------------------------
+
+Power rises with the clock, and the limit is energy per cycle: at most 5%
+above release 2.1's on the same workloads in cycles. The clock gates of
+release 2.0 stay as they are. The grid was sized on an estimate at 82.5 MHz.
+Release 2.1 measured 0.21% (cluster) and 0.40% (top) of drop against the
+1.0% and 2.0% shares, and the cluster's figure is mostly its bank, whose
+6 mW does not scale with the clock, so the 21% more current of the cells
+stays well inside both shares (measured drop above).
+
+The spare groups keep their grid at about 2% of the placed cells, and two
+groups of the top's twelve move to where functional changes have landed, the
+placement region of the decision, result queue, control unit and register
+port, since release 2.1 used 9 of one group's 20 spares beside the control
+unit.
