@@ -164,16 +164,21 @@ early-cluster: $(CLUSTER)/place_detail.odb
 early-top: $(TOP)/synth.v cluster-views
 	signoff run signoff/read_until_filter_100mhz.toml --early $< --out $(CI)/early_read_until_filter
 
-# CI runs the benches of both levels and the flow's checks side by side, the
-# top's bench on most of the cores since its mutants take longest.
+# CI runs the benches of both levels and the flow's checks side by side. The
+# top's mutants run in the configuration of the passing runs, on most of the
+# cores, since they take longest; in the top's own configuration they stop at
+# the two failing runs.
 ci: model-check macro-check
-	$(MAKE) -j3 ci-bench-cluster ci-bench-top ci-flow
+	$(MAKE) -j4 ci-bench-cluster ci-bench-top ci-bench-top-passing ci-flow
 
 ci-bench-cluster:
 	$(MAKE) bench-cluster SIGNOFF_JOBS=4
 
 ci-bench-top:
-	$(MAKE) bench-top SIGNOFF_JOBS=7
+	$(MAKE) bench-top SIGNOFF_JOBS=2
+
+ci-bench-top-passing:
+	$(MAKE) bench-top-passing SIGNOFF_JOBS=6
 
 ci-flow: check-floorplan equivalence-cluster early-cluster early-top
 

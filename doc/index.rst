@@ -4,7 +4,8 @@ Texoma-RUF
 
 Texoma-RUF is the read-until filter of one 512-channel half of the nanopore
 readout chip, a subsequence dynamic time warping engine with four hardened
-PE clusters, built in sky130hd at 82.5 MHz.
+PE clusters, built in sky130hd at 100 MHz (release 3.0; releases 1.0 to 2.1
+ran at 82.5 MHz).
 
 * `Design plan <plan.rst>`_ covers the units, the arithmetic, the chunk
   schedule, the floorplan, the power grid and the clocking.
