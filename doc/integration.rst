@@ -10,18 +10,29 @@ chip team needs to place it, feed it, clock it and time it. What the block
 does at its ports and registers is specified in the interface specification,
 and how it is built in the design plan.
 
-The hand-off is release 2.1: release 2.0's layouts with a metal-only ECO at
-the top, which adds the sticky flag ``STATUS.flat_seen`` (bit 3, W1C, set by
-every flat result that enters the result queue) and raises the version in
-``ID`` to 0x03. With bit 3 neither read nor written the block behaves exactly
-as release 2.0. The cluster is release 2.0's GDS unchanged. At the top six
-masks change, mcon, met1, via, met2, via2 and met3, and every other layer,
-the base layers and via3 to met5 among them, is release 2.0's
-(``runs/excerpts/masks-release-2.1.rst``). Pins, outline, supplies, port
-budgets and the rest of the interface are those of release 2.0. Figures come
-from the signed-off views of release 2.1 (recorded in ``runs/signoff.csv``
-as ``pe_cluster`` and ``read_until_filter_eco``) unless the text names
-another run. Timing that touches an SRAM rests on the kit's typical-only SRAM
+The hand-off is release 3.0, which runs release 2.1's function at 100 MHz
+(10.0 ns) in place of 82.5 MHz (12.12 ns). The RTL is release 2.1's, so the
+sticky flag ``STATUS.flat_seen`` (bit 3, W1C, set by every flat result that
+enters the result queue) and version 0x03 in ``ID`` are part of the sources
+now, and every port keeps its cycle behavior. Both levels were laid out again
+on a new full-layer base, so every mask is new, and the hand-off top is the
+routed top of the flow itself rather than an ECO'd copy. The outline, the pins
+and the readout macro's position are those of release 2.1, so the block
+drops into release 2.1's place on the chip. What the chip has to take up
+again is the timing: the clock period, the budgets of the raw bus and the
+result bus, and the clock arrival inside the block (see Clocks and Port
+budgets).
+
+Figures come from release 3.0's sign-off runs (recorded in
+``runs/signoff.csv`` as ``pe_cluster_100mhz`` and
+``read_until_filter_100mhz``) and the project's own checks on the same views,
+unless the text names another run. The cluster gives SIGNOFF PASS. The top
+gives SIGNOFF OPEN, because two runs of the locked testbench overrun their
+own cycle budgets at 10 ns, which also leaves coverage, mutants and the
+gate-level runs open. Every other check of the top passes, among them
+timing, layout, power and IR (run record Release 3.0: the 100 MHz grade,
+section The locked bench at 10 ns).
+Timing that touches an SRAM rests on the kit's typical-only SRAM
 model, and power and IR drop on the SRAMs' and the readout macro's stated
 power, so those figures are estimates.
 
@@ -118,21 +129,24 @@ chip's grid up to those ends comes on top of these figures.
 ===============  ============  ===============================================
 rail             limit         worst drop (typical corner, estimate)
 ===============  ============  ===============================================
-top ``VDD``      2.0%, 36 mV   7.05 mV (0.39%), read_until_filter sign-off
-top ``VSS``      2.0%, 36 mV   7.21 mV (0.40%), same run
-cluster ``VDD``  1.0%, 18 mV   3.71 mV (0.21%), pe_cluster sign-off
-cluster ``VSS``  1.0%, 18 mV   3.60 mV (0.20%), same run
+top ``VDD``      2.0%, 36 mV   8.35 mV (0.46%), read_until_filter sign-off
+top ``VSS``      2.0%, 36 mV   8.55 mV (0.48%), same run
+cluster ``VDD``  1.0%, 18 mV   3.72 mV (0.21%), pe_cluster sign-off
+cluster ``VSS``  1.0%, 18 mV   3.61 mV (0.20%), same run
 ===============  ============  ===============================================
 
 The top's run feeds the grid at its 50 strap ends a rail and counts each
-cluster at its own peak run's 28.18 mW. The cluster's run feeds it only where the
-top's met5 straps cross a lower-row copy, whose middle lies under the raw
-bus band. A lower cluster's worst cell therefore sees about 0.85% in all
-(``runs/2026-12-21-static-ir.rst``, release 1.0's figures). The sign-off
-power of the top's run is 150.0 mW for the whole block at the peak
-workload (typical corner, estimate), about 83 mA at 1.8 V, and 120.8 mW at
-the operating point of about 3,100 decisions a second. The clock gates lower
-the average current, not the current of a busy cycle.
+cluster at its own peak run's 33.42 mW. The cluster's run feeds it only where
+the top's met5 straps cross a lower-row copy, whose middle lies under the raw
+bus band. The top's worst drop on both rails lies at a supply pin of
+``u_cluster3``, so a lower cluster's worst cell sees at most about 0.68% in
+all (8.55 mV at the top and 3.61 mV inside on ``VSS``, 8.35 and 3.72 mV on
+``VDD``). The sign-off power of the top's run is 173.98 mW for the whole
+block at the peak workload (typical corner, estimate), about 97 mA at 1.8 V,
+and 137.84 mW at the operating point. That run spaces its chunks 26,000
+cycles apart, about 3,850 decisions a second at 100 MHz and above the
+specified rate, so its figure errs high. The clock gates lower the average
+current, not the current of a busy cycle.
 
 Analog supply
 -------------
@@ -196,51 +210,65 @@ shows that ``VDDA`` stays apart from ``VDD``. Neither has been run yet.
 Clocks
 ======
 
-The block has two clocks, ``clk`` (12.12 ns, 82.5 MHz) and ``cfg_clk``
+The block has two clocks, ``clk`` (10.0 ns, 100 MHz) and ``cfg_clk``
 (50 ns, 20 MHz), which are asynchronous to each other. In scan shift both run
-at 40 ns (25 MHz). Arrivals below are counted from the clock port, late at ss
-and tt (setup) and early at ff (hold).
+at 40 ns (25 MHz). Arrivals below are counted from the clock port, and a
+range runs from the earliest pin to the latest.
 
-=============================================  ============  ============  ============
-pins                                           ss (ns)       tt (ns)       ff (ns)
-=============================================  ============  ============  ============
-``clk`` at the top's flops, mean of 1,906      3.667         2.056         1.377
-``cfg_clk`` at its flops, mean of 87           1.278         0.717         0.485
-cluster ``clk`` pins (four)                    1.41 to 1.42  0.80 to 0.80  0.55 to 0.55
-cluster flops, from its own ``clk`` pin        2.34 to 2.54  1.32 to 1.42  0.88 to 0.95
-SRAM clock pins of the top (six)               3.61 to 3.73  2.00 to 2.09  1.34 to 1.39
-readout macro ``clk``                          3.527         1.978         1.330
-=============================================  ============  ============  ============
+=============================================  ==============  ==============  ==============
+pins                                           ss (ns)         tt (ns)         ff (ns)
+=============================================  ==============  ==============  ==============
+``clk`` at the top's flops, mean of 1,907      3.527           1.974           1.324
+``cfg_clk`` at its flops, mean of 87           1.403           0.786           0.531
+cluster ``clk`` pins (four)                    0.805 to 0.810  0.463 to 0.465  0.320 to 0.321
+cluster flops, from its own ``clk`` pin        2.523 to 2.800  1.429 to 1.560  0.958 to 1.041
+SRAM clock pins of the top (six)               3.352 to 3.574  1.849 to 1.984  1.232 to 1.321
+readout macro ``clk``                          3.333           1.859           1.248
+=============================================  ==============  ==============  ==============
 
-The figures are from ``make check-clock-tree`` on the signed-off views
-(the sign-off command's parasitics). The SRAM clock pins sit behind the
+The figures are from ``make check-clock-tree`` on release 3.0's final views
+with the sign-off command's parasitics. The SRAM clock pins sit behind the
 SRAM port gates and see the clock only in the cycles of an access.
 Each is the rising edge's arrival midway between its early and late value,
 which with the 0.95 and 1.05 derates is the arrival without OCV.
 
+Release 3.0's trees are not those of release 2.1. The cluster's own tree is
+deeper (2.649 ns at ss from its pin on average, against 2.497 ns), so the
+top's tree reaches the cluster ``clk`` pins much earlier, at 0.81 ns at ss
+in place of 1.41 ns. The top's flops see the clock 0.140 ns earlier at ss
+than in release 2.1 (0.082 ns at tt, 0.053 ns at ff). A chip tree balanced
+for release 2.1 should therefore reach ``clk`` that much later. Left as it
+is, the block's registers run ahead of the chip's by that amount, which the
+input paths lose in setup and the output paths in hold.
+
 Port budgets count from the mean clock arrival at the block's registers, not
 from the clock port. At ss, for example, a ``raw_in`` bit may change up to
-6.0 ns after the clock reaches the registers, about 11.6 ns after the edge at
-the ``clk`` pin. The chip's tree should therefore reach ``clk`` earlier than
-the chip's registers on these paths by the mean arrival in the table, as the
-top does for its clusters. The readout macro's timing already counts its
-1.2 ns of internal insertion, so its pin is balanced with the registers.
+5.0 ns after the clock reaches the registers, which the hand-off SDC gives as
+8.70 ns after the edge at the ``clk`` pin. The chip's tree should therefore
+reach ``clk`` earlier than the chip's registers on these paths by the mean
+arrival in the table, as the top does for its clusters. The readout macro's
+timing already counts its 1.2 ns of internal insertion, so its pin is
+balanced with the registers.
 
 The constraints take as reference the register whose arrival lies nearest the
 mean. ``make handoff`` writes an SDC for each level, mode and corner
 (``LEVEL_MODE_CORNER.sdc``) in which every port delay is a plain number
 against the clock port, with the reference register and its early and late
-arrival in a comment. These files are timed on the hand-off parasitics, so
-they pick the same reference register as the sign-off command. For the
-cluster of release 1.1 at ss that was ``pe_stage[24].u_pe.out_best_distance[3]``, at
-2.3399 ns early and 2.5863 ns late, so its 8.26 ns outside budget becomes
-``set_input_delay -max 10.8463`` and ``set_output_delay -max 5.6737``.
+arrival in a comment. These files are timed on the hand-off parasitics, and
+``make check-handoff-sdc`` finds every port within 1 ps of the project's
+constraints. For the cluster at ss the reference is
+``pe_stage[27].u_pe.out_cost[9]``, at 2.5161 ns early and 2.7809 ns late, so
+its 6.14 ns outside budget becomes ``set_input_delay -max 8.9209`` and
+``set_output_delay -max 3.3591``, and the 4.5 ns of ``rst_n`` becomes
+``set_input_delay -max 7.2809``. At the top the reference at ss is
+``u_capture.u_slot_table.slot[6].mad[0]``, at 3.3501 ns early and 3.7028 ns
+late.
 
 The register port crosses between the clocks. The request level enters
 ``clk`` through a two-flop synchronizer and the acknowledge level returns
 through another into ``cfg_clk``. Address, write data and read data are held
 by the handshake while they cross, so they cross as qualified data. Each of
-these paths is bounded to one ``clk`` period with ``set_max_delay
+these paths is bounded to one ``clk`` period (10.0 ns) with ``set_max_delay
 -ignore_clock_latency`` and has no hold check. No phase relation between the
 two clocks is needed.
 
@@ -257,16 +285,22 @@ by a ``sky130_fd_sc_hd__buf_2`` and every output drives 20 fF, with a
 =========================================================  =========  ===================  =========
 ports                                                      clock      ``func``             ``shift``
 =========================================================  =========  ===================  =========
-``raw_in[71:0]``, ``raw_out[71:0]``                        clk        6.0 ns               10 ns
-``result_valid``, ``result_data[47:0]``, ``result_ready``  clk        4.8 ns               10 ns
+``raw_in[71:0]``, ``raw_out[71:0]``                        clk        5.0 ns               10 ns
+``result_valid``, ``result_data[47:0]``, ``result_ready``  clk        4.0 ns               10 ns
 ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``,   cfg_clk    20 ns                10 ns
 ``cfg_ack``, ``cfg_rdata``
-``rst_n``, ``scan_in[6:0]``, ``scan_out[6:0]``             clk        6.06 ns (half        10 ns
+``rst_n``, ``scan_in[6:0]``, ``scan_out[6:0]``             clk        5.0 ns (half         10 ns
                                                                       period)
 ``cfg_rst_n``, ``scan_in[7]``, ``scan_out[7]``             cfg_clk    25 ns (half period)  10 ns
 ``test_mode``, ``scan_en``                                            held at 0            held at 1
 ``analog_vref``, ``analog_ibias``, ``analog_monitor``                 none                 none
 =========================================================  =========  ===================  =========
+
+Release 3.0 shortens the functional budgets with the period. The raw bus
+has 5.0 ns in place of 6.0 ns and the result bus 4.0 ns in place of 4.8 ns,
+so each keeps its share of the cycle, and the ``clk`` ports at half the
+period have 5.0 ns in place of 6.06 ns. The register port, the ``cfg_clk``
+ports and every budget in ``shift`` are as in release 2.1.
 
 The analog ports are wired straight to the macro's pins and carry no timing.
 
@@ -280,17 +314,24 @@ launch flop in the other half, west of the block, to the capture flop east
 of it, the path takes three cycles.
 
 * Stage A (72 ``sdfxtp_4`` scan flops) sits in the west column beside the
-  ``raw_in`` pins, at x 48 to 219 um. The path from the pin has
-  12.12 - 6.0 - 0.36 = 5.76 ns.
-* From stage A the bus crosses the lower cluster row on met5, in the band
-  that the top's straps leave free (y 158 to 477.5 um). The clusters use met1
+  ``raw_in`` pins, at x 37 to 199 um. The path from the pin has
+  10.0 - 5.0 - 0.36 = 4.64 ns.
+* From stage A the bus crosses the lower cluster row. The clusters use met1
   to met4 only, so no repeater can stand over them. Each wire is driven into
-  the crossing by a ``sky130_fd_sc_hd__clkbuf_16`` at its west end, at x = 607
-  to 631 um just west of ``u_cluster3`` (one was moved to x = 370 um by
-  legalization), and the crossing nets are kept from further buffering.
-  Stage A to stage B has the whole cycle less the uncertainty, 11.76 ns.
-* Stage B sits in the east margin beside the ``raw_out`` pins, at x 2,960 to
-  2,984 um, and has 5.76 ns to the pin.
+  the crossing by a ``sky130_fd_sc_hd__clkbuf_16`` at its west end, at
+  x = 608 to 631 um just west of ``u_cluster3``. Of the 72 wires, 39 cross on
+  met5 in the band that the top's straps leave free (y 158 to 477.5 um), 27
+  cross on met5 at least partly in the gaps between the strap pairs south
+  and north of the band (y 70 to 138 um and 498 to 651 um), and 6 run partly
+  on met1 and met3 in the 40 um margin south of the cluster row. The flow
+  keeps the crossing nets from buffering, but the repair on extracted wires
+  after routing added 26 buffers on 13 of them. On six nets it is one buffer
+  beside the driver. The other seven reach buffers in the south margin, at
+  the foot of the column channel (x 1,777 to 1,800 um) and further east
+  along the south edge. Stage A to stage B has the whole cycle less the
+  uncertainty, 9.64 ns.
+* Stage B (72 ``sdfxtp_1`` scan flops) sits in the east margin beside the
+  ``raw_out`` pins, at x 2,960 to 2,984 um, and has 4.64 ns to the pin.
 
 The stage flops have no reset, so the bus keeps flowing through either reset,
 and ``raw_out`` is unknown only for the first two cycles after power-up. They
@@ -311,19 +352,19 @@ the reset synchronizers are bypassed and the reset pins act directly.
 =======  =========  ==========================  =========================================
 chain    clock      flops                       path
 =======  =========  ==========================  =========================================
-0 to 3   clk        3,761, 3,763, 3,764, 3,827  chain i of ``u_cluster0`` to
+0 to 3   clk        3,757, 3,759, 3,759, 3,823  chain i of ``u_cluster0`` to
                                                 ``u_cluster3`` in chain order (903, 903,
                                                 903 and 901 flops in each), then top flops
-4 to 6   clk        387, 387, 458               top flops
+4 to 6   clk        393, 393, 463               top flops
 7        cfg_clk    87                          the register port's front end
 =======  =========  ==========================  =========================================
 
 The flop counts are from the scan shift check (``make check-scan``,
 ``chains.txt``), which shifts a pattern through every chain of the routed
-netlists and passed at both levels. The longest chain takes 3,827 shift
-cycles, about 153 us at 25 MHz. Release 2.1's flag ``flat_seen`` is a spare
-flop stitched into chain 2 between ``u_control.core_reset_flag`` and
-``u_control.ref_error``, one flop longer than in release 2.0.
+netlists and passed at both levels. The longest chain takes 3,823 shift
+cycles, about 153 us at 25 MHz. The flag ``flat_seen`` is an ordinary scan
+flop of the RTL now, stitched by the flow like every other, and the chain
+lengths differ from release 2.1's.
 
 
 Resets
@@ -351,27 +392,31 @@ Partition budgets
 
 Each path between two clusters runs from a register in the sending cluster
 to a register in the receiving one. It is split as 3.5 ns inside the sender,
-4.76 ns at the top for the hop, 3.5 ns inside the receiver and the 0.36 ns
-setup uncertainty, which makes 12.12 ns. The cluster's constraints therefore
-put 12.12 - 3.5 - 0.36 = 8.26 ns outside every port in ``func``, and 10 ns in
-``shift``. Where a hop starts or ends at a top register, the top has the
-whole 8.26 ns.
+2.64 ns at the top for the hop, 3.5 ns inside the receiver and the 0.36 ns
+setup uncertainty, which makes 10.0 ns. The cluster's constraints therefore
+put 10.0 - 3.5 - 0.36 = 6.14 ns outside every chain, reference and scan port
+in ``func``. The cluster's ``rst_n`` is no hop. It comes from the top's core
+reset synchronizer and gets 4.5 ns outside, which leaves 5.14 ns inside for
+the reset tree. In ``shift`` every port has 10 ns inside and 29.64 ns
+outside. Where a hop starts or ends at a top register, the top has the whole
+6.14 ns.
 
 =================  ====  ==================  =============================================
 cluster ports      pins  inside the cluster  at the top, per hop (``func``)
 =================  ====  ==================  =============================================
-``chain_in_*``     59    3.5 ns              4.76 ns, 8.26 ns from tile control
-``chain_out_*``    59    3.5 ns              4.76 ns, 8.26 ns into decision and spill
-``ref_in_*``       46    3.5 ns              4.76 ns, 8.26 ns from control
-``ref_out_*``      46    3.5 ns              4.76 ns, unused at ``u_cluster3``
-``scan_in[3:0]``   4     3.5 ns              4.76 ns, 2.2 ns from the ``scan_in`` ports
-``scan_out[3:0]``  4     3.5 ns              4.76 ns, 8.26 ns into top flops
-``rst_n``          1     3.5 ns              8.26 ns from the core reset synchronizer
+``chain_in_*``     59    3.5 ns              2.64 ns, 6.14 ns from tile control
+``chain_out_*``    59    3.5 ns              2.64 ns, 6.14 ns into decision and spill
+``ref_in_*``       46    3.5 ns              2.64 ns, 6.14 ns from control
+``ref_out_*``      46    3.5 ns              2.64 ns, unused at ``u_cluster3``
+``scan_in[3:0]``   4     3.5 ns              2.64 ns, 1.14 ns from the ``scan_in`` ports
+``scan_out[3:0]``  4     3.5 ns              2.64 ns, 6.14 ns into top flops
+``rst_n``          1     5.14 ns             4.5 ns from the core reset synchronizer
 =================  ====  ==================  =============================================
 
-The flat timing check (``make check-flat-timing``, on the signed-off views
-with the sign-off command's parasitics) links both levels with their extracted parasitics and reports
-the worst path through each port group of each cluster. The slack is that of
+The flat timing check (``make check-flat-timing``, on release 3.0's final
+views with the sign-off command's parasitics) links both levels with their
+extracted parasitics and reports the worst path through each port group of
+each cluster. The slack is that of
 the whole path from register to register, so it shows that the hop and both
 inside parts fit together but does not split them. ``chain_out`` of one
 cluster and ``chain_in`` of the next are the same hop seen from either end.
@@ -379,34 +424,33 @@ cluster and ``chain_in`` of the next are the same hop seen from either end.
 =============  ==============  ==============  ==============  ==============
 ss / ff (ns)   ``u_cluster0``  ``u_cluster1``  ``u_cluster2``  ``u_cluster3``
 =============  ==============  ==============  ==============  ==============
-chain_in       7.599 / 0.336   8.127 / 0.209   7.947 / 0.416   7.936 / 0.287
-chain_out      8.127 / 0.209   7.947 / 0.416   7.936 / 0.287   1.411 / 0.455
-ref_in         6.859 / 0.353   7.716 / 0.403   7.151 / 0.687   7.523 / 0.478
-ref_out        7.716 / 0.403   7.151 / 0.687   7.523 / 0.478   no path
-scan_in        2.361 / 0.274   8.756 / 0.371   8.147 / 0.624   8.560 / 0.448
-scan_out       8.756 / 0.371   8.147 / 0.624   8.560 / 0.448   8.495 / 0.561
-rst_n          5.330 / 1.136   2.031 / 2.224   1.951 / 2.251   5.555 / 1.064
+chain_in       5.356 / 0.527   5.448 / 0.448   5.406 / 0.582   5.457 / 0.448
+chain_out      5.448 / 0.448   5.406 / 0.582   5.457 / 0.448   1.193 / 0.431
+ref_in         4.558 / 0.430   5.492 / 0.540   5.098 / 0.653   5.499 / 0.540
+ref_out        5.492 / 0.540   5.098 / 0.653   5.499 / 0.540   no path
+scan_in        1.460 / 0.457   6.274 / 0.549   5.532 / 0.743   6.277 / 0.548
+scan_out       6.274 / 0.549   5.532 / 0.743   6.277 / 0.548   6.243 / 0.498
+rst_n          1.802 / 1.235   1.625 / 1.341   1.583 / 1.355   1.523 / 1.305
 =============  ==============  ==============  ==============  ==============
 
 Each cell gives the worst setup slack at ss_100C_1v60 and the worst hold
 slack at ff_n40C_1v95, both in ``func``. The hops between clusters keep more
-than 6.8 ns of setup slack, so their wires use far less than their 4.76 ns.
+than 5.0 ns of setup slack, so their wires use far less than their 2.64 ns.
 The smaller figures belong to paths that lie mostly in the top:
 ``u_cluster3`` into the decision's ``tile_position`` register, the
-``scan_in[0]`` port into ``u_cluster0`` and the recovery of the reset tree.
-Over the whole block the check gives setup +0.580 ns at ss and hold
-+0.076 ns at ff (``scan_in[7]`` into the register port), with no failing
-endpoint of 42,480. The table is release 1.0's. On release 2.0 the worst
-path across a cluster boundary reads 1.044 ns at ss and 0.379 ns at ff,
-and the whole block +0.699 ns and +0.071 ns in ``func`` (+3.663 ns and
-+0.071 ns in ``shift``), with no failing endpoint of 42,746.
+``scan_in[3]`` port into ``u_cluster0`` and the recovery of the reset tree
+from the top's synchronizer. Over the whole block the check gives setup
++0.703 ns at ss (a PE cost update inside ``u_cluster0``) and hold +0.066 ns
+at ff (``scan_in[7]`` into the register port), with no failing endpoint of
+42,735. In ``shift`` the worst path across a cluster boundary has 19.499 ns
+of setup slack and 0.430 ns of hold slack.
 
 The top's tree reaches each cluster's ``clk`` pin earlier by the cluster's
 own insertion delay, which the tree builder takes from the cluster's timing
-model, so the registers of both levels are clocked together. With the figures
-of the clock table, the clusters' flops see the clock at 3.730 ns on average
-at ss, against 3.667 ns at the top's flops, and at 1.397 against 1.377 ns at
-ff. The clock check holds the two means within 0.2 ns at every corner.
+model, so the registers of both levels are clocked together. In the flat view
+of the clock check, the clusters' flops see the clock at 3.412 ns on average
+at ss, against 3.527 ns at the top's flops, and at 1.282 against 1.324 ns at
+ff. The check holds the two means within 0.2 ns at every corner.
 
 
 Parasitics
@@ -446,19 +490,16 @@ shift   setup, ss  +4.473 ns        +4.473 ns        +4.283 ns
 shift   hold, ff   +0.076 ns        +0.076 ns        +0.078 ns
 ======  =========  ===============  ===============  =====================
 
-On release 2.1's sign-off parasitics flat timing gives +0.695 ns (func
-setup at ss), +0.071 ns (func hold at ff), +3.332 ns (shift setup at ss)
-and +0.071 ns (shift hold at ff); ``make handoff`` repeats it on the
-hand-off parasitics. Release 2.0 gave +0.699, +0.071, +3.663 and +0.071 ns.
-The shift figure is the register port's crossing to ``u_control.read_data``,
-held to 12.12 ns, whose address decode now also drives the new flag's write
-enable.
+On release 3.0's sign-off parasitics flat timing gives +0.703 ns (func
+setup at ss), +0.066 ns (func hold at ff), +2.656 ns (shift setup at ss)
+and +0.066 ns (shift hold at ff), and ``make handoff`` repeats it on the
+hand-off parasitics with the same figures. The shift figure is the register
+port's crossing to ``u_control.read_data``, held to one ``clk`` period of
+10.0 ns.
 
 The top's Liberty models are written on the hand-off parasitics. The
 cluster's models keep the router's extraction, because the top was
-synthesized and routed on them and new models would rebuild it. A cluster
-model written on the sign-off extraction differs from them by up to 0.20 ns
-in an arc at ss (0.06 ns at ff), and by 0.02 ns in the median arc. To time a
+synthesized and routed on them and new models would rebuild it. To time a
 cluster on its own, use its netlist and SPEF.
 
 
@@ -472,12 +513,13 @@ Known limits
 * The readout macro has no layout, and DRC and LVS with its real cell have
   not been run (see Readout macro).
 * The raw bus has one ``clkbuf_16`` repeater on each wire at the west end of
-  its met5 crossing, which the plan had hoped to avoid. The chip sees only
-  the pins and budgets above.
+  its crossing, which the plan had hoped to avoid, and 13 of the crossing
+  nets carry further buffers from the repair after routing (see Raw bus).
+  The chip sees only the pins and budgets above.
 * The static drop is computed at the typical corner with ideal sources at
   the strap ends. The chip's own grid and package up to those ends come on
   top.
-* The clock reaches the block's flops about 3.7 ns after its pin at ss, so
+* The clock reaches the block's flops about 3.5 ns after its pin at ss, so
   every clock path outside the common trunk carries that much under the 5%
   OCV derate. The design plan, section Clock tree, says what bounds it.
 * Spare cells (``doc/spare_cells_pe_cluster.rst``,

@@ -47,6 +47,14 @@ date   level       PE_COUNT  stage reached       WNS ns  TNS ns  hold ns  ovfl  
 12-22  top         36        2.1 faults, PASS    +0.695  0       +0.071   0       0    131,502
 12-22  pe_cluster  36        2.1 rebuilt, PASS   +0.519  0       +0.087   0       0    214,520
 12-22  top         36        2.1 rebuilt, PASS   +0.695  0       +0.071   0       0    131,502
+12-22  pe_cluster  36        3.0 base, tree      +0.097  0       +0.049   n/a     n/a  n/a
+12-22  top         36        3.0 base, tree      +0.965  0       +0.041   n/a     n/a  n/a
+12-22  pe_cluster  36        3.0 base, slack     +0.374  0       +0.100   0       n/a  n/a
+12-22  top         36        3.0 base, slack     +0.819  0       +0.090   0       n/a  n/a
+12-22  pe_cluster  36        3.0, sign-off 1     +0.374  0       +0.100   0       0    220,060
+12-22  top         36        3.0, sign-off 1     +0.348  0       +0.072   0       0    140,540
+12-22  pe_cluster  36        3.0, PASS           +0.578  0       +0.119   0       0    217,506
+12-22  top         36        3.0, OPEN           +0.845  0       +0.066   0       0    132,237
 =====  ==========  ========  ==================  ======  ======  =======  ======  ===  =======
 
 Top area counts the top's own cells only; the clusters come as blocks. The
@@ -106,3 +114,17 @@ releases' digests and whose figures equal the release runs'
 ``signoff run --release`` on the ECO'd top with the ten faults of the new
 flag, and the rebuilt rows are ``make signoff`` on a third machine
 (same record, section Faults of the new flag, and a third machine).
+
+The 3.0 rows are release 3.0, release 2.1's RTL at 100 MHz. The base rows
+are the baseline run at 10 ns with release 2.1's flow
+(``runs/2026-12-22-baseline-100mhz.rst``): the flow's own figures after the
+clock tree, and the sign-off command's timing checks alone on the routed
+baseline. The first sign-off at 10 ns passed the cluster and failed the top
+on two runs of the locked testbench, whose cycle budgets assume the 82.5 MHz
+ratio of the clocks, on the coverage and mutant checks that need every run,
+and on the faults, whose item still carried the ECO copy's run name. The
+review of the plan's 100 MHz section then gave the cluster's ``rst_n`` 4.5 ns
+outside and split shift 10 ns inside each cluster. The PASS and OPEN rows
+are the recorded runs (``--record``), open only on the locked bench's two
+runs and the checks that need them (``runs/2026-12-22-release-3.0.rst``).
+
