@@ -11,9 +11,9 @@ threshold, the filter sends an eject command back to the macro, and every
 chunk gives a 48-bit result to the host link.
 
 The block runs at 100 MHz (10.0 ns) in sky130hd, the speed grade of release
-3.0. Releases 1.0 to 2.1 ran the same design at 82.5 MHz (12.12 ns). It is a top level,
-``read_until_filter``, holding four copies of one hardened partition, the PE
-cluster ``pe_cluster`` (instances ``u_cluster0`` to ``u_cluster3``), seven
+3.0. Releases 1.0 to 2.1 ran the same design at 82.5 MHz (12.12 ns). It is
+a top level, ``read_until_filter``, holding four copies of one hardened
+partition, the PE cluster ``pe_cluster`` (instances ``u_cluster0`` to ``u_cluster3``), seven
 SRAMs and the readout macro. The clusters form one chain of N = 4 x
 ``PE_COUNT`` processing elements (PEs). ``PE_COUNT`` (written P below) is 36,
 so N = 144. The specification allows 24 to 36 in steps of 4 and asks for the
