@@ -150,7 +150,9 @@ $(eval $(call layout_stage,read_until_filter,place_detail,$(TOP)/place_global.od
 
 flow-top: $(TOP)/place_detail.odb
 
-$(eval $(call repair_stage,read_until_filter,cts,$(TOP)/place_detail.odb))
+# The repair stages load the fast corner too, so the cluster's fast view is
+# an input of the first of them.
+$(eval $(call repair_stage,read_until_filter,cts,$(TOP)/place_detail.odb,$(CLUSTER)/pe_cluster_ff_n40C_1v95.lib))
 $(eval $(call repair_stage,read_until_filter,route_global,$(TOP)/cts.odb))
 $(eval $(call repair_stage,read_until_filter,route_detail,$(TOP)/route_global.odb))
 $(eval $(call repair_stage,read_until_filter,eco,$(TOP)/route_detail.odb))
