@@ -102,7 +102,7 @@ eco-check-bad-inputs: eco-source
 	$(MAKE) check-bad-inputs $(ECO_VIEWS)
 
 # Picture of the changes: the spares used circled over the given area, in um
-ECO_PICTURE_AREA ?= 200 380 420 580
+ECO_PICTURE_AREA ?= 120 330 360 530
 ECO_PICTURE_RESOLUTION ?= 0.25
 $(FLOW_BUILD)/read_until_filter_eco_changes.png: $(ECO)/final.gds flow/eco_picture.tcl
 	PICTURE_DEF=$(ECO)/final.def PICTURE_PNG=$(ECO)/changes_plain.png PICTURE_LEFS="$(PICTURE_LEFS_read_until_filter)" \

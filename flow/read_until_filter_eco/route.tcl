@@ -6,7 +6,7 @@ load_stage spares
 set block [ord::get_db_block]
 
 # The changed nets are guided and routed on met1 to met3 only, so that via3
-# and every layer above keep release 2.0's shapes.
+# and every layer above keep the routed top's shapes.
 set_routing_layers -signal met1-met3 -clock met1-met3
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35

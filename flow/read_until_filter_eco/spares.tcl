@@ -1,7 +1,7 @@
 # Metal-only ECO, step 1: the patch's gates on free spare cells of the
 # released routed top. No cell is added, moved, resized or removed: each gate
-# of ECO_SPARES takes the nearest free spare of its type, whose inputs leave
-# the group's tie net for the gate's nets.
+# of ECO_SPARES takes the nearest free spare of its type, in the group that it
+# names if any, whose inputs leave the group's tie net for the gate's nets.
 source flow/common.tcl
 set ::clock_tree_built 1
 read_db $::env(START_DATABASE)
@@ -87,11 +87,14 @@ proc is_free {inst} {
     return 1
 }
 
-proc nearest_spare {type point} {
+# A gate may name a spare group, for instance where the nearest group's pins
+# are shut in by held wires.
+proc nearest_spare {type point group} {
     set best ""
     set best_distance 0
     foreach inst [$::block getInsts] {
         if {![string match spare_* [$inst getName]] || [string match *_tie [$inst getName]]} continue
+        if {$group ne "" && ![string match "spare_${group}_*" [$inst getName]]} continue
         if {![string match "sky130_fd_sc_hd__${type}_*" [[$inst getMaster] getName]]} continue
         if {![is_free $inst]} continue
         set spacing [distance [center $inst] $point]
@@ -100,7 +103,7 @@ proc nearest_spare {type point} {
             set best_distance $spacing
         }
     }
-    if {$best eq ""} { error "eco: no free spare of type $type" }
+    if {$best eq ""} { error "eco: no free spare of type $type[expr {$group eq "" ? "" : " in group $group"}]" }
     return $best
 }
 
@@ -158,8 +161,8 @@ foreach line [split [read $source] "\n"] {
     set line [string trim $line]
     if {$line eq "" || [string index $line 0] eq "#"} continue
     switch [lindex $line 0] {
-        gate { lappend gates [lrange $line 1 3] }
-        flop { lappend gates [list [lindex $line 1] [lindex $line 2] [lindex $line 3] flop] }
+        gate { lappend gates [list {*}[lrange $line 1 3] gate [lindex $line 4]] }
+        flop { lappend gates [list {*}[lrange $line 1 3] flop [lindex $line 4]] }
         move { lappend moves [lindex $line 1] [lindex $line 2] }
         domain { set domain [lrange $line 1 end] }
         default { error "eco: line not understood: $line" }
@@ -172,14 +175,14 @@ close $source
 # since its new nets are in the database, so a gate reached only through new
 # nets lands beside its neighbours.
 foreach gate $gates {
-    lassign $gate name type pins
+    lassign $gate name type pins kind group
     set gate_moves {}
     foreach {pin_path net_name} $moves {
         if {$net_name in $pins} { lappend gate_moves $pin_path $net_name }
     }
     set point [anchor $pins $gate_moves]
     if {$point eq ""} { error "eco: gate $name has no net that places it" }
-    set spare [nearest_spare $type $point]
+    set spare [nearest_spare $type $point $group]
     lappend ::used [$spare getName]
     $spare setDoNotTouch 0
     set tie [tie_net $spare]
@@ -195,7 +198,10 @@ foreach gate $gates {
     lappend ::report [format "%-14s %-28s %-10s at %8.2f %8.2f um, %6.1f um from its nets" $name \
         [[$spare getMaster] getName] [$spare getName] [expr {[lindex [center $spare] 0] / 1000.0}] \
         [expr {[lindex [center $spare] 1] / 1000.0}] [expr {[distance [center $spare] $point] / 1000.0}]]
-    if {[lindex $gate 3] eq "flop"} { set flop $spare }
+    if {$kind eq "flop"} {
+        set flop $spare
+        set flop_name $name
+    }
 }
 foreach {pin_path net_name} $moves {
     connect [find_inst [file dirname $pin_path]] [file tail $pin_path] $net_name
@@ -233,7 +239,7 @@ proc nearest_net {registers pin flop} {
 foreach pin {CLK RESET_B SCE} {
     set net [nearest_net $registers $pin $flop]
     connect $flop $pin [$net getName]
-    lappend ::report [format "%-14s %-8s on %s" flat_seen $pin [$net getName]]
+    lappend ::report [format "%-14s %-8s on %s" $flop_name $pin [$net getName]]
 }
 
 # Place in a scan chain
@@ -259,14 +265,19 @@ if {$best eq ""} { error "eco: no chain link between the domain's registers can 
 lassign $best previous next link
 connect $flop SCD [$link getName]
 connect $next SCD [[[$flop findITerm Q] getNet] getName]
-lappend ::report [format "%-14s SCD      after %s, before %s (detour %.1f um)" flat_seen \
+lappend ::report [format "%-14s SCD      after %s, before %s (detour %.1f um)" $flop_name \
     [$previous getName] [$next getName] [expr {$best_detour / 1000.0}]]
 
 # Spares keep their dont_touch, used or not
 foreach name $::used { [$block findInst $name] setDoNotTouch 1 }
 
 # Nets whose pins changed, for the routing step
+# A net already wired on met4 or met5 would lose those shapes when it is
+# routed again, so the mapping must choose another.
 set names [lsort -unique $::changed]
+foreach name $names {
+    if {[on_held_layers [find_net $name]]} { error "eco: net $name has wire on met4 or met5" }
+}
 set out [open $build/spares.nets w]
 puts $out [join $names "\n"]
 close $out
