@@ -185,7 +185,8 @@ ci-flow: check-floorplan equivalence-cluster early-cluster early-top
 # Whole sign-off: both levels rebuilt from the committed files to GDS, sign-off
 # of the cluster and then the top (whose level check reads the cluster's
 # run), each at its peak workload and, in a configuration of its own, at the
-# operating point, the two runs side by side; then the project's own checks
+# operating point, the two runs side by side; then the rebuilt layouts against
+# release 3.0's digests, the project's own checks
 # on the routed views, the comparison of the top's LEF with release 2.1's,
 # the metal-only ECO procedure on the routed top, the hand-off and its SDC
 # check, and every own check on its bad input. A failing step does not stop
@@ -206,6 +207,7 @@ signoff-top: signoff-cluster route-top
 	wait
 
 signoff: signoff-top
+	$(MAKE) check-release; echo $$? > $(VERDICTS)/release-digests
 	$(MAKE) -k checks; echo $$? > $(VERDICTS)/checks
 	$(MAKE) check-top-lef; echo $$? > $(VERDICTS)/top-lef
 	$(MAKE) eco-route equivalence-eco; echo $$? > $(VERDICTS)/eco

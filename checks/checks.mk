@@ -322,6 +322,7 @@ REFUSAL_check-sram-pins-bad := addr0 bit 8 from
 REFUSAL_check-handoff-sdc-bad := figures differ
 REFUSAL_check-cluster-power-bad := differs from run pe_cluster_100mhz by
 REFUSAL_check-top-lef-bad := pin result_valid: moved
+REFUSAL_check-release-bad := computed checksum did NOT match
 REFUSAL_equivalence-eco-bad := NOT-EQUIVALENT
 
 # $(call refused,TARGET)
@@ -348,4 +349,5 @@ check-bad-inputs:
 	$(call refused,check-handoff-sdc-bad)
 	$(call refused,check-cluster-power-bad)
 	$(call refused,check-top-lef-bad)
+	$(call refused,check-release-bad)
 	$(call refused,equivalence-eco-bad)

@@ -257,3 +257,19 @@ MASK_DIFF ?= build/mask_diff/read_until_filter.rst
 mask-diff:
 	@mkdir -p $(dir $(MASK_DIFF))
 	$(PYTHON_EXE) flow/mask_diff.py --before $(BEFORE) --after $(AFTER) --top read_until_filter --output $(MASK_DIFF)
+
+# Release 3.0's routed databases, netlists, DEFs and GDS, rebuilt from the
+# committed files, against the digests of its release record
+RELEASE_DIGESTS := runs/release-3.0.md5
+.PHONY: check-release check-release-bad
+
+check-release: $(CLUSTER)/final.gds $(TOP)/final.gds
+	md5sum -c $(RELEASE_DIGESTS)
+
+# The same check on the top's DEF with one byte changed, which it must refuse
+check-release-bad: $(TOP)/final.gds
+	@mkdir -p build/checks/release_bad
+	sed '0,/^DESIGN /s//DESIGN  /' $(TOP)/final.def > build/checks/release_bad/final.def
+	sed 's#$(TOP)/final.def#build/checks/release_bad/final.def#' $(RELEASE_DIGESTS) > build/checks/release_bad/digests.md5
+	md5sum -c build/checks/release_bad/digests.md5
+
