@@ -69,7 +69,7 @@ equivalence-eco: $(ECO_EQUIVALENCE)/job.yaml $(ECO_EQUIVALENCE)/inputs/netlist.v
 		|| { tail -5 eqcheck.log; exit 1; }
 	grep -h "Verdict" $(ECO_EQUIVALENCE)/eqcheck.log
 
-# Release 2.0's netlist against the patched RTL, which must fail
+# The routed top's own netlist against the patched RTL, which must fail
 .PHONY: equivalence-eco-bad
 ECO_EQUIVALENCE_BAD := $(EQUIVALENCE)/read_until_filter_eco_bad
 
