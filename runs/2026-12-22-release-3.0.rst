@@ -235,4 +235,38 @@ cluster).
 Checks
 ======
 
-CHECKS_SECTION
+``make -k checks``, ``make check-top-lef`` and ``make handoff
+check-handoff-sdc`` on the recorded runs' views passed
+(``runs/excerpts/checks.txt``):
+
+.. code-block:: text
+
+   SCAN PASS (cluster, 4 chains; top, 8 chains through the clusters)
+   RESET X PASS: outputs known for 600 cycles after reset (both levels)
+   flat timing func_ss_100C_1v60_setup: pass, WNS 0.703 ns, worst across a boundary 1.193 ns
+   flat timing func_ff_n40C_1v95_hold: pass, WNS 0.066 ns, worst across a boundary 0.430 ns
+   flat timing shift_ss_100C_1v60_setup: pass, WNS 2.656 ns
+   flat timing shift_ff_n40C_1v95_hold: pass, WNS 0.066 ns
+   macro interface ss_100C_1v60: pass (worst setup +2.427 ns, eject_channel[4])
+   macro interface ff_n40C_1v95: pass (worst hold +0.102 ns, eject_channel[7])
+   clock tree: pass in all nine views and corners
+   sram_pin_resets: 1 SRAMs, 50 pins traced to flops; 3 SRAMs, 122 pins
+   cluster power: pass (2 configurations, within 0.0005 mW of the runs)
+   lef pins: pass, outline and 306 pins as in tests/cases/release_2.1/read_until_filter_pins.txt
+   handoff sdc: pass, 446 figures a cluster file and 604 a top file within 1 ps, 12 files
+
+The flat timing on the hand-off parasitics gives the same figures, since the
+hand-off SPEFs differ from the sign-off command's only in their date line.
+``make check-bad-inputs`` then had every check refuse its bad input, the
+comparison of the top's pins with release 2.1's among them (``pin
+result_valid: moved``, on a copy of the LEF with that pin 1 um east), and
+``make check-release-bad`` refused a DEF with one byte changed.
+
+The digests of release 3.0's routed levels are in ``runs/release-3.0.md5``,
+which ``make check-release`` holds a rebuild to.
+
+CI (``.ci/run`` with an empty ``HOME`` on a clean clone of commit f7bcdf3)
+passed in 8 min 16 s: the cluster's bench, coverage and mutants, the top's
+bench with its two open runs, the top's coverage and mutants over its ten
+passing runs, the cluster through placement with its floorplan check and
+equivalence, and ``signoff run --early`` at both levels.
