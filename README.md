@@ -40,7 +40,7 @@ readout macro's stated figures, so those figures are estimates. Release
 
 | target | specification | pe_cluster | read_until_filter |
 |---|---|---|---|
-| sign-off, peak and operating-point configurations | SIGNOFF PASS | PASS, PASS (29 checks each) | OPEN, OPEN: two runs of the locked bench fail at 10 ns, see Status |
+| sign-off under `--release`, peak and operating-point configurations | SIGNOFF PASS | PASS, PASS (30 checks each) | FAIL, FAIL on bench, coverage, mutants and gate-level runs only (28 and 27 checks pass): two runs of the locked bench fail at 10 ns, see Status; the recorded runs give OPEN |
 | core clock, setup at ss_100C_1v60, 5% OCV, 0.36 ns | 10.0 ns | +0.578 ns | +0.845 ns |
 | hold at ff_n40C_1v95, 0.05 ns | >= 0 | +0.119 ns | +0.066 ns |
 | scan shift at 25 MHz, setup / hold | >= 0 | +5.438 / +0.119 ns | +2.656 / +0.066 ns |
