@@ -1,4 +1,4 @@
-Test change of the metal-only ECO procedure: STATUS.eject_seen (bit 4, W1C) and ID version 0x04
+Test change of the metal-only ECO procedure: STATUS.eject_seen (bit 5, W1C) and ID version 0x04
 --- a/rtl/control.v
 +++ b/rtl/control.v
 @@ -37,6 +37,7 @@
@@ -32,7 +32,7 @@ Test change of the metal-only ECO procedure: STATUS.eject_seen (bit 4, W1C) and 
 +            // an eject wins over a clear in the same cycle
 +            if (eject_result) begin
 +                eject_seen <= 1'b1;
-+            end else if (write_status && access_write_data[4]) begin
++            end else if (write_status && access_write_data[5]) begin
 +                eject_seen <= 1'b0;
 +            end
          end
@@ -46,7 +46,7 @@ Test change of the metal-only ECO procedure: STATUS.eject_seen (bit 4, W1C) and 
 +            ADDRESS_ID: register_value = {16'h5255, 8'h04, PE_COUNT_FIELD};
              ADDRESS_CONTROL: register_value = {28'd0, eject_flat, eject_on_match, eject_enable, run};
 -            ADDRESS_STATUS: register_value = {16'd0, slot_busy, 4'd0, flat_seen, ref_error, core_reset_flag, engine_idle};
-+            ADDRESS_STATUS: register_value = {16'd0, slot_busy, 3'd0, eject_seen, flat_seen, ref_error, core_reset_flag, engine_idle};
++            ADDRESS_STATUS: register_value = {16'd0, slot_busy, 2'd0, eject_seen, 1'b0, flat_seen, ref_error, core_reset_flag, engine_idle};
              ADDRESS_REF_LENGTH: register_value = {18'd0, ref_length};
              ADDRESS_THRESHOLD: register_value = {16'd0, threshold};
              ADDRESS_MIN_MAD: register_value = {20'd0, min_mad};
@@ -85,7 +85,7 @@ Test change of the metal-only ECO procedure: STATUS.eject_seen (bit 4, W1C) and 
  CONTROL_EJECT_ON_MATCH = 0x4
  CONTROL_EJECT_FLAT = 0x8
  STATUS_FLAT_SEEN = 0x8
-+STATUS_EJECT_SEEN = 0x10
++STATUS_EJECT_SEEN = 0x20
  
  
  def identity(pe_count):
@@ -96,7 +96,7 @@ Test change of the metal-only ECO procedure: STATUS.eject_seen (bit 4, W1C) and 
 +
 +def eject_seen(seen, eject_sent, status_write):
 +    """STATUS.eject_seen after one cycle: an eject command sent to the readout
-+    macro sets it, a write of STATUS with bit 4 set clears it, and a set wins."""
++    macro sets it, a write of STATUS with bit 5 set clears it, and a set wins."""
 +    if eject_sent:
 +        return True
 +    if status_write is not None and status_write & STATUS_EJECT_SEEN:
@@ -124,13 +124,13 @@ Test change of the metal-only ECO procedure: STATUS.eject_seen (bit 4, W1C) and 
          if seen != expected:
              failures.append("flat_seen after %r is %r, expected %r" % ((flat_result, status_write), seen, expected))
 +
-+    # eject_seen: set, kept, cleared only by bit 4, and a set wins over a clear
-+    steps = [(False, None, False), (True, None, True), (False, 0xE, True), (False, None, True),
-+             (True, 0x10, True), (False, 0x10, False), (False, None, False)]
++    # eject_seen: set, kept, cleared only by bit 5, and a set wins over a clear
++    steps = [(False, None, False), (True, None, True), (False, 0x1E, True), (False, None, True),
++             (True, 0x20, True), (False, 0x20, False), (False, None, False)]
 +    seen = False
 +    for eject_sent, status_write, expected in steps:
 +        seen = model.eject_seen(seen, eject_sent, status_write)
-+        if bad and status_write == 0x10 and eject_sent:
++        if bad and status_write == 0x20 and eject_sent:
 +            seen = False
 +        if seen != expected:
 +            failures.append("eject_seen after %r is %r, expected %r" % ((eject_sent, status_write), seen, expected))
@@ -139,7 +139,7 @@ Test change of the metal-only ECO procedure: STATUS.eject_seen (bit 4, W1C) and 
  
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -281,8 +281,8 @@
+@@ -282,8 +282,8 @@
     * - 0x0000
       - ``ID``
       - RO
@@ -150,17 +150,17 @@ Test change of the metal-only ECO procedure: STATUS.eject_seen (bit 4, W1C) and 
     * - 0x0001
       - ``CONTROL``
       - RW
-@@ -294,7 +294,8 @@
+@@ -295,7 +295,8 @@
       - RO, W1C
       - 0x0000_0003
       - [0] ``idle`` (RO), [1] ``core_reset`` (W1C), [2] ``ref_error``
 -       (W1C), [3] ``flat_seen`` (W1C), [15:8] ``slot_busy`` (RO)
-+       (W1C), [3] ``flat_seen`` (W1C), [4] ``eject_seen`` (W1C),
++       (W1C), [3] ``flat_seen`` (W1C), [5] ``eject_seen`` (W1C),
 +       [15:8] ``slot_busy`` (RO)
     * - 0x0003
       - ``REF_LENGTH``
       - RW
-@@ -342,11 +343,14 @@
+@@ -343,11 +344,14 @@
  non-matching (0) reads are ejected. A flat chunk (MAD < ``MIN_MAD``) is taken
  as a blocked or empty pore and follows ``eject_flat`` instead: with
  ``eject_flat`` = 1 it is ejected, whatever its cost, and with 0 it never is.
@@ -171,13 +171,13 @@ Test change of the metal-only ECO procedure: STATUS.eject_seen (bit 4, W1C) and 
 +block behaves exactly as revision 0x01. Revision 0x03 (release 2.1) added
  ``STATUS.flat_seen``, and with bit 3 of ``STATUS`` neither read nor written
  it behaves exactly as revision 0x02, whose ``STATUS`` bit 3 reads 0.
-+Revision 0x04 added ``STATUS.eject_seen``, and with bit 4 of ``STATUS``
++Revision 0x04 added ``STATUS.eject_seen``, and with bit 5 of ``STATUS``
 +neither read nor written it behaves exactly as revision 0x03, whose
-+``STATUS`` bit 4 reads 0.
++``STATUS`` bit 5 reads 0.
  
  ``STATUS.idle`` is 1 when ``run`` is 0 and the engine has stopped, that is
  when the result of its last chunk has been written and any start-up wait has
-@@ -354,9 +358,11 @@
+@@ -355,9 +359,11 @@
  ``core_reset`` is set by every core reset and ``ref_error`` by every refused
  write. ``flat_seen`` is set in the cycle in which a result word with flat = 1
  enters the result queue, so firmware can poll it to learn that a pore has
@@ -192,7 +192,7 @@ Test change of the metal-only ECO procedure: STATUS.eject_seen (bit 4, W1C) and 
  
  A write to ``REF_LENGTH`` is refused (acknowledged without effect, with
  ``ref_error`` set) when the 32-bit value written is 0, greater than 8,192 or
-@@ -723,6 +729,8 @@
+@@ -724,6 +730,8 @@
         result queue
       - ``flat_seen`` stays set, so no flat chunk goes unseen. The host reads
         1 on its next read of ``STATUS``.
