@@ -84,7 +84,11 @@ so its figure errs high.
   in the placement region of the decision, result queue, control unit and
   register port (`doc/spare_cells_read_until_filter.rst`).
 * The metal-only ECO procedure runs on release 3.0's routed top with a test
-  change of its own (`tests/cases/eco/`).
+  change of its own (`tests/cases/eco/`: `STATUS` bit 5 and `ID` version
+  0x04 on 13 spares, 28 nets routed again on met1 to met3, the ECO netlist
+  proven equal to the patched RTL, only mcon to met3 changed;
+  `runs/2026-12-22-eco-procedure-3.0.rst`). A net with wire on met4 or met5
+  now stops the spares step, and a gate may name its spare group.
 * New checks: the top's outline and pins against release 2.1's
   (`flow/lef_pins.py`), path classes of a stage (`flow/path_classes.tcl`).
 
