@@ -123,6 +123,8 @@ $(ECO)/wires.rpt: $(ECO)/final.odb flow/eco_wire_report.py
 eco-report: $(ECO)/wires.rpt $(FLOW_BUILD)/read_until_filter_eco_changes.png
 
 # Spare-cell map of the ECO'd top, with the spares used and those still free
+# A released ECO writes it into doc/; the test change keeps it in build/.
+ECO_SPARE_MAP ?= $(ECO)/spare_cells.rst
 eco-spare-map: $(ECO)/final.odb flow/spare_map.py
 	python3 flow/spare_map.py --def $(ECO)/final.def --lef $(word 2,$(PLATFORM_LEFS)) --level read_until_filter \
-		--out doc/spare_cells_read_until_filter_eco.rst
+		--out $(ECO_SPARE_MAP)
