@@ -1541,12 +1541,13 @@ The cluster's inside share stays at 3.5 ns, since each chain input is one
 port buffer and a register beside its pin and each output comes from the
 last PE's register, and the hop at the top takes what is left: 10.0 - 2 x
 3.5 - 0.36 = 2.64 ns. A hop crosses one 40 um channel between facing pin
-rows, about 100 um of wire and one buffer, so 2.64 ns leaves most of it for
+rows, or runs down the east margin from ``u_cluster1`` to ``u_cluster2``,
+100 to 520 um of wire and a buffer or two, so 2.64 ns leaves most of it for
 the skew between the two clusters' trees, which flat timing over both levels
 checks. Paths from a top register (tile control into ``u_cluster0``, the
-spill registers from ``u_cluster3``, the reset and the reference writes) see
-the whole outside share of 6.14 ns, since their registers sit at the mouth of
-the central channel.
+spill registers from ``u_cluster3`` and the reference writes) see the whole
+outside share of 6.14 ns, since their registers sit at the mouth of the
+central channel.
 
 The cluster's ``rst_n`` is no chain hop. It comes from the top's reset
 synchronizer at the mouth of the central channel, about 1.7 mm of wire from

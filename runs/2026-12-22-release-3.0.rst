@@ -270,3 +270,16 @@ passed in 8 min 16 s: the cluster's bench, coverage and mutants, the top's
 bench with its two open runs, the top's coverage and mutants over its ten
 passing runs, the cluster through placement with its floorplan check and
 equivalence, and ``signoff run --early`` at both levels.
+
+Rebuild from a clean clone
+==========================
+
+``make signoff SIGNOFF_JOBS=5`` on a clean clone of commit 60b73a0 with an
+empty build folder (the clone has no locked files beside it, so its lock
+checks are not applicable) took 37 min 12 s. Both levels rebuilt to the
+digests of ``runs/release-3.0.md5`` (all eight OK), the cluster's runs gave
+SIGNOFF PASS and the top's SIGNOFF OPEN with the figures of the recorded
+runs, and the own checks, the LEF comparison, the hand-off with its SDC check
+and every own check on its bad input passed (13 refusals, among them
+``check-release-bad``). Only the ECO step failed, because its gate list for
+this routed top was not yet committed at that commit. RUN2
