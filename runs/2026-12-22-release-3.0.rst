@@ -282,4 +282,13 @@ SIGNOFF PASS and the top's SIGNOFF OPEN with the figures of the recorded
 runs, and the own checks, the LEF comparison, the hand-off with its SDC check
 and every own check on its bad input passed (13 refusals, among them
 ``check-release-bad``). Only the ECO step failed, because its gate list for
-this routed top was not yet committed at that commit. RUN2
+this routed top was not yet committed at that commit.
+
+The same command in the same clone, pulled to commit 73825b9 (the build
+folder kept, so only what changed was redone), passed every step in 29 min
+49 s: the four sign-off runs with the same verdicts and figures, the
+digests, the own checks, the LEF comparison, the ECO procedure with its
+test change (``make eco-route equivalence-eco``: EQUIVALENT, and the ECO'd
+top's DEF, netlist and GDS equal to the earlier ECO run's, md5 907cc938,
+2e1f349e and afdcc9fe), the hand-off with its SDC check, and all 13 bad
+inputs refused.

@@ -119,9 +119,11 @@ reset, flat timing over both levels in both modes, the macro interface at ss
 and ff, clock arrival at the flops, no reset at the SRAM pins, the cluster
 power in the top's configurations, the top's outline and pins against
 release 2.1's, the hand-off SDC against the constraints, the metal-only ECO
-procedure on the routed top, and every check on its bad input. Release 2.1
-was rebuilt at 410a3df and met all twelve of its digests. The open items
-stand in `tb/pending`.
+procedure on the routed top, and every check on its bad input. `make
+signoff` on a clean clone passed every step at commit 73825b9 (the top's
+runs OPEN as above), and a rebuild from an empty build folder met all eight
+of release 3.0's digests. Release 2.1 was rebuilt at 410a3df and met all
+twelve of its digests. The open items stand in `tb/pending`.
 
 Open, with reasons:
 
