@@ -265,8 +265,8 @@ result_valid: moved``, on a copy of the LEF with that pin 1 um east), and
 The digests of release 3.0's routed levels are in ``runs/release-3.0.md5``,
 which ``make check-release`` holds a rebuild to.
 
-CI (``.ci/run`` with an empty ``HOME`` on a clean clone of commit f7bcdf3)
-passed in 8 min 16 s: the cluster's bench, coverage and mutants, the top's
+CI (``.ci/run`` with an empty ``HOME`` on a clean clone) passed at commit
+f7bcdf3 in 8 min 16 s and at commit 4f6a58c in 8 min 56 s: the cluster's bench, coverage and mutants, the top's
 bench with its two open runs, the top's coverage and mutants over its ten
 passing runs, the cluster through placement with its floorplan check and
 equivalence, and ``signoff run --early`` at both levels.

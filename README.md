@@ -122,8 +122,9 @@ release 2.1's, the hand-off SDC against the constraints, the metal-only ECO
 procedure on the routed top, and every check on its bad input. `make
 signoff` on a clean clone passed every step at commit 73825b9 (the top's
 runs OPEN as above), and a rebuild from an empty build folder met all eight
-of release 3.0's digests. Release 2.1 was rebuilt at 410a3df and met all
-twelve of its digests. The open items stand in `tb/pending`.
+of release 3.0's digests. CI on a clean clone of commit 4f6a58c passed in
+8 min 56 s. Release 2.1 was rebuilt at 410a3df and met all twelve of its
+digests. The open items stand in `tb/pending`.
 
 Open, with reasons:
 
