@@ -12,7 +12,7 @@ include checks/checks.mk
 CI := build/ci
 SIGNOFF_JOBS := 7
 
-.PHONY: all ci ci-bench-cluster ci-bench-top ci-bench-top-passing ci-flow final handoff handoff-files pictures model-check cases macro-check bench-cluster bench-top bench-top-passing early-cluster early-top signoff signoff-cluster signoff-top worst-paths flat-excerpt
+.PHONY: all ci ci-bench-cluster ci-bench-top ci-flow final handoff handoff-files pictures model-check cases macro-check bench-cluster bench-top bench-top-12ns bench-top-probes early-cluster early-top signoff signoff-cluster signoff-top worst-paths flat-excerpt
 
 all: final
 
@@ -146,15 +146,31 @@ bench-cluster:
 bench-top:
 	signoff run signoff/read_until_filter_100mhz.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/read_until_filter
 
-# Coverage and mutants of the top over the runs that pass at 10 ns
-FAILING_RUNS := "+test=cfg_reset" "+test=ref_write_busy"
-build/bench/read_until_filter_passing_runs.json: design.json flow/bench_design.py
-	@mkdir -p $(@D)
-	python3 flow/bench_design.py design.json $@ $(addprefix --drop ,$(FAILING_RUNS))
+# The top bench at other periods, in bench-only runs of the sign-off command:
+# 12.12 ns, at which its time budgets equal their cycle counts, with coverage
+# and mutants; 8.0 ns and the 60 ns configuration clock as probes.
+BENCH_DESIGNS := build/bench
+BENCH_VARIANTS := 12ns 8ns 12ns_cfg60 10ns_cfg60 8ns_cfg60
+BENCH_ARGUMENTS_12ns := --period 12.12
+BENCH_ARGUMENTS_8ns := --period 8.0
+BENCH_ARGUMENTS_12ns_cfg60 := --period 12.12 --plusarg +cfg_period_ns=60
+BENCH_ARGUMENTS_10ns_cfg60 := --plusarg +cfg_period_ns=60
+BENCH_ARGUMENTS_8ns_cfg60 := --period 8.0 --plusarg +cfg_period_ns=60
 
-bench-top-passing: build/bench/read_until_filter_passing_runs.json
-	signoff run signoff/read_until_filter_100mhz_passing_runs.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-		--out $(CI)/read_until_filter_passing_runs
+$(BENCH_DESIGNS)/read_until_filter_%.json: design.json flow/bench_design.py
+	@mkdir -p $(@D)
+	python3 flow/bench_design.py design.json $@ $(BENCH_ARGUMENTS_$*)
+
+bench-top-12ns: $(BENCH_DESIGNS)/read_until_filter_12ns.json
+	signoff run signoff/read_until_filter_bench.toml -D design=$< --only design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+		--out build/bench_runs/12ns
+
+bench-top-probes: $(addprefix $(BENCH_DESIGNS)/read_until_filter_,$(addsuffix .json,$(filter-out 12ns,$(BENCH_VARIANTS))))
+	@for variant in $(filter-out 12ns,$(BENCH_VARIANTS)); do \
+		signoff run signoff/read_until_filter_bench.toml -D design=$(BENCH_DESIGNS)/read_until_filter_$$variant.json \
+			--only design,bench -j $(SIGNOFF_JOBS) --out build/bench_runs/$$variant > build/bench_runs/$$variant.log 2>&1; \
+		echo "$$variant: $$(tail -1 build/bench_runs/$$variant.log)"; \
+	done
 
 # Constraints and taps before routing
 # The placed DEF comes with the detailed placement's database.
@@ -165,20 +181,15 @@ early-top: $(TOP)/synth.v cluster-views
 	signoff run signoff/read_until_filter_100mhz.toml --early $< --out $(CI)/early_read_until_filter
 
 # CI runs the benches of both levels and the flow's checks side by side. The
-# top's mutants run in the configuration of the passing runs, on most of the
-# cores, since they take longest; in the top's own configuration they stop at
-# the two failing runs.
+# top's mutants take longest, so its bench has most of the cores.
 ci: model-check macro-check
-	$(MAKE) -j4 ci-bench-cluster ci-bench-top ci-bench-top-passing ci-flow
+	$(MAKE) -j3 ci-bench-cluster ci-bench-top ci-flow
 
 ci-bench-cluster:
 	$(MAKE) bench-cluster SIGNOFF_JOBS=4
 
 ci-bench-top:
-	$(MAKE) bench-top SIGNOFF_JOBS=2
-
-ci-bench-top-passing:
-	$(MAKE) bench-top-passing SIGNOFF_JOBS=6
+	$(MAKE) bench-top SIGNOFF_JOBS=8
 
 ci-flow: check-floorplan equivalence-cluster early-cluster early-top
 

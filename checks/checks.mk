@@ -14,7 +14,7 @@ CHECK_TIMEOUT := 1800
 	check-cluster-power check-cluster-power-bad
 
 checks: check-scan check-reset-x check-flat-timing check-macro-interface check-clock-tree check-sram-pins \
-	check-cluster-power
+	check-cluster-power check-bench-faults
 
 # Views under check
 # CHECK_VIEWS=placed takes the placed netlists and databases, with parasitics
@@ -237,8 +237,8 @@ check-sram-pins-bad:
 # Cluster power typed in the top's configurations, against the cluster's runs
 # Every top configuration is checked, with what it includes, but the shared
 # set-up and the limits, which are no runs of their own, and the bench-only
-# configuration of the passing runs.
-TOP_CONFIGURATIONS = $(filter-out %_common.toml %.limits.toml %_passing_runs.toml,$(wildcard signoff/read_until_filter*.toml))
+# configuration.
+TOP_CONFIGURATIONS = $(filter-out %_common.toml %.limits.toml %_bench.toml,$(wildcard signoff/read_until_filter*.toml))
 cluster_power = python3 checks/cluster_power.py --top read_until_filter --block pe_cluster \
 	--runs $(1) $(TOP_CONFIGURATIONS)
 
@@ -310,6 +310,17 @@ check-handoff-sdc-bad:
 	$(call handoff_compare,pe_cluster,func,ss_100C_1v60,$(HANDOFF_SDC_BAD),$(CHECKS)/handoff_sdc_bad)
 	@if [ -e $(CHECKS)/handoff_sdc_bad/failures ]; then cat $(CHECKS)/handoff_sdc_bad/failures; exit 1; fi
 
+# Deliberate test bugs of the top testbench (tests/cases/faults), each of
+# which must end its runs with its own error: every watchdog at 12.12 and
+# 10 ns, a design that stalls, and the bench's own phase and span checks
+.PHONY: check-bench-faults check-bench-faults-bad
+check-bench-faults:
+	python3 checks/bench_faults.py $(CHECKS)/bench_faults --jobs 2
+
+# The watchdog set at 10 ns without its stall, which must miss every watchdog
+check-bench-faults-bad:
+	python3 checks/bench_faults.py $(CHECKS)/bench_faults_bad --bad --jobs 4
+
 # Each check once on a bad input, which it must refuse with its own message
 REFUSAL_check-scan-bad := SCAN FAIL
 REFUSAL_check-scan-unstitched-bad := scan flops on no chain
@@ -324,6 +335,7 @@ REFUSAL_check-cluster-power-bad := differs from run pe_cluster_100mhz by
 REFUSAL_check-top-lef-bad := pin result_valid: moved
 REFUSAL_check-release-bad := computed checksum did NOT match
 REFUSAL_equivalence-eco-bad := NOT-EQUIVALENT
+REFUSAL_check-bench-faults-bad := does not fail with
 
 # $(call refused,TARGET)
 define refused
@@ -351,3 +363,4 @@ check-bad-inputs:
 	$(call refused,check-top-lef-bad)
 	$(call refused,check-release-bad)
 	$(call refused,equivalence-eco-bad)
+	$(call refused,check-bench-faults-bad)

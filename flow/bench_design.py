@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Design description without the named bench runs, for coverage and mutants over the rest."""
+"""Design description for bench-only runs: another clk period, runs left out, plusargs added."""
 
 import argparse
 import json
@@ -7,15 +7,27 @@ import json
 parser = argparse.ArgumentParser()
 parser.add_argument("design")
 parser.add_argument("output")
-parser.add_argument("--drop", action="append", required=True, help="plusargs of a run to leave out")
+parser.add_argument("--period", type=float, help="clk period in ns")
+parser.add_argument("--drop", action="append", default=[], help="plusargs of a run to leave out")
+parser.add_argument("--keep", action="append", default=[], help="plusargs of a run to keep, leaving out the rest")
+parser.add_argument("--plusarg", action="append", default=[], help="added to every run")
 arguments = parser.parse_args()
 
 design = json.load(open(arguments.design))
 runs = design["bench"]["plusargs"]
-missing = [run for run in arguments.drop if run not in runs]
+missing = [run for run in arguments.drop + arguments.keep if run not in runs]
 if missing:
     raise SystemExit(f"bench_design: no run {missing} in {arguments.design}")
-design["bench"]["plusargs"] = [run for run in runs if run not in arguments.drop]
+runs = [run for run in runs if run not in arguments.drop and (not arguments.keep or run in arguments.keep)]
+design["bench"]["plusargs"] = [" ".join([run] + arguments.plusarg) for run in runs]
+
+if arguments.period is not None:
+    clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]
+    if len(clocks) != 1:
+        raise SystemExit(f"bench_design: no single clk in {arguments.design}")
+    clocks[0]["period_ns"] = arguments.period
+    clocks[0]["target_ns"] = arguments.period
+
 with open(arguments.output, "w") as out:
     json.dump(design, out, indent=2)
     out.write("\n")

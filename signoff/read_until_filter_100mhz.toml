@@ -64,3 +64,10 @@ fails = "bench:run/test=raw,flat_seen"
 [[fault]]
 patch = "tests/cases/faults/flat_seen_read_bit4.patch"
 fails = "bench:run/test=raw,flat_seen"
+
+# A design that stalls must end the test by its watchdog, which the bench
+# sets as a time budget. Its queue test then waits for a result
+# that never comes, with no other check failing first.
+[[fault]]
+patch = "tests/cases/faults/result_never_valid.patch"
+fails = "bench:run/test=queue"

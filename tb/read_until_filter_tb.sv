@@ -42,20 +42,33 @@ module read_until_filter_tb;
   logic clk = 1'b0;
   logic cfg_clk = 1'b0;
 
+  // The period is rounded to whole picoseconds a half cycle, as the simulator rounds each
+  // delay, so that the phases that tests work out match the edges.
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period)) begin
       clk_period = 12.12;
     end
+    clk_period = real'(longint'(clk_period * 500.0)) / 500.0;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
-  // The configuration clock starts at an odd phase, so its edges drift against clk.
+  // The configuration clock starts at an odd phase, so its edges drift against clk. Where
+  // the two periods are in a whole ratio they do not drift, and a test that needs a given
+  // phase sets cfg_rise_at to stretch one low phase of cfg_clk until that time.
+  realtime cfg_rise_at = 0.0;
+
   initial begin
     if (!$value$plusargs("cfg_period_ns=%f", cfg_period)) begin
       cfg_period = 50.0;
     end
     #(7.3);
-    forever #(cfg_period / 2.0) cfg_clk = ~cfg_clk;
+    forever begin
+      #(cfg_period / 2.0);
+      if (!cfg_clk && cfg_rise_at > $realtime) begin
+        #(cfg_rise_at - $realtime);
+      end
+      cfg_clk = ~cfg_clk;
+    end
   end
 
   // design under test
@@ -133,6 +146,19 @@ module read_until_filter_tb;
     $finish;
   endfunction
 
+  // Watchdogs bound a hang, and most of a test's time goes to register accesses on cfg_clk,
+  // whose period is fixed in ns. Each is therefore a time, given as its count of clk cycles
+  // at 12.12 ns and turned into cycles of the period that the run applies.
+  localparam real BUDGET_PERIOD = 12.12;
+
+  function automatic longint hang_budget(longint cycles);
+    real period;
+    if (!$value$plusargs("period_ns=%f", period)) begin
+      period = BUDGET_PERIOD;
+    end
+    return longint'(real'(cycles) * BUDGET_PERIOD / period);
+  endfunction
+
   always @(posedge clk) begin
     if (macro_cycle > watchdog_cycles) begin
       error($sformatf("watchdog: %s did not finish within %0d cycles", test_name, watchdog_cycles));
@@ -203,10 +229,27 @@ module read_until_filter_tb;
   end
 
   realtime clk_rise_time = 0.0;
+  longint clk_rise_cycle = 0;
 
   always @(posedge clk) begin
     clk_rise_time = $realtime;
+    clk_rise_cycle = macro_cycle;
   end
+
+  // Clk cycle in which the core performs the last access, the third rising clk edge after
+  // the cfg_clk edge that samples the request. A test that needs an access to land inside
+  // some span checks this cycle.
+  longint access_cycle = -1;
+
+  // Called at the sampling edge. A clk edge at this very time counts as before it.
+  function automatic longint access_edge_cycle();
+    longint cycle;
+    cycle = clk_rise_cycle;
+    if ($realtime - clk_rise_time > clk_period - 0.001) begin
+      cycle = cycle + 1;
+    end
+    return cycle + 3;
+  endfunction
 
   task automatic register_access(input bit write, input logic [15:0] address,
                                  input logic [31:0] data, output logic [31:0] value);
@@ -219,6 +262,9 @@ module read_until_filter_tb;
     waited = 0;
     do begin
       @(posedge cfg_clk);
+      if (waited == 0) begin
+        access_cycle = access_edge_cycle();
+      end
       waited = waited + 1;
     end while (cfg_ack !== 1'b1 && waited < access_limit);
     value = cfg_rdata;
@@ -1135,13 +1181,20 @@ module read_until_filter_tb;
     end
   endtask
 
+  // Just inside the chunk's running window, for a series of accesses that must all land in it
+  task automatic wait_started(longint fill);
+    while (macro_cycle < fill + start_delay + 16) begin
+      @(posedge clk);
+    end
+  endtask
+
   function automatic longint newest_fill();
     return chunk_fill_cycle[chunks_in_flight[chunks_in_flight.size() - 1]];
   endfunction
 
   task automatic test_workload();
     int tiles;
-    watchdog_cycles = 300000;
+    watchdog_cycles = hang_budget(300000);
     power_on();
     expect_reset_values("after power-on");
     run_case("workload", 1'b1);
@@ -1163,7 +1216,7 @@ module read_until_filter_tb;
   endtask
 
   task automatic test_case();
-    watchdog_cycles = 220000;
+    watchdog_cycles = hang_budget(220000);
     ready_mode = 1;
     power_on();
     run_case(case_name, 1'b0);
@@ -1199,7 +1252,7 @@ module read_until_filter_tb;
   task automatic test_core_reset();
     int first;
     logic [31:0] value;
-    watchdog_cycles = 120000;
+    watchdog_cycles = hang_budget(120000);
     power_on();
     register_write(ADDRESS_STATUS, STATUS_CORE_RESET);
     expect_status(STATUS_IDLE, 32'hFFFF_FFFF, "after clearing core_reset");
@@ -1291,7 +1344,7 @@ module read_until_filter_tb;
 
   task automatic test_cfg_reset();
     int earlier;
-    watchdog_cycles = 100000;
+    watchdog_cycles = hang_budget(100000);
     power_on();
     register_write(ADDRESS_STATUS, STATUS_CORE_RESET);
     make_reference(DIRECTED_LENGTH);
@@ -1404,13 +1457,58 @@ module read_until_filter_tb;
     repeat (2) @(posedge cfg_clk);
   endtask
 
-  task automatic check_acknowledge_edge(bit write, logic [15:0] address, logic [31:0] data, int settle,
+  // Waits for a falling cfg_clk edge after which the next rising edge, which samples a
+  // request raised now, falls in quarter bin of a clk cycle. Once the phases come round
+  // without reaching the bin, as they do at once in a whole ratio of the two periods, the
+  // next low phase is stretched to put that edge in the middle of the bin.
+  task automatic wait_sampling_bin(int bin);
+    real offset;
+    real first_offset;
+    real stretch;
+    int tries;
+    tries = 0;
+    first_offset = -1.0;
+    do begin
+      @(negedge cfg_clk);
+      offset = $realtime + cfg_period / 2.0 - clk_rise_time;
+      offset = offset - clk_period * $floor(offset / clk_period);
+      if (tries == 0) begin
+        first_offset = offset;
+      end
+      tries = tries + 1;
+    end while (int'($floor(4.0 * offset / clk_period)) != bin && tries < 64
+               && (tries == 1 || (offset - first_offset) * (offset - first_offset) > 1.0e-6));
+    if (int'($floor(4.0 * offset / clk_period)) != bin) begin
+      stretch = (real'(bin) + 0.5) * clk_period / 4.0 - offset;
+      if (stretch < 0.0) begin
+        stretch = stretch + clk_period;
+      end
+      cfg_rise_at = $realtime + cfg_period / 2.0 + stretch;
+    end
+  endtask
+
+  // Called at the sampling edge
+  function automatic void check_sampling_bin(int bin, input string what);
+    real offset;
+    offset = $realtime - clk_rise_time;
+    offset = offset - clk_period * $floor(offset / clk_period);
+    if (int'($floor(4.0 * offset / clk_period)) != bin) begin
+      error($sformatf("%s: request sampled %0.3f ns after a clk edge, outside quarter bin %0d", what, offset, bin));
+    end
+  endfunction
+
+  task automatic check_acknowledge_edge(bit write, logic [15:0] address, logic [31:0] data, int settle, int bin,
                                         input string what);
     realtime sampled;
     realtime expected;
-    raise_request(write, address, data);
+    wait_sampling_bin(bin);
+    cfg_write = write;
+    cfg_addr = address;
+    cfg_wdata = data;
+    cfg_req = 1'b1;
     @(posedge cfg_clk);
     sampled = $realtime;
+    check_sampling_bin(bin, what);
     wait_access_edge(sampled);
     repeat (settle) @(posedge clk);
     wait_acknowledge_edge($realtime);
@@ -1532,12 +1630,10 @@ module read_until_filter_tb;
   task automatic settle_reset_trial(int k, int variant, int bin, logic [15:0] address, logic [31:0] data);
     logic [15:0] read_address;
     logic [31:0] read_expected;
-    realtime offset;
     realtime sampled;
     realtime asserted;
     logic [31:0] value;
     logic [31:0] timeout_value;
-    int tries;
     string what;
     what = $sformatf("settle cycle %0d, variant %0d, phase %0d", k, variant, bin);
     trial_count = trial_count + 1;
@@ -1553,19 +1649,14 @@ module read_until_filter_tb;
       end
     end
 
-    tries = 0;
-    do begin
-      @(negedge cfg_clk);
-      offset = $realtime + cfg_period / 2.0 - clk_rise_time;
-      offset = offset - clk_period * $floor(offset / clk_period);
-      tries = tries + 1;
-    end while (int'($floor(4.0 * offset / clk_period)) != bin && tries < 64);
+    wait_sampling_bin(bin);
     cfg_write = 1'b1;
     cfg_addr = address;
     cfg_wdata = data;
     cfg_req = 1'b1;
     @(posedge cfg_clk);
     sampled = $realtime;
+    check_sampling_bin(bin, what);
     wait_access_edge(sampled);
     repeat (k - 1) @(posedge clk);
     #(clk_period * ((variant == 1) ? 0.5 : ((variant == 2) ? 0.9 : 0.1)));
@@ -1661,9 +1752,10 @@ module read_until_filter_tb;
   task automatic check_acknowledge_edges();
     for (int j = 0; j < 4; j++) begin
       repeat (j) @(posedge cfg_clk);
-      check_acknowledge_edge(1'b0, ADDRESS_ID, 32'd0, 0, "ID read");
+      check_acknowledge_edge(1'b0, ADDRESS_ID, 32'd0, 0, j, "ID read");
       repeat (j) @(posedge cfg_clk);
-      check_acknowledge_edge(1'b1, ADDRESS_REFERENCE + 16'(j), bank_word(chain_length, 0, j), 12, "reference write");
+      check_acknowledge_edge(1'b1, ADDRESS_REFERENCE + 16'(j), bank_word(chain_length, 0, j), 12, j,
+                             "reference write");
     end
   endtask
 
@@ -1675,7 +1767,7 @@ module read_until_filter_tb;
     int first;
     int id;
     int base;
-    watchdog_cycles = macro_cycle + 60000;
+    watchdog_cycles = macro_cycle + hang_budget(60000);
     compare_model = 1'b0;
     power_on();
     base = received_count;
@@ -1739,7 +1831,7 @@ module read_until_filter_tb;
   endtask
 
   task automatic test_cfg_reset_settle_port();
-    watchdog_cycles = macro_cycle + 40000;
+    watchdog_cycles = macro_cycle + hang_budget(40000);
     power_on();
     $display("settle sweep at cfg_clk %0.1f ns, clk %0.2f ns", cfg_period, clk_period);
     register_write(ADDRESS_STATUS, STATUS_CORE_RESET);
@@ -1867,7 +1959,7 @@ module read_until_filter_tb;
     longint write_start;
     longint write_end;
     logic [31:0] value;
-    watchdog_cycles = 160000;
+    watchdog_cycles = hang_budget(160000);
     ready_mode = 1;
     power_on();
     expect_register(ADDRESS_ID, {16'h5255, VERSION, 8'h24}, "ID");
@@ -1967,11 +2059,16 @@ module read_until_filter_tb;
     longint write_cycle;
     longint start_window;
     longint chunk_start;
+    longint reference_cycle;
+    longint length_cycle;
+    longint threshold_cycle;
+    longint control_cycle;
+    longint status_cycle;
     int cost;
     int position;
     int threshold;
     int first;
-    watchdog_cycles = 120000;
+    watchdog_cycles = hang_budget(120000);
     power_on();
     make_reference(DIRECTED_LENGTH);
     load_reference(DIRECTED_LENGTH);
@@ -1981,21 +2078,32 @@ module read_until_filter_tb;
     wait_results(1, 3 * chunk_span(), "first chunk");
     learn_chunk_timing();
 
-    // reference and length writes while a chunk runs
+    // Reference and length writes while a chunk runs. They start as the chunk starts, since
+    // at 8 ns the five accesses on cfg_clk take about half of this short chunk.
     make_match_read(1, 30, 98, 2000, 6);
     push_reads(1, 1, 0, EVENTS - 1, 2);
     wait_chunks_filled(1, 2000, "chunk for the reference write");
-    wait_running(newest_fill());
+    wait_started(newest_fill());
+    first = received_count;
     write_cycle = macro_cycle;
     register_write(ADDRESS_REFERENCE, ~bank_word(DIRECTED_LENGTH, 0, 0));
+    reference_cycle = access_cycle;
     expect_status(STATUS_REF_ERROR, STATUS_REF_ERROR | STATUS_IDLE, "reference write while running");
     register_write(ADDRESS_STATUS, STATUS_REF_ERROR);
     expect_status(32'h0, STATUS_REF_ERROR, "after clearing ref_error");
     register_write(ADDRESS_REF_LENGTH, 32'd300);
+    length_cycle = access_cycle;
     expect_status(STATUS_REF_ERROR, STATUS_REF_ERROR, "REF_LENGTH write while running");
     expect_register(ADDRESS_REF_LENGTH, 32'(DIRECTED_LENGTH), "REF_LENGTH after a write while running");
     register_write(ADDRESS_STATUS, STATUS_REF_ERROR);
-    check_inside_next_chunk(write_cycle, "reference write");
+    wait_results(first + 1, 3 * chunk_span(), "reference write");
+    if (verbose && received_count > first) begin
+      $display("reference write performed at cycle %0d and REF_LENGTH write at %0d, in the chunk ending at %0d",
+               reference_cycle, length_cycle, received_cycles[first]);
+    end
+    check_inside_last_chunk(write_cycle, "reference write");
+    check_inside_last_chunk(reference_cycle, "reference write, performed");
+    check_inside_last_chunk(length_cycle, "REF_LENGTH write, performed");
 
     // THRESHOLD written while a chunk runs applies from the next chunk
     make_match_read(2, 31, 123, 1900, 7);
@@ -2005,10 +2113,14 @@ module read_until_filter_tb;
     align_chunk(reference_length, cost, position);
     threshold = (cost <= 20000) ? cost - 1 : cost;
     wait_running(newest_fill());
+    first = received_count;
     write_cycle = macro_cycle;
     register_write(ADDRESS_THRESHOLD, 32'(threshold));
+    threshold_cycle = access_cycle;
     config_threshold = threshold;
-    check_inside_next_chunk(write_cycle, "THRESHOLD write");
+    wait_results(first + 1, 3 * chunk_span(), "THRESHOLD write");
+    check_inside_last_chunk(write_cycle, "THRESHOLD write");
+    check_inside_last_chunk(threshold_cycle, "THRESHOLD write, performed");
     make_random_read(3, 32);
     for (int e = 0; e < EVENTS; e++) begin
       read_level[3][e] = read_level[2][e];
@@ -2026,20 +2138,28 @@ module read_until_filter_tb;
     push_reads(5, 5, 0, EVENTS - 1, 1);
     wait_chunks_filled(2, 4000, "chunks around the stop");
     wait_running(chunk_fill_cycle[chunks_in_flight[0]]);
+    first = received_count;
     write_cycle = macro_cycle;
     set_control(CONTROL_EJECT_ENABLE | CONTROL_EJECT_ON_MATCH);
+    control_cycle = access_cycle;
     expect_status(32'h0, STATUS_IDLE, "just after the run bit is cleared");
+    status_cycle = access_cycle;
 
     // A refused write is performed once, even when the host holds its request until the
     // engine has gone idle.
     raise_request(1'b1, ADDRESS_REF_LENGTH, 32'd300);
+    @(posedge cfg_clk);
+    length_cycle = access_edge_cycle();
     while (cfg_ack !== 1'b1) begin
       @(posedge cfg_clk);
     end
-    wait_results(received_count + 1, 3 * chunk_span(), "stop");
+    wait_results(first + 1, 3 * chunk_span(), "stop");
     wait_cycles(100);
     complete_request("REF_LENGTH write held until idle");
     check_inside_last_chunk(write_cycle, "stop");
+    check_inside_last_chunk(control_cycle, "stop, CONTROL write performed");
+    check_inside_last_chunk(status_cycle, "stop, STATUS read performed");
+    check_inside_last_chunk(length_cycle, "stop, held REF_LENGTH write performed");
     expect_status(STATUS_REF_ERROR | STATUS_IDLE, STATUS_REF_ERROR | STATUS_IDLE, "REF_LENGTH write held until idle");
     expect_register(ADDRESS_REF_LENGTH, 32'(DIRECTED_LENGTH), "REF_LENGTH write held until idle");
     register_write(ADDRESS_STATUS, STATUS_REF_ERROR);
@@ -2186,7 +2306,7 @@ module read_until_filter_tb;
   task automatic test_read_restart();
     longint restart_cycle;
     int first;
-    watchdog_cycles = 120000;
+    watchdog_cycles = hang_budget(120000);
     power_on();
     make_reference(DIRECTED_LENGTH);
     load_reference(DIRECTED_LENGTH);
@@ -2269,7 +2389,7 @@ module read_until_filter_tb;
   task automatic test_timeout();
     longint silent_from;
     longint silent_until;
-    watchdog_cycles = 100000;
+    watchdog_cycles = hang_budget(100000);
     power_on();
     make_reference(DIRECTED_LENGTH);
     load_reference(DIRECTED_LENGTH);
@@ -2302,10 +2422,18 @@ module read_until_filter_tb;
       @(posedge clk);
     end
     expect_status(32'h0000_FF00, 32'h0000_FF00, "slots before the timeout");
+    if (access_cycle > silent_from + 1024) begin
+      error($sformatf("STATUS read before the timeout performed at cycle %0d, after %0d", access_cycle,
+                      silent_from + 1024));
+    end
     while (macro_cycle < silent_until + 2 * 1024 + 4) begin
       @(posedge clk);
     end
     expect_status(32'h0, 32'h0000_FF00, "slots after the timeout");
+    if (access_cycle < silent_until + 2 * 1024 + 4) begin
+      error($sformatf("STATUS read after the timeout performed at cycle %0d, before %0d", access_cycle,
+                      silent_until + 2 * 1024 + 4));
+    end
     timeout_channels(40, 47);
 
     // later words of the silent reads are ignored
@@ -2344,7 +2472,7 @@ module read_until_filter_tb;
     longint resume_edge;
     longint expected_present;
     int first;
-    watchdog_cycles = 60000;
+    watchdog_cycles = hang_budget(60000);
     power_on();
     make_reference(chain_length);
     load_reference(chain_length);
@@ -2441,23 +2569,39 @@ module read_until_filter_tb;
     string what;
     int first;
     int step;
+    int tries;
+    real stretch;
     what = $sformatf("flat_seen clear at offset %0d, cfg_clk %0.1f ns", offset, cfg_period);
 
     register_write(ADDRESS_STATUS, STATUS_FLAT_SEEN);
     expect_status(32'h0, STATUS_FLAT_SEEN, {what, ", before the trial"});
 
     // the cfg_clk edge that will sample the write, clear of every clk edge by 1 ns
-    @(posedge cfg_clk);
-    cfg_edge = $realtime;
-    @(posedge clk);
-    clk_edge = $realtime;
-    now_cycle = macro_cycle;
-    step = int'((flat_delay + EVENTS + 64) * clk_period / cfg_period) + 1;
     do begin
-      sample_time = cfg_edge + step * cfg_period;
-      phase = (sample_time - clk_edge) / clk_period;
-      margin = (phase - $floor(phase)) * clk_period;
-      step = step + 1;
+      @(posedge cfg_clk);
+      cfg_edge = $realtime;
+      @(posedge clk);
+      clk_edge = $realtime;
+      now_cycle = macro_cycle;
+      step = int'((flat_delay + EVENTS + 64) * clk_period / cfg_period) + 1;
+      tries = 0;
+      do begin
+        sample_time = cfg_edge + step * cfg_period;
+        phase = (sample_time - clk_edge) / clk_period;
+        margin = (phase - $floor(phase)) * clk_period;
+        step = step + 1;
+        tries = tries + 1;
+      end while ((margin < 1.0 || margin > clk_period - 1.0) && tries < 64);
+
+      // In a whole ratio of the periods every edge keeps its phase, so the next low phase of
+      // cfg_clk is stretched to move them all to the middle of a clk cycle.
+      if (margin < 1.0 || margin > clk_period - 1.0) begin
+        stretch = clk_period / 2.0 - margin;
+        if (stretch < 0.0) begin
+          stretch = stretch + clk_period;
+        end
+        cfg_rise_at = cfg_edge + cfg_period + stretch;
+      end
     end while (margin < 1.0 || margin > clk_period - 1.0);
     access_cycle = now_cycle + longint'($floor(phase)) + 3;
     fill_cycle = access_cycle + offset + 1 - flat_delay;
@@ -2511,7 +2655,7 @@ module read_until_filter_tb;
   task automatic test_flat_seen();
     int first;
     logic [31:0] value;
-    watchdog_cycles = macro_cycle + 60000;
+    watchdog_cycles = macro_cycle + hang_budget(60000);
     power_on();
     expect_register(ADDRESS_ID, {16'h5255, VERSION, 8'(pe_count)}, "ID");
     expect_status(STATUS_IDLE | STATUS_CORE_RESET, 32'hFFFF_FFFF, "after power-on");
@@ -2585,7 +2729,7 @@ module read_until_filter_tb;
   endtask
 
   task automatic test_raw();
-    watchdog_cycles = 40000;
+    watchdog_cycles = hang_budget(40000);
     power_on();
     wait_cycles(300);
 
