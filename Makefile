@@ -12,7 +12,7 @@ include checks/checks.mk
 CI := build/ci
 SIGNOFF_JOBS := 7
 
-.PHONY: all ci ci-bench-cluster ci-bench-top ci-flow final handoff handoff-files pictures model-check cases macro-check bench-cluster bench-top bench-top-12ns bench-top-probes early-cluster early-top signoff signoff-cluster signoff-top worst-paths flat-excerpt
+.PHONY: all ci ci-bench-cluster ci-bench-top ci-flow final handoff handoff-files pictures model-check cases macro-check bench-cluster bench-top bench-top-12ns bench-top-probes power-sensitivity early-cluster early-top signoff signoff-cluster signoff-top worst-paths flat-excerpt
 
 all: final
 
@@ -171,6 +171,45 @@ bench-top-probes: $(addprefix $(BENCH_DESIGNS)/read_until_filter_,$(addsuffix .j
 			--only design,bench -j $(SIGNOFF_JOBS) --out build/bench_runs/$$variant > build/bench_runs/$$variant.log 2>&1; \
 		echo "$$variant: $$(tail -1 build/bench_runs/$$variant.log)"; \
 	done
+
+# Power at 100 MHz with scaled macro power
+# The specification's macro power (6 mW an SRAM, 4 mW the readout macro) holds
+# at 82.5 MHz. These runs take it at 100 / 82.5 of that, in copies of the
+# sign-off configurations under build/, because an including file can't
+# override a locked figure. Each top copy takes the clusters at the power of
+# the matching scaled cluster run, so the runs go in order. They are no
+# sign-off and run outside CI.
+POWER_SCALED := build/power_scaled
+POWER_SCALED_RUNS := pe_cluster_100mhz pe_cluster_100mhz_operating_point \
+	read_until_filter_100mhz read_until_filter_100mhz_operating_point
+CLUSTER_CHAIN := signoff/pe_cluster_common.toml signoff/pe_cluster_100mhz.limits.toml
+TOP_CHAIN := signoff/read_until_filter_common.toml signoff/read_until_filter_100mhz.limits.toml
+
+.PHONY: power-sensitivity
+
+# $(call power_scaled_copy,CONFIG,CHAIN,CLUSTER_RUN)
+define power_scaled_copy
+$(POWER_SCALED)/configs/$(1)/$(1).toml: signoff/$(1).toml $(2) flow/power_scaled.py $(if $(3),$(POWER_SCALED)/$(3).power_mw)
+	python3 flow/power_scaled.py $$< $$(@D) $(if $(3),--cluster-mw $$$$(cat $(POWER_SCALED)/$(3).power_mw))
+endef
+$(eval $(call power_scaled_copy,pe_cluster_100mhz,$(CLUSTER_CHAIN)))
+$(eval $(call power_scaled_copy,pe_cluster_100mhz_operating_point,$(CLUSTER_CHAIN)))
+$(eval $(call power_scaled_copy,read_until_filter_100mhz,$(TOP_CHAIN),pe_cluster_100mhz))
+$(eval $(call power_scaled_copy,read_until_filter_100mhz_operating_point,$(TOP_CHAIN),pe_cluster_100mhz_operating_point))
+
+# The figure file is renewed only when the power changes, so that the top's
+# copies are written again only then.
+power_scaled_figure = python3 -c 'import json, sys; print(round(json.load(open(sys.argv[1]))["figures"]["power_mw"], 3))'
+
+power-scaled-%: FORCE
+	$(MAKE) $(POWER_SCALED)/configs/$*/$*.toml
+	signoff run $(POWER_SCALED)/configs/$*/$*.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(POWER_SCALED)/$*
+	@$(power_scaled_figure) $(POWER_SCALED)/$*/report.json > $(POWER_SCALED)/$*.power_mw.new
+	@cmp -s $(POWER_SCALED)/$*.power_mw.new $(POWER_SCALED)/$*.power_mw || mv $(POWER_SCALED)/$*.power_mw.new $(POWER_SCALED)/$*.power_mw
+	@rm -f $(POWER_SCALED)/$*.power_mw.new
+
+power-sensitivity:
+	@set -e; for run in $(POWER_SCALED_RUNS); do $(MAKE) power-scaled-$$run; done
 
 # Constraints and taps before routing
 # The placed DEF comes with the detailed placement's database.
