@@ -98,7 +98,7 @@ for name in names:
         json.dump(design, out, indent=2)
 
     command = ["signoff", "run", "signoff/read_until_filter_bench.toml", "-D", "design=fault_design.json",
-               "--only", "design,bench", "-j", str(arguments.jobs), "--out", str(copy / "signoff")]
+               "--only", "design,bench", "-j", str(arguments.jobs), "--out", str(copy / "run")]
     processes[name] = subprocess.Popen(command, cwd=copy, stdout=open(copy / "signoff.log", "w"),
                                        stderr=subprocess.STDOUT)
 
@@ -109,7 +109,7 @@ for name, process in processes.items():
     patch, period, runs = FAULTS[name]
     for run, text in runs:
         log_name = "run." + run.replace("+", "").replace(" ", ",") + ".log"
-        log = build / name / "signoff" / "bench" / log_name
+        log = build / name / "run" / "bench" / log_name
         if not log.exists():
             print(f"{name}: {run} left no log {log_name}")
             failures += 1
