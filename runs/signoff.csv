@@ -46,7 +46,7 @@ read_until_filter_100mhz_operating_point,exceptions,8
 read_until_filter_100mhz_operating_point,hold_slack_ns,0.066026
 read_until_filter_100mhz_operating_point,max_delays_ns,10
 read_until_filter_100mhz_operating_point,period_ns,10
-read_until_filter_100mhz_operating_point,power_mw,137.843
+read_until_filter_100mhz_operating_point,power_mw,137.845
 read_until_filter_100mhz_operating_point,setup_slack_ns,0.845197
 read_until_filter_100mhz_operating_point,synth_cells,7179
 read_until_filter_100mhz_operating_point,timed_endpoints,12072
