@@ -153,9 +153,9 @@ BENCH_DESIGNS := build/bench
 BENCH_VARIANTS := 12ns 8ns 12ns_cfg60 10ns_cfg60 8ns_cfg60
 BENCH_ARGUMENTS_12ns := --period 12.12
 BENCH_ARGUMENTS_8ns := --period 8.0
-BENCH_ARGUMENTS_12ns_cfg60 := --period 12.12 --plusarg +cfg_period_ns=60
-BENCH_ARGUMENTS_10ns_cfg60 := --plusarg +cfg_period_ns=60
-BENCH_ARGUMENTS_8ns_cfg60 := --period 8.0 --plusarg +cfg_period_ns=60
+BENCH_ARGUMENTS_12ns_cfg60 := --period 12.12 --cfg-period 60
+BENCH_ARGUMENTS_10ns_cfg60 := --cfg-period 60
+BENCH_ARGUMENTS_8ns_cfg60 := --period 8.0 --cfg-period 60
 
 $(BENCH_DESIGNS)/read_until_filter_%.json: design.json flow/bench_design.py
 	@mkdir -p $(@D)
