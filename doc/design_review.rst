@@ -16,8 +16,11 @@ level gates and the SRAM port gates), made on the plan before their RTL, and
 rows S25 to S28 from the review of release 2.0 as released, which changed
 no design and only tests and records. Rows V1 to V7 come from the review of
 the 100 MHz grade of release 3.0, made on the plan's section on that grade
-and the grade's limits after the first run at 10 ns. Every fix is in the
-design plan and the interface specification.
+and the grade's limits after the first run at 10 ns. Rows T1 to T4 come
+from the review of the top testbench's change to time budgets in release
+3.0.1, made on the interface specification and the change, and are fixed in
+the testbench. Every other fix is in the design plan and the interface
+specification.
 
 The last column names what shows the fix: a testbench run (``+test=NAME``,
 with ``+case=NAME`` for a generated case in ``tests/cases``) of the top
@@ -504,6 +507,39 @@ command. Where nothing covers a fix yet, the cell says so and why.
      - low
      - Both give the 10 ns figures: 9.64 ns and about 3.3 ns.
      - the plan
+   * - T1
+     - The top testbench's search for a phase bin waited up to 64
+       ``cfg_clk`` cycles a trial before stretching the clock. Where the two
+       periods are nearly in a whole ratio (8.571, 9.231 and 10.909 ns with a
+       60 ns ``cfg_clk``) the phase moves a few picoseconds a cycle, nearly
+       every trial waited the whole 64, and ``+test=cfg_reset`` ended by its
+       watchdog.
+     - high
+     - The search ends once the drift has swept one ``clk`` cycle, and is
+       skipped where that would take over 64 cycles.
+     - ``+test=cfg_reset`` from 8.0 to 12.12 ns with both configuration clocks
+   * - T2
+     - At 9.231 ns (9.232 ns in the simulator) the search took a sampling
+       edge 2.308 ns after a ``clk`` edge as bin 1, and the check at that edge
+       read the same time as bin 0 by floating-point rounding, a false error.
+     - medium
+     - Phases are judged in whole picoseconds, and a bin is taken only 20 ps
+       or more inside its edges.
+     - ``+test=cfg_reset`` at 9.231 ns
+   * - T3
+     - The access cycle that the testbench works out from the sampling edge
+       came one cycle late when that edge lay 1 ps before a ``clk`` edge,
+       against the RTL's own perform strobe.
+     - low
+     - The comparison is made in whole picoseconds.
+     - checks with 8 cycles of margin or more, so no run changed
+   * - T4
+     - The new check that the ``STATUS`` read after the timeout is performed
+       after the slots' release could not fail, because the read is raised
+       only after that cycle.
+     - low
+     - The check is removed; the read before the timeout keeps its check.
+     - ``make check-bench-faults`` (``bench_late_status``)
 
 The review also checked these and found them sound: the spill's write before
 read for every ``PE_COUNT`` from 24 to 36, the chunk time, the 16-bit cost
@@ -524,4 +560,11 @@ bound against the synchronizer's two edges, the chain latency and chunk
 time with the RTL unchanged, the PE reserve change's function, the reasons
 against a register stage on ``rst_n``, the energy per cycle, the top's drop
 and current density, hold at ff, scan shift at 40 ns, the spare count and
-the limits.
+the limits. For the testbench's change it found no check, expected value or mask
+changed or removed, the watchdogs converted and the design's latency bounds
+kept in cycles, every access of ``+test=ref_write_busy`` performed inside its
+chunk at 8 ns with a 60 ns ``cfg_clk`` (the fifth 317 cycles into a 648-cycle
+window), the configuration writes of ``+test=eject_flat`` with at least 350
+cycles to spare, the stretch of ``cfg_clk`` only ever lengthening a low
+phase, and ``flat_seen``'s stretch path, forced at 10 ns, still meeting its
+result at one edge.

@@ -1493,6 +1493,16 @@ limits for this grade differ from those at 82.5 MHz only in the ``clk``
 period and in the raw bus (5.0 ns in and out) and result bus (4.0 ns), which
 keep their share of the period.
 
+The configuration clock keeps its 50 ns period, so at 10 ns one ``cfg_clk``
+cycle is exactly five ``clk`` cycles (six at the testbench's second ratio of
+60 ns), and the phases of the two clocks no longer drift against each other.
+A reference load over the register port also takes more ``clk`` cycles than
+at 82.5 MHz (13,187 more for the full reference). The top testbench
+therefore gives its watchdogs as times, and where a test needs a request
+sampled at a given phase of ``clk`` it stretches one low phase of
+``cfg_clk``. The top's power windows are release 2.1's in cycles, moved by
+the longer reference load.
+
 Budgets at 10 ns
 ----------------
 

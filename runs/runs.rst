@@ -55,6 +55,9 @@ date   level       PE_COUNT  stage reached       WNS ns  TNS ns  hold ns  ovfl  
 12-22  top         36        3.0, sign-off 1     +0.348  0       +0.072   0       0    140,540
 12-22  pe_cluster  36        3.0, PASS           +0.578  0       +0.119   0       0    217,506
 12-22  top         36        3.0, OPEN           +0.845  0       +0.066   0       0    132,237
+12-23  top         36        3.0.1 record, PASS  +0.845  0       +0.066   0       0    132,237
+12-23  pe_cluster  36        3.0.1, PASS         +0.578  0       +0.119   0       0    217,506
+12-23  top         36        3.0.1, PASS         +0.845  0       +0.066   0       0    132,237
 =====  ==========  ========  ==================  ======  ======  =======  ======  ===  =======
 
 Top area counts the top's own cells only; the clusters come as blocks. The
@@ -128,3 +131,7 @@ outside and split shift 10 ns inside each cluster. The PASS and OPEN rows
 are the recorded runs (``--record``), open only on the locked bench's two
 runs and the checks that need them (``runs/2026-12-22-release-3.0.rst``).
 
+The 3.0.1 rows are release 3.0's layouts with the top testbench's time
+budgets (``runs/2026-12-23-release-3.0.1.rst``): the top's recorded runs at
+commit 7b1d2a7, then the release runs of both levels at 62ab0dd, each in
+both configurations.

@@ -9,27 +9,30 @@ reads that fail the threshold. The top level `read_until_filter` holds four
 copies of the hardened partition `pe_cluster` (36 PEs and a 512x32 reference
 bank each), three more SRAMs and the readout macro.
 
-![Top level of release 3.0](runs/pictures/read_until_filter.png)
+![Top level of release 3.0.1](runs/pictures/read_until_filter.png)
 
-Release 3.0 is the 100 MHz speed grade of release 2.1 on a new full-layer
-base, in the same outline, with the same pins and the readout macro in the
-same place, so it drops into release 2.1's place on the chip
-(`make check-top-lef` compares its LEF with release 2.1's). Function and
-every port's cycle behavior are release 2.1's, `STATUS.flat_seen` and `ID`
-version 0x03 included: the RTL is release 2.1's, and only constraints,
-floorplan details and flow settings changed. The first run at 10 ns closed
-every path class with margin, so no RTL change was needed
-(`runs/2026-12-22-baseline-100mhz.rst`, and the plan's section on the
-100 MHz grade).
+Release 3.0.1 is the 100 MHz speed grade: the sources of commit 62ab0dd on
+release 3.0's layouts. Release 3.0 laid out release 2.1's RTL at 100 MHz in
+release 2.1's outline, with the same pins and the readout macro in the same
+place, so it drops into release 2.1's place on the chip (`make
+check-top-lef` compares its LEF with release 2.1's). Function and every
+port's cycle behavior are release 2.1's, `STATUS.flat_seen` and `ID`
+version 0x03 included (`runs/2026-12-22-baseline-100mhz.rst`, and the
+plan's section on the 100 MHz grade). Release 3.0.1 changes only the top
+testbench's time budgets and the timing of its stimulus, which had assumed
+the 82.5 MHz ratio of `clk` to the configuration clock, and the top's
+operating point runs the locked six-chunk case again
+(`runs/2026-12-23-release-3.0.1.rst`).
 
 The layouts are those built from the sources of commit 96143a7 on, which
 every later commit rebuilds byte for byte (`runs/release-3.0.md5`, `make
-check-release`; a clean clone of fd1b9a6 did so in 2 min 39 s). The figures
-below come from the recorded sign-off runs in `runs/signoff.csv` (commit
-650045a), the release runs (`signoff run --release`) of the same commit on
-the same layouts, and the project's own checks on the same
-views (`runs/2026-12-22-release-3.0.rst`). `make handoff` builds the views
-that chip integration takes, described in `doc/integration.rst`.
+check-release`). The figures below come from the recorded sign-off runs in
+`runs/signoff.csv` (the top's runs of commit 7b1d2a7, recorded in 62ab0dd,
+and the cluster's of release 3.0), the release runs (`signoff run
+--release`) of commit 62ab0dd on the same layouts, and the project's
+own checks on the same views (`runs/2026-12-22-release-3.0.rst` and
+`runs/2026-12-23-release-3.0.1.rst`). `make handoff` builds the views that
+chip integration takes, described in `doc/integration.rst`.
 
 ## Targets and results
 
@@ -40,7 +43,7 @@ readout macro's stated figures, so those figures are estimates. Release
 
 | target | specification | pe_cluster | read_until_filter |
 |---|---|---|---|
-| sign-off under `--release`, peak and operating-point configurations | SIGNOFF PASS | PASS, PASS (30 checks each) | FAIL, FAIL on bench, coverage, mutants and gate-level runs only (28 and 27 checks pass): two runs of the locked bench fail at 10 ns, see Status; the recorded runs give OPEN |
+| sign-off under `--release`, peak and operating-point configurations | SIGNOFF PASS | PASS, PASS (30 checks each) | PASS, PASS (32 and 31 checks); the recorded runs also PASS |
 | core clock, setup at ss_100C_1v60, 5% OCV, 0.36 ns | 10.0 ns | +0.578 ns | +0.845 ns |
 | hold at ff_n40C_1v95, 0.05 ns | >= 0 | +0.119 ns | +0.066 ns |
 | scan shift at 25 MHz, setup / hold | >= 0 | +5.438 / +0.119 ns | +2.656 / +0.066 ns |
@@ -48,11 +51,13 @@ readout macro's stated figures, so those figures are estimates. Release
 | flat timing over both levels, shift setup ss / hold ff | >= 0 | | +2.656 / +0.066 ns |
 | readout macro interface at ss and ff | meets its model | | pass at both corners (setup +2.43 ns at ss, hold +0.10 ns at ff) |
 | static IR drop (typical corner, at the peak, fed at the chip's feed points) | 1.0% / 2.0% of 3% | 0.21% (0.21%) | 0.48% (0.40%) |
+| static IR drop with each SRAM at 7.27 mW and the readout macro at 4.85 mW (sensitivity) | 1.0% / 2.0% of 3% | 0.25% | 0.49% |
 | power at the peak workload, release 2.1's cycles | energy a cycle at most 5% above release 2.1's: 35.86 / 190.96 mW | 33.42 mW (28.18 at 82.5 MHz) | 173.98 mW (150.04) |
-| power at the operating point | 26.44 / 153.74 mW | 24.26 mW (20.78) | 137.84 mW (120.80) |
+| power at the operating point | 26.44 / 153.74 mW | 24.26 mW (20.78) | 137.85 mW (120.80) |
+| power with each SRAM at 7.27 mW and the readout macro at 4.85 mW, peak / operating point (sensitivity, goals as above) | 35.86 / 26.44, 190.96 / 153.74 mW | 34.69 / 25.53 mW | 183.72 / 147.59 mW |
 | energy a cycle against release 2.1, peak / operating point | at most +5% | -2.2% / -3.7% | -4.3% / -5.9% |
 | chunk time, full reference | at most 26,000 cycles | | 14,744 cycles |
-| bench, coverage, mutants | every run, 90% lines and branches, 26 of 30 and 14 of 20 | pass; 14 of 20 control mutants at a release | 10 of 12 runs pass; over those ten, 98.2% lines, 98.0% branches, 27 of 30 and 16 of 20 mutants |
+| bench, coverage, mutants | every run, 90% lines and branches, 26 of 30 and 14 of 20 | pass; 29 of 30, and 14 of 20 control mutants at a release | every run on RTL and both netlists; 98.7% lines, 98.4% branches, 27 of 30 and 16 of 20 mutants |
 | cells after synthesis (estimate, ceiling) | 16,500, 33,000 / 13,000, 26,000 | 17,988 | 7,179 own logic |
 | placed cells, without spares, taps, fill, decap and diodes | about 79,000 in all | 21,083 | 11,703 own |
 | spare cells | about 2% of the placed cells | 440 in 22 groups, all free | 240 in 12 groups, all free |
@@ -65,14 +70,39 @@ readout macro's stated figures, so those figures are estimates. Release
 Power is taken on release 2.1's workloads in cycles. The cluster's windows
 are release 2.1's scaled by 10 / 12.12. The top's reference load runs over
 the 50 ns configuration clock and takes 13,187 more cycles at 100 MHz, so
-the peak window starts that many cycles into the run and holds release
-2.1's 243,003 cycles, and the operating point runs a case with five chunks
-26,000 cycles apart in place of six, since six no longer fit the testbench's
-300,000 cycles (`tests/cases/operating_point_100mhz`). At 100 MHz that
-spacing is about 3,850 decisions a second, above the specification's rate,
-so its figure errs high.
+its windows start that many cycles later: the peak holds release 2.1's
+243,003 cycles, and the operating point release 2.1's five chunk periods of
+the locked six-chunk case (first result at cycle 143,786, sixth at
+273,785). Those chunks stay 26,000 cycles apart, about 3,850 decisions a
+second at 100 MHz, above the specification's rate, so that figure errs
+high. The specification's SRAM and readout macro power (6 and 4 mW) is
+given for 82.5 MHz, so the sensitivity rows take it at 100 / 82.5 of that
+(`make power-sensitivity`); the goals, which came from release 2.1 with
+6 mW SRAMs, compare like for like with those rows, and every level keeps
+3 to 4% of margin there.
 
-## What changed since release 2.1
+## What changed since release 3.0
+
+* The top testbench's watchdogs, which bound hangs, are times, given as
+  their cycle counts at 12.12 ns: at 12.12 ns they are the released counts,
+  at 10 ns 1.212 times them. Latency bounds stay in cycles.
+* Its directed scenarios that depend on the ratio of `clk` to `cfg_clk`
+  are set up so that they happen at every `clk` period from 8.0 to 12.12 ns
+  with the 50 and 60 ns configuration clocks, and they check that they did:
+  each access that must land in a running chunk is checked against the
+  chunk's window, and each request that must be sampled at a phase of `clk`
+  is checked in its phase bin. In a whole ratio of the periods, where the
+  phases no longer drift, the testbench stretches one low phase of
+  `cfg_clk`. No check, expected value or mask changed.
+* The top's operating point runs the locked six-chunk case again.
+* Deliberate test bugs in `tests/cases/faults` show every watchdog and every
+  new check failing (`make check-bench-faults`), and a design that never
+  presents a result is a fault of the top's configuration.
+* The passing-runs configuration is gone; `signoff/read_until_filter_bench.toml`
+  runs the top bench at other periods (`make bench-top-12ns`, `make
+  bench-top-probes`).
+
+## Release 3.0 against release 2.1
 
 * The patch of release 2.1 is folded into the sources, and the 100 MHz
   limits, testbench and cases are the locked ones.
@@ -94,7 +124,8 @@ so its figure errs high.
 
 ## Earlier releases
 
-Release 2.1 is commit 410a3df (declared at 95bc05a on the layouts of
+Release 3.0 is commit a2ce31f on the layouts of 96143a7, the same layouts
+as release 3.0.1. Release 2.1 is commit 410a3df (declared at 95bc05a on the layouts of
 ea82647), release 2.0 is the layouts of 591be20, declared at 6be98ec,
 release 1.1 is commit 45ed940 and release 1.0 commit e27ea07. Each rebuilds
 from a checkout of its commit with `make signoff`; in a checkout of 410a3df,
@@ -108,56 +139,45 @@ sign-off configurations still read the 82.5 MHz limits.
 
 ## Status
 
-The cluster gives SIGNOFF PASS in both configurations under `signoff run
---release` (30 checks each, with the lock check), at 10.0 ns. The top passes
-every layout, timing, electrical, deck, power, IR, goal and fault check of
-both configurations, but two runs of the locked top testbench fail at 10 ns,
-so its recorded runs give SIGNOFF OPEN and its release runs fail: **the top
-of release 3.0 is not signed off**. Every one of the project's own checks
-passes on release 3.0's views: scan shift through every chain, four-state
-reset, flat timing over both levels in both modes, the macro interface at ss
-and ff, clock arrival at the flops, no reset at the SRAM pins, the cluster
-power in the top's configurations, the top's outline and pins against
-release 2.1's, the hand-off SDC against the constraints, the metal-only ECO
-procedure on the routed top, and every check on its bad input. `make
-signoff` on a clean clone passed every step at commit 73825b9 (the top's
-runs OPEN as above), and a rebuild from an empty build folder met all eight
-of release 3.0's digests. CI on a clean clone of commit 4f6a58c passed in
-8 min 56 s. Release 2.1 was rebuilt at 410a3df and met all twelve of its
-digests. The open items stand in `tb/pending`.
+Both levels give SIGNOFF PASS at 10.0 ns under `signoff run --release`, in
+the peak and the operating-point configurations, with the lock check, on
+release 3.0's layouts: **release 3.0.1 is signed off**. The recorded runs of
+the top (`--record`) give SIGNOFF PASS too. Every run of the changed top
+testbench passes at 12.12 and 10.0 ns, on RTL and at 10 ns on both
+netlists, and as a probe at 8.0 ns and with the 60 ns configuration clock
+(`runs/2026-12-23-release-3.0.1.rst`). Every one of the project's own checks
+passes on the views: scan shift through every chain, four-state reset, flat
+timing over both levels in both modes, the macro interface at ss and ff,
+clock arrival at the flops, no reset at the SRAM pins, the cluster power in
+the top's configurations, the top's outline and pins against release 2.1's,
+the hand-off SDC against the constraints, the metal-only ECO procedure on
+the routed top, the testbench's deliberate bugs, and every check on its bad
+input. `make signoff` on a clean clone of commit 62ab0dd passed every step
+in 34 min 53 s, rebuilding both levels from an empty build folder to all
+eight of release 3.0's digests (`runs/excerpts/checks-3.0.1.txt`). CI on a
+clean clone is recorded in `runs/2026-12-23-release-3.0.1.rst`.
+`tb/pending` is empty.
 
 Open, with reasons:
 
-* Two runs of the locked top testbench fail at 10 ns by their own cycle
-  budgets, which assume the 82.5 MHz ratio of `clk` to the 50 ns
-  configuration clock. `+test=cfg_reset` runs its settle sweep over a 60 ns
-  configuration clock under a watchdog of 40,000 `clk` cycles and overruns it
-  by one cycle. `+test=ref_write_busy` makes four register writes after the
-  middle of a short chunk and waits for the chunk after them, which at 10 ns
-  has already ended. Both pass at 12.12 ns, and the RTL is release 2.1's.
-  The testbench is locked, so they stay listed, with their gate-level runs.
-* The sign-off command's coverage and mutant checks need every run to pass,
-  so they do not run at the top. Over the ten runs that pass
-  (`signoff/read_until_filter_100mhz_passing_runs.toml`), lines 98.2%,
-  branches 98.0%, mutants 27 of 30 and 16 of 20 in control logic.
 * The check of the PE group gates' enables reaches inside the design, so it
   runs as a second cluster bench, which the sign-off command counts for
   coverage and mutants but not at a release. At a release the three mutants
   that widen a group's enable survive again, and the cluster's control
   mutants are 14 of 20, the bar (29 of 30 over all modules). They cost
   power, not function.
-* The top's operating point runs a new case with five chunks, since the
-  locked six-chunk case no longer fits its test's 300,000 cycles at 10 ns,
-  and the cluster's workloads are 4,095-cycle windows, because the locked
-  testbenches have no room for more.
+* The cluster's workloads are 4,095-cycle windows, because the locked
+  cluster testbench has no room for more.
 * SRAM timing rests on the kit's typical view with a 10% derate. The read
   captures keep about 3.3 ns (the bank's +2.73 ns at the tree), which a slow
   view could take; the plan gives the reserve (each read one cycle earlier),
   and the design review lists it as open (V5).
 * Energy a cycle falls by 2 to 6% against release 2.1, partly because the
   specification's SRAM and readout macro power is a fixed 6 and 4 mW,
-  which spreads over more cycles a second at 100 MHz.
-* The patched testbench's `flat_seen` test runs behind `raw` in one run
+  which spreads over more cycles a second at 100 MHz. Taken at 100 / 82.5
+  of those figures, every level still meets its goal by 3 to 4% (see the
+  sensitivity rows).
+* The testbench's `flat_seen` test runs behind `raw` in one run
   (`+test=raw,flat_seen`), since the sign-off command takes at most 12 runs.
 * The raw bus has a `clkbuf_16` repeater on each wire at the west end of its
   met5 crossing; a flop alone could not drive the 2.3 mm crossing within the
@@ -166,6 +186,9 @@ Open, with reasons:
   cluster's own depth (2.65 ns) and the trunk to its pins bound it.
 * The top's testbench runs take over the sign-off command's 40 s guide,
   which slows the gate-level and mutant runs but fails nothing.
+* The top testbench's scenarios were run at 20 points from 8.0 to 12.12 ns
+  with both configuration clocks, not at every period; the bin search and
+  the stretch of `cfg_clk` are written for any ratio.
 * The north strip holds one spare group, for the capture side, since two of
   the top's groups moved to the decision and control region; the east margin
   has none.
@@ -191,14 +214,17 @@ standard library.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-check, macro view check, sign-off's lock, design, bench, coverage and mutant checks at both levels, the top's coverage and mutants over its passing runs, the cluster through placement with its floorplan check and equivalence, and `signoff run --early` at both levels |
+| `make ci` | the test command: model self-check, macro view check, sign-off's lock, design, bench, coverage and mutant checks at both levels, the cluster through placement with its floorplan check and equivalence, and `signoff run --early` at both levels |
 | `make flow-cluster`, `make flow-top` | each level through detailed placement |
 | `make final` | both levels through routing, fill and GDS, with the cluster's views |
 | `make spare-maps` | the spare-cell maps in `doc/` from the final DEFs |
-| `make checks` | the project's own checks on the final views (scan shift, reset X, flat timing, macro interface, clock tree, SRAM pins, cluster power in the top's configurations) |
+| `make checks` | the project's own checks on the final views (scan shift, reset X, flat timing, macro interface, clock tree, SRAM pins, cluster power in the top's configurations) and the testbench's deliberate bugs |
 | `make check-top-lef` | the top's outline and pins against release 2.1's |
 | `make check-release` | the rebuilt databases, netlists, DEFs and GDS of both levels against release 3.0's digests (`runs/release-3.0.md5`) |
 | `make check-bad-inputs` | each own check on a bad input, which it must refuse |
+| `make check-bench-faults` | the top testbench's deliberate bugs (`tests/cases/faults`), each of which must end its runs with its own error: every watchdog at 12.12 and 10 ns, a design that stalls, and the checks of phase and chunk span |
+| `make bench-top-12ns`, `make bench-top-probes` | the top bench at 12.12 ns with coverage and mutants, and at 8.0 ns and with the 60 ns configuration clock |
+| `make power-sensitivity` | power and IR of both levels with the SRAMs and the readout macro at 100 / 82.5 of the specification's power, in configuration copies under `build/` |
 | `make handoff` | both levels and their views, flat timing on the hand-off parasitics, and `build/handoff` with each level's GDS, LEF, Liberty and SPEF per corner, netlists, plain SDC per mode and corner, the readout macro's views and a manifest |
 | `make check-handoff-sdc` | times each level with the hand-off SDC and with the project's constraints, and fails unless every port agrees within 1 ps |
 | `make power-sources` | the IR feed points from the top's grid, against the committed ones |
@@ -218,10 +244,10 @@ when the content of its inputs changes.
 | `rtl/` | RTL, one module per file |
 | `macro/` | readout macro LEF, Liberty and stub, and their generator |
 | `model/` | reference model and test case generator |
-| `tb/`, `tests/cases/` | testbenches (locked) and their open items, generated cases, the ECO procedure's test change, the flag's faults and release 2.1's pin table |
+| `tb/`, `tests/cases/` | testbenches and their open items, generated cases, the ECO procedure's test change, faults and the testbench's deliberate bugs, and release 2.1's pin table |
 | `constraints/` | SDC of each level, modes func and shift |
 | `flow/` | layout scripts, one per stage, the spare cells and their map, the metal-only ECO steps (`read_until_filter_eco/`, `eco.mk`), the mask comparison, the LEF pin comparison, the floorplan check, the power table and the hand-off scripts |
 | `checks/` | the project's own checks beside the sign-off command |
-| `signoff/` | sign-off configurations (a common part and the peak and operating-point configurations of each level, and the top's passing-runs configuration) and the specification's limits |
+| `signoff/` | sign-off configurations (a common part and the peak and operating-point configurations of each level, and the top's bench-only configuration) and the specification's limits |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 | `tools/` | tool layer and versions |
