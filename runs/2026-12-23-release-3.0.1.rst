@@ -457,7 +457,10 @@ input.
 Continuous integration
 ======================
 
-CI_RESULT
+``.ci/run`` on a clean clone of commit 21026bb, with an empty ``HOME``,
+passed in 8 min 5 s (exit 0). The top's bench, coverage and mutants now run
+in its own configuration, on eight cores, in place of the passing-runs
+configuration.
 
 What was not run or stays open
 ==============================

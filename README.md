@@ -155,7 +155,7 @@ the routed top, the testbench's deliberate bugs, and every check on its bad
 input. `make signoff` on a clean clone of commit 62ab0dd passed every step
 in 34 min 53 s, rebuilding both levels from an empty build folder to all
 eight of release 3.0's digests (`runs/excerpts/checks-3.0.1.txt`). CI on a
-clean clone is recorded in `runs/2026-12-23-release-3.0.1.rst`.
+clean clone of commit 21026bb passed in 8 min 5 s.
 `tb/pending` is empty.
 
 Open, with reasons:
