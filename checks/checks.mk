@@ -14,7 +14,7 @@ CHECK_TIMEOUT := 1800
 	check-cluster-power check-cluster-power-bad
 
 checks: check-scan check-reset-x check-flat-timing check-macro-interface check-clock-tree check-sram-pins \
-	check-cluster-power check-bench-faults
+	check-cluster-power check-bench-faults check-sram-factors check-sram-reserve
 
 # Views under check
 # CHECK_VIEWS=placed takes the placed netlists and databases, with parasitics
@@ -234,6 +234,84 @@ check-sram-pins:
 check-sram-pins-bad:
 	python3 checks/sram_pin_resets.py --require-flops --bad $(CLUSTER_NETLIST)
 
+# SRAM paths with the slow- and fast-corner reserve
+# The kit times these macros on a typical view only. R_SLOW stretches their
+# delays and setup checks at ss, and R_FAST shortens their delays at ff; both
+# are derived in the plan, section SRAM timing reserve, and
+# check-sram-factors fails if the cells' own ratios ask for more.
+SRAM_R_SLOW := 2.00
+SRAM_R_FAST := 0.56
+SRAM_RESERVE := $(CHECKS)/sram_reserve
+SRAM_RESERVE_LEVELS := pe_cluster read_until_filter flat
+SRAM_RESERVE_SESSIONS := $(foreach level,$(SRAM_RESERVE_LEVELS),$(foreach mode,func shift,\
+	$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(level)_$(mode)_$(corner))))
+sram_reserve_inputs = $(if $(filter flat,$(1)),\
+	$(FLAT_ENVIRONMENT) TOP_SPEF=$(call spef,read_until_filter,$(2)) CLUSTER_SPEF=$(call spef,pe_cluster,$(2)),\
+	CLOCKS=$(CHECK_CLOCKS) SPEF=$(call spef,$(1),$(2)) \
+	NETLIST=$(if $(filter pe_cluster,$(1)),$(CLUSTER_NETLIST),$(TOP_NETLIST) CLUSTER_VIEW=$(CLUSTER)/pe_cluster_$(2).lib))
+
+# $(call sram_reserve,LEVEL,MODE,CORNER,FOLDER,R_SLOW,R_FAST)
+define sram_reserve
+	LEVEL=$(1) MODE=$(2) CORNER=$(3) OUT=$(4) R_SLOW=$(5) R_FAST=$(6) $(call sram_reserve_inputs,$(1),$(3)) \
+		timeout $(CHECK_TIMEOUT) $(call place_and_route,checks/sram_reserve.tcl,$(4)/$(1)_$(2)_$(3).log) \
+		&& grep -q '^sram reserve .*: pass' $(4)/$(1)_$(2)_$(3).log \
+		|| echo "$(1) $(2) $(3): see $(4)/$(1)_$(2)_$(3).log" >> $(4)/failures
+	grep -E '^(FAIL|sram reserve)' $(4)/$(1)_$(2)_$(3).log || true
+endef
+
+.PHONY: check-sram-reserve check-sram-reserve-bad check-sram-factors check-sram-factors-bad $(addprefix sram-reserve-,$(SRAM_RESERVE_SESSIONS))
+
+define sram_reserve_session
+sram-reserve-$(1)_$(2)_$(3):
+	@mkdir -p $(SRAM_RESERVE)
+	$$(call sram_reserve,$(1),$(2),$(3),$(SRAM_RESERVE),$(SRAM_R_SLOW),$(SRAM_R_FAST))
+endef
+$(foreach level,$(SRAM_RESERVE_LEVELS),$(foreach mode,func shift,$(foreach corner,ss_100C_1v60 ff_n40C_1v95,\
+	$(eval $(call sram_reserve_session,$(level),$(mode),$(corner))))))
+
+check-sram-reserve:
+	@mkdir -p $(SRAM_RESERVE)
+	rm -f $(SRAM_RESERVE)/failures $(SRAM_RESERVE)/*.txt
+	$(MAKE) --no-print-directory $(addprefix sram-reserve-,$(SRAM_RESERVE_SESSIONS))
+	@cat $(foreach session,$(SRAM_RESERVE_SESSIONS),$(SRAM_RESERVE)/$(session).txt) > $(SRAM_RESERVE)/all.txt \
+		|| echo "a session wrote no table" >> $(SRAM_RESERVE)/failures
+	@if [ -e $(SRAM_RESERVE)/failures ]; then cat $(SRAM_RESERVE)/failures; exit 1; fi
+	@grep -h '^sram reserve' $(SRAM_RESERVE)/*.log
+
+# The cluster at ss with a factor that the bank's capture cannot meet: its
+# SRAM arc is about 0.4 ns and its capture keeps about 2.7 ns.
+check-sram-reserve-bad:
+	@mkdir -p $(CHECKS)/sram_reserve_bad
+	rm -f $(CHECKS)/sram_reserve_bad/failures
+	$(call sram_reserve,pe_cluster,func,ss_100C_1v60,$(CHECKS)/sram_reserve_bad,10.0,$(SRAM_R_FAST))
+	@if [ -e $(CHECKS)/sram_reserve_bad/failures ]; then cat $(CHECKS)/sram_reserve_bad/failures; exit 1; fi
+
+# Cells' delay ratios on the SRAM paths, flat in func; ss first, since it
+# picks the paths that the other corners time again
+SRAM_FACTORS := $(CHECKS)/sram_factors
+# $(call sram_factors,CORNER)
+define sram_factors
+	MODE=func CORNER=$(1) OUT=$(SRAM_FACTORS) PATHS=$(SRAM_FACTORS)/paths.txt $(FLAT_ENVIRONMENT) \
+		TOP_SPEF=$(call spef,read_until_filter,$(1)) CLUSTER_SPEF=$(call spef,pe_cluster,$(1)) \
+		timeout $(CHECK_TIMEOUT) $(call place_and_route,checks/sram_factors.tcl,$(SRAM_FACTORS)/$(1).log) \
+		&& grep -q '^sram factors .*: pass' $(SRAM_FACTORS)/$(1).log \
+		|| { grep '^FAIL' $(SRAM_FACTORS)/$(1).log; exit 1; }
+
+endef
+
+check-sram-factors:
+	@mkdir -p $(SRAM_FACTORS)
+	rm -f $(SRAM_FACTORS)/paths.txt $(SRAM_FACTORS)/cells_*.txt
+	$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(call sram_factors,$(corner)))
+	python3 checks/sram_factors.py --cells $(SRAM_FACTORS) --liberty $(SRAM_KIT)/lib \
+		--r-slow $(SRAM_R_SLOW) --r-fast $(SRAM_R_FAST) --out $(SRAM_FACTORS)/factors.txt
+
+# The measured delays against the plan's first factors, 1.80 and 0.60, which
+# the cells' ratios no longer cover
+check-sram-factors-bad:
+	python3 checks/sram_factors.py --cells $(SRAM_FACTORS) --liberty $(SRAM_KIT)/lib \
+		--r-slow 1.80 --r-fast 0.60 --out $(CHECKS)/sram_factors_bad.txt
+
 # Cluster power typed in the top's configurations, against the cluster's runs
 # Every top configuration is checked, with what it includes, but the shared
 # set-up and the limits, which are no runs of their own, and the bench-only
@@ -336,6 +414,8 @@ REFUSAL_check-top-lef-bad := pin result_valid: moved
 REFUSAL_check-release-bad := computed checksum did NOT match
 REFUSAL_equivalence-eco-bad := NOT-EQUIVALENT
 REFUSAL_check-bench-faults-bad := does not fail with
+REFUSAL_check-sram-reserve-bad := u_reference_bank.u_sram dout1 setup slack -
+REFUSAL_check-sram-factors-bad := R_SLOW 1.800 is below the required
 
 # $(call refused,TARGET)
 define refused
@@ -364,3 +444,5 @@ check-bad-inputs:
 	$(call refused,check-release-bad)
 	$(call refused,equivalence-eco-bad)
 	$(call refused,check-bench-faults-bad)
+	$(call refused,check-sram-reserve-bad)
+	$(call refused,check-sram-factors-bad)

@@ -1,0 +1,84 @@
+# Standard-cell delays on the SRAM paths at one corner, flat, for the reserve factors
+#
+# The session at ss picks the worst setup path of every SRAM pin group and
+# writes its pins to PATHS. The sessions at the other corners time exactly
+# those paths again. Each row gives the cells' delay on the data path and on
+# both clock paths, summed from the report.
+source checks/load_flat.tcl
+
+if {![info exists ::env(PATHS)]} { fail "PATHS is not set" }
+set paths_file $::env(PATHS)
+if {[llength $unannotated]} {
+    fail "[llength $unannotated] loaded nets without parasitics: [join [lrange $unannotated 0 4] {, }]"
+}
+
+set memories {u_capture.u_event_store.u_event_store0.u_sram u_capture.u_event_store.u_event_store1.u_sram
+    u_tile_control.u_spill.u_sram}
+foreach cluster {u_cluster0 u_cluster1 u_cluster2 u_cluster3} {
+    lappend memories $cluster/u_reference_bank.u_sram
+}
+set output_pins {X Y Q Q_N GCLK SUM COUT}
+
+# Paths under measure
+if {$corner eq "ss_100C_1v60"} {
+    set list [open $paths_file w]
+    foreach memory $memories {
+        foreach group {dout0 dout1 addr0 addr1 din0 wmask0 csb0 csb1 web0} {
+            set pins [get_pins -quiet $memory/${group}*]
+            set through [expr {[string match dout* $group] ? "-through" : "-to"}]
+            set ends [find_timing_paths $through $pins -path_delay max -group_path_count 1]
+            if {![llength $ends]} continue
+            set names {}
+            foreach point [get_property [lindex $ends 0] points] {
+                lappend names [get_full_name [get_property $point pin]]
+            }
+            puts $list [list $memory $group $names]
+        }
+    }
+    close $list
+}
+if {![file readable $paths_file]} { fail "cannot read $paths_file" }
+set rows {}
+foreach line [split [string trim [read [open $paths_file]]] "\n"] {
+    lappend rows $line
+}
+if {[llength $rows] < 20} { fail "only [llength $rows] SRAM paths in $paths_file" }
+
+# Delays of one path
+set out_rows [open $out/cells_$corner.txt w]
+puts $out_rows "# memory group pins data_ns clock_ns"
+foreach row $rows {
+    lassign $row memory group names
+    set objects {}
+    foreach pin $names {
+        set object [get_pins -quiet $pin]
+        if {$object eq ""} { set object [get_ports -quiet $pin] }
+        if {$object eq ""} { fail "$memory $group: no pin $pin" }
+        lappend objects $object
+    }
+    set arguments [list -from [lindex $objects 0]]
+    foreach object [lrange $objects 1 end-1] {
+        lappend arguments -through $object
+    }
+    lappend arguments -to [lindex $objects end]
+    report_checks -path_delay max {*}$arguments -format full_clock_expanded -digits 4 > $out/path.rpt
+    set report [read [open $out/path.rpt]]
+    if {![regexp -line {slack \((MET|VIOLATED)\)} $report]} { fail "$memory $group: path not found at $corner" }
+    set data 0.0
+    set clock 0.0
+    set seen {}
+    foreach {- increment pin cell} [regexp -all -inline -line \
+            {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+[\^v]\s+(\S+)\s+\((\S+)\)\s*$} $report] {
+        if {![string match sky130_fd_sc_hd__* $cell]} continue
+        if {[lindex [split $pin /] end] ni $output_pins} continue
+        if {$pin in $names} {
+            set data [expr {$data + $increment}]
+            lappend seen $pin
+        } else {
+            set clock [expr {$clock + $increment}]
+        }
+    }
+    puts $out_rows [format "%s %s %d %.4f %.4f" $memory $group [llength $seen] $data $clock]
+}
+close $out_rows
+puts "sram factors $corner: pass, [llength $rows] paths"
