@@ -306,6 +306,12 @@ check-sram-factors:
 	python3 checks/sram_factors.py --cells $(SRAM_FACTORS) --liberty $(SRAM_KIT)/lib \
 		--r-slow $(SRAM_R_SLOW) --r-fast $(SRAM_R_FAST) --out $(SRAM_FACTORS)/factors.txt
 
+# Excerpt under runs/ of the factors and of every session's worst paths
+.PHONY: sram-reserve-summary
+sram-reserve-summary:
+	python3 checks/sram_reserve_summary.py --tables $(SRAM_RESERVE) --factors $(SRAM_FACTORS)/factors.txt \
+		--commit $$(git rev-parse --short HEAD) > runs/excerpts/sram-reserve.txt
+
 # The measured delays against the plan's first factors, 1.80 and 0.60, which
 # the cells' ratios no longer cover
 check-sram-factors-bad:

@@ -19,7 +19,8 @@ the 100 MHz grade of release 3.0, made on the plan's section on that grade
 and the grade's limits after the first run at 10 ns. Rows T1 to T4 come
 from the review of the top testbench's change to time budgets in release
 3.0.1, made on the interface specification and the change, and are fixed in
-the testbench. Every other fix is in the design plan and the interface
+the testbench. Row V5 was closed in release 3.0.2 by a timing stage with an
+SRAM reserve. Every other fix is in the design plan and the interface
 specification.
 
 The last column names what shows the fix: a testbench run (``+test=NAME``,
@@ -485,12 +486,17 @@ command. Where nothing covers a fix yet, the cell says so and why.
        typical one, and a ratio taken from the cells' clock tree gives
        about 1.64.
      - medium
-     - No slow view exists for these macros, so the figures stay estimates
-       and the plan gives the reserve: each bank and spill read one cycle
-       earlier and captured one cycle later, which no port sees (loads end
-       at least 143 cycles before use, spill entries are read at least 104
-       cycles after their write).
-     - open; the SRAM timing figures are marked as estimates in the README
+     - No slow view exists for these macros, so every SRAM path must meet
+       with a reserve: delays and setup checks times 2.00 at ss and delays
+       times 0.56 at ff, from the cells' own ratios on the SRAM paths (1.816
+       and 0.661) and the 10% that sign-off gives a typical-only instance.
+       Every path meets it on release 3.0's layouts (worst read capture
+       +2.252 ns), so the planned change to the reads is not built. The
+       1.58 took the half period before the read as the macro's delay.
+       Figures on the typical view stay estimates.
+     - closed in release 3.0.2: ``make check-sram-factors`` and ``make
+       check-sram-reserve`` (both levels and flat, ``func`` and ``shift``,
+       ss and ff), each refused on its bad input
    * - V6
      - In shift each cluster port had 10 ns outside, so each cluster could
        use 29.64 ns inside and a scan hop between clusters could need over

@@ -31,6 +31,9 @@ unless the text names another run. Both levels give SIGNOFF PASS under
 ``--release``. Release 3.0.1 changed only the top testbench, whose watchdogs
 had counted cycles at 12.12 ns; the views are release 3.0's, byte for byte
 (run record Release 3.0.1: the top bench's budgets, and sign-off).
+Release 3.0.2 changed no view either, and adds a timing stage in which every
+SRAM path meets with a reserve for the missing slow and fast views (run
+record SRAM timing reserve on release 3.0's layouts).
 Timing that touches an SRAM rests on the kit's typical-only SRAM
 model, and power and IR drop on the SRAMs' and the readout macro's stated
 power, so those figures are estimates.
@@ -508,7 +511,11 @@ Known limits
 * The SRAMs have a typical timing view only. The constraints time them at
   every corner with a derate of 10% either way (0.90 early, 1.10 late) in
   place of the cells' 5%, and every figure on a path through an SRAM, like
-  the power and IR figures, is an estimate.
+  the power and IR figures, is an estimate. Every SRAM path also meets with
+  its delays and setup checks times 2.00 at ss and its delays times 0.56 at
+  ff (worst read capture +2.252 ns, worst input hold +0.156 ns). A real
+  slow view of these macros should be run against that reserve once it
+  exists.
 * The readout macro has no layout, and DRC and LVS with its real cell have
   not been run (see Readout macro).
 * The raw bus has one ``clkbuf_16`` repeater on each wire at the west end of

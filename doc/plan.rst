@@ -764,7 +764,8 @@ which at 10 ns leaves about 3.3 ns for the wire and the register's setup.
 The kit has typical Liberty only for these
 macros, so SRAM timing and power figures are estimates. The constraints time
 them at every corner with a derate of 10% either way, in place of the 5% of
-the standard cells. Their address and mask pins carry a 0.04 ns slew limit
+the standard cells, and every SRAM path must also meet with the larger
+reserve of section SRAM timing reserve. Their address and mask pins carry a 0.04 ns slew limit
 that no standard cell meets, and these pins are listed with that reason in the
 sign-off configuration. Below, the SRAMs go by their short names
 (``u_event_store0``, ``u_spill``).
@@ -1660,7 +1661,8 @@ the margin, these are the changes that keep it:
   than about 2.7 ns, each bank and spill read can be issued one cycle
   earlier and captured one cycle later. No port sees that, since tile loads
   end at least 143 cycles before they are needed and a spill entry is read
-  at least 104 cycles after its write.
+  at least 104 cycles after its write. Every read capture meets the reserve
+  of section SRAM timing reserve without it, so it is not built.
 * Slot state. The compare of a slot's idle count with ``TIMEOUT`` can be
   taken into a register from the next values of both the count and
   ``TIMEOUT``, the latter being the register's input with the port's write
@@ -1688,3 +1690,188 @@ groups of the top's twelve move to where functional changes have landed, the
 placement region of the decision, result queue, control unit and register
 port, since release 2.1 used 9 of one group's 20 spares beside the control
 unit.
+
+SRAM timing reserve
+===================
+
+The kit gives the SRAMs a typical view only (tt, 1.8 V, 25 C), and the
+sign-off constraints time them at every corner on that view with 10% either
+way. A real slow or fast view would move their delays by about as much as the
+cells' own, so each SRAM path must also meet with a reserve that covers the
+cells' ratio between the corners. The reserve is judged by a timing stage of
+our own (``make check-sram-reserve``) on the sign-off parasitics. The sign-off
+SDC is read unchanged, and the stage adds derates on the SRAM instances
+alone, which take precedence over the SDC's 10% on their library cells.
+
+Factors
+-------
+
+We take the factors from the cells that lie on the SRAM paths themselves.
+``make check-sram-factors`` picks the worst setup path of every macro and pin
+group at ss, flat in ``func`` (46 paths), times exactly those paths again at
+tt and ff with each corner's own parasitics, and sums the cells' delays on
+the data path and on both clock paths.
+
+.. list-table:: Cells' delays on the 46 SRAM paths (``runs/excerpts/sram-reserve.txt``)
+   :header-rows: 1
+   :widths: 22 16 16 14 16 16
+
+   * - Corner
+     - Data path
+     - Clock paths
+     - Ratio to tt
+     - Data alone
+     - Range a path
+   * - tt_025C_1v80
+     - 42.50 ns
+     - 173.29 ns
+     - 1
+     - 1
+     -
+   * - ss_100C_1v60
+     - 81.81 ns
+     - 309.99 ns
+     - 1.816
+     - 1.925
+     - 1.796 to 1.846
+   * - ff_n40C_1v95
+     - 26.84 ns
+     - 115.84 ns
+     - 0.661
+     - 0.632
+     - 0.648 to 0.668
+
+The ss ratio is higher than the 1.64 that the earlier estimate took from the
+clock tree alone, because the data paths' small cells slow down more than
+the clock buffers. The slow factor is that ratio with the same 10% that
+sign-off gives a typical-only instance, and never less than 1.80:
+R_SLOW = max(1.80, 1.10 x 1.816) = 1.997, so we use 2.00. The fast factor is
+the ff ratio less 10%, 0.90 x 0.661 = 0.595 (0.561 if the 10% is taken off
+the ratio), so we use 0.56.
+
+The kit's one SRAM that has slow and fast views, sram_1rw1r_32_256_8_sky130,
+gives process-only ratios at 1.8 V and 25 C. Its clock-to-output stretches by
+1.10 at ss and shrinks to 0.90 at ff, and its setup and hold times do not
+change (0.165 ns and -0.052 ns at all three). Its read data also stays after
+the falling clock edge at ss. Our factors are well beyond these, because they
+also carry the voltage and temperature of the sign-off corners.
+
+The stage applies them as follows, at each level and flat, in ``func`` and
+``shift``:
+
+* At ss, every SRAM delay is derated late by R_SLOW and every setup check by
+  R_SLOW. Early delays keep the SDC's 0.90.
+* At ff, every SRAM delay is derated early by R_FAST, and late delays keep
+  1.10. Setup checks keep R_SLOW, and hold checks keep their typical value,
+  which is negative and so larger than the same value times R_SLOW.
+
+Budgets at the reserve
+----------------------
+
+A read port is timed from the macro's data outputs to its capture register,
+and every other pin group into the macro. The table gives the worst path of
+each macro kind and group in ``func``, setup at ss and hold at ff, at the
+sign-off derate and at the reserve, and the factor at which the setup slack
+would reach zero. Port 0's read data is not used by any macro, and the write
+masks and write enables of the bank and the spill are tied.
+
+.. list-table:: SRAM paths in ``func``, slack in ns, release 3.0's layouts
+   :header-rows: 1
+   :widths: 18 18 13 13 12 13 13
+
+   * - Macro
+     - Group
+     - Setup, sign-off
+     - Setup at 2.00
+     - Zero at
+     - Hold, sign-off
+     - Hold at 0.56
+   * - event store
+     - read capture (port 1)
+     - 2.644
+     - 2.252
+     - 7.2
+     - 5.214
+     - 5.073
+   * - event store
+     - addr0, din0, wmask0, csb0, web0
+     - 6.308
+     - 6.205
+     - 62
+     - 0.191
+     - 0.191
+   * - event store
+     - addr1, csb1
+     - 4.126
+     - 4.023
+     - 41
+     - 0.520
+     - 0.520
+   * - spill
+     - read capture (port 1)
+     - 3.246
+     - 2.856
+     - 8.6
+     - 5.286
+     - 5.155
+   * - spill
+     - addr0, din0, csb0
+     - 6.665
+     - 6.562
+     - 66
+     - 0.318
+     - 0.318
+   * - spill
+     - addr1, csb1
+     - 6.815
+     - 6.712
+     - 67
+     - 0.322
+     - 0.322
+   * - reference bank
+     - read capture (port 1)
+     - 2.737
+     - 2.372
+     - 7.9
+     - 5.333
+     - 5.187
+   * - reference bank
+     - addr0, din0, csb0
+     - 6.444
+     - 6.341
+     - 64
+     - 0.224
+     - 0.224
+   * - reference bank
+     - addr1, csb1
+     - 8.295
+     - 8.192
+     - 82
+     - 0.156
+     - 0.156
+
+The read captures are the only paths that the reserve moves by much. A read
+gives its data after the falling edge, and the macro's own arc is about
+0.41 ns on the typical view, so R_SLOW costs it 0.9 x 0.41 = 0.37 ns of the
+2.6 to 3.2 ns that the capture keeps. A capture fails only at a factor above
+7. The inputs lose only the setup check's growth from 0.103 to 0.206 ns, and
+hold at ff does not move at the inputs, since the stage keeps their typical
+hold check. In ``shift`` every setup slack is 15 ns or more, and hold is as in
+``func``. The cluster alone and the top alone with the cluster's timing view
+give the same figures as flat timing to within 0.02 ns.
+
+The earlier estimate that the bank's capture fails at 1.58 took the whole
+time from the rising edge to the capture register as the macro's read, half
+a period included. The half period is set by the clock, not by the macro,
+and the kit's slow view of its other SRAM keeps the read after the falling
+edge. Should a real slow view of these macros give the data later than that,
+by more than about seven times the typical arc, this stage would not show
+it. Every figure here still rests on the typical view and is an estimate.
+
+Changes
+-------
+
+Every SRAM path meets at the reserve on release 3.0's layouts, so the RTL,
+floorplan and layouts stay as they are, and the reserve changes planned for
+the read captures (a read one cycle earlier and a capture one cycle later)
+are not built. No port sees any difference.

@@ -1,0 +1,58 @@
+#!/usr/bin/env python3
+"""Worst SRAM path of each macro kind and pin group, from the tables of checks/sram_reserve.tcl."""
+import argparse
+import glob
+import os
+import re
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--tables", required=True, help="folder with LEVEL_MODE_CORNER.txt tables")
+parser.add_argument("--factors", required=True, help="factors.txt of make check-sram-factors")
+parser.add_argument("--commit", required=True)
+arguments = parser.parse_args()
+
+KINDS = (("event store", "u_event_store"), ("spill", "u_spill"), ("reference bank", "u_reference_bank"))
+GROUPS = ("dout0", "dout1", "addr0", "addr1", "din0", "wmask0", "csb0", "csb1", "web0")
+SESSIONS = [(level, mode, corner) for level in ("pe_cluster", "read_until_filter", "flat")
+            for mode in ("func", "shift") for corner in ("ss_100C_1v60", "ff_n40C_1v95")]
+
+
+def number(text):
+    try:
+        return float(text)
+    except ValueError:
+        return None
+
+
+lines = ["# Written by checks/sram_reserve_summary.py (make sram-reserve-summary) at commit %s" % arguments.commit,
+         "# from make check-sram-factors and make check-sram-reserve on the sign-off parasitics", ""]
+lines += [line for line in open(arguments.factors).read().splitlines() if not line.startswith("#")]
+lines.append("")
+lines.append("Worst path of each macro kind and pin group, slack in ns at the sign-off derate and at the")
+lines.append("reserve, and the factor at which it would reach zero (setup at ss, hold at ff)")
+for level, mode, corner in SESSIONS:
+    path = os.path.join(arguments.tables, "%s_%s_%s.txt" % (level, mode, corner))
+    try:
+        text = open(path).read()
+    except OSError as error:
+        sys.exit("FAIL  %s" % error)
+    header = text.splitlines()[0]
+    if not re.search(r"R_SLOW [0-9.]+, R_FAST [0-9.]+", header):
+        sys.exit("FAIL  %s: header not understood" % path)
+    side = "setup" if corner.startswith("ss") else "hold"
+    lines.append("")
+    lines.append("%s, %s, %s %s (%s)" % (level, mode, side, corner, header.split(", ", 4)[-1].split(", slack")[0]))
+    rows = [line.split() for line in text.splitlines()[2:] if line.strip()]
+    for kind, pattern in KINDS:
+        for group in GROUPS:
+            chosen = [row for row in rows if pattern in row[0] and row[1] == group and row[2] == side]
+            if not chosen:
+                continue
+            timed = [row for row in chosen if number(row[4]) is not None]
+            if not timed:
+                lines.append("  %-15s %-7s %s" % (kind, group, chosen[0][3]))
+                continue
+            worst = min(timed, key=lambda row: number(row[4]))
+            lines.append("  %-15s %-7s %9.3f %9.3f %7s" % (kind, group, number(worst[3]), number(worst[4]), worst[5]))
+print("\n".join(lines))
