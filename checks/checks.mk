@@ -239,8 +239,12 @@ check-sram-pins-bad:
 # delays and setup checks at ss, and R_FAST shortens their delays at ff; both
 # are derived in the plan, section SRAM timing reserve, and
 # check-sram-factors fails if the cells' own ratios ask for more.
-SRAM_R_SLOW := 2.00
-SRAM_R_FAST := 0.56
+SRAM_R_SLOW := 2.15
+SRAM_R_FAST := 0.53
+# The kit's simulation model holds read data 1 ns after the next rising edge
+# of the read clock, a figure that it calls arbitrary and that no timing view
+# gives; we hold each capture to that figure times R_FAST.
+SRAM_OUTPUT_HOLD := 0.53
 SRAM_RESERVE := $(CHECKS)/sram_reserve
 SRAM_RESERVE_LEVELS := pe_cluster read_until_filter flat
 SRAM_RESERVE_SESSIONS := $(foreach level,$(SRAM_RESERVE_LEVELS),$(foreach mode,func shift,\
@@ -250,9 +254,10 @@ sram_reserve_inputs = $(if $(filter flat,$(1)),\
 	CLOCKS=$(CHECK_CLOCKS) SPEF=$(call spef,$(1),$(2)) \
 	NETLIST=$(if $(filter pe_cluster,$(1)),$(CLUSTER_NETLIST),$(TOP_NETLIST) CLUSTER_VIEW=$(CLUSTER)/pe_cluster_$(2).lib))
 
-# $(call sram_reserve,LEVEL,MODE,CORNER,FOLDER,R_SLOW,R_FAST)
+# $(call sram_reserve,LEVEL,MODE,CORNER,FOLDER,R_SLOW,R_FAST,[OUTPUT_HOLD])
 define sram_reserve
-	LEVEL=$(1) MODE=$(2) CORNER=$(3) OUT=$(4) R_SLOW=$(5) R_FAST=$(6) $(call sram_reserve_inputs,$(1),$(3)) \
+	LEVEL=$(1) MODE=$(2) CORNER=$(3) OUT=$(4) R_SLOW=$(5) R_FAST=$(6) OUTPUT_HOLD=$(or $(7),$(SRAM_OUTPUT_HOLD)) \
+		$(call sram_reserve_inputs,$(1),$(3)) \
 		timeout $(CHECK_TIMEOUT) $(call place_and_route,checks/sram_reserve.tcl,$(4)/$(1)_$(2)_$(3).log) \
 		&& grep -q '^sram reserve .*: pass' $(4)/$(1)_$(2)_$(3).log \
 		|| echo "$(1) $(2) $(3): see $(4)/$(1)_$(2)_$(3).log" >> $(4)/failures
@@ -278,13 +283,31 @@ check-sram-reserve:
 	@if [ -e $(SRAM_RESERVE)/failures ]; then cat $(SRAM_RESERVE)/failures; exit 1; fi
 	@grep -h '^sram reserve' $(SRAM_RESERVE)/*.log
 
-# The cluster at ss with a factor that the bank's capture cannot meet: its
-# SRAM arc is about 0.4 ns and its capture keeps about 2.7 ns.
+# Bad inputs of the stage: a factor that the bank's capture cannot meet (its
+# SRAM arc is about 0.4 ns and its capture keeps about 2.7 ns), one that only
+# the clock pins' pulse width fails (0.978 ns x 5 against about 4.6 ns), a
+# read data hold bound below event store 0's need, and a factor below the
+# SDC's own derate
+.PHONY: check-sram-clock-pins-bad check-sram-output-hold-bad check-sram-factor-bound-bad
+# $(call sram_reserve_bad,FOLDER,LEVEL,CORNER,R_SLOW,R_FAST,OUTPUT_HOLD)
+define sram_reserve_bad
+	@mkdir -p $(CHECKS)/$(1)
+	rm -f $(CHECKS)/$(1)/failures
+	$(call sram_reserve,$(2),func,$(3),$(CHECKS)/$(1),$(4),$(5),$(6))
+	@if [ -e $(CHECKS)/$(1)/failures ]; then cat $(CHECKS)/$(1)/failures; exit 1; fi
+endef
+
 check-sram-reserve-bad:
-	@mkdir -p $(CHECKS)/sram_reserve_bad
-	rm -f $(CHECKS)/sram_reserve_bad/failures
-	$(call sram_reserve,pe_cluster,func,ss_100C_1v60,$(CHECKS)/sram_reserve_bad,10.0,$(SRAM_R_FAST))
-	@if [ -e $(CHECKS)/sram_reserve_bad/failures ]; then cat $(CHECKS)/sram_reserve_bad/failures; exit 1; fi
+	$(call sram_reserve_bad,sram_reserve_bad,pe_cluster,ss_100C_1v60,10.0,$(SRAM_R_FAST),)
+
+check-sram-clock-pins-bad:
+	$(call sram_reserve_bad,sram_clock_pins_bad,pe_cluster,ss_100C_1v60,5.0,$(SRAM_R_FAST),)
+
+check-sram-output-hold-bad:
+	$(call sram_reserve_bad,sram_output_hold_bad,read_until_filter,ff_n40C_1v95,$(SRAM_R_SLOW),$(SRAM_R_FAST),0.10)
+
+check-sram-factor-bound-bad:
+	$(call sram_reserve_bad,sram_factor_bound_bad,pe_cluster,ss_100C_1v60,1.00,$(SRAM_R_FAST),)
 
 # Cells' delay ratios on the SRAM paths, flat in func; ss first, since it
 # picks the paths that the other corners time again
@@ -312,8 +335,8 @@ sram-reserve-summary:
 	python3 checks/sram_reserve_summary.py --tables $(SRAM_RESERVE) --factors $(SRAM_FACTORS)/factors.txt \
 		--commit $$(git rev-parse --short HEAD) > runs/excerpts/sram-reserve.txt
 
-# The measured delays against the plan's first factors, 1.80 and 0.60, which
-# the cells' ratios no longer cover
+# The measured delays against the first factors, 1.80 and 0.60, which the
+# cells' ratios do not cover
 check-sram-factors-bad:
 	python3 checks/sram_factors.py --cells $(SRAM_FACTORS) --liberty $(SRAM_KIT)/lib \
 		--r-slow 1.80 --r-fast 0.60 --out $(CHECKS)/sram_factors_bad.txt
@@ -421,6 +444,9 @@ REFUSAL_check-release-bad := computed checksum did NOT match
 REFUSAL_equivalence-eco-bad := NOT-EQUIVALENT
 REFUSAL_check-bench-faults-bad := does not fail with
 REFUSAL_check-sram-reserve-bad := u_reference_bank.u_sram dout1 setup slack -
+REFUSAL_check-sram-clock-pins-bad := u_reference_bank.u_sram/clk1 pulse width or period fails
+REFUSAL_check-sram-output-hold-bad := u_event_store0.u_sram dout1 needs its read data held
+REFUSAL_check-sram-factor-bound-bad := R_SLOW 1.00 must be at least 1.80
 REFUSAL_check-sram-factors-bad := R_SLOW 1.800 is below the required
 
 # $(call refused,TARGET)
@@ -451,4 +477,7 @@ check-bad-inputs:
 	$(call refused,equivalence-eco-bad)
 	$(call refused,check-bench-faults-bad)
 	$(call refused,check-sram-reserve-bad)
+	$(call refused,check-sram-clock-pins-bad)
+	$(call refused,check-sram-output-hold-bad)
+	$(call refused,check-sram-factor-bound-bad)
 	$(call refused,check-sram-factors-bad)

@@ -20,8 +20,9 @@ failures = []
 
 
 def read_cells(corner):
+    """Cell arcs of each path: {(memory, group): [(part, from, to, edge, delay)]}."""
     path = os.path.join(arguments.cells, "cells_%s.txt" % corner)
-    rows = {}
+    paths = {}
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -30,39 +31,50 @@ def read_cells(corner):
         if line.startswith("#") or not line.strip():
             continue
         fields = line.split()
-        if len(fields) != 5:
+        if len(fields) != 7 or fields[2] not in ("data", "clock"):
             sys.exit("FAIL  %s: line not understood: %s" % (path, line))
-        rows[(fields[0], fields[1])] = (int(fields[2]), float(fields[3]), float(fields[4]))
-    if not rows:
+        paths.setdefault((fields[0], fields[1]), []).append(
+            (fields[2], fields[3], fields[4], fields[5], float(fields[6])))
+    if not paths:
         sys.exit("FAIL  %s holds no paths" % path)
-    return rows
+    return paths
 
 
 cells = {corner: read_cells(corner) for corner in (SLOW, TYPICAL, FAST)}
 if not (cells[SLOW].keys() == cells[TYPICAL].keys() == cells[FAST].keys()):
     sys.exit("FAIL  the corners timed different path lists")
 for key in cells[SLOW]:
-    counts = {cells[corner][key][0] for corner in cells}
-    if len(counts) != 1:
-        failures.append("%s %s: the data path has %s cells at the three corners" % (key[0], key[1], sorted(counts)))
+    shapes = {tuple(arc[:4] for arc in cells[corner][key]) for corner in cells}
+    if len(shapes) != 1:
+        failures.append("%s %s: the path has different cell arcs at the three corners" % key)
 
 
-def total(corner, part):
-    return sum(row[part] for row in cells[corner].values())
+def arcs(corner, parts):
+    """Each distinct arc once, with its largest delay over the paths."""
+    distinct = {}
+    for path in cells[corner].values():
+        for part, start, end, edge, delay in path:
+            if part in parts:
+                distinct[(start, end, edge)] = max(delay, distinct.get((start, end, edge), delay))
+    return distinct
 
 
+def path_sums(corner, parts):
+    return {key: sum(arc[4] for arc in path if arc[0] in parts) for key, path in cells[corner].items()}
+
+
+MEASURES = (("every arc once", ("data", "clock")), ("data path arcs once", ("data",)),
+            ("clock path arcs once", ("clock",)))
+totals = {corner: {name: sum(arcs(corner, parts).values()) for name, parts in MEASURES} for corner in cells}
+counts = {name: len(arcs(TYPICAL, parts)) for name, parts in MEASURES}
 ratios = {}
 for corner in (SLOW, FAST):
-    ratios[corner] = {
-        "data": total(corner, 1) / total(TYPICAL, 1),
-        "clock": total(corner, 2) / total(TYPICAL, 2),
-        "all": (total(corner, 1) + total(corner, 2)) / (total(TYPICAL, 1) + total(TYPICAL, 2)),
-    }
-    per_path = [(row[1] + row[2]) / (cells[TYPICAL][key][1] + cells[TYPICAL][key][2])
-                for key, row in cells[corner].items()]
-    ratios[corner]["low"] = min(per_path)
-    ratios[corner]["high"] = max(per_path)
-    ratios[corner]["median"] = statistics.median(per_path)
+    ratios[corner] = {name: totals[corner][name] / totals[TYPICAL][name] for name, _ in MEASURES}
+    for label, parts in (("path", ("data", "clock")), ("path data", ("data",))):
+        sums = path_sums(corner, parts)
+        typical = path_sums(TYPICAL, parts)
+        per_path = [sums[key] / typical[key] for key in sums if typical[key] > 0]
+        ratios[corner][label] = (min(per_path), max(per_path))
 
 
 # Process-only ratios of the one SRAM with slow and fast views
@@ -100,8 +112,13 @@ for kind in ("falling_edge", "setup_rising", "hold_rising"):
         sys.exit("FAIL  the SRAM Liberty files have no %s tables" % kind)
 
 # Factors required and in use
-required_slow = max(1.80, 1.10 * ratios[SLOW]["all"])
-required_fast = 0.90 * ratios[FAST]["all"]
+# The slow factor covers the larger of the ratios over all arcs and over the
+# data path's arcs, with sign-off's 10%; the fast factor the smaller, less 10%
+# taken either way.
+slow_ratio = max(ratios[SLOW]["every arc once"], ratios[SLOW]["data path arcs once"])
+fast_ratio = min(ratios[FAST]["every arc once"], ratios[FAST]["data path arcs once"])
+required_slow = max(1.80, 1.10 * slow_ratio)
+required_fast = min(0.90 * fast_ratio, fast_ratio - 0.10)
 if arguments.r_slow < required_slow - 1e-9:
     failures.append("R_SLOW %.3f is below the required %.3f" % (arguments.r_slow, required_slow))
 if arguments.r_fast > required_fast + 1e-9:
@@ -109,14 +126,18 @@ if arguments.r_fast > required_fast + 1e-9:
 
 lines = [
     "# Written by checks/sram_factors.py (make check-sram-factors)",
-    "Standard cells on %d SRAM paths (worst setup path of each macro and pin group at ss), flat, func" % len(cells[SLOW]),
-    "%-14s %10s %10s %10s %10s %10s %10s" % ("corner", "data ns", "clock ns", "ratio", "data", "clock", "per path"),
+    "Standard-cell arcs on %d SRAM paths (worst setup path of each macro and pin group at ss), flat, func"
+    % len(cells[SLOW]),
+    "%-22s %6s %10s %10s %10s %8s %8s" % ("cells", "arcs", "tt ns", "ss ns", "ff ns", "ss/tt", "ff/tt"),
 ]
-lines.append("%-14s %10.3f %10.3f %10s %10s %10s %10s" % (TYPICAL, total(TYPICAL, 1), total(TYPICAL, 2), "1", "1", "1", "-"))
-for corner in (SLOW, FAST):
-    r = ratios[corner]
-    lines.append("%-14s %10.3f %10.3f %10.3f %10.3f %10.3f %4.3f-%4.3f" % (
-        corner, total(corner, 1), total(corner, 2), r["all"], r["data"], r["clock"], r["low"], r["high"]))
+for name, _ in MEASURES:
+    lines.append("%-22s %6d %10.3f %10.3f %10.3f %8.3f %8.3f" % (
+        name, counts[name], totals[TYPICAL][name], totals[SLOW][name], totals[FAST][name],
+        ratios[SLOW][name], ratios[FAST][name]))
+for label in ("path", "path data"):
+    lines.append("%-22s %6s %10s %10s %10s %8s %8s" % (
+        "range a " + label.replace("path data", "path, data"), "", "", "", "",
+        "%.3f-%.3f" % ratios[SLOW][label], "%.3f-%.3f" % ratios[FAST][label]))
 lines.append("")
 lines.append("Process-only ratios of sram_1rw1r_32_256_8_sky130 at 1.8 V, 25 C (mean of the Liberty tables)")
 lines.append("%-22s %10s %10s %10s %8s %8s" % ("arc", "ss ns", "tt ns", "ff ns", "ss/tt", "ff/tt"))
@@ -124,8 +145,9 @@ for kind, label in (("falling_edge", "clock to output"), ("setup_rising", "setup
     ss, tt, ff = (liberty[corner][kind] for corner in ("ss", "tt", "ff"))
     lines.append("%-22s %10.4f %10.4f %10.4f %8.3f %8.3f" % (label, ss, tt, ff, ss / tt, ff / tt))
 lines.append("")
-lines.append("R_SLOW in use %.3f, required max(1.80, 1.10 x %.3f) = %.3f" % (arguments.r_slow, ratios[SLOW]["all"], required_slow))
-lines.append("R_FAST in use %.3f, allowed 0.90 x %.3f = %.3f" % (arguments.r_fast, ratios[FAST]["all"], required_fast))
+lines.append("R_SLOW in use %.3f, required max(1.80, 1.10 x %.3f) = %.3f" % (arguments.r_slow, slow_ratio, required_slow))
+lines.append("R_FAST in use %.3f, allowed min(0.90 x %.3f, %.3f - 0.10) = %.3f" % (
+    arguments.r_fast, fast_ratio, fast_ratio, required_fast))
 for failure in failures:
     lines.append("FAIL  " + failure)
 lines.append("sram factors: %s" % ("fail" if failures else "pass"))

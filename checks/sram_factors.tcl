@@ -42,11 +42,16 @@ set rows {}
 foreach line [split [string trim [read [open $paths_file]]] "\n"] {
     lappend rows $line
 }
-if {[llength $rows] < 20} { fail "only [llength $rows] SRAM paths in $paths_file" }
+# Eight timed groups on each event store and six on the spill and on each
+# bank: 46 in all, since port 0's read data is unused and the spill's and the
+# banks' write masks and enables are tied.
+if {[llength $rows] != 46} { fail "[llength $rows] SRAM paths in $paths_file, not 46" }
 
-# Delays of one path
+# Cell arcs of one path
+# Each row is one cell arc with its edge, so that an arc shared by several
+# paths, such as a clock buffer, can be counted once.
 set out_rows [open $out/cells_$corner.txt w]
-puts $out_rows "# memory group pins data_ns clock_ns"
+puts $out_rows "# memory group part from_pin to_pin edge delay_ns"
 foreach row $rows {
     lassign $row memory group names
     set objects {}
@@ -64,21 +69,19 @@ foreach row $rows {
     report_checks -path_delay max {*}$arguments -format full_clock_expanded -digits 4 > $out/path.rpt
     set report [read [open $out/path.rpt]]
     if {![regexp -line {slack \((MET|VIOLATED)\)} $report]} { fail "$memory $group: path not found at $corner" }
-    set data 0.0
-    set clock 0.0
-    set seen {}
-    foreach {- increment pin cell} [regexp -all -inline -line \
-            {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+[\^v]\s+(\S+)\s+\((\S+)\)\s*$} $report] {
+    set previous ""
+    set arcs 0
+    foreach {- increment edge pin cell} [regexp -all -inline -line \
+            {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+([\^v])\s+(\S+)\s+\((\S+)\)\s*$} $report] {
+        set from $previous
+        set previous $pin
         if {![string match sky130_fd_sc_hd__* $cell]} continue
         if {[lindex [split $pin /] end] ni $output_pins} continue
-        if {$pin in $names} {
-            set data [expr {$data + $increment}]
-            lappend seen $pin
-        } else {
-            set clock [expr {$clock + $increment}]
-        }
+        set part [expr {$pin in $names ? "data" : "clock"}]
+        puts $out_rows [format "%s %s %s %s %s %s %.4f" $memory $group $part $from $pin $edge $increment]
+        incr arcs
     }
-    puts $out_rows [format "%s %s %d %.4f %.4f" $memory $group [llength $seen] $data $clock]
+    if {!$arcs} { fail "$memory $group: no cell arcs read from the report at $corner" }
 }
 close $out_rows
 puts "sram factors $corner: pass, [llength $rows] paths"

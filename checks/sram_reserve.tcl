@@ -11,14 +11,19 @@ proc fail {message} {
     exit 1
 }
 
-foreach name {OUT LEVEL MODE CORNER R_SLOW R_FAST KIT_COPIES} {
+foreach name {OUT LEVEL MODE CORNER R_SLOW R_FAST OUTPUT_HOLD KIT_COPIES} {
     if {![info exists ::env($name)]} { fail "$name is not set" }
 }
 set level $::env(LEVEL)
 set r_slow $::env(R_SLOW)
 set r_fast $::env(R_FAST)
-if {![string is double -strict $r_slow] || ![string is double -strict $r_fast]} {
-    fail "R_SLOW ($r_slow) and R_FAST ($r_fast) must be numbers"
+set output_hold $::env(OUTPUT_HOLD)
+foreach value [list $r_slow $r_fast $output_hold] {
+    if {![string is double -strict $value]} { fail "R_SLOW, R_FAST and OUTPUT_HOLD must be numbers" }
+}
+# A factor that shrinks the reserve below the SDC's own derate is no reserve.
+if {$r_slow < 1.80 || $r_fast <= 0 || $r_fast > 0.90} {
+    fail "R_SLOW $r_slow must be at least 1.80 and R_FAST $r_fast between 0 and 0.90"
 }
 set corner_class [dict get {ss_100C_1v60 slow tt_025C_1v80 typical ff_n40C_1v95 fast} $::env(CORNER)]
 
@@ -187,6 +192,96 @@ foreach memory $memories {
 }
 measure reserve
 
+# Read data hold after the next read
+# The Liberty views time the read data only from the falling edge, but the
+# kit's model drives it unknown a short time after the next rising edge of
+# its read clock. A capture that loads on that edge needs the data to hold
+# for the capture's required time less the clock's early arrival at the
+# macro and the wire and logic after it. That figure is held to OUTPUT_HOLD.
+set output_rows {}
+foreach memory $memories {
+    foreach port {0 1} {
+        set pins [group_pins $memory dout$port]
+        if {![llength $pins] || [unused $pins]} continue
+        set ends [find_timing_paths -through $pins -path_delay min -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $ends]} {
+            lappend failures "$name: $memory dout$port has no hold path for the output hold"
+            continue
+        }
+        set end [lindex $ends 0]
+        set out_pin ""
+        foreach point [get_property $end points] {
+            if {[lsearch -exact $pins [get_property $point pin]] >= 0} {
+                set out_pin [get_property $point pin]
+                set out_arrival [get_property $point arrival]
+            }
+        }
+        set clock_rise [get_property [get_pins $memory/clk$port] arrival_min_rise]
+        if {$out_pin eq "" || ![string is double -strict $clock_rise] || abs($clock_rise) > 1e20} {
+            lappend failures "$name: $memory dout$port output hold not measured"
+            continue
+        }
+        set needed [expr {$out_arrival - [get_property $end slack] - $clock_rise}]
+        lappend output_rows [list $memory dout$port $needed [get_full_name [get_property $end endpoint]]]
+        if {$needed > $output_hold} {
+            lappend failures [format "%s: %s dout%s needs its read data held %.3f ns after clk%s rises, over %.3f" \
+                $name $memory $port $needed $port $output_hold]
+        }
+    }
+}
+
+# Clock pins: pulse widths and period
+# Instance derates do not reach these checks, so the Liberty limits are read
+# and scaled here. The widths leave out clock reconvergence pessimism.
+set clock_rows {}
+set period [get_property [get_clocks clk] period]
+foreach memory $memories {
+    set cell [get_property [get_cells $memory] ref_name]
+    set view $::env(KIT_COPIES)/$cell.lib
+    if {![file readable $view]} { fail "cannot read $view" }
+    set text [read [open $view]]
+    set limits {}
+    foreach kind {min_pulse_width minimum_period} {
+        set pattern [string map [list KIND $kind] {timing_type\s*:\s*"?KIND"?\s*;[^\}]*values\s*\(\s*"([0-9.eE+-]+)}]
+        set values [regexp -all -inline $pattern $text]
+        if {![llength $values]} { fail "$view: no $kind" }
+        set largest 0
+        foreach {- value} $values { if {$value > $largest} { set largest $value } }
+        dict set limits $kind $largest
+    }
+    foreach port {0 1} {
+        set pin [get_pins $memory/clk$port]
+        set arrivals {}
+        foreach property {arrival_max_rise arrival_min_rise arrival_max_fall arrival_min_fall} {
+            set value [get_property $pin $property]
+            if {![string is double -strict $value] || abs($value) > 1e20} {
+                lappend failures "$name: $memory/clk$port has no clock arrival"
+                set arrivals {}
+                break
+            }
+            lappend arrivals $value
+        }
+        if {![llength $arrivals]} continue
+        lassign $arrivals rise_late rise_early fall_late fall_early
+        set high [expr {$fall_early - $rise_late}]
+        set low [expr {$period + $rise_early - $fall_late}]
+        set width [expr {min($high, $low)}]
+        if {$width <= 0 || max($high, $low) >= $period} {
+            lappend failures "$name: $memory/clk$port pulse widths $high and $low ns not understood"
+            continue
+        }
+        foreach factor [list 1.0 $r_slow] pass {signoff reserve} {
+            dict set clock_slack $pass [expr {$width - $factor * [dict get $limits min_pulse_width]}]
+            dict set period_slack $pass [expr {$period - $factor * [dict get $limits minimum_period]}]
+        }
+        lappend clock_rows [list $memory clk$port $width [dict get $clock_slack signoff] [dict get $clock_slack reserve] \
+            [dict get $period_slack signoff] [dict get $period_slack reserve]]
+        if {[dict get $clock_slack reserve] < 0 || [dict get $period_slack reserve] < 0} {
+            lappend failures "$name: $memory/clk$port pulse width or period fails at the reserve"
+        }
+    }
+}
+
 # Evidence that the reserve took effect: the slowest capture's SRAM arc
 set evidence $::env(OUT)/${name}_capture.rpt
 report_checks -path_delay max -through [get_pins [lindex $memories 0]/dout*] -digits 3 -format full_clock_expanded \
@@ -227,6 +322,34 @@ foreach memory $memories {
             }
         }
     }
+}
+
+# The reserve must move every path that it stretches
+foreach memory $memories {
+    foreach group $groups {
+        foreach side {setup hold} {
+            if {![dict exists $results $memory $group $side reserve]} continue
+            set before [lindex [dict get $results $memory $group $side signoff] 0]
+            set after [lindex [dict get $results $memory $group $side reserve] 0]
+            if {![string is double -strict $after]} continue
+            set moves [expr {$side eq "setup" ? $corner_class ne "fast" || ![string match dout* $group] \
+                : $corner_class eq "fast" && [string match dout* $group]}]
+            if {$moves && $after >= $before} {
+                lappend failures "$name: $memory $group $side slack did not fall at the reserve ($before, $after)"
+            }
+        }
+    }
+}
+
+puts $table ""
+puts $table [format "# Read data hold needed after the next read clock edge, against %.3f ns" $output_hold]
+foreach row $output_rows {
+    puts $table [format "%-48s %-6s %9.3f  %s" {*}$row]
+}
+puts $table ""
+puts $table [format "# Clock pins: narrowest pulse, pulse width and period slack, sign-off and x%s" $r_slow]
+foreach row $clock_rows {
+    puts $table [format "%-48s %-6s %9.3f %9.3f %9.3f %9.3f %9.3f" {*}$row]
 }
 close $table
 puts [read [open $::env(OUT)/$name.txt]]

@@ -30,7 +30,8 @@ lines = ["# Written by checks/sram_reserve_summary.py (make sram-reserve-summary
 lines += [line for line in open(arguments.factors).read().splitlines() if not line.startswith("#")]
 lines.append("")
 lines.append("Worst path of each macro kind and pin group, slack in ns at the sign-off derate and at the")
-lines.append("reserve, and the factor at which it would reach zero (setup at ss, hold at ff)")
+lines.append("reserve, and the factor at which it would reach zero (setup at ss, hold at ff); then the")
+lines.append("largest read data hold that a capture needs, and the narrowest clock pin's slack")
 for level, mode, corner in SESSIONS:
     path = os.path.join(arguments.tables, "%s_%s_%s.txt" % (level, mode, corner))
     try:
@@ -43,7 +44,13 @@ for level, mode, corner in SESSIONS:
     side = "setup" if corner.startswith("ss") else "hold"
     lines.append("")
     lines.append("%s, %s, %s %s (%s)" % (level, mode, side, corner, header.split(", ", 4)[-1].split(", slack")[0]))
-    rows = [line.split() for line in text.splitlines()[2:] if line.strip()]
+    body = text.split("\n# Read data hold")[0]
+    rows = [line.split() for line in body.splitlines()[2:] if line.strip()]
+    if "\n# Read data hold" not in text or "\n# Clock pins" not in text:
+        sys.exit("FAIL  %s: no read data hold or clock pin section" % path)
+    holds = [line.split() for line in text.split("\n# Read data hold")[1].split("\n# Clock pins")[0].splitlines()[1:]
+             if line.strip()]
+    clocks = [line.split() for line in text.split("\n# Clock pins")[1].splitlines()[1:] if line.strip()]
     for kind, pattern in KINDS:
         for group in GROUPS:
             chosen = [row for row in rows if pattern in row[0] and row[1] == group and row[2] == side]
@@ -55,4 +62,14 @@ for level, mode, corner in SESSIONS:
                 continue
             worst = min(timed, key=lambda row: number(row[4]))
             lines.append("  %-15s %-7s %9.3f %9.3f %7s" % (kind, group, number(worst[3]), number(worst[4]), worst[5]))
+        kind_holds = [row for row in holds if pattern in row[0]]
+        if kind_holds:
+            worst = max(kind_holds, key=lambda row: float(row[2]))
+            lines.append("  %-15s %-7s %9.3f  read data hold needed after the next read clock edge"
+                         % (kind, worst[1], float(worst[2])))
+        kind_clocks = [row for row in clocks if pattern in row[0]]
+        if kind_clocks:
+            worst = min(kind_clocks, key=lambda row: float(row[4]))
+            lines.append("  %-15s %-7s %9.3f %9.3f  pulse width slack; period %.3f %.3f" % (
+                kind, worst[1], float(worst[3]), float(worst[4]), float(worst[5]), float(worst[6])))
 print("\n".join(lines))

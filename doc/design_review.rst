@@ -20,7 +20,8 @@ and the grade's limits after the first run at 10 ns. Rows T1 to T4 come
 from the review of the top testbench's change to time budgets in release
 3.0.1, made on the interface specification and the change, and are fixed in
 the testbench. Row V5 was closed in release 3.0.2 by a timing stage with an
-SRAM reserve. Every other fix is in the design plan and the interface
+SRAM reserve, and rows W1 to W5 come from the review of that stage and of
+the plan's section on it. Every other fix is in the design plan and the interface
 specification.
 
 The last column names what shows the fix: a testbench run (``+test=NAME``,
@@ -487,13 +488,13 @@ command. Where nothing covers a fix yet, the cell says so and why.
        about 1.64.
      - medium
      - No slow view exists for these macros, so every SRAM path must meet
-       with a reserve: delays and setup checks times 2.00 at ss and delays
-       times 0.56 at ff, from the cells' own ratios on the SRAM paths (1.816
-       and 0.661) and the 10% that sign-off gives a typical-only instance.
-       Every path meets it on release 3.0's layouts (worst read capture
-       +2.252 ns), so the planned change to the reads is not built. The
-       1.58 took the half period before the read as the macro's delay.
-       Figures on the typical view stay estimates.
+       with a reserve: delays and setup checks times 2.15 at ss and delays
+       times 0.53 at ff, from the cells' own ratios on the SRAM paths (1.924
+       and 0.631 on the data paths) and the 10% that sign-off gives a
+       typical-only instance. Every path meets it on release 3.0's layouts
+       (worst read capture +2.187 ns), so the planned change to the reads is
+       not built. The 1.58 took the half period before the read as the
+       macro's delay. Figures on the typical view stay estimates.
      - closed in release 3.0.2: ``make check-sram-factors`` and ``make
        check-sram-reserve`` (both levels and flat, ``func`` and ``shift``,
        ss and ff), each refused on its bad input
@@ -546,6 +547,53 @@ command. Where nothing covers a fix yet, the cell says so and why.
      - low
      - The check is removed; the read before the timeout keeps its check.
      - ``make check-bench-faults`` (``bench_late_status``)
+   * - W1
+     - The slow factor summed both clock paths of every SRAM path, so the
+       shared clock buffers counted about four times over and set the
+       ratio at 1.816. Counted once, the arcs give 1.860, and the data paths
+       alone 1.924, which asks for 2.117 against the 2.00 in use; at ff the
+       ratio less 0.10 gave 0.548 against 0.56.
+     - medium
+     - Each arc is counted once, the slow factor covers the larger of the
+       ratios over all arcs and over the data paths, and the fast factor
+       the smaller, less 10% taken either way: 2.15 and 0.53.
+     - ``make check-sram-factors``, refused on the first factors by ``make
+       check-sram-factors-bad``
+   * - W2
+     - A read capture's hold was timed only from the falling edge that
+       launches the read. The kit's model drives the data unknown soon after
+       the next rising edge of the read clock, and with back-to-back reads
+       the capture loads on that edge: event store 0's capture needs its data held
+       0.17 ns after it at ff, a figure that no view gives, while the plan
+       showed 5 ns of hold.
+     - medium
+     - The stage lists each capture's need and holds it to the model's 1 ns
+       times R_FAST (0.53 ns); the worst is 0.172 ns. The bound rests on
+       the model's figure, which it calls arbitrary, so the plan marks it as
+       an estimate.
+     - ``make check-sram-reserve``, ``make check-sram-output-hold-bad``
+   * - W3
+     - The clock pins' minimum pulse width and period were not listed, and
+       the instance derates do not reach those checks.
+     - low
+     - The stage reads both limits from the view and checks them times
+       R_SLOW at each clock pin (worst pulse width slack +2.365 ns).
+     - ``make check-sram-reserve``, ``make check-sram-clock-pins-bad``
+   * - W4
+     - The stage passed with factors below one (R_SLOW 0.50, R_FAST 1.50),
+       which loosen the check, and the factor session took as few as 20 of
+       the 46 paths.
+     - low
+     - The stage refuses R_SLOW under 1.80 or R_FAST over 0.90, fails if
+       a path that the reserve stretches keeps its slack, and the factor
+       session needs all 46 paths.
+     - ``make check-sram-factor-bound-bad``
+   * - W5
+     - The plan gave the capture's cost as 0.9 x 0.41 = 0.37 ns, where the
+       tables showed 0.365 to 0.392 ns on arcs of 0.41 to 0.44 ns.
+     - low
+     - The plan gives the range, 0.43 to 0.46 ns at 2.15.
+     - the plan
 
 The review also checked these and found them sound: the spill's write before
 read for every ``PE_COUNT`` from 24 to 36, the chunk time, the 16-bit cost

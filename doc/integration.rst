@@ -512,10 +512,11 @@ Known limits
   every corner with a derate of 10% either way (0.90 early, 1.10 late) in
   place of the cells' 5%, and every figure on a path through an SRAM, like
   the power and IR figures, is an estimate. Every SRAM path also meets with
-  its delays and setup checks times 2.00 at ss and its delays times 0.56 at
-  ff (worst read capture +2.252 ns, worst input hold +0.156 ns). A real
-  slow view of these macros should be run against that reserve once it
-  exists.
+  its delays and setup checks times 2.15 at ss and its delays times 0.53 at
+  ff (worst read capture +2.187 ns, worst input hold +0.156 ns). A capture
+  that loads on the next read's rising edge needs the read data held up to
+  0.172 ns after that edge, which no view gives. A real slow view of these
+  macros should be run against that reserve once it exists.
 * The readout macro has no layout, and DRC and LVS with its real cell have
   not been run (see Readout macro).
 * The raw bus has one ``clkbuf_16`` repeater on each wire at the west end of

@@ -1709,45 +1709,51 @@ Factors
 We take the factors from the cells that lie on the SRAM paths themselves.
 ``make check-sram-factors`` picks the worst setup path of every macro and pin
 group at ss, flat in ``func`` (46 paths), times exactly those paths again at
-tt and ff with each corner's own parasitics, and sums the cells' delays on
-the data path and on both clock paths.
+tt and ff with each corner's own parasitics, and reads every cell arc on the
+data path and on both clock paths. An arc that several paths share, such as
+a clock buffer near the root, is counted once.
 
-.. list-table:: Cells' delays on the 46 SRAM paths (``runs/excerpts/sram-reserve.txt``)
+.. list-table:: Cell arcs on the 46 SRAM paths (``runs/excerpts/sram-reserve.txt``)
    :header-rows: 1
-   :widths: 22 16 16 14 16 16
+   :widths: 28 10 14 14 14 10 10
 
-   * - Corner
-     - Data path
-     - Clock paths
-     - Ratio to tt
-     - Data alone
-     - Range a path
-   * - tt_025C_1v80
-     - 42.50 ns
-     - 173.29 ns
-     - 1
-     - 1
-     -
-   * - ss_100C_1v60
-     - 81.81 ns
-     - 309.99 ns
-     - 1.816
-     - 1.925
-     - 1.796 to 1.846
-   * - ff_n40C_1v95
-     - 26.84 ns
-     - 115.84 ns
-     - 0.661
-     - 0.632
-     - 0.648 to 0.668
+   * - Arcs
+     - Count
+     - tt
+     - ss
+     - ff
+     - ss/tt
+     - ff/tt
+   * - every arc once
+     - 379
+     - 81.12 ns
+     - 150.89 ns
+     - 52.61 ns
+     - 1.860
+     - 0.649
+   * - data path arcs
+     - 166
+     - 39.07 ns
+     - 75.17 ns
+     - 24.64 ns
+     - 1.924
+     - 0.631
+   * - clock path arcs
+     - 213
+     - 42.05 ns
+     - 75.71 ns
+     - 27.97 ns
+     - 1.801
+     - 0.665
 
-The ss ratio is higher than the 1.64 that the earlier estimate took from the
-clock tree alone, because the data paths' small cells slow down more than
-the clock buffers. The slow factor is that ratio with the same 10% that
+The data paths' small cells slow down more than the clock buffers, which is
+why these ratios are above the 1.64 that the earlier estimate took from the
+clock tree alone. A path's data alone ranges from 1.857 to 1.980 at ss. The
+slow factor takes the larger of the first two ratios with the same 10% that
 sign-off gives a typical-only instance, and never less than 1.80:
-R_SLOW = max(1.80, 1.10 x 1.816) = 1.997, so we use 2.00. The fast factor is
-the ff ratio less 10%, 0.90 x 0.661 = 0.595 (0.561 if the 10% is taken off
-the ratio), so we use 0.56.
+R_SLOW = max(1.80, 1.10 x 1.924) = 2.117, so we use 2.15. The fast factor
+takes the smaller ratio less 10%, whichever way the 10% is taken:
+min(0.90 x 0.631, 0.631 - 0.10) = 0.531, so we use 0.53.
 
 The kit's one SRAM that has slow and fast views, sram_1rw1r_32_256_8_sky130,
 gives process-only ratios at 1.8 V and 25 C. Its clock-to-output stretches by
@@ -1764,6 +1770,13 @@ The stage applies them as follows, at each level and flat, in ``func`` and
 * At ff, every SRAM delay is derated early by R_FAST, and late delays keep
   1.10. Setup checks keep R_SLOW, and hold checks keep their typical value,
   which is negative and so larger than the same value times R_SLOW.
+* The clock pins' minimum pulse width (0.978 ns) and period (1.956 ns) are
+  taken times R_SLOW at both corners, since instance derates do not reach
+  these checks.
+
+The stage refuses factors below these bounds' floor (R_SLOW under 1.80 or
+R_FAST over 0.90), and fails if any path that the reserve stretches does not
+lose slack.
 
 Budgets at the reserve
 ----------------------
@@ -1775,90 +1788,103 @@ sign-off derate and at the reserve, and the factor at which the setup slack
 would reach zero. Port 0's read data is not used by any macro, and the write
 masks and write enables of the bank and the spill are tied.
 
-.. list-table:: SRAM paths in ``func``, slack in ns, release 3.0's layouts
+.. list-table:: SRAM paths in ``func``, slack in ns, release 3.0's layouts, flat
    :header-rows: 1
    :widths: 18 18 13 13 12 13 13
 
    * - Macro
      - Group
      - Setup, sign-off
-     - Setup at 2.00
+     - Setup at 2.15
      - Zero at
      - Hold, sign-off
-     - Hold at 0.56
+     - Hold at 0.53
    * - event store
      - read capture (port 1)
      - 2.644
-     - 2.252
+     - 2.187
      - 7.2
      - 5.214
-     - 5.073
+     - 5.060
    * - event store
      - addr0, din0, wmask0, csb0, web0
      - 6.308
-     - 6.205
+     - 6.190
      - 62
      - 0.191
      - 0.191
    * - event store
      - addr1, csb1
      - 4.126
-     - 4.023
+     - 4.007
      - 41
      - 0.520
      - 0.520
    * - spill
      - read capture (port 1)
      - 3.246
-     - 2.856
+     - 2.791
      - 8.6
      - 5.286
-     - 5.155
+     - 5.144
    * - spill
      - addr0, din0, csb0
      - 6.665
-     - 6.562
+     - 6.547
      - 66
      - 0.318
      - 0.318
    * - spill
      - addr1, csb1
      - 6.815
-     - 6.712
+     - 6.697
      - 67
      - 0.322
      - 0.322
    * - reference bank
      - read capture (port 1)
      - 2.737
-     - 2.372
+     - 2.311
      - 7.9
      - 5.333
-     - 5.187
+     - 5.174
    * - reference bank
      - addr0, din0, csb0
      - 6.444
-     - 6.341
+     - 6.326
      - 64
      - 0.224
      - 0.224
    * - reference bank
      - addr1, csb1
      - 8.295
-     - 8.192
+     - 8.176
      - 82
      - 0.156
      - 0.156
 
 The read captures are the only paths that the reserve moves by much. A read
-gives its data after the falling edge, and the macro's own arc is about
-0.41 ns on the typical view, so R_SLOW costs it 0.9 x 0.41 = 0.37 ns of the
-2.6 to 3.2 ns that the capture keeps. A capture fails only at a factor above
-7. The inputs lose only the setup check's growth from 0.103 to 0.206 ns, and
-hold at ff does not move at the inputs, since the stage keeps their typical
-hold check. In ``shift`` every setup slack is 15 ns or more, and hold is as in
-``func``. The cluster alone and the top alone with the cluster's timing view
-give the same figures as flat timing to within 0.02 ns.
+gives its data after the falling edge, and the macro's own arc is 0.41 to
+0.44 ns on the typical view, so R_SLOW costs a capture 0.43 to 0.46 ns of the
+2.6 to 3.2 ns that it keeps. A capture fails only at a factor above 7. The
+inputs lose only the setup check's growth from 0.103 to 0.221 ns, and hold
+at ff does not move at the inputs, since the stage keeps their typical hold
+check. The clock pins keep at least 2.36 ns of pulse width and 5.80 ns of
+period at 2.15. In ``shift`` every setup slack is 15 ns or more, and hold is
+as in ``func``. The cluster alone and the top alone with the cluster's timing
+view give the same figures as flat timing to within 0.02 ns.
+
+The capture's hold in the table is taken against the falling edge that
+launches the read, the only arc that the view gives. The kit's simulation
+model also drives the read data unknown 1 ns after the next rising edge of
+the read clock, a figure that it calls arbitrary. When a port is read in
+back-to-back cycles, the capture loads on that same edge, so its data must
+hold for a short time after it. The stage lists that need for every capture
+(the capture's required time, less the read clock's early arrival at the
+macro and the path after it) and holds it to 1 ns x R_FAST = 0.53 ns. The
+largest need is event store 0's at ff, 0.172 ns, against 0.125 ns at ss,
+0.026 ns for the spill and 0.022 ns for a bank. That bound rests on the
+model's figure, not on a timing view, so it stays an estimate.
 
 The earlier estimate that the bank's capture fails at 1.58 took the whole
 time from the rising edge to the capture register as the macro's read, half

@@ -13,14 +13,18 @@ Factors
 =======
 
 ``make check-sram-factors`` took the worst setup path of each macro and pin
-group at ss, flat in ``func``, and timed the same 46 paths at tt and ff:
+group at ss, flat in ``func``, and timed the same 46 paths at tt and ff. Its
+first version summed both clock paths of every path, so that the clock
+buffers near the root counted several times, and gave 1.816 and 0.661. A
+review of the stage showed that (design review, row W1). Counted once, the
+arcs give:
 
 .. code-block:: text
 
-   corner            data ns   clock ns      ratio       data      clock   per path
-   tt_025C_1v80       42.496    173.292          1          1          1          -
-   ss_100C_1v60       81.805    309.986      1.816      1.925      1.789 1.796-1.846
-   ff_n40C_1v95       26.842    115.837      0.661      0.632      0.668 0.648-0.668
+   cells                    arcs      tt ns      ss ns      ff ns    ss/tt    ff/tt
+   every arc once            379     81.118    150.886     52.609    1.860    0.649
+   data path arcs once       166     39.069     75.172     24.637    1.924    0.631
+   clock path arcs once      213     42.049     75.714     27.972    1.801    0.665
 
    arc                         ss ns      tt ns      ff ns    ss/tt    ff/tt
    clock to output            0.5580     0.5073     0.4563    1.100    0.899
@@ -28,15 +32,16 @@ group at ss, flat in ``func``, and timed the same 46 paths at tt and ff:
    hold                      -0.0520    -0.0520    -0.0520    1.000    1.000
 
 The second part is the kit's sram_1rw1r_32_256_8_sky130 at 1.8 V and 25 C,
-the one SRAM with slow and fast views. The first factors tried, 1.80 and
-0.60, fell short of the cells' own ratios, and the check refused them:
+the one SRAM with slow and fast views. The factors first used, 2.00 and
+0.56, and the first ones tried, 1.80 and 0.60, fall short of the data paths'
+ratios, and the check refuses them:
 
 .. code-block:: text
 
-   FAIL  R_SLOW 1.800 is below the required 1.997
-   FAIL  R_FAST 0.600 is above the allowed 0.595
+   FAIL  R_SLOW 1.800 is below the required 2.117
+   FAIL  R_FAST 0.600 is above the allowed 0.531
 
-The stage therefore uses R_SLOW = 2.00 and R_FAST = 0.56.
+The stage therefore uses R_SLOW = 2.15 and R_FAST = 0.53.
 
 Paths at the reserve
 ====================
@@ -45,15 +50,15 @@ Paths at the reserve
 the cluster's timing view, and both flat, each in ``func`` and ``shift``, at
 ss and ff. All twelve pass. The derates took effect as planned, as the
 cluster's report at ss shows for the bank (typical arc 0.405 ns, setup
-0.103 ns):
+0.103 ns, here at 2.00):
 
 .. code-block:: text
 
    0.811    8.449 v u_reference_bank.u_sram/dout1[1] (sky130_sram_2kbyte_1rw1r_32x512_8)
   -0.206   12.170   library setup time
 
-and at ff, 0.241 ns on an arc of 0.43 ns. The worst path of each kind in
-``func`` (``runs/excerpts/sram-reserve.txt`` lists every session):
+The worst path of each kind in ``func`` at 2.15 and 0.53
+(``runs/excerpts/sram-reserve.txt`` lists every session):
 
 .. list-table::
    :header-rows: 1
@@ -65,40 +70,56 @@ and at ff, 0.241 ns on an arc of 0.43 ns. The worst path of each kind in
      - Zero at
    * - event store 0 read capture, setup at ss
      - +2.644 ns
-     - +2.252 ns
+     - +2.187 ns
      - 7.2
    * - reference bank read capture, setup at ss (flat)
      - +2.737 ns
-     - +2.372 ns
+     - +2.311 ns
      - 7.9
    * - spill read capture, setup at ss
      - +3.246 ns
-     - +2.856 ns
+     - +2.791 ns
      - 8.6
    * - any SRAM input, setup at ss (event store 1 addr1)
      - +4.126 ns
-     - +4.023 ns
+     - +4.007 ns
      - 41
    * - any SRAM input, hold at ff (bank addr1)
      - +0.156 ns
      - +0.156 ns
      -
-   * - any read capture, hold at ff
+   * - any read capture, hold at ff from the launching edge
      - +5.214 ns
-     - +5.073 ns
+     - +5.060 ns
      - none
+   * - read data hold needed after the next read clock edge (event store 0, ff)
+     - 0.172 ns
+     - bound 0.53 ns
+     -
+   * - clock pin pulse width at ss (event store 0 clk0)
+     - +3.490 ns
+     - +2.365 ns
+     -
 
-V5's figure of 1.58 did not hold up, because it counted the half period
-before the read as part of the macro's delay. The macro gives its data after
-the falling edge with an arc of about 0.41 ns, so doubling that arc takes
-only 0.37 ns of the capture's 2.6 ns. The plan expected these layouts to
-fail, and they did not. To show that the stage can fail, it was run on the
-cluster at R_SLOW = 10 (``make check-sram-reserve-bad``):
+The same review found the last two rows missing from the first version of
+the stage (rows W2 and W3), and that it passed with factors below one (W4).
+Each new check fails on its bad input:
 
 .. code-block:: text
 
-   4.822   12.461 v u_reference_bank.u_sram/dout1[0] (sky130_sram_2kbyte_1rw1r_32x512_8)
-   FAIL  pe_cluster_func_ss_100C_1v60: u_reference_bank.u_sram dout1 setup slack -1.303401 ns at the reserve
+   check-sram-reserve-bad        FAIL  pe_cluster_func_ss_100C_1v60: u_reference_bank.u_sram dout1 setup slack -1.303401 ns at the reserve
+   check-sram-clock-pins-bad     FAIL  pe_cluster_func_ss_100C_1v60: u_reference_bank.u_sram/clk1 pulse width or period fails at the reserve
+   check-sram-output-hold-bad    FAIL  read_until_filter_func_ff_n40C_1v95: u_capture.u_event_store.u_event_store0.u_sram dout1 needs its read data held 0.172 ns after clk1 rises, over 0.100
+   check-sram-factor-bound-bad   FAIL  R_SLOW 1.00 must be at least 1.80 and R_FAST 0.53 between 0 and 0.90
+
+The first runs R_SLOW = 10, the second 5.0 (0.978 ns x 5 against a 4.6 ns
+pulse), the third a bound of 0.10 ns, and the fourth R_SLOW = 1.00.
+
+V5's figure of 1.58 did not hold up, because it counted the half period
+before the read as part of the macro's delay. The macro gives its data after
+the falling edge with an arc of 0.41 to 0.44 ns, so R_SLOW takes 0.43 to
+0.46 ns of a capture's 2.6 to 3.2 ns. The plan expected these layouts to
+fail, and they did not.
 
 Outcome
 =======
@@ -109,5 +130,6 @@ held in reserve are not built, and V5 closes as release 3.0.2 on the same
 layouts. Still open: the reserve assumes that a slow view keeps the read
 after the falling edge, as the kit's slow view of its other SRAM does. A
 view that moved the data later by more than about seven times the typical
-arc would not be covered. Every SRAM figure still rests on the typical view
-and is an estimate.
+arc would not be covered. The read data hold after the next read clock edge
+is held to the simulation model's figure, which the kit calls arbitrary.
+Every SRAM figure still rests on the typical view and is an estimate.
