@@ -240,11 +240,11 @@ check-sram-pins-bad:
 # are derived in the plan, section SRAM timing reserve, and
 # check-sram-factors fails if the cells' own ratios ask for more.
 SRAM_R_SLOW := 2.15
-SRAM_R_FAST := 0.53
+SRAM_R_FAST := 0.52
 # The kit's simulation model holds read data 1 ns after the next rising edge
 # of the read clock, a figure that it calls arbitrary and that no timing view
-# gives; we hold each capture to that figure times R_FAST.
-SRAM_OUTPUT_HOLD := 0.53
+# gives; the stage holds each capture to that figure times R_FAST.
+SRAM_MODEL_HOLD := 1.0
 SRAM_RESERVE := $(CHECKS)/sram_reserve
 SRAM_RESERVE_LEVELS := pe_cluster read_until_filter flat
 SRAM_RESERVE_SESSIONS := $(foreach level,$(SRAM_RESERVE_LEVELS),$(foreach mode,func shift,\
@@ -254,9 +254,10 @@ sram_reserve_inputs = $(if $(filter flat,$(1)),\
 	CLOCKS=$(CHECK_CLOCKS) SPEF=$(call spef,$(1),$(2)) \
 	NETLIST=$(if $(filter pe_cluster,$(1)),$(CLUSTER_NETLIST),$(TOP_NETLIST) CLUSTER_VIEW=$(CLUSTER)/pe_cluster_$(2).lib))
 
-# $(call sram_reserve,LEVEL,MODE,CORNER,FOLDER,R_SLOW,R_FAST,[OUTPUT_HOLD])
+# $(call sram_reserve,LEVEL,MODE,CORNER,FOLDER,R_SLOW,R_FAST,[MODEL_HOLD],[KIT_COPIES])
 define sram_reserve
-	LEVEL=$(1) MODE=$(2) CORNER=$(3) OUT=$(4) R_SLOW=$(5) R_FAST=$(6) OUTPUT_HOLD=$(or $(7),$(SRAM_OUTPUT_HOLD)) \
+	LEVEL=$(1) MODE=$(2) CORNER=$(3) OUT=$(4) R_SLOW=$(5) R_FAST=$(6) MODEL_HOLD=$(or $(7),$(SRAM_MODEL_HOLD)) \
+		$(if $(8),KIT_COPIES=$(8)) \
 		$(call sram_reserve_inputs,$(1),$(3)) \
 		timeout $(CHECK_TIMEOUT) $(call place_and_route,checks/sram_reserve.tcl,$(4)/$(1)_$(2)_$(3).log) \
 		&& grep -q '^sram reserve .*: pass' $(4)/$(1)_$(2)_$(3).log \
@@ -286,14 +287,16 @@ check-sram-reserve:
 # Bad inputs of the stage: a factor that the bank's capture cannot meet (its
 # SRAM arc is about 0.4 ns and its capture keeps about 2.7 ns), one that only
 # the clock pins' pulse width fails (0.978 ns x 5 against about 4.6 ns), a
-# read data hold bound below event store 0's need, and a factor below the
-# SDC's own derate
-.PHONY: check-sram-clock-pins-bad check-sram-output-hold-bad check-sram-factor-bound-bad
-# $(call sram_reserve_bad,FOLDER,LEVEL,CORNER,R_SLOW,R_FAST,OUTPUT_HOLD)
+# model hold that puts the bound below event store 0's need, a factor below
+# the SDC's own derate, and a copy of the bank's view whose read arcs are
+# zero, so that the reserve cannot move the read capture
+.PHONY: check-sram-clock-pins-bad check-sram-output-hold-bad check-sram-factor-bound-bad check-sram-reserve-move-bad \
+	check-sram-factor-paths-bad
+# $(call sram_reserve_bad,FOLDER,LEVEL,CORNER,R_SLOW,R_FAST,MODEL_HOLD,[KIT_COPIES])
 define sram_reserve_bad
 	@mkdir -p $(CHECKS)/$(1)
 	rm -f $(CHECKS)/$(1)/failures
-	$(call sram_reserve,$(2),func,$(3),$(CHECKS)/$(1),$(4),$(5),$(6))
+	$(call sram_reserve,$(2),func,$(3),$(CHECKS)/$(1),$(4),$(5),$(6),$(7))
 	@if [ -e $(CHECKS)/$(1)/failures ]; then cat $(CHECKS)/$(1)/failures; exit 1; fi
 endef
 
@@ -304,10 +307,20 @@ check-sram-clock-pins-bad:
 	$(call sram_reserve_bad,sram_clock_pins_bad,pe_cluster,ss_100C_1v60,5.0,$(SRAM_R_FAST),)
 
 check-sram-output-hold-bad:
-	$(call sram_reserve_bad,sram_output_hold_bad,read_until_filter,ff_n40C_1v95,$(SRAM_R_SLOW),$(SRAM_R_FAST),0.10)
+	$(call sram_reserve_bad,sram_output_hold_bad,read_until_filter,ff_n40C_1v95,$(SRAM_R_SLOW),$(SRAM_R_FAST),0.20)
 
 check-sram-factor-bound-bad:
 	$(call sram_reserve_bad,sram_factor_bound_bad,pe_cluster,ss_100C_1v60,1.00,$(SRAM_R_FAST),)
+
+MOVE_BAD_KIT := $(CHECKS)/sram_reserve_move_bad/kit
+check-sram-reserve-move-bad: $(KIT_VIEWS)
+	@mkdir -p $(CHECKS)/sram_reserve_move_bad/kit
+	cp $(KIT_COPIES)/*.lib $(CHECKS)/sram_reserve_move_bad/kit/
+	sed -E '/cell_(rise|fall)/,/\);/ s/[0-9]+\.[0-9]+/0.000/g' $(KIT_COPIES)/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
+		> $(CHECKS)/sram_reserve_move_bad/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lib
+	! cmp -s $(KIT_COPIES)/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
+		$(CHECKS)/sram_reserve_move_bad/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lib
+	$(call sram_reserve_bad,sram_reserve_move_bad,pe_cluster,ss_100C_1v60,$(SRAM_R_SLOW),$(SRAM_R_FAST),,$(MOVE_BAD_KIT))
 
 # Cells' delay ratios on the SRAM paths, flat in func; ss first, since it
 # picks the paths that the other corners time again
@@ -335,11 +348,22 @@ sram-reserve-summary:
 	python3 checks/sram_reserve_summary.py --tables $(SRAM_RESERVE) --factors $(SRAM_FACTORS)/factors.txt \
 		--commit $$(git rev-parse --short HEAD) > runs/excerpts/sram-reserve.txt
 
-# The measured delays against the first factors, 1.80 and 0.60, which the
-# cells' ratios do not cover
+# The measured delays against the factors 2.00 and 0.56, which a count of
+# the shared clock arcs once a path took as enough
 check-sram-factors-bad:
 	python3 checks/sram_factors.py --cells $(SRAM_FACTORS) --liberty $(SRAM_KIT)/lib \
-		--r-slow 1.80 --r-fast 0.60 --out $(CHECKS)/sram_factors_bad.txt
+		--r-slow 2.00 --r-fast 0.56 --out $(CHECKS)/sram_factors_bad.txt
+
+# The factor session at tt on a path list that has lost one path
+check-sram-factor-paths-bad:
+	@mkdir -p $(CHECKS)/sram_factor_paths_bad
+	sed '$$d' $(SRAM_FACTORS)/paths.txt > $(CHECKS)/sram_factor_paths_bad/paths.txt
+	MODE=func CORNER=tt_025C_1v80 OUT=$(CHECKS)/sram_factor_paths_bad PATHS=$(CHECKS)/sram_factor_paths_bad/paths.txt \
+		$(FLAT_ENVIRONMENT) TOP_SPEF=$(call spef,read_until_filter,tt_025C_1v80) \
+		CLUSTER_SPEF=$(call spef,pe_cluster,tt_025C_1v80) \
+		timeout $(CHECK_TIMEOUT) $(call place_and_route,checks/sram_factors.tcl,$(CHECKS)/sram_factor_paths_bad/tt.log) \
+		&& grep -q '^sram factors .*: pass' $(CHECKS)/sram_factor_paths_bad/tt.log \
+		|| { grep '^FAIL' $(CHECKS)/sram_factor_paths_bad/tt.log; exit 1; }
 
 # Cluster power typed in the top's configurations, against the cluster's runs
 # Every top configuration is checked, with what it includes, but the shared
@@ -447,7 +471,9 @@ REFUSAL_check-sram-reserve-bad := u_reference_bank.u_sram dout1 setup slack -
 REFUSAL_check-sram-clock-pins-bad := u_reference_bank.u_sram/clk1 pulse width or period fails
 REFUSAL_check-sram-output-hold-bad := u_event_store0.u_sram dout1 needs its read data held
 REFUSAL_check-sram-factor-bound-bad := R_SLOW 1.00 must be at least 1.80
-REFUSAL_check-sram-factors-bad := R_SLOW 1.800 is below the required
+REFUSAL_check-sram-factors-bad := R_SLOW 2.000 is below the required
+REFUSAL_check-sram-reserve-move-bad := u_reference_bank.u_sram dout1 setup slack did not fall
+REFUSAL_check-sram-factor-paths-bad := 45 SRAM paths
 
 # $(call refused,TARGET)
 define refused
@@ -480,4 +506,6 @@ check-bad-inputs:
 	$(call refused,check-sram-clock-pins-bad)
 	$(call refused,check-sram-output-hold-bad)
 	$(call refused,check-sram-factor-bound-bad)
+	$(call refused,check-sram-reserve-move-bad)
+	$(call refused,check-sram-factor-paths-bad)
 	$(call refused,check-sram-factors-bad)

@@ -49,7 +49,9 @@ if {[llength $rows] != 46} { fail "[llength $rows] SRAM paths in $paths_file, no
 
 # Cell arcs of one path
 # Each row is one cell arc with its edge, so that an arc shared by several
-# paths, such as a clock buffer, can be counted once.
+# paths, such as a clock buffer, can be counted once. The report lists input
+# pins too, so an output pin's increment is the cell's delay alone and the
+# wire before it stands on the input pin's line.
 set out_rows [open $out/cells_$corner.txt w]
 puts $out_rows "# memory group part from_pin to_pin edge delay_ns"
 foreach row $rows {
@@ -66,7 +68,8 @@ foreach row $rows {
         lappend arguments -through $object
     }
     lappend arguments -to [lindex $objects end]
-    report_checks -path_delay max {*}$arguments -format full_clock_expanded -digits 4 > $out/path.rpt
+    report_checks -path_delay max {*}$arguments -format full_clock_expanded -fields {input_pin} -digits 4 \
+        > $out/path.rpt
     set report [read [open $out/path.rpt]]
     if {![regexp -line {slack \((MET|VIOLATED)\)} $report]} { fail "$memory $group: path not found at $corner" }
     set previous ""
@@ -77,6 +80,7 @@ foreach row $rows {
         set previous $pin
         if {![string match sky130_fd_sc_hd__* $cell]} continue
         if {[lindex [split $pin /] end] ni $output_pins} continue
+        if {[file dirname $from] ne [file dirname $pin]} { fail "$memory $group: arc to $pin has no input pin line" }
         set part [expr {$pin in $names ? "data" : "clock"}]
         puts $out_rows [format "%s %s %s %s %s %s %.4f" $memory $group $part $from $pin $edge $increment]
         incr arcs

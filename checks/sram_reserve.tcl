@@ -2,8 +2,8 @@
 #
 # The kit gives these macros a typical view only. At ss every SRAM delay and
 # setup check is stretched by R_SLOW, and at ff every SRAM delay is shortened by
-# R_FAST while the setup checks keep R_SLOW and the hold checks keep their
-# typical value. Instance derates take precedence over the SDC's 10% on the
+# R_FAST while the setup checks keep R_SLOW and the hold checks, which are
+# negative, also shrink by R_FAST and so come nearer to zero. Instance derates take precedence over the SDC's 10% on the
 # library cell, so the sign-off SDC is read unchanged.
 
 proc fail {message} {
@@ -11,20 +11,21 @@ proc fail {message} {
     exit 1
 }
 
-foreach name {OUT LEVEL MODE CORNER R_SLOW R_FAST OUTPUT_HOLD KIT_COPIES} {
+foreach name {OUT LEVEL MODE CORNER R_SLOW R_FAST MODEL_HOLD KIT_COPIES} {
     if {![info exists ::env($name)]} { fail "$name is not set" }
 }
 set level $::env(LEVEL)
 set r_slow $::env(R_SLOW)
 set r_fast $::env(R_FAST)
-set output_hold $::env(OUTPUT_HOLD)
-foreach value [list $r_slow $r_fast $output_hold] {
-    if {![string is double -strict $value]} { fail "R_SLOW, R_FAST and OUTPUT_HOLD must be numbers" }
+set model_hold $::env(MODEL_HOLD)
+foreach value [list $r_slow $r_fast $model_hold] {
+    if {![string is double -strict $value]} { fail "R_SLOW, R_FAST and MODEL_HOLD must be numbers" }
 }
 # A factor that shrinks the reserve below the SDC's own derate is no reserve.
-if {$r_slow < 1.80 || $r_fast <= 0 || $r_fast > 0.90} {
+if {$r_slow < 1.80 || $r_fast <= 0 || $r_fast >= 0.90} {
     fail "R_SLOW $r_slow must be at least 1.80 and R_FAST $r_fast between 0 and 0.90"
 }
+set output_hold [expr {$model_hold * $r_fast}]
 set corner_class [dict get {ss_100C_1v60 slow tt_025C_1v80 typical ff_n40C_1v95 fast} $::env(CORNER)]
 
 # Design of the level
@@ -188,7 +189,7 @@ foreach memory $memories {
         set_timing_derate -cell_delay -late $r_slow $cell
     }
     set_timing_derate -cell_check -late $r_slow $cell
-    set_timing_derate -cell_check -early 1.0 $cell
+    set_timing_derate -cell_check -early [expr {$corner_class eq "fast" ? $r_fast : 1.0}] $cell
 }
 measure reserve
 
@@ -197,35 +198,48 @@ measure reserve
 # kit's model drives it unknown a short time after the next rising edge of
 # its read clock. A capture that loads on that edge needs the data to hold
 # for the capture's required time less the clock's early arrival at the
-# macro and the wire and logic after it. That figure is held to OUTPUT_HOLD.
+# macro and the wire and logic after it, taken for every bit and edge. That
+# figure is held to the model's MODEL_HOLD times R_FAST.
 set output_rows {}
 foreach memory $memories {
     foreach port {0 1} {
         set pins [group_pins $memory dout$port]
         if {![llength $pins] || [unused $pins]} continue
-        set ends [find_timing_paths -through $pins -path_delay min -group_path_count 1 -endpoint_path_count 1]
-        if {![llength $ends]} {
+        set clock_rise [get_property [get_pins $memory/clk$port] arrival_min_rise]
+        if {![string is double -strict $clock_rise] || abs($clock_rise) > 1e20} {
+            lappend failures "$name: $memory/clk$port has no clock arrival"
+            continue
+        }
+        set worst_need -1e30
+        set worst_end ""
+        foreach pin $pins {
+            foreach edge {-rise_through -fall_through} {
+                set ends [find_timing_paths $edge $pin -path_delay min -group_path_count 1 -endpoint_path_count 1]
+                if {![llength $ends]} continue
+                set end [lindex $ends 0]
+                set out_arrival ""
+                foreach point [get_property $end points] {
+                    if {[get_property $point pin] eq $pin} { set out_arrival [get_property $point arrival] }
+                }
+                if {$out_arrival eq ""} {
+                    lappend failures "$name: [get_full_name $pin] is not on its own hold path"
+                    continue
+                }
+                set need [expr {$out_arrival - [get_property $end slack] - $clock_rise}]
+                if {$need > $worst_need} {
+                    set worst_need $need
+                    set worst_end [get_full_name [get_property $end endpoint]]
+                }
+            }
+        }
+        if {$worst_end eq ""} {
             lappend failures "$name: $memory dout$port has no hold path for the output hold"
             continue
         }
-        set end [lindex $ends 0]
-        set out_pin ""
-        foreach point [get_property $end points] {
-            if {[lsearch -exact $pins [get_property $point pin]] >= 0} {
-                set out_pin [get_property $point pin]
-                set out_arrival [get_property $point arrival]
-            }
-        }
-        set clock_rise [get_property [get_pins $memory/clk$port] arrival_min_rise]
-        if {$out_pin eq "" || ![string is double -strict $clock_rise] || abs($clock_rise) > 1e20} {
-            lappend failures "$name: $memory dout$port output hold not measured"
-            continue
-        }
-        set needed [expr {$out_arrival - [get_property $end slack] - $clock_rise}]
-        lappend output_rows [list $memory dout$port $needed [get_full_name [get_property $end endpoint]]]
-        if {$needed > $output_hold} {
+        lappend output_rows [list $memory dout$port $worst_need $worst_end]
+        if {$worst_need > $output_hold} {
             lappend failures [format "%s: %s dout%s needs its read data held %.3f ns after clk%s rises, over %.3f" \
-                $name $memory $port $needed $port $output_hold]
+                $name $memory $port $worst_need $port $output_hold]
         }
     }
 }
@@ -333,7 +347,7 @@ foreach memory $memories {
             set after [lindex [dict get $results $memory $group $side reserve] 0]
             if {![string is double -strict $after]} continue
             set moves [expr {$side eq "setup" ? $corner_class ne "fast" || ![string match dout* $group] \
-                : $corner_class eq "fast" && [string match dout* $group]}]
+                : $corner_class eq "fast"}]
             if {$moves && $after >= $before} {
                 lappend failures "$name: $memory $group $side slack did not fall at the reserve ($before, $after)"
             }

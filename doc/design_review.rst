@@ -20,8 +20,8 @@ and the grade's limits after the first run at 10 ns. Rows T1 to T4 come
 from the review of the top testbench's change to time budgets in release
 3.0.1, made on the interface specification and the change, and are fixed in
 the testbench. Row V5 was closed in release 3.0.2 by a timing stage with an
-SRAM reserve, and rows W1 to W5 come from the review of that stage and of
-the plan's section on it. Every other fix is in the design plan and the interface
+SRAM reserve. Rows W1 to W5 come from a review of that stage and of the
+plan's section on it, and rows W6 to W11 from a second review of the fixes. Every other fix is in the design plan and the interface
 specification.
 
 The last column names what shows the fix: a testbench run (``+test=NAME``,
@@ -489,9 +489,9 @@ command. Where nothing covers a fix yet, the cell says so and why.
      - medium
      - No slow view exists for these macros, so every SRAM path must meet
        with a reserve: delays and setup checks times 2.15 at ss and delays
-       times 0.53 at ff, from the cells' own ratios on the SRAM paths (1.924
-       and 0.631 on the data paths) and the 10% that sign-off gives a
-       typical-only instance. Every path meets it on release 3.0's layouts
+       and hold checks times 0.52 at ff, from the cells' own ratios on the
+       SRAM paths (1.934 and 0.629 on the data paths) and the 10% that
+       sign-off gives a typical-only instance. Every path meets it on release 3.0's layouts
        (worst read capture +2.187 ns), so the planned change to the reads is
        not built. The 1.58 took the half period before the read as the
        macro's delay. Figures on the typical view stay estimates.
@@ -556,7 +556,7 @@ command. Where nothing covers a fix yet, the cell says so and why.
      - medium
      - Each arc is counted once, the slow factor covers the larger of the
        ratios over all arcs and over the data paths, and the fast factor
-       the smaller, less 10% taken either way: 2.15 and 0.53.
+       the smaller, less 10% taken either way: 2.15 and 0.52 (after W7).
      - ``make check-sram-factors``, refused on the first factors by ``make
        check-sram-factors-bad``
    * - W2
@@ -568,7 +568,7 @@ command. Where nothing covers a fix yet, the cell says so and why.
        showed 5 ns of hold.
      - medium
      - The stage lists each capture's need and holds it to the model's 1 ns
-       times R_FAST (0.53 ns); the worst is 0.172 ns. The bound rests on
+       times R_FAST (0.52 ns); the worst is 0.172 ns. The bound rests on
        the model's figure, which it calls arbitrary, so the plan marks it as
        an estimate.
      - ``make check-sram-reserve``, ``make check-sram-output-hold-bad``
@@ -594,6 +594,57 @@ command. Where nothing covers a fix yet, the cell says so and why.
      - low
      - The plan gives the range, 0.43 to 0.46 ns at 2.15.
      - the plan
+   * - W6
+     - The read data hold took the bit with the worst hold slack, not the
+       largest need: the spill's bit 4 needs 0.028 ns where bit 7 was
+       reported at 0.026 ns.
+     - low
+     - The need is taken over every bit and both edges.
+     - ``make check-sram-reserve``
+   * - W7
+     - The factor's arcs carried the wire before each cell. Cells alone give
+       0.629 on the data paths at ff, which allows 0.529 against the 0.53 in
+       use.
+     - low
+     - The reports list input pins and only the cells' delays are counted:
+       1.934 and 0.629, so R_FAST is 0.52.
+     - ``make check-sram-factors``
+   * - W8
+     - R_FAST of 0.90 passed the stage's bound and then failed on a path
+       that did not move, and the read data hold bound was a fixed 0.53 ns
+       rather than the model's 1 ns times R_FAST.
+     - low
+     - R_FAST must be below 0.90, and the bound is MODEL_HOLD times R_FAST.
+     - ``make check-sram-factor-bound-bad``, ``make
+       check-sram-output-hold-bad``
+   * - W9
+     - The plan kept the hold checks at ff typical because that is larger
+       than the value times R_SLOW, while the delays at ff scale by R_FAST.
+       Scaled the same way, the bank's addr1 hold falls from +0.156 to
+       +0.129 ns.
+     - low
+     - Hold checks are scaled by R_FAST at ff.
+     - ``make check-sram-reserve``
+   * - W10
+     - No bad input reached the fixes of W1 and W4: the factors that the
+       first version passed wrongly were 2.00 and 0.56, and neither the move
+       check nor the path count was ever seen to fail.
+     - low
+     - The factor check's bad input is 2.00 and 0.56, a copy of the bank's
+       view with zero read arcs fails the move check, and a path list short
+       of one path fails the count.
+     - ``make check-sram-factors-bad``, ``make check-sram-reserve-move-bad``,
+       ``make check-sram-factor-paths-bad``
+   * - W11
+     - The run record quoted the 2.00 run's report lines, the plan gave the
+       levels' agreement with flat for the clock pins too, rounded the
+       period slack up, and gave hold in ``shift`` as in ``func`` for the
+       read captures; the excerpt named a commit whose script could not
+       write it.
+     - low
+     - Corrected, and the excerpt is written again from the last runs.
+     - the plan, ``runs/2026-12-23-sram-reserve.rst``,
+       ``runs/excerpts/sram-reserve.txt``
 
 The review also checked these and found them sound: the spill's write before
 read for every ``PE_COUNT`` from 24 to 36, the chunk time, the 16-bit cost

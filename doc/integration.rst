@@ -512,8 +512,9 @@ Known limits
   every corner with a derate of 10% either way (0.90 early, 1.10 late) in
   place of the cells' 5%, and every figure on a path through an SRAM, like
   the power and IR figures, is an estimate. Every SRAM path also meets with
-  its delays and setup checks times 2.15 at ss and its delays times 0.53 at
-  ff (worst read capture +2.187 ns, worst input hold +0.156 ns). A capture
+  its delays and setup checks times 2.15 at ss and its delays and hold
+  checks times 0.52 at ff (worst read capture +2.187 ns, worst input hold
+  +0.129 ns). A capture
   that loads on the next read's rising edge needs the read data held up to
   0.172 ns after that edge, which no view gives. A real slow view of these
   macros should be run against that reserve once it exists.

@@ -1710,8 +1710,9 @@ We take the factors from the cells that lie on the SRAM paths themselves.
 ``make check-sram-factors`` picks the worst setup path of every macro and pin
 group at ss, flat in ``func`` (46 paths), times exactly those paths again at
 tt and ff with each corner's own parasitics, and reads every cell arc on the
-data path and on both clock paths. An arc that several paths share, such as
-a clock buffer near the root, is counted once.
+data path and on both clock paths, the cell's delay without the wire before
+it. An arc that several paths share, such as a clock buffer near the root,
+is counted once.
 
 .. list-table:: Cell arcs on the 46 SRAM paths (``runs/excerpts/sram-reserve.txt``)
    :header-rows: 1
@@ -1726,34 +1727,34 @@ a clock buffer near the root, is counted once.
      - ff/tt
    * - every arc once
      - 379
-     - 81.12 ns
-     - 150.89 ns
-     - 52.61 ns
-     - 1.860
-     - 0.649
+     - 79.35 ns
+     - 148.57 ns
+     - 51.24 ns
+     - 1.872
+     - 0.646
    * - data path arcs
      - 166
-     - 39.07 ns
-     - 75.17 ns
-     - 24.64 ns
-     - 1.924
-     - 0.631
+     - 38.45 ns
+     - 74.34 ns
+     - 24.18 ns
+     - 1.934
+     - 0.629
    * - clock path arcs
      - 213
-     - 42.05 ns
-     - 75.71 ns
-     - 27.97 ns
-     - 1.801
-     - 0.665
+     - 40.90 ns
+     - 74.23 ns
+     - 27.06 ns
+     - 1.815
+     - 0.662
 
 The data paths' small cells slow down more than the clock buffers, which is
 why these ratios are above the 1.64 that the earlier estimate took from the
-clock tree alone. A path's data alone ranges from 1.857 to 1.980 at ss. The
+clock tree alone. A path's data alone ranges from 1.859 to 1.981 at ss. The
 slow factor takes the larger of the first two ratios with the same 10% that
 sign-off gives a typical-only instance, and never less than 1.80:
-R_SLOW = max(1.80, 1.10 x 1.924) = 2.117, so we use 2.15. The fast factor
+R_SLOW = max(1.80, 1.10 x 1.934) = 2.127, so we use 2.15. The fast factor
 takes the smaller ratio less 10%, whichever way the 10% is taken:
-min(0.90 x 0.631, 0.631 - 0.10) = 0.531, so we use 0.53.
+min(0.90 x 0.629, 0.629 - 0.10) = 0.529, so we use 0.52.
 
 The kit's one SRAM that has slow and fast views, sram_1rw1r_32_256_8_sky130,
 gives process-only ratios at 1.8 V and 25 C. Its clock-to-output stretches by
@@ -1768,15 +1769,16 @@ The stage applies them as follows, at each level and flat, in ``func`` and
 * At ss, every SRAM delay is derated late by R_SLOW and every setup check by
   R_SLOW. Early delays keep the SDC's 0.90.
 * At ff, every SRAM delay is derated early by R_FAST, and late delays keep
-  1.10. Setup checks keep R_SLOW, and hold checks keep their typical value,
-  which is negative and so larger than the same value times R_SLOW.
+  1.10. Setup checks keep R_SLOW. Hold checks are scaled by R_FAST like the
+  delays, which brings their negative typical value nearer to zero
+  (-0.056 ns becomes -0.029 ns), so they are no smaller than at ss.
 * The clock pins' minimum pulse width (0.978 ns) and period (1.956 ns) are
   taken times R_SLOW at both corners, since instance derates do not reach
   these checks.
 
-The stage refuses factors below these bounds' floor (R_SLOW under 1.80 or
-R_FAST over 0.90), and fails if any path that the reserve stretches does not
-lose slack.
+The stage refuses factors that would not widen the SDC's own derate (R_SLOW
+under 1.80, or R_FAST of 0.90 or more), and fails if any path that the
+reserve stretches does not lose slack.
 
 Budgets at the reserve
 ----------------------
@@ -1798,81 +1800,80 @@ masks and write enables of the bank and the spill are tied.
      - Setup at 2.15
      - Zero at
      - Hold, sign-off
-     - Hold at 0.53
+     - Hold at 0.52
    * - event store
      - read capture (port 1)
      - 2.644
      - 2.187
      - 7.2
      - 5.214
-     - 5.060
+     - 5.056
    * - event store
      - addr0, din0, wmask0, csb0, web0
      - 6.308
      - 6.190
      - 62
      - 0.191
-     - 0.191
+     - 0.164
    * - event store
      - addr1, csb1
      - 4.126
      - 4.007
      - 41
      - 0.520
-     - 0.520
+     - 0.493
    * - spill
      - read capture (port 1)
      - 3.246
      - 2.791
      - 8.6
      - 5.286
-     - 5.144
+     - 5.140
    * - spill
      - addr0, din0, csb0
      - 6.665
      - 6.547
      - 66
      - 0.318
-     - 0.318
+     - 0.291
    * - spill
      - addr1, csb1
      - 6.815
      - 6.697
      - 67
      - 0.322
-     - 0.322
+     - 0.295
    * - reference bank
      - read capture (port 1)
      - 2.737
      - 2.311
      - 7.9
      - 5.333
-     - 5.174
+     - 5.170
    * - reference bank
      - addr0, din0, csb0
      - 6.444
      - 6.326
      - 64
      - 0.224
-     - 0.224
+     - 0.197
    * - reference bank
      - addr1, csb1
      - 8.295
      - 8.176
      - 82
      - 0.156
-     - 0.156
-
+     - 0.129
 The read captures are the only paths that the reserve moves by much. A read
 gives its data after the falling edge, and the macro's own arc is 0.41 to
 0.44 ns on the typical view, so R_SLOW costs a capture 0.43 to 0.46 ns of the
 2.6 to 3.2 ns that it keeps. A capture fails only at a factor above 7. The
-inputs lose only the setup check's growth from 0.103 to 0.221 ns, and hold
-at ff does not move at the inputs, since the stage keeps their typical hold
-check. The clock pins keep at least 2.36 ns of pulse width and 5.80 ns of
-period at 2.15. In ``shift`` every setup slack is 15 ns or more, and hold is
-as in ``func``. The cluster alone and the top alone with the cluster's timing
-view give the same figures as flat timing to within 0.02 ns.
+inputs lose only the setup check's growth from 0.103 to 0.221 ns, and at ff
+the hold check's 0.027 ns. The clock pins keep at least 2.36 ns of pulse
+width and 5.79 ns of period at 2.15. In ``shift`` every setup slack is 15 ns
+or more, and the inputs' hold is as in ``func``. The cluster alone and the
+top alone with the cluster's timing view give every path the same slack as
+flat timing to within 0.02 ns.
 
 The capture's hold in the table is taken against the falling edge that
 launches the read, the only arc that the view gives. The kit's simulation
@@ -1881,9 +1882,10 @@ the read clock, a figure that it calls arbitrary. When a port is read in
 back-to-back cycles, the capture loads on that same edge, so its data must
 hold for a short time after it. The stage lists that need for every capture
 (the capture's required time, less the read clock's early arrival at the
-macro and the path after it) and holds it to 1 ns x R_FAST = 0.53 ns. The
-largest need is event store 0's at ff, 0.172 ns, against 0.125 ns at ss,
-0.026 ns for the spill and 0.022 ns for a bank. That bound rests on the
+macro and the path after it, over every bit and both edges) and holds it to
+1 ns x R_FAST = 0.52 ns. The largest need is event store 0's at ff,
+0.172 ns, against 0.125 ns at ss, 0.028 ns for the spill and 0.022 ns for a
+bank. That bound rests on the
 model's figure, not on a timing view, so it stays an estimate.
 
 The earlier estimate that the bank's capture fails at 1.58 took the whole

@@ -15,16 +15,16 @@ Factors
 ``make check-sram-factors`` took the worst setup path of each macro and pin
 group at ss, flat in ``func``, and timed the same 46 paths at tt and ff. Its
 first version summed both clock paths of every path, so that the clock
-buffers near the root counted several times, and gave 1.816 and 0.661. A
-review of the stage showed that (design review, row W1). Counted once, the
-arcs give:
+buffers near the root counted several times, and it took each cell's delay
+with the wire before it. It gave 1.816 and 0.661. Two reviews of the stage
+showed both (design review, rows W1 and W7). Counted once, cells alone:
 
 .. code-block:: text
 
    cells                    arcs      tt ns      ss ns      ff ns    ss/tt    ff/tt
-   every arc once            379     81.118    150.886     52.609    1.860    0.649
-   data path arcs once       166     39.069     75.172     24.637    1.924    0.631
-   clock path arcs once      213     42.049     75.714     27.972    1.801    0.665
+   every arc once            379     79.351    148.567     51.240    1.872    0.646
+   data path arcs once       166     38.448     74.341     24.177    1.934    0.629
+   clock path arcs once      213     40.903     74.226     27.064    1.815    0.662
 
    arc                         ss ns      tt ns      ff ns    ss/tt    ff/tt
    clock to output            0.5580     0.5073     0.4563    1.100    0.899
@@ -33,15 +33,14 @@ arcs give:
 
 The second part is the kit's sram_1rw1r_32_256_8_sky130 at 1.8 V and 25 C,
 the one SRAM with slow and fast views. The factors first used, 2.00 and
-0.56, and the first ones tried, 1.80 and 0.60, fall short of the data paths'
-ratios, and the check refuses them:
+0.56, fall short of the data paths' ratios, and the check refuses them:
 
 .. code-block:: text
 
-   FAIL  R_SLOW 1.800 is below the required 2.117
-   FAIL  R_FAST 0.600 is above the allowed 0.531
+   FAIL  R_FAST 0.560 is above the allowed 0.529
+   FAIL  R_SLOW 2.000 is below the required 2.127
 
-The stage therefore uses R_SLOW = 2.15 and R_FAST = 0.53.
+The stage therefore uses R_SLOW = 2.15 and R_FAST = 0.52.
 
 Paths at the reserve
 ====================
@@ -49,16 +48,17 @@ Paths at the reserve
 ``make check-sram-reserve`` ran twelve sessions: the cluster, the top with
 the cluster's timing view, and both flat, each in ``func`` and ``shift``, at
 ss and ff. All twelve pass. The derates took effect as planned, as the
-cluster's report at ss shows for the bank (typical arc 0.405 ns, setup
-0.103 ns, here at 2.00):
+cluster's reports show for the bank (typical arc 0.405 ns at ss, setup
+0.103 ns, hold -0.056 ns):
 
 .. code-block:: text
 
-   0.811    8.449 v u_reference_bank.u_sram/dout1[1] (sky130_sram_2kbyte_1rw1r_32x512_8)
-  -0.206   12.170   library setup time
+   ss, 2.15:   0.872    8.510 v u_reference_bank.u_sram/dout1[1] (sky130_sram_2kbyte_1rw1r_32x512_8)
+   ss, 2.15:  -0.221   12.154   library setup time
+   ff, 0.52:  -0.029    1.005   library hold time
 
-The worst path of each kind in ``func`` at 2.15 and 0.53
-(``runs/excerpts/sram-reserve.txt`` lists every session):
+The worst path of each kind in ``func`` (``runs/excerpts/sram-reserve.txt``
+lists every session):
 
 .. list-table::
    :header-rows: 1
@@ -86,34 +86,38 @@ The worst path of each kind in ``func`` at 2.15 and 0.53
      - 41
    * - any SRAM input, hold at ff (bank addr1)
      - +0.156 ns
-     - +0.156 ns
-     -
+     - +0.129 ns
+     - none
    * - any read capture, hold at ff from the launching edge
      - +5.214 ns
-     - +5.060 ns
+     - +5.056 ns
      - none
    * - read data hold needed after the next read clock edge (event store 0, ff)
      - 0.172 ns
-     - bound 0.53 ns
+     - bound 0.52 ns
      -
    * - clock pin pulse width at ss (event store 0 clk0)
      - +3.490 ns
      - +2.365 ns
      -
 
-The same review found the last two rows missing from the first version of
-the stage (rows W2 and W3), and that it passed with factors below one (W4).
-Each new check fails on its bad input:
+The reviews found the last two rows missing from the first version of the
+stage (rows W2, W3 and W6), and that it passed with factors that loosen the
+check (W4, W8). Each check fails on its bad input:
 
 .. code-block:: text
 
    check-sram-reserve-bad        FAIL  pe_cluster_func_ss_100C_1v60: u_reference_bank.u_sram dout1 setup slack -1.303401 ns at the reserve
    check-sram-clock-pins-bad     FAIL  pe_cluster_func_ss_100C_1v60: u_reference_bank.u_sram/clk1 pulse width or period fails at the reserve
-   check-sram-output-hold-bad    FAIL  read_until_filter_func_ff_n40C_1v95: u_capture.u_event_store.u_event_store0.u_sram dout1 needs its read data held 0.172 ns after clk1 rises, over 0.100
-   check-sram-factor-bound-bad   FAIL  R_SLOW 1.00 must be at least 1.80 and R_FAST 0.53 between 0 and 0.90
+   check-sram-output-hold-bad    FAIL  read_until_filter_func_ff_n40C_1v95: u_capture.u_event_store.u_event_store0.u_sram dout1 needs its read data held 0.172 ns after clk1 rises, over 0.104
+   check-sram-factor-bound-bad   FAIL  R_SLOW 1.00 must be at least 1.80 and R_FAST 0.52 between 0 and 0.90
+   check-sram-reserve-move-bad   FAIL  pe_cluster_func_ss_100C_1v60: u_reference_bank.u_sram dout1 setup slack did not fall at the reserve (3.169088, 3.169088)
+   check-sram-factors-bad        FAIL  R_SLOW 2.000 is below the required 2.127
+   check-sram-factor-paths-bad   FAIL  45 SRAM paths in build/checks/sram_factor_paths_bad/paths.txt, not 46
 
-The first runs R_SLOW = 10, the second 5.0 (0.978 ns x 5 against a 4.6 ns
-pulse), the third a bound of 0.10 ns, and the fourth R_SLOW = 1.00.
+They run R_SLOW = 10, R_SLOW = 5.0 (0.978 ns x 5 against a 4.6 ns pulse), a
+model hold of 0.2 ns, R_SLOW = 1.00, a copy of the bank's view whose read
+arcs are zero, the factors 2.00 and 0.56, and a path list short of one path.
 
 V5's figure of 1.58 did not hold up, because it counted the half period
 before the read as part of the macro's delay. The macro gives its data after
