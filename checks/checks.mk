@@ -278,7 +278,7 @@ $(foreach level,$(SRAM_RESERVE_LEVELS),$(foreach mode,func shift,$(foreach corne
 check-sram-reserve:
 	@mkdir -p $(SRAM_RESERVE)
 	rm -f $(SRAM_RESERVE)/failures $(SRAM_RESERVE)/*.txt
-	$(MAKE) --no-print-directory $(addprefix sram-reserve-,$(SRAM_RESERVE_SESSIONS))
+	$(MAKE) --no-print-directory -j 3 THREADS=4 $(addprefix sram-reserve-,$(SRAM_RESERVE_SESSIONS))
 	@cat $(foreach session,$(SRAM_RESERVE_SESSIONS),$(SRAM_RESERVE)/$(session).txt) > $(SRAM_RESERVE)/all.txt \
 		|| echo "a session wrote no table" >> $(SRAM_RESERVE)/failures
 	@if [ -e $(SRAM_RESERVE)/failures ]; then cat $(SRAM_RESERVE)/failures; exit 1; fi
