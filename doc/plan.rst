@@ -1747,9 +1747,9 @@ is counted once.
      - 1.815
      - 0.662
 
-The data paths' small cells slow down more than the clock buffers, which is
-why these ratios are above the 1.64 that the earlier estimate took from the
-clock tree alone. A path's data alone ranges from 1.859 to 1.981 at ss. The
+The earlier estimate of 1.64 came from the clock tree alone. Over these
+paths even the clock arcs give 1.815, and the data paths' small cells slow
+down most, from 1.859 to 1.981 a path at ss. The
 slow factor takes the larger of the first two ratios with the same 10% that
 sign-off gives a typical-only instance, and never less than 1.80:
 R_SLOW = max(1.80, 1.10 x 1.934) = 2.127, so we use 2.15. The fast factor
@@ -1776,9 +1776,9 @@ The stage applies them as follows, at each level and flat, in ``func`` and
   taken times R_SLOW at both corners, since instance derates do not reach
   these checks.
 
-The stage refuses factors that would not widen the SDC's own derate (R_SLOW
-under 1.80, or R_FAST of 0.90 or more), and fails if any path that the
-reserve stretches does not lose slack.
+The stage refuses an R_SLOW under the floor of 1.80, and an R_FAST of 0.90
+or more, which would not go beyond the SDC's own early derate. It also fails
+if any path that the reserve stretches does not lose slack.
 
 Budgets at the reserve
 ----------------------
@@ -1885,16 +1885,17 @@ hold for a short time after it. The stage lists that need for every capture
 macro and the path after it, over every bit and both edges) and holds it to
 1 ns x R_FAST = 0.52 ns. The largest need is event store 0's at ff,
 0.172 ns, against 0.125 ns at ss, 0.028 ns for the spill and 0.022 ns for a
-bank. That bound rests on the
-model's figure, not on a timing view, so it stays an estimate.
+bank. That bound rests on the model's figure, not on a timing view, so it
+stays an estimate.
 
 The earlier estimate that the bank's capture fails at 1.58 took the whole
 time from the rising edge to the capture register as the macro's read, half
 a period included. The half period is set by the clock, not by the macro,
 and the kit's slow view of its other SRAM keeps the read after the falling
-edge. Should a real slow view of these macros give the data later than that,
-by more than about seven times the typical arc, this stage would not show
-it. Every figure here still rests on the typical view and is an estimate.
+edge. A real slow view that moved the read data to a later edge, or
+stretched its arc more than about seven times, would break a capture, and
+this stage could not show it. Every figure here still rests on the typical
+view and is an estimate.
 
 Changes
 -------

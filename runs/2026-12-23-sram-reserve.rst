@@ -137,3 +137,37 @@ view that moved the data later by more than about seven times the typical
 arc would not be covered. The read data hold after the next read clock edge
 is held to the simulation model's figure, which the kit calls arbitrary.
 Every SRAM figure still rests on the typical view and is an estimate.
+
+Release 3.0.2
+=============
+
+Release 3.0.2 is the sources of commit 587fa0f on release 3.0's layouts. It
+changes no RTL, testbench, constraint or flow script, so ``make
+check-release`` meets ``runs/release-3.0.md5``. ``signoff run --release``
+at that commit gives, with the lock check:
+
+.. code-block:: text
+
+   SIGNOFF PASS read_until_filter_100mhz: 32 passed; not applicable: frozen, rebuilt
+   SIGNOFF PASS read_until_filter_100mhz_operating_point: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS pe_cluster_100mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pe_cluster_100mhz_operating_point: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the figures of release 3.0.1 (top setup +0.845 ns and hold +0.066 ns,
+cluster +0.578 and +0.119 ns, top power 173.98 and 137.84 mW).
+
+Release 3.0.1 still builds from commit 62ab0dd. ``make signoff`` on a clean
+clone of it, from an empty build folder, passed every step in 40 min 48 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS pe_cluster_100mhz: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS pe_cluster_100mhz_operating_point: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS read_until_filter_100mhz_operating_point: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF PASS read_until_filter_100mhz: 31 passed; not applicable: lock, frozen, rebuilt
+   md5sum -c runs/release-3.0.md5: all eight OK
+
+``make signoff`` on a clean clone of commit 587fa0f passed every step in
+37 min 20 s, with the same four verdicts, all eight digests, the SRAM factors
+and all twelve reserve sessions among the checks, and the seven new bad
+inputs refused with the others (``runs/excerpts/checks-3.0.2.txt``).

@@ -58,7 +58,9 @@ date   level       PE_COUNT  stage reached       WNS ns  TNS ns  hold ns  ovfl  
 12-23  top         36        3.0.1 record, PASS  +0.845  0       +0.066   0       0    132,237
 12-23  pe_cluster  36        3.0.1, PASS         +0.578  0       +0.119   0       0    217,506
 12-23  top         36        3.0.1, PASS         +0.845  0       +0.066   0       0    132,237
-12-23  flat        36        3.0.2 SRAM reserve  +2.187  0       +0.156   n/a     n/a  n/a
+12-23  flat        36        3.0.2 SRAM reserve  +2.187  0       +0.129   n/a     n/a  n/a
+12-23  pe_cluster  36        3.0.2, PASS         +0.578  0       +0.119   0       0    217,506
+12-23  top         36        3.0.2, PASS         +0.845  0       +0.066   0       0    132,237
 =====  ==========  ========  ==================  ======  ======  =======  ======  ===  =======
 
 Top area counts the top's own cells only; the clusters come as blocks. The
@@ -137,8 +139,10 @@ budgets (``runs/2026-12-23-release-3.0.1.rst``): the top's recorded runs at
 commit 7b1d2a7, then the release runs of both levels at 62ab0dd, each in
 both configurations.
 
-The 3.0.2 row is the timing stage with the SRAM reserve on release 3.0's
-layouts and the sign-off parasitics (``runs/2026-12-23-sram-reserve.rst``):
-the worst SRAM path only, setup at ss with every SRAM delay and setup check
-times 2.15, hold at ff with every SRAM delay times 0.53, over both levels
-and flat in both modes.
+The first 3.0.2 row is the timing stage with the SRAM reserve on release
+3.0's layouts and the sign-off parasitics
+(``runs/2026-12-23-sram-reserve.rst``): the worst SRAM path only, setup at
+ss with every SRAM delay and setup check times 2.15, hold at ff with every
+SRAM delay and hold check times 0.52, over both levels and flat in both
+modes. The other two are the release runs of both levels at commit 587fa0f,
+each in both configurations.

@@ -9,10 +9,13 @@ reads that fail the threshold. The top level `read_until_filter` holds four
 copies of the hardened partition `pe_cluster` (36 PEs and a 512x32 reference
 bank each), three more SRAMs and the readout macro.
 
-![Top level of release 3.0.1](runs/pictures/read_until_filter.png)
+![Top level of release 3.0.2](runs/pictures/read_until_filter.png)
 
-Release 3.0.1 is the 100 MHz speed grade: the sources of commit 62ab0dd on
-release 3.0's layouts. Release 3.0 laid out release 2.1's RTL at 100 MHz in
+Release 3.0.2 is the 100 MHz speed grade: the sources of commit 587fa0f on
+release 3.0's layouts. It closes the design review's row V5: every SRAM path
+meets with a reserve for a slow and a fast SRAM view, which the kit does not
+give, so the layouts stay as they were (`runs/2026-12-23-sram-reserve.rst`,
+and the plan's section SRAM timing reserve). Release 3.0 laid out release 2.1's RTL at 100 MHz in
 release 2.1's outline, with the same pins and the readout macro in the same
 place, so it drops into release 2.1's place on the chip (`make
 check-top-lef` compares its LEF with release 2.1's). Function and every
@@ -22,22 +25,25 @@ plan's section on the 100 MHz grade). Release 3.0.1 changes only the top
 testbench's time budgets and the timing of its stimulus, which had assumed
 the 82.5 MHz ratio of `clk` to the configuration clock, and the top's
 operating point runs the locked six-chunk case again
-(`runs/2026-12-23-release-3.0.1.rst`).
+(`runs/2026-12-23-release-3.0.1.rst`). Release 3.0.2 adds a timing stage
+with an SRAM reserve, its checks and its records; the design, the bench and
+the layouts are release 3.0.1's.
 
 The layouts are those built from the sources of commit 96143a7 on, which
 every later commit rebuilds byte for byte (`runs/release-3.0.md5`, `make
 check-release`). The figures below come from the recorded sign-off runs in
 `runs/signoff.csv` (the top's runs of commit 7b1d2a7, recorded in 62ab0dd,
 and the cluster's of release 3.0), the release runs (`signoff run
---release`) of commit 62ab0dd on the same layouts, and the project's
-own checks on the same views (`runs/2026-12-22-release-3.0.rst` and
-`runs/2026-12-23-release-3.0.1.rst`). `make handoff` builds the views that
-chip integration takes, described in `doc/integration.rst`.
+--release`) of commit 587fa0f on the same layouts, and the project's
+own checks on the same views (`runs/2026-12-22-release-3.0.rst`,
+`runs/2026-12-23-release-3.0.1.rst` and `runs/2026-12-23-sram-reserve.rst`).
+`make handoff` builds the views that chip integration takes, described in
+`doc/integration.rst`.
 
 ## Targets and results
 
 Timing that touches an SRAM rests on the kit's typical-only SRAM model
-(timed with a 10% derate), and power and IR drop on the SRAMs' and the
+(timed with a 10% derate, and with the reserve in the SRAM rows), and power and IR drop on the SRAMs' and the
 readout macro's stated figures, so those figures are estimates. Release
 2.1's figure follows in parentheses where it helps.
 
@@ -49,6 +55,10 @@ readout macro's stated figures, so those figures are estimates. Release
 | scan shift at 25 MHz, setup / hold | >= 0 | +5.438 / +0.119 ns | +2.656 / +0.066 ns |
 | flat timing over both levels, func setup ss / hold ff | >= 0 | | +0.703 / +0.066 ns |
 | flat timing over both levels, shift setup ss / hold ff | >= 0 | | +2.656 / +0.066 ns |
+| SRAM read captures, worst setup at ss: sign-off derate / SRAM delays x 2.15 | >= 0 at the reserve | +2.723 / +2.297 ns (bank) | +2.644 / +2.187 ns (event store 0); flat +2.644 / +2.187 ns |
+| SRAM inputs, worst setup at ss / hold at ff: sign-off derate, then setup checks x 2.15 and SRAM delays and hold checks x 0.52 at ff | >= 0 at the reserve | +6.444 / +0.156 ns, then +6.326 / +0.129 ns | +4.126 / +0.191 ns, then +4.007 / +0.164 ns; flat +0.129 ns hold |
+| SRAM read data hold needed after the next read clock edge, worst at ss and ff (estimate on the model's 1 ns) | at most 1 ns x 0.52 | 0.022 ns | 0.172 ns (event store 0, ff) |
+| SRAM clock pins at x 2.15, pulse width / period slack | >= 0 | +2.502 / +5.795 ns | +2.365 / +5.795 ns |
 | readout macro interface at ss and ff | meets its model | | pass at both corners (setup +2.43 ns at ss, hold +0.10 ns at ff) |
 | static IR drop (typical corner, at the peak, fed at the chip's feed points) | 1.0% / 2.0% of 3% | 0.21% (0.21%) | 0.48% (0.40%) |
 | static IR drop with each SRAM at 7.27 mW and the readout macro at 4.85 mW (sensitivity) | 1.0% / 2.0% of 3% | 0.25% | 0.49% |
@@ -81,7 +91,23 @@ given for 82.5 MHz, so the sensitivity rows take it at 100 / 82.5 of that
 6 mW SRAMs, compare like for like with those rows, and every level keeps
 3 to 4% of margin there.
 
-## What changed since release 3.0
+## What changed since release 3.0.1
+
+* A timing stage of our own times every SRAM path with a reserve for the
+  missing slow and fast views: at ss every SRAM delay and setup check times
+  R_SLOW = 2.15, at ff every SRAM delay and hold check times R_FAST = 0.52, on the sign-off
+  parasitics, at both levels and flat, in `func` and `shift` (`make
+  check-sram-reserve`). It also checks the clock pins' pulse width and
+  period times R_SLOW, and the read data hold that each capture needs after
+  the next read clock edge, which no timing view gives. The factors come
+  from the cells' own delay ratios on the SRAM paths, ss/tt 1.934 and ff/tt
+  0.629 on the data paths, with sign-off's 10% for a typical-only instance
+  (`make check-sram-factors`). Both checks are in `make checks` and fail on
+  their bad inputs.
+* Every SRAM path meets at the reserve, so the reserve changes to the reads
+  are not built, and the RTL, flow and layouts are release 3.0.1's.
+
+## Release 3.0.1 against release 3.0
 
 * The top testbench's watchdogs, which bound hangs, are times, given as
   their cycle counts at 12.12 ns: at 12.12 ns they are the released counts,
@@ -124,8 +150,9 @@ given for 82.5 MHz, so the sensitivity rows take it at 100 / 82.5 of that
 
 ## Earlier releases
 
-Release 3.0 is commit a2ce31f on the layouts of 96143a7, the same layouts
-as release 3.0.1. Release 2.1 is commit 410a3df (declared at 95bc05a on the layouts of
+Release 3.0.1 is the sources of commit 62ab0dd and release 3.0 commit
+a2ce31f, both on the layouts of 96143a7, the same layouts as release 3.0.2.
+Release 2.1 is commit 410a3df (declared at 95bc05a on the layouts of
 ea82647), release 2.0 is the layouts of 591be20, declared at 6be98ec,
 release 1.1 is commit 45ed940 and release 1.0 commit e27ea07. Each rebuilds
 from a checkout of its commit with `make signoff`; in a checkout of 410a3df,
@@ -141,22 +168,23 @@ sign-off configurations still read the 82.5 MHz limits.
 
 Both levels give SIGNOFF PASS at 10.0 ns under `signoff run --release`, in
 the peak and the operating-point configurations, with the lock check, on
-release 3.0's layouts: **release 3.0.1 is signed off**. The recorded runs of
-the top (`--record`) give SIGNOFF PASS too. Every run of the changed top
-testbench passes at 12.12 and 10.0 ns, on RTL and at 10 ns on both
-netlists, and as a probe at 8.0 ns and with the 60 ns configuration clock
-(`runs/2026-12-23-release-3.0.1.rst`). Every one of the project's own checks
-passes on the views: scan shift through every chain, four-state reset, flat
-timing over both levels in both modes, the macro interface at ss and ff,
-clock arrival at the flops, no reset at the SRAM pins, the cluster power in
-the top's configurations, the top's outline and pins against release 2.1's,
-the hand-off SDC against the constraints, the metal-only ECO procedure on
-the routed top, the testbench's deliberate bugs, and every check on its bad
-input. `make signoff` on a clean clone of commit 62ab0dd passed every step
-in 34 min 53 s, rebuilding both levels from an empty build folder to all
-eight of release 3.0's digests (`runs/excerpts/checks-3.0.1.txt`). CI on a
-clean clone of commit 21026bb passed in 8 min 5 s.
-`tb/pending` is empty.
+release 3.0's layouts at commit 587fa0f: **release 3.0.2 is signed off**.
+Every SRAM path meets with the reserve for a slow and a fast SRAM view, at
+both levels and flat, in both modes, so the design review's row V5 is
+closed (`runs/2026-12-23-sram-reserve.rst`). The top's recorded runs
+(`--record`) of release 3.0.1 give SIGNOFF PASS on the same sources of the
+design and bench. Every one of the project's own checks passes on the views:
+scan shift through every chain, four-state reset, flat timing over both
+levels in both modes, the macro interface at ss and ff, clock arrival at the
+flops, no reset at the SRAM pins, the SRAM factors and reserve, the cluster
+power in the top's configurations, the top's outline and pins against
+release 2.1's, the hand-off SDC against the constraints, the metal-only ECO
+procedure on the routed top, the testbench's deliberate bugs, and every
+check on its bad input. `make signoff` on a clean clone of commit 587fa0f
+passed every step in 37 min 20 s, rebuilding both levels from an empty
+build folder to all eight of release 3.0's digests, and on a clean clone of
+commit 62ab0dd (release 3.0.1) in 40 min 48 s to the same eight digests
+(`runs/excerpts/checks-3.0.2.txt`). `tb/pending` is empty.
 
 Open, with reasons:
 
@@ -168,10 +196,13 @@ Open, with reasons:
   power, not function.
 * The cluster's workloads are 4,095-cycle windows, because the locked
   cluster testbench has no room for more.
-* SRAM timing rests on the kit's typical view with a 10% derate. The read
-  captures keep about 3.3 ns (the bank's +2.73 ns at the tree), which a slow
-  view could take; the plan gives the reserve (each read one cycle earlier),
-  and the design review lists it as open (V5).
+* SRAM timing rests on the kit's typical view, so its figures are
+  estimates. The reserve scales the view's arcs and checks, and so assumes
+  that a slow view still gives read data after the falling clock edge, as
+  the kit's slow view of its other SRAM does. A read capture would fail only
+  if that data came more than about seven times the typical arc late. The
+  read data hold after the next read clock edge is held to the kit's
+  simulation model's 1 ns, which the kit calls arbitrary.
 * Energy a cycle falls by 2 to 6% against release 2.1, partly because the
   specification's SRAM and readout macro power is a fixed 6 and 4 mW,
   which spreads over more cycles a second at 100 MHz. Taken at 100 / 82.5
@@ -218,7 +249,8 @@ standard library.
 | `make flow-cluster`, `make flow-top` | each level through detailed placement |
 | `make final` | both levels through routing, fill and GDS, with the cluster's views |
 | `make spare-maps` | the spare-cell maps in `doc/` from the final DEFs |
-| `make checks` | the project's own checks on the final views (scan shift, reset X, flat timing, macro interface, clock tree, SRAM pins, cluster power in the top's configurations) and the testbench's deliberate bugs |
+| `make checks` | the project's own checks on the final views (scan shift, reset X, flat timing, macro interface, clock tree, SRAM pins, SRAM factors and reserve, cluster power in the top's configurations) and the testbench's deliberate bugs |
+| `make check-sram-factors`, `make check-sram-reserve` | the cells' delay ratios on the SRAM paths against the reserve factors, and every SRAM path with the reserve at both levels and flat, in both modes at ss and ff; `make sram-reserve-summary` writes `runs/excerpts/sram-reserve.txt` |
 | `make check-top-lef` | the top's outline and pins against release 2.1's |
 | `make check-release` | the rebuilt databases, netlists, DEFs and GDS of both levels against release 3.0's digests (`runs/release-3.0.md5`) |
 | `make check-bad-inputs` | each own check on a bad input, which it must refuse |
