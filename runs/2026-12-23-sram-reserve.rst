@@ -171,3 +171,6 @@ clone of it, from an empty build folder, passed every step in 40 min 48 s:
 37 min 20 s, with the same four verdicts, all eight digests, the SRAM factors
 and all twelve reserve sessions among the checks, and the seven new bad
 inputs refused with the others (``runs/excerpts/checks-3.0.2.txt``).
+
+CI (``.ci/run`` with an empty home folder) on a clean clone of commit
+6e82983 passed in 7 min 37 s.

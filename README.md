@@ -15,8 +15,8 @@ Release 3.0.2 is the 100 MHz speed grade: the sources of commit 587fa0f on
 release 3.0's layouts. It closes the design review's row V5: every SRAM path
 meets with a reserve for a slow and a fast SRAM view, which the kit does not
 give, so the layouts stay as they were (`runs/2026-12-23-sram-reserve.rst`,
-and the plan's section SRAM timing reserve). Release 3.0 laid out release 2.1's RTL at 100 MHz in
-release 2.1's outline, with the same pins and the readout macro in the same
+and the plan's section SRAM timing reserve). Release 3.0 laid out release
+2.1's RTL at 100 MHz in release 2.1's outline, with the same pins and the readout macro in the same
 place, so it drops into release 2.1's place on the chip (`make
 check-top-lef` compares its LEF with release 2.1's). Function and every
 port's cycle behavior are release 2.1's, `STATUS.flat_seen` and `ID`
@@ -43,8 +43,9 @@ own checks on the same views (`runs/2026-12-22-release-3.0.rst`,
 ## Targets and results
 
 Timing that touches an SRAM rests on the kit's typical-only SRAM model
-(timed with a 10% derate, and with the reserve in the SRAM rows), and power and IR drop on the SRAMs' and the
-readout macro's stated figures, so those figures are estimates. Release
+(timed with a 10% derate, and with the reserve in the SRAM rows), and power
+and IR drop on the SRAMs' and the readout macro's stated figures, so those
+figures are estimates. Release
 2.1's figure follows in parentheses where it helps.
 
 | target | specification | pe_cluster | read_until_filter |
@@ -184,7 +185,8 @@ check on its bad input. `make signoff` on a clean clone of commit 587fa0f
 passed every step in 37 min 20 s, rebuilding both levels from an empty
 build folder to all eight of release 3.0's digests, and on a clean clone of
 commit 62ab0dd (release 3.0.1) in 40 min 48 s to the same eight digests
-(`runs/excerpts/checks-3.0.2.txt`). `tb/pending` is empty.
+(`runs/excerpts/checks-3.0.2.txt`). CI on a clean clone of commit 6e82983
+passed in 7 min 37 s. `tb/pending` is empty.
 
 Open, with reasons:
 
