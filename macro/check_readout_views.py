@@ -14,6 +14,8 @@ CORNERS = {
     "ss_100C_1v60": {"voltage": 1.60, "temperature": 100.0, "clock_to_output": 4.8},
     "tt_025C_1v80": {"voltage": 1.80, "temperature": 25.0, "clock_to_output": 2.6},
     "ff_n40C_1v95": {"voltage": 1.95, "temperature": -40.0, "clock_to_output": 1.0},
+    "ss_n40C_1v60": {"voltage": 1.60, "temperature": -40.0, "clock_to_output": 4.8},
+    "ff_100C_1v95": {"voltage": 1.95, "temperature": 100.0, "clock_to_output": 1.0},
 }
 PORTS = [
     ("clk", 1, "input"),

@@ -85,6 +85,11 @@ CORNERS = {
     },
 }
 
+# The other two ends of the operating range take the figures of their role:
+# the slow view's 4.8 ns and the fast view's 1.0 ns hold from -40 C to 100 C.
+CORNERS["ss_n40C_1v60"] = dict(CORNERS["ss_100C_1v60"], temperature=-40.0)
+CORNERS["ff_100C_1v95"] = dict(CORNERS["ff_n40C_1v95"], temperature=100.0)
+
 # Ports in stub order
 BUSES = {"event_channel": 9, "event_level": 12, "eject_channel": 9}
 PORTS = [

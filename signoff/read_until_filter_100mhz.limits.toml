@@ -15,6 +15,15 @@ role = "typical"
 name = "ff_n40C_1v95"
 role = "fast"
 
+# The other two ends of the operating range, -40 C to 100 C
+[[corner]]
+name = "ss_n40C_1v60"
+role = "slow"
+
+[[corner]]
+name = "ff_100C_1v95"
+role = "fast"
+
 [limits]
 ir_drop_pct = 2.0
 

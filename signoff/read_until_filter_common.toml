@@ -24,7 +24,8 @@ sdc = ["constraints/read_until_filter.sdc"]
 name = "pe_cluster"
 lef = "build/flow/pe_cluster/pe_cluster.lef"
 gds = "build/flow/pe_cluster/final.gds"
-lib = { slow = "build/flow/pe_cluster/pe_cluster_ss_100C_1v60.lib", typical = "build/flow/pe_cluster/pe_cluster_tt_025C_1v80.lib", fast = "build/flow/pe_cluster/pe_cluster_ff_n40C_1v95.lib" }
+# One timing view a corner, each written in a session of that corner alone
+lib = { ss_100C_1v60 = "build/flow/pe_cluster/pe_cluster_ss_100C_1v60.lib", tt_025C_1v80 = "build/flow/pe_cluster/pe_cluster_tt_025C_1v80.lib", ff_n40C_1v95 = "build/flow/pe_cluster/pe_cluster_ff_n40C_1v95.lib", ss_n40C_1v60 = "build/flow/pe_cluster/pe_cluster_ss_n40C_1v60.lib", ff_100C_1v95 = "build/flow/pe_cluster/pe_cluster_ff_100C_1v95.lib" }
 
 # SRAMs
 # Copies of the kit's LEFs with gate areas on the inputs, for antenna repair.
@@ -44,7 +45,7 @@ reason = "the kit's typical view sets 0.04 ns on these pins, which no sky130_fd_
 [[macro]]
 name = "readout_macro"
 lef = "macro/readout_macro.lef"
-lib = { slow = "macro/readout_macro_ss_100C_1v60.lib", typical = "macro/readout_macro_tt_025C_1v80.lib", fast = "macro/readout_macro_ff_n40C_1v95.lib" }
+lib = { ss_100C_1v60 = "macro/readout_macro_ss_100C_1v60.lib", tt_025C_1v80 = "macro/readout_macro_tt_025C_1v80.lib", ff_n40C_1v95 = "macro/readout_macro_ff_n40C_1v95.lib", ss_n40C_1v60 = "macro/readout_macro_ss_n40C_1v60.lib", ff_100C_1v95 = "macro/readout_macro_ff_100C_1v95.lib" }
 model = ["tb/readout_stimulus_pkg.sv", "tb/readout_macro_model.sv"]
 
 [[timing.analog_port]]
