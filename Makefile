@@ -27,10 +27,10 @@ final: route-cluster cluster-views route-top routed-views
 HANDOFF := build/handoff
 HANDOFF_LEVELS := pe_cluster read_until_filter
 HANDOFF_MODES := func shift
-HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_CORNERS := ss_100C_1v60 ss_n40C_1v60 tt_025C_1v80 ff_n40C_1v95 ff_100C_1v95
 HANDOFF_CHECKS := build/handoff_checks
 FLAT_TIMING_REPORTS ?= $(wildcard $(HANDOFF_CHECKS)/flat_timing/*.rpt $(HANDOFF_CHECKS)/flat_timing/*.summary)
-HANDOFF_SPEFS := $(foreach corner,ss_100C_1v60 ff_n40C_1v95,SPEF_pe_cluster_$(corner)=$(CLUSTER)/views_$(corner).spef \
+HANDOFF_SPEFS := $(foreach corner,$(SLOW_CORNERS) $(FAST_CORNERS),SPEF_pe_cluster_$(corner)=$(CLUSTER)/views_$(corner).spef \
 	SPEF_read_until_filter_$(corner)=$(TOP)/views_$(corner).spef)
 
 # $(call take,SOURCE,DATABASES): copy SOURCE to the target when its content differs
@@ -272,10 +272,12 @@ runs/pictures/%.png: $(FLOW_BUILD)/%_routed.png
 
 pictures: runs/pictures/pe_cluster.png runs/pictures/read_until_filter.png
 
-# Five worst paths of each level and of flat timing, per mode, setup at ss
-# and hold at ff, from the peak sign-off runs and the flat timing check. Each
-# title names the run, its verdict and the digest of the DEF that it read.
+# Five worst paths of each level and of flat timing, per mode, setup at every
+# slow corner and hold at every fast one, from the peak sign-off runs under
+# SIGNOFF_RUNS and the flat timing check. Each title names the run, its
+# verdict and the digest of the DEF that it read.
 WORST_PATHS := runs/excerpts/worst-paths.txt
+SIGNOFF_RUNS ?= build/signoff
 run_name = python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
 	d = [v for k, v in r["inputs"].items() if k.endswith("final.def")]; \
 	print("sign-off run %s, %s, DEF sha256 %s" % (r["name"], r["verdict"], d[0][:12] if d else "missing"))'
@@ -283,17 +285,25 @@ worst-paths:
 	@mkdir -p $(dir $(WORST_PATHS))
 	@echo "# Written by flow/path_excerpts.py (make worst-paths) at commit $$(git rev-parse --short HEAD) from the runs named in each title" > $(WORST_PATHS).new
 	@set -e; for run in pe_cluster_100mhz read_until_filter_100mhz; do for mode in func shift; do \
-		name="$$($(run_name) build/signoff/$$run/report.json)"; \
-		python3 flow/path_excerpts.py --title "$$run $$mode setup ss_100C_1v60 ($$name)" \
-			build/signoff/$$run/timing/$$mode/ss_100C_1v60/setup.rpt >> $(WORST_PATHS).new; \
-		python3 flow/path_excerpts.py --title "$$run $$mode hold ff_n40C_1v95 ($$name)" \
-			build/signoff/$$run/timing/$$mode/ff_n40C_1v95/hold.rpt >> $(WORST_PATHS).new; \
+		name="$$($(run_name) $(SIGNOFF_RUNS)/$$run/report.json)"; \
+		for corner in $(SLOW_CORNERS); do \
+			python3 flow/path_excerpts.py --title "$$run $$mode setup $$corner ($$name)" \
+				$(SIGNOFF_RUNS)/$$run/timing/$$mode/$$corner/setup.rpt >> $(WORST_PATHS).new; \
+		done; \
+		for corner in $(FAST_CORNERS); do \
+			python3 flow/path_excerpts.py --title "$$run $$mode hold $$corner ($$name)" \
+				$(SIGNOFF_RUNS)/$$run/timing/$$mode/$$corner/hold.rpt >> $(WORST_PATHS).new; \
+		done; \
 	done; done
 	@set -e; for mode in func shift; do \
-		python3 flow/path_excerpts.py --title "flat $$mode setup ss_100C_1v60 (make check-flat-timing on the sign-off parasitics)" \
-			$(CHECKS)/flat_timing/$${mode}_ss_100C_1v60_setup.rpt >> $(WORST_PATHS).new; \
-		python3 flow/path_excerpts.py --title "flat $$mode hold ff_n40C_1v95 (make check-flat-timing on the sign-off parasitics)" \
-			$(CHECKS)/flat_timing/$${mode}_ff_n40C_1v95_hold.rpt >> $(WORST_PATHS).new; \
+		for corner in $(SLOW_CORNERS); do \
+			python3 flow/path_excerpts.py --title "flat $$mode setup $$corner (make check-flat-timing on the sign-off parasitics)" \
+				$(CHECKS)/flat_timing/$${mode}_$${corner}_setup.rpt >> $(WORST_PATHS).new; \
+		done; \
+		for corner in $(FAST_CORNERS); do \
+			python3 flow/path_excerpts.py --title "flat $$mode hold $$corner (make check-flat-timing on the sign-off parasitics)" \
+				$(CHECKS)/flat_timing/$${mode}_$${corner}_hold.rpt >> $(WORST_PATHS).new; \
+		done; \
 	done
 	@mv $(WORST_PATHS).new $(WORST_PATHS)
 	@cat $(WORST_PATHS)
@@ -306,13 +316,14 @@ flat-excerpt:
 	@set -e; { \
 		echo "# Written by make flat-excerpt from build/checks/flat_timing (make check-flat-timing)"; \
 		printf '%-6s %-13s %-5s %9s %9s %9s %9s %9s %6s\n' mode corner check WNS TNS endpoints failing boundary unannotated; \
-		for name in func_ss_100C_1v60_setup func_ff_n40C_1v95_hold shift_ss_100C_1v60_setup shift_ff_n40C_1v95_hold; do \
+		for name in $(FLAT_SESSIONS); do \
 			cat $(CHECKS)/flat_timing/$$name.summary; \
 		done; \
-		for log in func_ss_100C_1v60 func_ff_n40C_1v95 shift_ss_100C_1v60 shift_ff_n40C_1v95; do \
+		for log in $(patsubst %_setup,%,$(patsubst %_hold,%,$(FLAT_SESSIONS))); do \
 			echo; grep -A10 '^worst paths across a cluster boundary' $(CHECKS)/flat_timing/$$log.log; \
 		done; \
 	} > $(FLAT_EXCERPT).new
-	@test $$(grep -c '^  ' $(FLAT_EXCERPT).new) -eq 40 || { echo "flat-excerpt: boundary paths missing"; exit 1; }
+	@test $$(grep -c '^  ' $(FLAT_EXCERPT).new) -eq $$(( 10 * $(words $(FLAT_SESSIONS)) )) \
+		|| { echo "flat-excerpt: boundary paths missing"; exit 1; }
 	@mv $(FLAT_EXCERPT).new $(FLAT_EXCERPT)
 	@cat $(FLAT_EXCERPT)

@@ -127,6 +127,11 @@ check-reset-x-bad:
 		$(sort $(filter-out %readout_macro.v,$(CHECK_TOP_RTL)) $(CLUSTER_RTL))) $(RESET_X_BENCH))
 
 # Flat timing of both levels, and the readout macro's pins
+# Setup is timed at every slow corner and hold at every fast one.
+SLOW_CORNERS := ss_100C_1v60 ss_n40C_1v60
+FAST_CORNERS := ff_n40C_1v95 ff_100C_1v95
+FLAT_SESSIONS := $(foreach mode,func shift,\
+	$(foreach corner,$(SLOW_CORNERS),$(mode)_$(corner)_setup) $(foreach corner,$(FAST_CORNERS),$(mode)_$(corner)_hold))
 FLAT_ENVIRONMENT = TOP_NETLIST=$(TOP_NETLIST) CLUSTER_NETLIST=$(CLUSTER_NETLIST) CLOCKS=$(CHECK_CLOCKS)
 
 # $(call flat_session,SCRIPT,FOLDER,MODE,CORNER,SIDE,[ENVIRONMENT])
@@ -137,15 +142,15 @@ define flat_session
 		&& grep -Eq '^(flat timing|macro interface) .*: pass' $(2)/$(3)_$(4).log \
 		|| echo "$(3) $(4): see $(2)/$(3)_$(4).log" >> $(2)/failures
 	grep -E '^(FAIL|flat timing|macro interface|readout macro|worst paths|  )' $(2)/$(3)_$(4).log || true
+
 endef
 
 check-flat-timing: $(ESTIMATED_SPEFS)
 	@mkdir -p $(CHECKS)/flat_timing
 	rm -f $(CHECKS)/flat_timing/failures $(CHECKS)/flat_timing/*.summary
-	$(call flat_session,checks/flat_timing.tcl,$(CHECKS)/flat_timing,func,ss_100C_1v60,setup)
-	$(call flat_session,checks/flat_timing.tcl,$(CHECKS)/flat_timing,func,ff_n40C_1v95,hold)
-	$(call flat_session,checks/flat_timing.tcl,$(CHECKS)/flat_timing,shift,ss_100C_1v60,setup)
-	$(call flat_session,checks/flat_timing.tcl,$(CHECKS)/flat_timing,shift,ff_n40C_1v95,hold)
+	$(foreach mode,func shift,\
+		$(foreach corner,$(SLOW_CORNERS),$(call flat_session,checks/flat_timing.tcl,$(CHECKS)/flat_timing,$(mode),$(corner),setup))\
+		$(foreach corner,$(FAST_CORNERS),$(call flat_session,checks/flat_timing.tcl,$(CHECKS)/flat_timing,$(mode),$(corner),hold)))
 	@printf '%-6s %-13s %-5s %9s %9s %9s %9s %9s %6s\n' mode corner check WNS TNS endpoints failing boundary unannotated
 	@cat $(CHECKS)/flat_timing/*.summary 2>/dev/null || true
 	@if [ -e $(CHECKS)/flat_timing/failures ]; then cat $(CHECKS)/flat_timing/failures; exit 1; fi
@@ -162,8 +167,8 @@ check-flat-timing-bad: $(ESTIMATED_SPEFS)
 check-macro-interface: $(ESTIMATED_SPEFS)
 	@mkdir -p $(CHECKS)/macro_interface
 	rm -f $(CHECKS)/macro_interface/failures
-	$(call flat_session,checks/macro_interface.tcl,$(CHECKS)/macro_interface,func,ss_100C_1v60,)
-	$(call flat_session,checks/macro_interface.tcl,$(CHECKS)/macro_interface,func,ff_n40C_1v95,)
+	$(foreach corner,$(SLOW_CORNERS) $(FAST_CORNERS),\
+		$(call flat_session,checks/macro_interface.tcl,$(CHECKS)/macro_interface,func,$(corner),))
 	@if [ -e $(CHECKS)/macro_interface/failures ]; then cat $(CHECKS)/macro_interface/failures; exit 1; fi
 
 # A top netlist whose eject_valid pin of the macro is left open
@@ -177,7 +182,7 @@ check-macro-interface-bad: $(ESTIMATED_SPEFS)
 
 # Clock arrival at the flops of each level and of both levels flat
 CLOCK_TREE_VIEWS := pe_cluster read_until_filter flat
-CLOCK_TREE_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CLOCK_TREE_CORNERS := ss_100C_1v60 ss_n40C_1v60 tt_025C_1v80 ff_n40C_1v95 ff_100C_1v95
 
 # A level view reads its database and its own SPEF, and the flat view both
 # netlists and the SPEFs of both levels.
@@ -235,12 +240,22 @@ check-sram-pins-bad:
 	python3 checks/sram_pin_resets.py --require-flops --bad $(CLUSTER_NETLIST)
 
 # SRAM paths with the slow- and fast-corner reserve
-# The kit times these macros on a typical view only. R_SLOW stretches their
-# delays and setup checks at ss, and R_FAST shortens their delays at ff; both
-# are derived in the plan, section SRAM timing reserve, and
-# check-sram-factors fails if the cells' own ratios ask for more.
-SRAM_R_SLOW := 2.15
-SRAM_R_FAST := 0.52
+# The kit times these macros on a typical view only. At each slow corner its
+# R_SLOW stretches their delays and setup checks, and at each fast corner its
+# R_FAST shortens their delays. The factors are derived in the plan, section
+# SRAM timing reserve, and check-sram-factors fails if the cells' own ratios
+# at any corner ask for more.
+# Data arcs against tt on release 3.0's layouts: 1.934 at ss_100C_1v60,
+# 2.223 at ss_n40C_1v60, 0.629 at ff_n40C_1v95 and 0.632 at ff_100C_1v95
+SRAM_R_SLOW_ss_100C_1v60 := 2.15
+SRAM_R_SLOW_ss_n40C_1v60 := 2.45
+SRAM_R_FAST_ff_n40C_1v95 := 0.52
+SRAM_R_FAST_ff_100C_1v95 := 0.53
+# A session also checks what the other kind of corner's factor governs (setup
+# and clock pins at ff, the read data hold at ss), with the strictest factor
+# of that kind.
+SRAM_R_SLOW := $(shell printf '%s\n' $(foreach corner,$(SLOW_CORNERS),$(SRAM_R_SLOW_$(corner))) | sort -g | tail -1)
+SRAM_R_FAST := $(shell printf '%s\n' $(foreach corner,$(FAST_CORNERS),$(SRAM_R_FAST_$(corner))) | sort -g | head -1)
 # The kit's simulation model holds read data 1 ns after the next rising edge
 # of the read clock, a figure that it calls arbitrary and that no timing view
 # gives; the stage holds each capture to that figure times R_FAST.
@@ -248,7 +263,7 @@ SRAM_MODEL_HOLD := 1.0
 SRAM_RESERVE := $(CHECKS)/sram_reserve
 SRAM_RESERVE_LEVELS := pe_cluster read_until_filter flat
 SRAM_RESERVE_SESSIONS := $(foreach level,$(SRAM_RESERVE_LEVELS),$(foreach mode,func shift,\
-	$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(level)_$(mode)_$(corner))))
+	$(foreach corner,$(SLOW_CORNERS) $(FAST_CORNERS),$(level)_$(mode)_$(corner))))
 sram_reserve_inputs = $(if $(filter flat,$(1)),\
 	$(FLAT_ENVIRONMENT) TOP_SPEF=$(call spef,read_until_filter,$(2)) CLUSTER_SPEF=$(call spef,pe_cluster,$(2)),\
 	CLOCKS=$(CHECK_CLOCKS) SPEF=$(call spef,$(1),$(2)) \
@@ -270,9 +285,9 @@ endef
 define sram_reserve_session
 sram-reserve-$(1)_$(2)_$(3):
 	@mkdir -p $(SRAM_RESERVE)
-	$$(call sram_reserve,$(1),$(2),$(3),$(SRAM_RESERVE),$(SRAM_R_SLOW),$(SRAM_R_FAST))
+	$$(call sram_reserve,$(1),$(2),$(3),$(SRAM_RESERVE),$(or $(SRAM_R_SLOW_$(3)),$(SRAM_R_SLOW)),$(or $(SRAM_R_FAST_$(3)),$(SRAM_R_FAST)))
 endef
-$(foreach level,$(SRAM_RESERVE_LEVELS),$(foreach mode,func shift,$(foreach corner,ss_100C_1v60 ff_n40C_1v95,\
+$(foreach level,$(SRAM_RESERVE_LEVELS),$(foreach mode,func shift,$(foreach corner,$(SLOW_CORNERS) $(FAST_CORNERS),\
 	$(eval $(call sram_reserve_session,$(level),$(mode),$(corner))))))
 
 check-sram-reserve:
@@ -307,7 +322,7 @@ check-sram-clock-pins-bad:
 	$(call sram_reserve_bad,sram_clock_pins_bad,pe_cluster,ss_100C_1v60,5.0,$(SRAM_R_FAST),)
 
 check-sram-output-hold-bad:
-	$(call sram_reserve_bad,sram_output_hold_bad,read_until_filter,ff_n40C_1v95,$(SRAM_R_SLOW),$(SRAM_R_FAST),0.20)
+	$(call sram_reserve_bad,sram_output_hold_bad,read_until_filter,ff_n40C_1v95,$(SRAM_R_SLOW),$(SRAM_R_FAST_ff_n40C_1v95),0.20)
 
 check-sram-factor-bound-bad:
 	$(call sram_reserve_bad,sram_factor_bound_bad,pe_cluster,ss_100C_1v60,1.00,$(SRAM_R_FAST),)
@@ -320,11 +335,12 @@ check-sram-reserve-move-bad: $(KIT_VIEWS)
 		> $(CHECKS)/sram_reserve_move_bad/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 	! cmp -s $(KIT_COPIES)/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
 		$(CHECKS)/sram_reserve_move_bad/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lib
-	$(call sram_reserve_bad,sram_reserve_move_bad,pe_cluster,ss_100C_1v60,$(SRAM_R_SLOW),$(SRAM_R_FAST),,$(MOVE_BAD_KIT))
+	$(call sram_reserve_bad,sram_reserve_move_bad,pe_cluster,ss_100C_1v60,$(SRAM_R_SLOW_ss_100C_1v60),$(SRAM_R_FAST),,$(MOVE_BAD_KIT))
 
-# Cells' delay ratios on the SRAM paths, flat in func; ss first, since it
-# picks the paths that the other corners time again
+# Cells' delay ratios on the SRAM paths, flat in func; ss_100C_1v60 first,
+# since it picks the paths that the other corners time again
 SRAM_FACTORS := $(CHECKS)/sram_factors
+SRAM_FACTOR_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95 ss_n40C_1v60 ff_100C_1v95
 # $(call sram_factors,CORNER)
 define sram_factors
 	MODE=func CORNER=$(1) OUT=$(SRAM_FACTORS) PATHS=$(SRAM_FACTORS)/paths.txt $(FLAT_ENVIRONMENT) \
@@ -335,24 +351,36 @@ define sram_factors
 
 endef
 
+# $(call sram_factor_check,OUT): each corner against its own factor
+sram_factor_check = python3 checks/sram_factors.py --cells $(SRAM_FACTORS) --liberty $(SRAM_KIT)/lib \
+	$(foreach corner,$(SLOW_CORNERS),--slow $(corner)=$(SRAM_R_SLOW_$(corner))) \
+	$(foreach corner,$(FAST_CORNERS),--fast $(corner)=$(SRAM_R_FAST_$(corner))) --out $(1)
+
 check-sram-factors:
 	@mkdir -p $(SRAM_FACTORS)
 	rm -f $(SRAM_FACTORS)/paths.txt $(SRAM_FACTORS)/cells_*.txt
-	$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(call sram_factors,$(corner)))
-	python3 checks/sram_factors.py --cells $(SRAM_FACTORS) --liberty $(SRAM_KIT)/lib \
-		--r-slow $(SRAM_R_SLOW) --r-fast $(SRAM_R_FAST) --out $(SRAM_FACTORS)/factors.txt
+	$(foreach corner,$(SRAM_FACTOR_CORNERS),$(call sram_factors,$(corner)))
+	$(call sram_factor_check,$(SRAM_FACTORS)/factors.txt)
 
 # Excerpt under runs/ of the factors and of every session's worst paths
 .PHONY: sram-reserve-summary
 sram-reserve-summary:
 	python3 checks/sram_reserve_summary.py --tables $(SRAM_RESERVE) --factors $(SRAM_FACTORS)/factors.txt \
-		--commit $$(git rev-parse --short HEAD) > runs/excerpts/sram-reserve.txt
+		--corners $(SLOW_CORNERS) $(FAST_CORNERS) --commit $$(git rev-parse --short HEAD) > runs/excerpts/sram-reserve.txt
 
-# The measured delays against the factors 2.00 and 0.56, which a count of
-# the shared clock arcs once a path took as enough
+# The measured delays against the factors 2.00 at ss_100C_1v60 and 0.56 at
+# ff_n40C_1v95, which a count of the shared clock arcs once a path took as
+# enough
+check-sram-factors-bad: SRAM_R_SLOW_ss_100C_1v60 := 2.00
+check-sram-factors-bad: SRAM_R_FAST_ff_n40C_1v95 := 0.56
 check-sram-factors-bad:
-	python3 checks/sram_factors.py --cells $(SRAM_FACTORS) --liberty $(SRAM_KIT)/lib \
-		--r-slow 2.00 --r-fast 0.56 --out $(CHECKS)/sram_factors_bad.txt
+	$(call sram_factor_check,$(CHECKS)/sram_factors_bad.txt)
+
+# ss_n40C_1v60 held to ss_100C_1v60's factor, which its cells outgrow
+.PHONY: check-sram-factors-corner-bad
+check-sram-factors-corner-bad: SRAM_R_SLOW_ss_n40C_1v60 := $(SRAM_R_SLOW_ss_100C_1v60)
+check-sram-factors-corner-bad:
+	$(call sram_factor_check,$(CHECKS)/sram_factors_corner_bad.txt)
 
 # The factor session at tt on a path list that has lost one path
 check-sram-factor-paths-bad:
@@ -472,6 +500,7 @@ REFUSAL_check-sram-clock-pins-bad := u_reference_bank.u_sram/clk1 pulse width or
 REFUSAL_check-sram-output-hold-bad := u_event_store0.u_sram dout1 needs its read data held
 REFUSAL_check-sram-factor-bound-bad := R_SLOW 1.00 must be at least 1.80
 REFUSAL_check-sram-factors-bad := R_SLOW 2.000 is below the required
+REFUSAL_check-sram-factors-corner-bad := ss_n40C_1v60 R_SLOW 2.150 is below the required
 REFUSAL_check-sram-reserve-move-bad := u_reference_bank.u_sram dout1 setup slack did not fall
 REFUSAL_check-sram-factor-paths-bad := 45 SRAM paths
 
@@ -509,3 +538,4 @@ check-bad-inputs:
 	$(call refused,check-sram-reserve-move-bad)
 	$(call refused,check-sram-factor-paths-bad)
 	$(call refused,check-sram-factors-bad)
+	$(call refused,check-sram-factors-corner-bad)

@@ -30,15 +30,16 @@ foreach name $inputs {
 # no two flops need a hold cell between them: the fastest clock to Q of the
 # scan flops in use (sdfrtp_1, 0.193 ns at 0.05 ns of clock slew and 4 fF,
 # early derate 0.95) plus the least negative hold time (D, -0.030 ns) less
-# the 0.05 ns hold uncertainty. The chain joins neighbouring PEs across the
-# whole cluster, so the bound suits it. The top's flops lie up to 3 mm apart
-# in units that meet only through the registers at their ports, and the few
-# short paths between them are held by the sign-off hold check, so the top's
-# spread is reported without a bound. Flat, the means of the two levels'
-# flops must lie within the top tree's skew bound of 0.2 ns at every corner,
-# since the hop budgets count on both levels being clocked together.
+# the 0.05 ns hold uncertainty, all at ff_n40C_1v95. The same figures at
+# ff_100C_1v95 give a looser bound, so 0.16 ns is held at every ff corner. The
+# chain joins neighbouring PEs across the whole cluster, so the bound suits
+# it. The top's flops lie up to 3 mm apart in units that meet only through
+# the registers at their ports, and the few short paths between them are held
+# by the sign-off hold check, so the top's spread is reported without a
+# bound. Flat, the means of the two levels' flops must lie within the top
+# tree's skew bound of 0.2 ns at every corner, since the hop budgets count on
+# both levels being clocked together.
 set spread_bound 0.16
-set bound_corner ff_n40C_1v95
 set level_bound 0.2
 
 # Views, parasitics and constraints
@@ -197,7 +198,8 @@ foreach name [lsort [dict keys $groups]] {
             puts $detail [format "  %8.3f  %s" {*}$pin]
         }
 
-        if {$design_view eq "pe_cluster" && $group eq "flip-flops" && $corner eq $bound_corner && $spread > $spread_bound} {
+        if {$design_view eq "pe_cluster" && $group eq "flip-flops" && [string match ff_* $corner] \
+                && $spread > $spread_bound} {
             lappend failures [format "%s %s %s: flip-flop spread %.3f ns over the bound of %.2f ns (%s at %.3f, %s at %.3f)" \
                 $design_view $corner $name $spread $spread_bound [lindex $pins 0 1] $earliest [lindex $pins end 1] $latest]
         }

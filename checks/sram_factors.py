@@ -10,12 +10,32 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--cells", required=True, help="folder with cells_CORNER.txt from checks/sram_factors.tcl")
 parser.add_argument("--liberty", required=True, help="folder of the kit's SRAM Liberty files")
-parser.add_argument("--r-slow", type=float, required=True)
-parser.add_argument("--r-fast", type=float, required=True)
+parser.add_argument("--slow", action="append", required=True, metavar="CORNER=R_SLOW")
+parser.add_argument("--fast", action="append", required=True, metavar="CORNER=R_FAST")
 parser.add_argument("--out", required=True)
 arguments = parser.parse_args()
 
-SLOW, TYPICAL, FAST = "ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"
+TYPICAL = "tt_025C_1v80"
+
+
+def factors(pairs, prefix):
+    """{corner: factor} from CORNER=FACTOR arguments, each corner of the named kind."""
+    chosen = {}
+    for pair in pairs:
+        corner, _, value = pair.partition("=")
+        if not corner.startswith(prefix + "_") or corner in chosen:
+            sys.exit("FAIL  %s: not an %s corner, or named twice" % (pair, prefix))
+        try:
+            chosen[corner] = float(value)
+        except ValueError:
+            sys.exit("FAIL  %s: no factor" % pair)
+    return chosen
+
+
+in_use = {**factors(arguments.slow, "ss"), **factors(arguments.fast, "ff")}
+SLOW = [corner for corner in in_use if corner.startswith("ss")]
+FAST = [corner for corner in in_use if corner.startswith("ff")]
+CORNERS = [TYPICAL] + SLOW + FAST
 failures = []
 
 
@@ -40,13 +60,13 @@ def read_cells(corner):
     return paths
 
 
-cells = {corner: read_cells(corner) for corner in (SLOW, TYPICAL, FAST)}
-if not (cells[SLOW].keys() == cells[TYPICAL].keys() == cells[FAST].keys()):
+cells = {corner: read_cells(corner) for corner in CORNERS}
+if any(cells[corner].keys() != cells[TYPICAL].keys() for corner in CORNERS):
     sys.exit("FAIL  the corners timed different path lists")
-for key in cells[SLOW]:
+for key in cells[TYPICAL]:
     shapes = {tuple(arc[:4] for arc in cells[corner][key]) for corner in cells}
     if len(shapes) != 1:
-        failures.append("%s %s: the path has different cell arcs at the three corners" % key)
+        failures.append("%s %s: the path has different cell arcs at the %d corners" % (*key, len(CORNERS)))
 
 
 def arcs(corner, parts):
@@ -68,7 +88,7 @@ MEASURES = (("every arc once", ("data", "clock")), ("data path arcs once", ("dat
 totals = {corner: {name: sum(arcs(corner, parts).values()) for name, parts in MEASURES} for corner in cells}
 counts = {name: len(arcs(TYPICAL, parts)) for name, parts in MEASURES}
 ratios = {}
-for corner in (SLOW, FAST):
+for corner in SLOW + FAST:
     ratios[corner] = {name: totals[corner][name] / totals[TYPICAL][name] for name, _ in MEASURES}
     for label, parts in (("path", ("data", "clock")), ("path data", ("data",))):
         sums = path_sums(corner, parts)
@@ -112,32 +132,38 @@ for kind in ("falling_edge", "setup_rising", "hold_rising"):
         sys.exit("FAIL  the SRAM Liberty files have no %s tables" % kind)
 
 # Factors required and in use
-# The slow factor covers the larger of the ratios over all arcs and over the
-# data path's arcs, with sign-off's 10%; the fast factor the smaller, less 10%
-# taken either way.
-slow_ratio = max(ratios[SLOW]["every arc once"], ratios[SLOW]["data path arcs once"])
-fast_ratio = min(ratios[FAST]["every arc once"], ratios[FAST]["data path arcs once"])
-required_slow = max(1.80, 1.10 * slow_ratio)
-required_fast = min(0.90 * fast_ratio, fast_ratio - 0.10)
-if arguments.r_slow < required_slow - 1e-9:
-    failures.append("R_SLOW %.3f is below the required %.3f" % (arguments.r_slow, required_slow))
-if arguments.r_fast > required_fast + 1e-9:
-    failures.append("R_FAST %.3f is above the allowed %.3f" % (arguments.r_fast, required_fast))
+# A slow factor covers the larger of the ratios over all arcs and over the
+# data path's arcs, with sign-off's 10%, and a fast factor the smaller, less
+# 10% taken either way. Each corner is held to its own factor.
+bounds = {}
+for corner in SLOW:
+    ratio = max(ratios[corner]["every arc once"], ratios[corner]["data path arcs once"])
+    bounds[corner] = (ratio, max(1.80, 1.10 * ratio))
+    if in_use[corner] < bounds[corner][1] - 1e-9:
+        failures.append("%s R_SLOW %.3f is below the required %.3f" % (corner, in_use[corner], bounds[corner][1]))
+for corner in FAST:
+    ratio = min(ratios[corner]["every arc once"], ratios[corner]["data path arcs once"])
+    bounds[corner] = (ratio, min(0.90 * ratio, ratio - 0.10))
+    if in_use[corner] > bounds[corner][1] + 1e-9:
+        failures.append("%s R_FAST %.3f is above the allowed %.3f" % (corner, in_use[corner], bounds[corner][1]))
 
+timed = SLOW + FAST
 lines = [
     "# Written by checks/sram_factors.py (make check-sram-factors)",
-    "Standard-cell arcs on %d SRAM paths (worst setup path of each macro and pin group at ss), flat, func"
-    % len(cells[SLOW]),
-    "%-22s %6s %10s %10s %10s %8s %8s" % ("cells", "arcs", "tt ns", "ss ns", "ff ns", "ss/tt", "ff/tt"),
+    "Standard-cell arcs on %d SRAM paths (worst setup path of each macro and pin group at %s), flat, func"
+    % (len(cells[TYPICAL]), SLOW[0]),
+    "%-22s %6s %13s" % ("cells, ns", "arcs", TYPICAL) + "".join(" %13s" % corner for corner in timed),
 ]
 for name, _ in MEASURES:
-    lines.append("%-22s %6d %10.3f %10.3f %10.3f %8.3f %8.3f" % (
-        name, counts[name], totals[TYPICAL][name], totals[SLOW][name], totals[FAST][name],
-        ratios[SLOW][name], ratios[FAST][name]))
+    lines.append("%-22s %6d %13.3f" % (name, counts[name], totals[TYPICAL][name])
+                 + "".join(" %13.3f" % totals[corner][name] for corner in timed))
+lines.append("")
+lines.append("%-22s %6s %13s" % ("cells, ratio to tt", "", "") + "".join(" %13s" % corner for corner in timed))
+for name, _ in MEASURES:
+    lines.append("%-22s %6s %13s" % (name, "", "") + "".join(" %13.3f" % ratios[corner][name] for corner in timed))
 for label in ("path", "path data"):
-    lines.append("%-22s %6s %10s %10s %10s %8s %8s" % (
-        "range a " + label.replace("path data", "path, data"), "", "", "", "",
-        "%.3f-%.3f" % ratios[SLOW][label], "%.3f-%.3f" % ratios[FAST][label]))
+    lines.append("%-22s %6s %13s" % ("range a " + label.replace("path data", "path, data"), "", "")
+                 + "".join(" %13s" % ("%.3f-%.3f" % ratios[corner][label]) for corner in timed))
 lines.append("")
 lines.append("Process-only ratios of sram_1rw1r_32_256_8_sky130 at 1.8 V, 25 C (mean of the Liberty tables)")
 lines.append("%-22s %10s %10s %10s %8s %8s" % ("arc", "ss ns", "tt ns", "ff ns", "ss/tt", "ff/tt"))
@@ -145,9 +171,13 @@ for kind, label in (("falling_edge", "clock to output"), ("setup_rising", "setup
     ss, tt, ff = (liberty[corner][kind] for corner in ("ss", "tt", "ff"))
     lines.append("%-22s %10.4f %10.4f %10.4f %8.3f %8.3f" % (label, ss, tt, ff, ss / tt, ff / tt))
 lines.append("")
-lines.append("R_SLOW in use %.3f, required max(1.80, 1.10 x %.3f) = %.3f" % (arguments.r_slow, slow_ratio, required_slow))
-lines.append("R_FAST in use %.3f, allowed min(0.90 x %.3f, %.3f - 0.10) = %.3f" % (
-    arguments.r_fast, fast_ratio, fast_ratio, required_fast))
+for corner in SLOW:
+    ratio, bound = bounds[corner]
+    lines.append("%s R_SLOW in use %.3f, required max(1.80, 1.10 x %.3f) = %.3f" % (corner, in_use[corner], ratio, bound))
+for corner in FAST:
+    ratio, bound = bounds[corner]
+    lines.append("%s R_FAST in use %.3f, allowed min(0.90 x %.3f, %.3f - 0.10) = %.3f" % (
+        corner, in_use[corner], ratio, ratio, bound))
 for failure in failures:
     lines.append("FAIL  " + failure)
 lines.append("sram factors: %s" % ("fail" if failures else "pass"))

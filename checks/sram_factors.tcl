@@ -1,9 +1,9 @@
 # Standard-cell delays on the SRAM paths at one corner, flat, for the reserve factors
 #
-# The session at ss picks the worst setup path of every SRAM pin group and
-# writes its pins to PATHS. The sessions at the other corners time exactly
-# those paths again. Each row gives the cells' delay on the data path and on
-# both clock paths, summed from the report.
+# The session at ss_100C_1v60 picks the worst setup path of every SRAM pin
+# group and writes its pins and their edges to PATHS. The sessions at the
+# other corners time exactly those paths again. Each row gives the cells'
+# delay on the data path and on both clock paths, summed from the report.
 source checks/load_flat.tcl
 
 if {![info exists ::env(PATHS)]} { fail "PATHS is not set" }
@@ -29,10 +29,12 @@ if {$corner eq "ss_100C_1v60"} {
             set ends [find_timing_paths $through $pins -path_delay max -group_path_count 1]
             if {![llength $ends]} continue
             set names {}
+            set edges {}
             foreach point [get_property [lindex $ends 0] points] {
                 lappend names [get_full_name [get_property $point pin]]
+                lappend edges [$point edge]
             }
-            puts $list [list $memory $group $names]
+            puts $list [list $memory $group $names $edges]
         }
     }
     close $list
@@ -51,23 +53,26 @@ if {[llength $rows] != 46} { fail "[llength $rows] SRAM paths in $paths_file, no
 # Each row is one cell arc with its edge, so that an arc shared by several
 # paths, such as a clock buffer, can be counted once. The report lists input
 # pins too, so an output pin's increment is the cell's delay alone and the
-# wire before it stands on the input pin's line.
+# wire before it stands on the input pin's line. Each pin is named with its
+# edge at ss_100C_1v60, because the worst path through the same pins takes
+# the other edge at ss_n40C_1v60 on some paths.
 set out_rows [open $out/cells_$corner.txt w]
 puts $out_rows "# memory group part from_pin to_pin edge delay_ns"
 foreach row $rows {
-    lassign $row memory group names
-    set objects {}
-    foreach pin $names {
+    lassign $row memory group names edges
+    if {[llength $edges] != [llength $names]} { fail "$memory $group: pins without edges in $paths_file" }
+    set arguments {}
+    set last [expr {[llength $names] - 1}]
+    for {set i 0} {$i <= $last} {incr i} {
+        set pin [lindex $names $i]
+        set edge [lindex $edges $i]
         set object [get_pins -quiet $pin]
         if {$object eq ""} { set object [get_ports -quiet $pin] }
         if {$object eq ""} { fail "$memory $group: no pin $pin" }
-        lappend objects $object
+        if {$edge ni {^ v}} { fail "$memory $group: edge $edge of $pin not understood" }
+        set point [expr {$i == 0 ? "from" : ($i == $last ? "to" : "through")}]
+        lappend arguments -[dict get {^ rise v fall} $edge]_$point $object
     }
-    set arguments [list -from [lindex $objects 0]]
-    foreach object [lrange $objects 1 end-1] {
-        lappend arguments -through $object
-    }
-    lappend arguments -to [lindex $objects end]
     report_checks -path_delay max {*}$arguments -format full_clock_expanded -fields {input_pin} -digits 4 \
         > $out/path.rpt
     set report [read [open $out/path.rpt]]

@@ -26,7 +26,12 @@ if {$r_slow < 1.80 || $r_fast <= 0 || $r_fast >= 0.90} {
     fail "R_SLOW $r_slow must be at least 1.80 and R_FAST $r_fast between 0 and 0.90"
 }
 set output_hold [expr {$model_hold * $r_fast}]
-set corner_class [dict get {ss_100C_1v60 slow tt_025C_1v80 typical ff_n40C_1v95 fast} $::env(CORNER)]
+
+# Slow or fast by the corner's process
+set classes {ss slow tt typical ff fast}
+set process [lindex [split $::env(CORNER) _] 0]
+if {![dict exists $classes $process]} { fail "CORNER $::env(CORNER) is not an ss, tt or ff corner" }
+set corner_class [dict get $classes $process]
 
 # Design of the level
 if {$level eq "flat"} {

@@ -9,13 +9,14 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--tables", required=True, help="folder with LEVEL_MODE_CORNER.txt tables")
 parser.add_argument("--factors", required=True, help="factors.txt of make check-sram-factors")
+parser.add_argument("--corners", required=True, nargs="+", help="every ss and ff corner of the sessions")
 parser.add_argument("--commit", required=True)
 arguments = parser.parse_args()
 
 KINDS = (("event store", "u_event_store"), ("spill", "u_spill"), ("reference bank", "u_reference_bank"))
 GROUPS = ("dout0", "dout1", "addr0", "addr1", "din0", "wmask0", "csb0", "csb1", "web0")
 SESSIONS = [(level, mode, corner) for level in ("pe_cluster", "read_until_filter", "flat")
-            for mode in ("func", "shift") for corner in ("ss_100C_1v60", "ff_n40C_1v95")]
+            for mode in ("func", "shift") for corner in arguments.corners]
 
 
 def number(text):
@@ -27,11 +28,24 @@ def number(text):
 
 lines = ["# Written by checks/sram_reserve_summary.py (make sram-reserve-summary) at commit %s" % arguments.commit,
          "# from make check-sram-factors and make check-sram-reserve on the sign-off parasitics", ""]
-lines += [line for line in open(arguments.factors).read().splitlines() if not line.startswith("#")]
+
+# Each corner's own factor, as check-sram-factors held it
+factors = [line for line in open(arguments.factors).read().splitlines() if not line.startswith("#")]
+in_use = {}
+for line in factors:
+    match = re.match(r"(\S+) (R_SLOW|R_FAST) in use ([0-9.]+),", line)
+    if match:
+        in_use[match.group(1)] = (match.group(2), float(match.group(3)))
+for corner in arguments.corners:
+    kind = {"ss": "R_SLOW", "ff": "R_FAST"}.get(corner[:2])
+    if not kind or in_use.get(corner, (None,))[0] != kind:
+        sys.exit("FAIL  %s: no %s for %s" % (arguments.factors, kind or "factor", corner))
+lines += factors
 lines.append("")
 lines.append("Worst path of each macro kind and pin group, slack in ns at the sign-off derate and at the")
-lines.append("reserve, and the factor at which it would reach zero (setup at ss, hold at ff); then the")
-lines.append("largest read data hold that a capture needs, and the narrowest clock pin's slack")
+lines.append("reserve, and the factor at which it would reach zero (setup at each ss corner, hold at each")
+lines.append("ff corner); then the largest read data hold that a capture needs, and the narrowest clock")
+lines.append("pin's slack")
 for level, mode, corner in SESSIONS:
     path = os.path.join(arguments.tables, "%s_%s_%s.txt" % (level, mode, corner))
     try:
@@ -39,8 +53,12 @@ for level, mode, corner in SESSIONS:
     except OSError as error:
         sys.exit("FAIL  %s" % error)
     header = text.splitlines()[0]
-    if not re.search(r"R_SLOW [0-9.]+, R_FAST [0-9.]+", header):
+    found = re.search(r"R_SLOW ([0-9.]+), R_FAST ([0-9.]+)", header)
+    if not found:
         sys.exit("FAIL  %s: header not understood" % path)
+    kind, factor = in_use[corner]
+    if abs(float(found.group(1 if kind == "R_SLOW" else 2)) - factor) > 1e-9:
+        sys.exit("FAIL  %s: %s differs from the %.3f of %s" % (path, kind, factor, arguments.factors))
     side = "setup" if corner.startswith("ss") else "hold"
     lines.append("")
     lines.append("%s, %s, %s %s (%s)" % (level, mode, side, corner, header.split(", ", 4)[-1].split(", slack")[0]))

@@ -9,7 +9,7 @@ import subprocess
 import sys
 
 LEVELS = {"pe_cluster": "cluster", "read_until_filter": "top"}
-CORNER = r"(ss_100C_1v60|tt_025C_1v80|ff_n40C_1v95)"
+CORNER = r"(ss_100C_1v60|ss_n40C_1v60|tt_025C_1v80|ff_n40C_1v95|ff_100C_1v95)"
 MODE = r"(func|shift)"
 
 # (pattern of the path in the folder, what made the file); LEVEL and SHORT
