@@ -20,3 +20,8 @@ proc repair_on_extraction {rules bottom_layer top_layer slew_margin cap_margin h
         -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin] \
         -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 }
+
+# Routing layers and a length bound for single nets, which both routers keep
+proc keep_net_route {nets layers max_length} {
+    set_net_routing -layers $layers -max_length $max_length {*}$nets
+}

@@ -2,7 +2,7 @@
 lassign $argv top netlist sdc filelist macro_libs blackboxes
 
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
-set slow_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set slow_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$::env(SYNTH_CORNER).lib
 set tech_lef $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
