@@ -20,17 +20,24 @@ if {$level eq "read_until_filter"} {
 }
 
 # Corners
-# The slow one unless a stage names another (timing views). From the clock
-# tree on, stages load the slow and the fast corner together, so that repair
-# sees setup at ss and hold at ff in one session. The SRAMs have a typical
-# view only, which serves every corner.
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss_100C_1v60"}]
+# Setup is worst at ss_n40C_1v60, where most cells' rising outputs are slowest
+# at 1.60 V, so that corner is the one that synthesis and the stages before
+# the clock tree see, unless a stage names another (timing views). From the
+# clock tree on, stages load every slow and fast corner that sign-off times,
+# so that repair sees setup at both ss temperatures and hold at both ff ones
+# in one session. The SRAMs have a typical view only, which serves every
+# corner.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : $::env(SYNTH_CORNER)}]
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
 if {[llength $corners] > 1} {
     define_corners {*}$corners
 }
 proc corner_view {file corner_name} {
-    string map [list ss_100C_1v60 $corner_name] $file
+    regsub {_(ss|tt|ff)_[0-9n]+C_[0-9]v[0-9]+\.lib$} $file "_$corner_name.lib"
+}
+# Slow corners take the maximum extraction rules, fast ones the minimum
+proc corner_extremity {corner_name} {
+    dict get {ss max tt nom ff min} [string range $corner_name 0 1]
 }
 foreach corner_name $corners {
     set views [list $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner_name.lib \
@@ -312,16 +319,20 @@ proc eco_masters {} {
     return $masters
 }
 
-# Slow corner on the maximum rules, fast corner on the minimum ones
-proc eco_extract {rules} {
-    global build
-    foreach {corner_name extremity} {ss_100C_1v60 max ff_n40C_1v95 min} {
+# Each extremity's rules are extracted once and read for every loaded corner
+proc extract_corners {rules prefix} {
+    set extremities [lsort -unique [lmap corner_name $::corners { corner_extremity $corner_name }]]
+    foreach extremity $extremities {
         extract_parasitics -ext_model_file $rules.$extremity.calibre
-        write_spef $build/eco_$corner_name.spef
+        write_spef ${prefix}_$extremity.spef
     }
-    foreach corner_name {ss_100C_1v60 ff_n40C_1v95} {
-        read_spef -corner $corner_name $build/eco_$corner_name.spef
+    foreach corner_name $::corners {
+        read_spef -corner $corner_name ${prefix}_[corner_extremity $corner_name].spef
     }
+}
+
+proc eco_extract {rules} {
+    extract_corners $rules $::build/eco
 }
 
 # Every placed cell is locked, so legalization moves only new ones

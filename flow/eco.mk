@@ -77,10 +77,11 @@ eco-route: $(ECO)/final.gds $(ECO)/synth.v
 # Views of the ECO'd top, one corner a session, as for the release
 $(eval $(call content_hash,$(ECO)/views.hash,flow/common.tcl flow/read_until_filter/views.tcl constraints/read_until_filter.sdc $(ECO)/final.odb))
 
-$(ECO)/read_until_filter.lef $(ECO)/read_until_filter_ss_100C_1v60.lib &: $(ECO)/views.hash
+$(ECO)/read_until_filter.lef $(ECO)/read_until_filter_ss_100C_1v60.lib &: $(ECO)/views.hash $(CLUSTER)/pe_cluster_ss_100C_1v60.lib
 	CORNER=ss_100C_1v60 LEVEL=read_until_filter BUILD_DIR=$(ECO) $(call place_and_route,flow/read_until_filter/views.tcl,$(ECO)/views_ss_100C_1v60.log)
 
-$(ECO)/read_until_filter_tt_025C_1v80.lib $(ECO)/read_until_filter_ff_n40C_1v95.lib: $(ECO)/read_until_filter_%.lib: $(ECO)/views.hash
+$(addprefix $(ECO)/read_until_filter_,$(addsuffix .lib,$(OTHER_CORNERS))): $(ECO)/read_until_filter_%.lib: $(ECO)/views.hash \
+		$(CLUSTER)/pe_cluster_%.lib
 	CORNER=$* LEVEL=read_until_filter BUILD_DIR=$(ECO) $(call place_and_route,flow/read_until_filter/views.tcl,$(ECO)/views_$*.log)
 
 eco-views: $(ECO)/read_until_filter.lef $(addprefix $(ECO)/read_until_filter_,$(addsuffix .lib,$(CLUSTER_CORNERS)))

@@ -8,8 +8,10 @@ FLOW_BUILD := build/flow
 KIT_COPIES := $(FLOW_BUILD)/kit
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 THREADS := 4
+# Setup is worst at -40 C in the slow corner, so synthesis maps for it
+SYNTH_CORNER := ss_n40C_1v60
 
-export THREADS KIT_COPIES
+export THREADS KIT_COPIES SYNTH_CORNER
 
 CLUSTER_RTL := rtl/pe_cluster.v rtl/pe.v rtl/cluster_loader.v rtl/clock_gate.v rtl/sram_512x32.v
 TOP_RTL := $(filter-out $(CLUSTER_RTL),$(wildcard rtl/*.v)) rtl/clock_gate.v rtl/sram_512x32.v macro/readout_macro.v
@@ -50,7 +52,7 @@ $(CLUSTER)/rtl.f: FORCE
 	@printf '%s\n' $(CLUSTER_RTL) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(eval $(call content_hash,$(CLUSTER)/synth.hash,$(CLUSTER_RTL) $(CLUSTER)/rtl.f tools/synth.tcl constraints/pe_cluster.sdc $(KIT_VIEWS)))
+$(eval $(call content_hash,$(CLUSTER)/synth.hash,$(CLUSTER_RTL) $(CLUSTER)/rtl.f tools/synth.tcl constraints/pe_cluster.sdc $(KIT_VIEWS) $(FLOW_BUILD)/corners.txt))
 
 $(CLUSTER)/synth.v: $(CLUSTER)/synth.hash
 	SIGNOFF_MODE=func $(call synthesize,pe_cluster,$@,constraints/pe_cluster.sdc,$(CLUSTER)/rtl.f,$(KIT_COPIES)/sky130_sram_2kbyte_1rw1r_32x512_8.lib,,$(CLUSTER)/synth.log)
@@ -59,7 +61,7 @@ $(CLUSTER)/synth.v: $(CLUSTER)/synth.hash
 # Layout stages
 # $(call layout_stage,LEVEL,STAGE,PREVIOUS,EXTRA_INPUTS)
 define layout_stage
-$(eval $(call content_hash,$(FLOW_BUILD)/$(1)/$(2).hash,flow/common.tcl tools/hooks.tcl flow/$(1)/$(2).tcl constraints/$(1).sdc $(3) $(4)))
+$(eval $(call content_hash,$(FLOW_BUILD)/$(1)/$(2).hash,flow/common.tcl tools/hooks.tcl flow/$(1)/$(2).tcl constraints/$(1).sdc $(FLOW_BUILD)/corners.txt $(3) $(4)))
 $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).hash
 	LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) $$(call place_and_route,flow/$(1)/$(2).tcl,$(FLOW_BUILD)/$(1)/$(2).log)
 endef
@@ -72,12 +74,18 @@ $(eval $(call layout_stage,pe_cluster,place_detail,$(CLUSTER)/place_global.odb))
 
 flow-cluster: $(CLUSTER)/place_detail.odb
 
-# Stages from the clock tree on load both repair corners
-REPAIR_CORNERS := ss_100C_1v60 ff_n40C_1v95
+# Stages from the clock tree on load every slow and fast corner of sign-off
+REPAIR_CORNERS := ss_n40C_1v60 ss_100C_1v60 ff_n40C_1v95 ff_100C_1v95
+
+# The corner lists are inputs of the stages that read them
+$(FLOW_BUILD)/corners.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(SYNTH_CORNER) $(REPAIR_CORNERS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # $(call repair_stage,LEVEL,STAGE,PREVIOUS,EXTRA_INPUTS)
 define repair_stage
-$(eval $(call content_hash,$(FLOW_BUILD)/$(1)/$(2).hash,flow/common.tcl tools/hooks.tcl flow/$(1)/$(2).tcl constraints/$(1).sdc $(3) $(4)))
+$(eval $(call content_hash,$(FLOW_BUILD)/$(1)/$(2).hash,flow/common.tcl tools/hooks.tcl flow/$(1)/$(2).tcl constraints/$(1).sdc $(FLOW_BUILD)/corners.txt $(3) $(4)))
 $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).hash
 	CORNERS="$(REPAIR_CORNERS)" LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) $$(call place_and_route,flow/$(1)/$(2).tcl,$(FLOW_BUILD)/$(1)/$(2).log)
 endef
@@ -108,24 +116,27 @@ route-cluster: $(CLUSTER)/final.gds
 # Cluster views for the top, from the routed database
 # Each corner's timing model is written in a session of its own: with several
 # corners loaded, the fast model takes the slow clock-to-output and hides hold.
-CLUSTER_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+# Every corner that sign-off times has its views, named by the corner.
+CLUSTER_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95 ss_n40C_1v60 ff_100C_1v95
+OTHER_CORNERS := $(filter-out ss_100C_1v60,$(CLUSTER_CORNERS))
 $(eval $(call content_hash,$(CLUSTER)/views.hash,flow/common.tcl flow/pe_cluster/views.tcl constraints/pe_cluster.sdc $(CLUSTER)/final.odb))
 
 $(CLUSTER)/pe_cluster.lef $(CLUSTER)/pe_cluster_ss_100C_1v60.lib &: $(CLUSTER)/views.hash
 	CORNER=ss_100C_1v60 LEVEL=pe_cluster BUILD_DIR=$(CLUSTER) $(call place_and_route,flow/pe_cluster/views.tcl,$(CLUSTER)/views_ss_100C_1v60.log)
 
-$(CLUSTER)/pe_cluster_tt_025C_1v80.lib $(CLUSTER)/pe_cluster_ff_n40C_1v95.lib: $(CLUSTER)/pe_cluster_%.lib: $(CLUSTER)/views.hash
+$(addprefix $(CLUSTER)/pe_cluster_,$(addsuffix .lib,$(OTHER_CORNERS))): $(CLUSTER)/pe_cluster_%.lib: $(CLUSTER)/views.hash
 	CORNER=$* LEVEL=pe_cluster BUILD_DIR=$(CLUSTER) $(call place_and_route,flow/pe_cluster/views.tcl,$(CLUSTER)/views_$*.log)
 
 cluster-views: $(CLUSTER)/pe_cluster.lef $(addprefix $(CLUSTER)/pe_cluster_,$(addsuffix .lib,$(CLUSTER_CORNERS)))
 
 # Top synthesis
-# The clusters are hardened, so the top sees them through their timing model.
-CLUSTER_VIEWS := $(CLUSTER)/pe_cluster.lef $(CLUSTER)/pe_cluster_ss_100C_1v60.lib
+# The clusters are hardened, so the top sees them through their timing model,
+# at the corner that synthesis and the early stages take.
+CLUSTER_VIEWS := $(CLUSTER)/pe_cluster.lef $(CLUSTER)/pe_cluster_$(SYNTH_CORNER).lib
 MACRO_LEF := macro/readout_macro.lef
-MACRO_LIB := macro/readout_macro_ss_100C_1v60.lib
+MACRO_LIB := macro/readout_macro_$(SYNTH_CORNER).lib
 CLUSTER_LEF := $(CLUSTER)/pe_cluster.lef
-CLUSTER_LIB := $(CLUSTER)/pe_cluster_ss_100C_1v60.lib
+CLUSTER_LIB := $(CLUSTER)/pe_cluster_$(SYNTH_CORNER).lib
 export MACRO_LEF MACRO_LIB CLUSTER_LEF CLUSTER_LIB
 TOP_MACRO_LIBS := $(KIT_COPIES)/sky130_sram_2kbyte_1rw1r_32x512_8.lib $(KIT_COPIES)/sky130_sram_1kbyte_1rw1r_32x256_8.lib \
 	$(MACRO_LIB) $(CLUSTER_LIB)
@@ -135,7 +146,7 @@ $(TOP)/rtl.f: FORCE
 	@printf '%s\n' $(TOP_RTL) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(eval $(call content_hash,$(TOP)/synth.hash,$(TOP_RTL) $(TOP)/rtl.f tools/synth.tcl constraints/read_until_filter.sdc $(KIT_VIEWS) $(CLUSTER_VIEWS) $(MACRO_LIB)))
+$(eval $(call content_hash,$(TOP)/synth.hash,$(TOP_RTL) $(TOP)/rtl.f tools/synth.tcl constraints/read_until_filter.sdc $(KIT_VIEWS) $(CLUSTER_VIEWS) $(MACRO_LIB) $(FLOW_BUILD)/corners.txt))
 
 $(TOP)/synth.v: $(TOP)/synth.hash
 	SIGNOFF_MODE=func $(call synthesize,read_until_filter,$@,constraints/read_until_filter.sdc,$(TOP)/rtl.f,$(TOP_MACRO_LIBS),pe_cluster readout_macro,$(TOP)/synth.log)
@@ -150,12 +161,13 @@ $(eval $(call layout_stage,read_until_filter,place_detail,$(TOP)/place_global.od
 
 flow-top: $(TOP)/place_detail.odb
 
-# The repair stages load the fast corner too, so the cluster's fast view is
-# an input of the first of them.
-$(eval $(call repair_stage,read_until_filter,cts,$(TOP)/place_detail.odb,$(CLUSTER)/pe_cluster_ff_n40C_1v95.lib))
-$(eval $(call repair_stage,read_until_filter,route_global,$(TOP)/cts.odb))
-$(eval $(call repair_stage,read_until_filter,route_detail,$(TOP)/route_global.odb))
-$(eval $(call repair_stage,read_until_filter,eco,$(TOP)/route_detail.odb))
+# The repair stages load every repair corner, so the cluster's view of each
+# is an input of the first of them.
+$(eval $(call repair_stage,read_until_filter,cts,$(TOP)/place_detail.odb,flow/read_until_filter/raw_crossings.tcl \
+	$(foreach corner,$(REPAIR_CORNERS),$(CLUSTER)/pe_cluster_$(corner).lib macro/readout_macro_$(corner).lib)))
+$(eval $(call repair_stage,read_until_filter,route_global,$(TOP)/cts.odb,flow/read_until_filter/raw_crossings.tcl))
+$(eval $(call repair_stage,read_until_filter,route_detail,$(TOP)/route_global.odb,flow/read_until_filter/raw_crossings.tcl))
+$(eval $(call repair_stage,read_until_filter,eco,$(TOP)/route_detail.odb,flow/read_until_filter/raw_crossings.tcl))
 $(eval $(call repair_stage,read_until_filter,final,$(TOP)/eco.odb))
 
 # The readout macro has no layout. The GDS holds it as a black box: its cell
@@ -210,10 +222,11 @@ check-floorplan: check-floorplan-pe_cluster check-floorplan-read_until_filter
 # Top views for chip integration, from the routed database, one corner a session
 $(eval $(call content_hash,$(TOP)/views.hash,flow/common.tcl flow/read_until_filter/views.tcl constraints/read_until_filter.sdc $(TOP)/final.odb))
 
-$(TOP)/read_until_filter.lef $(TOP)/read_until_filter_ss_100C_1v60.lib &: $(TOP)/views.hash
+$(TOP)/read_until_filter.lef $(TOP)/read_until_filter_ss_100C_1v60.lib &: $(TOP)/views.hash $(CLUSTER)/pe_cluster_ss_100C_1v60.lib
 	CORNER=ss_100C_1v60 LEVEL=read_until_filter BUILD_DIR=$(TOP) $(call place_and_route,flow/read_until_filter/views.tcl,$(TOP)/views_ss_100C_1v60.log)
 
-$(TOP)/read_until_filter_tt_025C_1v80.lib $(TOP)/read_until_filter_ff_n40C_1v95.lib: $(TOP)/read_until_filter_%.lib: $(TOP)/views.hash
+$(addprefix $(TOP)/read_until_filter_,$(addsuffix .lib,$(OTHER_CORNERS))): $(TOP)/read_until_filter_%.lib: $(TOP)/views.hash \
+		$(CLUSTER)/pe_cluster_%.lib
 	CORNER=$* LEVEL=read_until_filter BUILD_DIR=$(TOP) $(call place_and_route,flow/read_until_filter/views.tcl,$(TOP)/views_$*.log)
 
 top-views: $(TOP)/read_until_filter.lef $(addprefix $(TOP)/read_until_filter_,$(addsuffix .lib,$(CLUSTER_CORNERS)))
@@ -242,7 +255,8 @@ power-sources: $(TOP)/final.odb
 	@mkdir -p $(POWER_SOURCES)
 	OUT=$(POWER_SOURCES) DATABASE=$< $(call place_and_route,flow/power_sources.tcl,$(POWER_SOURCES)/power_sources.log)
 	@for level in pe_cluster read_until_filter; do \
-		if grep -v '^#' $(POWER_SOURCES)/$$level.toml | grep -Fxv -f signoff/$${level}_common.toml; then \
+		if grep -v '^#' $(POWER_SOURCES)/$$level.toml | grep -Fxv -f signoff/$${level}_common.toml \
+			|| grep '^    \["met' signoff/$${level}_common.toml | grep -Fxv -f $(POWER_SOURCES)/$$level.toml; then \
 			echo "signoff/$${level}_common.toml: power sources differ from the layout"; exit 1; \
 		fi; \
 	done

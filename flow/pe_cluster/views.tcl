@@ -7,7 +7,7 @@ set ::timing_model_build 1
 set ::clock_tree_built 1
 load_stage final
 
-set extremity [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
+set extremity [dict get {ss max tt nom ff min} [string range $corner 0 1]]
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$extremity.calibre
 
 # Hand-off parasitics

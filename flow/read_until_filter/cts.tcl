@@ -1,5 +1,6 @@
 # Top clock trees and timing repair at the slow and fast corners
 source flow/common.tcl
+source flow/read_until_filter/raw_crossings.tcl
 load_stage place_detail
 set_level_layers
 
@@ -39,6 +40,16 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "port buffers: $port_buffers"
 
+# Timing repair took the buffer off result_ready in one run, so every buffer
+# on a port's net is kept from repair.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk cfg_clk}} continue
+    foreach iterm [$net getITerms] {
+        if {[is_buffer [$iterm getInst]]} { [$iterm getInst] setDoNotTouch 1 }
+    }
+}
+
 # Raw bus drivers
 # Each stage A wire crosses 2.3 mm of the lower cluster row on met5, where no
 # repeater can stand. Driven from the flop at the west edge, it reached
@@ -72,6 +83,14 @@ foreach inst [$block getInsts] {
 }
 puts "raw bus drivers: $drivers"
 detailed_placement
+
+# Raw bus crossing on met5
+# Left to itself the router took about half of the crossings partly on met4
+# and met3 through the channels, or round the met5 straps, and those came to
+# 0.31 to 0.41 pF against 0.25 pF for a straight wire, which put stage B at
+# up to 0.89 ns of slew at ss_n40C_1v60. Every stage that routes or repairs
+# holds them to met5 and near their straight length.
+hold_raw_crossings 1
 
 # Clock trunk
 # The column and row channels between the clusters have no rows, so the tree
@@ -150,6 +169,38 @@ foreach inst $trunk {
     $inst setPlacementStatus LOCKED
 }
 set_cts_config -skip_nets $feed_nets
+
+# Cluster reset and test pins
+# rst_n, test_mode and scan_en reach each cluster on its pin in the row
+# channel, which has no rows. Repair buffered the test_mode branch to
+# u_cluster1 and u_cluster2 through the west column and then 2.3 mm along the
+# channel to the east margin and back (1.38 ns of slew at ss_n40C_1v60), and
+# their reset round the south and east margins (5.1 ns from the
+# synchronizer). Each test pin is therefore fed from a buffer at its own
+# mouth of the row channel, about 580 um away. The reset comes from the
+# synchronizer at the west mouth, so every cluster's rst_n is fed from there,
+# a clkbuf_16 for the 1,750 um to the east pair. Repair leaves these nets
+# alone.
+set west_mouth [list [expr {$west_x - 20.0}] $row_y]
+set east_mouth [list [expr {$east_x + 20.0}] $row_y]
+set control_feeds {}
+foreach {pin cluster location cell} [list \
+        rst_n u_cluster0 $west_mouth clkbuf_8 rst_n u_cluster3 $west_mouth clkbuf_8 \
+        rst_n u_cluster1 $west_mouth clkbuf_16 rst_n u_cluster2 $west_mouth clkbuf_16 \
+        test_mode u_cluster0 $west_mouth clkbuf_8 test_mode u_cluster3 $west_mouth clkbuf_8 \
+        test_mode u_cluster1 $east_mouth clkbuf_8 test_mode u_cluster2 $east_mouth clkbuf_8 \
+        scan_en u_cluster0 $west_mouth clkbuf_8 scan_en u_cluster3 $west_mouth clkbuf_8 \
+        scan_en u_cluster1 $east_mouth clkbuf_8 scan_en u_cluster2 $east_mouth clkbuf_8] {
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__$cell -load_pins [get_pins $cluster/$pin] \
+        -location $location -buffer_name ${pin}_feed -net_name ${pin}_feed]
+    if {[catch {sta::sta_to_db_inst $buffer} buffer_inst]} { set buffer_inst $buffer }
+    [[$buffer_inst findITerm X] getNet] setDoNotTouch 1
+    lappend control_feeds $buffer_inst
+}
+detailed_placement
+foreach inst $control_feeds {
+    $inst setPlacementStatus LOCKED
+}
 
 # Clock trees
 # Each cluster's timing model gives its own insertion delay at its clk pin,

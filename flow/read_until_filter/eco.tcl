@@ -1,8 +1,10 @@
 # Top ECO on the routed database
 source flow/common.tcl
+source flow/read_until_filter/raw_crossings.tcl
 set ::clock_tree_built 1
 load_stage route_detail
 set_level_layers
+hold_raw_crossings 1
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 set masters_before [eco_masters]
 

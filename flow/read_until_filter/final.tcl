@@ -17,15 +17,8 @@ write_verilog $build/final.v
 write_verilog -include_pwr_gnd -remove_cells {sky130_fd_sc_hd__fill_*} $build/final_pg.v
 
 # Extracted timing
-# Slow corner on the maximum rules, fast corner on the minimum ones.
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-foreach {corner_name extremity} {ss_100C_1v60 max ff_n40C_1v95 min} {
-    extract_parasitics -ext_model_file $rules.$extremity.calibre
-    write_spef $build/final_$corner_name.spef
-}
-foreach corner_name {ss_100C_1v60 ff_n40C_1v95} {
-    read_spef -corner $corner_name $build/final_$corner_name.spef
-}
+extract_corners $rules $build/final
 report_timing_summary $build/final
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 3 > $build/final.hold.rpt
 report_clock_latency

@@ -152,6 +152,25 @@ proc add_input_cones {group_name} {
 }
 add_input_cones capture
 
+# Reset bypass muxes
+# The test-mode bypass behind each reset synchronizer loses its module name
+# in synthesis. Left free, the core one went 1,000 um south to the rst_n pin,
+# and the clusters' reset then ran along the south margin and up the east
+# margin to u_cluster2 (5.1 ns from the synchronizer at ss_n40C_1v60). Every
+# cell that a synchronizer's second stage drives joins its region.
+foreach {pattern group_name} {u_core_reset_sync.second_stage* tile_control u_config_reset_sync.second_stage* decision} {
+    set group [$block findGroup $group_name]
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]]} continue
+        foreach sink [[[$inst findITerm Q] getNet] getITerms] {
+            set sink_inst [$sink getInst]
+            if {![$sink isInputSignal] || [$sink_inst findITerm CLK] ne "NULL" || [$sink_inst getGroup] ne "NULL"} continue
+            $group addInst $sink_inst
+            puts "region $group_name: [$sink_inst getName] ([[$sink_inst getMaster] getName]) behind [$inst getName]"
+        }
+    }
+}
+
 # Raw bus between the stages
 # The 72 nets from stage A to stage B cross the lower cluster row, where no
 # cell can stand, and the router takes them over it on met5 without repeaters.

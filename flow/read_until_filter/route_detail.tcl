@@ -1,8 +1,10 @@
 # Top detailed route
 source flow/common.tcl
+source flow/read_until_filter/raw_crossings.tcl
 set ::clock_tree_built 1
 load_stage route_global
 set_level_layers
+hold_raw_crossings
 
 detailed_route -output_drc $build/route_detail.drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
 
@@ -57,6 +59,8 @@ if {[llength $sram_pins]} {
 # 0.88 ns at sign-off).
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 unset_case_analysis [get_ports {scan_en test_mode}]
+# Free, one crossing was buffered round the south margin here.
+hold_raw_crossings 1
 repair_on_extraction $rules met1 met5 20 10 0.05
 
 check_antennas -report_file $build/route_detail.antenna.rpt

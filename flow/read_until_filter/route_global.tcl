@@ -1,5 +1,6 @@
 # Top global route, repair on routed estimates, antennas
 source flow/common.tcl
+source flow/read_until_filter/raw_crossings.tcl
 set ::clock_tree_built 1
 load_stage cts
 set_level_layers
@@ -14,6 +15,7 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.2
 set_global_routing_layer_adjustment met4 0.2
 set_global_routing_layer_adjustment met5 0.0
+hold_raw_crossings 1
 global_route -congestion_iterations 100 -congestion_report_file $build/route_global.congestion.rpt -verbose
 
 # Repair on the routed estimates

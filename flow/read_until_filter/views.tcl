@@ -12,7 +12,7 @@ set_input_transition 0.0 [all_inputs]
 # OpenROAD), which the router's extractor does not match. OpenROAD can't read
 # the router's database, so it reads the routed DEF, and it is given
 # sky130A's nominal cut resistances, which the platform's LEF lacks.
-set extremity [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
+set extremity [dict get {ss max tt nom ff min} [string range $corner 0 1]]
 file delete $build/views_$corner.spef
 set ::env(EXTRACTION_LEFS) [list $platform/lef/sky130_fd_sc_hd.tlef $platform/lef/sky130_fd_sc_hd_merged.lef \
     $kit_copies/sky130_sram_2kbyte_1rw1r_32x512_8.lef $kit_copies/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
