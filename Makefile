@@ -275,7 +275,8 @@ pictures: runs/pictures/pe_cluster.png runs/pictures/read_until_filter.png
 # Five worst paths of each level and of flat timing, per mode, setup at every
 # slow corner and hold at every fast one, from the peak sign-off runs under
 # SIGNOFF_RUNS and the flat timing check. Each title names the run, its
-# verdict and the digest of the DEF that it read.
+# verdict and the digest of the DEF that it read; each path gives its launch
+# and capture clock arrival and the share of its data delay in rising outputs.
 WORST_PATHS := runs/excerpts/worst-paths.txt
 SIGNOFF_RUNS ?= build/signoff
 run_name = python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
@@ -287,21 +288,21 @@ worst-paths:
 	@set -e; for run in pe_cluster_100mhz read_until_filter_100mhz; do for mode in func shift; do \
 		name="$$($(run_name) $(SIGNOFF_RUNS)/$$run/report.json)"; \
 		for corner in $(SLOW_CORNERS); do \
-			python3 flow/path_excerpts.py --title "$$run $$mode setup $$corner ($$name)" \
+			python3 flow/path_excerpts.py --edges --title "$$run $$mode setup $$corner ($$name)" \
 				$(SIGNOFF_RUNS)/$$run/timing/$$mode/$$corner/setup.rpt >> $(WORST_PATHS).new; \
 		done; \
 		for corner in $(FAST_CORNERS); do \
-			python3 flow/path_excerpts.py --title "$$run $$mode hold $$corner ($$name)" \
+			python3 flow/path_excerpts.py --edges --title "$$run $$mode hold $$corner ($$name)" \
 				$(SIGNOFF_RUNS)/$$run/timing/$$mode/$$corner/hold.rpt >> $(WORST_PATHS).new; \
 		done; \
 	done; done
 	@set -e; for mode in func shift; do \
 		for corner in $(SLOW_CORNERS); do \
-			python3 flow/path_excerpts.py --title "flat $$mode setup $$corner (make check-flat-timing on the sign-off parasitics)" \
+			python3 flow/path_excerpts.py --edges --title "flat $$mode setup $$corner (make check-flat-timing on the sign-off parasitics)" \
 				$(CHECKS)/flat_timing/$${mode}_$${corner}_setup.rpt >> $(WORST_PATHS).new; \
 		done; \
 		for corner in $(FAST_CORNERS); do \
-			python3 flow/path_excerpts.py --title "flat $$mode hold $$corner (make check-flat-timing on the sign-off parasitics)" \
+			python3 flow/path_excerpts.py --edges --title "flat $$mode hold $$corner (make check-flat-timing on the sign-off parasitics)" \
 				$(CHECKS)/flat_timing/$${mode}_$${corner}_hold.rpt >> $(WORST_PATHS).new; \
 		done; \
 	done

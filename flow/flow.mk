@@ -63,8 +63,15 @@ $(CLUSTER)/synth.v: $(CLUSTER)/synth.hash
 define layout_stage
 $(eval $(call content_hash,$(FLOW_BUILD)/$(1)/$(2).hash,flow/common.tcl tools/hooks.tcl flow/$(1)/$(2).tcl constraints/$(1).sdc $(FLOW_BUILD)/corners.txt $(3) $(4)))
 $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).hash
-	LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) $$(call place_and_route,flow/$(1)/$(2).tcl,$(FLOW_BUILD)/$(1)/$(2).log)
+	$(if $(PLACE_CORNER_$(1)),CORNER=$(PLACE_CORNER_$(1))) LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) \
+		$$(call place_and_route,flow/$(1)/$(2).tcl,$(FLOW_BUILD)/$(1)/$(2).log)
 endef
+
+# The cluster is placed at ss_100C_1v60. At ss_n40C_1v60 the electrical
+# repair inside timing-driven placement added 10% of cell area and took the
+# placed utilization to 58.5%, over the floorplan's bound of 56%; the clock
+# tree stage and those after it repair at every corner.
+PLACE_CORNER_pe_cluster := ss_100C_1v60
 
 $(eval $(call layout_stage,pe_cluster,floorplan,$(CLUSTER)/synth.v,$(KIT_VIEWS)))
 $(eval $(call layout_stage,pe_cluster,pdn,$(CLUSTER)/floorplan.odb,flow/spare_cells.tcl))
@@ -80,7 +87,7 @@ REPAIR_CORNERS := ss_n40C_1v60 ss_100C_1v60 ff_n40C_1v95 ff_100C_1v95
 # The corner lists are inputs of the stages that read them
 $(FLOW_BUILD)/corners.txt: FORCE
 	@mkdir -p $(@D)
-	@echo "$(SYNTH_CORNER) $(REPAIR_CORNERS)" > $@.new
+	@echo "$(SYNTH_CORNER) $(PLACE_CORNER_pe_cluster) $(REPAIR_CORNERS)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # $(call repair_stage,LEVEL,STAGE,PREVIOUS,EXTRA_INPUTS)

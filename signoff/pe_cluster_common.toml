@@ -103,32 +103,132 @@ load_ff = 20
 [power]
 sources.VDD = [
     ["met4", 54.080, 30.000],
+    ["met4", 54.080, 90.000],
+    ["met4", 54.080, 150.000],
+    ["met4", 54.080, 210.000],
+    ["met4", 54.080, 544.560],
+    ["met4", 54.080, 604.560],
     ["met4", 138.910, 30.000],
+    ["met4", 138.910, 90.000],
+    ["met4", 138.910, 150.000],
+    ["met4", 138.910, 210.000],
+    ["met4", 138.910, 544.560],
+    ["met4", 138.910, 604.560],
     ["met4", 223.740, 30.000],
+    ["met4", 223.740, 90.000],
+    ["met4", 223.740, 150.000],
+    ["met4", 223.740, 210.000],
+    ["met4", 223.740, 544.560],
+    ["met4", 223.740, 604.560],
     ["met4", 308.570, 30.000],
+    ["met4", 308.570, 90.000],
+    ["met4", 308.570, 150.000],
     ["met4", 393.400, 30.000],
+    ["met4", 393.400, 90.000],
+    ["met4", 393.400, 150.000],
     ["met4", 478.230, 30.000],
+    ["met4", 478.230, 90.000],
+    ["met4", 478.230, 150.000],
     ["met4", 563.060, 30.000],
+    ["met4", 563.060, 90.000],
+    ["met4", 563.060, 150.000],
     ["met4", 647.890, 30.000],
+    ["met4", 647.890, 90.000],
+    ["met4", 647.890, 150.000],
     ["met4", 732.720, 30.000],
+    ["met4", 732.720, 90.000],
+    ["met4", 732.720, 150.000],
     ["met4", 817.550, 30.000],
+    ["met4", 817.550, 90.000],
+    ["met4", 817.550, 150.000],
     ["met4", 895.580, 30.000],
+    ["met4", 895.580, 90.000],
+    ["met4", 895.580, 150.000],
+    ["met4", 895.580, 210.000],
+    ["met4", 895.580, 544.560],
+    ["met4", 895.580, 604.560],
     ["met4", 902.380, 30.000],
+    ["met4", 902.380, 90.000],
+    ["met4", 902.380, 150.000],
+    ["met4", 902.380, 210.000],
+    ["met4", 902.380, 544.560],
+    ["met4", 902.380, 604.560],
     ["met4", 987.210, 30.000],
+    ["met4", 987.210, 90.000],
+    ["met4", 987.210, 150.000],
+    ["met4", 987.210, 210.000],
+    ["met4", 987.210, 544.560],
+    ["met4", 987.210, 604.560],
     ["met4", 1072.040, 30.000],
+    ["met4", 1072.040, 90.000],
+    ["met4", 1072.040, 150.000],
+    ["met4", 1072.040, 210.000],
+    ["met4", 1072.040, 544.560],
+    ["met4", 1072.040, 604.560],
 ]
 sources.VSS = [
     ["met4", 50.680, 20.000],
+    ["met4", 50.680, 80.000],
+    ["met4", 50.680, 140.000],
+    ["met4", 50.680, 200.000],
+    ["met4", 50.680, 534.560],
+    ["met4", 50.680, 594.560],
     ["met4", 135.510, 20.000],
+    ["met4", 135.510, 80.000],
+    ["met4", 135.510, 140.000],
+    ["met4", 135.510, 200.000],
+    ["met4", 135.510, 534.560],
+    ["met4", 135.510, 594.560],
     ["met4", 220.340, 20.000],
+    ["met4", 220.340, 80.000],
+    ["met4", 220.340, 140.000],
+    ["met4", 220.340, 200.000],
+    ["met4", 220.340, 534.560],
+    ["met4", 220.340, 594.560],
     ["met4", 305.170, 20.000],
+    ["met4", 305.170, 80.000],
+    ["met4", 305.170, 140.000],
+    ["met4", 305.170, 200.000],
     ["met4", 390.000, 20.000],
+    ["met4", 390.000, 80.000],
+    ["met4", 390.000, 140.000],
+    ["met4", 390.000, 200.000],
     ["met4", 474.830, 20.000],
+    ["met4", 474.830, 80.000],
+    ["met4", 474.830, 140.000],
+    ["met4", 474.830, 200.000],
     ["met4", 559.660, 20.000],
+    ["met4", 559.660, 80.000],
+    ["met4", 559.660, 140.000],
+    ["met4", 559.660, 200.000],
     ["met4", 644.490, 20.000],
+    ["met4", 644.490, 80.000],
+    ["met4", 644.490, 140.000],
+    ["met4", 644.490, 200.000],
     ["met4", 729.320, 20.000],
+    ["met4", 729.320, 80.000],
+    ["met4", 729.320, 140.000],
+    ["met4", 729.320, 200.000],
     ["met4", 814.150, 20.000],
+    ["met4", 814.150, 80.000],
+    ["met4", 814.150, 140.000],
+    ["met4", 814.150, 200.000],
     ["met4", 898.980, 20.000],
+    ["met4", 898.980, 80.000],
+    ["met4", 898.980, 140.000],
+    ["met4", 898.980, 200.000],
+    ["met4", 898.980, 534.560],
+    ["met4", 898.980, 594.560],
     ["met4", 983.810, 20.000],
+    ["met4", 983.810, 80.000],
+    ["met4", 983.810, 140.000],
+    ["met4", 983.810, 200.000],
+    ["met4", 983.810, 534.560],
+    ["met4", 983.810, 594.560],
     ["met4", 1068.640, 20.000],
+    ["met4", 1068.640, 80.000],
+    ["met4", 1068.640, 140.000],
+    ["met4", 1068.640, 200.000],
+    ["met4", 1068.640, 534.560],
+    ["met4", 1068.640, 594.560],
 ]

@@ -86,6 +86,16 @@ reason = "held by the core while its acknowledge level is high; cfg_rdata loads 
 sources.VDD = [
     ["met5", 2.500, 25.440],
     ["met5", 2997.500, 25.440],
+    ["met5", 2.500, 85.440],
+    ["met5", 2997.500, 85.440],
+    ["met5", 2.500, 145.440],
+    ["met5", 2997.500, 145.440],
+    ["met5", 2.500, 480.000],
+    ["met5", 2997.500, 480.000],
+    ["met5", 2.500, 540.000],
+    ["met5", 2997.500, 540.000],
+    ["met5", 2.500, 600.000],
+    ["met5", 2997.500, 600.000],
     ["met5", 2.500, 660.000],
     ["met5", 2997.500, 660.000],
     ["met5", 2.500, 720.000],
@@ -128,6 +138,16 @@ sources.VDD = [
 sources.VSS = [
     ["met5", 2.500, 35.440],
     ["met5", 2997.500, 35.440],
+    ["met5", 2.500, 95.440],
+    ["met5", 2997.500, 95.440],
+    ["met5", 2.500, 155.440],
+    ["met5", 2997.500, 155.440],
+    ["met5", 2.500, 490.000],
+    ["met5", 2997.500, 490.000],
+    ["met5", 2.500, 550.000],
+    ["met5", 2997.500, 550.000],
+    ["met5", 2.500, 610.000],
+    ["met5", 2997.500, 610.000],
     ["met5", 2.500, 670.000],
     ["met5", 2997.500, 670.000],
     ["met5", 2.500, 730.000],

@@ -27,8 +27,8 @@ set stub_pitch 200.0
 set readout_x [expr {double([$readout_box xMin]) / $dbu}]
 set met4_pitch 100.0
 set met4_offset [expr {fmod($readout_x + $stub_pitch - $core_x, $met4_pitch)}]
-set raw_band_bottom 140.0
-set raw_band_top 660.0
+set raw_band_bottom 220.0
+set raw_band_top 480.0
 set met5_pitch 60.0
 
 define_pdn_grid -name core -starts_with POWER -pins met5
