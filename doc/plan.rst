@@ -651,6 +651,16 @@ edge capacitance from the technology LEF), so one strong buffer drives it in
 well under a nanosecond and no repeater is needed over a cluster. The stage A
 to stage B path has the whole period less the uncertainty, 9.64 ns.
 
+Each crossing is driven by a ``clkbuf_16`` at the west end of the lower
+cluster row and held to met5 by the router. Extracted, a straight crossing
+with free tracks beside it comes to 0.26 pF, but where the router packs it
+beside its neighbours or takes part of it along the row channel on met3 it
+reaches 0.45 pF. A ``clkbuf_16`` rises about 2 ns a picofarad at
+ss_n40C_1v60, so those crossings reach stage B with up to 0.97 ns of slew
+against the SDC's 0.75 ns, which stays open (see the README). Timing is not
+at risk, since stage B's setup is characterized to 1.5 ns of slew and the
+path keeps more than 2 ns.
+
 
 Resets
 ======
@@ -790,8 +800,24 @@ Clocks and modes
 
 The two modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift``
 (both 1), with both clocks at 40 ns (25 MHz) in ``shift``. Setup uncertainty
-is 0.36 ns and hold uncertainty 0.05 ns in both modes. Timing is signed off at
-ss_100C_1v60 with 5% OCV, and at ff_n40C_1v95 for hold.
+is 0.36 ns and hold uncertainty 0.05 ns in both modes. The block works from
+-40 C to 100 C, so timing is signed off at both ends of that range, with 5%
+OCV: setup at ss_100C_1v60 and ss_n40C_1v60, hold at ff_n40C_1v95 and
+ff_100C_1v95, and every check at all five corners with tt_025C_1v80.
+
+At 1.60 V most cells' rising outputs are slower at -40 C than at 100 C and
+their falling outputs faster, but the full adder's carry falls 24% slower
+(``fa_2`` COUT 0.68 to 0.84 ns at middle load), and that carry chain is the
+PE's difference and add. Release 3.0, repaired at ss_100C_1v60 alone, missed
+setup at ss_n40C_1v60 by 0.59 ns in the cluster and 0.67 ns at the top (the
+core reset's recovery). The flow therefore synthesizes at ss_n40C_1v60, and
+from the clock tree on every stage loads the four slow and fast corners, so
+that repair sees setup at both ss temperatures and hold at both ff ones. The
+cluster is placed at ss_100C_1v60: at ss_n40C_1v60 the electrical repair
+inside timing-driven placement added 10% of cell area and took the placed
+utilization over the floorplan's bound. Hold gains at 100 C, where the data
+cells slow more than the clock buffers at 1.95 V, so ff_n40C_1v95 stays the
+hold corner that binds.
 
 The only paths between the clocks are the request and acknowledge levels,
 which enter two-flop synchronizers, and the qualified address, write data and
@@ -1397,7 +1423,13 @@ script: two ``clkbuf_16`` feeds beside the clock pin drive the clusters' pins
 up the column channel and along the row channel, a third drives a tap at the
 foot of the north strip, and the west column and the east margin each get a
 feed and a tap at the row channel's mouth. The builder builds below the taps
-and balances everything against the feeds. Each cluster's clock pin has a
+and balances everything against the feeds. The clusters' ``rst_n``,
+``test_mode`` and ``scan_en`` pins lie beside their clock pins and are fed the
+same way, from buffers at the row channel's mouths that repair leaves alone:
+``rst_n`` from the west mouth, where the core reset synchronizer and its
+test-mode bypass sit, and the test pins from the mouth on each cluster's own
+side. Left to repair, the reset to ``u_cluster1`` and ``u_cluster2`` went
+round the south and east margins and missed recovery at ss_n40C_1v60. Each cluster's clock pin has a
 diode beside it, since the feeds reach the pins over the channels on met3.
 The top's tree keeps ``clkbuf_4`` too, and the clock ports have no port
 buffer, which had split the top's tree in two.

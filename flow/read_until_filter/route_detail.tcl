@@ -49,6 +49,39 @@ if {[llength $sram_pins]} {
     detailed_placement
     detailed_route -output_drc $build/route_detail.drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
 }
+# Loads at raw stage B
+# A crossing that still broke the met5 side-area ratio at stage B after the
+# rounds above (u_raw_stage_a.data_out[0], 34,000 against 3,872) gets an
+# inv_12 with an open output beside the flop, as the rounds gave the others,
+# and is routed again.
+check_antennas -report_file $build/route_detail.antenna_raw.rpt
+set raw_nets {}
+foreach line [split [exec cat $build/route_detail.antenna_raw.rpt] "\n"] {
+    if {[regexp {^\s*Net:\s+(u_raw_stage_a\.data_out\S+)} $line -> name]} { lappend raw_nets $name }
+}
+if {[llength $raw_nets]} {
+    set block [ord::get_db_block]
+    set load_master [[ord::get_db] findMaster sky130_fd_sc_hd__inv_12]
+    global_route -start_incremental
+    set loads 0
+    foreach name [lsort -unique $raw_nets] {
+        set net [$block findNet $name]
+        odb::dbWire_destroy [$net getWire]
+        foreach iterm [$net getITerms] {
+            if {![string match u_raw_stage_b.* [[$iterm getInst] getName]]} continue
+            set load [odb::dbInst_create $block $load_master raw_antenna_load[incr loads]]
+            [$load findITerm A] connect $net
+            $load setLocation {*}[[$iterm getInst] getLocation]
+            $load setPlacementStatus PLACED
+            puts "antenna load at [[$iterm getInst] getName]"
+        }
+    }
+    global_connect
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $build/route_detail.drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
+}
+
 # Repair on extracted wires
 # Antenna repeaters and diodes come after the last repair on estimates and
 # can leave a slew over the limit, so timing and limits are repaired once
