@@ -10,6 +10,19 @@ chip team needs to place it, feed it, clock it and time it. What the block
 does at its ports and registers is specified in the interface specification,
 and how it is built in the design plan.
 
+The block is specified from -40 C to 100 C. Release 3.1 times both ends
+(setup at ss_100C_1v60 and ss_n40C_1v60, hold at ff_n40C_1v95 and
+ff_100C_1v95) on new layouts in the same outline with the same pins. Its
+worst slacks are +0.252 ns of setup at ss_n40C_1v60 in the cluster and
++0.507 ns at the top, and +0.077 ns of hold at ff_n40C_1v95 at the top
+(+0.096 ns at ff_100C_1v95), but it is not signed off: the raw bus crossings
+reach stage B with up to 0.97 ns of slew at ss_n40C_1v60 against the 0.75 ns
+limit (run record Release 3.1), and its hand-off views at the new corners
+have not been written. Until then the hand-off below is release 3.0.2,
+signed off at ss_100C_1v60 and ff_n40C_1v95 only, which on release 3.0's
+layouts missed setup at ss_n40C_1v60 by 0.59 ns in the cluster and 0.67 ns
+at the top.
+
 The hand-off is release 3.0.1, release 3.0's layouts signed off with the
 top testbench's time budgets. Release 3.0 runs release 2.1's function at 100 MHz
 (10.0 ns) in place of 82.5 MHz (12.12 ns). The RTL is release 2.1's, so the

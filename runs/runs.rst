@@ -61,6 +61,14 @@ date   level       PE_COUNT  stage reached       WNS ns  TNS ns  hold ns  ovfl  
 12-23  flat        36        3.0.2 SRAM reserve  +2.187  0       +0.129   n/a     n/a  n/a
 12-23  pe_cluster  36        3.0.2, PASS         +0.578  0       +0.119   0       0    217,506
 12-23  top         36        3.0.2, PASS         +0.845  0       +0.066   0       0    132,237
+12-23  pe_cluster  36        3.0.2 at 5 corners  -0.593  -40.55  +0.119   0       n/a  217,506
+12-23  top         36        3.0.2 at 5 corners  -0.674  -24.25  +0.066   0       n/a  132,237
+12-23  pe_cluster  36        3.1 repair at four  +0.592  0       +0.074   0       0    230,928
+12-23  top         36        3.1 global route 1  n/a     n/a     n/a      1,251   n/a  n/a
+12-23  top         36        3.1 reset mux       +0.347  0       +0.075   0       n/a  n/a
+12-23  top         36        3.1 feeds, met5     +0.501  0       +0.070   0       n/a  n/a
+12-23  pe_cluster  36        3.1 record, PASS    +0.252  0       +0.098   0       0    220,926
+12-23  top         36        3.1 record, OPEN    +0.507  0       +0.077   0       0    148,191
 =====  ==========  ========  ==================  ======  ======  =======  ======  ===  =======
 
 Top area counts the top's own cells only; the clusters come as blocks. The
@@ -146,3 +154,10 @@ ss with every SRAM delay and setup check times 2.15, hold at ff with every
 SRAM delay and hold check times 0.52, over both levels and flat in both
 modes. The other two are the release runs of both levels at commit 587fa0f,
 each in both configurations.
+
+The 3.1 rows time all five corners, and setup is the worst over both ss
+corners, hold over both ff ones (``runs/2026-12-23-release-3.1.rst``). The
+first two are release 3.0.2's layouts at the new corners, with the TNS of
+setup and recovery together. The global route row gives the router's total
+congestion count. The top's record row is OPEN on the raw bus slew at the
+ss corners alone.

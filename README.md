@@ -9,9 +9,66 @@ reads that fail the threshold. The top level `read_until_filter` holds four
 copies of the hardened partition `pe_cluster` (36 PEs and a 512x32 reference
 bank each), three more SRAMs and the readout macro.
 
-![Top level of release 3.0.2](runs/pictures/read_until_filter.png)
+![Top level of release 3.1](runs/pictures/read_until_filter.png)
 
-Release 3.0.2 is the 100 MHz speed grade: the sources of commit 587fa0f on
+Release 3.1 is the 100 MHz speed grade timed at both ends of the block's
+operating range, -40 C to 100 C: setup at ss_100C_1v60 and ss_n40C_1v60,
+hold at ff_n40C_1v95 and ff_100C_1v95. Release 3.0.2's layouts missed setup
+at ss_n40C_1v60 by 0.59 ns in the cluster and 0.67 ns at the top, so both
+levels were laid out again in the same outlines, with the same pins and RTL
+(`runs/2026-12-23-release-3.1.rst`). Release 3.1 is the layouts of commit
+e749c6b (`runs/release-3.1.md5`, `make check-release`). **It is not signed
+off.** The cluster passes at every corner. The top meets setup and hold at
+every corner, but its raw bus crossings reach stage B with up to 0.97 ns of
+slew at ss_n40C_1v60 and 0.76 ns at ss_100C_1v60 against the SDC's 0.75 ns,
+which stays open in `tb/pending` after three layouts that tried to spread
+them. Release 3.0.2 (below) stays signed off at ss_100C_1v60 and
+ff_n40C_1v95 from commit 587fa0f; its own lock check now fails against the
+new corners, as earlier releases' do. Release 2.1 stays signed off at 82.5
+MHz at its three corners.
+
+### Release 3.1 by corner
+
+Worst setup / hold in ns from the recorded sign-off runs of commit e749c6b
+(`runs/signoff.csv`), setup counting recovery and output setup, hold
+counting removal and output hold.
+
+| level, mode | ss_100C_1v60 | ss_n40C_1v60 | tt_025C_1v80 | ff_n40C_1v95 | ff_100C_1v95 |
+|---|---|---|---|---|---|
+| pe_cluster, func | +1.104 / +0.409 | +0.252 / +0.370 | +2.282 / +0.192 | +2.704 / +0.098 | +2.668 / +0.122 |
+| pe_cluster, shift | +6.059 / +0.409 | +5.409 / +0.370 | +7.833 / +0.192 | +8.530 / +0.098 | +8.530 / +0.122 |
+| read_until_filter, func | +1.222 / +0.395 | +0.507 / +0.270 | +2.784 / +0.157 | +3.379 / +0.077 | +3.337 / +0.096 |
+| read_until_filter, shift | +2.501 / +0.395 | +1.369 / +0.270 | +6.349 / +0.157 | +7.761 / +0.077 | +7.730 / +0.096 |
+
+| target | pe_cluster | read_until_filter |
+|---|---|---|
+| recorded sign-off runs, peak and operating point | PASS, PASS | OPEN, OPEN (raw bus slew at the ss corners only) |
+| release runs (`--release`) | not run | not run |
+| raw bus slew at stage B, at most 0.75 ns (SDC) | | 0.97 ns at ss_n40C_1v60 (42 pins), 0.76 ns at ss_100C_1v60 (2 pins): open |
+| power at the peak workload / operating point | 33.24 / 24.16 mW (goals 35.86 / 26.44) | 174.15 / 138.02 mW (goals 190.96 / 153.74) |
+| static IR drop | 0.21% | 0.48% |
+| chunk time, full reference (at most 26,000) | | 14,744 cycles |
+| DRC, LVS | clean | clean |
+| placed utilization of the cluster (floorplan check) | 55.2% (47 to 56) | |
+| clock arrival at the cluster's flops from its pin, ss_100C / ss_n40C | 2.49 / 2.89 ns (2.65 at ss_100C in release 3.0) | |
+| flat timing, SRAM reserve, macro interface, clock tree checks at the new corners | not run on these layouts; on release 3.0.2's layouts all ran, with ss_n40C_1v60 failing as above | |
+| `make signoff` from a clean clone, `make handoff` at five corners, ECO procedure | not run | not run |
+
+What changed: synthesis maps at ss_n40C_1v60 and the clock tree and repair
+stages load all four slow and fast corners; the cluster is placed at
+ss_100C_1v60 to stay within its placed utilization; at the top the reset
+bypass mux joins its synchronizer's region, the clusters' reset and test
+pins are fed from buffers at the row channel's mouths, port buffers are kept
+from repair, the raw bus crossings are held to met5, and one crossing gets an
+antenna load at stage B. The project's checks run at every slow and fast
+corner, with SRAM reserve factors per corner (2.45 at ss_n40C_1v60 and 0.53
+at ff_100C_1v95). The readout macro's views and the cluster's and top's
+timing views exist for all five corners.
+
+## Release 3.0.2
+
+Release 3.0.2 is the 100 MHz speed grade at ss_100C_1v60 and ff_n40C_1v95:
+the sources of commit 587fa0f on
 release 3.0's layouts. It closes the design review's row V5: every SRAM path
 meets with a reserve for a slow and a fast SRAM view, which the kit does not
 give, so the layouts stay as they were (`runs/2026-12-23-sram-reserve.rst`,
@@ -166,6 +223,17 @@ checkouts fails (three locked files differ at 410a3df), though their own
 sign-off configurations still read the 82.5 MHz limits.
 
 ## Status
+
+Release 3.1 is open. The cluster's recorded runs give SIGNOFF PASS at all
+five corners. The top's recorded runs give SIGNOFF OPEN: every check passes
+but the slew at raw stage B at the ss corners, listed in `tb/pending`. The
+release runs, the project's checks on the new layouts, the ECO procedure on
+the new top, the hand-off at five corners and a clean-clone `make signoff`
+have not been run on release 3.1; they are the next work, with the raw bus
+crossings. The SRAM reserve at ss_n40C_1v60 on release 3.0.2's layouts read
+a 0.524 ns read data hold need at event store 0 against the bound of the
+model's 1 ns x 0.52, which the strictest fast factor sets at every corner.
+What follows describes release 3.0.2.
 
 Both levels give SIGNOFF PASS at 10.0 ns under `signoff run --release`, in
 the peak and the operating-point configurations, with the lock check, on
