@@ -8,6 +8,9 @@ SIMULATOR := poppy sim --threads $(SIMULATION_THREADS) --build-threads $(SIMULAT
 # The kit's functional models stand in for the clock gate cell and the SRAMs.
 simulate_rtl = timeout $(SIMULATION_TIMEOUT) $(SIMULATOR) -f $(1) --top $(2) --seed $(3) -DFUNCTIONAL > $(4) 2>&1
 
+# $(call simulate_rtl_with,FILE_LIST,TOP,SEED,LOG,DEFINES_AND_PLUSARGS)
+simulate_rtl_with = timeout $(SIMULATION_TIMEOUT) $(SIMULATOR) -f $(1) --top $(2) --seed $(3) -DFUNCTIONAL $(5) > $(4) 2>&1
+
 # $(call simulate_gates,FILE_LIST,TOP,SEED,LOG,PLUSARGS)
 # Flops get one unit of clock-to-output, so that data can never race a clock
 # through the zero-delay buffers of a tree.
