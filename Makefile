@@ -236,9 +236,8 @@ ci-flow: check-floorplan equivalence-cluster early-cluster early-top
 # of the cluster and then the top (whose level check reads the cluster's
 # run), each at its peak workload and, in a configuration of its own, at the
 # operating point, the two runs side by side; then the rebuilt layouts against
-# release 3.0's digests, the project's own checks
-# on the routed views, the comparison of the top's LEF with release 2.1's,
-# the metal-only ECO procedure on the routed top, the hand-off and its SDC
+# the release's digests, the project's own checks on the routed views, the
+# comparison of the top's LEF with release 2.1's, the hand-off and its SDC
 # check, and every own check on its bad input. A failing step does not stop
 # the others; the target fails at the end. RECORD=--record renews
 # runs/signoff.csv.
@@ -260,7 +259,6 @@ signoff: signoff-top
 	$(MAKE) check-release; echo $$? > $(VERDICTS)/release-digests
 	$(MAKE) -k checks; echo $$? > $(VERDICTS)/checks
 	$(MAKE) check-top-lef; echo $$? > $(VERDICTS)/top-lef
-	$(MAKE) eco-route equivalence-eco; echo $$? > $(VERDICTS)/eco
 	$(MAKE) handoff check-handoff-sdc; echo $$? > $(VERDICTS)/handoff
 	$(MAKE) check-bad-inputs; echo $$? > $(VERDICTS)/bad-inputs
 	@grep -H . $(VERDICTS)/*

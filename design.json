@@ -66,8 +66,8 @@
       "+test=case +case=tile_levels +exact_slot",
       "+test=eject_flat +exact_slot",
       "+test=case +case=restart +exact_slot",
-      "+test=core_reset",
-      "+test=cfg_reset",
+      "+test=core_reset,port_core_reset",
+      "+test=cfg_reset,port_cfg_reset",
       "+test=ref_write_busy",
       "+test=read_restart",
       "+test=timeout",

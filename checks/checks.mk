@@ -11,9 +11,9 @@ CHECK_TIMEOUT := 1800
 	check-reset-x check-reset-x-cluster check-reset-x-top check-reset-x-bad \
 	check-flat-timing check-flat-timing-bad check-macro-interface check-macro-interface-bad \
 	check-clock-tree check-clock-tree-bad check-clock-tree-missing-spef check-sram-pins check-sram-pins-bad \
-	check-cluster-power check-cluster-power-bad
+	check-cluster-power check-cluster-power-bad check-read-crossing check-read-crossing-bad reset-pulse
 
-checks: check-scan check-reset-x check-flat-timing check-macro-interface check-clock-tree check-sram-pins \
+checks: check-scan check-reset-x check-read-crossing check-flat-timing check-macro-interface check-clock-tree check-sram-pins \
 	check-cluster-power check-bench-faults check-sram-factors check-sram-reserve
 
 # Views under check
@@ -126,6 +126,50 @@ check-reset-x-bad:
 		$(patsubst %rtl/config_port.v,$(CHECKS)/reset_x_bad/config_port.v,\
 		$(sort $(filter-out %readout_macro.v,$(CHECK_TOP_RTL)) $(CLUSTER_RTL))) $(RESET_X_BENCH))
 
+# Read data crossing of the register port, on RTL
+# The bench's register port tests run with the probe that times the core's
+# read data against each cfg_ack of a read, at the core's two periods.
+CROSSING_TESTS := port_core_reset port_cfg_reset cfg_reset
+CROSSING_PERIODS := 10.0 12.12
+CROSSING_BENCH := tb/readout_stimulus_pkg.sv tb/readout_macro_model.sv tb/read_until_filter_tb.sv
+
+# $(call read_crossing,FOLDER,TOP_RTL)
+define read_crossing
+	@mkdir -p $(1)
+	printf '%s\n' $(RESET_X_MODELS) $(sort $(filter-out %readout_macro.v,$(2)) $(CLUSTER_RTL)) $(CROSSING_BENCH) > $(1)/files.f
+	@for test in $(CROSSING_TESTS); do for period in $(CROSSING_PERIODS); do \
+		log=$(1)/$$test-$$period.log; \
+		$(call simulate_rtl_with,$(1)/files.f,read_until_filter_tb,1,$$log,-DCROSSING_PROBES +test=$$test +period_ns=$$period); \
+		grep -q '^BENCH PASS' $$log && grep -q '^CROSSING PROBES: [1-9]' $$log \
+			|| { grep -m5 '^ERROR cycle' $$log; echo "read crossing: $$test at $$period ns fails"; exit 1; }; \
+		echo "read crossing: $$test at $$period ns, $$(grep -o '[0-9]* reads taken' $$log)"; \
+	done; done
+endef
+
+check-read-crossing:
+	$(call read_crossing,$(CHECKS)/read_crossing,$(CHECK_TOP_RTL))
+
+# A copy of the register port that takes the read data at the edge at which
+# it drops its request
+check-read-crossing-bad:
+	@mkdir -p $(CHECKS)/read_crossing_bad
+	sed 's/if (taking && cfg_req) begin/if (answered \&\& cfg_req \&\& !abandoned) begin/' \
+		$(filter %rtl/config_port.v,$(CHECK_TOP_RTL)) > $(CHECKS)/read_crossing_bad/config_port.v
+	grep -q 'if (answered && cfg_req && !abandoned) begin' $(CHECKS)/read_crossing_bad/config_port.v
+	$(call read_crossing,$(CHECKS)/read_crossing_bad,\
+		$(patsubst %rtl/config_port.v,$(CHECKS)/read_crossing_bad/config_port.v,$(CHECK_TOP_RTL)))
+
+# Narrowing of a reset pulse on its way to the reset flops, a figure for the
+# integration notes' minimum reset pulse, by OpenSTA alone
+reset-pulse:
+	@mkdir -p $(CHECKS)/reset_pulse
+	LEVEL=pe_cluster CORNER=ss_n40C_1v60 NETLIST=$(CLUSTER_NETLIST) SPEF=$(call spef,pe_cluster,ss_n40C_1v60) \
+		OUT=$(CHECKS)/reset_pulse/pe_cluster.txt sta -no_splash -exit checks/reset_pulse.tcl > $(CHECKS)/reset_pulse/pe_cluster.log 2>&1
+	LEVEL=read_until_filter CORNER=ss_n40C_1v60 NETLIST=$(TOP_NETLIST) SPEF=$(call spef,read_until_filter,ss_n40C_1v60) \
+		CLUSTER_LIB=$(CLUSTER)/pe_cluster_ss_n40C_1v60.lib OUT=$(CHECKS)/reset_pulse/read_until_filter.txt \
+		sta -no_splash -exit checks/reset_pulse.tcl > $(CHECKS)/reset_pulse/read_until_filter.log 2>&1
+	@cat $(CHECKS)/reset_pulse/pe_cluster.txt $(CHECKS)/reset_pulse/read_until_filter.txt
+
 # Flat timing of both levels, and the readout macro's pins
 # Setup is timed at every slow corner and hold at every fast one.
 SLOW_CORNERS := ss_100C_1v60 ss_n40C_1v60
@@ -231,10 +275,13 @@ check-clock-tree-missing-spef:
 
 # No reset on flops at SRAM address, data and mask pins
 # The reference bank must trace every such pin to a flop; the top's SRAMs
-# hold nothing that outlives a core reset and are reported only.
+# hold nothing that outlives a core reset and are reported only. The readout
+# macro's eject channel and the result word follow the same rule, each bit
+# from a flop, since their receivers sample them at any edge under a core
+# reset.
 check-sram-pins:
 	python3 checks/sram_pin_resets.py --require-flops $(CLUSTER_NETLIST)
-	python3 checks/sram_pin_resets.py $(TOP_NETLIST)
+	python3 checks/sram_pin_resets.py --pins readout_macro:eject_channel --ports result_data $(TOP_NETLIST)
 
 check-sram-pins-bad:
 	python3 checks/sram_pin_resets.py --require-flops --bad $(CLUSTER_NETLIST)
@@ -501,6 +548,7 @@ REFUSAL_check-sram-output-hold-bad := u_event_store0.u_sram dout1 needs its read
 REFUSAL_check-sram-factor-bound-bad := R_SLOW 1.00 must be at least 1.80
 REFUSAL_check-sram-factors-bad := R_SLOW 2.000 is below the required
 REFUSAL_check-sram-factors-corner-bad := ss_n40C_1v60 R_SLOW 2.150 is below the required
+REFUSAL_check-read-crossing-bad := read data taken at
 REFUSAL_check-sram-reserve-move-bad := u_reference_bank.u_sram dout1 setup slack did not fall
 REFUSAL_check-sram-factor-paths-bad := 45 SRAM paths
 
@@ -520,6 +568,7 @@ check-bad-inputs:
 	$(call refused,check-scan-bad)
 	$(call refused,check-scan-unstitched-bad)
 	$(call refused,check-reset-x-bad)
+	$(call refused,check-read-crossing-bad)
 	$(call refused,check-flat-timing-bad)
 	$(call refused,check-macro-interface-bad)
 	$(call refused,check-clock-tree-bad)
@@ -529,7 +578,6 @@ check-bad-inputs:
 	$(call refused,check-cluster-power-bad)
 	$(call refused,check-top-lef-bad)
 	$(call refused,check-release-bad)
-	$(call refused,equivalence-eco-bad)
 	$(call refused,check-bench-faults-bad)
 	$(call refused,check-sram-reserve-bad)
 	$(call refused,check-sram-clock-pins-bad)

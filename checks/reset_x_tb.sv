@@ -1,4 +1,5 @@
-// Top level from an unknown start: control outputs known once both resets have acted
+// Top level from an unknown start: control outputs known once both resets have acted.
+// The result word has no reset and is judged only while result_valid is 1.
 module reset_x_tb;
 
   localparam int CHECK_CYCLES = 600;
@@ -79,7 +80,9 @@ module reset_x_tb;
     for (int cycle = 0; cycle < CHECK_CYCLES; cycle++) begin
       @(negedge clk);
       expect_known("result_valid", result_valid);
-      expect_known("result_data", result_data);
+      if (result_valid === 1'b1) begin
+        expect_known("result_data", result_data);
+      end
       expect_known("cfg_ack", cfg_ack);
       expect_known("cfg_rdata", cfg_rdata);
       expect_known("eject_valid", dut.u_readout.eject_valid);

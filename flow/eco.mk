@@ -5,8 +5,9 @@
 # the sources, with its gates mapped onto spare cells in a second file, and
 # the ECO steps take the routed database to a new one in a folder of its own:
 # make eco-route ECO_PATCH=NAME.patch ECO_SPARES=NAME.spares. The default is
-# the procedure's test change in tests/cases/eco/, which keeps the steps and
-# their checks running on each new routed top.
+# the procedure's test change in tests/cases/eco/, whose gate list names the
+# nets of release 3.0's routed top. It runs in a checkout of commit 587fa0f,
+# and neither make signoff nor CI runs it on later layouts.
 
 ECO_PATCH ?= tests/cases/eco/id_version.patch
 ECO_SPARES ?= tests/cases/eco/id_version.spares

@@ -1,9 +1,11 @@
 `default_nettype none
 
-// Register port front end on the configuration clock. The request is
-// registered here and crosses to the core as a level, with the access held
-// from its rising edge. The core's acknowledge level comes back through a
-// synchronizer, and read data is taken when that level rises.
+// Register port front end on the configuration clock. A host request is
+// forwarded to the core as a level only once the core's acknowledge level has
+// been seen low, and the access is held in registers until the core answers.
+// The forwarded level drops as soon as the answer is seen, and cfg_ack rises
+// one cycle later, only for a request that has stayed up, with the read data
+// taken at that edge.
 
 module config_port (
     input  wire        cfg_clk,
@@ -26,29 +28,20 @@ module config_port (
     input  wire [31:0] read_data
 );
 
+    // The core can still start an access in the two clk cycles after it last
+    // saw the request, for instance after a core reset. Two cfg_clk cycles
+    // after a drop, and after a reset, the synchronizer shows a level that was
+    // sampled once that is over.
+    localparam [1:0] SETTLE_CYCLES = 2'd2;
+
     wire ack_sync;
+    reg  abandoned;
+    reg  taking;
+    reg  [1:0] settle;
 
-    // request level
-    always @(posedge cfg_clk or negedge cfg_rst_n) begin
-        if (!cfg_rst_n) begin
-            request <= 1'b0;
-        end else begin
-            request <= cfg_req;
-        end
-    end
+    wire forward = cfg_req && !cfg_ack && !request && !taking && !ack_sync && (settle == 2'd0);
+    wire answered = request && ack_sync;
 
-    // The access registers have no reset. A configuration reset can land
-    // while the core still sees the old request, and the core must then read
-    // a whole, unchanged access rather than one that is half cleared.
-    always @(posedge cfg_clk) begin
-        if (cfg_req && !request) begin
-            access_write <= cfg_write;
-            access_address <= cfg_addr;
-            access_write_data <= cfg_wdata;
-        end
-    end
-
-    // acknowledge and read data
     sync_2ff u_ack_sync (
         .clk   (cfg_clk),
         .rst_n (cfg_rst_n),
@@ -56,14 +49,60 @@ module config_port (
         .q     (ack_sync)
     );
 
+    // forwarded request
+    // A request that the host drops before its answer, which only a reset can
+    // cause, is still seen through to the core's acknowledge, but never
+    // acknowledged to the host.
+    always @(posedge cfg_clk or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            request <= 1'b0;
+            abandoned <= 1'b0;
+            taking <= 1'b0;
+            settle <= SETTLE_CYCLES;
+        end else begin
+            if (forward) begin
+                request <= 1'b1;
+                abandoned <= 1'b0;
+            end else if (answered) begin
+                request <= 1'b0;
+            end else if (request && !cfg_req) begin
+                abandoned <= 1'b1;
+            end
+
+            taking <= answered && cfg_req && !abandoned;
+
+            if (answered) begin
+                settle <= SETTLE_CYCLES;
+            end else if (settle != 2'd0) begin
+                settle <= settle - 2'd1;
+            end
+        end
+    end
+
+    // The access registers have no reset. A configuration reset can land
+    // while the core still sees the old request, and the core must then read
+    // a whole, unchanged access rather than one that is half cleared.
+    always @(posedge cfg_clk) begin
+        if (forward) begin
+            access_write <= cfg_write;
+            access_address <= cfg_addr;
+            access_write_data <= cfg_wdata;
+        end
+    end
+
+    // acknowledge and read data
     always @(posedge cfg_clk or negedge cfg_rst_n) begin
         if (!cfg_rst_n) begin
             cfg_ack <= 1'b0;
             cfg_rdata <= 32'd0;
         end else begin
-            cfg_ack <= ack_sync;
-            if (ack_sync && !cfg_ack && !access_write) begin
-                cfg_rdata <= read_data;
+            if (taking && cfg_req) begin
+                cfg_ack <= 1'b1;
+                if (!access_write) begin
+                    cfg_rdata <= read_data;
+                end
+            end else if (!cfg_req) begin
+                cfg_ack <= 1'b0;
             end
         end
     end

@@ -231,10 +231,11 @@ module control #(
         endcase
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            read_data <= 32'd0;
-        end else if (read_access) begin
+    // Read data has no reset. The acknowledge of a read can still be crossing
+    // to the front end when a core reset lands, and the front end then takes
+    // this word.
+    always @(posedge clk) begin
+        if (read_access) begin
             read_data <= register_value;
         end
     end

@@ -172,15 +172,22 @@ module decision #(
             result_write <= 1'b0;
             result_word <= 45'd0;
             eject_valid <= 1'b0;
-            eject_channel <= 9'd0;
         end else begin
             result_write <= closing;
             eject_valid <= closing && eject;
 
             if (closing) begin
                 result_word <= {flat, stale, eject, match, context_slot, context_channel, chunk_position, chunk_cost};
-                eject_channel <= context_channel;
             end
+        end
+    end
+
+    // The readout macro has no reset and samples its pins at every edge. A
+    // core reset clears only eject_valid, so that the macro never takes a
+    // command whose channel bits are being cleared in its setup window.
+    always @(posedge clk) begin
+        if (closing) begin
+            eject_channel <= context_channel;
         end
     end
 

@@ -44,7 +44,6 @@ module result_queue (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             result_valid <= 1'b0;
-            result_data <= 48'd0;
             spare_valid <= 1'b0;
             spare_data <= 48'd0;
             sequence_number <= 3'd0;
@@ -55,20 +54,26 @@ module result_queue (
 
             if (output_free && spare_valid) begin
                 result_valid <= 1'b1;
-                result_data <= spare_marked;
                 spare_valid <= write;
                 spare_data <= incoming_data;
             end else if (output_free) begin
                 result_valid <= write;
-                if (write) begin
-                    result_data <= incoming_data;
-                end
             end else if (write) begin
                 spare_valid <= 1'b1;
                 spare_data <= incoming_data;
             end else begin
                 spare_data <= spare_marked;
             end
+        end
+    end
+
+    // The presented word has no reset. A core reset clears only result_valid,
+    // so a word that the host link takes at an edge under the reset is whole.
+    always @(posedge clk) begin
+        if (output_free && spare_valid) begin
+            result_data <= spare_marked;
+        end else if (output_free && write) begin
+            result_data <= incoming_data;
         end
     end
 

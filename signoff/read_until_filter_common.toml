@@ -68,13 +68,13 @@ reason = "request and acknowledge levels of the four-phase register port, each t
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_port.access_address", "u_config_port.access_write", "u_config_port.access_write_data"]
-reason = "held by the host from request to acknowledge; the core reads them only when the synchronized request rises"
+reason = "written by the front end only when it forwards a request, once the core's acknowledge level has been seen low two cfg_clk edges after the last request dropped; the core reads them only when the synchronized request rises"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.read_data"]
 to = ["u_config_port.cfg_rdata"]
-reason = "held by the core while its acknowledge level is high; cfg_rdata loads only when the synchronized acknowledge rises"
+reason = "loaded by the core only when it performs a read, with no reset; cfg_rdata loads one cfg_clk edge after the front end drops its request, by when a read that a core reset made the core repeat has settled for the 10 ns of the crossing's bound (make check-read-crossing checks it on RTL)"
 
 # Static IR drop
 # The chip grid joins this block only at its met5 strap ends on the west and

@@ -199,6 +199,40 @@ module read_until_filter_tb;
     raw_in <= {$urandom(), $urandom(), $urandom()};
   end
 
+`ifdef CROSSING_PROBES
+  // read data crossing
+  // RTL runs only, since they name a register inside the design. The front end takes
+  // the core's read data at the edge at which cfg_ack rises for a read, and the SDC
+  // gives that crossing 10 ns of wire and logic, so the word must have settled that
+  // long before the edge, also when a core reset repeats the read just before it.
+  localparam real CROSSING_MAX_DELAY = 10.0;
+  realtime read_data_change = 0.0;
+  realtime read_data_taken = -1.0;
+  int read_data_takes = 0;
+
+  always @(dut.u_control.read_data) begin
+    read_data_change = $realtime;
+    if (read_data_taken == $realtime) begin
+      error($sformatf("read data changes at %0.3f ns, at the cfg_clk edge that takes it", $realtime));
+    end
+  end
+
+  always @(posedge cfg_ack) begin
+    if (cfg_write === 1'b0 && cfg_req === 1'b1) begin
+      read_data_takes = read_data_takes + 1;
+      read_data_taken = $realtime;
+      if ($realtime - read_data_change < CROSSING_MAX_DELAY) begin
+        error($sformatf("read data taken at %0.3f ns, %0.3f ns after it changed", $realtime,
+                        $realtime - read_data_change));
+      end
+    end
+  end
+
+  final begin
+    $display("CROSSING PROBES: %0d reads taken by the front end", read_data_takes);
+  end
+`endif
+
   // register port
   // The host drives on the falling edge of cfg_clk and samples on the rising edge.
   int access_limit = 200;
@@ -1438,7 +1472,8 @@ module read_until_filter_tb;
   // Configuration reset during the settle of a reference write
   // The core takes a request at the third rising clk edge after the cfg_clk edge that
   // samples it (two synchronizer flops, then its own register). Its acknowledge level
-  // comes back through two flops and the cfg_ack register.
+  // comes back through two flops, the front end then drops its request, and cfg_ack
+  // rises one cfg_clk edge later.
   task automatic wait_access_edge(realtime sampled);
     int edges;
     edges = 0;
@@ -1454,7 +1489,7 @@ module read_until_filter_tb;
     do begin
       @(posedge cfg_clk);
     end while ($realtime <= raised);
-    repeat (2) @(posedge cfg_clk);
+    repeat (3) @(posedge cfg_clk);
   endtask
 
   // Picoseconds from the last rising clk edge to a time, within one clk cycle. Phases are
@@ -1864,6 +1899,468 @@ module read_until_filter_tb;
     end
     one_acknowledge = 1'b0;
     expect_status(STATUS_IDLE, STATUS_IDLE | STATUS_REF_ERROR, "after the interrupted writes at the second ratio");
+  endtask
+
+  // Register port around a reset of one domain
+  // The host keeps a stream of accesses going and raises each one at the first falling
+  // cfg_clk edge after it has sampled cfg_ack low. In each sweep point one reset pulse
+  // starts at a swept time after the raise of the point's first access.
+  localparam int PORT_REGISTERS = 5;
+  localparam int PORT_ID = 0;
+  localparam int PORT_TIMEOUT = 1;
+  localparam int PORT_MIN_MAD = 2;
+  localparam int PORT_THRESHOLD = 3;
+  localparam int PORT_STATUS = 4;
+  localparam logic [31:0] PORT_TIMEOUT_VALUE = 32'h77;
+  localparam logic [31:0] PORT_MIN_MAD_VALUE = 32'h555;
+
+  // A write of THRESHOLD (-1) among reads, never two reads of one register in a row, so
+  // that the data of the read before can't pass for the right value.
+  localparam int PORT_STREAM_LENGTH = 7;
+  localparam int port_stream [0:PORT_STREAM_LENGTH-1] = '{-1, PORT_ID, PORT_THRESHOLD, PORT_TIMEOUT, PORT_STATUS,
+                                                           PORT_MIN_MAD, PORT_THRESHOLD};
+
+  // The reset is swept over 12 cfg_clk cycles from the raise of an access, through its
+  // acknowledge and into the next request. Steps are no divisor of any clk period.
+  localparam int PORT_SPAN_CYCLES = 12;
+
+  function automatic logic [15:0] port_address(int register);
+    case (register)
+      PORT_ID:        return ADDRESS_ID;
+      PORT_TIMEOUT:   return ADDRESS_TIMEOUT;
+      PORT_MIN_MAD:   return ADDRESS_MIN_MAD;
+      PORT_THRESHOLD: return ADDRESS_THRESHOLD;
+      default:        return ADDRESS_STATUS;
+    endcase
+  endfunction
+
+  function automatic string port_name(int register);
+    case (register)
+      PORT_ID:        return "ID";
+      PORT_TIMEOUT:   return "TIMEOUT";
+      PORT_MIN_MAD:   return "MIN_MAD";
+      PORT_THRESHOLD: return "THRESHOLD";
+      default:        return "STATUS";
+    endcase
+  endfunction
+
+  // STATUS.core_reset is never cleared here, so STATUS reads idle and core_reset throughout.
+  function automatic logic [31:0] port_reset_value(int register);
+    case (register)
+      PORT_ID:        return {16'h5255, VERSION, 8'(pe_count)};
+      PORT_TIMEOUT:   return 32'h200;
+      PORT_MIN_MAD:   return 32'h1;
+      PORT_THRESHOLD: return 32'h0;
+      default:        return STATUS_IDLE | STATUS_CORE_RESET;
+    endcase
+  endfunction
+
+  // Values that a read may return, in three sets: for an access clear of any core reset, for
+  // one that overlaps the last core reset, and what that reset leaves behind, which becomes
+  // the first set once the core has settled.
+  localparam int PORT_NOW = 0;
+  localparam int PORT_AROUND = 1;
+  localparam int PORT_AFTER = 2;
+  localparam int PORT_CHOICES = 8;
+  logic [31:0] port_values [0:2][0:PORT_REGISTERS-1][0:PORT_CHOICES-1];
+  int port_value_count [0:2][0:PORT_REGISTERS-1];
+
+  function automatic bit port_allows(int set, int register, logic [31:0] value);
+    for (int choice = 0; choice < port_value_count[set][register]; choice++) begin
+      if (port_values[set][register][choice] === value) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void port_allow(int set, int register, logic [31:0] value);
+    if (!port_allows(set, register, value) && port_value_count[set][register] < PORT_CHOICES) begin
+      port_values[set][register][port_value_count[set][register]] = value;
+      port_value_count[set][register] = port_value_count[set][register] + 1;
+    end
+  endfunction
+
+  function automatic void port_allow_only(int set, int register, logic [31:0] value);
+    port_value_count[set][register] = 0;
+    port_allow(set, register, value);
+  endfunction
+
+  function automatic void port_copy(int to, int from, int register);
+    port_value_count[to][register] = 0;
+    for (int choice = 0; choice < port_value_count[from][register]; choice++) begin
+      port_allow(to, register, port_values[from][register][choice]);
+    end
+  endfunction
+
+  function automatic string port_choices(int set, int register);
+    string text;
+    text = "";
+    for (int choice = 0; choice < port_value_count[set][register]; choice++) begin
+      if (choice > 0) begin
+        text = {text, " or "};
+      end
+      text = {text, $sformatf("%h", port_values[set][register][choice])};
+    end
+    return text;
+  endfunction
+
+  // last core reset of the sweep, and five clk cycles after its release
+  realtime port_reset_at = -1.0;
+  realtime port_settled_at = -1.0;
+
+  // An access overlaps the core reset if it was still open at the assertion and was raised
+  // before the core had settled. A write that overlaps it may or may not take effect.
+  function automatic bit port_overlaps(realtime raised);
+    return port_reset_at >= 0.0 && port_reset_at <= $realtime && (port_settled_at < 0.0 || raised <= port_settled_at);
+  endfunction
+
+  function automatic void port_core_reset_asserted();
+    port_reset_at = $realtime;
+    port_settled_at = -1.0;
+    for (int register = 0; register < PORT_REGISTERS; register++) begin
+      port_copy(PORT_AROUND, PORT_NOW, register);
+      port_allow(PORT_AROUND, register, port_reset_value(register));
+      port_allow_only(PORT_AFTER, register, port_reset_value(register));
+    end
+  endfunction
+
+  function automatic void port_core_reset_settled();
+    port_settled_at = $realtime;
+    for (int register = 0; register < PORT_REGISTERS; register++) begin
+      port_copy(PORT_NOW, PORT_AFTER, register);
+    end
+  endfunction
+
+  // data of the read before, to name a read that returns it
+  int port_previous_register = -1;
+  logic [31:0] port_previous_value = 32'd0;
+
+  function automatic string port_owner(int register, logic [31:0] value);
+    if ((^value) === 1'bx) begin
+      return "unknown bits";
+    end
+    if (value === 32'd0) begin
+      return "0";
+    end
+    if (port_previous_register >= 0 && port_previous_register != register && value === port_previous_value) begin
+      return {"the data of the read of ", port_name(port_previous_register), " before it"};
+    end
+    for (int other = 0; other < PORT_REGISTERS; other++) begin
+      if (other != register && (port_allows(PORT_NOW, other, value) || port_allows(PORT_AROUND, other, value)
+                                || value === port_reset_value(other))) begin
+        return {"a value of ", port_name(other)};
+      end
+    end
+    return "no register's value";
+  endfunction
+
+  string port_point = "";
+  int port_points = 0;
+  int port_accesses = 0;
+
+  function automatic void port_read_done(int register, logic [31:0] value, realtime raised);
+    int set;
+    set = port_overlaps(raised) ? PORT_AROUND : PORT_NOW;
+    if (!port_allows(set, register, value)) begin
+      error($sformatf("%s: read of %s raised at %0.1f ns gives %h (%s), expected %s", port_point, port_name(register),
+                      raised, value, port_owner(register, value), port_choices(set, register)));
+    end else if (set == PORT_NOW) begin
+      port_allow_only(PORT_NOW, register, value);
+    end
+    port_previous_register = register;
+    port_previous_value = value;
+  endfunction
+
+  function automatic void port_write_done(int register, logic [31:0] data, realtime raised, bit acknowledged);
+    if (!acknowledged) begin
+      port_allow(PORT_NOW, register, data);
+    end else if (port_overlaps(raised)) begin
+      port_allow(PORT_AROUND, register, data);
+      port_allow(PORT_AFTER, register, data);
+      if (port_settled_at >= 0.0) begin
+        port_allow(PORT_NOW, register, data);
+      end
+    end else begin
+      port_allow_only(PORT_NOW, register, data);
+    end
+  endfunction
+
+  // port monitor
+  // The host reads the monitor's sample of each rising cfg_clk edge, so that both judge the
+  // same values.
+  event port_sampled;
+  bit port_watch = 1'b0;
+  logic port_ack = 1'b0;
+  logic port_request = 1'b0;
+  logic [31:0] port_rdata = 32'd0;
+  bit port_answered = 1'b0;
+  int port_quiet_edges = 0;
+  realtime cfg_rise_time = 0.0;
+
+  always @(posedge cfg_clk) begin
+    if (port_watch) begin
+      if (cfg_ack !== 1'b0 && cfg_ack !== 1'b1) begin
+        error($sformatf("%s: cfg_ack is %b", port_point, cfg_ack));
+      end
+      if (cfg_ack === 1'b1 && port_ack !== 1'b1) begin
+        if (cfg_req !== 1'b1) begin
+          error($sformatf("%s: cfg_ack rises by %0.1f ns with cfg_req low", port_point, $realtime));
+        end else if (port_request !== 1'b1) begin
+          error($sformatf("%s: cfg_ack is high by %0.1f ns, at the first edge that samples the request", port_point,
+                          $realtime));
+        end else if (port_answered) begin
+          error($sformatf("%s: cfg_ack rises a second time for one request by %0.1f ns", port_point, $realtime));
+        end
+        port_answered = 1'b1;
+      end
+      if (cfg_req !== 1'b1) begin
+        port_answered = 1'b0;
+      end
+
+      // configuration reset and the two edges after it
+      if (cfg_rst_n !== 1'b1 || port_quiet_edges > 0) begin
+        if (cfg_ack !== 1'b0 || cfg_rdata !== 32'd0) begin
+          error($sformatf("%s: cfg_ack %b, cfg_rdata %h at %0.1f ns, in the configuration reset", port_point, cfg_ack,
+                          cfg_rdata, $realtime));
+        end
+        port_quiet_edges = (cfg_rst_n !== 1'b1) ? 2 : port_quiet_edges - 1;
+      end
+    end
+    port_ack = cfg_ack;
+    port_request = cfg_req;
+    port_rdata = cfg_rdata;
+    cfg_rise_time = $realtime;
+    -> port_sampled;
+  end
+
+  // reset pulse of a sweep point
+  bit port_pulse_busy = 1'b0;
+  bit port_pulse_core = 1'b1;
+  realtime port_pulse_delay = 0.0;
+  realtime port_pulse_width = 0.0;
+  int port_pulse_mode = 0;
+
+  // Waits until 1 ps after the next rising edge of a clock, or until 1 ps before it.
+  task automatic port_near_edge(bit core_clock, bit ahead);
+    longint now_ps;
+    longint edge_ps;
+    if (!ahead) begin
+      if (core_clock) begin
+        @(posedge clk);
+      end else begin
+        @(posedge cfg_clk);
+      end
+      #(0.001);
+    end else begin
+      now_ps = longint'($realtime * 1000.0);
+      edge_ps = longint'((core_clock ? clk_rise_time : cfg_rise_time) * 1000.0);
+      while (edge_ps <= now_ps + 1) begin
+        edge_ps = edge_ps + longint'((core_clock ? clk_period : cfg_period) * 1000.0);
+      end
+      #(real'(edge_ps - now_ps - 1) / 1000.0);
+    end
+  endtask
+
+  // Mode 0 asserts and releases the reset clear of any edge. Mode 1 asserts it 1 ps after a
+  // rising edge of the reset domain's own clock, and mode 2 releases it 1 ps before one.
+  // Mode 3 asserts it 1 ps before a rising edge of the other clock and releases it 1 ps after
+  // one. At the periods in use every edge falls on a 10 ps grid and the pulse starts 1 ps off
+  // it, so no pin changes at an edge itself, where the order of events in the simulator
+  // would decide.
+  task automatic port_pulse();
+    #(port_pulse_delay + 0.001);
+    if (port_pulse_mode == 1) begin
+      port_near_edge(port_pulse_core, 1'b0);
+    end else if (port_pulse_mode == 3) begin
+      port_near_edge(!port_pulse_core, 1'b1);
+    end
+    if (port_pulse_core) begin
+      rst_n = 1'b0;
+      port_core_reset_asserted();
+      core_reset_from = macro_cycle;
+      core_reset_until = -1;
+      core_reset_cleared = 1'b0;
+    end else begin
+      cfg_rst_n = 1'b0;
+    end
+
+    #(port_pulse_width);
+    if (port_pulse_mode == 2) begin
+      port_near_edge(port_pulse_core, 1'b1);
+    end else if (port_pulse_mode == 3) begin
+      port_near_edge(!port_pulse_core, 1'b0);
+    end
+    if (port_pulse_core) begin
+      rst_n = 1'b1;
+      core_reset_until = macro_cycle + 3;
+      repeat (5) @(posedge clk);
+      port_core_reset_settled();
+    end else begin
+      cfg_rst_n = 1'b1;
+      repeat (3) @(posedge cfg_clk);
+    end
+    port_pulse_busy = 1'b0;
+  endtask
+
+  // One access of the stream. It ends once the host has sampled cfg_ack low after dropping
+  // cfg_req, so that the next one is raised at the first legal edge. The host drops the
+  // request hold cycles after it has seen cfg_ack high, and keeps it up until then.
+  task automatic port_access(bit write, int register, logic [31:0] data, int hold, bit swept);
+    realtime raised;
+    int waited;
+    bit acknowledged;
+    string what;
+    @(negedge cfg_clk);
+    cfg_write = write;
+    cfg_addr = port_address(register);
+    cfg_wdata = write ? data : 32'd0;
+    cfg_req = 1'b1;
+    raised = $realtime;
+    port_accesses = port_accesses + 1;
+    if (swept) begin
+      port_pulse_busy = 1'b1;
+      fork
+        port_pulse();
+      join_none
+    end
+
+    waited = 0;
+    do begin
+      @(port_sampled);
+      waited = waited + 1;
+    end while (port_ack !== 1'b1 && waited < access_limit);
+    acknowledged = (port_ack === 1'b1);
+    what = $sformatf("read of %s raised at %0.1f ns", port_name(register), raised);
+    if (write) begin
+      what = $sformatf("write of %s raised at %0.1f ns", port_name(register), raised);
+    end
+    if (!acknowledged) begin
+      error($sformatf("%s: %s has no cfg_ack within %0d cfg_clk cycles", port_point, what, access_limit));
+    end else if (!write) begin
+      port_read_done(register, port_rdata, raised);
+    end
+
+    repeat (hold) @(port_sampled);
+    @(negedge cfg_clk);
+    cfg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(port_sampled);
+      waited = waited + 1;
+    end while (port_ack !== 1'b0 && waited < access_limit);
+    if (port_ack !== 1'b0) begin
+      error($sformatf("%s: cfg_ack stays high after the %s", port_point, what));
+    end
+    if (write) begin
+      port_write_done(register, data, raised, acknowledged);
+    end
+  endtask
+
+  int port_threshold_count = 0;
+
+  function automatic logic [31:0] port_next_threshold();
+    port_threshold_count = port_threshold_count + 1;
+    return 32'h4000 + 32'(port_threshold_count % 16'h4000);
+  endfunction
+
+  task automatic port_restore();
+    port_access(1'b1, PORT_TIMEOUT, PORT_TIMEOUT_VALUE, 0, 1'b0);
+    port_access(1'b1, PORT_MIN_MAD, PORT_MIN_MAD_VALUE, 0, 1'b0);
+    port_access(1'b1, PORT_THRESHOLD, port_next_threshold(), 0, 1'b0);
+  endtask
+
+  int port_next = 0;
+
+  // Pulse widths spread evenly on a logarithmic scale, in the order of a golden-ratio
+  // sequence, and kept on a 10 ps grid. The configuration reset gets hold cycles of 0 to 4.
+  localparam real GOLDEN_FRACTION = 0.6180339887;
+
+  task automatic port_sweep(bit core, real step);
+    realtime span;
+    realtime delay;
+    real shortest;
+    real longest;
+    real fraction;
+    int hold;
+    int operation;
+    span = real'(PORT_SPAN_CYCLES) * cfg_period;
+    shortest = core ? 3.0 : 2.0;
+    longest = core ? 150.0 : 3.0 * cfg_period;
+    for (int point = 0; real'(point) * step < span; point++) begin
+      delay = real'(point) * step;
+      fraction = real'(point) * GOLDEN_FRACTION - $floor(real'(point) * GOLDEN_FRACTION);
+      port_pulse_core = core;
+      port_pulse_delay = delay;
+      port_pulse_width = real'(longint'(shortest * ((longest / shortest) ** fraction) * 100.0)) / 100.0;
+      port_pulse_mode = point % 4;
+      hold = core ? 0 : point % 5;
+      port_point = $sformatf("reset point %0d (%0.2f ns after the raise, %0.2f ns wide, mode %0d, hold %0d)", point,
+                             delay, port_pulse_width, port_pulse_mode, hold);
+      for (int access = 0; access < 2; access++) begin
+        operation = port_stream[port_next];
+        port_next = (port_next + 1) % PORT_STREAM_LENGTH;
+        if (operation < 0) begin
+          port_access(1'b1, PORT_THRESHOLD, port_next_threshold(), hold, access == 0);
+        end else begin
+          port_access(1'b0, operation, 32'd0, hold, access == 0);
+        end
+      end
+      wait (!port_pulse_busy);
+
+      // The core reset has returned the registers to their reset values.
+      if (core) begin
+        port_point = $sformatf("after reset point %0d", point);
+        port_restore();
+      end
+      port_points = port_points + 1;
+    end
+  endtask
+
+  // A test chained behind cfg_reset starts again at the run's own cfg_clk period.
+  task automatic port_start();
+    real period;
+    if (!$value$plusargs("cfg_period_ns=%f", period)) begin
+      period = 50.0;
+    end
+    if (period != cfg_period) begin
+      set_cfg_period(period);
+    end
+    power_on();
+    for (int register = 0; register < PORT_REGISTERS; register++) begin
+      port_allow_only(PORT_NOW, register, port_reset_value(register));
+    end
+    port_reset_at = -1.0;
+    port_settled_at = -1.0;
+    port_previous_register = -1;
+    port_points = 0;
+    port_accesses = 0;
+    port_point = "start";
+    port_watch = 1'b1;
+    port_restore();
+  endtask
+
+  task automatic port_end();
+    port_point = "end";
+    for (int register = 0; register < PORT_REGISTERS; register++) begin
+      port_access(1'b0, register, 32'd0, 0, 1'b0);
+    end
+    port_watch = 1'b0;
+    $display("%s: %0d sweep points, %0d accesses", test_name, port_points, port_accesses);
+  endtask
+
+  task automatic test_port_core_reset();
+    watchdog_cycles = macro_cycle + hang_budget(150000);
+    port_start();
+    port_sweep(1'b1, 3.1);
+    port_end();
+  endtask
+
+  task automatic test_port_cfg_reset();
+    watchdog_cycles = macro_cycle + hang_budget(150000);
+    port_start();
+    port_sweep(1'b0, 1.3);
+    port_end();
   endtask
 
   // Chunks that each take their own CONTROL and THRESHOLD, from tests/cases/eject_flat
@@ -2798,6 +3295,8 @@ module read_until_filter_tb;
       "timeout":          test_timeout();
       "raw":              test_raw();
       "queue":            test_queue();
+      "port_core_reset":  test_port_core_reset();
+      "port_cfg_reset":   test_port_cfg_reset();
       "flat_seen":        test_flat_seen();
       default:            error($sformatf("unknown test %s", name));
     endcase
