@@ -389,13 +389,24 @@ Resets
 end. Both are active low, asserted asynchronously and released through a
 two-flop synchronizer in their own clock domain, and the clusters take the
 synchronized core reset. Either reset may be asserted alone at any time, also
-in mid-traffic, and the two may be released in either order.
+in mid-traffic, and the two may be released in either order. Each reset pin
+must stay low for at least 1 ns, and for at least 3 ns while ``test_mode`` is
+1. In normal operation a pin reaches only its synchronizer's two flops,
+whose reset needs 0.41 ns of pulse at ss_n40C_1v60, and the buffers on the
+way narrow a pulse by at most 0.13 ns. With ``test_mode`` = 1 the pin
+reaches every flop through the bypass, over up to 38 buffers whose falling
+edges lag the rising ones by up to 1.55 ns in all, and the widest reset flop
+(``sdfrtp_4``) needs 0.76 ns (``make reset-pulse``).
 
 A core reset alone stops the engine, empties the slots and the result queue,
 returns every register to its reset value and sets ``STATUS.core_reset``,
 while the SRAMs keep the reference. While it lasts, ``result_valid`` and
-``eject_valid`` are 0, macro events are ignored and the register port gives
-no acknowledge. A configuration reset alone clears only the register port's
+``eject_valid`` are 0, macro events are ignored and the register port
+performs no access, though it can still acknowledge one that the core
+performed before the reset. ``result_data`` and ``eject_channel`` keep
+their values, so the host link and the readout macro take either nothing or
+a whole word at an edge under the reset, and the host link need not be reset
+with ``rst_n``. A configuration reset alone clears only the register port's
 front end, and the core keeps running. Neither touches the raw bus. The
 timing of the release, the first cycle after it and the fate of an access
 held across a reset are given in the interface specification, section

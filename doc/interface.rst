@@ -189,8 +189,13 @@ clocks run at 40 ns and every scan and other port has 10 ns.
 Clocks, resets and modes
 ========================
 
+``cfg_clk`` may be stopped while ``cfg_req`` and ``cfg_ack`` are both 0. The
+core runs on without it.
+
 ``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released through
-a two-flop synchronizer in their own clock domain. When a reset pin rises
+a two-flop synchronizer in their own clock domain. Each must stay low for at
+least 1 ns, and 3 ns with ``test_mode`` = 1 (integration notes, section
+Resets). When a reset pin rises
 clear of a clock edge, the logic behind it leaves reset just after the second
 rising edge of its clock, and the first cycle after the reset is the one
 that ends at the third edge. Inputs sampled at that third edge are taken.
@@ -208,16 +213,18 @@ What a reset of each domain alone does at the ports:
      - While ``rst_n`` is low (and two edges after)
      - While ``cfg_rst_n`` is low (and two edges after)
    * - Macro
-     - event words are ignored, ``eject_valid`` is 0 and ``eject_channel``
-       0
+     - event words are ignored, ``eject_valid`` is 0, ``eject_channel``
+       keeps its value
      - unaffected
    * - Result
-     - ``result_valid`` is 0, ``result_ready`` is ignored, queued results
-       are lost
+     - ``result_valid`` is 0, ``result_data`` keeps its value,
+       ``result_ready`` is ignored, queued results are lost
      - unaffected
    * - Register
-     - no ``cfg_ack``, a request held across the reset is performed once
-       after it
+     - no access is performed. The acknowledge of an access that the core
+       performed before the reset may still arrive during it, with its own
+       read data. A request not yet acknowledged is performed after the
+       reset.
      - ``cfg_req`` is ignored, ``cfg_ack`` and ``cfg_rdata`` are 0, a
        request held across the reset is performed again after it
    * - Raw
@@ -241,8 +248,8 @@ The port is a four-phase handshake. Each access goes through these steps.
 1. The host drives ``cfg_write`` (1 for a write), ``cfg_addr`` and, for a
    write, ``cfg_wdata``, and raises ``cfg_req``. It holds all of them stable
    while ``cfg_req`` is high.
-2. The block performs the access exactly once and raises ``cfg_ack``. After
-   a read, ``cfg_rdata`` is valid from the edge at which ``cfg_ack`` rises.
+2. The block performs the access and raises ``cfg_ack``, once. After a
+   read, ``cfg_rdata`` is valid from the edge at which ``cfg_ack`` rises.
 3. The host drops ``cfg_req``.
 4. The block drops ``cfg_ack``. The host must not raise ``cfg_req`` again
    before it has seen ``cfg_ack`` low.
@@ -251,17 +258,25 @@ Every access is acknowledged, including writes to read-only or unlisted
 addresses and refused writes. ``cfg_rdata`` holds the data of the last
 completed read until the next read completes, also through writes, and is 0
 after a configuration reset. No register has a read side effect. An access
-takes about five to seven ``cfg_clk`` cycles from ``cfg_req`` to ``cfg_ack``,
+takes about six to eight ``cfg_clk`` cycles from ``cfg_req`` to ``cfg_ack``,
 an accepted ``REFERENCE`` write about three more, and longer while the core
-is in reset. The host must not count on a fixed number.
+is in reset. The host must not count on a fixed number. Every access is
+performed at least once. Only a reset can make the block perform one twice
+(see the meetings below), and ``cfg_ack`` still rises once, while
+``cfg_req`` is high.
 
-Inside the block, ``cfg_req`` is registered on ``cfg_clk`` together with the
-address and data, crosses into ``clk`` through a two-flop synchronizer, and
-the core performs the access on the rising request while its acknowledge
-level is 0. That level crosses back through a two-flop synchronizer and is
-registered as ``cfg_ack``. An accepted ``REFERENCE`` write raises the
-acknowledge level 12 ``clk`` cycles after the access, when the word is in its
-bank, and the core performs no other access in those cycles. A refused
+Inside the block, the front end forwards a request to the core as a level,
+with the address and data in registers, once the core's acknowledge level
+has been seen low. The level crosses into ``clk`` through a two-flop
+synchronizer, and the core performs the access on the rising request while
+its acknowledge level is 0. That level crosses back through a two-flop
+synchronizer. When the front end sees it, it drops the forwarded request,
+and one ``cfg_clk`` edge later it raises ``cfg_ack`` and takes the read
+data, if ``cfg_req`` has stayed high since the request was forwarded. A
+request that the host dropped first is seen through to the core's
+acknowledge but never acknowledged. An accepted ``REFERENCE`` write raises
+the acknowledge level 12 ``clk`` cycles after the access, when the word is in
+its bank, and the core performs no other access in those cycles. A refused
 ``REFERENCE`` write is acknowledged at once.
 
 Register map
@@ -439,7 +454,10 @@ and ``result_ready`` are both 1.
 
 * Once ``result_valid`` is 1 it stays 1, and ``result_data`` does not change
   in any bit (stale included), until the word is transferred. A core reset is
-  the only other way it drops, and the word is then lost.
+  the only other way it drops, and the word is then lost. ``result_data``
+  has no reset, so it keeps its value through the reset and a word taken at
+  an edge under it is whole. It is unknown from power-up until the first
+  result.
 * After a transfer the next word, if there is one, is presented from the same
   edge, so ``result_valid`` can stay 1 over several transfers.
 * ``result_ready`` may be high or low at any time and may depend on
@@ -528,8 +546,10 @@ chunk's result enters the result queue, so the macro samples it at the edge
 at which the result enters the queue, whether or not the host has taken any
 result. There is at most one command per chunk, and chunks are at least 256
 cycles apart, so ``eject_valid`` is never 1 in two consecutive cycles.
-``eject_channel`` matters only while ``eject_valid`` is 1, and is 0 after a
-core reset.
+``eject_channel`` matters only while ``eject_valid`` is 1. It has no reset and
+holds the last command's channel (unknown from power-up until the first
+command), so a core reset clears only ``eject_valid``, and at an edge under
+the reset the macro takes either no command or a whole one.
 
 
 Raw bus
@@ -562,7 +582,8 @@ the cluster testbench and by the top at each hop.
    * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
      - in
      - 1
-     - ``rst_n`` is the top's synchronized core reset
+     - ``rst_n`` is the top's synchronized core reset, asserted
+       asynchronously: the chain flags and ``ref_out_valid`` clear at once
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4
@@ -744,10 +765,13 @@ Register port
        after it, on the reset values of the registers.
    * - Core reset during an access, after the core acknowledged it
      - The access has taken effect (a ``REFERENCE`` word is in its bank).
-       ``cfg_ack`` may drop before the host drops ``cfg_req``, and a request
-       still held is then performed again after the reset. The reset has
-       returned every register to its reset value, which the host sees in
-       ``STATUS.core_reset``.
+       If the front end has seen the acknowledge, ``cfg_ack`` rises with the
+       access's own read data, also during the reset, and the core may
+       repeat the access after the reset without a second acknowledge.
+       Otherwise the request is performed again after the reset and
+       acknowledged once, and a read returns the register's value after the
+       reset. The reset has returned every register to its reset value, which
+       the host sees in ``STATUS.core_reset``.
    * - W1C of ``core_reset`` held across a core reset
      - Performed after the reset, so it clears the flag that this reset set.
        A host that resets the core must read ``STATUS`` after its access.
@@ -756,7 +780,9 @@ Register port
        finishes or abandons the access, and a request still held after the
        reset is performed again, so an access can happen twice. A repeated
        read or write is harmless, but a repeated W1C write also clears a flag
-       set between the two.
+       set between the two. The repeat is acknowledged only if ``cfg_req`` is
+       still high when its answer arrives, so a later request is never
+       answered for it.
    * - Configuration reset in the 12 ``clk`` cycles in which an accepted
        ``REFERENCE`` write settles, with the request dropped
      - The word is written into its bank exactly once or not at all. The

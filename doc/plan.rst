@@ -575,7 +575,7 @@ the last tile the decision forms
 
    match = best_cost <= THRESHOLD
    flat  = mad < MIN_MAD
-   eject = eject_enable and not stale and not flat and (match == eject_on_match)
+   eject = eject_enable and not stale and (flat ? eject_flat : match == eject_on_match)
 
 with the values sampled at the chunk's take, and writes the 48-bit result
 into the queue three cycles after the last tile's best leaves ``u_cluster3``.
@@ -605,14 +605,27 @@ Control
 =======
 
 The register port is a four-phase handshake on ``cfg_clk`` (20 MHz,
-asynchronous to ``clk``). The front end (``config_port``) registers
-``cfg_req`` and, on its rising edge, ``cfg_write``, ``cfg_addr`` and
-``cfg_wdata``, which the protocol then holds still. The request crosses into
-``clk`` through a two-flop synchronizer, the core performs the access once
-and raises its acknowledge level, and that level crosses back through a
-two-flop synchronizer into ``cfg_ack``. Address and write data cross as
-qualified data, and read data is captured into ``cfg_rdata`` when the
-synchronized acknowledge rises.
+asynchronous to ``clk``). The front end (``config_port``) forwards a host
+request to the core as a level, with ``cfg_write``, ``cfg_addr`` and
+``cfg_wdata`` copied into registers that it holds until the core answers.
+The level crosses into ``clk`` through a two-flop synchronizer, the core
+performs the access and raises its acknowledge level, and that level crosses
+back through a two-flop synchronizer. Address and write data cross as
+qualified data.
+
+Either reset can clear one side of the handshake while the other still
+holds it, so the front end keeps its own record of the access. It forwards a
+request only once it has seen the acknowledge level low, drops the forwarded
+level as soon as it sees the level high, and raises ``cfg_ack`` one edge
+later, with the read data, only if ``cfg_req`` has been high since the
+forwarding. An acknowledge therefore always answers the request that is up,
+once, even when a core reset makes the core perform the access a second
+time, or a configuration reset makes the front end forward a held request
+again. The core's read data register has no reset, so an acknowledge that
+was crossing when a core reset came still brings its own data. The front end
+waits two edges after each drop, and after its own reset, before it forwards
+again, so that the synchronizer shows a level sampled after the last access
+that the core could still start.
 
 The configuration and status registers sit in the core domain. A reference
 write goes from ``control`` to ``u_cluster0`` as ``ref_in_*`` with a one-hot
@@ -687,14 +700,16 @@ synchronizers. The clusters take the synchronized core reset.
      - kept, so the reference survives, but ``REF_LENGTH`` returns to 8,192
      - kept
    * - Macro port
-     - ``eject_valid`` low, event words ignored
+     - ``eject_valid`` low, ``eject_channel`` kept, event words ignored
      - unaffected
    * - Result port
-     - ``result_valid`` low, results in the queue are lost
+     - ``result_valid`` low, ``result_data`` kept, results in the queue are
+       lost
      - unaffected
    * - Register port
-     - no acknowledge while in reset, a request held across it is performed
-       once after it
+     - no access performed while in reset. An access performed before it can
+       still be acknowledged with its own read data, and a request not yet
+       acknowledged is performed after it
      - front end cleared (``cfg_ack`` and ``cfg_rdata`` 0), a request held
        across it is performed again after it
    * - Raw pass-through
@@ -704,7 +719,11 @@ synchronizers. The clusters take the synchronized core reset.
 Flops that drive SRAM address, data and mask pins have no reset. An
 asynchronous reset assertion can then only drop the SRAM enables, and never
 changes an address or data bit under a write in progress, so a kept
-reference word can't be corrupted. Chain valid, first, last and token flags
+reference word can't be corrupted. The readout macro and the host link sample
+their inputs at every edge, also under a core reset, so ``eject_channel`` and
+``result_data`` have no reset either, and the reset drops only
+``eject_valid`` and ``result_valid``. A command or word taken at an edge
+under the reset is then whole. Chain valid, first, last and token flags
 are reset. Cost, level and shadow registers need no reset, since each tile
 starts from the first flag and a restart token reloads tile 0 before any
 chunk.
@@ -825,7 +844,14 @@ read data. Every one of them is bounded with ``set_max_delay
 -ignore_clock_latency`` 10.0 ns and has no hold check. The bound is one
 ``clk`` period, shorter than the two ``clk`` edges that the request needs to
 pass its synchronizer, so the qualified data has settled before the core uses
-it. On the way back the read data waits for two ``cfg_clk`` edges.
+it. On the way back the front end takes the read data one ``cfg_clk`` edge
+after it drops its request. The core can still start an access (a repeat
+after a core reset) if it sampled the request before the drop, at the latest
+10 ns plus two ``clk`` periods after it, so the read data has settled for the
+10 ns of its own bound when the ``cfg_clk`` period is at least 2 x 10 ns plus
+two ``clk`` periods. That is 40 ns at 10.0 ns, and 44.24 ns at 12.12 ns,
+against the 50 ns of ``cfg_clk``. The top testbench checks the margin on RTL
+at every read that the front end takes (``make check-read-crossing``).
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate``
 wrapper. They switch the PE groups, the PE levels and the shadow chain in
