@@ -13,7 +13,7 @@ import sys
 
 SRAM_PREFIX = "sky130_sram_"
 CHECKED_PINS = ("addr0", "addr1", "din0", "wmask0")
-PASS_THROUGH = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|dlygate|dlymetal)\w*_\d+$")
+PASS_THROUGH = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|clkdlybuf|inv|clkinv|dlygate|dlymetal)\w*_\d+$")
 FLOP = re.compile(r"sky130_fd_sc_hd__\w*df\w*_\d+$")
 RESET_PINS = ("RESET_B", "SET_B")
 
