@@ -368,8 +368,10 @@ check-sram-reserve-bad:
 check-sram-clock-pins-bad:
 	$(call sram_reserve_bad,sram_clock_pins_bad,pe_cluster,ss_100C_1v60,5.0,$(SRAM_R_FAST),)
 
+# A model hold of 0.10 ns, whose 0.052 ns at the reserve lies under event
+# store 0's need of 0.077 ns on release 3.2's top
 check-sram-output-hold-bad:
-	$(call sram_reserve_bad,sram_output_hold_bad,read_until_filter,ff_n40C_1v95,$(SRAM_R_SLOW),$(SRAM_R_FAST_ff_n40C_1v95),0.20)
+	$(call sram_reserve_bad,sram_output_hold_bad,read_until_filter,ff_n40C_1v95,$(SRAM_R_SLOW),$(SRAM_R_FAST_ff_n40C_1v95),0.10)
 
 check-sram-factor-bound-bad:
 	$(call sram_reserve_bad,sram_factor_bound_bad,pe_cluster,ss_100C_1v60,1.00,$(SRAM_R_FAST),)

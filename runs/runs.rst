@@ -69,6 +69,8 @@ date   level       PE_COUNT  stage reached       WNS ns  TNS ns  hold ns  ovfl  
 12-23  top         36        3.1 feeds, met5     +0.501  0       +0.070   0       n/a  n/a
 12-23  pe_cluster  36        3.1 record, PASS    +0.252  0       +0.098   0       0    220,926
 12-23  top         36        3.1 record, OPEN    +0.507  0       +0.077   0       0    148,191
+12-24  pe_cluster  36        3.2 release, PASS   +0.252  0       +0.098   0       0    220,926
+12-24  top         36        3.2 record, OPEN    +0.585  0       +0.058   0       0    145,246
 =====  ==========  ========  ==================  ======  ======  =======  ======  ===  =======
 
 Top area counts the top's own cells only; the clusters come as blocks. The
@@ -161,3 +163,8 @@ first two are release 3.0.2's layouts at the new corners, with the TNS of
 setup and recovery together. The global route row gives the router's total
 congestion count. The top's record row is OPEN on the raw bus slew at the
 ss corners alone.
+
+The 3.2 rows are the register port's mend (``runs/2026-12-24-release-3.2.rst``):
+the cluster's release run on release 3.1's cluster layouts, and the top's
+recorded run on its new layout, OPEN on the raw bus slew alone, now also at
+tt_025C_1v80 on one crossing.

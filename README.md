@@ -9,61 +9,62 @@ reads that fail the threshold. The top level `read_until_filter` holds four
 copies of the hardened partition `pe_cluster` (36 PEs and a 512x32 reference
 bank each), three more SRAMs and the readout macro.
 
-![Top level of release 3.1](runs/pictures/read_until_filter.png)
+![Top level of release 3.2](runs/pictures/read_until_filter.png)
 
-Release 3.1 is the 100 MHz speed grade timed at both ends of the block's
-operating range, -40 C to 100 C: setup at ss_100C_1v60 and ss_n40C_1v60,
-hold at ff_n40C_1v95 and ff_100C_1v95. Release 3.0.2's layouts missed setup
-at ss_n40C_1v60 by 0.59 ns in the cluster and 0.67 ns at the top, so both
-levels were laid out again in the same outlines, with the same pins and RTL
-(`runs/2026-12-23-release-3.1.rst`). Release 3.1 is the layouts of commit
-e749c6b (`runs/release-3.1.md5`, `make check-release`). **It is not signed
-off.** The cluster passes at every corner. The top meets setup and hold at
-every corner, but its raw bus crossings reach stage B with up to 0.97 ns of
-slew at ss_n40C_1v60 and 0.76 ns at ss_100C_1v60 against the SDC's 0.75 ns,
-which stays open in `tb/pending` after three layouts that tried to spread
-them. Release 3.0.2 (below) stays signed off at ss_100C_1v60 and
-ff_n40C_1v95 from commit 587fa0f; its own lock check now fails against the
-new corners, as earlier releases' do. Release 2.1 stays signed off at 82.5
-MHz at its three corners.
+Release 3.2 mends the register port and the readout macro's pins across a
+reset of one domain. On release 3.1's RTL a core reset after an access made
+the core perform it again and acknowledge it after the host had finished, a
+configuration reset with the request held did the same from the front end,
+so later reads came back one behind, a core reset while a read's
+acknowledge crossed back gave `cfg_ack` with `cfg_rdata` 0, and a core reset
+cleared `eject_valid` and `eject_channel` bit by bit inside the macro's
+setup window. The front end now keeps its own record of each access and
+raises `cfg_ack` only for the request that is up, and the core's read data,
+`eject_channel` and `result_data` have no reset
+(`runs/2026-12-24-release-3.2.rst`, interface specification, sections
+Clocks, resets and modes and Register port). An access takes one
+`cfg_clk` cycle more. The top was laid out again; the cluster's layouts are
+release 3.1's. Release 3.2 is the layouts of commit 38822f6
+(`runs/release-3.2.md5`, `make check-release`), and the figures below come
+from its recorded runs and the cluster's release runs.
 
-### Release 3.1 by corner
+**Release 3.2 is not signed off.** The cluster signs off at all five
+corners under `--release`. The top meets setup and hold at every corner, but
+its raw bus crossings reach stage B with up to 1.37 ns of slew at
+ss_n40C_1v60 (52 pins), 1.26 ns at ss_100C_1v60 and 0.90 ns at tt_025C_1v80
+(1 pin each, raw bit 10, which the router left without a met5 track) against
+the SDC's 0.75 ns, listed in `tb/pending`. Release 3.1 (e749c6b) had the
+same item at 0.97 ns and no tt pin. Release 3.0.2 (below) stays signed off
+at ss_100C_1v60 and ff_n40C_1v95 from commit 587fa0f on release 3.0's
+layouts; its lock check now fails against the five corners, as earlier
+releases' do. Release 2.1 stays signed off at 82.5 MHz at its three corners.
 
-Worst setup / hold in ns from the recorded sign-off runs of commit e749c6b
-(`runs/signoff.csv`), setup counting recovery and output setup, hold
-counting removal and output hold.
+### Release 3.2 by corner
+
+Worst setup / hold in ns from the runs' figures (`runs/signoff.csv` and the
+runs' reports, commit 38822f6's layouts).
 
 | level, mode | ss_100C_1v60 | ss_n40C_1v60 | tt_025C_1v80 | ff_n40C_1v95 | ff_100C_1v95 |
 |---|---|---|---|---|---|
 | pe_cluster, func | +1.104 / +0.409 | +0.252 / +0.370 | +2.282 / +0.192 | +2.704 / +0.098 | +2.668 / +0.122 |
 | pe_cluster, shift | +6.059 / +0.409 | +5.409 / +0.370 | +7.833 / +0.192 | +8.530 / +0.098 | +8.530 / +0.122 |
-| read_until_filter, func | +1.222 / +0.395 | +0.507 / +0.270 | +2.784 / +0.157 | +3.379 / +0.077 | +3.337 / +0.096 |
-| read_until_filter, shift | +2.501 / +0.395 | +1.369 / +0.270 | +6.349 / +0.157 | +7.761 / +0.077 | +7.730 / +0.096 |
+| read_until_filter, func | +1.376 / +0.217 | +0.585 / +0.194 | +3.019 / +0.152 | +3.551 / +0.058 | +3.520 / +0.084 |
+| read_until_filter, shift | +2.607 / +0.217 | +1.257 / +0.194 | +6.491 / +0.163 | +7.850 / +0.058 | +7.813 / +0.084 |
 
 | target | pe_cluster | read_until_filter |
 |---|---|---|
-| recorded sign-off runs, peak and operating point | PASS, PASS | OPEN, OPEN (raw bus slew at the ss corners only) |
-| release runs (`--release`) | not run | not run |
-| raw bus slew at stage B, at most 0.75 ns (SDC) | | 0.97 ns at ss_n40C_1v60 (42 pins), 0.76 ns at ss_100C_1v60 (2 pins): open |
-| power at the peak workload / operating point | 33.24 / 24.16 mW (goals 35.86 / 26.44) | 174.15 / 138.02 mW (goals 190.96 / 153.74) |
-| static IR drop | 0.21% | 0.48% |
+| sign-off, peak and operating point | PASS, PASS under `--release` (30 checks each) | OPEN, OPEN in the recorded runs (raw bus slew only); `--release` not run |
+| raw bus slew at stage B, at most 0.75 ns (SDC) | | 1.37 ns at ss_n40C_1v60 (52 pins), 1.26 ns at ss_100C_1v60, 0.90 ns at tt_025C_1v80 (1 pin each): open |
+| power at the peak workload / operating point | 33.24 / 24.16 mW (goals 35.86 / 26.44) | 173.62 / 137.70 mW (goals 190.96 / 153.74) |
+| static IR drop | 0.21% | 0.47% |
 | chunk time, full reference (at most 26,000) | | 14,744 cycles |
 | DRC, LVS | clean | clean |
-| placed utilization of the cluster (floorplan check) | 55.2% (47 to 56) | |
-| clock arrival at the cluster's flops from its pin, ss_100C / ss_n40C | 2.49 / 2.89 ns (2.65 at ss_100C in release 3.0) | |
-| flat timing, SRAM reserve, macro interface, clock tree checks at the new corners | not run on these layouts; on release 3.0.2's layouts all ran, with ss_n40C_1v60 failing as above | |
-| `make signoff` from a clean clone, `make handoff` at five corners, ECO procedure | not run | not run |
-
-What changed: synthesis maps at ss_n40C_1v60 and the clock tree and repair
-stages load all four slow and fast corners; the cluster is placed at
-ss_100C_1v60 to stay within its placed utilization; at the top the reset
-bypass mux joins its synchronizer's region, the clusters' reset and test
-pins are fed from buffers at the row channel's mouths, port buffers are kept
-from repair, the raw bus crossings are held to met5, and one crossing gets an
-antenna load at stage B. The project's checks run at every slow and fast
-corner, with SRAM reserve factors per corner (2.45 at ss_n40C_1v60 and 0.53
-at ff_100C_1v95). The readout macro's views and the cluster's and top's
-timing views exist for all five corners.
+| bench, coverage, mutants | pass; 29 of 30, and 14 of 20 control mutants at a release | every run on RTL and both netlists; 98.5% lines, 98.2% branches, 27 of 30 and 16 of 20 mutants |
+| register port across either reset (`port_core_reset`, `port_cfg_reset`, 656 swept points) | | pass; both fail on release 3.1's RTL |
+| no reset at SRAM pins, `eject_channel` and `result_data` (`check-sram-pins`) | pass | pass; 57 bits fail on release 3.1's netlist |
+| read data crossing on RTL (`check-read-crossing`) | | pass at 10.0 and 12.12 ns; refuses data taken at the drop edge |
+| project checks, hand-off, bad inputs | pass (see Status) | pass (see Status) |
+| clean-clone `make signoff`, top `--release` runs | not run | not run |
 
 ## Release 3.0.2
 
@@ -208,7 +209,10 @@ given for 82.5 MHz, so the sensitivity rows take it at 100 / 82.5 of that
 
 ## Earlier releases
 
-Release 3.0.1 is the sources of commit 62ab0dd and release 3.0 commit
+Release 3.1 is the layouts of commit e749c6b (`runs/release-3.1.md5`),
+the 100 MHz grade at five corners, which was never signed off: its top was
+open on the raw bus slew (0.97 ns at ss_n40C_1v60,
+`runs/2026-12-23-release-3.1.rst`). Release 3.0.1 is the sources of commit 62ab0dd and release 3.0 commit
 a2ce31f, both on the layouts of 96143a7, the same layouts as release 3.0.2.
 Release 2.1 is commit 410a3df (declared at 95bc05a on the layouts of
 ea82647), release 2.0 is the layouts of 591be20, declared at 6be98ec,
@@ -224,15 +228,25 @@ sign-off configurations still read the 82.5 MHz limits.
 
 ## Status
 
-Release 3.1 is open. The cluster's recorded runs give SIGNOFF PASS at all
-five corners. The top's recorded runs give SIGNOFF OPEN: every check passes
-but the slew at raw stage B at the ss corners, listed in `tb/pending`. The
-release runs, the project's checks on the new layouts, the ECO procedure on
-the new top, the hand-off at five corners and a clean-clone `make signoff`
-have not been run on release 3.1; they are the next work, with the raw bus
-crossings. The SRAM reserve at ss_n40C_1v60 on release 3.0.2's layouts read
-a 0.524 ns read data hold need at event store 0 against the bound of the
-model's 1 ns x 0.52, which the strictest fast factor sets at every corner.
+Release 3.2 is open, on the raw bus slew alone. At commit 38822f6's
+layouts the cluster gives SIGNOFF PASS under `--release` in both
+configurations, and the top's recorded runs give SIGNOFF OPEN: every check
+passes but the slew at raw stage B, listed in `tb/pending`. The project's
+checks pass on these views: scan shift, reset X, the read data crossing,
+flat timing at every slow and fast corner (func setup +0.249 ns at
+ss_n40C_1v60, hold +0.058 ns at ff_n40C_1v95), the macro interface and the
+clock tree at every corner, SRAM pins, SRAM factors and the SRAM reserve at
+all four slow and fast corners (release 3.0.2's 0.524 ns read data hold
+need at event store 0 no longer binds), cluster power, the testbench's
+deliberate bugs, the rebuilt layouts against `runs/release-3.2.md5`, the
+top's pins against release 2.1's, the hand-off at five corners with its SDC
+check, and every check on its bad input (`runs/excerpts/checks-3.2.txt`). Not run
+on release 3.2: the top's `--release` runs, which the open item would fail,
+and `make signoff` from a clean clone. The metal-only ECO procedure
+(`flow/eco.mk`) names nets of release 3.0's routed top, so it runs in a
+checkout of commit 587fa0f and stays out of `make signoff` and CI. Next
+work: the raw bus crossings, which need a crossing that the router cannot
+pack (pre-routed met5 or a repeater site), not more router settings.
 What follows describes release 3.0.2.
 
 Both levels give SIGNOFF PASS at 10.0 ns under `signoff run --release`, in
@@ -319,10 +333,11 @@ standard library.
 | `make flow-cluster`, `make flow-top` | each level through detailed placement |
 | `make final` | both levels through routing, fill and GDS, with the cluster's views |
 | `make spare-maps` | the spare-cell maps in `doc/` from the final DEFs |
-| `make checks` | the project's own checks on the final views (scan shift, reset X, flat timing, macro interface, clock tree, SRAM pins, SRAM factors and reserve, cluster power in the top's configurations) and the testbench's deliberate bugs |
+| `make checks` | the project's own checks on the final views (scan shift, reset X, the register port's read data crossing on RTL, flat timing, macro interface, clock tree, no reset at SRAM pins, `eject_channel` and `result_data`, SRAM factors and reserve, cluster power in the top's configurations) and the testbench's deliberate bugs |
+| `make reset-pulse` | how far the buffers narrow a reset pulse on its way to the reset flops, in func and with `test_mode` = 1, the figure behind the minimum reset pulse |
 | `make check-sram-factors`, `make check-sram-reserve` | the cells' delay ratios on the SRAM paths against the reserve factors, and every SRAM path with the reserve at both levels and flat, in both modes at ss and ff; `make sram-reserve-summary` writes `runs/excerpts/sram-reserve.txt` |
 | `make check-top-lef` | the top's outline and pins against release 2.1's |
-| `make check-release` | the rebuilt databases, netlists, DEFs and GDS of both levels against release 3.0's digests (`runs/release-3.0.md5`) |
+| `make check-release` | the rebuilt databases, netlists, DEFs and GDS of both levels against release 3.2's digests (`runs/release-3.2.md5`) |
 | `make check-bad-inputs` | each own check on a bad input, which it must refuse |
 | `make check-bench-faults` | the top testbench's deliberate bugs (`tests/cases/faults`), each of which must end its runs with its own error: every watchdog at 12.12 and 10 ns, a design that stalls, and the checks of phase and chunk span |
 | `make bench-top-12ns`, `make bench-top-probes` | the top bench at 12.12 ns with coverage and mutants, and at 8.0 ns and with the 60 ns configuration clock |
@@ -331,8 +346,8 @@ standard library.
 | `make check-handoff-sdc` | times each level with the hand-off SDC and with the project's constraints, and fails unless every port agrees within 1 ps |
 | `make power-sources` | the IR feed points from the top's grid, against the committed ones |
 | `make cell-counts`, `make worst-paths`, `make flat-excerpt` | placed cell counts, and the path excerpts under `runs/excerpts` |
-| `make eco-source`, `make eco-route`, `make eco-views`, `make eco-report`, `make mask-diff`, `make equivalence-eco` (the test change unless `ECO_PATCH=NAME.patch ECO_SPARES=NAME.spares`) | a metal-only ECO on the routed top: the patched copy of the sources, the ECO steps, its views, its wire report and picture, the changed mask layers, and its netlist proven equal to the patched RTL |
-| `make signoff` | both levels rebuilt from a clean checkout, sign-off of the cluster and the top at the peak and at the operating point, the rebuilt layouts against release 3.0's digests, the own checks, the LEF comparison, the ECO procedure, the hand-off with its SDC check, and every own check on its bad input |
+| `make eco-source`, `make eco-route`, `make eco-views`, `make eco-report`, `make mask-diff`, `make equivalence-eco` (the test change unless `ECO_PATCH=NAME.patch ECO_SPARES=NAME.spares`) | a metal-only ECO on the routed top: the patched copy of the sources, the ECO steps, its views, its wire report and picture, the changed mask layers, and its netlist proven equal to the patched RTL; the test change's gate list names release 3.0's nets, so it runs in a checkout of commit 587fa0f |
+| `make signoff` | both levels rebuilt from a clean checkout, sign-off of the cluster and the top at the peak and at the operating point, the rebuilt layouts against the release's digests, the own checks, the LEF comparison, the hand-off with its SDC check, and every own check on its bad input |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 `build/` holds every result and is never committed; each stage is redone
