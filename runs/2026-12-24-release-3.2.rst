@@ -186,7 +186,9 @@ Not run
 -------
 
 ``--release`` runs of the top (its recorded runs are OPEN, so a release run
-can only fail) and ``make signoff`` from a clean clone. ``make handoff``,
+can only fail). ``make signoff`` on a clean clone of commit 9f2ad73 passed
+every step in 40 min 20 s, with all eight digests and the top's runs OPEN on
+the same item, and CI on a clean clone of it passed in 7 min 32 s. ``make handoff``,
 ``check-handoff-sdc`` at five corners and ``check-bad-inputs`` (22 bad
 inputs, all refused) ran on these views. The metal-only ECO procedure of
 ``flow/eco.mk`` names nets of release 3.0's routed top; on release 3.1's it

@@ -64,7 +64,8 @@ runs' reports, commit 38822f6's layouts).
 | no reset at SRAM pins, `eject_channel` and `result_data` (`check-sram-pins`) | pass | pass; 57 bits fail on release 3.1's netlist |
 | read data crossing on RTL (`check-read-crossing`) | | pass at 10.0 and 12.12 ns; refuses data taken at the drop edge |
 | project checks, hand-off, bad inputs | pass (see Status) | pass (see Status) |
-| clean-clone `make signoff`, top `--release` runs | not run | not run |
+| clean-clone `make signoff` (9f2ad73) | pass, 40 min 20 s | every step passes, the runs OPEN as above |
+| top `--release` runs | | not run |
 
 ## Release 3.0.2
 
@@ -240,9 +241,12 @@ all four slow and fast corners (release 3.0.2's 0.524 ns read data hold
 need at event store 0 no longer binds), cluster power, the testbench's
 deliberate bugs, the rebuilt layouts against `runs/release-3.2.md5`, the
 top's pins against release 2.1's, the hand-off at five corners with its SDC
-check, and every check on its bad input (`runs/excerpts/checks-3.2.txt`). Not run
-on release 3.2: the top's `--release` runs, which the open item would fail,
-and `make signoff` from a clean clone. The metal-only ECO procedure
+check, and every check on its bad input (`runs/excerpts/checks-3.2.txt`).
+`make signoff` on a clean clone of commit 9f2ad73 passed every step in
+40 min 20 s, rebuilding both levels to all eight digests (the top's runs
+OPEN on the same item), and CI on a clean clone of the same commit passed
+in 7 min 32 s. Not run on release 3.2: the top's `--release` runs, which
+the open item would fail. The metal-only ECO procedure
 (`flow/eco.mk`) names nets of release 3.0's routed top, so it runs in a
 checkout of commit 587fa0f and stays out of `make signoff` and CI. Next
 work: the raw bus crossings, which need a crossing that the router cannot
