@@ -24,6 +24,32 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
 }
 
+# Buffers that placement's repair put far from their pin
+# buffer_ports leaves a port whose net already ends on one buffer, and
+# placement's repair had rebuffered ref_in_data[12] 268 um into the cluster,
+# which gave the pin 0.067 pF and the neighbour's output 0.735 ns of slew at
+# the top against 0.729 ns. Such a port gets its own buffer beside the pin.
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} continue
+    set box [$bterm getBBox]
+    set far 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lassign [$inst getLocation] x y
+        if {abs($x - [$box xMin]) + abs($y - [$box yMin]) > 30 * $dbu} { set far 1 }
+    }
+    if {!$far} continue
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [get_nets [$net getName]] -location $location \
+        -buffer_name port_buffer -net_name port_net]
+    if {[catch {sta::sta_to_db_inst $buffer} buffer_inst]} { set buffer_inst $buffer }
+    $buffer_inst setDoNotTouch 1
+    puts "port buffer beside [$bterm getName]"
+}
+
 # Port diodes
 # Some inputs keep a long net all the same (ref_in_select[3], which only
 # passes to a register of ref_out_select, read 807 against 400 at the top,

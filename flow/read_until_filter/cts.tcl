@@ -52,25 +52,40 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 
 # Raw bus drivers
 # Each stage A wire crosses 2.3 mm of the lower cluster row on met5, where no
-# repeater can stand. Driven from the flop at the west edge, it reached
-# 0.95 ns of slew at stage B behind a buf_12. The flop is made the strongest
-# scan flop, and a clkbuf_16 at the cluster row's west end, in the band's
-# rows, drives the crossing, which stays kept from buffering.
+# repeater can stand, and comes to 0.26 to 0.45 pF. A clkbuf_16 rises about
+# 1.95 ns a picofarad at ss_n40C_1v60, which put stage B at up to 0.97 ns of
+# slew. A clkinv_16 rises 1.27 ns a picofarad, so the crossing is driven by
+# a clkinv_4 and a clkinv_16 in series, at the cluster row's west end in the
+# band's rows, and the pair keeps the data's sense. The flop is made the
+# strongest scan flop for the wire across the west column, and the crossing
+# stays kept from buffering.
 set block [ord::get_db_block]
-set crossing_x [expr {double([[[$block findInst u_cluster3] getBBox] xMin]) / $dbu - 30.0}]
+set crossing_x [expr {[[[$block findInst u_cluster3] getBBox] xMin] - 30 * $dbu}]
 set strong_flop [[ord::get_db] findMaster sky130_fd_sc_hd__sdfxtp_4]
+set first_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_4]
+set last_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
 set drivers 0
 foreach inst [$block getInsts] {
     if {![string match u_raw_stage_a.* [$inst getName]] || [$inst findITerm SCD] eq "NULL"} continue
-    set net [[$inst findITerm Q] getNet]
-    $net setDoNotTouch 0
     $inst swapMaster $strong_flop
+    set crossing [[$inst findITerm Q] getNet]
+    $crossing setDoNotTouch 0
+    incr drivers
+    set flop_side [odb::dbNet_create $block raw_flop_$drivers]
+    set between [odb::dbNet_create $block raw_between_$drivers]
+    set first [odb::dbInst_create $block $first_inverter raw_predriver_$drivers]
+    set last [odb::dbInst_create $block $last_inverter raw_driver_$drivers]
+    [$inst findITerm Q] disconnect
+    [$inst findITerm Q] connect $flop_side
+    [$first findITerm A] connect $flop_side
+    [$first findITerm Y] connect $between
+    [$last findITerm A] connect $between
+    [$last findITerm Y] connect $crossing
     lassign [$inst getLocation] - y
-    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [$net getName]] \
-        -location [list $crossing_x [expr {double($y) / $dbu}]] -buffer_name raw_driver -net_name raw_flop]
-    if {[catch {sta::sta_to_db_inst $buffer} buffer_inst]} { set buffer_inst $buffer }
-    set crossing [[$buffer_inst findITerm X] getNet]
-    set flop_side [[$buffer_inst findITerm A] getNet]
+    $first setLocation [expr {$crossing_x - 20 * $dbu}] $y
+    $last setLocation $crossing_x $y
+    $first setPlacementStatus PLACED
+    $last setPlacementStatus PLACED
     # The next scan flop stays on the flop's side, beside it at the west edge
     foreach iterm [$crossing getITerms] {
         if {[[$iterm getMTerm] getName] eq "SCD"} {
@@ -79,8 +94,8 @@ foreach inst [$block getInsts] {
         }
     }
     $crossing setDoNotTouch 1
-    incr drivers
 }
+global_connect
 puts "raw bus drivers: $drivers"
 detailed_placement
 

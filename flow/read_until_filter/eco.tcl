@@ -44,25 +44,67 @@ repair_on_extraction $rules.max.calibre met1 met5 20 10 0.05
 # that tree still crossed 1.7 mm from the south pins to the east margin on a
 # buf_4 (1.31 ns of slew at ss), so repair_design, which weighs limits alone,
 # runs here with the test controls free, and the new cells' nets are routed
-# again.
-unset_case_analysis [get_ports {scan_en test_mode}]
-set masters_before_limits [eco_masters]
-global_route -start_incremental
-eco_lock_placement
-repair_design -slew_margin 20 -cap_margin 10
-detailed_placement
-eco_unlock_placement
+# again. Its repeaters are placed on global routes, and one of them, routed,
+# drove 0.42 pF to the north strip and both mouths of the row channel (0.99
+# ns at ss_n40C_1v60), so each round starts from the extracted routes and
+# the rounds go on while any pin is over a limit.
 set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-    if {[dict exists $masters_before_limits [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+for {set round 1} {$round <= 3} {incr round} {
+    eco_extract $rules
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set over [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "limits round $round: $over pin(s) over"
+    if {$over == 0} break
+    set masters_before_limits [eco_masters]
+    global_route -start_incremental
+    eco_lock_placement
+
+    # Far loads behind their own buffers
+    # The channels between the clusters have no rows, so repair can put a
+    # repeater only at either end of a wire through them. A load over a
+    # limit that lies more than 400 um from its driver therefore gets a
+    # clkbuf_16 of its own beside the driver.
+    report_check_types -max_slew -max_capacitance -violators > $build/eco.limits_$round.rpt
+    set nets {}
+    foreach line [split [exec cat $build/eco.limits_$round.rpt] "\n"] {
+        if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} {
+            lappend nets [get_full_name [get_nets -of_objects [get_pins $name]]]
+        }
     }
+    foreach name [lsort -unique $nets] {
+        set net [$block findNet $name]
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "NULL"} continue
+        lassign [$driver getAvgXY] - driver_x driver_y
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [string match *diode* [[[$iterm getInst] getMaster] getName]]} continue
+            lassign [$iterm getAvgXY] - x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) < 400 * $dbu} continue
+            set load "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [sta::find_pin $load] \
+                -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
+                -buffer_name branch_driver -net_name branch
+            puts "branch driver for $load on $name"
+        }
+    }
+    repair_design -slew_margin 20 -cap_margin 10
+    detailed_placement
+    eco_unlock_placement
+    foreach inst [$block getInsts] {
+        if {[dict exists $masters_before_limits [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build/eco.drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
+    read_sdc constraints/$level.sdc
 }
-global_route -end_incremental
-detailed_route -output_drc $build/eco.drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
-read_sdc constraints/$level.sdc
 
 # Antennas on the rerouted nets
 # As at detailed routing: diodes for a few rounds, then a buffer beside any

@@ -120,6 +120,19 @@ foreach inst [$block getInsts] {
         [expr {min([$box xMax] + $margin, [$core xMax])}] [expr {min([$box yMax] + $margin, [$core yMax])}]
 }
 
+# South margin under the lower cluster row
+# The rows left there between the die edge and the halo hold no pin and no
+# unit, but the register port's read multiplexer, free of any region, spread
+# into them under u_cluster3, where 210 nets then crossed a 40 um strip
+# against 216 tracks in global routing. A soft blockage keeps global
+# placement out and still lets repair and legalization use the rows. The
+# mouth of the central channel stays open for the clock and reset pins.
+foreach name {u_cluster3 u_cluster2} {
+    set box [[$block findInst $name] getBBox]
+    set blockage [odb::dbBlockage_create $block [$box xMin] [$core yMin] [$box xMax] [expr {[$box yMin] - round($halo * $dbu)}]]
+    $blockage setSoft
+}
+
 # Pins
 proc place_row {edge names first pitch layer} {
     set position $first

@@ -94,6 +94,15 @@ set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.
 unset_case_analysis [get_ports {scan_en test_mode}]
 # Free, one crossing was buffered round the south margin here.
 hold_raw_crossings 1
+# The cluster pins' feeds from the row channel's mouths were let go for
+# antenna repair. Free here, the east pair's reset feed was buffered round
+# the south and east margins (-1.42 ns at ss_n40C_1v60), since the channel
+# has no rows.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(rst_n|test_mode|scan_en)_feed} [$inst getName]]} {
+        [[$inst findITerm X] getNet] setDoNotTouch 1
+    }
+}
 repair_on_extraction $rules met1 met5 20 10 0.05
 
 check_antennas -report_file $build/route_detail.antenna.rpt
