@@ -118,12 +118,12 @@ check-reset-x-top:
 
 check-reset-x: check-reset-x-cluster check-reset-x-top
 
-# A copy of the register port whose read data register has lost its reset
+# A copy of the result queue whose valid flag has lost its reset
 check-reset-x-bad:
 	@mkdir -p $(CHECKS)/reset_x_bad
-	sed '/cfg_rdata <= 32.d0;/d' $(filter %rtl/config_port.v,$(CHECK_TOP_RTL)) > $(CHECKS)/reset_x_bad/config_port.v
+	sed '/result_valid <= 1.b0;/d' $(filter %rtl/result_queue.v,$(CHECK_TOP_RTL)) > $(CHECKS)/reset_x_bad/result_queue.v
 	$(call reset_x,reset_x_tb,$(CHECKS)/reset_x_bad,\
-		$(patsubst %rtl/config_port.v,$(CHECKS)/reset_x_bad/config_port.v,\
+		$(patsubst %rtl/result_queue.v,$(CHECKS)/reset_x_bad/result_queue.v,\
 		$(sort $(filter-out %readout_macro.v,$(CHECK_TOP_RTL)) $(CLUSTER_RTL))) $(RESET_X_BENCH))
 
 # Read data crossing of the register port, on RTL
@@ -153,9 +153,10 @@ check-read-crossing:
 # it drops its request
 check-read-crossing-bad:
 	@mkdir -p $(CHECKS)/read_crossing_bad
-	sed 's/if (taking && cfg_req) begin/if (answered \&\& cfg_req \&\& !abandoned) begin/' \
+	sed 's/if (taking && cfg_req\( && !access_write\)\{0,1\}) begin/if (answered \&\& cfg_req \&\& !abandoned\1) begin/' \
 		$(filter %rtl/config_port.v,$(CHECK_TOP_RTL)) > $(CHECKS)/read_crossing_bad/config_port.v
-	grep -q 'if (answered && cfg_req && !abandoned) begin' $(CHECKS)/read_crossing_bad/config_port.v
+	test $$(grep -c 'if (answered && cfg_req && !abandoned\( && !access_write\)\{0,1\}) begin' \
+		$(CHECKS)/read_crossing_bad/config_port.v) -eq 2
 	$(call read_crossing,$(CHECKS)/read_crossing_bad,\
 		$(patsubst %rtl/config_port.v,$(CHECKS)/read_crossing_bad/config_port.v,$(CHECK_TOP_RTL)))
 
@@ -281,7 +282,7 @@ check-clock-tree-missing-spef:
 # reset.
 check-sram-pins:
 	python3 checks/sram_pin_resets.py --require-flops $(CLUSTER_NETLIST)
-	python3 checks/sram_pin_resets.py --pins readout_macro:eject_channel --ports result_data $(TOP_NETLIST)
+	python3 checks/sram_pin_resets.py --pins readout_macro:eject_channel --ports result_data --ports cfg_rdata $(TOP_NETLIST)
 
 check-sram-pins-bad:
 	python3 checks/sram_pin_resets.py --require-flops --bad $(CLUSTER_NETLIST)

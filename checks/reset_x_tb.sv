@@ -84,7 +84,9 @@ module reset_x_tb;
         expect_known("result_data", result_data);
       end
       expect_known("cfg_ack", cfg_ack);
-      expect_known("cfg_rdata", cfg_rdata);
+      if (cfg_ack === 1'b1) begin
+        expect_known("cfg_rdata", cfg_rdata);
+      end
       expect_known("eject_valid", dut.u_readout.eject_valid);
     end
 

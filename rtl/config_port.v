@@ -90,20 +90,26 @@ module config_port (
         end
     end
 
-    // acknowledge and read data
+    // acknowledge
     always @(posedge cfg_clk or negedge cfg_rst_n) begin
         if (!cfg_rst_n) begin
             cfg_ack <= 1'b0;
-            cfg_rdata <= 32'd0;
         end else begin
             if (taking && cfg_req) begin
                 cfg_ack <= 1'b1;
-                if (!access_write) begin
-                    cfg_rdata <= read_data;
-                end
             end else if (!cfg_req) begin
                 cfg_ack <= 1'b0;
             end
+        end
+    end
+
+    // The read data has no reset. A host outside the configuration reset
+    // samples it with cfg_ack at every edge, and a reset that cleared both
+    // would clear their bits at different times, so the host could complete a
+    // read with part of the word cleared.
+    always @(posedge cfg_clk) begin
+        if (taking && cfg_req && !access_write) begin
+            cfg_rdata <= read_data;
         end
     end
 

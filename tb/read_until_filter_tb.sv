@@ -262,6 +262,57 @@ module read_until_filter_tb;
     request_acknowledged = 1'b0;
   end
 
+  // word of the last read
+  // cfg_rdata has no reset. It takes a new word only at the edge at which cfg_ack rises for
+  // a read, and keeps it through both resets. Before the first read it is unknown, or random
+  // in a netlist, so it is judged only once a read has been acknowledged.
+  logic [31:0] read_word = 32'd0;
+  bit read_word_known = 1'b0;
+  bit read_word_reported = 1'b0;
+  logic read_ack_sampled = 1'b0;
+  bit read_waiting = 1'b0;
+  bit cfg_reset_seen = 1'b0;
+
+  always @(negedge cfg_rst_n) begin
+    cfg_reset_seen = 1'b1;
+  end
+
+  function automatic bit read_word_kept();
+    return !read_word_known || cfg_rdata === read_word;
+  endfunction
+
+  function automatic string read_word_text();
+    return read_word_known ? $sformatf("last read %h", read_word) : "no read yet";
+  endfunction
+
+  // Called from the port monitor at every rising cfg_clk edge, so that both judge one sample
+  // in a fixed order. A configuration reset asserted in the cycle after the front end has
+  // taken a read clears cfg_ack before the host can see it, while cfg_rdata already shows
+  // the new word. The host has no acknowledge then and ignores the word, so that one change
+  // is allowed, and the function returns 1 for it.
+  function automatic bit sample_read_word();
+    bit cut_off;
+    cut_off = 1'b0;
+    if (reset_applied && cfg_ack === 1'b1 && read_ack_sampled !== 1'b1 && cfg_req === 1'b1 && !cfg_write) begin
+      read_word = cfg_rdata;
+      read_word_known = 1'b1;
+      read_word_reported = 1'b0;
+    end else if (read_waiting && cfg_reset_seen && cfg_rdata !== read_word) begin
+      read_word = cfg_rdata;
+      read_word_known = 1'b1;
+      read_word_reported = 1'b0;
+      cut_off = 1'b1;
+    end else if (!read_word_kept() && !read_word_reported) begin
+      error($sformatf("cfg_rdata changes from %h to %h by %0.1f ns with no read acknowledge", read_word, cfg_rdata,
+                      $realtime));
+      read_word_reported = 1'b1;
+    end
+    read_waiting = reset_applied && cfg_rst_n === 1'b1 && cfg_req === 1'b1 && !cfg_write && cfg_ack !== 1'b1;
+    read_ack_sampled = cfg_ack;
+    cfg_reset_seen = 1'b0;
+    return cut_off;
+  endfunction
+
   realtime clk_rise_time = 0.0;
   longint clk_rise_cycle = 0;
 
@@ -1402,8 +1453,9 @@ module read_until_filter_tb;
     earlier = received_count;
     for (int cycle = 0; cycle < 1500; cycle++) begin
       @(posedge cfg_clk);
-      if (cfg_ack !== 1'b0 || cfg_rdata !== 32'h0) begin
-        error($sformatf("cfg_ack %b, cfg_rdata %h during the configuration reset", cfg_ack, cfg_rdata));
+      if (cfg_ack !== 1'b0 || !read_word_kept()) begin
+        error($sformatf("cfg_ack %b, cfg_rdata %h during the configuration reset (%s)",
+                        cfg_ack, cfg_rdata, read_word_text()));
       end
     end
     if (received_count == earlier) begin
@@ -1421,8 +1473,9 @@ module read_until_filter_tb;
     repeat (4) @(posedge cfg_clk);
     #(cfg_period * 0.5);
     cfg_rst_n = 1'b1;
-    if (cfg_rdata !== 32'h0 || cfg_ack !== 1'b0) begin
-      error("cfg_rdata or cfg_ack not cleared by the configuration reset");
+    if (cfg_ack !== 1'b0 || !read_word_kept()) begin
+      error($sformatf("cfg_ack %b, cfg_rdata %h after the configuration reset (%s)",
+                      cfg_ack, cfg_rdata, read_word_text()));
     end
     expect_register(ADDRESS_THRESHOLD, 32'd3000, "first access after the configuration reset");
 
@@ -1720,8 +1773,9 @@ module read_until_filter_tb;
       #(20.0);
     end
     cfg_rst_n = 1'b1;
-    if (cfg_ack !== 1'b0 || cfg_rdata !== 32'h0) begin
-      error($sformatf("%s: cfg_ack %b, cfg_rdata %h as the reset ends", what, cfg_ack, cfg_rdata));
+    if (cfg_ack !== 1'b0 || !read_word_kept()) begin
+      error($sformatf("%s: cfg_ack %b, cfg_rdata %h as the reset ends (%s)", what,
+                      cfg_ack, cfg_rdata, read_word_text()));
     end
 
     // the first cycle after the reset ends at the third rising edge
@@ -2058,6 +2112,7 @@ module read_until_filter_tb;
   string port_point = "";
   int port_points = 0;
   int port_accesses = 0;
+  int port_cut_offs = 0;
 
   function automatic void port_read_done(int register, logic [31:0] value, realtime raised);
     int set;
@@ -2097,8 +2152,15 @@ module read_until_filter_tb;
   bit port_answered = 1'b0;
   int port_quiet_edges = 0;
   realtime cfg_rise_time = 0.0;
+  bit read_cut_off = 1'b0;
+  int port_set = PORT_NOW;
+
+  // open access of the stream
+  int port_register = PORT_ID;
+  realtime port_raised = 0.0;
 
   always @(posedge cfg_clk) begin
+    read_cut_off = sample_read_word();
     if (port_watch) begin
       if (cfg_ack !== 1'b0 && cfg_ack !== 1'b1) begin
         error($sformatf("%s: cfg_ack is %b", port_point, cfg_ack));
@@ -2118,11 +2180,22 @@ module read_until_filter_tb;
         port_answered = 1'b0;
       end
 
+      // word of a read whose acknowledge the reset cut off
+      if (read_cut_off) begin
+        port_cut_offs = port_cut_offs + 1;
+        port_set = port_overlaps(port_raised) ? PORT_AROUND : PORT_NOW;
+        if (!port_allows(port_set, port_register, cfg_rdata)) begin
+          error($sformatf("%s: cfg_rdata %h (%s) by %0.1f ns, in a read of %s that the reset cut off, expected %s",
+                          port_point, cfg_rdata, port_owner(port_register, cfg_rdata), $realtime,
+                          port_name(port_register), port_choices(port_set, port_register)));
+        end
+      end
+
       // configuration reset and the two edges after it
       if (cfg_rst_n !== 1'b1 || port_quiet_edges > 0) begin
-        if (cfg_ack !== 1'b0 || cfg_rdata !== 32'd0) begin
-          error($sformatf("%s: cfg_ack %b, cfg_rdata %h at %0.1f ns, in the configuration reset", port_point, cfg_ack,
-                          cfg_rdata, $realtime));
+        if (cfg_ack !== 1'b0 || !read_word_kept()) begin
+          error($sformatf("%s: cfg_ack %b, cfg_rdata %h at %0.1f ns, in the configuration reset (%s)",
+                          port_point, cfg_ack, cfg_rdata, $realtime, read_word_text()));
         end
         port_quiet_edges = (cfg_rst_n !== 1'b1) ? 2 : port_quiet_edges - 1;
       end
@@ -2217,6 +2290,8 @@ module read_until_filter_tb;
     cfg_wdata = write ? data : 32'd0;
     cfg_req = 1'b1;
     raised = $realtime;
+    port_register = register;
+    port_raised = raised;
     port_accesses = port_accesses + 1;
     if (swept) begin
       port_pulse_busy = 1'b1;
@@ -2335,6 +2410,7 @@ module read_until_filter_tb;
     port_previous_register = -1;
     port_points = 0;
     port_accesses = 0;
+    port_cut_offs = 0;
     port_point = "start";
     port_watch = 1'b1;
     port_restore();
@@ -2346,7 +2422,8 @@ module read_until_filter_tb;
       port_access(1'b0, register, 32'd0, 0, 1'b0);
     end
     port_watch = 1'b0;
-    $display("%s: %0d sweep points, %0d accesses", test_name, port_points, port_accesses);
+    $display("%s: %0d sweep points, %0d accesses, %0d reads cut off by the reset", test_name, port_points,
+             port_accesses, port_cut_offs);
   endtask
 
   task automatic test_port_core_reset();
