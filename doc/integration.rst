@@ -329,22 +329,18 @@ launch flop in the other half, west of the block, to the capture flop east
 of it, the path takes three cycles.
 
 * Stage A (72 ``sdfxtp_4`` scan flops) sits in the west column beside the
-  ``raw_in`` pins, at x 37 to 199 um. The path from the pin has
+  ``raw_in`` pins, at x 35 to 228 um. The path from the pin has
   10.0 - 5.0 - 0.36 = 4.64 ns.
 * From stage A the bus crosses the lower cluster row. The clusters use met1
   to met4 only, so no repeater can stand over them. Each wire is driven into
-  the crossing by a ``sky130_fd_sc_hd__clkbuf_16`` at its west end, at
-  x = 608 to 631 um just west of ``u_cluster3``. Of the 72 wires, 39 cross on
-  met5 in the band that the top's straps leave free (y 158 to 477.5 um), 27
-  cross on met5 at least partly in the gaps between the strap pairs south
-  and north of the band (y 70 to 138 um and 498 to 651 um), and 6 run partly
-  on met1 and met3 in the 40 um margin south of the cluster row. The flow
-  keeps the crossing nets from buffering, but the repair on extracted wires
-  after routing added 26 buffers on 13 of them. On six nets it is one buffer
-  beside the driver. The other seven reach buffers in the south margin, at
-  the foot of the column channel (x 1,777 to 1,800 um) and further east
-  along the south edge. Stage A to stage B has the whole cycle less the
-  uncertainty, 9.64 ns.
+  the crossing by an inverter and a ``sky130_fd_sc_hd__clkinv_16`` in
+  series, the second at x = 604 to 629 um just west of ``u_cluster3``. The
+  flow keeps the crossing nets from buffering and holds them to met5, where
+  every one of them crosses ``u_cluster3``. At stage B each crossing carries
+  the antenna repair's load gates (``inv_12`` or ``clkinvlp_4``) beside the
+  flop. The crossings come to 0.28 to 0.47 pF and reach stage B with at most
+  0.63 ns of slew at ss_n40C_1v60. Stage A to stage B has the whole cycle
+  less the uncertainty, 9.64 ns.
 * Stage B (72 ``sdfxtp_1`` scan flops) sits in the east margin beside the
   ``raw_out`` pins, at x 2,960 to 2,984 um, and has 4.64 ns to the pin.
 
@@ -402,12 +398,17 @@ A core reset alone stops the engine, empties the slots and the result queue,
 returns every register to its reset value and sets ``STATUS.core_reset``,
 while the SRAMs keep the reference. While it lasts, ``result_valid`` and
 ``eject_valid`` are 0, macro events are ignored and the register port
-performs no access, though it can still acknowledge one that the core
-performed before the reset. ``result_data`` and ``eject_channel`` keep
-their values, so the host link and the readout macro take either nothing or
-a whole word at an edge under the reset, and the host link need not be reset
-with ``rst_n``. A configuration reset alone clears only the register port's
-front end, and the core keeps running. Neither touches the raw bus. The
+performs no access, though it can still acknowledge, during or after the
+reset, one that the core performed before it. ``result_data`` and
+``eject_channel`` keep their values, so the host link and the readout macro
+take either nothing or a whole word at an edge under the reset, and the host
+link need not be reset with ``rst_n``. A configuration reset alone clears
+only the register port's front end, and the core keeps running. It drops
+``cfg_ack`` but leaves ``cfg_rdata`` with the word of the last read, so the
+configuration host takes either no acknowledge or a whole word at an edge
+under the reset and need not be reset with ``cfg_rst_n``. ``cfg_rdata`` is
+valid only while ``cfg_ack`` is 1 after a read, and it is unknown from
+power-up until the first read. Neither reset touches the raw bus. The
 timing of the release, the first cycle after it and the fate of an access
 held across a reset are given in the interface specification, section
 Clocks, resets and modes, and the registers in its section Register port.
@@ -544,10 +545,8 @@ Known limits
   macros should be run against that reserve once it exists.
 * The readout macro has no layout, and DRC and LVS with its real cell have
   not been run (see Readout macro).
-* The raw bus has one ``clkbuf_16`` repeater on each wire at the west end of
-  its crossing, which the plan had hoped to avoid, and 13 of the crossing
-  nets carry further buffers from the repair after routing (see Raw bus).
-  The chip sees only the pins and budgets above.
+* The raw bus has an inverter pair on each wire at the west end of its
+  crossing (see Raw bus). The chip sees only the pins and budgets above.
 * The static drop is computed at the typical corner with ideal sources at
   the strap ends. The chip's own grid and package up to those ends come on
   top.

@@ -222,11 +222,12 @@ What a reset of each domain alone does at the ports:
      - unaffected
    * - Register
      - no access is performed. The acknowledge of an access that the core
-       performed before the reset may still arrive during it, with its own
-       read data. A request not yet acknowledged is performed after the
-       reset.
-     - ``cfg_req`` is ignored, ``cfg_ack`` and ``cfg_rdata`` are 0, a
-       request held across the reset is performed again after it
+       performed before the reset may still arrive during or after it. A
+       request that the core has not performed before the reset is
+       performed after it.
+     - ``cfg_req`` is ignored, ``cfg_ack`` is 0 and ``cfg_rdata`` keeps the
+       word of the last read, a request held across the reset is performed
+       again after it
    * - Raw
      - unaffected
      - unaffected
@@ -255,15 +256,23 @@ The port is a four-phase handshake. Each access goes through these steps.
    before it has seen ``cfg_ack`` low.
 
 Every access is acknowledged, including writes to read-only or unlisted
-addresses and refused writes. ``cfg_rdata`` holds the data of the last
-completed read until the next read completes, also through writes, and is 0
-after a configuration reset. No register has a read side effect. An access
+addresses and refused writes. No register has a read side effect. An access
 takes about six to eight ``cfg_clk`` cycles from ``cfg_req`` to ``cfg_ack``,
 an accepted ``REFERENCE`` write about three more, and longer while the core
 is in reset. The host must not count on a fixed number. Every access is
 performed at least once. Only a reset can make the block perform one twice
 (see the meetings below), and ``cfg_ack`` still rises once, while
 ``cfg_req`` is high.
+
+``cfg_rdata`` has no reset. It is loaded only at the edge at which
+``cfg_ack`` rises for a read, and it holds that word through writes and
+through either reset until the next read completes. It is unknown from
+power-up until the first read. A configuration reset clears only
+``cfg_ack``, so at an edge under the reset the host takes either no
+acknowledge or the acknowledge with the whole word. A reset that falls just
+after the edge at which a read is taken clears ``cfg_ack`` before the host
+samples it, and leaves the new word on ``cfg_rdata`` without an
+acknowledge.
 
 Inside the block, the front end forwards a request to the core as a level,
 with the address and data in registers, once the core's acknowledge level
@@ -764,25 +773,32 @@ Register port
      - No acknowledge during the reset. The held request is performed once
        after it, on the reset values of the registers.
    * - Core reset during an access, after the core acknowledged it
-     - The access has taken effect (a ``REFERENCE`` word is in its bank).
-       If the front end has seen the acknowledge, ``cfg_ack`` rises with the
-       access's own read data, also during the reset, and the core may
-       repeat the access after the reset without a second acknowledge.
-       Otherwise the request is performed again after the reset and
-       acknowledged once, and a read returns the register's value after the
-       reset. The reset has returned every register to its reset value, which
-       the host sees in ``STATUS.core_reset``.
+     - The access was performed once before the reset (a ``REFERENCE`` word
+       is in its bank). If the front end has seen the acknowledge, it drops
+       its forwarded request, and ``cfg_ack`` rises once, during or after the
+       reset. The core performs the access again only if, once out of reset,
+       it samples the request before that drop. A repeated read returns the
+       register's value after the reset, and a read that is not repeated its
+       value before it. If the front end has not seen the acknowledge, the
+       request is performed again after the reset and acknowledged once, and
+       a read returns the register's value after the reset. Either way the
+       reset returns every register to its reset value, so a write
+       acknowledged across it can be undone (``THRESHOLD`` written with
+       0x0000_FE71 reads 0), and the host learns of the reset from
+       ``STATUS.core_reset``.
    * - W1C of ``core_reset`` held across a core reset
-     - Performed after the reset, so it clears the flag that this reset set.
-       A host that resets the core must read ``STATUS`` after its access.
+     - Performed after the reset, where it clears the flag that this reset
+       set, unless the core performed it before the reset, when the flag may
+       stay set. A host that resets the core must read ``STATUS`` after its
+       access.
    * - Configuration reset during an access
-     - ``cfg_ack`` and ``cfg_rdata`` go to 0. The core keeps running and
-       finishes or abandons the access, and a request still held after the
-       reset is performed again, so an access can happen twice. A repeated
-       read or write is harmless, but a repeated W1C write also clears a flag
-       set between the two. The repeat is acknowledged only if ``cfg_req`` is
-       still high when its answer arrives, so a later request is never
-       answered for it.
+     - ``cfg_ack`` goes to 0 and ``cfg_rdata`` keeps the word of the last
+       read. The core keeps running and finishes or abandons the access, and
+       a request still held after the reset is performed again, so an access
+       can happen twice. A repeated read or write is harmless, but a
+       repeated W1C write also clears a flag set between the two. The repeat
+       is acknowledged only if ``cfg_req`` is still high when its answer
+       arrives, so a later request is never answered for it.
    * - Configuration reset in the 12 ``clk`` cycles in which an accepted
        ``REFERENCE`` write settles, with the request dropped
      - The word is written into its bank exactly once or not at all. The

@@ -660,19 +660,19 @@ through either reset. They are scan flops like all others, so in scan shift
 ``raw_out`` carries scan data.
 
 A met5 wire of 1.6 um x 2,900 um has about 52 ohm and 0.26 pF (plate and
-edge capacitance from the technology LEF), so one strong buffer drives it in
+edge capacitance from the technology LEF), so one strong driver drives it in
 well under a nanosecond and no repeater is needed over a cluster. The stage A
 to stage B path has the whole period less the uncertainty, 9.64 ns.
 
-Each crossing is driven by a ``clkbuf_16`` at the west end of the lower
-cluster row and held to met5 by the router. Extracted, a straight crossing
-with free tracks beside it comes to 0.26 pF, but where the router packs it
-beside its neighbours or takes part of it along the row channel on met3 it
-reaches 0.45 pF. A ``clkbuf_16`` rises about 2 ns a picofarad at
-ss_n40C_1v60, so those crossings reach stage B with up to 0.97 ns of slew
-against the SDC's 0.75 ns, which stays open (see the README). Timing is not
-at risk, since stage B's setup is characterized to 1.5 ns of slew and the
-path keeps more than 2 ns.
+Each crossing is driven by two inverters in series, the second a
+``clkinv_16``, at the west end of the lower cluster row, and held to met5 by
+the router.
+Extracted, a straight crossing with free tracks beside it comes to 0.26 pF,
+and one that the router packs beside its neighbours or takes partly on
+lower layers reaches 0.47 pF. A ``clkinv_16`` rises about 1.27 ns a
+picofarad at ss_n40C_1v60, against 1.95 for a ``clkbuf_16``, so the worst
+crossing reaches stage B with 0.63 ns of slew there, inside the SDC's
+0.75 ns.
 
 
 Resets
@@ -708,9 +708,9 @@ synchronizers. The clusters take the synchronized core reset.
      - unaffected
    * - Register port
      - no access performed while in reset. An access performed before it can
-       still be acknowledged with its own read data, and a request not yet
-       acknowledged is performed after it
-     - front end cleared (``cfg_ack`` and ``cfg_rdata`` 0), a request held
+       still be acknowledged during or after it, and a request that the core
+       has not performed before the reset is performed after it
+     - front end cleared (``cfg_ack`` 0, ``cfg_rdata`` kept), a request held
        across it is performed again after it
    * - Raw pass-through
      - unaffected (no reset)
@@ -727,6 +727,15 @@ under the reset is then whole. Chain valid, first, last and token flags
 are reset. Cost, level and shadow registers need no reset, since each tile
 starts from the first flag and a restart token reloads tile 0 before any
 chunk.
+
+The register port's read data follows the same rule under a configuration
+reset. A host that is not reset with ``cfg_rst_n`` samples ``cfg_ack`` and
+``cfg_rdata`` at every ``cfg_clk`` edge, also under the reset. A reset that
+cleared both would clear their bits at different times (at ss_n40C_1v60 some
+data bits clear about 1.1 ns before ``cfg_ack``), and the host could then
+complete a read with part of the word cleared. ``cfg_rdata`` therefore has
+no reset and is loaded only at the edge at which ``cfg_ack`` rises for a
+read, and the reset clears only ``cfg_ack``.
 
 
 Memories
