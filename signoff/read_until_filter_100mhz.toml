@@ -15,7 +15,7 @@ layout = "build/flow/read_until_filter"
 [power]
 workload = "+test=workload"
 from_ns = 131870
-macro_mw.pe_cluster = 33.237
+macro_mw.pe_cluster = 33.233
 
 # Energy per cycle at most 5% above release 2.1's: 150.04 mW x 100 / 82.5 x 1.05
 [[goal]]

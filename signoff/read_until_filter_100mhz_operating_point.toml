@@ -18,7 +18,7 @@ layout = "build/flow/read_until_filter"
 workload = "+test=workload +cases=tests/cases/operating_point"
 from_ns = 1437890
 to_ns = 2737650
-macro_mw.pe_cluster = 24.156
+macro_mw.pe_cluster = 24.158
 
 # Energy per cycle at most 5% above release 2.1's: 120.80 mW x 100 / 82.5 x 1.05
 [[goal]]
