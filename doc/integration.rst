@@ -10,46 +10,33 @@ chip team needs to place it, feed it, clock it and time it. What the block
 does at its ports and registers is specified in the interface specification,
 and how it is built in the design plan.
 
-The block is specified from -40 C to 100 C. Release 3.1 times both ends
-(setup at ss_100C_1v60 and ss_n40C_1v60, hold at ff_n40C_1v95 and
-ff_100C_1v95) on new layouts in the same outline with the same pins. Its
-worst slacks are +0.252 ns of setup at ss_n40C_1v60 in the cluster and
-+0.507 ns at the top, and +0.077 ns of hold at ff_n40C_1v95 at the top
-(+0.096 ns at ff_100C_1v95), but it is not signed off: the raw bus crossings
-reach stage B with up to 0.97 ns of slew at ss_n40C_1v60 against the 0.75 ns
-limit (run record Release 3.1), and its hand-off views at the new corners
-have not been written. Until then the hand-off below is release 3.0.2,
-signed off at ss_100C_1v60 and ff_n40C_1v95 only, which on release 3.0's
-layouts missed setup at ss_n40C_1v60 by 0.59 ns in the cluster and 0.67 ns
-at the top.
+The block is specified from -40 C to 100 C. Release 3.3, the layouts of
+commit b6a6123 (run record Release 3.3), is signed off at all five corners
+(ss_100C_1v60, ss_n40C_1v60, tt_025C_1v80, ff_n40C_1v95 and ff_100C_1v95).
+Both levels give SIGNOFF PASS under ``signoff run --release`` at the peak
+workload and at the operating point. The worst setup slack is +0.301 ns in
+the cluster and +0.345 ns at the top, both at ss_n40C_1v60. The worst hold
+slack is +0.077 ns at the top at ff_n40C_1v95 (+0.095 ns at ff_100C_1v95)
+and +0.107 ns in the cluster at ff_n40C_1v95. The hand-off described below
+is release 3.3.
 
-The hand-off is release 3.0.1, release 3.0's layouts signed off with the
-top testbench's time budgets. Release 3.0 runs release 2.1's function at 100 MHz
-(10.0 ns) in place of 82.5 MHz (12.12 ns). The RTL is release 2.1's, so the
+The block runs at 100 MHz (10.0 ns) in place of the specified 82.5 MHz
+(12.12 ns). Its function is that of release 2.1 with two additions, the
 sticky flag ``STATUS.flat_seen`` (bit 3, W1C, set by every flat result that
-enters the result queue) and version 0x03 in ``ID`` are part of the sources
-now, and every port keeps its cycle behavior. Both levels were laid out again
-on a new full-layer base, so every mask is new, and the hand-off top is the
-routed top of the flow itself rather than an ECO'd copy. The outline, the pins
-and the readout macro's position are those of release 2.1, so the block
-drops into release 2.1's place on the chip. What the chip has to take up
-again is the timing: the clock period, the budgets of the raw bus and the
-result bus, and the clock arrival inside the block (see Clocks and Port
-budgets).
+enters the result queue) and version 0x03 in ``ID``. ``cfg_rdata`` also
+keeps the word of the last read through a configuration reset (see
+Resets). The outline, the pins and the readout macro's position are those of
+release 2.1 (``make check-top-lef`` passes), so the block drops into release
+2.1's place on the chip. What the chip has to take up again is the timing:
+the clock period, the budgets of the raw bus and the result bus, and the
+clock arrival inside the block (see Clocks and Port budgets).
 
-Figures come from release 3.0.1's sign-off runs (recorded in
+Figures come from release 3.3's sign-off runs (recorded in
 ``runs/signoff.csv`` as ``pe_cluster_100mhz`` and
 ``read_until_filter_100mhz``) and the project's own checks on the same views,
-unless the text names another run. Both levels give SIGNOFF PASS under
-``--release``. Release 3.0.1 changed only the top testbench, whose watchdogs
-had counted cycles at 12.12 ns; the views are release 3.0's, byte for byte
-(run record Release 3.0.1: the top bench's budgets, and sign-off).
-Release 3.0.2 changed no view either, and adds a timing stage in which every
-SRAM path meets with a reserve for the missing slow and fast views (run
-record SRAM timing reserve on release 3.0's layouts).
-Timing that touches an SRAM rests on the kit's typical-only SRAM
-model, and power and IR drop on the SRAMs' and the readout macro's stated
-power, so those figures are estimates.
+unless the text names another run. Timing that touches an SRAM rests on the
+kit's typical-only SRAM model, and power and IR drop on the SRAMs' and the
+readout macro's stated power, so those figures are estimates.
 
 
 Outline and orientation
@@ -77,8 +64,8 @@ Pins
 
 Signal pins are drawn at the die edge. Within a bus, bit 0 is at the lowest
 coordinate and the bits follow in order. Every switching port meets a
-``sky130_fd_sc_hd__buf_2`` beside its pin, except ``clk``, ``cfg_clk`` and the
-analog pins.
+buffer beside its pin (``sky130_fd_sc_hd__buf_2``, or a larger one where the
+repair sized it up), except ``clk``, ``cfg_clk`` and the analog pins.
 
 ==========  ==================================================  =====  =====================  =========
 edge        pins                                                layer  position (um)          pitch (um)
@@ -144,21 +131,21 @@ chip's grid up to those ends comes on top of these figures.
 ===============  ============  ===============================================
 rail             limit         worst drop (typical corner, estimate)
 ===============  ============  ===============================================
-top ``VDD``      2.0%, 36 mV   8.35 mV (0.46%), read_until_filter sign-off
-top ``VSS``      2.0%, 36 mV   8.55 mV (0.48%), same run
+top ``VDD``      2.0%, 36 mV   8.29 mV (0.46%), read_until_filter sign-off
+top ``VSS``      2.0%, 36 mV   8.50 mV (0.47%), same run
 cluster ``VDD``  1.0%, 18 mV   3.72 mV (0.21%), pe_cluster sign-off
 cluster ``VSS``  1.0%, 18 mV   3.61 mV (0.20%), same run
 ===============  ============  ===============================================
 
 The top's run feeds the grid at its 50 strap ends a rail and counts each
-cluster at its own peak run's 33.42 mW. The cluster's run feeds it only where
+cluster at its own peak run's 33.23 mW. The cluster's run feeds it only where
 the top's met5 straps cross a lower-row copy, whose middle lies under the raw
 bus band. The top's worst drop on both rails lies at a supply pin of
-``u_cluster3``, so a lower cluster's worst cell sees at most about 0.68% in
-all (8.55 mV at the top and 3.61 mV inside on ``VSS``, 8.35 and 3.72 mV on
-``VDD``). The sign-off power of the top's run is 173.98 mW for the whole
+``u_cluster3``, so a lower cluster's worst cell sees at most about 0.67% in
+all (8.50 mV at the top and 3.61 mV inside on ``VSS``, 8.29 and 3.72 mV on
+``VDD``). The sign-off power of the top's run is 173.71 mW for the whole
 block at the peak workload (typical corner, estimate), about 97 mA at 1.8 V,
-and 137.84 mW at the operating point. That run spaces its chunks 26,000
+and 137.83 mW at the operating point. That run spaces its chunks 26,000
 cycles apart, about 3,850 decisions a second at 100 MHz and above the
 specified rate, so its figure errs high. The clock gates lower the average
 current, not the current of a busy cycle.
@@ -230,40 +217,40 @@ The block has two clocks, ``clk`` (10.0 ns, 100 MHz) and ``cfg_clk``
 at 40 ns (25 MHz). Arrivals below are counted from the clock port, and a
 range runs from the earliest pin to the latest.
 
-=============================================  ==============  ==============  ==============
-pins                                           ss (ns)         tt (ns)         ff (ns)
-=============================================  ==============  ==============  ==============
-``clk`` at the top's flops, mean of 1,907      3.527           1.974           1.324
-``cfg_clk`` at its flops, mean of 87           1.403           0.786           0.531
-cluster ``clk`` pins (four)                    0.805 to 0.810  0.463 to 0.465  0.320 to 0.321
-cluster flops, from its own ``clk`` pin        2.523 to 2.800  1.429 to 1.560  0.958 to 1.041
-SRAM clock pins of the top (six)               3.352 to 3.574  1.849 to 1.984  1.232 to 1.321
-readout macro ``clk``                          3.333           1.859           1.248
-=============================================  ==============  ==============  ==============
+=========================================  ============  ============  ============  ============  ============
+pins                                       ss_100C_1v60  ss_n40C_1v60  tt_025C_1v80  ff_n40C_1v95  ff_100C_1v95
+=========================================  ============  ============  ============  ============  ============
+``clk`` at the top's flops, mean of 1,907  3.566         4.084         1.998         1.340         1.367
+``cfg_clk`` at its flops, mean of 91       1.118         1.281         0.636         0.434         0.440
+cluster ``clk`` pins (four)                1.328 to      1.475 to      0.750 to      0.513 to      0.527 to
+                                           1.369         1.530         0.775         0.530         0.544
+cluster flops, from its own ``clk`` pin    2.359 to      2.749 to      1.322 to      0.875 to      0.882 to
+                                           2.558         2.969         1.423         0.949         0.961
+SRAM clock pins of the top (six)           3.547 to      4.031 to      1.975 to      1.313 to      1.347 to
+                                           3.717         4.193         2.059         1.376         1.414
+readout macro ``clk``                      3.593         4.057         2.010         1.347         1.384
+=========================================  ============  ============  ============  ============  ============
 
-The figures are from ``make check-clock-tree`` on release 3.0's final views
-with the sign-off command's parasitics. The SRAM clock pins sit behind the
-SRAM port gates and see the clock only in the cycles of an access.
-Each is the rising edge's arrival midway between its early and late value,
-which with the 0.95 and 1.05 derates is the arrival without OCV.
+All figures are in ns and come from ``make check-clock-tree`` on release
+3.3's final views with the sign-off command's parasitics. The SRAM clock pins
+sit behind the SRAM port gates and see the clock only in the cycles of an
+access. Each figure is the rising edge's arrival midway between its early and
+late value, which with the 0.95 and 1.05 derates is the arrival without OCV.
 
-Release 3.0's trees are not those of release 2.1. The cluster's own tree is
-deeper (2.649 ns at ss from its pin on average, against 2.497 ns), so the
-top's tree reaches the cluster ``clk`` pins much earlier, at 0.81 ns at ss
-in place of 1.41 ns. The top's flops see the clock 0.140 ns earlier at ss
-than in release 2.1 (0.082 ns at tt, 0.053 ns at ff). A chip tree balanced
-for release 2.1 should therefore reach ``clk`` that much later. Left as it
-is, the block's registers run ahead of the chip's by that amount, which the
-input paths lose in setup and the output paths in hold.
+The top's flops see the clock 0.102 ns earlier at ss_100C_1v60 and
+0.038 ns earlier at ff_n40C_1v95 than in release 2.1 (3.668 and 1.378 ns). A
+chip tree balanced for release 2.1 should therefore reach ``clk`` that much
+later. Left as it is, the block's registers run ahead of the chip's by that
+amount, which the input paths lose in setup and the output paths in hold.
 
 Port budgets count from the mean clock arrival at the block's registers, not
-from the clock port. At ss, for example, a ``raw_in`` bit may change up to
-5.0 ns after the clock reaches the registers, which the hand-off SDC gives as
-8.70 ns after the edge at the ``clk`` pin. The chip's tree should therefore
-reach ``clk`` earlier than the chip's registers on these paths by the mean
-arrival in the table, as the top does for its clusters. The readout macro's
-timing already counts its 1.2 ns of internal insertion, so its pin is
-balanced with the registers.
+from the clock port. At ss_100C_1v60, for example, a ``raw_in`` bit may
+change up to 5.0 ns after the clock reaches the registers, which the
+hand-off SDC gives as 8.74 ns after the edge at the ``clk`` pin. The chip's
+tree should therefore reach ``clk`` earlier than the chip's registers on
+these paths by the mean arrival in the table, as the top does for its
+clusters. The readout macro's timing already counts its 1.2 ns of internal
+insertion, so its pin is balanced with the registers.
 
 The constraints take as reference the register whose arrival lies nearest the
 mean. ``make handoff`` writes an SDC for each level, mode and corner
@@ -271,13 +258,12 @@ mean. ``make handoff`` writes an SDC for each level, mode and corner
 against the clock port, with the reference register and its early and late
 arrival in a comment. These files are timed on the hand-off parasitics, and
 ``make check-handoff-sdc`` finds every port within 1 ps of the project's
-constraints. For the cluster at ss the reference is
-``pe_stage[27].u_pe.out_cost[9]``, at 2.5161 ns early and 2.7809 ns late, so
-its 6.14 ns outside budget becomes ``set_input_delay -max 8.9209`` and
-``set_output_delay -max 3.3591``, and the 4.5 ns of ``rst_n`` becomes
-``set_input_delay -max 7.2809``. At the top the reference at ss is
-``u_capture.u_slot_table.slot[6].mad[0]``, at 3.3501 ns early and 3.7028 ns
-late.
+constraints. For the cluster at ss_100C_1v60 the reference is
+``pe_stage[20].u_pe.out_best_cost[13]``, at 2.3758 ns early and 2.6259 ns
+late, so its 6.14 ns outside budget becomes ``set_input_delay -max 8.7659``
+and ``set_output_delay -max 3.5141``, and the 4.5 ns of ``rst_n`` becomes
+``set_input_delay -max 7.1259``. At the top the reference at ss_100C_1v60 is
+``u_tile_control.wait_count[8]``, at 3.3880 ns early and 3.7447 ns late.
 
 The register port crosses between the clocks. The request level enters
 ``clk`` through a two-flop synchronizer and the acknowledge level returns
@@ -311,11 +297,11 @@ ports                                                      clock      ``func``  
 ``analog_vref``, ``analog_ibias``, ``analog_monitor``                 none                 none
 =========================================================  =========  ===================  =========
 
-Release 3.0 shortens the functional budgets with the period. The raw bus
-has 5.0 ns in place of 6.0 ns and the result bus 4.0 ns in place of 4.8 ns,
-so each keeps its share of the cycle, and the ``clk`` ports at half the
-period have 5.0 ns in place of 6.06 ns. The register port, the ``cfg_clk``
-ports and every budget in ``shift`` are as in release 2.1.
+The functional budgets on ``clk`` keep release 2.1's share of the cycle at
+the shorter period. The raw bus has 5.0 ns against release 2.1's 6.0 ns, the
+result bus 4.0 ns against 4.8 ns and the ports at half the period 5.0 ns
+against 6.06 ns. The register port, the ``cfg_clk`` ports and every budget in
+``shift`` are those of release 2.1.
 
 The analog ports are wired straight to the macro's pins and carry no timing.
 
@@ -363,19 +349,19 @@ the reset synchronizers are bypassed and the reset pins act directly.
 =======  =========  ==========================  =========================================
 chain    clock      flops                       path
 =======  =========  ==========================  =========================================
-0 to 3   clk        3,757, 3,759, 3,759, 3,823  chain i of ``u_cluster0`` to
+0 to 3   clk        3,756, 3,757, 3,757, 3,821  chain i of ``u_cluster0`` to
                                                 ``u_cluster3`` in chain order (903, 903,
                                                 903 and 901 flops in each), then top flops
-4 to 6   clk        393, 393, 463               top flops
-7        cfg_clk    87                          the register port's front end
+4 to 6   clk        395, 395, 466               top flops
+7        cfg_clk    91                          the register port's front end
 =======  =========  ==========================  =========================================
 
 The flop counts are from the scan shift check (``make check-scan``,
 ``chains.txt``), which shifts a pattern through every chain of the routed
-netlists and passed at both levels. The longest chain takes 3,823 shift
+netlists and passed at both levels. The longest chain takes 3,821 shift
 cycles, about 153 us at 25 MHz. The flag ``flat_seen`` is an ordinary scan
-flop of the RTL now, stitched by the flow like every other, and the chain
-lengths differ from release 2.1's.
+flop, stitched by the flow like every other. The chain lengths are not those
+of release 2.1, and a test program must take the counts above.
 
 
 Resets
@@ -389,10 +375,11 @@ in mid-traffic, and the two may be released in either order. Each reset pin
 must stay low for at least 1 ns, and for at least 3 ns while ``test_mode`` is
 1. In normal operation a pin reaches only its synchronizer's two flops,
 whose reset needs 0.41 ns of pulse at ss_n40C_1v60, and the buffers on the
-way narrow a pulse by at most 0.13 ns. With ``test_mode`` = 1 the pin
-reaches every flop through the bypass, over up to 38 buffers whose falling
-edges lag the rising ones by up to 1.55 ns in all, and the widest reset flop
-(``sdfrtp_4``) needs 0.76 ns (``make reset-pulse``).
+way narrow a pulse by at most 0.20 ns. With ``test_mode`` = 1 the pin
+reaches every flop through the bypass, and the buffers narrow the pulse by
+up to 1.83 ns at the top's flops (0.90 ns to the cluster pins and 0.20 ns
+more inside a cluster), and the widest reset flop (``sdfrtp_4``) needs
+0.76 ns (``make reset-pulse``).
 
 A core reset alone stops the engine, empties the slots and the result queue,
 returns every register to its reset value and sets ``STATUS.core_reset``,
@@ -440,44 +427,47 @@ cluster ports      pins  inside the cluster  at the top, per hop (``func``)
 ``rst_n``          1     5.14 ns             4.5 ns from the core reset synchronizer
 =================  ====  ==================  =============================================
 
-The flat timing check (``make check-flat-timing``, on release 3.0's final
+The flat timing check (``make check-flat-timing``, on release 3.3's final
 views with the sign-off command's parasitics) links both levels with their
 extracted parasitics and reports the worst path through each port group of
-each cluster. The slack is that of
-the whole path from register to register, so it shows that the hop and both
-inside parts fit together but does not split them. ``chain_out`` of one
-cluster and ``chain_in`` of the next are the same hop seen from either end.
+each cluster. The slack is that of the whole path from register to register,
+so it shows that the hop and both inside parts fit together but does not
+split them. ``chain_out`` of one cluster and ``chain_in`` of the next are the
+same hop seen from either end.
 
 =============  ==============  ==============  ==============  ==============
 ss / ff (ns)   ``u_cluster0``  ``u_cluster1``  ``u_cluster2``  ``u_cluster3``
 =============  ==============  ==============  ==============  ==============
-chain_in       5.356 / 0.527   5.448 / 0.448   5.406 / 0.582   5.457 / 0.448
-chain_out      5.448 / 0.448   5.406 / 0.582   5.457 / 0.448   1.193 / 0.431
-ref_in         4.558 / 0.430   5.492 / 0.540   5.098 / 0.653   5.499 / 0.540
-ref_out        5.492 / 0.540   5.098 / 0.653   5.499 / 0.540   no path
-scan_in        1.460 / 0.457   6.274 / 0.549   5.532 / 0.743   6.277 / 0.548
-scan_out       6.274 / 0.549   5.532 / 0.743   6.277 / 0.548   6.243 / 0.498
-rst_n          1.802 / 1.235   1.625 / 1.341   1.583 / 1.355   1.523 / 1.305
+chain_in       4.812 / 0.316   5.568 / 0.403   5.005 / 0.458   5.740 / 0.365
+chain_out      5.568 / 0.403   5.005 / 0.458   5.740 / 0.365   0.321 / 0.439
+ref_in         4.386 / 0.468   5.057 / 0.549   3.984 / 0.735   5.221 / 0.510
+ref_out        5.057 / 0.549   3.984 / 0.735   5.221 / 0.510   no path
+scan_in        1.442 / 0.358   5.954 / 0.493   5.188 / 0.714   6.125 / 0.454
+scan_out       5.954 / 0.493   5.188 / 0.714   6.125 / 0.454   5.272 / 0.596
+rst_n          1.722 / 0.990   1.466 / 1.059   1.635 / 0.995   1.732 / 0.988
 =============  ==============  ==============  ==============  ==============
 
-Each cell gives the worst setup slack at ss_100C_1v60 and the worst hold
-slack at ff_n40C_1v95, both in ``func``. The hops between clusters keep more
-than 5.0 ns of setup slack, so their wires use far less than their 2.64 ns.
-The smaller figures belong to paths that lie mostly in the top:
-``u_cluster3`` into the decision's ``tile_position`` register, the
-``scan_in[3]`` port into ``u_cluster0`` and the recovery of the reset tree
-from the top's synchronizer. Over the whole block the check gives setup
-+0.703 ns at ss (a PE cost update inside ``u_cluster0``) and hold +0.066 ns
-at ff (``scan_in[7]`` into the register port), with no failing endpoint of
-42,735. In ``shift`` the worst path across a cluster boundary has 19.499 ns
-of setup slack and 0.430 ns of hold slack.
+Each cell gives the worst setup slack at ss_n40C_1v60 and the worst hold
+slack at ff_n40C_1v95, both in ``func``. These are the corners with the least
+slack at either side. The hops between clusters keep at least 3.98 ns of
+setup slack, so their wires use far less than their 2.64 ns. The smaller
+figures belong to paths that lie mostly in the top: ``u_cluster3`` into the
+decision's ``tile_position`` register, the ``scan_in[1]`` port into
+``u_cluster0`` and the recovery of the reset tree from the top's
+synchronizer. Over the whole block the check gives setup +0.299 ns at
+ss_n40C_1v60 (a PE cost update inside ``u_cluster3``) and +1.011 ns at
+ss_100C_1v60, and hold +0.077 ns at ff_n40C_1v95 (``scan_in[7]`` into the
+register port) and +0.095 ns at ff_100C_1v95, with no failing endpoint of
+42,585. In ``shift`` the worst path across a cluster boundary has 19.515 ns
+of setup slack and 0.316 ns of hold slack.
 
 The top's tree reaches each cluster's ``clk`` pin earlier by the cluster's
 own insertion delay, which the tree builder takes from the cluster's timing
 model, so the registers of both levels are clocked together. In the flat view
-of the clock check, the clusters' flops see the clock at 3.412 ns on average
-at ss, against 3.527 ns at the top's flops, and at 1.282 against 1.324 ns at
-ff. The check holds the two means within 0.2 ns at every corner.
+of the clock check, the clusters' flops see the clock at 3.675 ns on average
+at ss_100C_1v60, against 3.566 ns at the top's flops, at 4.192 against
+4.084 ns at ss_n40C_1v60 and at 1.369 against 1.340 ns at ff_n40C_1v95. The
+check holds the two means within 0.2 ns at every corner.
 
 
 Parasitics
@@ -486,8 +476,8 @@ Parasitics
 The hand-off SPEF of each level and corner (``LEVEL_CORNER.spef``) is the
 extraction that the sign-off command times with. It comes from OpenRCX in
 OpenROAD, run on the routed DEF with sky130A's OpenRCX rules
-(``rules.openrcx.sky130A.*.calibre``, the ``max`` set at ss, ``nom`` at tt
-and ``min`` at ff). The platform's technology LEF gives the cuts no
+(``rules.openrcx.sky130A.*.calibre``, the ``max`` set at both ss corners,
+``nom`` at tt_025C_1v80 and ``min`` at both ff corners). The platform's technology LEF gives the cuts no
 resistance, so the extraction sets those of sky130A's nominal technology
 LEF, as the sign-off command does.
 
@@ -497,16 +487,16 @@ mcon   via    via2   via3   via4
 9.3    4.5    3.41   3.41   0.38
 =====  =====  =====  =====  =====
 
-The values are ohms per cut. At all three corners of both levels the files
+The values are ohms per cut. At all five corners of both levels the files
 match the sign-off runs' parasitics line for line, apart from the date in
 the header.
 
-Release 1.0 handed off the router's own extraction instead, and the table
-below gives its figures for release 1.0's top. At ss it reads
-more capacitance than OpenRCX (10.6% more in all in the cluster and 2.5% at
-the top, and about 20% more on the median net) and about 4% less
-resistance, which made the worst flat setup look 0.17 ns worse. Flat timing
-(``make check-flat-timing``) on the three sets of parasitics gives:
+The router's own extraction is not handed off. Compared on release 1.0's
+top at ss, it reads more capacitance than OpenRCX (10.6% more in all in the
+cluster and 2.5% at the top, and about 20% more on the median net) and
+about 4% less resistance, which made the worst flat setup look 0.17 ns
+worse. Flat timing (``make check-flat-timing``) of release 1.0 on the three
+sets of parasitics gives:
 
 ======  =========  ===============  ===============  =====================
 mode    check      hand-off SPEF    sign-off SPEF    router's extraction
@@ -517,12 +507,19 @@ shift   setup, ss  +4.473 ns        +4.473 ns        +4.283 ns
 shift   hold, ff   +0.076 ns        +0.076 ns        +0.078 ns
 ======  =========  ===============  ===============  =====================
 
-On release 3.0's sign-off parasitics flat timing gives +0.703 ns (func
-setup at ss), +0.066 ns (func hold at ff), +2.656 ns (shift setup at ss)
-and +0.066 ns (shift hold at ff), and ``make handoff`` repeats it on the
-hand-off parasitics with the same figures. The shift figure is the register
-port's crossing to ``u_control.read_data``, held to one ``clk`` period of
-10.0 ns.
+On release 3.3's sign-off parasitics flat timing gives the figures below,
+and ``make handoff`` repeats it on the hand-off parasitics with the same
+figures. The shift setup figure is the register port's crossing to
+``u_control.read_data``, held to one ``clk`` period of 10.0 ns.
+
+======  =====  =============  =============  =============  =============
+mode    check  ss_100C_1v60   ss_n40C_1v60   ff_n40C_1v95   ff_100C_1v95
+======  =====  =============  =============  =============  =============
+func    setup  +1.011 ns      +0.299 ns
+func    hold                                 +0.077 ns      +0.095 ns
+shift   setup  +2.475 ns      +1.558 ns
+shift   hold                                 +0.077 ns      +0.095 ns
+======  =====  =============  =============  =============  =============
 
 The top's Liberty models are written on the hand-off parasitics. The
 cluster's models keep the router's extraction, because the top was
@@ -537,12 +534,13 @@ Known limits
   every corner with a derate of 10% either way (0.90 early, 1.10 late) in
   place of the cells' 5%, and every figure on a path through an SRAM, like
   the power and IR figures, is an estimate. Every SRAM path also meets with
-  its delays and setup checks times 2.15 at ss and its delays and hold
-  checks times 0.52 at ff (worst read capture +2.187 ns, worst input hold
-  +0.129 ns). A capture
-  that loads on the next read's rising edge needs the read data held up to
-  0.172 ns after that edge, which no view gives. A real slow view of these
-  macros should be run against that reserve once it exists.
+  its delays and setup checks times 2.15 at ss_100C_1v60 and 2.45 at
+  ss_n40C_1v60, and with its delays and hold checks times 0.52 at
+  ff_n40C_1v95 and 0.53 at ff_100C_1v95 (worst read capture +1.720 ns,
+  worst input hold +0.141 ns). A capture that loads on the next read's
+  rising edge needs the read data held up to 0.055 ns after that edge, which
+  no view gives. A real slow view of these macros should be run against that
+  reserve once it exists.
 * The readout macro has no layout, and DRC and LVS with its real cell have
   not been run (see Readout macro).
 * The raw bus has an inverter pair on each wire at the west end of its
@@ -550,12 +548,13 @@ Known limits
 * The static drop is computed at the typical corner with ideal sources at
   the strap ends. The chip's own grid and package up to those ends come on
   top.
-* The clock reaches the block's flops about 3.5 ns after its pin at ss, so
-  every clock path outside the common trunk carries that much under the 5%
-  OCV derate. The design plan, section Clock tree, says what bounds it.
-* Spare cells (``doc/spare_cells_pe_cluster.rst``,
-  ``doc/spare_cells_read_until_filter.rst``) are ordinary instances with
-  their inputs tied low and their outputs open. They are in the netlists, the
-  GDS and LVS, and a later metal change may use them.
+* The clock reaches the block's flops about 4.1 ns after its pin at
+  ss_n40C_1v60 (3.6 ns at ss_100C_1v60), so every clock path outside the
+  common trunk carries that much under the 5% OCV derate. The design plan,
+  section Clock tree, says what bounds it.
+* Spare cells (see Spare cells of ``pe_cluster`` and Spare cells of
+  ``read_until_filter``) are ordinary instances with their inputs tied low
+  and their outputs open. They are in the netlists, the GDS and LVS, and a
+  later metal change may use them.
 
 The open items of the block as a whole are listed in the README.
