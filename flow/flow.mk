@@ -279,11 +279,11 @@ mask-diff:
 	@mkdir -p $(dir $(MASK_DIFF))
 	$(PYTHON_EXE) flow/mask_diff.py --before $(BEFORE) --after $(AFTER) --top read_until_filter --output $(MASK_DIFF)
 
-# Release 3.2's routed databases, netlists, DEFs and GDS, rebuilt from the
-# committed files, against the digests of its release record. Release 3.1's
-# and 3.0's are in runs/release-3.1.md5 and runs/release-3.0.md5, for a
-# checkout of their sources.
-RELEASE_DIGESTS := runs/release-3.2.md5
+# Release 3.3's routed databases, netlists, DEFs and GDS, rebuilt from the
+# committed files, against the digests of its release record. Release 3.2's,
+# 3.1's and 3.0's are in runs/release-3.2.md5, runs/release-3.1.md5 and
+# runs/release-3.0.md5, for a checkout of their sources.
+RELEASE_DIGESTS := runs/release-3.3.md5
 .PHONY: check-release check-release-bad
 
 check-release: $(CLUSTER)/final.gds $(TOP)/final.gds

@@ -71,6 +71,10 @@ date   level       PE_COUNT  stage reached       WNS ns  TNS ns  hold ns  ovfl  
 12-23  top         36        3.1 record, OPEN    +0.507  0       +0.077   0       0    148,191
 12-24  pe_cluster  36        3.2 release, PASS   +0.252  0       +0.098   0       0    220,926
 12-24  top         36        3.2 record, OPEN    +0.585  0       +0.058   0       0    145,246
+12-24  top         36        3.3 global route 1  n/a     n/a     n/a      1,382   n/a  n/a
+12-24  top         36        3.3 feeds held      +0.201  0       +0.103   0       n/a  n/a
+12-24  pe_cluster  36        3.3 release, PASS   +0.301  0       +0.107   0       0    220,924
+12-24  top         36        3.3 record, PASS    +0.345  0       +0.077   0       0    144,449
 =====  ==========  ========  ==================  ======  ======  =======  ======  ===  =======
 
 Top area counts the top's own cells only; the clusters come as blocks. The
@@ -168,3 +172,9 @@ The 3.2 rows are the register port's mend (``runs/2026-12-24-release-3.2.rst``):
 the cluster's release run on release 3.1's cluster layouts, and the top's
 recorded run on its new layout, OPEN on the raw bus slew alone, now also at
 tt_025C_1v80 on one crossing.
+
+The 3.3 rows are the read data mend and the raw bus drivers
+(``runs/2026-12-24-release-3.3.rst``): the first top run's global route,
+which overflowed under ``u_cluster3``, the sign-off slack of the run with
+the feeds held, then the cluster's release run and the top's recorded run
+on the layouts of commit b6a6123. The top's release runs also PASS.
