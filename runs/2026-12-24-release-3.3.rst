@@ -201,6 +201,12 @@ at the ss corners, so release 3.2's two ``ref_in_data[12]`` misses at 0.734
 and 0.744 ns were not listed. The list is empty now, and no pin is over a
 limit.
 
+``make signoff`` on a clean clone of commit 425723a passed every step in
+51 min 2 s: both levels rebuilt from an empty build folder to all eight
+digests, the four sign-off runs PASS, and the project's checks, the LEF
+comparison, the hand-off and the bad inputs pass. CI on a clean clone of the
+same commit passed in 9 min 3 s.
+
 Not run
 -------
 

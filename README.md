@@ -91,7 +91,9 @@ the top's configurations, the testbench's deliberate bugs, the rebuilt
 layouts against `runs/release-3.3.md5`, the top's pins against release
 2.1's, the hand-off at five corners with its SDC check, and every check on
 its bad input (`runs/excerpts/checks-3.3.txt`). `make signoff` on a clean
-clone: see the release record.
+clone of commit 425723a passed every step in 51 min 2 s, rebuilding both
+levels to all eight digests of `runs/release-3.3.md5`, and CI on a clean
+clone of the same commit, with an empty home folder, passed in 9 min 3 s.
 
 Open, with reasons:
 
