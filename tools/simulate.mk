@@ -16,3 +16,7 @@ simulate_rtl_with = timeout $(SIMULATION_TIMEOUT) $(SIMULATOR) -f $(1) --top $(2
 # through the zero-delay buffers of a tree.
 simulate_gates = timeout $(SIMULATION_TIMEOUT) $(SIMULATOR) -f $(1) --top $(2) --seed $(3) -nospecify \
 	-DFUNCTIONAL '-DUNIT_DELAY=\#1' $(5) > $(4) 2>&1
+
+# $(call simulation_errors,LOG)
+# Scopes of the failed assertions in a log, most frequent first, with counts
+simulation_errors = sed -n 's/^ *Time: [0-9]* *Scope: //p' $(1) | sort | uniq -c | sort -rn | head -5
