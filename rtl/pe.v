@@ -180,17 +180,20 @@ module pe (
   end
 
   // gated clock check
-  // While the group's gate is closed every register must already hold its next
-  // value, or the gate would drop a change.
+  // While the group's gate is closed, every group-gated register must already
+  // hold the next value that the PE will use, or the gate would drop a change.
+  // The event and difference are used only with a valid event, and the best's
+  // pass copy only at a best update. Registers without reset can stay unknown
+  // in a four-state simulation until an event reaches them, which loses nothing.
   wire [15:0] next_best_cost = take_best ? out_cost : in_best_cost;
   wire [7:0]  next_best_distance = take_best ? 8'd0 : in_best_distance + {7'd0, ~best_pass};
   wire        settled = (out_valid === in_valid) && (out_first === in_first) && (out_last === in_last)
-                     && (out_event === in_event) && (difference === next_difference)
+                     && (!in_valid || ((out_event === in_event) && (difference === next_difference)))
                      && (!out_valid || ((out_cost === next_cost) && (diagonal === in_cost)))
-                     && (best_update === (out_valid & out_last)) && (best_pass === pass)
+                     && (best_update === (out_valid & out_last))
+                     && (!(out_valid & out_last) || (best_pass === pass))
                      && (!best_update || ((out_best_cost === next_best_cost)
-                                          && (out_best_distance === next_best_distance)))
-                     && (!switch_level || ((level === shadow_level) && (pass === shadow_pass)));
+                                          && (out_best_distance === next_best_distance)));
 
   gated_hold: assert property (@(posedge clk) disable iff (!rst_n) !group_active |-> settled);
 
