@@ -8,12 +8,13 @@ SRAM_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
 CHECK_TIMEOUT := 1800
 
 .PHONY: checks check-bad-inputs check-scan check-scan-pe_cluster check-scan-read_until_filter check-scan-bad \
-	check-reset-x check-reset-x-cluster check-reset-x-top check-reset-x-bad \
+	check-reset-x check-reset-x-cluster check-reset-x-top check-reset-x-bad check-reset-x-assertion-bad \
+	check-four-state check-four-state-cluster check-four-state-top check-four-state-bad \
 	check-flat-timing check-flat-timing-bad check-macro-interface check-macro-interface-bad \
 	check-clock-tree check-clock-tree-bad check-clock-tree-missing-spef check-sram-pins check-sram-pins-bad \
 	check-cluster-power check-cluster-power-bad check-read-crossing check-read-crossing-bad reset-pulse
 
-checks: check-scan check-reset-x check-read-crossing check-flat-timing check-macro-interface check-clock-tree check-sram-pins \
+checks: check-scan check-reset-x check-four-state check-read-crossing check-flat-timing check-macro-interface check-clock-tree check-sram-pins \
 	check-cluster-power check-bench-faults check-sram-factors check-sram-reserve
 
 # Views under check
@@ -105,7 +106,8 @@ define reset_x
 	@mkdir -p $(2)
 	printf '%s\n' $(RESET_X_MODELS) $(3) > $(2)/files.f
 	$(call simulate_rtl,$(2)/files.f,$(1),1,$(2)/reset_x.log) \
-		|| { grep '^unknown' $(2)/reset_x.log | head -10; grep '^RESET X' $(2)/reset_x.log; exit 1; }
+		|| { status=$$?; grep '^unknown' $(2)/reset_x.log | head -10; grep '^RESET X' $(2)/reset_x.log; \
+		$(call simulation_errors,$(2)/reset_x.log); echo "reset x: simulator exit status $$status"; exit 1; }
 	grep '^RESET X PASS' $(2)/reset_x.log
 endef
 
@@ -118,6 +120,18 @@ check-reset-x-top:
 
 check-reset-x: check-reset-x-cluster check-reset-x-top
 
+# A copy of the PE whose clock gate assertion compares the event register
+# with or without a valid event, which fails on the event registers that no
+# event has reached while the bench's verdict is a pass
+check-reset-x-assertion-bad:
+	@mkdir -p $(CHECKS)/reset_x_assertion_bad
+	sed 's/(!in_valid || ((out_event === in_event)/(((out_event === in_event)/' rtl/pe.v \
+		> $(CHECKS)/reset_x_assertion_bad/pe.v
+	! cmp -s rtl/pe.v $(CHECKS)/reset_x_assertion_bad/pe.v
+	$(call reset_x,reset_x_tb,$(CHECKS)/reset_x_assertion_bad,\
+		$(patsubst rtl/pe.v,$(CHECKS)/reset_x_assertion_bad/pe.v,\
+		$(sort $(filter-out %readout_macro.v,$(CHECK_TOP_RTL)) $(CLUSTER_RTL))) $(RESET_X_BENCH))
+
 # A copy of the result queue whose valid flag has lost its reset
 check-reset-x-bad:
 	@mkdir -p $(CHECKS)/reset_x_bad
@@ -125,6 +139,48 @@ check-reset-x-bad:
 	$(call reset_x,reset_x_tb,$(CHECKS)/reset_x_bad,\
 		$(patsubst %rtl/result_queue.v,$(CHECKS)/reset_x_bad/result_queue.v,\
 		$(sort $(filter-out %readout_macro.v,$(CHECK_TOP_RTL)) $(CLUSTER_RTL))) $(RESET_X_BENCH))
+
+# Both testbenches in four states
+# Every test line of each bench runs at the core's period and fails on the
+# simulator's exit status, which a failed assertion sets, as well as on the
+# bench's verdict. The sign-off command's runs are two-state.
+FOUR_STATE := $(CHECKS)/four_state
+FOUR_STATE_FILES_pe_cluster = $(CLUSTER_RTL) tb/pe_cluster_tb.sv
+FOUR_STATE_FILES_read_until_filter = $(sort $(filter-out %readout_macro.v,$(CHECK_TOP_RTL)) $(CLUSTER_RTL)) $(CROSSING_BENCH)
+
+# $(call four_state,FOLDER,BENCH_TOP,DESIGN_FILE,FILES)
+define four_state
+	@mkdir -p $(1)
+	printf '%s\n' $(RESET_X_MODELS) $(4) > $(1)/files.f
+	python3 -c "import json; print('\n'.join(json.load(open('$(3)'))['bench']['plusargs']))" > $(1)/tests.txt
+	@failures=0; for number in $$(seq $$(wc -l < $(1)/tests.txt)); do \
+		test=$$(sed -n "$${number}p" $(1)/tests.txt); log=$(1)/test$$number.log; \
+		$(call simulate_rtl_with,$(1)/files.f,$(2),1,$$log,$$test) < /dev/null; status=$$?; \
+		if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log; then \
+			echo "four state: $(2) $$test: pass"; \
+		else \
+			echo "four state: $(2) $$test: fails, simulator exit status $$status, $$(grep -m1 '^BENCH' $$log)"; \
+			$(call simulation_errors,$$log); failures=$$((failures + 1)); \
+		fi; \
+	done; test $$failures -eq 0
+endef
+
+check-four-state-cluster:
+	$(call four_state,$(FOUR_STATE)/pe_cluster,pe_cluster_tb,designs/pe_cluster.json,$(FOUR_STATE_FILES_pe_cluster))
+
+check-four-state-top:
+	$(call four_state,$(FOUR_STATE)/read_until_filter,read_until_filter_tb,design.json,$(FOUR_STATE_FILES_read_until_filter))
+
+check-four-state: check-four-state-cluster check-four-state-top
+
+# A copy of the cluster whose PE groups close three cycles early, so that the
+# last PE of each group keeps a stale valid flag
+check-four-state-bad:
+	@mkdir -p $(CHECKS)/four_state_bad
+	sed 's/ENABLE_LIMIT = LAST_PE + 3;/ENABLE_LIMIT = LAST_PE;/' rtl/pe_cluster.v > $(CHECKS)/four_state_bad/pe_cluster.v
+	! cmp -s rtl/pe_cluster.v $(CHECKS)/four_state_bad/pe_cluster.v
+	$(call four_state,$(CHECKS)/four_state_bad,pe_cluster_tb,designs/pe_cluster.json,\
+		$(patsubst rtl/pe_cluster.v,$(CHECKS)/four_state_bad/pe_cluster.v,$(FOUR_STATE_FILES_pe_cluster)))
 
 # Read data crossing of the register port, on RTL
 # The bench's register port tests run with the probe that times the core's
@@ -140,8 +196,11 @@ define read_crossing
 	@for test in $(CROSSING_TESTS); do for period in $(CROSSING_PERIODS); do \
 		log=$(1)/$$test-$$period.log; \
 		$(call simulate_rtl_with,$(1)/files.f,read_until_filter_tb,1,$$log,-DCROSSING_PROBES +test=$$test +period_ns=$$period); \
-		grep -q '^BENCH PASS' $$log && grep -q '^CROSSING PROBES: [1-9]' $$log \
-			|| { grep -m5 '^ERROR cycle' $$log; echo "read crossing: $$test at $$period ns fails"; exit 1; }; \
+		status=$$?; \
+		if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log || ! grep -q '^CROSSING PROBES: [1-9]' $$log; then \
+			grep -m5 '^ERROR cycle' $$log; $(call simulation_errors,$$log); \
+			echo "read crossing: $$test at $$period ns fails, simulator exit status $$status"; exit 1; \
+		fi; \
 		echo "read crossing: $$test at $$period ns, $$(grep -o '[0-9]* reads taken' $$log)"; \
 	done; done
 endef
@@ -534,6 +593,8 @@ check-bench-faults-bad:
 REFUSAL_check-scan-bad := SCAN FAIL
 REFUSAL_check-scan-unstitched-bad := scan flops on no chain
 REFUSAL_check-reset-x-bad := RESET X FAIL
+REFUSAL_check-reset-x-assertion-bad := u_pe.gated_hold
+REFUSAL_check-four-state-bad := u_pe.gated_hold
 REFUSAL_check-flat-timing-bad := loaded nets without parasitics
 REFUSAL_check-macro-interface-bad := u_readout/eject_valid: no setup path
 REFUSAL_check-clock-tree-bad := flip-flop spread
@@ -571,6 +632,8 @@ check-bad-inputs:
 	$(call refused,check-scan-bad)
 	$(call refused,check-scan-unstitched-bad)
 	$(call refused,check-reset-x-bad)
+	$(call refused,check-reset-x-assertion-bad)
+	$(call refused,check-four-state-bad)
 	$(call refused,check-read-crossing-bad)
 	$(call refused,check-flat-timing-bad)
 	$(call refused,check-macro-interface-bad)

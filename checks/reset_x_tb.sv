@@ -15,11 +15,6 @@ module reset_x_tb;
     forever #25.0 cfg_clk = ~cfg_clk;
   end
 
-  // The PE groups compare event registers that have no reset, which stay
-  // unknown in four states, so their clock gates' hold assertion cannot be
-  // judged here. Every two-state testbench run checks it.
-  initial $assertoff(0, dut);
-
   logic rst_n = 1'b1;
   logic cfg_rst_n = 1'b1;
   wire  [7:0]  scan_out;
