@@ -925,18 +925,25 @@ six group gates each start a branch, and the tree builder balances them
 against the ungated input registers and the loader. The gates' setup and
 hold are timed at sign-off like any other path.
 
-An assertion in ``pe.v`` checks in every RTL run of both testbenches that,
-whenever a group's gate is closed, each of the 77 group-gated flops of each
-of its PEs has a next value equal to its present one, taken from its
-ungated load condition (cost and diagonal on a valid event, best on the
-last-event flag). A level gate passes exactly the edges on which the hold
-multiplexer would have loaded, and the shadow flops keep their own gate, so
-neither is part of the check. A bound that is too small therefore fails a
-run at the first cycle in which the gate would drop a change, even where the
-value would not reach a port. The check cannot see an enable that is wider
+An assertion in ``pe.v`` checks in every RTL run of both testbenches, in
+two states at sign-off and in four states in ``make check-four-state``,
+that whenever a group's gate is closed, each of the 77 group-gated flops of
+each of its PEs already holds the next value that the PE will use. Valid,
+first, last and the last-event flag are compared in every cycle, event and
+difference while a valid event arrives, cost and diagonal on a valid event,
+the pass copy ahead of a best update, and the best on the last-event flag.
+At no other time does the PE use them. The event registers have no reset,
+so in four states they stay unknown until an event reaches them, and an
+unconditional compare would fail there although nothing is lost. A level
+gate passes exactly the edges on which the hold multiplexer would have
+loaded, and the shadow flops keep their own gate, so neither is part of the
+check. A bound that is too small therefore fails a run at the first cycle
+in which the gate would drop a change that the PE uses, even where the
+value would not reach a port (``make check-four-state-bad`` closes the
+groups three cycles early). The check cannot see an enable that is wider
 than needed (any bound from 6g + 6 up gives the same values, and so does an
-enable held high), registers that are unknown after reset, or the netlist,
-where equivalence compares gated with gated logic.
+enable held high), or the netlist, where equivalence compares gated with
+gated logic.
 
 A second check sees the enable itself. The cluster testbench, built a second
 time with ``CHECK_GROUP_GATES``, keeps its own copy of stages 0 and 1 and of

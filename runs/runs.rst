@@ -75,6 +75,8 @@ date   level       PE_COUNT  stage reached       WNS ns  TNS ns  hold ns  ovfl  
 12-24  top         36        3.3 feeds held      +0.201  0       +0.103   0       n/a  n/a
 12-24  pe_cluster  36        3.3 release, PASS   +0.301  0       +0.107   0       0    220,924
 12-24  top         36        3.3 record, PASS    +0.345  0       +0.077   0       0    144,449
+12-24  pe_cluster  36        3.3 assertion PASS  +0.301  0       +0.107   0       0    220,924
+12-24  top         36        3.3 assertion PASS  +0.345  0       +0.077   0       0    144,449
 =====  ==========  ========  ==================  ======  ======  =======  ======  ===  =======
 
 Top area counts the top's own cells only; the clusters come as blocks. The
@@ -178,3 +180,8 @@ The 3.3 rows are the read data mend and the raw bus drivers
 which overflowed under ``u_cluster3``, the sign-off slack of the run with
 the feeds held, then the cluster's release run and the top's recorded run
 on the layouts of commit b6a6123. The top's release runs also PASS.
+
+The 3.3 assertion rows are the PE clock gate assertion's mend
+(``runs/2026-12-24-four-state-assertion.rst``): ``make signoff`` on a clean
+clone of commit 981a5e5, which rebuilt release 3.3's layouts to their
+digests, with the peak runs of both levels.

@@ -95,15 +95,17 @@ clone of commit 425723a passed every step in 51 min 2 s, rebuilding both
 levels to all eight digests of `runs/release-3.3.md5`, and CI on a clean
 clone of the same commit, with an empty home folder, passed in 9 min 3 s.
 
+Both testbenches also run in four states in `make checks`, and every
+four-state run keeps assertions on and fails on the simulator's exit status
+as well as on the bench's verdict. Against commit 11da43e, commit 981a5e5
+changes only the PE's clock gate assertion and these checks
+(`runs/2026-12-24-four-state-assertion.rst`), and its netlists are the same.
+`make signoff` on a clean clone of it passed every step in 50 min 28 s,
+rebuilding both levels to release 3.3's digests, and the release runs of
+both levels there gave SIGNOFF PASS with release 3.3's figures.
+
 Open, with reasons:
 
-* In four-state RTL runs of the top testbench, the PE assertion
-  `gated_hold` fails at `u_cluster1` PE 1 from about 670 ns on: its event
-  register and shadow pass flag still hold X from power-up while its
-  group's clock gate is closed, and `===` counts X against a known input as
-  a change. The sign-off command's two-state runs pass it, and the project's
-  RTL runs (`check-read-crossing`) look only for the testbench's verdict, so
-  they do not see the simulator's exit status.
 * The check of the PE group gates' enables reaches inside the design, so it
   runs as a second cluster bench, which the sign-off command counts for
   coverage and mutants but not at a release. At a release the three mutants
@@ -167,7 +169,7 @@ standard library.
 | `make flow-cluster`, `make flow-top` | each level through detailed placement |
 | `make final` | both levels through routing, fill and GDS, with the cluster's views |
 | `make spare-maps` | the spare-cell maps in `doc/` from the final DEFs |
-| `make checks` | the project's own checks on the final views (scan shift, reset X, the register port's read data crossing on RTL, flat timing, macro interface, clock tree, no reset at SRAM pins, `eject_channel`, `result_data` and `cfg_rdata`, SRAM factors and reserve, cluster power in the top's configurations) and the testbench's deliberate bugs |
+| `make checks` | the project's own checks on the final views (scan shift, reset X, both testbenches in four states, the register port's read data crossing on RTL, flat timing, macro interface, clock tree, no reset at SRAM pins, `eject_channel`, `result_data` and `cfg_rdata`, SRAM factors and reserve, cluster power in the top's configurations) and the testbench's deliberate bugs |
 | `make reset-pulse` | how far the buffers narrow a reset pulse on its way to the reset flops, in func and with `test_mode` = 1, the figure behind the minimum reset pulse |
 | `make check-sram-factors`, `make check-sram-reserve` | the cells' delay ratios on the SRAM paths against the reserve factors, and every SRAM path with the reserve at both levels and flat, in both modes at ss and ff; `make sram-reserve-summary` writes `runs/excerpts/sram-reserve.txt` |
 | `make check-top-lef` | the top's outline and pins against release 2.1's |
