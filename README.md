@@ -102,7 +102,9 @@ changes only the PE's clock gate assertion and these checks
 (`runs/2026-12-24-four-state-assertion.rst`), and its netlists are the same.
 `make signoff` on a clean clone of it passed every step in 50 min 28 s,
 rebuilding both levels to release 3.3's digests, and the release runs of
-both levels there gave SIGNOFF PASS with release 3.3's figures.
+both levels there gave SIGNOFF PASS with release 3.3's figures. CI on a
+clean clone of commit d69b158, with an empty home folder, passed in
+10 min 17 s.
 
 Open, with reasons:
 
